@@ -1,0 +1,28 @@
+{
+  "top": "ncr_partition",
+  "files": [
+    "rtl/ncr_sram_512x64.v",
+    "rtl/ncr_clock_gate.v",
+    "rtl/ncr_sync.v",
+    "rtl/ncr_write_queue.v",
+    "rtl/ncr_seed_queue.v",
+    "rtl/ncr_scheduler.v",
+    "rtl/ncr_grid_store.v",
+    "rtl/ncr_window_extract.v",
+    "rtl/ncr_stub_former.v",
+    "rtl/ncr_partition.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.6956, "target_ns": 8.6956}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/ncr_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/ncr_partition.mk", "sdc": ["constraints/ncr_partition/func.sdc"]},
+  "goal": {"figure": "bench_slot_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,43 @@
+{
+  "top": "ncr_top",
+  "files": [
+    "rtl/ncr_sram_512x64.v",
+    "rtl/ncr_clock_gate.v",
+    "rtl/ncr_sync.v",
+    "rtl/ncr_write_queue.v",
+    "rtl/ncr_seed_queue.v",
+    "rtl/ncr_scheduler.v",
+    "rtl/ncr_grid_store.v",
+    "rtl/ncr_window_extract.v",
+    "rtl/ncr_stub_former.v",
+    "rtl/ncr_partition.v",
+    "rtl/ncr_link_fifo.v",
+    "rtl/ncr_aligner.v",
+    "rtl/ncr_event_control.v",
+    "rtl/ncr_crossbar.v",
+    "rtl/ncr_sorter.v",
+    "rtl/ncr_stub_queue.v",
+    "rtl/ncr_counters.v",
+    "rtl/ncr_axi_regs.v",
+    "rtl/ncr_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.6956, "target_ns": 8.6956},
+    {"port": "link_clk", "period_ns": 8.3167, "target_ns": 8.3167},
+    {"port": "s_axi_aclk", "period_ns": 17.3912, "target_ns": 17.3912}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "link_rst_n", "active": "low", "sync": true},
+    {"port": "s_axi_aresetn", "active": "low", "sync": true}
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/ncr_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/ncr_top.mk", "sdc": ["constraints/ncr_top/func.sdc"]},
+  "goal": {"figure": "bench_dropped", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
