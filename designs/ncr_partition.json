@@ -17,7 +17,7 @@
     {"port": "clk", "period_ns": 8.6956, "target_ns": 8.6956}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {"top": "ncr_partition_tb", "files": ["tb/ncr_partition_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 2, "plusargs": ["+test=sustained", "+test=latency", "+test=collide", "+test=overflow", "+test=indices", "+test=edges0", "+test=edges3", "+test=dead", "+test=random"]},
   "spec": "doc/spec.rst",
   "model": "model/ncr_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],

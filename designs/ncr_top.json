@@ -19,25 +19,86 @@
     "rtl/ncr_stub_queue.v",
     "rtl/ncr_counters.v",
     "rtl/ncr_axi_regs.v",
+    "rtl/ncr_register_slice.v",
+    "rtl/ncr_sorted_list.v",
     "rtl/ncr_top.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.6956, "target_ns": 8.6956},
-    {"port": "link_clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "s_axi_aclk", "period_ns": 17.3912, "target_ns": 17.3912}
+    {
+      "port": "clk",
+      "period_ns": 8.6956,
+      "target_ns": 8.6956
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 17.3912,
+      "target_ns": 17.3912
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": true},
-    {"port": "s_axi_aresetn", "active": "low", "sync": true}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ncr_top_tb",
+    "files": [
+      "tb/ncr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=axi_reset",
+      "+test=stall",
+      "+test=close_delay",
+      "+test=seams",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/ncr_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "ncr_partition"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ncr_top.mk", "sdc": ["constraints/ncr_top/func.sdc"]},
-  "goal": {"figure": "bench_dropped", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ncr_top.mk",
+    "sdc": [
+      "constraints/ncr_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dropped",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

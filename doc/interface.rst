@@ -235,8 +235,9 @@ A cluster on a dead cell (see ``DEAD_MASK``) is dropped and counted in ``DEAD_DR
 Window search
 -------------
 
-When an event closes, every seed of it is searched. A seed is a stored cluster whose class is
-at least ``SEED_THRESHOLD``. Each cell is a seed at most once per event, however often it was
+When an event closes, every seed of it is searched. A seed is a stored cluster in an owned
+column whose class is at least ``SEED_THRESHOLD``. Halo copies never seed, since their owner
+searches them. Each cell is a seed at most once per event, however often it was
 written. The window is the 3x3 block of cells around the seed, and cells outside rows 0 to 31
 or columns 0 to 31 are empty. The window is searched with the cell values as they stand at the
 close.
@@ -266,7 +267,7 @@ never on arrival order.
 
 Events leave in the order in which they were closed. An event with *k* kept stubs gives *k*
 words in descending order, the last one marked. An event with no kept stub gives one empty
-word. The words of an event go into the 1024-word stub queue together, or not at all. If the
+word, which is marked last as well. The words of an event go into the 1024-word stub queue together, or not at all. If the
 queue's free space is smaller than the event's word count when the event is ready, the whole
 event is dropped and counted in ``EVENT_DROPS``. A stalled stub port therefore costs whole
 events, and never holds up the store.
@@ -323,7 +324,7 @@ Collisions and order
    * - a seed written twice in one event
      - one window, searched once
    * - a seed whose class is lowered below ``SEED_THRESHOLD`` by a later word
-     - no stub
+     - its window is read and counted in ``SEEDS_ISSUED``, and gives no stub
    * - two stubs with equal charge sums
      - lower phi, then lower eta, ranks first
    * - an event that does not fit in the stub queue
@@ -465,11 +466,16 @@ Power-up needs all three resets low together for at least 16 cycles of each cloc
      - events, the store, counters, link FIFOs
      - a transfer at the first edge with ``s_axi_aresetn`` high is accepted
 
-A reset sampled low at an edge holds its domain from that edge on: a transfer completing at
-that same edge completes before the reset, and a port's ready or valid output is low in every
-following cycle until the reset ends. In particular ``link_ready`` is low while either the link
+A reset sampled low at an edge holds its domain from that edge on. A transfer completing at
+that same edge completes before the reset, and a port's ready or valid output is low in the
+cycle that follows the edge and in every cycle after it until the reset ends. In particular ``link_ready`` is low while either the link
 domain or its FIFO's clearing is in reset, ``stub_valid`` is low while ``rst_n`` is low, and the
 AXI ready and valid outputs are low while ``s_axi_aresetn`` is low.
+
+A core reset also discards a word that an aligner has already taken from its FIFO, and the
+stub queue with the rest of an event whose words were being sent. Events closed in the last
+few hundred cycles before a core reset may or may not come out, so a test judges the events
+opened after it.
 
 A link reset clears the FIFOs in a four-phase handshake with the core side, so that no word
 from before the reset is read afterwards. A core reset leaves the FIFOs alone. Their words are
