@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# OpenROAD results repeat exactly only at a fixed thread count.
+THREADS ?= 8
+PARTITION := $(MAKE) -f flow/design.mk DESIGN=ncr_partition THREADS=$(THREADS)
+
+# KIT SETUP
+.PHONY: setup
+setup:
+	flow/remove_withdrawn_sram.sh
+
+# PARTITION
+.PHONY: partition-synth partition-floorplan partition-pdn partition-place partition-report partition-check partition-picture
+partition-synth: setup
+	$(PARTITION) synth
+
+partition-floorplan: setup
+	$(PARTITION) floorplan
+
+partition-pdn: setup
+	$(PARTITION) pdn
+
+partition-place: setup
+	$(PARTITION) place
+
+partition-report: setup
+	$(PARTITION) report
+
+partition-check: setup
+	$(PARTITION) check
+
+partition-picture: setup
+	$(PARTITION) picture
+
+.PHONY: partition-early
+partition-early: partition-place
+	signoff run signoff/ncr_partition.toml --early build/ncr_partition/place.odb --out build/signoff-early-part
+
+# CI
+.PHONY: ci-flow
+ci-flow:
+	flow/ci_flow.sh
+
+# EVERYTHING
+.PHONY: all
+all: setup partition-report partition-check partition-picture
+
+-include mk/*.mk

@@ -1,0 +1,41 @@
+# SYNTHESIS
+TOP_SYNTH_BLACKBOXES = rtl/ncr_partition.v
+# Units that the floorplan fences keep their boundaries, so that their cells keep the instance
+# names that the fences query.
+TOP_SYNTH_KEEP_MODULES = ncr_link_fifo ncr_crossbar ncr_sorter ncr_stub_queue ncr_axi_regs ncr_counters
+TOP_SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+TOP_SYNTH_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
+TOP_SYNTH_ABC_DRIVER = sg13g2_buf_4
+TOP_SYNTH_ABC_LOAD = 6
+
+# FLOORPLAN
+TOP_FLOORPLAN_MARGIN = 19.2
+TOP_FLOORPLAN_CORE_SPACE = 3.78
+TOP_FLOORPLAN_MIN_CHANNEL = 20
+TOP_FLOORPLAN_MAX_CHANNEL = 50
+TOP_FLOORPLAN_SPINE = 150
+TOP_FLOORPLAN_HALO = 10
+TOP_FLOORPLAN_PAIR_CHANNEL = 45
+TOP_FLOORPLAN_FENCE_DENSITY = 0.60
+TOP_FLOORPLAN_TRACK_PITCH_X = 0.48
+TOP_FLOORPLAN_TRACK_PITCH_Y = 0.42
+TOP_FLOORPLAN_SCAN_CHAINS = 4
+TOP_FLOORPLAN_STUB_SPREAD = 120
+TOP_FLOORPLAN_PIN_LAYER_H = Metal3
+TOP_FLOORPLAN_PIN_LAYER_V = Metal4
+TOP_FLOORPLAN_PIN_DISTANCE = 2
+TOP_FLOORPLAN_LEFT_PINS = scan_in* scan_en scan_mode clk rst_n evt_strobe evt_index* s_axi_aclk s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* scan_out*
+
+# POWER GRID
+TOP_PDN_RAIL_WIDTH = 0.44
+TOP_PDN_STRAP_WIDTH = 2.2
+TOP_PDN_JOIN = 5.0
+TOP_PDN_MACRO_STRAP_PITCH = 20
+TOP_PDN_MACRO_STRAP_WIDTH = 2.0
+
+# PLACEMENT
+TOP_PLACE_DENSITY = 0.60
+TOP_PLACE_SIGNAL_LAYERS = Metal2-Metal5
+TOP_PLACE_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+TOP_PLACE_EARLY_SRAM_CLOCK = 0.8
+TOP_PLACE_SETUP_MARGIN = 0.05
