@@ -36,6 +36,22 @@ partition-check: setup
 partition-picture: setup
 	$(PARTITION) picture
 
+.PHONY: partition-cts partition-route partition-gds partition-views partition-scan-sim
+partition-cts: setup
+	$(PARTITION) cts
+
+partition-route: setup
+	$(PARTITION) route
+
+partition-gds: setup
+	$(PARTITION) gds
+
+partition-views: setup
+	$(PARTITION) views
+
+partition-scan-sim: setup
+	$(PARTITION) scan-sim
+
 .PHONY: partition-early
 partition-early: partition-place
 	signoff run signoff/ncr_partition.toml --early build/ncr_partition/place.odb --out build/signoff-early-part

@@ -16,8 +16,10 @@ the two macros whose read data meets in the same capture registers.
 
 * In each pair the lower macro is mirrored (MX) and the upper one is upright (R0), so both pin
   edges face the channel between them.
-* The channel holds the bank-select logic and the 60 capture registers of its bank. The
-  timing-driven placer draws them there, and the floorplan check counts any that stray.
+* The channel holds the bank-select logic and the 60 capture registers of its bank. The flow
+  places each register and its bank-select gates by script under the macro pin that it
+  captures, and a soft placement blockage keeps all other logic out. The floorplan check counts
+  any register that strays.
 * The two pairs stand back to back. Their 7.56 um halos meet in the 15.12 um gap, so no row is
   left there.
 * Each macro sits on a row boundary, flush with the right edge of the core.
@@ -118,3 +120,26 @@ Signals route on Metal2 to Metal5. The tracks follow the cells' grid (0.48 um ac
 up) on Metal1 to Metal5. Placement times the design at the slow corner with the SRAM clock pins
 0.8 ns early, as the clock tree will build them, so the address stage (cycle 0) and the read
 stage (cycle 1) are judged against the planned clock.
+
+Nothing but Metal5 crosses a macro, and it runs horizontally, so a net from a channel to the
+other channel or to the rows above the column must leave through the channel's left end. After
+each repair the flow moves any cell in a channel with such a net to that end.
+
+Scan chains
+-----------
+
+The two chains are stitched after global placement. The flops are taken in horizontal bands of
+40 um from the top, left to right and back, and neighbours go to the two chains in turn, so both
+chains follow one path and differ in length by one flop at most. Both start next to the scan
+inputs at the left end of the pin edge. The floorplan check traces each chain from ``scan_in``
+to ``scan_out`` and holds the lengths to this balance.
+
+Clock tree
+----------
+
+The register tree has at most eight sinks on a leaf and a trunk buffer every 200 um. The four
+SRAM clock pins are kept off it and get a branch of their own, a buffer beside the clock pin and
+one at the end of each channel. The flow adds delay cells to that branch, or ahead of the
+register tree, until the branch leads the registers' mean arrival by 0.8 ns at the slow corner,
+within 80 ps.
+

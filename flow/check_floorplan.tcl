@@ -174,6 +174,109 @@ if {[llength $plain] || !$flops} {
     fail "[llength $plain] flip-flops are no scan flops"
 }
 
+# SCAN CHAINS
+# Each chain is traced from scan_in[k] to scan_out[k] through the buffers that repair may have
+# put on the way. Any other cell on a chain, a fork or a loop fails.
+proc reached_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm X]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+set chain_count [setting FLOORPLAN_SCAN_CHAINS]
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+if {$scan_ports != $chain_count} {
+    fail "FLOORPLAN_SCAN_CHAINS is $chain_count, but the partition has $scan_ports scan inputs"
+}
+set on_chain [dict create]
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set length 0
+    set last ""
+    while 1 {
+        set loads [reached_loads $net]
+        set next {}
+        set ends 0
+        foreach load $loads {
+            if {[string match *dbBTerm* $load]} {
+                if {[$load getName] eq "scan_out\[$k\]"} {
+                    set ends 1
+                } elseif {[string match scan_out* [$load getName]]} {
+                    fail "chain $k reaches [$load getName]"
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                lappend next [$load getInst]
+            }
+        }
+        if {$ends && ![llength $next]} break
+        if {[llength $next] != 1 || $ends} {
+            fail "chain $k forks or stops after $length flops, at [expr {$last eq "" ? "scan_in\[$k\]" : [$last getName]}]"
+            break
+        }
+        set last [lindex $next 0]
+        if {[dict exists $on_chain [$last getName]]} {
+            fail "[$last getName] lies on chain $k and on chain [dict get $on_chain [$last getName]]"
+            break
+        }
+        dict set on_chain [$last getName] $k
+        incr length
+        set net [[$last findITerm Q] getNet]
+    }
+    lappend lengths $length
+    puts "scan chain $k: $length flops"
+    if {$last ne "" && [string match [setting PLACE_SCAN_SYNC_FIRST] [$last getName]]} {
+        fail "chain $k ends on the synchronizer stage [$last getName]"
+    }
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "the chains are not balanced: $lengths flops"
+}
+
+# Every scan flop lies on one chain, and every scan enable, the clock gates' too, hangs on scan_en.
+set enabled [dict create]
+foreach load [reached_loads [[$block findBTerm scan_en] getNet]] {
+    if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SCE"} {
+        dict set enabled [[$load getInst] getName] 1
+    }
+}
+set off_chain 0
+set off_enable 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] eq "NULL"} continue
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+        incr off_chain
+    }
+    if {![dict exists $enabled [$inst getName]]} {
+        incr off_enable
+    }
+}
+if {$off_chain} {
+    fail "$off_chain scan flops lie on no chain"
+}
+if {$off_enable} {
+    fail "$off_enable scan enables are not driven from scan_en"
+}
+
 # PLACED UTILIZATION
 set used 0.0
 foreach inst [$block getInsts] {

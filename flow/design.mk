@@ -29,12 +29,21 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 export DESIGN OUT RTL_FILES CLOCK_PERIOD SDC_FUNC SDC_SHIFT PLATFORM_DIR
 export TECH_LEF CELL_LEF CELL_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW
-export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_%,$(.VARIABLES))
+export CELL_LIB_TYP CELL_LIB_FAST MACRO_LIBS_TYP MACRO_LIBS_FAST MACRO_GDS CELL_GDS RCX_RULES CELL_VERILOG
+export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% VIEWS_%,$(.VARIABLES))
 
 THREADS ?= 8
 export THREADS
@@ -50,8 +59,14 @@ hash_settings = $(shell printf '%s\n' $(foreach name,$(sort $(filter $(1)_%,$(.V
 synth_key = $(call hash_files,$(RTL_FILES) flow/synth.tcl $(SYNTH_ABC_SCRIPT) $(MACRO_LIBS_SLOW))-$(call hash_settings,SYNTH)
 floorplan_key = $(call hash_files,flow/floorplan.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,FLOORPLAN)
 pdn_key = $(call hash_files,flow/pdn.tcl flow/common.tcl)-$(call hash_settings,PDN)
-place_key = $(call hash_files,flow/place.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,PLACE)
+place_key = $(call hash_files,flow/place.tcl flow/scan_chains.tcl flow/channels.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,PLACE)
 report_key = $(call hash_files,flow/report_place.tcl flow/common.tcl $(SDC_FUNC))
+cts_key = $(call hash_files,flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,CTS)
+grt_key = $(call hash_files,flow/global_route.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
+route_key = $(call hash_files,flow/detail_route.tcl flow/corners.tcl flow/common.tcl)-$(call hash_settings,ROUTE)
+final_key = $(call hash_files,flow/final.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
+gds_key = $(call hash_files,flow/stream_gds.py)
+views_key = $(call hash_files,flow/views.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,VIEWS)
 
 define write_key
 	@mkdir -p $(@D)/logs
@@ -63,6 +78,12 @@ $(OUT)/floorplan.key: FORCE ; $(call write_key,$(floorplan_key))
 $(OUT)/pdn.key: FORCE ; $(call write_key,$(pdn_key))
 $(OUT)/place.key: FORCE ; $(call write_key,$(place_key))
 $(OUT)/report.key: FORCE ; $(call write_key,$(report_key))
+$(OUT)/cts.key: FORCE ; $(call write_key,$(cts_key))
+$(OUT)/grt.key: FORCE ; $(call write_key,$(grt_key))
+$(OUT)/route.key: FORCE ; $(call write_key,$(route_key))
+$(OUT)/final.key: FORCE ; $(call write_key,$(final_key))
+$(OUT)/gds.key: FORCE ; $(call write_key,$(gds_key))
+$(OUT)/views.key: FORCE ; $(call write_key,$(views_key))
 
 .PHONY: FORCE
 FORCE:
@@ -83,18 +104,72 @@ $(OUT)/place.odb: $(OUT)/place.key $(OUT)/pdn.odb
 $(OUT)/reports/place_timing.rpt: $(OUT)/report.key $(OUT)/place.odb
 	$(OPENROAD) -log $(OUT)/logs/report_place.log flow/report_place.tcl
 
-# The placement picture in runs/ is made here from the placed DEF.
-runs/$(DESIGN)_place.png: $(OUT)/reports/place_timing.rpt flow/place_picture.py
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" klayout -zz -r flow/place_picture.py \
-	    -rd definition=$(OUT)/place.def -rd picture=$@
+$(OUT)/cts.odb: $(OUT)/cts.key $(OUT)/place.odb
+	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
 
-.PHONY: synth floorplan pdn place report check picture
+$(OUT)/grt.odb: $(OUT)/grt.key $(OUT)/cts.odb
+	$(OPENROAD) -log $(OUT)/logs/grt.log flow/global_route.tcl
+
+$(OUT)/route.odb: $(OUT)/route.key $(OUT)/grt.odb
+	$(OPENROAD) -log $(OUT)/logs/route.log flow/detail_route.tcl
+
+$(OUT)/final.odb: $(OUT)/final.key $(OUT)/route.odb
+	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
+
+$(OUT)/final.gds: $(OUT)/gds.key $(OUT)/final.odb
+	klayout -zz -r flow/stream_gds.py -rd definition=$(abspath $(OUT)/final.def) -rd gds=$(abspath $@) \
+	    -rd top=$(DESIGN) -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    2>&1 | tee $(OUT)/logs/gds.log
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner.
+VIEW_CORNERS := slow typ fast
+VIEWS := $(OUT)/views
+$(VIEWS)/$(DESIGN)_%.lib: $(OUT)/views.key $(OUT)/final.odb
+	VIEWS_CORNER=$* $(OPENROAD) -log $(OUT)/logs/views_$*.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+
+$(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(OUT)/final.odb
+	cp $(OUT)/final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(OUT)/final.odb
+	cp $(OUT)/final.spef $@
+
+$(VIEWS)/%.sdc: $(SDC_FUNC) $(SDC_SHIFT)
+	cp constraints/$(DESIGN)/$*.sdc $@
+
+# The pictures in runs/ are made here from the placed and the final DEF.
+runs/$(DESIGN)_place.png: $(OUT)/reports/place_timing.rpt flow/layout_picture.py
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" klayout -zz -r flow/layout_picture.py \
+	    -rd definition=$(OUT)/place.def -rd picture=$@ -rd wires=0
+
+runs/$(DESIGN)_route.png: $(OUT)/final.odb flow/layout_picture.py
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" klayout -zz -r flow/layout_picture.py \
+	    -rd definition=$(OUT)/final.def -rd picture=$@ -rd wires=1
+
+.PHONY: synth floorplan pdn place report check picture cts grt route final gds views scan-sim
 synth: $(OUT)/synth.v
+cts: $(OUT)/cts.odb
+grt: $(OUT)/grt.odb
+route: $(OUT)/route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
+    $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+# The shift simulation judges the final netlist, so it always runs.
+scan-sim: $(OUT)/final.odb
+	flow/scan_shift_sim $(OUT)/final.v --top $(DESIGN) --work $(OUT)/scan_sim
 floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb
 place: $(OUT)/place.odb
 report: $(OUT)/reports/place_timing.rpt
-picture: runs/$(DESIGN)_place.png
+picture: runs/$(DESIGN)_place.png runs/$(DESIGN)_route.png
 
 # The check is cheap and judges the settings file as given, so it always runs.
 check: $(OUT)/place.odb

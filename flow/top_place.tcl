@@ -27,6 +27,7 @@ set_clock_latency -$::env(TOP_PLACE_EARLY_SRAM_CLOCK) $sram_clocks
 # The floorplan's fence regions stay empty here, because the global placer counts the notch as
 # fixed area inside every region (GPL-0302, a negative target density) and then diverges.
 global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven
+write_db $out/global.odb
 
 # FENCES
 # Each fenced unit is mapped into its strip, keeping the relative order that the placer gave it,

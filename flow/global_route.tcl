@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_built_tree cts
+set block [ord::get_db_block]
+
+# ROUTING LAYERS
+# The tracks follow the cells' grid since the floorplan. Metal2 and Metal3 are held back for pin
+# access, which took detailed routing at this size to under half the time of a flat adjustment.
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Setup reads worse on global-route wires than it will once extracted, so only misses are
+# repaired here, and the routes of the cells that moved are redone.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+check_antennas
+
+# FILL
+# Plain fill cells only, because the kit's decap cells break Metal1 spacing (M1.b).
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# REPORT
+set summary [open $reports/grt_summary.rpt w]
+puts $summary [format "wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+puts [exec cat $reports/grt_summary.rpt]
+report_checks -path_delay max -group_path_count 3 -digits 3 > $reports/grt_timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $reports/grt_timing.rpt
+
+write_db $out/grt.odb
