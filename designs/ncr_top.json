@@ -21,6 +21,7 @@
     "rtl/ncr_axi_regs.v",
     "rtl/ncr_register_slice.v",
     "rtl/ncr_sorted_list.v",
+    "rtl/ncr_merge_bank.v",
     "rtl/ncr_top.v"
   ],
   "inc": [],

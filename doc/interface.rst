@@ -9,7 +9,9 @@ partition ``ncr_partition``. A testbench and the reference model are written fro
 
 All resets are synchronous and active low. Every input is registered at its pin before it is
 used, and a rule below that names "the edge at which a port is sampled" means that first
-register's clock edge.
+register's clock edge. The ready inputs (``stub_ready``, ``s_axi_bready``, ``s_axi_rready``) are
+the exception, since a valid output must drop at the edge of its transfer. Each of them reaches
+only its own output stage, through one gate.
 
 Clocks
 ------
@@ -206,10 +208,16 @@ event *n*:
 from 2 to 1 closes two events at the next strobe, and raising it closes none at the next
 strobe. At most two events are open once a strobe has been handled.
 
-A strobe that comes less than 45 ``clk`` cycles after the last accepted one is ignored and
-counted in ``STROBES_IGNORED``. The first strobe after a core reset is always accepted. The
-45-cycle event slot therefore bounds the events in flight (open, or closed with windows still
-to be read) to eight.
+A strobe is ignored and counted in ``STROBES_IGNORED`` when
+
+* it comes less than 45 ``clk`` cycles after the last accepted one,
+* its index is one of the eight most recently opened (newest - 7 to newest, modulo 128), since
+  an event of that index may still be in flight, or
+* close tokens of earlier strobes are still waiting because an aligner has had no room for
+  them for several slots.
+
+The first strobe after a core reset is always accepted. These rules bound the events in flight
+(open, or closed with windows still to be read) to eight.
 
 Closing is driven by the strobe alone. A silent link, or a link in reset, never delays a close.
 
@@ -428,13 +436,15 @@ are cleared only by ``rst_n`` and stop at 0xFFFFFFFF.
      - 0
      - accepted strobes whose index was not the newest + 1
 
-Writes take the byte lanes whose ``s_axi_wstrb`` bit is set. A read of an unmapped address
-returns zero with SLVERR.
+Writes take the byte lanes whose ``s_axi_wstrb`` bit is set. Address bits 1:0 are ignored. A
+read of an unmapped address returns zero with SLVERR.
 
-The slave accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, raising
-``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It raises ``s_axi_bvalid`` in the
-next cycle and holds it until ``s_axi_bready``, and accepts no write meanwhile. It accepts a
-read when no read data waits, and returns it with ``s_axi_rvalid`` in the next cycle. A new
+The slave samples its request inputs at the pins. It accepts a write once it has sampled
+``s_axi_awvalid`` and ``s_axi_wvalid`` both high, raising ``s_axi_awready`` and ``s_axi_wready``
+together for one cycle, one edge after that sample. It raises ``s_axi_bvalid`` in the next cycle
+and holds it until ``s_axi_bready``, and accepts no write meanwhile. Reads are accepted the same
+way when no read data waits, and the data comes with ``s_axi_rvalid`` in the next cycle. The
+master holds a request until it is accepted, as AXI requires. A new
 configuration value is used by the core from the ``clk`` edge that coincides with the
 ``s_axi_aclk`` edge after the write transfer.
 
@@ -464,7 +474,8 @@ Power-up needs all three resets low together for at least 16 cycles of each cloc
    * - ``s_axi_aresetn``
      - configuration (to its reset values), the AXI transaction under way
      - events, the store, counters, link FIFOs
-     - a transfer at the first edge with ``s_axi_aresetn`` high is accepted
+     - a request raised in the first cycle with ``s_axi_aresetn`` high is sampled at the next
+       edge and accepted one edge later
 
 A reset sampled low at an edge holds its domain from that edge on. A transfer completing at
 that same edge completes before the reset, and a port's ready or valid output is low in the
@@ -577,7 +588,12 @@ A close token for event *e* follows every cluster of *e*. The partition reads th
 close tokens, including events with no seed. ``stub_valid`` and ``stub_done`` are never high
 together, and the stub output has no ready. A window read issues in the cycle in which
 ``stat_seed_issue`` is high, and its stub, if any, is valid six cycles later when nothing
-competes. ``in_ready`` is low while the partition is in reset and while its write queue is full.
+competes. ``in_ready`` is low while the partition is in reset, while its write queue is full, and while a
+second close token waits behind one that is still held for its event's writes.
 
-The partition expects at most eight events in flight, and no cluster of an event after that
-event's close token. The top guarantees both.
+The partition expects at most eight events in flight, each with its own index, and no cluster
+of an event after that event's close token. The top guarantees all three. The indices in flight
+need not be consecutive, since an index jump can leave gaps.
+
+A seed refused by a full queue is counted each time it is refused, and is queued if its cell is
+written again once there is room.

@@ -296,6 +296,35 @@ class PartitionCase:
             self.expected.append(entry(P_STUB, data=value))
         return stubs
 
+    def open_together(self, events):
+        """Several events open at once: their clusters interleaved, then their closes in order."""
+        queues = [list(writes) for _, writes in events]
+        for number, (event, _) in enumerate(events):
+            assert queues[number], "every event needs a cluster to open it"
+        first = [True] * len(events)
+        while any(queues):
+            for number, (event, _) in enumerate(events):
+                if queues[number]:
+                    eta, column, charge_class = queues[number].pop(0)
+                    data = event | eta << 7 | column << 12 | charge_class << 16
+                    self.stimulus.append(entry(P_CLUSTER, a=int(first[number]), data=data))
+                    first[number] = False
+        seeds = 0
+        for event, writes in events:
+            self.stimulus.append(entry(P_CLOSE, data=event))
+            seeds += len(find_seeds(writes, self.seed_threshold, self.dead, owned=range(1, 9)))
+        assert seeds <= SEED_QUEUE_DEPTH
+        for event, writes in events:
+            stubs, reads, seed_drops, dead_drops = partition_event(
+                self.partition, writes, self.seed_threshold, self.stub_threshold, self.dead)
+            for total, low, high in zip(self.totals, (reads[0], seed_drops, dead_drops),
+                                        (reads[1], seed_drops, dead_drops)):
+                total[0] += low
+                total[1] += high
+            self.expected.append(entry(P_EVENT, b=len(stubs), data=event))
+            for value in sorted(stub.partition_data() for stub in stubs):
+                self.expected.append(entry(P_STUB, data=value))
+
     def idle(self, cycles=20):
         self.stimulus.append(entry(P_IDLE, b=cycles))
 
@@ -428,6 +457,13 @@ def partition_cases():
         case.event(event, [(eta, column, rng.randint(1, 3)) for eta, column in cells], overflow=True)
         case.idle()
         case.event(event + 10, [(eta, column, rng.randint(1, 3)) for eta, column in spaced_cells(rng, 5, range(ROWS), range(1, 9), 3)])
+    # Three events open at once with 18 seeds each, as at CLOSE_DELAY 2, fit the queue
+    case.idle()
+    open_events = []
+    for event in (40, 41, 42):
+        cells = rng.sample(owned, 18)
+        open_events.append((event, [(eta, column, rng.randint(1, 3)) for eta, column in cells]))
+    case.open_together(open_events)
     case.idle()
     case.write()
 

@@ -1,0 +1,110 @@
+// Judges the words of one link against the open events and merges in the close tokens.
+module ncr_aligner (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  input  wire        word_valid,
+  input  wire [18:0] word,          // {class, phi, eta, event}
+  output wire        word_ready,
+
+  input  wire        any_open,
+  input  wire [6:0]  oldest,
+  input  wire [6:0]  newest,
+  input  wire        close_valid,
+  input  wire [6:0]  close_event,
+  output wire        close_space,
+
+  output wire        head_valid,
+  output wire [22:0] head,          // {owner, boundary, close, class, phi, eta, event}
+  input  wire        head_pop,
+
+  output reg         late_drop,
+  output reg         early_drop,
+  input  wire        scan_en
+);
+
+  // JUDGEMENT
+
+  wire [6:0] word_event = word[6:0];
+  wire [6:0] open_span = newest - oldest;
+  wire [6:0] behind = newest - word_event;
+  wire [6:0] ahead = word_event - newest;
+
+  wire is_open = any_open & (behind <= open_span);
+  wire is_next = ~any_open | (ahead == 7'd1);
+  wire is_early = any_open & ~ahead[6] & (ahead[5:1] != 5'd0);
+  wire is_late = ~is_open & ~is_next & ~is_early;
+
+  // A close token takes the queue input for its cycle, so the word is judged a cycle later.
+  wire judge = rst_n & word_valid & ~close_valid;
+
+  reg  [1:0] count;
+  wire pass = judge & is_open & (count != 2'd3);
+  wire drop_late = judge & is_late;
+  wire drop_early = judge & is_early;
+
+  assign word_ready = pass | drop_late | drop_early;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      late_drop <= 1'b0;
+      early_drop <= 1'b0;
+    end else begin
+      late_drop <= drop_late;
+      early_drop <= drop_early;
+    end
+  end
+
+  // CROSSBAR REQUEST
+
+  // Decoded here, ahead of the crossbar's input register, to shorten its grant path.
+  wire [1:0] primary = word[16:15];
+  wire       low_edge = (word[14:12] == 3'd0) & (primary != 2'd0);
+  wire       high_edge = (word[14:12] == 3'd7) & (primary != 2'd3);
+  wire [1:0] owner = low_edge ? primary - 2'd1 : primary;
+
+  // OUTPUT QUEUE
+
+  // Event control issues a close only while two entries are free, one for a word passed
+  // meanwhile and one for the token.
+  wire        push = close_valid | pass;
+  wire [22:0] push_entry = close_valid ? {4'b0001, 12'd0, close_event} : {owner, low_edge | high_edge, 1'b0, word};
+  wire [1:0]  landing = count - {1'b0, head_pop};
+  wire [91:0] entries;
+
+  assign head_valid = (count != 2'd0);
+  assign head = entries[22:0];
+  assign close_space = (count <= 2'd1);
+  assign entries[91:69] = 23'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else begin
+      count <= count + {1'b0, push} - {1'b0, head_pop};
+    end
+  end
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 3; slot = slot + 1) begin : g_slot
+      wire       slot_clk;
+      wire       landing_here = push & (landing == slot);
+      reg [22:0] entry;
+
+      ncr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (landing_here | head_pop),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        entry <= landing_here ? push_entry : entries[23*slot+23 +: 23];
+      end
+
+      assign entries[23*slot +: 23] = entry;
+    end
+  endgenerate
+
+endmodule

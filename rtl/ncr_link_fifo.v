@@ -1,0 +1,199 @@
+// Eight-word clock-crossing FIFO of one pixel link, cleared by the link reset alone.
+module ncr_link_fifo (
+  input  wire        link_clk,
+  input  wire        link_reset_n,   // link reset after its pin register
+  input  wire [18:0] link_data,
+  input  wire        link_valid,
+  output wire        link_ready,
+  input  wire        scan_en,
+
+  input  wire        clk,
+  output wire        read_valid,
+  output wire [18:0] read_data,
+  input  wire        read_ready,
+  output reg         read_urgent     // six or more words held
+);
+
+  // LINK SIDE PIN REGISTERS
+
+  reg [18:0] data_sampled;
+  reg        valid_sampled;
+  reg        ready_sampled;   // link_ready as it stood at the sampling edge
+  reg        ready_register;
+
+  assign link_ready = ready_register & link_reset_n;
+
+  always @(posedge link_clk) begin
+    data_sampled <= link_data;
+    valid_sampled <= link_valid;
+    ready_sampled <= link_ready;
+  end
+
+  // CLEAR HANDSHAKE, LINK SIDE
+
+  reg  clear_request;
+  reg  clear_release;   // request dropped, waiting for the acknowledge to fall
+  reg  clear_restart;   // a reset arrived while releasing
+  wire clear_ack;
+  wire clear_ack_seen;
+  reg  next_request;
+  reg  next_release;
+  reg  next_restart;
+
+  ncr_sync u_ack_sync (
+    .clk      (link_clk),
+    .data_in  (clear_ack),
+    .data_out (clear_ack_seen)
+  );
+
+  // Written as an if chain so that an unknown state after power-up falls into the last branch
+  // and the reset alone defines it.
+  always @(*) begin
+    next_request = 1'b0;
+    next_release = 1'b0;
+    next_restart = 1'b0;
+    if (clear_request) begin
+      next_request = ~(link_reset_n & clear_ack_seen);
+      next_release = link_reset_n & clear_ack_seen;
+    end else if (clear_release) begin
+      next_release = clear_ack_seen;
+      next_restart = clear_ack_seen & (clear_restart | ~link_reset_n);
+      next_request = ~clear_ack_seen & (clear_restart | ~link_reset_n);
+    end else begin
+      next_request = ~link_reset_n;
+    end
+  end
+
+  always @(posedge link_clk) begin
+    clear_request <= next_request;
+    clear_release <= next_release;
+    clear_restart <= next_restart;
+  end
+
+  wire link_open = ~clear_request & ~clear_release & link_reset_n;
+  wire next_open = ~next_request & ~next_release;
+
+  // WRITE POINTER
+
+  reg  [3:0] write_count;
+  reg  [3:0] write_gray;
+  wire [3:0] write_count_next = write_count + 4'd1;
+  wire       write_enable = valid_sampled & ready_sampled & link_open;
+
+  always @(posedge link_clk) begin
+    if (clear_request) begin
+      write_count <= 4'd0;
+      write_gray <= 4'd0;
+    end else if (write_enable) begin
+      write_count <= write_count_next;
+      write_gray <= write_count_next ^ {1'b0, write_count_next[3:1]};
+    end
+  end
+
+  // STORAGE
+
+  wire [151:0] storage;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+      wire       entry_clk;
+      reg [18:0] entry_word;
+
+      ncr_clock_gate u_gate (
+        .clk         (link_clk),
+        .enable      (write_enable & (write_count[2:0] == entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_word <= data_sampled;
+      end
+
+      assign storage[19*entry +: 19] = entry_word;
+    end
+  endgenerate
+
+  // POINTER CROSSINGS
+
+  reg  [3:0] read_count;
+  reg  [3:0] read_gray;
+  wire [3:0] read_gray_seen;
+  wire [3:0] write_gray_seen;
+  wire       clear_seen;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_pointer_sync
+      ncr_sync u_read_sync (
+        .clk      (link_clk),
+        .data_in  (read_gray[bit_index]),
+        .data_out (read_gray_seen[bit_index])
+      );
+
+      ncr_sync u_write_sync (
+        .clk      (clk),
+        .data_in  (write_gray[bit_index]),
+        .data_out (write_gray_seen[bit_index])
+      );
+    end
+  endgenerate
+
+  ncr_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (clear_request),
+    .data_out (clear_seen)
+  );
+
+  // The core side answers with the synchronized request itself, so it keeps no state that
+  // a core reset could disturb.
+  assign clear_ack = clear_seen;
+
+  // LINK READY
+
+  wire [3:0] read_count_seen;
+
+  assign read_count_seen[3] = read_gray_seen[3];
+  assign read_count_seen[2] = read_count_seen[3] ^ read_gray_seen[2];
+  assign read_count_seen[1] = read_count_seen[2] ^ read_gray_seen[1];
+  assign read_count_seen[0] = read_count_seen[1] ^ read_gray_seen[0];
+
+  // A word may be sampled at this edge while ready is high, so it is counted before it lands.
+  wire [3:0] held_words = write_count + {3'd0, write_enable} + {3'd0, link_ready} - read_count_seen;
+
+  always @(posedge link_clk) begin
+    ready_register <= next_open & (held_words < 4'd8);
+  end
+
+  // READ SIDE
+
+  // The head word is read straight from its entry, which the pointer crossing shows to be
+  // stable by the time it is valid.
+  wire [3:0] read_count_next = read_count + 4'd1;
+  wire [3:0] write_count_seen;
+  wire [3:0] words_seen = write_count_seen - read_count;
+
+  assign write_count_seen[3] = write_gray_seen[3];
+  assign write_count_seen[2] = write_count_seen[3] ^ write_gray_seen[2];
+  assign write_count_seen[1] = write_count_seen[2] ^ write_gray_seen[1];
+  assign write_count_seen[0] = write_count_seen[1] ^ write_gray_seen[0];
+
+  assign read_valid = ~clear_seen & (read_gray != write_gray_seen);
+  assign read_data = storage[19*read_count[2:0] +: 19];
+
+  always @(posedge clk) begin
+    read_urgent <= ~clear_seen & (words_seen >= 4'd6);
+  end
+
+  always @(posedge clk) begin
+    if (clear_seen) begin
+      read_count <= 4'd0;
+      read_gray <= 4'd0;
+    end else if (read_valid && read_ready) begin
+      read_count <= read_count_next;
+      read_gray <= read_count_next ^ {1'b0, read_count_next[3:1]};
+    end
+  end
+
+endmodule
