@@ -2,7 +2,6 @@
   "top": "ncr_top",
   "files": [
     "rtl/ncr_sram_512x64.v",
-    "rtl/ncr_clock_gate.v",
     "rtl/ncr_sync.v",
     "rtl/ncr_write_queue.v",
     "rtl/ncr_seed_queue.v",

@@ -211,8 +211,8 @@ strobe. At most two events are open once a strobe has been handled.
 A strobe is ignored and counted in ``STROBES_IGNORED`` when
 
 * it comes less than 45 ``clk`` cycles after the last accepted one,
-* its index is one of the eight most recently opened (newest - 7 to newest, modulo 128), since
-  an event of that index may still be in flight, or
+* its index is one of the last eight indices accepted since the last core reset, since an event
+  of that index may still be in flight, or
 * close tokens of earlier strobes are still waiting because an aligner has had no room for
   them for several slots.
 
@@ -490,8 +490,9 @@ opened after it.
 
 A link reset clears the FIFOs in a four-phase handshake with the core side, so that no word
 from before the reset is read afterwards. A core reset leaves the FIFOs alone. Their words are
-judged after the reset, against the events open then: with none open they wait for the first
-strobe, and a word of an event that the first strobe does not open is late or early. After an
+judged after the reset, against the events open then. With none open they wait for the first
+strobe, and are then judged as in normal operation: stored, held for the next event, or dropped
+as late or early. After an
 AXI reset ``CLOSE_DELAY`` is 1 at the next strobe.
 
 Partition ports

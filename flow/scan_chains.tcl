@@ -97,6 +97,16 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $buffer setPlacementStatus PLACED
 }
 
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the gates' test enable low. It joins scan_en here, so that every gated register
+# shifts with its chain.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    $test_enable disconnect
+    $test_enable connect $enable_net
+}
+
 # REPORT
 set handle [open $::env(OUT)/reports/scan_chains.rpt w]
 for {set k 0} {$k < $chain_count} {incr k} {

@@ -39,6 +39,11 @@ synth -flatten -top $top -run coarse:fine
 synth -top $top -run fine:
 opt -purge
 
+# CLOCK GATES
+# Registers that share an enable of eight or more get one gate. The test enable is
+# tied low here and joined to scan_en when the chains are stitched.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+
 # Registers keep their RTL names, which the equivalence proofs match on.
 splitnets
 yosys rename -wire t:*DFF*

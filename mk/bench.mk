@@ -2,7 +2,6 @@ BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CELL_MODELS = $(BENCH_DIR)/clock_gate_cell.v
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
                   -DFUNCTIONAL --x-initial unique --x-assign unique -Irtl -j $(BENCH_THREADS)
 
@@ -16,20 +15,13 @@ TOP_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') f
 cases:
 	python3 model/ncr_model.py gen
 
-# Only the clock gate cell and its latch primitive are taken from the kit's models
-CELL_FOLDER = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-$(CELL_MODELS): $(CELL_FOLDER)/sg13g2_stdcell.v $(CELL_FOLDER)/sg13g2_udp.v
-	mkdir -p $(BENCH_DIR)
-	awk '/^primitive ihp_latch[ (]/,/^endprimitive/' $(CELL_FOLDER)/sg13g2_udp.v > $@
-	awk '/^module sg13g2_slgcp_1/,/^endmodule/' $(CELL_FOLDER)/sg13g2_stdcell.v >> $@
-
-$(BENCH_DIR)/partition/bench: $(PARTITION_RTL) tb/ncr_partition_tb.sv $(CELL_MODELS)
+$(BENCH_DIR)/partition/bench: $(PARTITION_RTL) tb/ncr_partition_tb.sv
 	verilator $(VERILATOR_FLAGS) --top-module ncr_partition_tb --Mdir $(BENCH_DIR)/partition -o bench \
-	    $(SRAM_MODELS) $(CELL_MODELS) $(PARTITION_RTL) tb/ncr_partition_tb.sv
+	    $(SRAM_MODELS) $(PARTITION_RTL) tb/ncr_partition_tb.sv
 
-$(BENCH_DIR)/top/bench: $(TOP_RTL) tb/ncr_top_tb.sv $(CELL_MODELS)
+$(BENCH_DIR)/top/bench: $(TOP_RTL) tb/ncr_top_tb.sv
 	verilator $(VERILATOR_FLAGS) --top-module ncr_top_tb --Mdir $(BENCH_DIR)/top -o bench \
-	    $(SRAM_MODELS) $(CELL_MODELS) $(TOP_RTL) tb/ncr_top_tb.sv
+	    $(SRAM_MODELS) $(TOP_RTL) tb/ncr_top_tb.sv
 
 # Each run's log lands beside the bench, named after its plusargs
 bench-partition: $(BENCH_DIR)/partition/bench

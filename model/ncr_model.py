@@ -648,6 +648,7 @@ class TopCase:
         open_events = []
         newest = None
         last_accepted = None
+        history = []
         blocked = {link: [] for link in range(12)}
         self.deadlines = {}
         self.reset_slot = -1
@@ -687,8 +688,11 @@ class TopCase:
                 index = slot.index
                 if last_accepted is not None and cycle - last_accepted < SLOT_CYCLES:
                     counters["strobes_ignored"] += 1
+                elif index in history:
+                    counters["strobes_ignored"] += 1
                 else:
                     last_accepted = cycle
+                    history = (history + [index])[-8:]
                     opened = Instance(index)
                     if open_events and index == (newest + 1) % EVENTS:
                         closing = [instance for instance in open_events
@@ -743,6 +747,7 @@ class TopCase:
                 open_events = []
                 newest = None
                 last_accepted = None
+                history = []
                 for name in counters:
                     counters[name] = 0
                 self.reset_slot = number
@@ -1157,7 +1162,12 @@ def top_cases():
     slot = case.slot(12, 46)
     slot = case.slot(13, 45)
     slot = case.slot(50, 45)
-    slot = case.slot(51, 200, strobe=True)
+    slot = case.slot(51, 45)
+    # Indices among the last eight accepted are refused, also after a jump
+    slot = case.slot(11, 45)
+    slot = case.slot(90, 45)
+    slot = case.slot(10, 45)
+    slot = case.slot(91, 200, strobe=True)
     case.read(ID, ID_VALUE)
     case.write()
 

@@ -19,8 +19,7 @@ module ncr_aligner (
   input  wire        head_pop,
 
   output reg         late_drop,
-  output reg         early_drop,
-  input  wire        scan_en
+  output reg         early_drop
 );
 
   // JUDGEMENT
@@ -88,19 +87,13 @@ module ncr_aligner (
   genvar slot;
   generate
     for (slot = 0; slot < 3; slot = slot + 1) begin : g_slot
-      wire       slot_clk;
       wire       landing_here = push & (landing == slot);
       reg [22:0] entry;
 
-      ncr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (landing_here | head_pop),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always @(posedge slot_clk) begin
-        entry <= landing_here ? push_entry : entries[23*slot+23 +: 23];
+      always @(posedge clk) begin
+        if (landing_here | head_pop) begin
+          entry <= landing_here ? push_entry : entries[23*slot+23 +: 23];
+        end
       end
 
       assign entries[23*slot +: 23] = entry;

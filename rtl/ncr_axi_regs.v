@@ -19,7 +19,6 @@ module ncr_axi_regs (
   output reg  [1:0]    s_axi_rresp,
   output wire          s_axi_rvalid,
   input  wire          s_axi_rready,
-  input  wire          scan_en,
 
   input  wire [319:0]  counts,
   output reg  [1:0]    close_delay,
@@ -42,8 +41,8 @@ module ncr_axi_regs (
   reg [9:0]  read_word;
   reg        read_address_valid;
 
-  // Write data reads as zero while the reset pin is low, so the dead-mask rows, whose clock gates
-  // open in reset, clear without a reset term on every bit.
+  // Write data reads as zero while the reset pin is low, so the dead-mask rows, which are enabled
+  // in reset, clear without a reset term on every bit.
   always @(posedge s_axi_aclk) begin
     reset_n <= s_axi_aresetn;
     write_word <= s_axi_awaddr[11:2];
@@ -135,24 +134,18 @@ module ncr_axi_regs (
 
   // DEAD MASK
 
-  // one clock gate per row and byte lane
+  // one enable per row and byte lane
   genvar row;
   genvar lane;
   generate
     for (row = 0; row < 32; row = row + 1) begin : g_row
       for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-        wire      lane_clk;
         reg [7:0] lane_bits;
 
-        ncr_clock_gate u_gate (
-          .clk         (s_axi_aclk),
-          .enable      (~reset_n | (write_commit & write_dead & (write_word[4:0] == row) & write_strobe[lane])),
-          .test_enable (scan_en),
-          .gated_clk   (lane_clk)
-        );
-
-        always @(posedge lane_clk) begin
-          lane_bits <= write_data[8*lane +: 8];
+        always @(posedge s_axi_aclk) begin
+          if (~reset_n | (write_commit & write_dead & (write_word[4:0] == row) & write_strobe[lane])) begin
+            lane_bits <= write_data[8*lane +: 8];
+          end
         end
 
         assign dead_mask[32*row + 8*lane +: 8] = lane_bits;

@@ -59,16 +59,40 @@ module ncr_event_control (
   // counted as ignored.
   wire       room = (queue_count <= 4'd6);
 
-  // An index among the eight newest may still have words, seeds or stubs in flight, so a strobe
-  // that names it again is refused.
-  wire [6:0] behind = newest - n;
-  wire       recent = any_open & (behind < 7'd8);
+  // An index among the last eight accepted may still have words, seeds or stubs in flight, so a
+  // strobe that names it again is refused. After an index jump these need not be consecutive.
+  reg  [55:0] history;
+  reg  [7:0]  history_valid;
+  wire [7:0]  history_match;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_history
+      assign history_match[entry] = history_valid[entry] & (history[7*entry +: 7] == n);
+    end
+  endgenerate
+
+  wire       recent = |history_match;
   wire       accept = strobe_sampled & slot_over & room & ~recent;
   wire       follows = any_open & (ahead == 7'd1);
   wire       jumps = any_open & ~follows;
   wire       delay_reached = (from_oldest >= delay);
   wire [1:0] follow_closes = from_oldest[1:0] - delay_sampled + 2'd1;
   wire [1:0] jump_closes = newest[1:0] - oldest[1:0] + 2'd1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid <= 8'd0;
+    end else if (accept) begin
+      history_valid <= {history_valid[6:0], 1'b1};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept) begin
+      history <= {history[48:0], n};
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -5,7 +5,6 @@ module ncr_link_fifo (
   input  wire [18:0] link_data,
   input  wire        link_valid,
   output wire        link_ready,
-  input  wire        scan_en,
 
   input  wire        clk,
   output wire        read_valid,
@@ -97,18 +96,12 @@ module ncr_link_fifo (
   genvar entry;
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
-      wire       entry_clk;
       reg [18:0] entry_word;
 
-      ncr_clock_gate u_gate (
-        .clk         (link_clk),
-        .enable      (write_enable & (write_count[2:0] == entry)),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        entry_word <= data_sampled;
+      always @(posedge link_clk) begin
+        if (write_enable & (write_count[2:0] == entry)) begin
+          entry_word <= data_sampled;
+        end
       end
 
       assign storage[19*entry +: 19] = entry_word;

@@ -1,7 +1,6 @@
 // Finished stub list of one partition, read out largest first during the merge.
 module ncr_merge_bank (
   input  wire         clk,
-  input  wire         scan_en,
   input  wire         clear,
   input  wire         load,
   input  wire [415:0] load_entries,
@@ -11,7 +10,6 @@ module ncr_merge_bank (
   output reg  [4:0]   count
 );
 
-  wire        bank_clk;
   reg [415:0] entries;
 
   assign head_stub = entries[25:0];
@@ -26,15 +24,10 @@ module ncr_merge_bank (
     end
   end
 
-  ncr_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load | pop),
-    .test_enable (scan_en),
-    .gated_clk   (bank_clk)
-  );
-
-  always @(posedge bank_clk) begin
-    entries <= load ? load_entries : {26'd0, entries[415:26]};
+  always @(posedge clk) begin
+    if (load | pop) begin
+      entries <= load ? load_entries : {26'd0, entries[415:26]};
+    end
   end
 
 endmodule

@@ -98,7 +98,6 @@ module ncr_partition #(
   ) u_seed_queue (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .seed_valid   (seed_valid),
     .seed_event   (seed_event),
     .seed_eta     (seed_eta),

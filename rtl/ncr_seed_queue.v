@@ -4,7 +4,6 @@ module ncr_seed_queue #(
 ) (
   input  wire       clk,
   input  wire       rst_n,
-  input  wire       scan_en,
 
   input  wire       seed_valid,
   input  wire [6:0] seed_event,
@@ -101,17 +100,11 @@ module ncr_seed_queue #(
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : gen_entry
       reg  [15:0] seed;
-      wire        entry_clock;
 
-      ncr_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (entry_allocate[i]),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clock)
-      );
-
-      always @(posedge entry_clock) begin
-        seed <= admit;
+      always @(posedge clk) begin
+        if (entry_allocate[i]) begin
+          seed <= admit;
+        end
       end
 
       assign entry_seed[16*i +: 16] = seed;
@@ -182,10 +175,18 @@ module ncr_seed_queue #(
     end
   end
 
-  always @(posedge clk) begin
-    if (closed_push) begin
-      closed_event[7*closed_write +: 7] <= close_event;
+  genvar closed_slot;
+  generate
+    for (closed_slot = 0; closed_slot < CLOSED_DEPTH; closed_slot = closed_slot + 1) begin : g_closed
+      always @(posedge clk) begin
+        if (closed_push && closed_write == closed_slot) begin
+          closed_event[7*closed_slot +: 7] <= close_event;
+        end
+      end
     end
+  endgenerate
+
+  always @(posedge clk) begin
     closed_head <= head_next;
   end
 

@@ -1,7 +1,6 @@
 // Insertion list that keeps the sixteen largest stubs of one partition's current event.
 module ncr_sorted_list (
   input  wire         clk,
-  input  wire         scan_en,
   input  wire         clear,
   input  wire         insert,
   input  wire [25:0]  insert_stub,   // {class, phi_offset, eta_offset, charge_sum, phi, eta}
@@ -48,21 +47,15 @@ module ncr_sorted_list (
 
   // ENTRIES
 
-  // one clock gate per entry
+  // one enable per entry
   generate
     for (slot = 0; slot < 16; slot = slot + 1) begin : g_entry
-      wire       entry_clk;
       reg [25:0] stub;
 
-      ncr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (insert & ~stays[slot] & reached[slot]),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        stub <= stays_before[slot] ? insert_stub : above[26*slot +: 26];
+      always @(posedge clk) begin
+        if (insert & ~stays[slot] & reached[slot]) begin
+          stub <= stays_before[slot] ? insert_stub : above[26*slot +: 26];
+        end
       end
 
       assign entries[26*slot +: 26] = stub;

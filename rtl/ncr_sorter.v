@@ -8,7 +8,6 @@ module ncr_sorter (
   input  wire [27:0]  stub_event,
   input  wire [103:0] stub_data,
 
-  input  wire         scan_en,
 
   input  wire [10:0]  queue_free,
   output reg          write_valid,
@@ -137,7 +136,6 @@ module ncr_sorter (
 
       ncr_sorted_list u_list (
         .clk         (clk),
-        .scan_en     (scan_en),
         .clear       (~rst_n | move),
         .insert      (stub_kept_here & ~event_lost),
         .insert_stub (data_sampled[26*p +: 26]),
@@ -147,7 +145,6 @@ module ncr_sorter (
 
       ncr_merge_bank u_bank (
         .clk          (clk),
-        .scan_en      (scan_en),
         .clear        (~rst_n | bank_freed),
         .load         (move),
         .load_entries (list_entries),

@@ -9,8 +9,7 @@ module ncr_stub_queue (
 
   output wire [63:0] stub_data,
   output wire        stub_valid,
-  input  wire        stub_ready,
-  input  wire        scan_en
+  input  wire        stub_ready
 );
 
   // POINTERS
@@ -109,19 +108,13 @@ module ncr_stub_queue (
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
-      wire       slot_clk;
       wire       landing_here = captured_valid & (landing == slot);
       reg [63:0] entry;
 
-      ncr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (landing_here | transfer),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always @(posedge slot_clk) begin
-        entry <= landing_here ? captured_word : prefetch[64*slot+64 +: 64];
+      always @(posedge clk) begin
+        if (landing_here | transfer) begin
+          entry <= landing_here ? captured_word : prefetch[64*slot+64 +: 64];
+        end
       end
 
       assign prefetch[64*slot +: 64] = entry;

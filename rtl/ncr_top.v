@@ -104,7 +104,6 @@ module ncr_top (
         .link_data    (link_data[32*link +: 19]),
         .link_valid   (link_valid[link]),
         .link_ready   (link_ready[link]),
-        .scan_en      (scan_en),
         .clk          (clk),
         .read_valid   (word_valid),
         .read_data    (word),
@@ -128,8 +127,7 @@ module ncr_top (
         .head        (heads[23*link +: 23]),
         .head_pop    (head_pop[link]),
         .late_drop   (late_drop[link]),
-        .early_drop  (early_drop[link]),
-        .scan_en     (scan_en)
+        .early_drop  (early_drop[link])
       );
     end
   endgenerate
@@ -179,7 +177,6 @@ module ncr_top (
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
-    .scan_en        (scan_en),
     .counts         (counts),
     .close_delay    (close_delay),
     .seed_threshold (seed_threshold),
@@ -286,7 +283,6 @@ module ncr_top (
   ncr_sorter u_sorter (
     .clk         (clk),
     .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
     .stub_valid  (part_stub_valid),
     .stub_done   (part_stub_done),
     .stub_event  (part_stub_event),
@@ -307,8 +303,7 @@ module ncr_top (
     .free_words  (queue_free),
     .stub_data   (stub_data),
     .stub_valid  (stub_valid),
-    .stub_ready  (stub_ready),
-    .scan_en     (scan_en)
+    .stub_ready  (stub_ready)
   );
 
   // COUNTERS
