@@ -123,7 +123,8 @@ must make the same ones or run the models again.
 * The crossbar takes close(e) from all inputs in the same step.
 * After an index jump, strobes are ignored until every closed event is done. The next strobe
   then opens its index as the only open event, and words wait at the aligners meanwhile. This
-  is our proposal for the fault described under Findings.
+  was our proposal for the fault described under Findings. The design took a different fix,
+  described there, which the models do not check.
 
 Findings
 --------
@@ -143,14 +144,18 @@ events in flight. Two traces show it:
   the slot while event 3 is in flight. At full size events 10 and 18 share slot 2 in the same
   way.
 
-We model the proposal under Decisions and find no error with it. Giving each event a slot in
-arrival order inside the partition would also fix the slot case, but not a jump to the index
-itself. The specification must choose one, and section Partition ports must then state the
-condition on indices.
+We model the proposal under Decisions and find no error with it. The design fixes the fault
+in two other ways. The partition gives each event a written-word slot in arrival order and
+frees it at the event's done marker, which covers the slot case. Event control refuses a strobe
+that names one of the last eight indices it accepted, which covers a jump to an index still in
+flight, since the 45-cycle strobe rule keeps at most eight events in flight. Neither is in the
+models. The slot table is covered by the partition bench runs ``indices`` and ``random``, and
+the strobe rule by the top bench run ``registers``, which fails without it.
 
-The Interface specification, section Resets, says that a word of an event that the first
-strobe after a core reset does not open is late or early. Section Words and the open range says
-that a word of the event after the newest waits. The models follow the second.
+The Interface specification, section Resets, said that a word of an event that the first
+strobe after a core reset does not open is late or early, while section Words and the open
+range says that a word of the event after the newest waits. The models follow the second, and
+section Resets now says the same.
 
 In the pipeline model the release condition of the close token is not needed for the window
 reads. Reads of an event wait behind the reads and the done marker of every older closed event,
