@@ -2,6 +2,7 @@
 module ncr_grid_store (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
 
   input  wire [3:0]   memory_enable,   // one per macro {event[0], bank}
   input  wire [3:0]   memory_write,
@@ -87,6 +88,7 @@ module ncr_grid_store (
 
       ncr_sram_512x64 u_sram (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (memory_enable[m]),
         .write      (memory_write[m]),
         .address    (address),

@@ -150,6 +150,7 @@ module ncr_partition #(
   ncr_grid_store u_grid_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (scan_mode),
     .memory_enable   (memory_enable),
     .memory_write    (memory_write),
     .memory_address  (memory_address),

@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM with a per-bit write mask.
 module ncr_sram_512x64 (
   input  wire        clk,
+  input  wire        test_mode,
   input  wire        enable,
   input  wire        write,
   input  wire [8:0]  address,
@@ -9,10 +10,13 @@ module ncr_sram_512x64 (
   output wire [63:0] read_data
 );
 
+  // The macro is disabled in test mode, so that scan shift never reads or writes it
+  wire macro_enable = enable & ~test_mode;
+
   // BIST port unused; A_DLY tied high as the datasheet recommends
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (macro_enable),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (address),

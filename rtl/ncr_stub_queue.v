@@ -1,6 +1,7 @@
 // 1024-word stub FIFO in two SRAMs, with a register prefetch that drives the stub port.
 module ncr_stub_queue (
   input  wire        clk,
+  input  wire        test_mode,
   input  wire        rst_n,
 
   input  wire        write_valid,
@@ -35,6 +36,7 @@ module ncr_stub_queue (
 
       ncr_sram_512x64 u_sram (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (writing | reading),
         .write      (writing),
         .address    (writing ? write_pointer[9:1] : read_pointer[9:1]),

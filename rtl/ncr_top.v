@@ -297,6 +297,7 @@ module ncr_top (
 
   ncr_stub_queue u_stub_queue (
     .clk         (clk),
+    .test_mode   (scan_mode),
     .rst_n       (core_reset_n),
     .write_valid (write_valid),
     .write_word  (write_word),

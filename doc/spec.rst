@@ -1,0 +1,262 @@
+Specification
+=============
+
+The neighbour-cluster stub router (NCR) is one block of the sector trigger ASIC. It takes
+pixel clusters from twelve links, writes them as 3-bit cells into a grid store that holds 128
+events, searches a 3x3 window around every seed cell for a local maximum, and sends the 16
+highest-charge stubs of each event out on a 64-bit valid/ready port. The block is built on IHP
+SG13G2 as one top level, ``ncr_top``, and four copies of one hardened partition,
+``ncr_partition``. It holds 18 single-port SRAMs of the 512x64 shape
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``), sixteen in the partitions and two in the stub queue.
+The 1024x64 shape is withdrawn, and ``make setup`` deletes its views from the installed kit
+before any build.
+
+What is seen at the ports and registers, with every reset and collision rule, is in the
+interface note. This document covers the structure, the clocking, the floorplan and the budgets
+behind it.
+
+Data flow
+---------
+
+A link word carries an event index, an eta row, a phi column and a 2-bit charge class. The top
+level holds these units, in data-flow order:
+
+* ``ncr_link_fifo`` (twelve). An eight-word asynchronous FIFO from ``link_clk`` to ``clk``, with
+  Gray pointers through ``ncr_sync``. It keeps the 19 used bits of a word.
+* ``ncr_aligner`` (twelve). Judges each word against the open events, holds a word of the next
+  event until its strobe, drops late and early words, and inserts close tokens.
+* ``ncr_event_control``. Opens the event named at each strobe, and closes events by
+  ``CLOSE_DELAY``, oldest first, each exactly once. It refuses a strobe that comes too early or
+  names one of the last eight indices it accepted.
+* ``ncr_crossbar``. Steers each cluster to the partition that owns its column, copies boundary
+  columns to the neighbour as halo, and forwards a close token once all twelve links have
+  delivered it. Each output grants in round robin. On every other grant a link whose FIFO holds
+  six or more words goes first, so a busy link drains before its words grow late.
+* ``ncr_sorter``. Keeps the 16 highest charge sums of each event over the four partitions and
+  never stalls them. Each partition has an insertion-sorted list of 16 stubs and a merge bank
+  that takes a copy of the list when the partition ends an event, so two events of a partition
+  can be held. The four merge banks are merged one word a cycle into the stub queue.
+* ``ncr_stub_queue``. A 1024-word FIFO in two macros, driving the stub port.
+* ``ncr_axi_regs`` and ``ncr_counters``. The register file on ``s_axi_aclk`` and the counters on
+  ``clk``.
+
+Partition *p* owns phi columns 8 *p* to 8 *p* + 7. It keeps them as local columns 1 to 8, with
+halo copies of the neighbours' edge columns in local columns 0 and 9.
+
+Grid store
+~~~~~~~~~~
+
+The store of a partition holds 32 rows by 10 local columns for 128 events. Two rows form a row
+pair (rp = eta[4:1]), and one 64-bit word holds both rows of a pair, ten 3-bit cells each, in
+bits 59:0. The pair's parity rp[0] selects the bank, so a 3x3 window, which always spans two
+adjacent row pairs, is exactly one word from each bank. Each bank is two macros split by
+event[0], and the address inside a macro is {event[6:1], rp[3:1]}. A macro therefore holds 64
+events of 8 words.
+
+.. list-table:: Store mapping
+   :header-rows: 1
+
+   * - item
+     - bits
+   * - macro
+     - {event[0], rp[0]}
+   * - address
+     - {event[6:1], rp[3:1]} (9 bits, 512 words)
+   * - cell (*r*, *c*) in its word
+     - bits 3 (10 *r* + *c*) + 2 to 3 (10 *r* + *c*), *r* = eta[0]
+   * - cell content
+     - {hit, class[1:0]}
+
+The store is never cleared. For each of eight event slots the partition keeps 16 written-word
+bits. A slot is given to an event at its first stored cluster, in arrival order, and freed at
+its done marker, so the indices in flight need not be consecutive. The first write to a word in an event writes the whole word, with empty cells
+around the new ones, and later writes go through the macro's bit mask. A word not yet written in
+the event reads as empty. Contents left from power-up, a reset, a scan shift or an earlier use of
+the index can therefore never reach a window, and no scrub writes are needed. A slot's bits are
+cleared when its event's last window has issued.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+* ``ncr_write_queue``. An eight-entry write-combining queue of masked word writes. A cluster
+  for a word already queued merges into that entry, unless the entry is being written in the
+  same cycle. A close token leaves the queue only once no entry of its event remains.
+* ``ncr_seed_queue``. ``SEED_QUEUE_DEPTH`` (64) seeds with a duplicate check against every
+  entry, and an eight-entry queue of closed events. Each cycle it picks any seed of the oldest
+  closed event, since clusters of two events can reach the partition interleaved.
+  Once none is left the event's done marker issues.
+* ``ncr_scheduler``. Issues at most one window read a cycle, which takes both macros of one
+  event set, and a write to every macro that the read leaves free.
+* ``ncr_grid_store``. The four macros, the bank-select multiplexers and the capture registers.
+* ``ncr_window_extract`` and ``ncr_stub_former``. The window pipeline below.
+
+Window pipeline
+~~~~~~~~~~~~~~~
+
+A window read takes exactly six cycles from issue to the partition's stub output, and no stage
+is spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - seed taken from the registered queue head, address and enables driven to the macro pins
+   * - 1
+     - SRAM read, bank-select multiplexer, written-word masking, capture registers beside the
+       macro pins
+   * - 2
+     - window extraction (3 rows by 3 columns by centre row parity and column)
+   * - 3
+     - centre checked against the seed threshold again, local maximum with its tie rule, charge
+       sum, weighted row and column sums
+   * - 4
+     - centroid offsets in quarter cells
+   * - 5
+     - stub threshold and formatting into the output register
+   * - 6
+     - stub valid at the partition's ``stub_data``
+
+Capacity
+~~~~~~~~
+
+Each event slot lasts at least 45 core cycles. In that time a partition takes 28 cluster
+writes, halo copies included, and reads at least 16 windows. With the default ``CLOSE_DELAY`` of
+1 the event being read and the events being written differ in event[0], so they use different
+macros and neither waits. The input takes one cluster a cycle, so 28 writes and a close token
+need 29 cycles of the slot. With ``CLOSE_DELAY`` at 2 the read event can share a macro set with
+a written one. That set then carries 16 reads and at most 28 writes, 44 of the 45 cycles, and
+the write queue absorbs the stalls.
+
+The seed queue holds the seeds of every open event and of the event being read. At
+``CLOSE_DELAY`` 2 that is three events, so 64 entries cover 21 seeds an event. ``CLOSE_DELAY``
+is limited to 1 and 2 because a delay of 3 would need 72 entries for 18 seeds an event, more
+than the 64 that the plan allows.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 8.6956 ns
+     - every core register, the partitions and the stub queue macros
+   * - ``link_clk``
+     - 8.3167 ns
+     - the write sides of the twelve link FIFOs, near the notch
+   * - ``s_axi_aclk``
+     - 17.3912 ns
+     - the register file
+
+``link_clk`` is asynchronous to the others. Its only crossings are the FIFO pointers, the FIFO
+words read under a synchronized pointer, and the clear handshake, all through ``ncr_sync``.
+
+``s_axi_aclk`` is ``clk`` divided by two in the chip, outside the block. Its rising edges
+arrive at our port within 0.3 ns of every second ``clk`` edge. Paths between the two clocks are
+timed as synchronous paths, with that 0.3 ns added to their setup and hold uncertainty. The chip
+integration notes ask for the same bound.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The macros need up to 1.38 ns of input hold at the slow corner (address pins at a slow input
+slew, in the 512x64 Liberty at 1.08 V and 125 C), far more than a register's clock-to-output on a balanced tree. Every SRAM clock pin
+is therefore driven from a branch that arrives about 0.8 ns before the register tree at slow
+(about 0.35 ns at fast). This clears hold without delay cells and also lengthens the read stage.
+The cost falls on cycle 0:
+
+* cycle 0: 8.6956 - 0.2609 (uncertainty) - 0.8 (early SRAM clock) - 0.85 (address setup) leaves
+  6.78 ns for seed choice, arbitration and the wire to the macro pins;
+* cycle 1: 8.6956 - 0.2609 + 0.8 - 6.73 x 1.05 (clock to output with the 5% derate) leaves 2.17 ns
+  for the bank-select multiplexer, the capture setup and the skew.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the port registers. Every input is captured
+by a register near its pin, and every output leaves a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - reason
+   * - ``link_data``, ``link_valid``
+     - ``link_clk``
+     - input delay 3.7 ns
+     - requirement
+   * - ``link_ready``
+     - ``link_clk``
+     - output delay 3.7 ns
+     - the transmitter samples it with the same share of the cycle that our inputs keep
+   * - ``evt_strobe``, ``evt_index``, ``rst_n``
+     - ``clk``
+     - input delay 4.3 ns
+     - requirement
+   * - ``stub_data``, ``stub_valid``
+     - ``clk``
+     - output delay 4.0 ns
+     - requirement
+   * - ``stub_ready``
+     - ``clk``
+     - input delay 4.0 ns
+     - the receiver's ready comes from its register over the same distance as the data
+   * - ``s_axi_*``
+     - ``s_axi_aclk``
+     - 8.7 ns in and out
+     - requirement
+   * - ``link_rst_n``, ``s_axi_aresetn``
+     - their clocks
+     - input delay 4.3 ns and 8.7 ns
+     - synchronous resets, timed like the strobe and the AXI inputs
+   * - ``scan_*``
+     - every clock in ``shift``
+     - 40% of the 40 ns shift period
+     - tester timing
+
+Every input is driven by ``sg13g2_buf_4``, the chip's usual repeater. Every output drives 20 fF:
+a register's D pin (about 3 fF) and up to 100 um of chip wiring at about 0.17 fF/um, rounded
+up.
+
+Power
+-----
+
+Standard cells take their supply from Metal1 rails. Metal5 carries horizontal straps and
+TopMetal1 vertical straps at both levels, and TopMetal2 belongs to the chip. Inside a
+partition the Metal5 straps cross the macros' Metal4 supply pins. The partition's TopMetal1
+straps are its supply pins, on a pitch and offset that map onto themselves under every
+orientation that the top uses, so the top's TopMetal1 straps continue them.
+
+The static drop limit of 3% per rail is shared out as 1% inside a partition and 2% at the top,
+because the drops of the two levels add. The top is fed where the chip's TopMetal2 straps cross
+its TopMetal1 straps.
+
+Test
+----
+
+Clock gates (``sg13g2_slgcp_1``) are inserted by synthesis on every register group of eight or
+more bits with one enable, and the RTL holds none. Their test enable is joined to ``scan_en``
+when the chains are stitched. Scan uses muxed scan flops. Each chain stays within one clock domain and no chain ends on a
+synchronizer's first stage. Each partition has two chains of its own with its own scan ports.
+In the ``shift`` mode every clock port runs at 25 MHz. ``scan_en`` and ``scan_mode`` are held
+at 0 in ``func``.
+
+Verification
+------------
+
+* The store protocol (close tokens, halo writes, write combining, written-word bits, window
+  reads and index reuse) is model-checked in two Murphi models, described in the models note.
+* ``model/ncr_model.py`` is the reference model. It generates the test cases in
+  ``tests/cases``.
+* ``tb/ncr_partition_tb.sv`` measures the sustained slot (``FIGURE slot_cycles``) and the
+  lone-seed latency (``FIGURE stub_latency_cycles``).
+* ``tb/ncr_top_tb.sv`` runs the sustained workload, reads the drop counters over AXI4-Lite and
+  prints ``FIGURE dropped``. It also tests each reset alone in mid-traffic with an access in the
+  first cycle after it ends.
