@@ -38,6 +38,7 @@
       "+test=sustained",
       "+test=latency",
       "+test=collide",
+      "+test=merge",
       "+test=overflow",
       "+test=indices",
       "+test=edges0",

@@ -447,6 +447,36 @@ def partition_cases():
     case.idle()
     case.write()
 
+    # Written-word bits of every slot and word, write merging under read pressure, and
+    # duplicate seeds far apart
+    rng = random.Random(19)
+    case = PartitionCase("merge", 1, seed_threshold=3)
+    case.idle()
+    open_events = []
+    for event in range(64, 72):
+        seeds, first, second = [], [], []
+        for k in range(8):
+            base = 4 * k
+            seeds.append((base + 1, 4, 3))
+            first += [(base, 3, rng.randint(0, 2)), (base + 2, 3, rng.randint(0, 2))]
+            second += [(base + 1, 5, rng.randint(0, 2)), (base + 2, 5, rng.randint(0, 2))]
+        open_events.append((event, seeds + first + second))
+    case.open_together(open_events)
+    case.idle()
+    cells = rng.sample([(eta, column) for eta in range(ROWS) for column in range(1, 9)], 50)
+    writes = [(eta, column, 3) for eta, column in cells]
+    writes += [(eta, column, 3) for eta, column in reversed(cells)]
+    case.event(96, writes, overflow=True)
+    words = [(2 * pair, column) for pair in (1, 5, 9, 13) for column in (1, 5)]
+    writes = []
+    for _ in range(40):
+        eta, column = rng.choice(words)
+        writes.append((eta + rng.randint(0, 1), column + rng.randint(0, 3), rng.randint(0, 2)))
+    writes += [(3, 2, 3), (19, 6, 3)]
+    case.event(98, writes)
+    case.idle()
+    case.write()
+
     # Seed queue overflow
     rng = random.Random(14)
     case = PartitionCase("overflow", 3)
