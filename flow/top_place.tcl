@@ -24,39 +24,50 @@ if {[llength $sram_clocks] != [llength $sram_cells]} {
 set_clock_latency -$::env(TOP_PLACE_EARLY_SRAM_CLOCK) $sram_clocks
 
 # GLOBAL PLACEMENT
-# The floorplan's fence regions stay empty here, because the global placer counts the notch as
-# fixed area inside every region (GPL-0302, a negative target density) and then diverges.
+# The global placer cannot take the floorplan's fences on the L die: it counts the notch as fixed
+# area inside every region (GPL-0302, a negative target density) and diverges, and the
+# legalizer then refuses the fenced cells (DPL-0017). The fences are kept free of other cells by
+# blockages while the placer runs instead.
+set blockages {}
+foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    lappend blockages [odb::dbBlockage_create $block [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
+}
 global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 write_db $out/global.odb
 
 # FENCES
-# Each fenced unit is mapped into its strip, keeping the relative order that the placer gave it,
-# and the legalizer then holds it there.
+# Each fenced unit is then spread evenly over its empty strip by the rank of each cell's x and y,
+# which keeps the order that the placer gave it without its clusters, and legalized there.
 source [file join [file dirname [info script]] top_fences.tcl]
 foreach region [$block getRegions] {
     set members [fence_members [dict get $fence_units [$region getName]]]
-    set group [odb::dbGroup_create $region [$region getName]]
     set fence [lindex [$region getBoundaries] 0]
-
-    set left [$fence xMax]
-    set right [$fence xMin]
-    set bottom [$fence yMax]
-    set top [$fence yMin]
+    set widest 0
+    set tallest 0
     foreach inst $members {
-        lassign [$inst getLocation] x y
-        set left [expr {min($left, $x)}]
-        set right [expr {max($right, $x)}]
-        set bottom [expr {min($bottom, $y)}]
-        set top [expr {max($top, $y)}]
+        set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+        set tallest [expr {max($tallest, [[$inst getMaster] getHeight])}]
     }
-    set x_scale [expr {double([$fence xMax] - [$fence xMin] - [dbu 10]) / max($right - $left, 1)}]
-    set y_scale [expr {double([$fence yMax] - [$fence yMin] - [dbu 10]) / max($top - $bottom, 1)}]
-    foreach inst $members {
-        lassign [$inst getLocation] x y
-        $group addInst $inst
-        $inst setLocation [expr {[$fence xMin] + round(($x - $left) * $x_scale)}] \
-            [expr {[$fence yMin] + round(($y - $bottom) * $y_scale)}]
+    set count [llength $members]
+    set span_x [expr {[$fence xMax] - [$fence xMin] - $widest}]
+    set span_y [expr {[$fence yMax] - [$fence yMin] - $tallest}]
+    set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+    set by_y [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $members]
+    set rank 0
+    foreach inst $by_x {
+        set new_x($inst) [expr {[$fence xMin] + round(($rank + 0.5) / $count * $span_x)}]
+        incr rank
     }
+    set rank 0
+    foreach inst $by_y {
+        $inst setLocation $new_x($inst) [expr {[$fence yMin] + round(($rank + 0.5) / $count * $span_y)}]
+        incr rank
+    }
+    array unset new_x
 }
 detailed_placement
 
