@@ -22,16 +22,19 @@ A link word carries an event index, an eta row, a phi column and a 2-bit charge 
 level holds these units, in data-flow order:
 
 * ``ncr_link_fifo`` (twelve). An eight-word asynchronous FIFO from ``link_clk`` to ``clk``, with
-  Gray pointers through ``ncr_sync``. It keeps the 19 used bits of a word.
+  Gray pointers through ``ncr_sync`` and a head register on the ``clk`` side. It keeps the 19
+  used bits of a word and samples ``link_rst_n`` itself.
 * ``ncr_aligner`` (twelve). Judges each word against the open events, holds a word of the next
-  event until its strobe, drops late and early words, and inserts close tokens.
+  event until its strobe, drops late and early words, and inserts close tokens into a
+  four-entry queue towards the crossbar.
 * ``ncr_event_control``. Opens the event named at each strobe, and closes events by
   ``CLOSE_DELAY``, oldest first, each exactly once. It refuses a strobe that comes too early or
   names one of the last eight indices it accepted.
 * ``ncr_crossbar``. Steers each cluster to the partition that owns its column, copies boundary
   columns to the neighbour as halo, and forwards a close token once all twelve links have
   delivered it. Each output grants in round robin. On every other grant a link whose FIFO holds
-  six or more words goes first, so a busy link drains before its words grow late.
+  six or more words goes first, so a busy link drains before its words grow late. Each link's
+  head enters through a two-entry register slice.
 * ``ncr_sorter``. Keeps the 16 highest charge sums of each event over the four partitions and
   never stalls them. Each partition has an insertion-sorted list of 16 stubs and a merge bank
   that takes a copy of the list when the partition ends an event, so two events of a partition
@@ -42,6 +45,28 @@ level holds these units, in data-flow order:
 
 Partition *p* owns phi columns 8 *p* to 8 *p* + 7. It keeps them as local columns 1 to 8, with
 halo copies of the neighbours' edge columns in local columns 0 and 9.
+
+Top-level pipeline
+~~~~~~~~~~~~~~~~~~
+
+The link FIFOs stand along the notch's two inner edges, with their far ends about 4 mm apart.
+At the slow corner a buffered wire over that distance takes about 4 ns, and the crossbar's
+arbitration about as long again (run ``top_place_3``). No path may therefore cross the die and
+pass through the arbiter in one cycle, and the top is registered at these points:
+
+* Each FIFO samples ``link_rst_n`` in its own pin register, and drives ``link_ready`` from it.
+* Each FIFO copies its head word into a ``clk`` register, so the storage multiplexer lies on a
+  short crossing path and not on the path from the aligner's ready to the read pointer.
+* The crossbar takes every aligner's head into a register slice, with a registered ready, and
+  registers each FIFO's urgency flag. Its grants then reach only registers inside the
+  crossbar. A boundary word still takes both outputs in one cycle, and a close token still
+  leaves once all twelve slices hold it.
+* Event control registers the combined ``close_space`` of the twelve aligners before it
+  issues a close. A token can then arrive two cycles after the count that allowed it, behind up
+  to two pushes, so the aligner queue has four entries and reports room at one or fewer.
+
+The extra stages add two ``clk`` cycles between a link word and its partition, which is small
+against the 12 ``link_clk`` cycles that the interface allows before a closing strobe.
 
 Grid store
 ~~~~~~~~~~
@@ -133,6 +158,58 @@ The seed queue holds the seeds of every open event and of the event being read. 
 ``CLOSE_DELAY`` 2 that is three events, so 64 entries cover 21 seeds an event. ``CLOSE_DELAY``
 is limited to 1 and 2 because a delay of 3 would need 72 entries for 18 seeds an event, more
 than the 64 that the plan allows.
+
+Sizes
+-----
+
+The first synthesis at full size (Yosys with the slow-corner Liberty, ``make`` targets
+``partition-synth`` and ``top-synth``, run synthesis_1 in the run records) gave these counts.
+Cells are counted without the buffers that ABC adds, which the floorplan removes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - cells
+     - flip-flops
+     - clock gates
+     - standard-cell area
+   * - ``ncr_partition``
+     - 16,000
+     - 15,323
+     - 2,551
+     - 73
+     - 242,200 um2
+   * - ``ncr_top``, partitions aside
+     - 14,000
+     - 38,588
+     - 9,498
+     - 354
+     - not yet measured
+
+``SEED_QUEUE_DEPTH`` is set to 64, the top of its range. The partition then comes within 5% of
+its planned size, and 64 entries are what ``CLOSE_DELAY`` 2 needs (see Capacity). The top is
+2.8 times its plan. Most of it is storage that the function needs: the sorter's lists and merge
+banks hold 3,328 bits, the link FIFOs and aligner queues 2,652, the dead-cell mask 1,024 and the
+counters 320. The whole block comes to about 100,000 cells, against the 78,000 planned. We have
+not cut function or padded logic to move either figure.
+
+Floorplan
+---------
+
+The partition's floorplan is derived in the partition floorplan note and the L outline in the
+top-level floorplan note. In short:
+
+* The partition is 1574 by 1130 um with its four macros in one column at its right edge, as two
+  facing pairs (one R0, one MX) around a 102 um channel that holds each bank's select logic and
+  capture registers. All its pins lie on the top edge in R0.
+* The die is an L of 5322 by 2661 um. Partitions 0 to 2 stand in the long arm in R0, partition 3
+  in the short arm in MX, so every partition meets the spine with its pin edge. The channels
+  between partitions are 38.4 um wide.
+* Links 0 to 5 enter on the notch's vertical inner edge and links 6 to 11 on its horizontal
+  inner edge. The stub port leaves on the bottom edge, and AXI4-Lite and the fast control
+  enter on the left edge.
 
 Clocking
 --------

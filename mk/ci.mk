@@ -1,0 +1,36 @@
+# CONTINUOUS INTEGRATION
+# .ci/run calls these targets one by one. Each sign-off run gets its own folder, since a run
+# empties its folder first.
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-checks
+ci: setup ci-function ci-flow ci-top-early ci-checks
+
+ci-function: setup
+	mkdir -p $(CI_OUT)
+	status=0; \
+	for level in ncr_partition ncr_top; do \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	        --out $(CI_OUT)/$$level-function > $(CI_OUT)/$$level-function.txt 2>&1 || status=1; \
+	    cat $(CI_OUT)/$$level-function.txt; \
+	done; \
+	exit $$status
+
+# The floorplan check must fail on settings that break a target: here the pin edge. It runs on
+# the placed partition with the same views as the flow's own check.
+CI_CHECK_ENV := OUT=build/ncr_partition SDC_FUNC=constraints/ncr_partition/func.sdc \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+    CELL_LIB_SLOW=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    MACRO_LIBS_SLOW=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    PLACE_EARLY_SRAM_CLOCK=0.8
+
+ci-checks: partition-place
+	mkdir -p $(CI_OUT)
+	sed 's/^FLOORPLAN_PIN_EDGE *=.*/FLOORPLAN_PIN_EDGE = bottom/' flow/ncr_partition.mk > $(CI_OUT)/bad_pin_edge.mk
+	if $(CI_CHECK_ENV) SETTINGS_FILE=$(CI_OUT)/bad_pin_edge.mk openroad -no_init -no_splash -exit \
+	        -threads $(THREADS) flow/check_floorplan.tcl > $(CI_OUT)/bad_pin_edge.txt 2>&1; then \
+	    echo "ci-checks: the floorplan check passed settings with the pins on the wrong edge"; \
+	    exit 1; \
+	fi
+	grep "not on the bottom edge" $(CI_OUT)/bad_pin_edge.txt
+	echo "ci-checks: the floorplan check fails on the wrong pin edge, as it must"
