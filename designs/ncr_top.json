@@ -77,7 +77,8 @@
       "+test=stall",
       "+test=close_delay",
       "+test=seams",
-      "+test=registers"
+      "+test=registers",
+      "+test=pressure"
     ]
   },
   "spec": "doc/spec.rst",

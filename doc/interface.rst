@@ -278,7 +278,10 @@ words in descending order, the last one marked. An event with no kept stub gives
 word, which is marked last as well. The words of an event go into the 1024-word stub queue together, or not at all. If the
 queue's free space is smaller than the event's word count when the event is ready, the whole
 event is dropped and counted in ``EVENT_DROPS``. A stalled stub port therefore costs whole
-events, and never holds up the store.
+events, and never holds up the store. The sorter holds at most two events of each partition. If
+a partition ends a third event while two of its events still wait for the other partitions,
+that event is dropped whole and counted in ``EVENT_DROPS`` too. With strobes 45 cycles apart
+this does not occur.
 
 .. list-table:: Stub word
    :header-rows: 1

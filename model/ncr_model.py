@@ -325,6 +325,42 @@ class PartitionCase:
             for value in sorted(stub.partition_data() for stub in stubs):
                 self.expected.append(entry(P_STUB, data=value))
 
+    def staged(self, steps):
+        """Clusters, closes and gaps in the order given, for timing that the other forms cannot make.
+
+        steps are ("cluster", event, (eta, column, class)), ("close", event) or ("gap", cycles).
+        Every seed of the block must fit the queue at once.
+        """
+        writes = {}
+        seeds = 0
+        for step in steps:
+            if step[0] == "gap":
+                self.gap(step[1])
+                continue
+            event = step[1]
+            first = event not in writes
+            events_writes = writes.setdefault(event, [])
+            if step[0] == "cluster":
+                eta, column, charge_class = step[2]
+                events_writes.append(step[2])
+                data = event | eta << 7 | column << 12 | charge_class << 16
+                self.stimulus.append(entry(P_CLUSTER, a=int(first), data=data))
+                continue
+            self.stimulus.append(entry(P_CLOSE, a=int(first), data=event))
+            seeds += len(find_seeds(events_writes, self.seed_threshold, self.dead, owned=range(1, 9)))
+            stubs, reads, seed_drops, dead_drops = partition_event(
+                self.partition, events_writes, self.seed_threshold, self.stub_threshold, self.dead)
+            for total, low, high in zip(self.totals, (reads[0], seed_drops, dead_drops),
+                                        (reads[1], seed_drops, dead_drops)):
+                total[0] += low
+                total[1] += high
+            self.expected.append(entry(P_EVENT, b=len(stubs), data=event))
+            for value in sorted(stub.partition_data() for stub in stubs):
+                self.expected.append(entry(P_STUB, data=value))
+            del writes[event]
+        assert not writes, "every event of a staged block must close"
+        assert seeds <= SEED_QUEUE_DEPTH
+
     def idle(self, cycles=20):
         self.stimulus.append(entry(P_IDLE, b=cycles))
 
@@ -474,6 +510,36 @@ def partition_cases():
         writes.append((eta + rng.randint(0, 1), column + rng.randint(0, 3), rng.randint(0, 2)))
     writes += [(3, 2, 3), (19, 6, 3)]
     case.event(98, writes)
+    case.idle()
+
+    # A full seed queue of one event, each seed offered again once all are queued
+    owned = [(eta, column) for eta in range(ROWS) for column in range(1, 9)]
+    cells = rng.sample([cell for cell in owned if not cell[0] & 4], SEED_QUEUE_DEPTH)
+    case.event(100, [cell + (3,) for cell in cells] * 2, overflow=True)
+    case.idle()
+
+    # Reads of event 72 hold macros 0 and 1 while event 74 fills entries 0 to 6 and event 76
+    # entry 7, all on macro 1. The close of 76 must wait until 74 has drained ahead of it.
+    steps = [("cluster", 72, cell + (3,)) for cell in rng.sample(owned, 48)]
+    steps += [("close", 72), ("gap", 8)]
+    steps += [("cluster", 74, (4 * k + 2, 1 + k, 3)) for k in range(7)]
+    steps += [("cluster", 76, (30, 5, 3)), ("close", 76), ("close", 74)]
+    case.staged(steps)
+    case.idle()
+
+    # Merges into every queued word while reads of event 77 hold macros 2 and 3. Cell (odd
+    # row, column 5) is never written, and event 78 passes through last so that its slot
+    # stands in the stage while the words of 79 wait.
+    steps = [("cluster", 77, cell + (3,)) for cell in rng.sample(owned, 50)]
+    steps += [("close", 77), ("gap", 8)]
+    for pair in rng.sample(range(16), 7):
+        steps += [("cluster", 79, (2 * pair, 4, 3)), ("cluster", 79, (2 * pair, 7, 3)),
+                  ("cluster", 79, (2 * pair + 1, 4, rng.randint(0, 2))),
+                  ("cluster", 79, (2 * pair + 1, 6, rng.randint(0, 2))),
+                  ("cluster", 79, (2 * pair, 3, rng.randint(0, 2)))]
+    steps += [("cluster", 78, (rng.randrange(ROWS), rng.randrange(10), rng.randint(0, 2))) for _ in range(4)]
+    steps += [("close", 79), ("close", 78)]
+    case.staged(steps)
     case.idle()
     case.write()
 
@@ -650,6 +716,7 @@ class TopCase:
         self.config = config or Config()
         self.slots = []
         self.final = []
+        self.seed_limit = 21
         self.setup = Slot(None, 40 + 8 * (3 + len(self.config.dead) + 32), False)
         self.setup.axi.append((4, "write", CLOSE_DELAY, self.config.close_delay, 15))
         self.setup.axi.append((4, "write", SEED_THRESHOLD, self.config.seed_threshold, 15))
@@ -854,7 +921,8 @@ class TopCase:
         for partition in range(PARTITIONS):
             owned = range(OWNED_COLUMNS * partition, OWNED_COLUMNS * partition + OWNED_COLUMNS)
             seeds = find_seeds(writes, instance.config.seed_threshold, instance.config.dead, owned=owned)
-            assert len(seeds) <= 21, f"{self.name}: event {instance.index} has {len(seeds)} seeds in partition {partition}"
+            assert len(seeds) <= self.seed_limit, \
+                f"{self.name}: event {instance.index} has {len(seeds)} seeds in partition {partition}"
 
     def read(self, address, value, mode=READ_EXACT, response=0, high=0):
         self.final.append((address, value, mode, response, high))
@@ -1182,6 +1250,73 @@ def top_cases():
         event += 1
     case.slot(event)
     case.slot(event + 1)
+    case.write()
+
+    # Heavy seed loads, write queues held by reads, and two events that share a macro row
+    rng = random.Random(29)
+    dead = {(2 * pair + 1, 28) for pair in range(16)}
+    case = TopCase("pressure", Config(close_delay=2, dead=dead))
+    # The heavy events are followed by light ones, so that no seed queue overflows. At
+    # CLOSE_DELAY 2 the queue of a partition holds event 40 with those of 41 and 42.
+    case.seed_limit = 60
+    inner = {partition: range(OWNED_COLUMNS * partition + 1, OWNED_COLUMNS * partition + 7)
+             for partition in range(PARTITIONS)}
+    for event in (36, 37, 38, 39):
+        slot = case.slot(event)
+        spread(rng, slot, planned_event(rng, seeds_per_partition=2, writes_per_partition=6), event)
+    slot = case.slot(40, 100)
+    heavy = []
+    for partition, count in ((1, 56), (2, 48), (3, 48)):
+        cells = rng.sample([(eta, phi) for eta in range(ROWS) for phi in inner[partition]], count)
+        heavy += [cell + (rng.randint(1, 3),) for cell in cells]
+    spread(rng, slot, heavy, 40)
+    slot = case.slot(41)
+    spread(rng, slot, [(eta, phi, 3) for eta, phi in spaced_cells(rng, 3, range(ROWS), inner[0], 3)], 41)
+
+    # Event 42 arrives while the reads of 40 hold macros 0 and 1. Partition 2 gets eight words
+    # of macro 1, each opened by a halo cell in column 9. Partition 3 gets words with a dead
+    # cell beside each seed, sent after the seed on the same link and ahead of partition 2.
+    # The sixth word leaves its cell at eta + 1 and phi - 1 empty, so that a cell written into
+    # the wrong queued word shows in its stub.
+    slot = case.slot(42)
+    for number, pair in enumerate(range(1, 16, 2)):
+        for delay, cell in enumerate(((2 * pair + 1, 24, 0), (2 * pair + 1, 23, 3), (2 * pair, 22, 1))):
+            case.word(slot, 4 + number, 22 + delay, link_word(42, *cell))
+    for number, pair in enumerate(range(0, 14, 2)):
+        cells = [(2 * pair, 28, 3), (2 * pair + 1, 28, 2)]
+        if number != 5:
+            cells.append((2 * pair + 1, 27, 1))
+        for delay, cell in enumerate(cells):
+            case.word(slot, number, 14 + delay, link_word(42, *cell))
+    for event in (43, 44, 45):
+        slot = case.slot(event)
+        spread(rng, slot, planned_event(rng, seeds_per_partition=2, writes_per_partition=6), event)
+
+    # Reads of the heavy event 47 in partition 2 delay those of 48, so that the first words of
+    # 50 are written before 48 is read. Events 48 and 50 differ only in index bit 1.
+    case.slot(46)
+    slot = case.slot(47)
+    cells = rng.sample([(eta, phi) for eta in range(ROWS) for phi in inner[2] if not eta & 2], 60)
+    spread(rng, slot, [cell + (rng.randint(1, 3),) for cell in cells], 47)
+    slot = case.slot(48)
+    strong = []
+    for eta, phi in ((3, 19), (11, 21)):
+        strong += [(eta + d_eta, phi + d_phi, 3 if (d_eta, d_phi) == (0, 0) else 0)
+                   for d_eta in (-1, 0, 1) for d_phi in (-1, 0, 1)]
+    spread(rng, slot, strong, 48)
+    case.slot(49)
+    slot = case.slot(50)
+    for link, cell in enumerate(((2, 17, 1), (10, 22, 1), (3, 22, 0), (11, 17, 0))):
+        case.word(slot, link, 2, link_word(50, *cell))
+    case.slot(51)
+
+    # Sixteen stubs of one event in partition 3, each with a lower eta offset
+    slot = case.slot(52)
+    centres = rng.sample([(eta, phi) for eta in range(1, ROWS, 3) for phi in (25, 29)], 18)
+    clusters = [(eta, phi, 3) for eta, phi in centres] + [(eta - 1, phi, 0) for eta, phi in centres]
+    spread(rng, slot, clusters, 52)
+    for event in (53, 54, 55):
+        case.slot(event)
     case.write()
 
     # Register map, ignored strobes and index jumps, no link traffic

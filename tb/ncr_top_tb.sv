@@ -469,6 +469,11 @@ module ncr_top_tb;
   endtask
 
   // REGISTER MAP
+  // Every byte of every row differs from the others and from zero
+  function automatic logic [31:0] dead_pattern(input int row);
+    return {8'(4 * row + 1), 8'(4 * row + 2), 8'(4 * row + 3), 8'(4 * row + 4)} ^ 32'h8040_2011;
+  endfunction
+
   task automatic register_checks();
     logic [11:0] unmapped [$] = '{12'h010, 12'h0FC, 12'h180, 12'h1FC, 12'h228, 12'h300, 12'hFFC};
     check_read(12'h000, 32'h4E435231, OKAY);
@@ -520,6 +525,18 @@ module ncr_top_tb;
 
     write_meets_read(12'h108, 32'd0, 32'h0F0F_0F0F);
     check_read(12'h108, 32'h0F0F_0F0F, OKAY);
+
+    // Every DEAD_MASK row and byte lane, then one lane per row
+    for (int row = 0; row < 32; row++)
+      check_write(12'h100 + 12'(4 * row), dead_pattern(row), 4'hF, OKAY);
+    for (int row = 0; row < 32; row++)
+      check_read(12'h100 + 12'(4 * row), dead_pattern(row), OKAY);
+    for (int row = 0; row < 32; row++)
+      check_write(12'h100 + 12'(4 * row), ~dead_pattern(row), 4'(1 << (row % 4)), OKAY);
+    for (int row = 0; row < 32; row++)
+      check_read(12'h100 + 12'(4 * row), dead_pattern(row) ^ (32'hFF << 8 * (row % 4)), OKAY);
+    for (int row = 0; row < 32; row++)
+      check_write(12'h100 + 12'(4 * row), 32'd0, 4'hF, OKAY);
 
     // Back to the reset values before traffic
     check_write(12'h004, 32'd1, 4'hF, OKAY);
