@@ -11,7 +11,7 @@ follow the partition when its outline changes.
 
 .. figure:: ../runs/ncr_top_place.png
 
-   Placement of the top level (run ``top_place_3``). The picture is drawn from the placed DEF
+   Placement of the top level (run ``top_place_4``). The picture is drawn from the placed DEF
    by ``flow/layout_picture.py``.
 
 Partitions
@@ -51,7 +51,7 @@ channel is half a pitch:
    * - strap pitch (from the partition)
      - 76.8 um
    * - partition width (abstract)
-     - 1651.2 um, 21.5 pitches
+     - 1574.4 um, 20.5 pitches
    * - channel
      - 38.4 um, below the 50 um limit
    * - top straps
@@ -77,7 +77,7 @@ Die size
 
 The die is the smallest L that satisfies three lower bounds on its width *W* (the height is
 *W* / 2). With a margin of 19.2 um at the die edge (22.68 um vertically, six rows), partition
-width *w* = 1651.2 um, height *h* = 1152.9 um, channel *c* = 38.4 um and spine height *s*:
+width *w* = 1574.4 um, height *h* = 1130.2 um, channel *c* = 38.4 um and spine height *s*:
 
 .. list-table::
    :header-rows: 1
@@ -87,33 +87,35 @@ width *w* = 1651.2 um, height *h* = 1152.9 um, channel *c* = 38.4 um and spine h
      - width
    * - long arm
      - 2 margins + 3 *w* + 2 *c*
-     - 5068.8 um
+     - 4838.4 um
    * - hub
      - 2 (2 margins + *w* + *c* + macro width + 2 halos)
-     - 5065.0 um
+     - 4911.4 um
    * - spine
      - 4 (margin + *h* + *s*), since the long arm is *W* / 4 tall
-     - 5302.3 um
+     - 5211.6 um
 
 The spine binds. The width is rounded up to a multiple of 60.48 um, so that the notch corner
 lies on both the site grid (0.48 um) and the row grid (3.78 um), which gives a die of
-5322.24 um by 2661.12 um.
+5261.76 um by 2630.88 um. These figures are those of the floorplan in run
+``top_place_4``, on the partition's first real abstract.
 
 The spine height was set from the top's cell area, not from wiring. With the first sorter the
 top held 1.13 mm2 of cells after scan replacement and tie cells, 0.5 mm2 of them in the sorter,
 and a 120 um spine would have left the unfenced logic at about 62% of its rows (run
 ``top_place_1``). A 150 um spine gave 51%. The reworked sorter brings the top down to 0.94 mm2,
 and the global placer then reads 55.8% (GPL-0019, run ``top_place_3``, which counts the fence
-strips as blocked). The spine has not been lowered again yet.
+strips as blocked). The pipeline registers of run ``top_place_4`` and the smaller partition
+give 54.3%. The spine has not been lowered again yet.
 
 Spine and hub
 -------------
 
 The spine runs from the left edge under the notch to the right edge. Over partitions 0 and 3 it
-is 310 um tall (y = 1175.6 um to 1485.5 um), because partition 3 sits at the top of the short
-arm, and under the notch it is 155 um tall, up to the notch's lower edge at y = 1330.6 um.
+is 325 um tall (y = 1152.9 um to 1478.0 um), because partition 3 sits at the top of the short
+arm, and under the notch it is 163 um tall, up to the notch's lower edge at y = 1315.4 um.
 
-The hub is the short arm right of partition 3, 952 um wide and 1331 um tall. The two stub queue
+The hub is the short arm right of partition 3, 999 um wide and 1315 um tall. The two stub queue
 macros (784.48 um by 191.34 um, pins on the bottom edge) stand at its top as a facing pair: the
 lower one in MX and the upper one in R0, with a 45.4 um channel between their pin edges for the
 stub queue logic. The rest of the hub takes the crossbar, the sorter and the aligners.
@@ -129,13 +131,13 @@ as its cells need at a density of 0.60:
      - strip
    * - ``edge_links``
      - link FIFOs 0 to 5
-     - along the notch's upright edge, 128 um deep
+     - along the notch's upright edge, 140 um deep
    * - ``floor_links``
      - link FIFOs 6 to 11
-     - along the notch's lower edge, 64 um deep
+     - along the notch's lower edge, 70 um deep
    * - ``registers``
      - ``ncr_axi_regs`` and ``ncr_counters``
-     - left end of the spine, 707 um long
+     - left end of the spine, 685 um long
 
 The global placer cannot take these fences on the L die, because it counts the notch as fixed
 area inside every region and diverges, and the legalizer refuses the fenced cells. The strips
@@ -147,7 +149,10 @@ Pins
 ----
 
 Each group is spread evenly over its stretch of edge in data-flow order, on Metal3 for upright
-edges and Metal4 for level edges, at least two tracks apart.
+edges and Metal4 for level edges, at least two tracks apart. The pins are placed at their
+computed points on the L's own edges. Forcing them to the die boundary moves them to the
+bounding box instead, which put the link pins across the notch up to 2.7 mm from their FIFOs
+until run ``top_place_4``.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +164,12 @@ edges and Metal4 for level edges, at least two tracks apart.
      - pitch
    * - links 0 to 5 (data, valid, ready)
      - notch, upright edge
-     - 1331 um
+     - 1315 um
      - 204
      - 6.3 um
    * - ``link_clk``, ``link_rst_n``, links 6 to 11
      - notch, lower edge
-     - 2661 um
+     - 2631 um
      - 206
      - 12.5 um
    * - ``stub_ready``, ``stub_valid``, ``stub_data``
@@ -174,7 +179,7 @@ edges and Metal4 for level edges, at least two tracks apart.
      - 1.4 um
    * - scan, ``clk``, ``rst_n``, ``evt_*``, ``s_axi_*``
      - left, across the spine
-     - 310 um
+     - 325 um
      - 144
      - 2.1 um
 

@@ -61,9 +61,16 @@ pass through the arbiter in one cycle, and the top is registered at these points
   registers each FIFO's urgency flag. Its grants then reach only registers inside the
   crossbar. A boundary word still takes both outputs in one cycle, and a close token still
   leaves once all twelve slices hold it.
+* Each aligner keeps its own registered copy of the open range (``any_open``, ``oldest``,
+  ``newest``) and of the close stream, so its judgement and the FIFO read behind it start from
+  local registers. The range moves a cycle after event control's, which is still a cycle before
+  the first close token of the same strobe. Synthesis keeps the aligner's boundary so that the
+  twelve copies are not merged.
 * Event control registers the combined ``close_space`` of the twelve aligners before it
   issues a close. A token can then arrive two cycles after the count that allowed it, behind up
   to two pushes, so the aligner queue has four entries and reports room at one or fewer.
+* The sorter takes the core reset a cycle late from a register of its own. Whatever it writes
+  in that cycle is lost, because the stub queue and the counters are already in reset.
 
 The extra stages add two ``clk`` cycles between a link word and its partition, which is small
 against the 12 ``link_clk`` cycles that the interface allows before a closing strobe.
@@ -193,7 +200,8 @@ its planned size, and 64 entries are what ``CLOSE_DELAY`` 2 needs (see Capacity)
 2.8 times its plan. Most of it is storage that the function needs: the sorter's lists and merge
 banks hold 3,328 bits, the link FIFOs and aligner queues 2,652, the dead-cell mask 1,024 and the
 counters 320. The whole block comes to about 100,000 cells, against the 78,000 planned. We have
-not cut function or padded logic to move either figure.
+not cut function or padded logic to move either figure. The registers of the top-level pipeline
+later raised the top to 41,756 cells (run ``top_place_4``).
 
 Floorplan
 ---------
@@ -204,7 +212,7 @@ top-level floorplan note. In short:
 * The partition is 1574 by 1130 um with its four macros in one column at its right edge, as two
   facing pairs (one R0, one MX) around a 102 um channel that holds each bank's select logic and
   capture registers. All its pins lie on the top edge in R0.
-* The die is an L of 5322 by 2661 um. Partitions 0 to 2 stand in the long arm in R0, partition 3
+* The die is an L of 5262 by 2631 um. Partitions 0 to 2 stand in the long arm in R0, partition 3
   in the short arm in MX, so every partition meets the spine with its pin edge. The channels
   between partitions are 38.4 um wide.
 * Links 0 to 5 enter on the notch's vertical inner edge and links 6 to 11 on its horizontal

@@ -1,8 +1,9 @@
 # SYNTHESIS
 TOP_SYNTH_BLACKBOXES = rtl/ncr_partition.v
 # Units that the floorplan fences keep their boundaries, so that their cells keep the instance
-# names that the fences query.
-TOP_SYNTH_KEEP_MODULES = ncr_link_fifo ncr_crossbar ncr_sorter ncr_stub_queue ncr_axi_regs ncr_counters
+# names that the fences query. The aligners keep theirs so that their copies of event control's
+# registers are not merged back into one.
+TOP_SYNTH_KEEP_MODULES = ncr_link_fifo ncr_aligner ncr_crossbar ncr_sorter ncr_stub_queue ncr_axi_regs ncr_counters
 TOP_SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TOP_SYNTH_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
 TOP_SYNTH_ABC_DRIVER = sg13g2_buf_4

@@ -238,7 +238,8 @@ proc link_ports {first last} {
 }
 
 # Pins on an upright edge use the horizontal layer on its y tracks, those on a level edge the
-# vertical layer on its x tracks.
+# vertical layer on its x tracks. The pins are not forced to the die boundary, because that
+# option takes the bounding box of the L and would put the link pins across the notch.
 proc pin_group {names edge_at from to upright} {
     if {$upright} {
         set layer $::env(TOP_FLOORPLAN_PIN_LAYER_H)
@@ -262,7 +263,7 @@ proc pin_group {names edge_at from to upright} {
         } else {
             set location [list $along $edge_at]
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         incr index
     }
 }

@@ -3,10 +3,10 @@ module ncr_crossbar (
   input  wire         clk,
   input  wire         rst_n,
 
-  input  wire [11:0]  head_valid,
+  input  wire [11:0]  in_valid,
   input  wire [11:0]  urgent,       // the link's FIFO is nearly full
-  input  wire [275:0] heads,        // twelve of {owner, boundary, close, class, phi, eta, event}
-  output wire [11:0]  head_pop,
+  input  wire [275:0] in_heads,     // twelve of {owner, boundary, close, class, phi, eta, event}
+  output wire [11:0]  in_ready,
 
   output reg  [3:0]   out_valid,
   output reg  [79:0]  out_words,    // four of {close, class, phi, eta, event}
@@ -36,6 +36,38 @@ module ncr_crossbar (
       round_robin = first[11:0] | first[23:12] | first[35:24] | first[47:36];
     end
   endfunction
+
+  // INPUT REGISTERS
+
+  // The arbiters see only registered heads and urgency, and their grants reach only registers
+  // here. The aligners and FIFOs lie up to 4 mm away, and that wire and the arbitration do not
+  // fit in one cycle together.
+  reg  [11:0]  urgent_seen;
+  wire [11:0]  head_valid;
+  wire [275:0] heads;
+  wire [11:0]  head_pop;
+
+  always @(posedge clk) begin
+    urgent_seen <= urgent;
+  end
+
+  genvar link;
+  generate
+    for (link = 0; link < 12; link = link + 1) begin : g_head
+      ncr_register_slice #(
+        .WIDTH (23)
+      ) u_head (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid[link]),
+        .in_ready  (in_ready[link]),
+        .in_data   (in_heads[23*link +: 23]),
+        .out_valid (head_valid[link]),
+        .out_data  (heads[23*link +: 23]),
+        .out_ready (head_pop[link])
+      );
+    end
+  endgenerate
 
   // INPUT DECODE
 
@@ -79,7 +111,7 @@ module ncr_crossbar (
     for (q = 0; q < 4; q = q + 1) begin : g_arbiter
       wire [11:0] candidates = eligible & owned[12*q +: 12];
 
-      assign picks[12*q +: 12] = round_robin(candidates, priority_masks[12*q +: 12], urgent & {12{urgency_turn[q]}});
+      assign picks[12*q +: 12] = round_robin(candidates, priority_masks[12*q +: 12], urgent_seen & {12{urgency_turn[q]}});
       assign has_pick[q] = (candidates != 12'd0);
     end
   endgenerate
@@ -171,7 +203,7 @@ module ncr_crossbar (
       for (out_index = 0; out_index < 4; out_index = out_index + 1) begin
         if (keep[out_index]) begin
           priority_masks[12*out_index +: 12] <= ~(picks[12*out_index +: 12] | (picks[12*out_index +: 12] - 12'd1));
-          urgency_turn[out_index] <= ~(urgency_turn[out_index] & ((picks[12*out_index +: 12] & urgent) != 12'd0));
+          urgency_turn[out_index] <= ~(urgency_turn[out_index] & ((picks[12*out_index +: 12] & urgent_seen) != 12'd0));
         end
       end
     end

@@ -5,13 +5,13 @@ module ncr_event_control (
   input  wire       evt_strobe,
   input  wire [6:0] evt_index,
   input  wire [1:0] close_delay,     // from the register file on s_axi_aclk
-  input  wire       close_space,     // every aligner can take a close token
+  input  wire       close_space,     // every aligner has room for a close token
 
   output reg        any_open,
   output reg  [6:0] oldest,
   output reg  [6:0] newest,
-  output reg        close_valid,
-  output reg  [6:0] close_event,
+  output wire       close_issue,     // registered in every aligner
+  output wire [6:0] close_next,
 
   output reg        strobe_ignored,
   output reg        index_jump
@@ -36,15 +36,20 @@ module ncr_event_control (
 
   // CLOSE QUEUE
 
+  // The aligners' room is registered here because it is gathered from the whole die.
+  reg         space_seen;
   reg  [55:0] queue;
   reg  [3:0]  queue_count;
   reg  [6:0]  walk_event;
   reg  [1:0]  walk_left;
   wire        walk_push = (walk_left != 2'd0);
-  wire        issue = (queue_count != 4'd0) & close_space;
+  wire        issue = (queue_count != 4'd0) & space_seen;
   wire [3:0]  landing = queue_count - {3'd0, issue};
   wire [15:0] landing_slot = 16'd1 << landing;
   wire [62:0] shifted = {7'd0, queue};
+
+  assign close_issue = issue;
+  assign close_next = queue[6:0];
 
   // STROBE RULES
 
@@ -144,17 +149,17 @@ module ncr_event_control (
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 4'd0;
-      close_valid <= 1'b0;
     end else begin
       queue_count <= queue_count + {3'd0, walk_push} - {3'd0, issue};
-      close_valid <= issue;
     end
   end
 
+  // No reset, since the queue is empty while the aligners clear theirs.
   always @(posedge clk) begin
-    if (issue) begin
-      close_event <= queue[6:0];
-    end
+    space_seen <= close_space;
+  end
+
+  always @(posedge clk) begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
       if (walk_push && landing_slot[slot]) begin
         queue[7*slot +: 7] <= walk_event;

@@ -1,7 +1,7 @@
 // Eight-word clock-crossing FIFO of one pixel link, cleared by the link reset alone.
 module ncr_link_fifo (
   input  wire        link_clk,
-  input  wire        link_reset_n,   // link reset after its pin register
+  input  wire        link_rst_n,
   input  wire [18:0] link_data,
   input  wire        link_valid,
   output wire        link_ready,
@@ -15,6 +15,9 @@ module ncr_link_fifo (
 
   // LINK SIDE PIN REGISTERS
 
+  // Each FIFO samples the link reset pin itself, so that its ready output and clear handshake
+  // are fed from a register beside its own link pins.
+  reg        link_reset_n;
   reg [18:0] data_sampled;
   reg        valid_sampled;
   reg        ready_sampled;   // link_ready as it stood at the sampling edge
@@ -23,6 +26,7 @@ module ncr_link_fifo (
   assign link_ready = ready_register & link_reset_n;
 
   always @(posedge link_clk) begin
+    link_reset_n <= link_rst_n;
     data_sampled <= link_data;
     valid_sampled <= link_valid;
     ready_sampled <= link_ready;
@@ -161,19 +165,24 @@ module ncr_link_fifo (
 
   // READ SIDE
 
-  // The head word is read straight from its entry, which the pointer crossing shows to be
-  // stable by the time it is valid.
+  // The head word is copied from its entry into a core register, which the pointer crossing
+  // shows to be stable by then. The storage multiplexer is therefore off the path from the
+  // aligner's ready to the read pointer.
+  reg        head_valid;
+  reg [18:0] head_word;
   wire [3:0] read_count_next = read_count + 4'd1;
   wire [3:0] write_count_seen;
   wire [3:0] words_seen = write_count_seen - read_count;
+  wire       stored = ~clear_seen & (read_gray != write_gray_seen);
+  wire       fetch = stored & (~head_valid | read_ready);
 
   assign write_count_seen[3] = write_gray_seen[3];
   assign write_count_seen[2] = write_count_seen[3] ^ write_gray_seen[2];
   assign write_count_seen[1] = write_count_seen[2] ^ write_gray_seen[1];
   assign write_count_seen[0] = write_count_seen[1] ^ write_gray_seen[0];
 
-  assign read_valid = ~clear_seen & (read_gray != write_gray_seen);
-  assign read_data = storage[19*read_count[2:0] +: 19];
+  assign read_valid = head_valid;
+  assign read_data = head_word;
 
   always @(posedge clk) begin
     read_urgent <= ~clear_seen & (words_seen >= 4'd6);
@@ -183,9 +192,19 @@ module ncr_link_fifo (
     if (clear_seen) begin
       read_count <= 4'd0;
       read_gray <= 4'd0;
-    end else if (read_valid && read_ready) begin
-      read_count <= read_count_next;
-      read_gray <= read_count_next ^ {1'b0, read_count_next[3:1]};
+      head_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        read_count <= read_count_next;
+        read_gray <= read_count_next ^ {1'b0, read_count_next[3:1]};
+      end
+      head_valid <= fetch | (head_valid & ~read_ready);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fetch) begin
+      head_word <= storage[19*read_count[2:0] +: 19];
     end
   end
 

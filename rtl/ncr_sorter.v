@@ -18,6 +18,17 @@ module ncr_sorter (
   output reg          event_sent
 );
 
+  // LOCAL RESET
+
+  // The sorter takes the core reset a cycle late from its own register, because the reset net
+  // cannot cross the hub and then pass the list logic in one cycle. Nothing that it sends in
+  // that cycle is kept, since the stub queue and the counters are already in reset.
+  reg reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // INPUT REGISTERS
 
   reg [3:0]   valid_sampled;
@@ -26,7 +37,7 @@ module ncr_sorter (
   reg [103:0] data_sampled;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       valid_sampled <= 4'd0;
       done_sampled <= 4'd0;
     end else begin
@@ -89,7 +100,7 @@ module ncr_sorter (
 
       wire bank_freed = finish & (head_kind == STORED);
       wire finished_list = list_waiting | (done_in & (done_kind == STORED));
-      wire move = rst_n & finished_list & (~bank_busy | bank_freed);
+      wire move = reset_n & finished_list & (~bank_busy | bank_freed);
       wire stub_kept_here = stub_in & ~(list_waiting & ~move);
 
       assign completed[p] = (done_count != 4'd0);
@@ -102,7 +113,7 @@ module ncr_sorter (
       end
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
           list_waiting <= 1'b0;
           event_lost <= 1'b0;
           event_started <= 1'b0;
@@ -136,7 +147,7 @@ module ncr_sorter (
 
       ncr_sorted_list u_list (
         .clk         (clk),
-        .clear       (~rst_n | move),
+        .clear       (~reset_n | move),
         .insert      (stub_kept_here & ~event_lost),
         .insert_stub (data_sampled[26*p +: 26]),
         .entries     (list_entries),
@@ -145,7 +156,7 @@ module ncr_sorter (
 
       ncr_merge_bank u_bank (
         .clk          (clk),
-        .clear        (~rst_n | bank_freed),
+        .clear        (~reset_n | bank_freed),
         .load         (move),
         .load_entries (list_entries),
         .load_count   (list_count),
@@ -204,7 +215,7 @@ module ncr_sorter (
   assign finish = (state == DROP) | (emit & last);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= IDLE;
       write_valid <= 1'b0;
       event_drop <= 1'b0;

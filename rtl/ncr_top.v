@@ -41,17 +41,13 @@ module ncr_top (
   output wire [11:0]  scan_out
 );
 
-  // RESET PIN REGISTERS
+  // CORE RESET PIN REGISTER
 
+  // The link reset is sampled in each link FIFO.
   reg core_reset_n;
-  reg link_reset_n;
 
   always @(posedge clk) begin
     core_reset_n <= rst_n;
-  end
-
-  always @(posedge link_clk) begin
-    link_reset_n <= link_rst_n;
   end
 
   // EVENT CONTROL
@@ -59,8 +55,8 @@ module ncr_top (
   wire        any_open;
   wire [6:0]  oldest;
   wire [6:0]  newest;
-  wire        close_valid;
-  wire [6:0]  close_event;
+  wire        close_issue;
+  wire [6:0]  close_next;
   wire [11:0] close_space;
   wire        strobe_ignored;
   wire        index_jump;
@@ -76,8 +72,8 @@ module ncr_top (
     .any_open       (any_open),
     .oldest         (oldest),
     .newest         (newest),
-    .close_valid    (close_valid),
-    .close_event    (close_event),
+    .close_issue    (close_issue),
+    .close_next     (close_next),
     .strobe_ignored (strobe_ignored),
     .index_jump     (index_jump)
   );
@@ -86,7 +82,7 @@ module ncr_top (
 
   wire [11:0]  head_valid;
   wire [275:0] heads;
-  wire [11:0]  head_pop;
+  wire [11:0]  head_ready;
   wire [11:0]  late_drop;
   wire [11:0]  early_drop;
   wire [11:0]  urgent;
@@ -100,7 +96,7 @@ module ncr_top (
 
       ncr_link_fifo u_fifo (
         .link_clk     (link_clk),
-        .link_reset_n (link_reset_n),
+        .link_rst_n   (link_rst_n),
         .link_data    (link_data[32*link +: 19]),
         .link_valid   (link_valid[link]),
         .link_ready   (link_ready[link]),
@@ -120,12 +116,12 @@ module ncr_top (
         .any_open    (any_open),
         .oldest      (oldest),
         .newest      (newest),
-        .close_valid (close_valid),
-        .close_event (close_event),
+        .close_issue (close_issue),
+        .close_next  (close_next),
         .close_space (close_space[link]),
         .head_valid  (head_valid[link]),
         .head        (heads[23*link +: 23]),
-        .head_pop    (head_pop[link]),
+        .head_ready  (head_ready[link]),
         .late_drop   (late_drop[link]),
         .early_drop  (early_drop[link])
       );
@@ -141,10 +137,10 @@ module ncr_top (
   ncr_crossbar u_crossbar (
     .clk        (clk),
     .rst_n      (core_reset_n),
-    .head_valid (head_valid),
+    .in_valid   (head_valid),
     .urgent     (urgent),
-    .heads      (heads),
-    .head_pop   (head_pop),
+    .in_heads   (heads),
+    .in_ready   (head_ready),
     .out_valid  (crossbar_valid),
     .out_words  (crossbar_words),
     .out_ready  (crossbar_ready)
