@@ -162,3 +162,14 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - The event is dropped whole and counted in ``EVENT_DROPS``. With 45-cycle slots it does not
        occur.
      - No bench run reaches it. The ``stall`` run covers counted drops at the stub queue only.
+   * - F5
+     - The first top placement missed the clock by 6.03 ns: a link FIFO's head crossed the die
+       and the crossbar's arbitration in one cycle, and one link reset register fed all twelve
+       FIFOs.
+     - serious
+     - Register slices between the aligners and the crossbar, registered urgency flags and
+       close space, a local copy of the open range in each aligner, and a link reset register
+       in each FIFO. The path from a link to its partition grows by two cycles, well inside the
+       12 link cycles that the interface allows before a closing strobe.
+     - Top placement run top_place_4 (WNS -0.101 ns); top bench runs ``workload``, ``seams``
+       and ``link_reset``.

@@ -190,16 +190,16 @@ Cells are counted without the buffers that ABC adds, which the floorplan removes
      - 242,200 um2
    * - ``ncr_top``, partitions aside
      - 14,000
-     - 38,588
-     - 9,498
-     - 354
+     - 41,756
+     - 9,498 before the timing registers
+     - 354 before the timing registers
      - not yet measured
 
 ``SEED_QUEUE_DEPTH`` is set to 64, the top of its range. The partition then comes within 5% of
 its planned size, and 64 entries are what ``CLOSE_DELAY`` 2 needs (see Capacity). The top is
-2.8 times its plan. Most of it is storage that the function needs: the sorter's lists and merge
+three times its plan. Most of it is storage that the function needs: the sorter's lists and merge
 banks hold 3,328 bits, the link FIFOs and aligner queues 2,652, the dead-cell mask 1,024 and the
-counters 320. The whole block comes to about 100,000 cells, against the 78,000 planned. We have
+counters 320. The whole block comes to about 103,000 cells, against the 78,000 planned. We have
 not cut function or padded logic to move either figure. The registers of the top-level pipeline
 later raised the top to 41,756 cells (run ``top_place_4``).
 
