@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=random",
       "+test=core_reset",
+      "+test=reset_sweep",
       "+test=link_reset",
       "+test=axi_reset",
       "+test=stall",

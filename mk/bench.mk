@@ -16,10 +16,12 @@ cases:
 	python3 model/ncr_model.py gen
 
 $(BENCH_DIR)/partition/bench: $(PARTITION_RTL) tb/ncr_partition_tb.sv
+	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module ncr_partition_tb --Mdir $(BENCH_DIR)/partition -o bench \
 	    $(SRAM_MODELS) $(PARTITION_RTL) tb/ncr_partition_tb.sv
 
 $(BENCH_DIR)/top/bench: $(TOP_RTL) tb/ncr_top_tb.sv
+	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module ncr_top_tb --Mdir $(BENCH_DIR)/top -o bench \
 	    $(SRAM_MODELS) $(TOP_RTL) tb/ncr_top_tb.sv
 

@@ -1129,6 +1129,40 @@ def top_cases():
     case.slot(36)
     case.write()
 
+    # Core resets swept over the cycles after a closing strobe, so that one lands on every stage
+    # of the partitions' pipelines. Most resets last one cycle, because a register that misses
+    # its reset is refilled from a cleared stage by the second reset cycle. In the first pass the
+    # closing event has no seed, so that only done markers are in flight at the reset.
+    rng = random.Random(30)
+    case = TopCase("reset_sweep")
+    quiet = [(eta, phi, 0) for eta, phi in spaced_cells(rng, 12, range(ROWS), range(COLUMNS), 2)]
+    seeded = planned_event(rng, seeds_per_partition=3, writes_per_partition=8)
+    sweep = [(quiet, offset, 1) for offset in range(24)]
+    sweep += [(seeded, offset, 1) for offset in range(24)]
+    sweep += [(seeded, offset, length) for offset, length in ((6, 2), (10, 3), (14, 5), (18, 8))]
+    event = 100
+    for number in range(2):
+        slot = case.slot(event)
+        spread(rng, slot, planned_event(rng, seeds_per_partition=4, writes_per_partition=10), event)
+        event += 1
+    for closing, offset, length in sweep:
+        slot = case.slot(event % EVENTS)
+        spread(rng, slot, closing, event % EVENTS)
+        slot = case.slot((event + 1) % EVENTS)
+        slot.core_reset = (offset, length)
+
+        # The events opened after the reset must come out exactly. The gap keeps the next
+        # reset a few hundred cycles clear of their close.
+        for number in range(2):
+            slot = case.slot((event + 2 + number) % EVENTS)
+            spread(rng, slot, planned_event(rng, seeds_per_partition=4, writes_per_partition=10),
+                   (event + 2 + number) % EVENTS)
+        case.slot((event + 4) % EVENTS, 400)
+        event += 5
+    case.slot(event % EVENTS)
+    case.slot((event + 1) % EVENTS)
+    case.write()
+
     # Link reset alone: filler words at risk, and a word offered in the first cycle after it
     rng = random.Random(24)
     case = TopCase("link_reset")
@@ -1153,8 +1187,20 @@ def top_cases():
     for number, event in enumerate((70, 71, 72, 73)):
         slot = case.slot(event)
         one_link_per_cell(rng, slot, random_event(rng, 1, 36), event)
-    case.slot(74)
-    case.slot(75)
+
+    # Short link resets with the FIFOs empty. The last two are about seven link cycles apart, so
+    # that the second one lands while the first is being released.
+    slot = case.slot(74)
+    slot.link_reset = (10, 2)
+    slot = case.slot(75)
+    slot.link_reset = (40, 1)
+    slot = case.slot(76)
+    slot.link_reset = (1, 2)
+    for event in (77, 78):
+        slot = case.slot(event)
+        one_link_per_cell(rng, slot, random_event(rng, 1, 36), event)
+    case.slot(79)
+    case.slot(80)
     case.write()
 
     # AXI reset alone: CLOSE_DELAY back to 1 at the next strobe, and a write right after a second reset
@@ -1315,7 +1361,39 @@ def top_cases():
     centres = rng.sample([(eta, phi) for eta in range(1, ROWS, 3) for phi in (25, 29)], 18)
     clusters = [(eta, phi, 3) for eta, phi in centres] + [(eta - 1, phi, 0) for eta, phi in centres]
     spread(rng, slot, clusters, 52)
-    for event in (53, 54, 55):
+    case.slot(53)
+
+    # Partition 2's seed queue filled to every entry by event 56, between events with no seeds
+    # there. Slot 58 is long, so that the reads of 56 end before any partition ends event 57.
+    case.seed_limit = SEED_QUEUE_DEPTH
+    others = {partition: range(OWNED_COLUMNS * partition + 1, OWNED_COLUMNS * partition + 7)
+              for partition in (0, 1, 3)}
+    for event in (54, 55):
+        slot = case.slot(event)
+        clusters = [(rng.randrange(ROWS), phi, rng.randint(1, 3)) for partition in others
+                    for phi in rng.sample(others[partition], 2)]
+        spread(rng, slot, clusters, event)
+    slot = case.slot(56)
+    cells = rng.sample([(eta, phi) for eta in range(ROWS) for phi in range(16, 24)], SEED_QUEUE_DEPTH)
+    spread(rng, slot, [cell + (rng.randint(1, 3),) for cell in cells], 56)
+    slot = case.slot(57)
+    clusters = [(rng.randrange(ROWS), phi, rng.randint(1, 3)) for partition in others
+                for phi in rng.sample(others[partition], 2)]
+    spread(rng, slot, clusters, 57)
+    case.slot(58, 100)
+
+    # In partition 2, event 59 takes entries 0 to 31 and event 60 entries 32 and 33. The seeds
+    # of 61 come while the reads of 59 free the low entries, so that each new seed must take
+    # the lowest free entry and no other.
+    slot = case.slot(59)
+    cells = rng.sample([(eta, phi) for eta in range(ROWS) for phi in range(16, 24)], 32)
+    spread(rng, slot, [cell + (rng.randint(1, 3),) for cell in cells], 59)
+    slot = case.slot(60)
+    cells = spaced_cells(rng, 2, range(ROWS), range(16, 24), 3)
+    spread(rng, slot, [cell + (3,) for cell in cells], 60)
+    slot = case.slot(61, 100)
+    spread(rng, slot, planned_event(rng, seeds_per_partition=3, writes_per_partition=8), 61, first=20)
+    for event in (62, 63, 64):
         case.slot(event)
     case.write()
 

@@ -148,7 +148,7 @@ module ncr_sorter (
       ncr_sorted_list u_list (
         .clk         (clk),
         .clear       (~reset_n | move),
-        .insert      (stub_kept_here & ~event_lost),
+        .insert      (reset_n & stub_kept_here & ~event_lost),
         .insert_stub (data_sampled[26*p +: 26]),
         .entries     (list_entries),
         .count       (list_count)

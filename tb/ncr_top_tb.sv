@@ -269,8 +269,13 @@ module ncr_top_tb;
     end
     event_pointer = start;
     report_mismatch();
-    if (event_pointer < event_index.size() && received[0][6:0] == event_index[event_pointer][6:0])
-      event_pointer++;
+
+    // Resume after the expected event of the same index, so that one fault is reported once
+    for (int number = start; number < event_index.size() && number < start + 8; number++)
+      if (received[0][6:0] == event_index[number][6:0]) begin
+        event_pointer = number + 1;
+        break;
+      end
     received.delete();
   endtask
 
