@@ -173,3 +173,11 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
        12 link cycles that the interface allows before a closing strobe.
      - Top placement run top_place_4 (WNS -0.101 ns); top bench runs ``workload``, ``seams``
        and ``link_reset``.
+   * - F6
+     - A one-cycle core reset 18 to 20 cycles after a closing strobe let one stub of the closed
+       event into the first event after the reset, because the sorter takes its reset a cycle
+       late and kept the stub sampled at the reset edge.
+     - serious
+     - The sorter's list ignores a stub until its own reset has ended.
+     - Top run ``reset_sweep`` (one-cycle and longer core resets at every offset after a closing
+       strobe), which failed before the fix.
