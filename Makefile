@@ -62,7 +62,12 @@ ci-flow:
 	flow/ci_flow.sh
 
 # EVERYTHING
-.PHONY: all
-all: setup partition-report partition-check partition-picture
+# The top is placed on the views of the partition as far as the partition has been built.
+.PHONY: all signoff
+all: setup partition-report partition-check partition-gds partition-views top-report
+
+signoff: all
+	signoff run signoff/ncr_partition.toml --out build/signoff-partition
+	signoff run signoff/ncr_top.toml --out build/signoff-top
 
 -include mk/*.mk

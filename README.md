@@ -1,0 +1,97 @@
+# Sukhothai-NCR
+
+The neighbour-cluster stub router of the pixel-tracker sector trigger ASIC. It takes clusters
+from twelve pixel links, stores them as 3-bit cells in a grid of 128 events, searches a 3x3
+window around every seed for a local maximum, and sends the 16 highest-charge stubs of each
+event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core clock, as a
+top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
+SRAMs of the 512x64 shape in an L-shaped outline.
+
+![Top-level placement on the L outline, run top_place_4](runs/ncr_top_place.png)
+
+## Targets and measured figures
+
+The design is **not signed off**. No level has had a whole `signoff run` that passes. The
+figures below come from the runs named in the last column, each on the commit it names
+(`+wip` marks flow files that were not yet committed when the run was made).
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| sustained event slot, partition | at most 45 cycles | 29 cycles | bench `sustained`, 201bfb0 |
+| seed issue to stub, lone seed | at most 6 cycles | 6 cycles | bench `latency`, 201bfb0 |
+| drops in the sustained workload | 0 | 0 | bench `workload`, 201bfb0 |
+| partition cells | about 16,000 | 15,323 | synthesis_1, 90c0f40 |
+| top cells, partitions aside | about 14,000 | 41,756 | synthesis_1, 9280e31 |
+| partition placed setup slack, slow corner | within 5% of the period (-0.43 ns) | +0.153 ns | partition_place_6, 22299e1+wip |
+| top placed setup slack, slow corner | within 5% of the period (-0.43 ns) | -0.101 ns | top_place_4, 579b960+wip |
+| partition utilization at the floorplan | 52% | 51.9% | partition_place_2 |
+| channels between partitions | at most 50 um | 38.4 um | top_place_4 |
+| partition routed, extracted setup slack at slow | 0 ns | -0.672 ns | partition_route_2, 22299e1+wip |
+| partition routing and antenna violations | 0 | 0 and 0 | partition_route_2, 22299e1+wip |
+| mutants, partition | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | function sign-off, 201bfb0 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | function sign-off, 201bfb0 |
+| line and branch coverage | 90% | met at both levels | function sign-off, 201bfb0 |
+| static IR drop | 1% in a partition, 2% at the top | not measured | |
+| DRC and LVS | no error | not run | |
+
+The placed figures rest on ideal clocks and, for the top, on the partition's Liberty model
+written from its placed database, so they are estimates.
+
+## Status
+
+Closed:
+
+* The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the integration
+  notes and the design review, with a row and a covering run for every finding.
+* Two Murphi models of the store protocol, which pass (`make model`, outside CI).
+* The reference model, the generated test cases and the self-checking benches of both levels,
+  which pass with coverage.
+* The RTL of both levels at full size, synthesized and placed on the designed floorplans within
+  the placed-timing target.
+* CI (`.ci/run`): the function checks with mutants at both levels, the partition flow through
+  global placement with the early sign-off, the top's early sign-off and a negative test of the
+  floorplan check.
+
+Open:
+
+* The partition has been routed once, to GDS with no routing violation, from an older RTL
+  (commit 22299e1). Its extracted setup slack is -0.672 ns at the slow corner, on an input path
+  that hold repair lengthened. A rebuild on the current RTL is the next run.
+* The top has not been through clock tree, routing or scan stitching.
+* No whole sign-off run has passed at either level, and DRC, LVS, IR drop and the flat timing
+  across the hierarchy have not been run. The RTL is not frozen.
+* The scan shift simulation and the four-state reset simulation exist for the partition's final
+  netlist only in part, as `flow/scan_shift_sim`.
+* Open sign-off items stand in `signoff/pending`.
+
+## Tools
+
+The project needs these tools, as installed on the build machine: `signoff` (the sign-off
+command, the only judge of sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, KLayout with its Python module, Python 3, the IHP SG13G2 kit in `$PDK_ROOT` and the
+flow platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+
+| command | does |
+|---|---|
+| `make setup` | removes the withdrawn 1024x64 SRAM views from the installed kit; safe to repeat |
+| `make` | rebuilds every result from the committed files |
+| `bash .ci/run` | the test command, which CI runs |
+| `make model` | the two Murphi models (outside CI) |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make -f mk/bench.mk bench-local` | builds and runs both benches with Verilator |
+
+`build/` holds every result. A stage rebuilds when the content of its inputs changes.
+
+## Contents
+
+| folder | holds |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/` | the self-checking benches of partition and top |
+| `model/` | the reference model and the Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with their settings |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, floorplans, design review, models note |
+| `runs/` | the table of runs, run records and layout pictures |
+| `tests/cases/` | test inputs generated by the reference model |
