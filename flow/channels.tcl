@@ -8,8 +8,9 @@ proc clear_channel_crossings {} {
     set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [macro_instances]]
     set left [expr {[[[lindex $column 0] getBBox] xMin] - $halo}]
     set channels {}
+    # Each channel reaches a halo into its macros, so that their pins count as inside it
     foreach {lower upper} $column {
-        lappend channels [list [[$lower getBBox] yMax] [[$upper getBBox] yMin]]
+        lappend channels [list [expr {[[$lower getBBox] yMax] - $halo}] [expr {[[$upper getBBox] yMin] + $halo}]]
     }
 
     # The channel of a point in the column, or -1 where it lies outside every channel
@@ -33,10 +34,12 @@ proc clear_channel_crossings {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            # A macro's origin lies on its far edge, outside the channel, so every load is
+            # judged by where its pin lies.
             foreach other [$net getITerms] {
                 if {[$other getInst] eq $inst} continue
-                set other_box [[$other getInst] getBBox]
-                set where [apply $channel_of $channels $left [$other_box xMin] [$other_box yMin]]
+                set other_box [$other getBBox]
+                set where [apply $channel_of $channels $left [$other_box xCenter] [$other_box yCenter]]
                 if {$where ne "" && $where != $home} {
                     set crossing 1
                     break

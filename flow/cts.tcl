@@ -150,7 +150,8 @@ estimate_parasitics -placement
 # CONFIGURATION HOLD
 # The configuration may change up to 0.3 ns before the clock edge, and the dead-cell mask meets
 # the cluster's eta in the row select, where repair's hold buffers lengthen the eta's setup path
-# and stop short (RSZ-0064). Each mask input gets a delay cell of its own beside its pin instead.
+# and stop short (RSZ-0064). Each mask input gets a delay cell of its own beside its pin instead,
+# long enough to cover the 0.3 ns at fast, and hold repair is kept off the select.
 set port_delays 0
 foreach bterm [$block getBTerms] {
     if {![string match $::env(CTS_HOLD_PORTS) [$bterm getName]]} continue
@@ -166,11 +167,24 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
-clear_channel_crossings
-detailed_placement
+# As at placement, a cell moved out of a channel is repaired again, until a round moves nothing.
+set round 0
+while 1 {
+    incr round
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+    repair_hold_off_eta_select $::env(CTS_HOLD_MARGIN)
+    detailed_placement
+    set moved [clear_channel_crossings]
+    puts "repair round $round moved $moved cells"
+    if {$moved == 0} break
+    if {$round >= $::env(CTS_REPAIR_ROUNDS)} {
+        error "$moved cells still cross between channels after $round repair rounds"
+    }
+    detailed_placement
+}
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,6 +43,14 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 export DESIGN OUT RTL_FILES CLOCK_PERIOD SDC_FUNC SDC_SHIFT PLATFORM_DIR
 export TECH_LEF CELL_LEF CELL_LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW
 export CELL_LIB_TYP CELL_LIB_FAST MACRO_LIBS_TYP MACRO_LIBS_FAST MACRO_GDS CELL_GDS RCX_RULES CELL_VERILOG
+# The hand-off views come from the newest database of the chain, so the top can start on placed
+# estimates and the same target writes them again once the partition is routed. A routed
+# database is taken through the final stage first.
+ifndef VIEWS_SOURCE
+VIEWS_SOURCE := $(basename $(notdir $(firstword $(shell ls -t $(wildcard $(foreach stage,place cts grt route final,$(OUT)/$(stage).odb)) 2>/dev/null))))
+VIEWS_SOURCE := $(patsubst route,final,$(or $(VIEWS_SOURCE),final))
+endif
+
 export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% VIEWS_%,$(.VARIABLES))
 
 THREADS ?= 8
@@ -62,7 +70,7 @@ pdn_key = $(call hash_files,flow/pdn.tcl flow/common.tcl)-$(call hash_settings,P
 place_key = $(call hash_files,flow/place.tcl flow/scan_chains.tcl flow/channels.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,PLACE)
 report_key = $(call hash_files,flow/report_place.tcl flow/common.tcl $(SDC_FUNC))
 cts_key = $(call hash_files,flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,CTS)
-grt_key = $(call hash_files,flow/global_route.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
+grt_key = $(call hash_files,flow/global_route.tcl flow/channels.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
 route_key = $(call hash_files,flow/detail_route.tcl flow/corners.tcl flow/common.tcl)-$(call hash_settings,ROUTE)
 final_key = $(call hash_files,flow/final.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
 gds_key = $(call hash_files,flow/stream_gds.py)
@@ -123,10 +131,17 @@ $(OUT)/final.gds: $(OUT)/gds.key $(OUT)/final.odb
 	    2>&1 | tee $(OUT)/logs/gds.log
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session of its own corner.
+# Each Liberty view is written in a session of its own corner. GDS, netlist and SPEF exist only
+# for the final database.
 VIEW_CORNERS := slow typ fast
 VIEWS := $(OUT)/views
-$(VIEWS)/$(DESIGN)_%.lib: $(OUT)/views.key $(OUT)/final.odb
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
+    $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+ifeq ($(VIEWS_SOURCE),final)
+VIEW_FILES += $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef
+endif
+
+$(VIEWS)/$(DESIGN)_%.lib: $(OUT)/views.key $(OUT)/$(VIEWS_SOURCE).odb
 	VIEWS_CORNER=$* $(OPENROAD) -log $(OUT)/logs/views_$*.log flow/views.tcl
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
@@ -149,7 +164,7 @@ runs/$(DESIGN)_place.png: $(OUT)/reports/place_timing.rpt flow/layout_picture.py
 	    -rd definition=$(OUT)/place.def -rd picture=$@ -rd wires=0
 
 runs/$(DESIGN)_route.png: $(OUT)/final.odb flow/layout_picture.py
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" klayout -zz -r flow/layout_picture.py \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_MAP=$(PLATFORM_DIR)/sg13g2.map klayout -zz -r flow/layout_picture.py \
 	    -rd definition=$(OUT)/final.def -rd picture=$@ -rd wires=1
 
 .PHONY: synth floorplan pdn place report check picture cts grt route final gds views scan-sim
@@ -159,8 +174,8 @@ grt: $(OUT)/grt.odb
 route: $(OUT)/route.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
-    $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+views: $(VIEW_FILES)
+	@echo "views written from $(VIEWS_SOURCE).odb"
 
 # The shift simulation judges the final netlist, so it always runs.
 scan-sim: $(OUT)/final.odb

@@ -4,19 +4,24 @@ read_libraries
 read_db $out/grt.odb
 
 # DETAILED ROUTE
-set bottom [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 0]
-set top [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] end]
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $reports/route_drc.rpt -verbose 1
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+global_connect
+write_db $out/route.odb
 
 # ANTENNAS
-# A round of diodes reruns the router's first passes, so it only happens on a violation.
+# A round of diodes reruns the router's first passes, so it only happens on a violation. The
+# fill leaves no room for a diode, so it comes out for the round and goes back after it. On
+# routed wires the repair takes one iteration.
 if {[check_antennas] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -output_drc $reports/route_drc_antenna.rpt -verbose 1
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    filler_placement $::env(ROUTE_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/route_drc_antenna.rpt -verbose 1
     check_antennas
+    global_connect
+    write_db $out/route.odb
 }
-global_connect
-
-write_db $out/route.odb

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] channels.tcl]
 
 load_built_tree cts
 set block [ord::get_db_block]
@@ -20,12 +21,26 @@ report_worst_slack -min
 
 # TIMING REPAIR
 # Setup reads worse on global-route wires than it will once extracted, so only misses are
-# repaired here, and the routes of the cells that moved are redone.
+# repaired here, and the routes of the cells that moved are redone. Setup is repaired after hold,
+# so that the setup loss of a hold buffer is repaired too. A repair buffer that lands in a channel
+# with a net leaving it is moved to the channel's mouth and repaired again, as before the tree.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0 -hold -hold_margin $::env(CTS_HOLD_MARGIN)
-    detailed_placement
+    set round 0
+    while 1 {
+        incr round
+        repair_design
+        repair_hold_off_eta_select $::env(CTS_HOLD_MARGIN)
+        repair_timing -setup -setup_margin 0
+        detailed_placement
+        set moved [clear_channel_crossings]
+        puts "repair round $round moved $moved cells"
+        if {$moved == 0} break
+        if {$round >= $::env(CTS_REPAIR_ROUNDS)} {
+            error "$moved cells still cross between channels after $round repair rounds"
+        }
+        detailed_placement
+    }
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
     estimate_parasitics -global_routing
 }

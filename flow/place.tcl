@@ -120,14 +120,30 @@ foreach {lower upper} $column {
         }
     }
 
-    # The tie cells that the floorplan set beside the macro pins stay there
+    # A tie cell whose pin lies in the channel goes on the channel row nearest that pin. The
+    # floorplan leaves some ties in the halo, where no row is, and the placer then drew them
+    # out into the strip, so that 103 tie nets crossed the channel mouths.
     foreach inst [$block getInsts] {
         if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] >= $left} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+            }
         }
+        if {[llength $loads] != 1} continue
+        set pin [[lindex $loads 0] getBBox]
+        if {[$pin xCenter] < $left || [$pin yCenter] < [[$lower getBBox] yMax] - $halo ||
+            [$pin yCenter] > [[$upper getBBox] yMin] + $halo} continue
+        set nearest [lindex [lsort -integer -index 0 [lmap row $rows {
+            list [expr {abs([[$row getBBox] yCenter] - [$pin yCenter])}] $row
+        }]] 0 1]
+        set row_box [$nearest getBBox]
+        set x [expr {min(max([$pin xCenter], [$row_box xMin]), [$row_box xMax] - [[$inst getMaster] getWidth])}]
+        $inst setOrient [$nearest getOrient]
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
     }
 
     set blockage [odb::dbBlockage_create $block $left [[$lower getBBox] yMax] [$core xMax] [[$upper getBBox] yMin]]
@@ -150,16 +166,28 @@ global_connect
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk [expr {0.4 * $::env(CLOCK_PERIOD)}] [get_ports scan_en]
 
-# ELECTRICAL REPAIR
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
-# TIMING REPAIR
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
-clear_channel_crossings
-detailed_placement
+# REPAIR
+# Repair puts buffers by their loads, so some land in a channel with a net into the other
+# channel or above the column, and those are moved to the channel's mouth. A move lengthens the
+# moved cells' wires, so repair runs again after it, until a round moves nothing.
+set round 0
+while 1 {
+    incr round
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+    detailed_placement
+    set moved [clear_channel_crossings]
+    puts "repair round $round moved $moved cells"
+    if {$moved == 0} break
+    if {$round >= $::env(PLACE_REPAIR_ROUNDS)} {
+        error "$moved cells still cross between channels after $round repair rounds"
+    }
+    detailed_placement
+}
 check_placement -verbose
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 

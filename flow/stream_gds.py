@@ -22,17 +22,22 @@ if top_cell is None:
 
 # CELL LAYOUTS
 # Every cell but the vias that the DEF made is emptied and filled again from the kit's GDS.
+placed = []
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        placed.append(cell.name)
 for path in cell_gds.split():
     layout.read(path)
 
+# Only the cells that the DEF places are judged, because the SRAM's GDS holds empty cells of
+# its own. KLayout ends a script with status 0 on sys.exit, so a fault leaves by os._exit.
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top).copy_tree(layout.cell(top))
-empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != top]
+empty = [name for name in placed if output.cell(name) is not None and output.cell(name).is_empty()]
 if empty:
-    sys.exit("stream_gds: %d cells have no layout, %s among them" % (len(empty), empty[0]))
+    print("stream_gds: %d cells have no layout, %s among them" % (len(empty), empty[0]), file=sys.stderr, flush=True)
+    os._exit(1)
 output.write(gds)
 print("stream_gds: wrote %s with %d cells" % (gds, output.cells()))

@@ -5,3 +5,13 @@ partition_place_3,2c8686f+wip,ncr_partition,place,0.060,0.000,,,,,,capture regis
 partition_cts_1,2c8686f+wip,ncr_partition,cts,0.028,0.000,-0.071,,,,,SRAM clock lead 0.822 ns slow and 0.430 ns fast; hold stops on cfg_dead_mask (RSZ-0064)
 partition_route_1,2c8686f+wip,ncr_partition,global route,,,,2853,,,,failed GRT-0116; nets crossing the macro column; 433 on the probe after the channel fixes
 partition_place_4,2c8686f+wip,ncr_partition,place,-1.702,-51.447,0.284,,,332688,21910,473 channel cells moved to the channel ends after repair; SRAM input paths then miss; not repaired before the tree
+partition_place_5,22299e1+wip,ncr_partition,place,0.075,0.000,0.280,0.100,,332081,21898,channel cells judged by pin location and repaired after each move; floorplan check PASS; views written from this database
+partition_place_6,22299e1+wip,ncr_partition,place,0.153,0.000,0.302,0.100,,331268,21825,tie cells of channel pins held on the channel rows; nets leaving channel 0 fell from 329 to 226; floorplan check PASS
+top_place_1,0736134+wip,ncr_top,floorplan,,,,,,1133394,70066,stand-in partition abstract; pin placer crash and grid joins fixed; hub fence with the first sorter failed its density check
+top_place_2,0736134+wip,ncr_top,place,,,,,,,,stand-in partition abstract; GPL-0307 with fence regions; RSZ-0169 on the platform's macro Liberty; DPL-0017 on fenced cells
+top_place_3,656772e+wip,ncr_top,place,-6.034,-4151.029,0.144,,,1038760,56345,stand-in partition abstract; before timing repair; worst paths FIFO to crossbar arbiter to another link's aligner in one cycle
+top_place_4,579b960+wip,ncr_top,place,-0.101,-0.159,0.197,0.099,,1123299,59178,real partition abstract; pipelined top and link pins on the notch edges; worst path a counter carry in ncr_counters
+synthesis_1,90c0f40,ncr_partition,synth,,,,,,242209,15323,cells without ABC buffers; 2551 flops; 73 clock gates
+synthesis_1,9280e31,ncr_top,synth,,,,,,,41756,cells without ABC buffers; partitions as black boxes
+partition_cts_2,22299e1+wip,ncr_partition,cts,0.057,0.000,0.050,,,,,tree on partition_place_6; SRAM clock lead 0.799 ns slow and 0.226 ns fast; repair moved nothing out of the channels
+partition_route_2,22299e1+wip,ncr_partition,final,-0.672,-2.698,0.032,0,0,,,zero overflow and zero routing and antenna violations; setup misses on in_eta to dead_row_padded after hold repair on the shared select
