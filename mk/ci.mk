@@ -34,3 +34,8 @@ ci-checks: partition-place
 	fi
 	grep "not on the bottom edge" $(CI_OUT)/bad_pin_edge.txt
 	echo "ci-checks: the floorplan check fails on the wrong pin edge, as it must"
+
+# Four-state reset check of the top in Icarus, with its own bad copy.
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run.sh build/xcheck

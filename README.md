@@ -49,8 +49,10 @@ Closed:
 * The RTL of both levels at full size, synthesized and placed on the designed floorplans within
   the placed-timing target.
 * CI (`.ci/run`): the function checks with mutants at both levels, the partition flow through
-  global placement with the early sign-off, the top's early sign-off and a negative test of the
-  floorplan check.
+  global placement with the early sign-off, the top's early sign-off, a negative test of the
+  floorplan check, and the four-state reset check of the top, which no control output may fail
+  once reset has acted (49 stub words from a store never written), with a bad copy that must
+  fail.
 
 Open:
 
@@ -60,8 +62,9 @@ Open:
 * The top has not been through clock tree, routing or scan stitching.
 * No whole sign-off run has passed at either level, and DRC, LVS, IR drop and the flat timing
   across the hierarchy have not been run. The RTL is not frozen.
-* The scan shift simulation and the four-state reset simulation exist for the partition's final
-  netlist only in part, as `flow/scan_shift_sim`.
+* The scan shift simulation (`flow/scan_shift_sim`) has run only on an earlier clock-tree
+  netlist of the partition, and not yet on a final netlist of either level. The four-state reset
+  check (`tests/xcheck`, Icarus, in CI) covers the top's RTL, not its netlist.
 * Open sign-off items stand in `signoff/pending`.
 
 ## Tools
