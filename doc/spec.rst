@@ -303,8 +303,13 @@ by a register near its pin, and every output leaves a register.
      - synchronous resets, timed like the strobe and the AXI inputs
    * - ``scan_*``
      - every clock in ``shift``
-     - 40% of the 40 ns shift period
+     - 40% of the 40 ns shift period (16 ns)
      - tester timing
+   * - ``scan_*``
+     - ``func``
+     - 3.33 ns in and out
+     - held static in functional use; 40% of the shortest period, so that no port is left
+       unconstrained
 
 Every input is driven by ``sg13g2_buf_4``, the chip's usual repeater. Every output drives 20 fF:
 a register's D pin (about 3 fF) and up to 100 um of chip wiring at about 0.17 fF/um, rounded
