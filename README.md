@@ -20,22 +20,25 @@ figures below come from the runs named in the last column, each on the commit it
 | sustained event slot, partition | at most 45 cycles | 29 cycles | bench `sustained`, 201bfb0 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles | bench `latency`, 201bfb0 |
 | drops in the sustained workload | 0 | 0 | bench `workload`, 201bfb0 |
-| partition cells | about 16,000 | 15,323 | synthesis_1, 90c0f40 |
+| partition cells | about 16,000 | 15,317 | partition_signoff_1, c479b68 |
 | top cells, partitions aside | about 14,000 | 41,756 | synthesis_1, 9280e31 |
-| partition placed setup slack, slow corner | within 5% of the period (-0.43 ns) | +0.153 ns | partition_place_6, 22299e1+wip |
+| partition setup slack, slow corner, signed-off parasitics | 0 ns | -0.339 ns | partition_signoff_1, c479b68 |
+| partition hold slack, worst corner | 0 ns | +0.066 ns (fast) | partition_signoff_1, c479b68 |
+| partition DRC, LVS, antennas, routing | clean | clean | partition_signoff_1, c479b68 |
+| partition static IR drop | at most 1% | 0.12% | partition_signoff_1, c479b68 |
+| partition slew | within Liberty limits | 11 SRAM input pins over (0.752 ns against 0.595 ns) | partition_signoff_1, c479b68 |
+| partition utilization | 52% at the start | 51.9% at the floorplan, 55.3% routed | partition_place_2, partition_signoff_1 |
+| partition power, sustained workload | | 33.2 mW | partition_signoff_1, c479b68 |
 | top placed setup slack, slow corner | within 5% of the period (-0.43 ns) | -0.101 ns | top_place_4, 579b960+wip |
-| partition utilization at the floorplan | 52% | 51.9% | partition_place_2 |
 | channels between partitions | at most 50 um | 38.4 um | top_place_4 |
-| partition routed, extracted setup slack at slow | 0 ns | -0.672 ns | partition_route_2, 22299e1+wip |
-| partition routing and antenna violations | 0 | 0 and 0 | partition_route_2, 22299e1+wip |
 | mutants, partition | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | function sign-off, 201bfb0 |
 | mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | function sign-off, 201bfb0 |
-| line and branch coverage | 90% | met at both levels | function sign-off, 201bfb0 |
-| static IR drop | 1% in a partition, 2% at the top | not measured | |
-| DRC and LVS | no error | not run | |
+| line and branch coverage | 90% | 100% (partition), met (top) | function sign-off, 201bfb0 |
+| top static IR drop | at most 2% | not measured | |
+| top DRC and LVS | no error | not run | |
 
-The placed figures rest on ideal clocks and, for the top, on the partition's Liberty model
-written from its placed database, so they are estimates.
+The top's placed figures rest on ideal clocks and on the partition's Liberty model, so they are
+estimates.
 
 ## Status
 
@@ -47,7 +50,8 @@ Closed:
 * The reference model, the generated test cases and the self-checking benches of both levels,
   which pass with coverage.
 * The RTL of both levels at full size, synthesized and placed on the designed floorplans within
-  the placed-timing target.
+  the placed-timing target (partition +0.153 ns in partition_place_6 on 22299e1, and -0.406 ns in
+  partition_place_7 on the current RTL; top -0.101 ns).
 * CI (`.ci/run`): the function checks with mutants at both levels, the partition flow through
   global placement with the early sign-off, the top's early sign-off, a negative test of the
   floorplan check, and the four-state reset check of the top, which no control output may fail
@@ -56,16 +60,19 @@ Closed:
 
 Open:
 
-* The partition has been routed once, to GDS with no routing violation, from an older RTL
-  (commit 22299e1). Its extracted setup slack is -0.672 ns at the slow corner, on an input path
-  that hold repair lengthened. A rebuild on the current RTL is the next run.
-* The top has not been through clock tree, routing or scan stitching.
-* No whole sign-off run has passed at either level, and DRC, LVS, IR drop and the flat timing
-  across the hierarchy have not been run. The RTL is not frozen.
+* The partition has been routed to GDS on the current RTL and through a whole sign-off run
+  (partition_signoff_1), which ends SIGNOFF FAIL with four misses, each in `signoff/pending`:
+  setup at slow misses by 0.339 ns on the seed queue's 64-entry candidate search, which needs
+  an RTL change (a tree of small groups); 11 SRAM input pins exceed the slew limit at slow,
+  because repair reads nominal RC; 43 ports meet logic without a buffer; and `runs/signoff.csv`
+  has not been recorded.
+* The top has not been through clock tree, routing or scan stitching, and has had no whole
+  sign-off run. The top's IR drop, DRC, LVS and the flat timing across the hierarchy are not
+  measured.
 * The scan shift simulation (`flow/scan_shift_sim`) has run only on an earlier clock-tree
   netlist of the partition, and not yet on a final netlist of either level. The four-state reset
   check (`tests/xcheck`, Icarus, in CI) covers the top's RTL, not its netlist.
-* Open sign-off items stand in `signoff/pending`.
+* The RTL is not frozen.
 
 ## Tools
 
