@@ -69,9 +69,9 @@ Open:
 * The top has not been through clock tree, routing or scan stitching, and has had no whole
   sign-off run. The top's IR drop, DRC, LVS and the flat timing across the hierarchy are not
   measured.
-* The scan shift simulation (`flow/scan_shift_sim`) has run only on an earlier clock-tree
-  netlist of the partition, and not yet on a final netlist of either level. The four-state reset
-  check (`tests/xcheck`, Icarus, in CI) covers the top's RTL, not its netlist.
+* The scan shift simulation passes on the partition's final netlist (partition_scan_1: two
+  chains of 1276 and 1275 flops); the top's chains are not stitched. The four-state reset check
+  (`tests/xcheck`, Icarus, in CI) covers the top's RTL, not its netlist.
 * The RTL is not frozen.
 
 ## Tools
