@@ -264,7 +264,8 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the port registers. Every input is captured
-by a register near its pin, and every output leaves a register.
+by a register near its pin, except the ready inputs, which reach only their own output stage
+through one gate, and every output leaves a register.
 
 .. list-table::
    :header-rows: 1
