@@ -73,3 +73,12 @@ Each miss stands in ``signoff/pending``.
   ``--record``. That was not run.
 
 The scan shift simulation and the flat timing across the hierarchy were not run on this netlist.
+
+Recorded run
+------------
+
+The same database was run again with ``--record`` (``build/signoff-partition-record``), which
+wrote ``runs/signoff.csv``. Its figures equal run 1's (setup -0.339 ns, hold 0.066 ns, 33.2 mW).
+It ended ``SIGNOFF FAIL`` only because the pending row for the record stood while the record now
+passed, so that row is removed. With the remaining rows the partition stands at
+``SIGNOFF OPEN``, with slack and electrical open.
