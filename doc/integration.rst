@@ -38,7 +38,8 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps. The chip feeds them from its TopMetal2 straps
-where they cross. The block's own static drop budget is 3% of the supply per rail, split as 2%
+where they cross. The block's drop budget assumes horizontal TopMetal2 straps with each net
+repeating every 200 um, and a coarser chip grid must be checked against it. The block's own static drop budget is 3% of the supply per rail, split as 2%
 at the top level and 1% inside each partition, and the chip's own drop comes on top.
 
 Placement

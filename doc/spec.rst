@@ -327,7 +327,9 @@ orientation that the top uses, so the top's TopMetal1 straps continue them.
 
 The static drop limit of 3% per rail is shared out as 1% inside a partition and 2% at the top,
 because the drops of the two levels add. The top is fed where the chip's TopMetal2 straps cross
-its TopMetal1 straps.
+its TopMetal1 straps. We take the chip's TopMetal2 straps as horizontal, with each net repeating
+every 200 um (VDD and VSS 100 um apart), so each of the top's TopMetal1 straps has a feed point
+of its net every 200 um. The top's drop is computed from those points.
 
 Test
 ----
