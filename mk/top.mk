@@ -73,7 +73,7 @@ TOP_KEY_CTS = $(call top_hash_files,flow/top_cts.tcl flow/top_common.tcl flow/to
 TOP_KEY_GRT = $(call top_hash_files,flow/top_global_route.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_ROUTE = $(call top_hash_files,flow/top_detail_route.tcl flow/common.tcl)-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_FINAL = $(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
-TOP_KEY_GDS = $(call top_hash_files,flow/stream_gds.py)
+TOP_KEY_GDS = $(call top_hash_files,flow/top_stream_gds.py)
 TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
 
 define top_write_key
@@ -124,12 +124,13 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/grt.odb
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/route.odb
 	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
-# The partition's GDS comes in whole, beside the kit's cells and the stub queue macros.
+# The partition's GDS comes in whole, beside the kit's cells and the stub queue macros, with the
+# cells that it shares with them read once.
 $(TOP_OUT)/final.gds: $(TOP_OUT)/gds.key $(TOP_OUT)/final.odb
-	set -o pipefail; klayout -zz -r flow/stream_gds.py -rd definition=$(abspath $(TOP_OUT)/final.def) -rd gds=$(abspath $@) \
+	set -o pipefail; klayout -zz -r flow/top_stream_gds.py -rd definition=$(abspath $(TOP_OUT)/final.def) -rd gds=$(abspath $@) \
 	    -rd top=$(TOP_DESIGN) -rd lyt=$(TOP_PLATFORM)/sg13g2.lyt -rd map=$(TOP_PLATFORM)/sg13g2.map \
 	    -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_SRAM_LEF) $(abspath $(TOP_PARTITION_LEF))" \
-	    -rd cell_gds="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_SRAM_GDS) $(abspath $(TOP_PARTITION_GDS))" \
+	    -rd cell_gds="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_SRAM_GDS)" -rd blocks="$(abspath $(TOP_PARTITION_GDS))" \
 	    2>&1 | tee $(TOP_OUT)/logs/gds.log
 
 # HAND-OFF VIEWS
