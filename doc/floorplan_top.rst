@@ -296,6 +296,15 @@ the two clocks keep only the chip's 0.3 ns of skew.
 The partition's view gives 0.687 ns of internal latency at fast, so at that corner the
 partitions' registers run up to 0.37 ns ahead of the top's.
 
+Clock gates sit one level below the leaves of their tree, so a gate's clock comes about
+1.15 ns before its registers', and the crossbar's gate enables, which run from the partitions'
+register slices through the head selection, missed setup by 0.27 ns after the tree (run
+``top_cts_4``). After the tree, delay cells therefore go ahead of each gate's clock pin until its
+enable has 1.0 ns of slack, for as long as the paths that its own registers launch keep 1.0 ns
+too; those registers had 5.8 to 7.1 ns. In run ``top_cts_5`` this put 114 delay cells ahead of
+19 gates, and the worst setup slack on placement parasitics went from -0.271 ns to -0.076 ns,
+for 3188 hold buffers against 2009.
+
 Routing
 -------
 

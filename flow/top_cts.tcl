@@ -5,7 +5,19 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_corners
 read_db $out/place.odb
-read_constraints
+
+# CLOCK WIRE ESTIMATE
+# The platform estimates clock wires at 2.49 ohm/um, four times Metal4's 0.63. On the routed
+# top of top_route_5 extraction put the clk registers' mean latency at 4.103 ns slow and
+# 1.906 ns fast, 0.7 ns below the estimate that this stage balanced against, so the
+# partitions' and stub queue macros' branches came 0.5 to 0.65 ns late. Estimated with
+# Metal4's resistance and capacitance, the same database gave 4.070 and 1.886 ns, and every
+# branch lead within 0.11 ns of the extracted one, so the tree is built and balanced on that.
+proc read_tree_constraints {} {
+    read_constraints
+    set_wire_rc -clock -layer $::env(TOP_CTS_CLOCK_WIRE_LAYER)
+}
+read_tree_constraints
 free_scan_enable
 relax_scan_enable
 set block [ord::get_db_block]
@@ -266,10 +278,58 @@ lappend branch_report "register_clock_delay_cells $axi_delays"
 # POST-TREE CONSTRAINTS
 # Port budgets count from the registers' mean arrival once the tree exists, so the SDC is read
 # again.
-read_constraints
+read_tree_constraints
 free_scan_enable
 relax_scan_enable
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK GATE SKEW
+# A clock gate is a sink near the root of the register tree, so its clock comes about a
+# nanosecond before its registers' own. The crossbar's gate enables run from the partitions'
+# register slices through the head selection, and missed by 0.27 ns after the tree (top_cts_4)
+# and 0.59 ns on global-route parasitics (top_route_4), while the registers behind most of those
+# gates had 6 ns to spare. A gate whose enable has less than TOP_CTS_GATE_MARGIN gets delay
+# cells ahead of its clock pin, which delay its registers by as much, for as long as the paths
+# that those registers launch keep TOP_CTS_GATE_MARGIN too. Their capture side gains the same
+# time, and hold repair below covers what their inputs lose.
+proc gate_shift {gate margin} {
+    set gate_slack [get_property [get_pins $gate/GATE] slack_max]
+    set registers [get_cells -of_objects [get_fanout -from [get_pins $gate/GCLK] -endpoints_only -flat]]
+    set launch_slack 1e9
+    foreach pin [get_pins -of_objects $registers -filter "direction == output"] {
+        set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
+    }
+    return [expr {min($margin - $gate_slack, $launch_slack - $margin)}]
+}
+
+set margin $::env(TOP_CTS_GATE_MARGIN)
+set gate_delays 0
+set skewed_gates [dict create]
+for {set round 1} {$round <= $::env(TOP_CTS_GATE_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach cell [get_cells -hierarchical -filter "ref_name == $::env(TOP_CTS_GATE_CELL)"] {
+        set gate [get_full_name $cell]
+        set shift [gate_shift $gate $margin]
+        if {$shift <= $tolerance} continue
+        set instance [sta::sta_to_db_inst $cell]
+        set clock_pin [$instance findITerm CLK]
+        set box [$instance getBBox]
+        insert_delay $shift gate_delay_$gate_delays [$clock_pin getNet] [list $clock_pin] [$box xMin] [$box yMin]
+        dict incr skewed_gates $gate
+        incr gate_delays
+        incr moved
+    }
+    puts "clock gate skew round $round: $moved delay cells"
+    if {$moved == 0} break
+}
+puts "clock gate skew: $gate_delays delay cells ahead of [dict size $skewed_gates] gates"
+lappend branch_report "gate_delay_cells $gate_delays"
+lappend branch_report "skewed_gates [dict size $skewed_gates]"
+global_connect
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # TIMING REPAIR

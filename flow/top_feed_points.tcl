@@ -5,25 +5,17 @@ set pitch [expr {$::env(FEED_PITCH) * $units}]
 
 set handle [open $::env(FEED_FILE) w]
 
-# Each net's TopMetal1 shapes: the top's own straps and the partitions' strap pins.
+# Each net's TopMetal1 straps of the top's own grid. The partitions' straps are pins of a
+# hardened block at this level, and sign-off takes feed points on the top's own wires only
+# ("lies on no wire of VDD", top_signoff_1): a partition draws its current from the top's
+# straps in line with its own, over the joins at its edges, and its own drop is judged in its
+# own run, where its straps are fed.
 foreach {net first} [list VDD [expr {$::env(FEED_FIRST_VDD) * $units}] VSS [expr {$::env(FEED_FIRST_VSS) * $units}]] {
     set boxes {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
                 lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ne $net} continue
-            foreach geometry [$iterm getGeometries] {
-                lassign $geometry layer box
-                if {[$layer getName] eq "TopMetal1"} {
-                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
             }
         }
     }

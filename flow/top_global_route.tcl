@@ -13,6 +13,66 @@ foreach {layer adjustment} $::env(TOP_ROUTE_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# WIRE ESTIMATES
+# The slow corner's layer capacitance is scaled up for this stage's repair, as in the partition,
+# because extraction gave long nets up to 2.2 times the platform's estimate (partition_route_5)
+# and sign-off adds 12% for max RC. The fast corner keeps the estimate, on the hold side.
+set tech [ord::get_db_tech]
+foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    est::set_layer_rc_cmd $layer slow [est::layer_resistance $layer slow] \
+        [expr {$::env(TOP_ROUTE_CAP_SCALE) * [est::layer_capacitance $layer slow]}]
+}
+
+# CLOCK FANOUT
+# The tree builder gave the root buffers of the stub queue's four gated trees 16 loads each,
+# twice the kit's fanout limit, which sign-off reads on clock nets too (top_signoff_1). Such a
+# buffer gets twins on its own input net, beside it, and each takes a share of the loads in
+# order of x, so that no level is added to the tree.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set twins 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit} continue
+        if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} {
+            error "clock net [$net getName] has [llength $loads] loads and no buffer to split"
+        }
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+        set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+        set share [expr {int(ceil(double([llength $loads]) / $groups))}]
+        for {set group 1} {$group < $groups} {incr group} {
+            set name "[$inst getName]_twin_$group"
+            set twin [odb::dbInst_create $block [$inst getMaster] $name]
+            set twin_net [odb::dbNet_create $block "${name}_net"]
+            $twin_net setSigType CLOCK
+            [$twin findITerm A] connect $input
+            [$twin findITerm X] connect $twin_net
+            foreach load [lrange $loads [expr {$group * $share}] [expr {($group + 1) * $share - 1}]] {
+                $load disconnect
+                $load connect $twin_net
+            }
+            lassign [$inst getLocation] x y
+            $twin setLocation $x $y
+            $twin setPlacementStatus PLACED
+            incr twins
+        }
+    }
+    return $twins
+}
+puts "[split_clock_fanout $::env(TOP_ROUTE_CLOCK_FANOUT)] clock buffer twins"
+
 # PARTITION PIN DIODES
 # The partition's abstract carries no antenna figures, so a net that crosses its edge can break
 # the rule in the merged GDS while check_antennas passes. A diode stands beside every partition
@@ -68,12 +128,14 @@ report_worst_slack -min
 # repair works on the worst path alone (-repair_tns 0), because it spent most of the tree stage
 # on misses that it could not close. Repair runs on the global routes' parasitics and the nets
 # are routed again afterwards, because repair_design under incremental routing had not
-# finished its first row after 20 minutes (top_route_2, top_route_3).
+# finished its first row after 20 minutes (top_route_2, top_route_3). Setup repair covers the
+# worst TOP_ROUTE_REPAIR_TNS percent of the failing endpoints, since the worst path alone left 42
+# of 196 (top_route_4). Slew and load carry the margin that the antenna diodes need at a top.
 set margin $::env(TOP_ROUTE_SETUP_MARGIN)
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || [sta::worst_slack_cmd min] < 0} {
-    repair_design -slew_margin $::env(TOP_CTS_SLEW_MARGIN) -cap_margin $::env(TOP_CTS_SLEW_MARGIN)
+    repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
-    repair_timing -setup -setup_margin $margin -skip_buffer_removal -repair_tns 0
+    repair_timing -setup -setup_margin $margin -skip_buffer_removal -repair_tns $::env(TOP_ROUTE_REPAIR_TNS)
     pull_out_of_notch
     detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
     global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
@@ -82,7 +144,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || [sta::worst_slack
 }
 
 # ANTENNAS
-repair_antennas $::env(TOP_ROUTE_DIODE) -iterations 5 -ratio_margin $::env(TOP_ROUTE_ANTENNA_MARGIN)
+# Diodes only: the jumpers of top_route_4 (243 on 195 nets) lifted wires onto the spine's
+# crowded layers, and the reroute after them stopped on congestion (GRT-0232). A diode needs
+# only a site beside the gate. A last overflow is left to detailed routing and reported.
+repair_antennas $::env(TOP_ROUTE_DIODE) -iterations 5 -ratio_margin $::env(TOP_ROUTE_ANTENNA_MARGIN) \
+    -diode_only -allow_congestion
 check_antennas
 
 # FILL
