@@ -62,10 +62,10 @@ ci-flow:
 	flow/ci_flow.sh
 
 # EVERYTHING
-# The top is placed on the views of the partition as far as the partition has been built, and
-# goes as far as the clock tree. Its global route stops in antenna repair (run top_route_4).
+# The top is placed on the views of the signed-off partition and goes to GDS, hand-off views and
+# its layout picture.
 .PHONY: all signoff
-all: setup partition-report partition-check partition-gds partition-views partition-scan-sim partition-picture top-report top-check top-cts
+all: setup partition-report partition-check partition-gds partition-views partition-scan-sim partition-picture top-report top-check top-views top-route-picture
 
 signoff: all
 	signoff run signoff/ncr_partition.toml --out build/signoff-partition
