@@ -103,7 +103,9 @@ foreach copy $copies {
 
 # CONSTRAINTS
 # The SDC places the port budgets at the mean arrival of the built tree. Its set_load is only
-# timed once the top's SPEF is read again, so the top's extraction is read a second time.
+# timed once the top's SPEF is read again, so the top's extraction is read a second time, and
+# each copy's after it: read before the top's, a copy's nets across its edge lost their inner
+# part, and 1804 drivers read as partly unannotated (flat_timing_2).
 set ::clock_tree_built 1
 if {[readable $::env(FLAT_SDC)]} {
     quiet "read_sdc $::env(FLAT_SDC)" [list read_sdc $::env(FLAT_SDC)]
@@ -111,6 +113,11 @@ if {[readable $::env(FLAT_SDC)]} {
 set_propagated_clock [all_clocks]
 if {[file readable $top_spef]} {
     quiet "read_spef $top_spef again" [list read_spef $top_spef]
+}
+foreach copy $copies {
+    if {[readable $::env(FLAT_BLOCK_SPEF)]} {
+        quiet "read_spef -path $copy again" [list read_spef -path $copy $::env(FLAT_BLOCK_SPEF)]
+    }
 }
 
 # ANNOTATION
