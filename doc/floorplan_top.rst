@@ -321,3 +321,11 @@ On this floorplan the global router leaves an overflow of 5 after 20 extra round
 repair and the second route (run ``top_route_3``), against 213,783 with a 150 um spine and the
 register strip (run ``top_route_1``). What is left is single nets of the stub queue that cross
 a macro upright, where the macro blocks every vertical layer.
+
+Antenna repair at global route places diodes only, since jumpers lifted wires onto the spine's
+crowded layers and the reroute after them stopped (run ``top_route_4``). Global route ends with
+an overflow of 2 (run ``top_route_5``) or 28 (run ``top_route_7``, after its hold buffers), which
+detailed routing clears: both runs routed with no violation, and two rounds of diodes after
+detailed routing left no antenna violation in run ``top_route_7``. The top's GDS is streamed by
+``flow/top_stream_gds.py``, which reads the partitions' GDS without adding the kit's cells, the
+SRAM and the vias that the top already holds a second time.

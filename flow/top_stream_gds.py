@@ -7,6 +7,9 @@ A block's GDS holds its own copies of the kit's cells, the SRAM and the generate
 the names that the top's layout already uses. Read over them, they would add every shape a
 second time, so a block is read with the cells of those names skipped, and its instances are
 then moved from the abstract cell that the DEF made onto the block's own cell.
+
+The DEF is read as flow/stream_gds.py reads it. That script is left as it is, because the
+partition's GDS is built by it and a change would rebuild that GDS and, with it, the top.
 """
 import os
 import sys

@@ -36,3 +36,12 @@ partition_signoff_2,3922fa9,ncr_partition,signoff,0.434,0.000,0.065,0,0,374340,1
 top_route_3,6eeea69+wip,ncr_top,global route,-0.114,,-0.035,6,,,,RTL of a15433b; overflow 308 after 5 rounds then 5 and 6 with 20 rounds; repair on global-route RC; antenna repair stopped in incremental rerouting; no grt.odb
 top_cts_4,6b2539e,ncr_top,cts,-0.271,-0.542,0.043,,,,,first top tree on the signed-off partition's views (latency 1.500 ns slow); partition leads 1.445 to 1.539 ns; SRAM lead 0.790 ns
 top_route_4,6b2539e,ncr_top,global route,-0.59,,-0.55,1,,,,signed-off partition views; overflow 1 after 20 rounds; repair left 196 setup and most of 735 hold endpoints; GRT-0232 in the reroute after 243 jumpers and 160 diodes; no grt.odb
+top_route_5,a12cdd5,ncr_top,final,-0.939,-9.388,-0.299,2,0,1336900,,first top GDS; on run 4's tree; global route -0.225/-0.068 ns after repair; flow extraction figures; sign-off -1.573 ns setup and -0.208 ns hold (top_signoff_1); 2 antenna nets left
+top_cts_5,8648a01,ncr_top,cts,-0.076,-0.076,0.039,,,,,clock gates skewed: 114 delay cells ahead of 19 gates; 3188 hold buffers
+top_route_6b,8648a01,ncr_top,global route,-0.135,-0.165,-0.128,36,,,,on top_cts_5 at nominal capacitance and 0.5 ns margin; not routed (tree to be rebuilt); run 6 (x1.25) stopped
+top_cts_6,8648a01,ncr_top,cts,-0.027,-0.057,0.041,,,,,clock wires estimated on Metal4 RC; branch leads 1.460-1.532 ns (partitions) and 0.852 ns (SRAMs) slow; 98 gate delay cells; 1755 hold buffers
+top_signoff_1,a12cdd5,ncr_top,signoff,-1.573,,-0.208,,0,1336900,,whole signoff run on top_route_5: FAIL on slack electrical clocks antenna ir(feed points) record; DRC and LVS clean; power 191.55 mW
+flat_timing_2,99128a5,ncr_top,final,-1.573,,-0.147,,,,,flat timing on top_signoff_1's netlists and extraction; every driver annotated
+top_scan_2,8648a01,ncr_top,final,,,,,,,,scan shift through 12 chains (21087 flops) and four-state check pass on top_route_5's routed netlist
+top_route_7,8648a01,ncr_top,final,-0.220,-1.214,-0.289,28,0,,,on top_cts_6; global route -0.719/-0.237 ns on x1.25 capacitance; 0 route violations and 0 antennas after two diode rounds; flow extraction figures
+top_signoff_2,56aaf0f,ncr_top,signoff,-0.798,,-0.246,,,,,signoff --only timing,antenna on top_route_7: setup 20 endpoints; clk port skew 1.415 ns from gated stub-queue port registers; antennas and fanout clean
