@@ -74,3 +74,7 @@ Extraction puts the ``s_axi_aclk`` registers 0.62 ns (slow) and 0.41 ns (fast) a
 ``clk``'s, where the tree stage had matched them within 0.03 ns on Metal4 estimates: the
 Metal4 estimate holds for the ``clk`` tree within 0.2 ns but not for the ``s_axi_aclk`` tree,
 whose delay cells sit on long wires. Sign-off on this layout is in ``top_signoff_2``.
+
+``make top-views`` then wrote the hand-off views from this layout in about three minutes: the
+Liberty of each corner in a session with that corner alone (``ncr_top_slow.lib`` gives a clock
+tree path of 2.281 to 7.020 ns), the LEF, the netlist, the SPEF, the GDS and both SDC files.

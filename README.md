@@ -82,6 +82,8 @@ Closed:
   with no violation, diodes, fill, extraction and a GDS with the four partitions merged
   (top_route_5, top_route_7), and a whole `signoff run` on the layout of top_route_5
   (top_signoff_1: SIGNOFF FAIL; DRC and LVS clean, IR drop 0.220%, power 191.55 mW).
+  The top's hand-off views (GDS, LEF, Liberty per corner each written in a session of its own,
+  netlist, SPEF, SDC) are written from the layout of top_route_7 by `make top-views`.
 * The project's own checks of the top, each seen to fail on a bad input, run on the routed top:
   scan shift through all twelve chains and the four-state reset check pass (top_scan_2), flat
   timing runs with every net annotated and fails on the same slack as sign-off (flat_timing_2).
@@ -107,8 +109,6 @@ Open:
 * Global-route parasitics put the register trees about 0.34 ns later than extraction does, while
   the branches to the partitions barely move, so hold repair at global route reads paths out of
   the partitions as worse than they are, and paths into them as better (top_route_5).
-* The top's hand-off views (Liberty per corner, LEF) are scripted (`make top-views`) and have not
-  been written from a routed top.
 * `ci-top-checks` is not in CI (it needs the top placed, about 30 minutes).
 * The top's cell count is three times its plan (storage the function needs).
 * Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst`. Control
