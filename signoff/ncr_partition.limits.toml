@@ -28,3 +28,7 @@ max = 45
 [[goal]]
 figure = "bench_stub_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 1.78e6

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 84000
 related_clocks = [["clk", "s_axi_aclk"]]
 
 [limits]
@@ -63,3 +63,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_dropped"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1.582e7

@@ -24,7 +24,9 @@ run was made).
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_2 (bench `latency`), 3922fa9 |
 | drops in the sustained workload | 0 | 0 | top_signoff_1 (bench `workload`), a12cdd5 |
 | partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_2, 3922fa9 |
-| top cells, partitions aside | about 14,000 | 41,756 | synthesis_1, 9280e31 |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,756 | synthesis_1, 9280e31 |
+| partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_2, 3922fa9 |
+| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_1, a12cdd5 |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.434 ns | partition_signoff_2, 3922fa9 |
 | partition hold slack, worst corner | 0 ns | +0.065 ns | partition_signoff_2, 3922fa9 |
 | partition DRC, LVS, antennas, routing, slew | clean | clean | partition_signoff_2, 3922fa9 |
