@@ -64,11 +64,7 @@ ci-flow:
 # EVERYTHING
 # The top is placed on the views of the signed-off partition and goes to GDS, hand-off views and
 # its layout picture.
-.PHONY: all signoff
+.PHONY: all
 all: setup partition-report partition-check partition-gds partition-views partition-scan-sim partition-picture top-report top-check top-views top-route-picture
-
-signoff: all
-	signoff run signoff/ncr_partition.toml --out build/signoff-partition
-	signoff run signoff/ncr_top.toml --out build/signoff-top
 
 -include mk/*.mk

@@ -36,13 +36,14 @@ proc ns {seconds} {
 suppress_msg 1010
 
 # LIBRARIES
-# One corner a session, with the kit's Liberty of that corner for cells and macros.
+# One mode and corner a session, with the kit's Liberty of that corner for cells and macros.
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]
-puts "FLAT corner $cell_corner"
+puts "FLAT mode $mode, corner $cell_corner"
 foreach library $libraries {
     if {[readable $library]} {
         quiet "read_liberty $library" [list read_liberty $library]
@@ -187,10 +188,11 @@ foreach launch $clocks {
                 lappend row -
                 continue
             }
-            set slack [ns [[lindex $ends 0] slack]]
-            lappend row $slack
+            # The raw slack is judged, since a miss under half a picosecond rounds to -0.000.
+            set slack [[lindex $ends 0] slack]
+            lappend row [ns $slack]
             if {$slack < 0} {
-                fail "[dict get {max setup min hold} $side] slack $slack ns from $launch to $capture"
+                fail "[dict get {max setup min hold} $side] slack [ns $slack] ns from $launch to $capture"
             }
         }
         if {$row ne {- -}} {
@@ -222,14 +224,15 @@ foreach copy $copies {
 # WORST PATHS
 file mkdir $::env(FLAT_REPORTS)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
-    > $::env(FLAT_REPORTS)/setup_$corner.rpt
+    > $::env(FLAT_REPORTS)/setup_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
-    > $::env(FLAT_REPORTS)/hold_$corner.rpt
-set worst_setup [ns [sta::worst_slack_cmd max]]
-set worst_hold [ns [sta::worst_slack_cmd min]]
-puts "FLAT worst setup $worst_setup ns, hold $worst_hold ns"
-if {($worst_setup < 0 || $worst_hold < 0) && ![llength [lsearch -all -glob $failures "* slack *"]]} {
-    fail "a negative slack outside the clock pairs"
+    > $::env(FLAT_REPORTS)/hold_${mode}_$corner.rpt
+set worst [dict create setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]]
+puts "FLAT worst setup [ns [dict get $worst setup]] ns, hold [ns [dict get $worst hold]] ns"
+dict for {side slack} $worst {
+    if {$slack < 0 && [lsearch -glob $failures "$side slack *"] < 0} {
+        fail "$side slack [ns $slack] ns outside the clock pairs"
+    }
 }
 
 # VERDICT

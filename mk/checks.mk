@@ -48,34 +48,45 @@ xcheck-netlist: setup
 	tests/xcheck/run.sh --netlist $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) $(CHECK_OUT)/xcheck
 
 # FLAT TIMING
-# One sta session a corner, on the netlists and extractions that sign-off wrote for each level.
-# First, the partition alone with one net taken out of its extraction must fail on that net.
+# One sta session a mode and corner, on the netlists and extractions that sign-off wrote for each
+# level. A session passes only if it prints FLAT PASS, so a crash or a cut-off log fails.
 FLAT_TOP_OUT ?= build/signoff-top
 FLAT_PARTITION_OUT ?= build/signoff-partition
+FLAT_MODES := func shift
 FLAT_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 FLAT_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/flat_timing.tcl
 
+# The partition alone must first fail on a bad input with three faults: one net taken out of its
+# extraction, its period cut to 2 ns for setup, and 3 ns of hold uncertainty.
 .PHONY: flat-timing
 flat-timing: setup
 	mkdir -p $(CHECK_OUT)/flat
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
-	    $(FLAT_PARTITION_OUT)/parasitics/slow_1p08V_125C.spef > $(CHECK_OUT)/flat/missing_net.spef
-	if FLAT_CORNER=slow FLAT_TOP=ncr_partition FLAT_TOP_NETLIST=$(FLAT_PARTITION_OUT)/layout/final.v \
-	        FLAT_TOP_SPEF=$(CHECK_OUT)/flat/missing_net.spef FLAT_SDC=constraints/ncr_partition/func.sdc \
-	        FLAT_REPORTS=$(CHECK_OUT)/flat/missing_net $(FLAT_STA) > $(CHECK_OUT)/flat/missing_net.txt 2>&1; then \
-	    echo "flat-timing: an extraction without one net passed"; exit 1; \
+	    $(FLAT_PARTITION_OUT)/parasitics/slow_1p08V_125C.spef > $(CHECK_OUT)/flat/bad_input.spef
+	sed 's/^set period .*/set period 2.0/' constraints/ncr_partition/func.sdc > $(CHECK_OUT)/flat/bad_input.sdc
+	echo 'set_clock_uncertainty -hold 3.0 [get_clocks clk]' >> $(CHECK_OUT)/flat/bad_input.sdc
+	grep -qx 'set period 2.0' $(CHECK_OUT)/flat/bad_input.sdc
+	if FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP=ncr_partition FLAT_TOP_NETLIST=$(FLAT_PARTITION_OUT)/layout/final.v \
+	        FLAT_TOP_SPEF=$(CHECK_OUT)/flat/bad_input.spef FLAT_SDC=$(CHECK_OUT)/flat/bad_input.sdc \
+	        FLAT_REPORTS=$(CHECK_OUT)/flat/bad_input $(FLAT_STA) > $(CHECK_OUT)/flat/bad_input.txt 2>&1; then \
+	    echo "flat-timing: the bad input passed"; exit 1; \
 	fi
-	grep 'loaded nets without parasitics' $(CHECK_OUT)/flat/missing_net.txt
+	grep 'loaded nets without parasitics' $(CHECK_OUT)/flat/bad_input.txt
+	grep -m 1 '^FLAT FAIL setup slack' $(CHECK_OUT)/flat/bad_input.txt
+	grep -m 1 '^FLAT FAIL hold slack' $(CHECK_OUT)/flat/bad_input.txt
 	status=0; \
-	for entry in $(FLAT_CORNERS); do \
-	    corner=$${entry%%:*}; extraction=$${entry#*:}; \
-	    FLAT_CORNER=$$corner FLAT_TOP=ncr_top FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
-	        FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$extraction.spef FLAT_BLOCK=ncr_partition \
-	        FLAT_BLOCK_NETLIST=$(FLAT_PARTITION_OUT)/layout/final.v \
-	        FLAT_BLOCK_SPEF=$(FLAT_PARTITION_OUT)/parasitics/$$extraction.spef \
-	        FLAT_SDC=constraints/ncr_top/func.sdc FLAT_REPORTS=$(CHECK_OUT)/flat \
-	        $(FLAT_STA) > $(CHECK_OUT)/flat/$$corner.txt 2>&1 || status=1; \
-	    grep '^FLAT' $(CHECK_OUT)/flat/$$corner.txt; \
+	for mode in $(FLAT_MODES); do \
+	    for entry in $(FLAT_CORNERS); do \
+	        corner=$${entry%%:*}; extraction=$${entry#*:}; log=$(CHECK_OUT)/flat/$$mode-$$corner.txt; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=ncr_top FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
+	            FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$extraction.spef FLAT_BLOCK=ncr_partition \
+	            FLAT_BLOCK_NETLIST=$(FLAT_PARTITION_OUT)/layout/final.v \
+	            FLAT_BLOCK_SPEF=$(FLAT_PARTITION_OUT)/parasitics/$$extraction.spef \
+	            FLAT_SDC=constraints/ncr_top/$$mode.sdc FLAT_REPORTS=$(CHECK_OUT)/flat \
+	            $(FLAT_STA) > $$log 2>&1 || status=1; \
+	        grep -qx 'FLAT PASS' $$log || status=1; \
+	        grep '^FLAT' $$log; \
+	    done; \
 	done; \
 	exit $$status
 

@@ -61,7 +61,7 @@ name = "ncr_partition"
 lef = "$partition/ncr_partition.lef"
 gds = "$partition/ncr_partition.gds"
 lib = { slow = "$partition/ncr_partition_slow.lib", typical = "$partition/ncr_partition_typ.lib", fast = "$partition/ncr_partition_fast.lib" }
-# The partition's own whole run: make signoff-partition writes it there.
+# The partition's own whole run, which make signoff writes there.
 report = "build/signoff-partition/report.json"
 
 # CLOCK-DOMAIN CROSSINGS

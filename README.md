@@ -129,6 +129,7 @@ flow platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make setup` | removes the withdrawn 1024x64 SRAM views from the installed kit; safe to repeat |
 | `make` | rebuilds every result from the committed files |
+| `make -j2 signoff` | rebuilds both levels, runs `signoff run` on each and the project's own checks on the final databases, and fails unless every step passes (summary in `build/signoff-summary.txt`). A level that passes has its figures written to `runs/signoff.csv`. |
 | `bash .ci/run` | the test command, which CI runs |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
