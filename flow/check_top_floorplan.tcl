@@ -209,7 +209,8 @@ if {[llength $srams] != 2} {
 }
 
 # PIN SIDES
-# Each pin's centre must lie on its edge of the L, within its stretch of that edge.
+# Each pin must end on its edge of the L, with its centre within its stretch of that edge. The
+# floorplan puts a pin on the core side of its edge, so one side of its shape lies on the edge.
 set spine_bottom [[$first getBBox] yMax]
 set spine_top [[$fourth getBBox] yMin]
 set stub_middle [expr {([[$first getBBox] xMax] + [[$second getBBox] xMin]) / 2.0}]
@@ -261,9 +262,11 @@ foreach bterm [$block getBTerms] {
             set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
             set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
             if {$axis eq "x"} {
-                set on [expr {abs($centre_x - $edge) <= 1 && $centre_y >= $from && $centre_y <= $to}]
+                set touch [expr {min(abs([$box xMin] - $edge), abs([$box xMax] - $edge))}]
+                set on [expr {$touch <= 1 && $centre_y >= $from && $centre_y <= $to}]
             } else {
-                set on [expr {abs($centre_y - $edge) <= 1 && $centre_x >= $from && $centre_x <= $to}]
+                set touch [expr {min(abs([$box yMin] - $edge), abs([$box yMax] - $edge))}]
+                set on [expr {$touch <= 1 && $centre_x >= $from && $centre_x <= $to}]
             }
             if {!$on} {
                 lappend misplaced [format "%s (%s, at %.2f %.2f um)" $name $group [um $centre_x] [um $centre_y]]

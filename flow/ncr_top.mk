@@ -47,10 +47,18 @@ TOP_PLACE_SCAN_CLOCKS = clk clk link_clk s_axi_aclk
 TOP_PLACE_SCAN_SYNC_FIRST = *stage1$$*
 TOP_PLACE_SCAN_ENABLE_BUFFER = sg13g2_buf_4
 
+# WIRE RC
+# Sign-off scales its extraction's capacitance by these per corner (the SPEF's C_UNIT). The
+# single-corner sessions are the slow corner's.
+TOP_RC_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+TOP_RC_SINGLE_CORNER = slow
+# Placement estimates of clock nets: the resistance in ohm/um at which the estimated register
+# latency of clk matched extraction within 0.03 ns (rc_correlation_1).
+TOP_RC_CLOCK_ESTIMATE_RES = 0.8
+
 # CLOCK TREE
 TOP_CTS_PORT_BUFFER = sg13g2_buf_4
 TOP_CTS_ROOT_BUFFER = sg13g2_buf_16
-TOP_CTS_CLOCK_WIRE_LAYER = Metal4
 TOP_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 TOP_CTS_CLUSTER_SIZE = 8
 TOP_CTS_CLUSTER_DIAMETER = 60
@@ -60,6 +68,7 @@ TOP_CTS_TRUNK_BUFFER = sg13g2_buf_16
 TOP_CTS_TRUNK_STEP = 400
 TOP_CTS_TRUNK_OFFSET = 40
 TOP_CTS_LEAF_BUFFER = sg13g2_buf_8
+TOP_CTS_LEAF_SPAN = 150
 TOP_CTS_SRAM_LEAD = 0.8
 TOP_CTS_LEAD_TOLERANCE = 0.08
 TOP_CTS_COARSE_STEP = 0.7
@@ -70,6 +79,8 @@ TOP_CTS_SETUP_MARGIN = 0.05
 TOP_CTS_GATE_CELL = sg13g2_slgcp_1
 TOP_CTS_GATE_MARGIN = 1.0
 TOP_CTS_GATE_ROUNDS = 10
+TOP_CTS_GATE_REACH = 150
+TOP_CTS_PORT_SKEW = 0.25
 TOP_CTS_SLEW_MARGIN = 25
 TOP_CTS_HOLD_MARGIN = 0.05
 
@@ -78,7 +89,6 @@ TOP_ROUTE_SIGNAL_LAYERS = Metal2-Metal5
 TOP_ROUTE_CLOCK_LAYERS = Metal2-Metal5
 TOP_ROUTE_LAYER_ADJUSTMENT = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 TOP_ROUTE_CONGESTION_ITERATIONS = 20
-TOP_ROUTE_CAP_SCALE = 1.25
 TOP_ROUTE_SETUP_MARGIN = 0.3
 TOP_ROUTE_REPAIR_TNS = 30
 TOP_ROUTE_SLEW_MARGIN = 40
@@ -87,6 +97,11 @@ TOP_ROUTE_DIODE = sg13g2_antennanp
 TOP_ROUTE_ANTENNA_MARGIN = 50
 TOP_ROUTE_ANTENNA_ROUNDS = 2
 TOP_ROUTE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+TOP_ECO_SLEW_MARGIN = 10
+TOP_ECO_SETUP_MARGIN = 0.05
+TOP_ECO_HOLD_MARGIN = 0.05
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

@@ -6,16 +6,12 @@ source [file join [file dirname [info script]] corners.tcl]
 read_corners
 read_db $out/place.odb
 
-# CLOCK WIRE ESTIMATE
-# The platform estimates clock wires at 2.49 ohm/um, four times Metal4's 0.63. On the routed
-# top of top_route_5 extraction put the clk registers' mean latency at 4.103 ns slow and
-# 1.906 ns fast, 0.7 ns below the estimate that this stage balanced against, so the
-# partitions' and stub queue macros' branches came 0.5 to 0.65 ns late. Estimated with
-# Metal4's resistance and capacitance, the same database gave 4.070 and 1.886 ns, and every
-# branch lead within 0.11 ns of the extracted one, so the tree is built and balanced on that.
+source [file join [file dirname [info script]] top_rc.tcl]
+
+# The tree is built and balanced on the wire RC fitted to sign-off's extraction.
 proc read_tree_constraints {} {
     read_constraints
-    set_wire_rc -clock -layer $::env(TOP_CTS_CLOCK_WIRE_LAYER)
+    set_calibrated_rc
 }
 read_tree_constraints
 free_scan_enable
@@ -59,6 +55,86 @@ clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_
     -distance_between_buffers $::env(TOP_CTS_BUFFER_DISTANCE) -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# LEAF SPREAD
+# Under a clock gate the builder hangs a few registers straight on upper tree nets, some 1.5 mm
+# long, which gave 360 ps of clock slew at typ on 45 pins against 150 (top_signoff_2). The
+# register sinks of every clock net are cut into groups no wider or taller than
+# TOP_CTS_LEAF_SPAN, and each group away from the driver gets a leaf buffer of its own.
+proc spread_leaves {span master} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set macro_load 0
+        foreach iterm [$net getITerms] {
+            set load_master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$load_master isBlock]} {
+                set macro_load 1
+            } elseif {[$iterm isInputSignal] && [$load_master isSequential]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+        if {$driver eq "" || $macro_load || ![llength $sinks]} continue
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set groups {}
+        foreach sink [lsort -integer -index 0 $sinks] {
+            lassign $sink x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] x0 y0 x1 y1 members
+                set nx0 [expr {min($x0, $x)}]
+                set ny0 [expr {min($y0, $y)}]
+                set nx1 [expr {max($x1, $x)}]
+                set ny1 [expr {max($y1, $y)}]
+                if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+                    lset groups $index [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $sink]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y $x $y [list $sink]]
+            }
+        }
+        if {[llength $groups] == 1} {
+            lassign [lindex $groups 0] x0 y0 x1 y1
+            if {max(abs($x0 - $driver_x), abs($x1 - $driver_x)) + max(abs($y0 - $driver_y), abs($y1 - $driver_y)) <= $span} continue
+        }
+        foreach group $groups {
+            lassign $group x0 y0 x1 y1 members
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $span / 2} continue
+            set name "leaf_spread_$buffers"
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set buffer_net [odb::dbNet_create $block "${name}_out"]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            foreach sink $members {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr buffers
+        }
+    }
+    return $buffers
+}
+set spread_buffers [spread_leaves [dbu $::env(TOP_CTS_LEAF_SPAN)] $::env(TOP_CTS_LEAF_BUFFER)]
+puts "$spread_buffers leaf buffers for spread clock sinks"
+global_connect
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # EARLY TRUNK
@@ -185,6 +261,30 @@ proc insert_delay {missing name source_net loads x y} {
     [$cell findITerm X] connect $net
 }
 
+# Delay cells go between the port and a strong buffer beside it, which drives the long net to
+# the tree's root. A delay cell that drove that net itself read 1.08 ns extracted and 1.42 ns
+# estimated on the s_axi_aclk root (rc_correlation_1), which left s_axi_aclk 0.75 ns ahead of
+# clk after extraction.
+proc root_buffer {port_name keep} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port_name] getNet]
+    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set loads [lmap iterm [$port_net getITerms] {
+        expr {[regexp $keep [[$iterm getInst] getName]] ? [continue] : $iterm}
+    }]
+    set inst [new_cell $::env(TOP_CTS_ROOT_BUFFER) ${port_name}_root [expr {[$box xMax] + [dbu 4.0]}] [$box yMin]]
+    set net [odb::dbNet_create $block ${port_name}_root_out]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $net
+}
+root_buffer clk {^early_clock_0$}
+root_buffer s_axi_aclk {^$}
+
 set leads [dict create]
 foreach target $targets {
     dict set leads [lindex $target 0] [view_latency slow]
@@ -284,15 +384,37 @@ relax_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# The registers that sign-off holds to the port skew bound: those that an input port reaches
+# and those that reach an output port. The clock and scan ports are left out, since sign-off's
+# modes hold scan by case analysis.
+proc port_registers {} {
+    set inputs [lmap port [all_inputs] {
+        expr {[regexp {^(clk|link_clk|s_axi_aclk|scan_.*)$} [get_name $port]] ? [continue] : $port}
+    }]
+    set found [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] eq $::env(TOP_CTS_GATE_CELL)} continue
+        dict set found [get_full_name $cell] 1
+    }
+    return $found
+}
+set port_cells [port_registers]
+puts "[dict size $port_cells] port registers"
+
 # CLOCK GATE SKEW
 # A clock gate is a sink near the root of the register tree, so its clock comes about a
 # nanosecond before its registers' own. The crossbar's gate enables run from the partitions'
 # register slices through the head selection, and missed by 0.27 ns after the tree (top_cts_4)
 # and 0.59 ns on global-route parasitics (top_route_4), while the registers behind most of those
-# gates had 6 ns to spare. A gate whose enable has less than TOP_CTS_GATE_MARGIN gets delay
-# cells ahead of its clock pin, which delay its registers by as much, for as long as the paths
-# that those registers launch keep TOP_CTS_GATE_MARGIN too. Their capture side gains the same
-# time, and hold repair below covers what their inputs lose.
+# gates had 6 ns to spare. A gate whose enable has less than TOP_CTS_GATE_MARGIN is moved later,
+# together with its registers, for as long as the paths that those registers launch keep
+# TOP_CTS_GATE_MARGIN too. Gates with a port register behind them stay, because moving them put
+# the stub queue's output registers 1.4 ns after the mean (top_signoff_2).
 proc gate_shift {gate margin} {
     set gate_slack [get_property [get_pins $gate/GATE] slack_max]
     set registers [get_cells -of_objects [get_fanout -from [get_pins $gate/GCLK] -endpoints_only -flat]]
@@ -300,36 +422,150 @@ proc gate_shift {gate margin} {
     foreach pin [get_pins -of_objects $registers -filter "direction == output"] {
         set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
     }
-    return [expr {min($margin - $gate_slack, $launch_slack - $margin)}]
+    return [list [expr {min($margin - $gate_slack, $launch_slack - $margin)}] [lmap register $registers {get_full_name $register}]]
+}
+
+# A gate takes its lateness from a later net of the ungated tree near it where one serves,
+# since a delay cell scales differently from the tree's buffers across corners. Delay cells
+# are the fallback. The ungated tree is every buffer reached from a clock port through buffers
+# alone, the early trunk and the port's own delay cells aside.
+proc ungated_taps {} {
+    set block [ord::get_db_block]
+    set taps {}
+    foreach port_name {clk link_clk s_axi_aclk} {
+        set frontier [list [[$block findBTerm $port_name] getNet]]
+        while {[llength $frontier]} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+                    set output [[$inst findITerm X] getNet]
+                    if {$output eq "NULL"} continue
+                    lappend next $output
+                    if {[regexp {^(early_|register_delay|trunk_delay|register_clock_delay|clk_root|s_axi_aclk_root)} [$inst getName]]} continue
+                    lappend taps $inst
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $taps
+}
+
+proc tap_for {gate instance shift taps reach} {
+    set gate_pin [get_pins $gate/CLK]
+    set now [get_property $gate_pin arrival_max_rise]
+    set gate_clock [get_name [lindex [get_property $gate_pin clocks] 0]]
+    lassign [[$instance findITerm CLK] getAvgXY] ok x y
+    set best ""
+    set best_arrival -1e9
+    foreach tap $taps {
+        set output [$tap findITerm X]
+        lassign [$output getAvgXY] ok tx ty
+        if {abs($tx - $x) + abs($ty - $y) > $reach} continue
+        if {[llength [[$output getNet] getITerms]] > 8} continue
+        set pin [get_pins [$tap getName]/X]
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne $gate_clock} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $now + 0.3 * $shift || $arrival > $now + $shift} continue
+        if {$arrival > $best_arrival} {
+            set best $tap
+            set best_arrival $arrival
+        }
+    }
+    return $best
 }
 
 set margin $::env(TOP_CTS_GATE_MARGIN)
 set gate_delays 0
+set gate_moves 0
 set skewed_gates [dict create]
+set port_gates [dict create]
+set taps [ungated_taps]
+puts "[llength $taps] buffers of the ungated trees"
 for {set round 1} {$round <= $::env(TOP_CTS_GATE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set moved 0
     foreach cell [get_cells -hierarchical -filter "ref_name == $::env(TOP_CTS_GATE_CELL)"] {
         set gate [get_full_name $cell]
-        set shift [gate_shift $gate $margin]
+        lassign [gate_shift $gate $margin] shift registers
         if {$shift <= $tolerance} continue
+        set facing [llength [lmap register $registers {expr {[dict exists $port_cells $register] ? 1 : [continue]}}]]
+        if {$facing} {
+            dict set port_gates $gate $facing
+            continue
+        }
         set instance [sta::sta_to_db_inst $cell]
         set clock_pin [$instance findITerm CLK]
-        set box [$instance getBBox]
-        insert_delay $shift gate_delay_$gate_delays [$clock_pin getNet] [list $clock_pin] [$box xMin] [$box yMin]
+        set tap [tap_for $gate $instance $shift $taps [dbu $::env(TOP_CTS_GATE_REACH)]]
+        if {$tap ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect [[$tap findITerm X] getNet]
+            incr gate_moves
+        } else {
+            set box [$instance getBBox]
+            insert_delay $shift gate_delay_$gate_delays [$clock_pin getNet] [list $clock_pin] [$box xMin] [$box yMin]
+            incr gate_delays
+        }
         dict incr skewed_gates $gate
-        incr gate_delays
         incr moved
     }
-    puts "clock gate skew round $round: $moved delay cells"
+    puts "clock gate skew round $round: $moved gates moved later"
     if {$moved == 0} break
 }
-puts "clock gate skew: $gate_delays delay cells ahead of [dict size $skewed_gates] gates"
+puts "clock gate skew: [dict size $skewed_gates] gates, $gate_moves moves to later taps, $gate_delays delay cells"
+puts "clock gate skew: [dict size $port_gates] gates left in place for their port registers"
+lappend branch_report "gate_tap_moves $gate_moves"
 lappend branch_report "gate_delay_cells $gate_delays"
 lappend branch_report "skewed_gates [dict size $skewed_gates]"
+lappend branch_report "port_register_gates_kept [dict size $port_gates]"
 global_connect
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
+# PORT REGISTER SKEW
+# Port budgets count from the mean arrival, and sign-off holds port registers within 0.5 ns of
+# it. A port register more than TOP_CTS_PORT_SKEW ahead of the mean gets a delay cell on its
+# clock pin, shared by the early port registers of its leaf net.
+set port_delays 0
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set groups [dict create]
+    set means [dict create]
+    foreach clock {clk link_clk s_axi_aclk} {
+        dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    set late 0
+    dict for {name flag} $port_cells {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq ""} continue
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        if {![dict exists $means $clock]} continue
+        set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+        if {$offset > $::env(TOP_CTS_PORT_SKEW)} {
+            incr late
+        }
+        if {$offset >= -$::env(TOP_CTS_PORT_SKEW)} continue
+        set iterm [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] [list $iterm [expr {-$offset}]]
+    }
+    puts "port register skew round $round: [dict size $groups] leaf nets with early port registers, $late port registers late"
+    if {![dict size $groups]} break
+    dict for {net_name members} $groups {
+        set iterms [lmap member $members {lindex $member 0}]
+        set missing [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+        set box [[[lindex $iterms 0] getInst] getBBox]
+        insert_delay $missing port_delay_$port_delays [[lindex $iterms 0] getNet] $iterms [$box xMin] [$box yMin]
+        incr port_delays
+    }
+    global_connect
+    pull_out_of_notch
+    detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+}
+lappend branch_report "port_delay_cells $port_delays"
 estimate_parasitics -placement
 
 # TIMING REPAIR

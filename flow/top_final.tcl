@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] top_rc.tcl]
 
-load_built_tree route
+load_built_tree eco
 relax_scan_enable
+set_calibrated_rc
 set block [ord::get_db_block]
 
 # DATABASE AND NETLIST
@@ -13,12 +15,26 @@ write_def $out/final.def
 write_verilog -remove_cells $::env(TOP_ROUTE_FILL_CELLS) $out/final.v
 
 # PARASITICS
-# The platform's rules hold one model, so one SPEF serves both corners here. Sign-off extracts
-# each corner with its own RC.
+# The kit's rules hold one model, and each corner takes it with its capacitance scaled as
+# sign-off scales it (TOP_RC_CAP_SCALE), with the kit's via resistance from set_calibrated_rc.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/final.spef
-read_spef $out/final.spef
+set handle [open $out/final.spef]
+set text [read $handle]
+close $handle
+foreach {corner scale} $::env(TOP_RC_CAP_SCALE) {
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} {
+        error "$out/final.spef has no C_UNIT line of 1 PF"
+    }
+    set handle [open $out/final_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    if {$corner in {slow fast}} {
+        read_spef -corner $corner $out/final_$corner.spef
+    }
+}
+unset text scaled
 
 # TIMING
 set report $reports/final_timing.rpt

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_legalize.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] top_rc.tcl]
 
 load_built_tree cts
 relax_scan_enable
@@ -14,15 +15,10 @@ foreach {layer adjustment} $::env(TOP_ROUTE_LAYER_ADJUSTMENT) {
 }
 
 # WIRE ESTIMATES
-# The slow corner's layer capacitance is scaled up for this stage's repair, as in the partition,
-# because extraction gave long nets up to 2.2 times the platform's estimate (partition_route_5)
-# and sign-off adds 12% for max RC. The fast corner keeps the estimate, on the hold side.
-set tech [ord::get_db_tech]
-foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $layer_name]
-    est::set_layer_rc_cmd $layer slow [est::layer_resistance $layer slow] \
-        [expr {$::env(TOP_ROUTE_CAP_SCALE) * [est::layer_capacitance $layer slow]}]
-}
+# Repair here runs on the layer RC fitted to sign-off's extraction, with the kit's via
+# resistance and sign-off's corner scaling (rc_correlation_1), in place of the platform's
+# estimates scaled by hand.
+set_calibrated_rc
 
 # CLOCK FANOUT
 # The tree builder gave the root buffers of the stub queue's four gated trees 16 loads each,
@@ -164,10 +160,14 @@ foreach corner {slow fast} {
     foreach {side name} {max wns min hold} {
         puts $summary [format "%s_%s_ns %.3f" $name $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
     }
+    foreach clock {clk link_clk s_axi_aclk} {
+        puts $summary [format "register_latency_%s_%s_ns %.3f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
 }
 puts $summary [format "tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $summary
 puts [exec cat $reports/grt_summary.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_checks.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/grt_timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/grt_timing.rpt
 

@@ -31,7 +31,7 @@ close $handle
 set ::clock_tree_built 1
 read_sdc $views/view_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+read_spef $out/final_$corner.spef
 
 # VIEWS
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib

@@ -53,7 +53,7 @@ TOP_ENV_LAYOUT := $(TOP_ENV) MACRO_LEFS='$(TOP_SRAM_LEF) $(TOP_PARTITION_LEF)' \
     CELL_LIB_TYP=$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     CELL_LIB_FAST=$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
-    $(foreach name,$(filter TOP_FLOORPLAN_% TOP_PDN_% TOP_PLACE_% TOP_CTS_% TOP_ROUTE_%,$(.VARIABLES)),$(name)='$($(name))')
+    $(foreach name,$(filter TOP_FLOORPLAN_% TOP_PDN_% TOP_PLACE_% TOP_RC_% TOP_CTS_% TOP_ROUTE_% TOP_ECO_%,$(.VARIABLES)),$(name)='$($(name))')
 
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_YOSYS := TMPDIR=/tmp yosys -q -c
@@ -69,10 +69,12 @@ TOP_KEY_FLOORPLAN = $(call top_hash_files,flow/top_floorplan.tcl flow/top_fences
 TOP_KEY_PDN = $(call top_hash_files,flow/top_pdn.tcl flow/common.tcl)-$(call top_hash_settings,TOP_PDN)
 TOP_KEY_PLACE = $(call top_hash_files,flow/top_place.tcl flow/top_common.tcl flow/top_fences.tcl flow/top_scan_chains.tcl flow/common.tcl $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_PLACE)
 TOP_KEY_REPORT = $(call top_hash_files,flow/top_report_place.tcl flow/common.tcl $(TOP_SDC_FUNC))
-TOP_KEY_CTS = $(call top_hash_files,flow/top_cts.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_CTS)
-TOP_KEY_GRT = $(call top_hash_files,flow/top_global_route.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
+TOP_RC_FILES := flow/top_rc.tcl flow/top_rc_fit.tcl
+TOP_KEY_CTS = $(call top_hash_files,flow/top_cts.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_CTS)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_GRT = $(call top_hash_files,flow/top_global_route.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_ROUTE = $(call top_hash_files,flow/top_detail_route.tcl flow/common.tcl)-$(call top_hash_settings,TOP_ROUTE)
-TOP_KEY_FINAL = $(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
+TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_FINAL = $(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GDS = $(call top_hash_files,flow/top_stream_gds.py)
 TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
 
@@ -89,6 +91,7 @@ $(TOP_OUT)/report.key: FORCE ; $(call top_write_key,$(TOP_KEY_REPORT))
 $(TOP_OUT)/cts.key: FORCE ; $(call top_write_key,$(TOP_KEY_CTS))
 $(TOP_OUT)/grt.key: FORCE ; $(call top_write_key,$(TOP_KEY_GRT))
 $(TOP_OUT)/route.key: FORCE ; $(call top_write_key,$(TOP_KEY_ROUTE))
+$(TOP_OUT)/eco.key: FORCE ; $(call top_write_key,$(TOP_KEY_ECO))
 $(TOP_OUT)/final.key: FORCE ; $(call top_write_key,$(TOP_KEY_FINAL))
 $(TOP_OUT)/gds.key: FORCE ; $(call top_write_key,$(TOP_KEY_GDS))
 $(TOP_OUT)/views.key: FORCE ; $(call top_write_key,$(TOP_KEY_VIEWS))
@@ -121,7 +124,11 @@ $(TOP_OUT)/grt.odb: $(TOP_OUT)/grt.key $(TOP_OUT)/cts.odb
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/grt.odb
 	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/route.log flow/top_detail_route.tcl
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/route.odb
+# The ECO repairs the last misses on the routed database with its own extraction.
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
+	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/eco.log flow/top_eco.tcl
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/eco.odb
 	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
 # The partition's GDS comes in whole, beside the kit's cells and the stub queue macros, with the
@@ -175,7 +182,7 @@ runs/$(TOP_DESIGN)_route.png: $(TOP_OUT)/final.odb flow/layout_picture.py
 	    klayout -zz -r flow/layout_picture.py -rd definition=$(TOP_OUT)/final.def -rd picture=$@ -rd wires=1
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-report top-picture top-early ci-top-early
-.PHONY: top-cts top-grt top-route top-final top-gds top-views top-route-picture top-feed-points
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views top-route-picture top-feed-points
 top-synth: setup $(TOP_OUT)/synth.v
 top-floorplan: setup $(TOP_OUT)/floorplan.odb
 top-pdn: setup $(TOP_OUT)/pdn.odb
@@ -185,6 +192,7 @@ top-picture: setup runs/$(TOP_DESIGN)_place.png
 top-cts: setup $(TOP_OUT)/cts.odb
 top-grt: setup $(TOP_OUT)/grt.odb
 top-route: setup $(TOP_OUT)/route.odb
+top-eco: setup $(TOP_OUT)/eco.odb
 top-final: setup $(TOP_OUT)/final.odb
 top-gds: setup $(TOP_OUT)/final.gds
 top-views: setup $(TOP_VIEW_FILES)
@@ -203,3 +211,31 @@ ci-top-early: top-synth
 	signoff run signoff/$(TOP_DESIGN).toml --early $(TOP_OUT)/synth.v --out build/signoff-early-top-synth \
 	    | tee build/signoff-early-top-synth.txt
 	tail -n 1 build/signoff-early-top-synth.txt | grep -q '^SIGNOFF PARTIAL'
+
+# RC CORRELATION
+# The flow's estimates and its own extraction against sign-off's extraction of the same routed
+# top, one openroad session a source at the slow corner, and the per-layer fit that
+# flow/top_rc_fit.tcl holds.
+RC_SIGNOFF ?= build/signoff-top
+RC_OUT ?= build/rc-correlation
+RC_CORRELATE = CORR_WORST=300 TOP_RC_CAP_SCALE='$(TOP_RC_CAP_SCALE)' TOP_RC_SINGLE_CORNER=slow \
+    TOP_RC_CLOCK_ESTIMATE_RES=$(TOP_RC_CLOCK_ESTIMATE_RES) $(TOP_ENV_LAYOUT) \
+    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/rc_correlation.tcl
+
+.PHONY: top-rc-correlation top-rc-fit
+top-rc-correlation: setup
+	@test -f $(RC_SIGNOFF)/parasitics/slow_1p08V_125C.spef || { echo "no sign-off extraction in $(RC_SIGNOFF)"; exit 1; }
+	mkdir -p $(RC_OUT)
+	CORR_DB=$(RC_SIGNOFF)/layout/final.odb CORR_SOURCE=spef CORR_RC=platform \
+	    CORR_SPEF=$(RC_SIGNOFF)/parasitics/slow_1p08V_125C.spef CORR_OUT=$(RC_OUT)/signoff $(RC_CORRELATE) > $(RC_OUT)/signoff.log 2>&1
+	CORR_DB=$(RC_SIGNOFF)/layout/final.odb CORR_SOURCE=spef CORR_RC=platform CORR_ENDPOINTS=$(RC_OUT)/signoff_endpoints.csv \
+	    CORR_SPEF=$(TOP_OUT)/final_slow.spef CORR_OUT=$(RC_OUT)/flow $(RC_CORRELATE) > $(RC_OUT)/flow.log 2>&1
+	CORR_DB=$(TOP_OUT)/grt.odb CORR_SOURCE=global_route CORR_RC=calibrated CORR_ENDPOINTS=$(RC_OUT)/signoff_endpoints.csv \
+	    CORR_OUT=$(RC_OUT)/global_route $(RC_CORRELATE) > $(RC_OUT)/global_route.log 2>&1
+	CORR_DB=$(RC_SIGNOFF)/layout/final.odb CORR_SOURCE=placement CORR_RC=calibrated CORR_ENDPOINTS=$(RC_OUT)/signoff_endpoints.csv \
+	    CORR_OUT=$(RC_OUT)/placement $(RC_CORRELATE) > $(RC_OUT)/placement.log 2>&1
+	cd $(RC_OUT) && python3 $(CURDIR)/flow/rc_compare.py signoff flow global_route placement | tee correlation.txt
+
+top-rc-fit: setup
+	python3 flow/rc_fit.py $(RC_SIGNOFF)/layout/final.def $(RC_SIGNOFF)/parasitics/typ_1p20V_25C.spef --via-ohms 20 \
+	    --tcl flow/top_rc_fit.tcl --source "$(RC_SOURCE)"

@@ -1,0 +1,180 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] top_legalize.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] top_rc.tcl]
+
+load_built_tree route
+relax_scan_enable
+set_calibrated_rc
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(TOP_ROUTE_SIGNAL_LAYERS) -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(TOP_ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PARASITICS
+# The kit's rules with the kit's via resistance, which set_calibrated_rc put in the database,
+# give sign-off's extraction to the picosecond (rc_correlation_1). Each corner reads it with
+# the capacitance scaled as sign-off scales it.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/eco_nominal.spef
+set handle [open $out/eco_nominal.spef]
+set text [read $handle]
+close $handle
+foreach {corner scale} $::env(TOP_RC_CAP_SCALE) {
+    if {$corner ni {slow fast}} continue
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} {
+        error "$out/eco_nominal.spef has no C_UNIT line of 1 PF"
+    }
+    set handle [open $out/eco_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $out/eco_$corner.spef
+}
+unset text scaled
+
+# Nets that the repair creates or changes are estimated, and the rest keep the extraction.
+est::set_parasitics_src placement
+
+proc slack_figures {} {
+    set figures {}
+    foreach corner {slow fast} {
+        foreach {side name} {max wns min hold} {
+            lappend figures [format "%s_%s_ns %.3f" $name $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+        }
+    }
+    lappend figures [format "tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    return $figures
+}
+set before [slack_figures]
+puts "extracted before the ECO: [join $before {, }]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_checks.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_before_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/eco_before_timing.rpt
+
+# REPAIR
+# Load and slew first, then setup and hold, each with a small margin, since the parasitics are
+# sign-off's own. The fill comes out for the round, and only new and resized cells move.
+remove_fillers
+foreach inst [$block getInsts] {
+    set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net of a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed($name)] &&
+        [lindex $placed($name) 0] eq [[$inst getMaster] getName] &&
+        [lindex $placed($name) 1] eq [$inst getLocation]} continue
+    if {[[$inst getMaster] getType] in {CORE_ANTENNACELL}} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# The detailed router cannot read back a diagonal step in a stored path (DRT-1010) and then
+# leaves that net open, so such wires are routed again too. They were seen at partition pins
+# and at the die edge on the first routed top.
+proc diagonal_wire {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    set found 0
+    while {!$found} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {} && [lindex $point 0] != [lindex $last 0]
+                    && [lindex $point 1] != [lindex $last 1]} {
+                set found 1
+            }
+            set last $point
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $found
+}
+set diagonal 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [diagonal_wire $wire]} {
+        puts "ECO: diagonal step in the wire of [$net getName], routed again"
+        odb::dbWire_destroy $wire
+        dict set touched [$net getName] $net
+        incr diagonal
+    }
+}
+puts "ECO: $changed cells new, resized or moved, $diagonal wires with a diagonal step,\
+    [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# ROUTE
+filler_placement $::env(TOP_ROUTE_FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+global_connect
+
+# ANTENNAS
+for {set round 1} {$round <= $::env(TOP_ROUTE_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $::env(TOP_ROUTE_DIODE) -iterations 1 -ratio_margin $::env(TOP_ROUTE_ANTENNA_MARGIN)
+    filler_placement $::env(TOP_ROUTE_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_drc_antenna_$round.rpt -verbose 1
+    global_connect
+}
+set antennas [check_antennas]
+
+# REPORT
+set summary [open $reports/eco_summary.rpt w]
+puts $summary "cells_changed $changed"
+puts $summary "wires_diagonal $diagonal"
+puts $summary "nets_rerouted [dict size $touched]"
+puts $summary "antenna_nets_after $antennas"
+foreach line $before {
+    puts $summary "before_$line"
+}
+close $summary
+puts [exec cat $reports/eco_summary.rpt]
+
+write_db $out/eco.odb
