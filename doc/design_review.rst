@@ -3,21 +3,31 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it: ordinary operation at the stated load, limits, errors and mode
-changes, and the budgets for timing, area, pins, power and capacity. A second reading of the
-plan added five more cases (R2-1 to R2-5). Findings of our own, made while writing the
-specification, the models and the RTL, are listed after them. Every row names the test or run
-that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` (partition) or
-``tb/ncr_top_tb.sv`` (top).
+changes, and the budgets for timing, area, pins, power and capacity. Rows DR1 to DR12 are the
+findings of that review (Design review of the architecture plan, its table of findings). A
+second reading of the plan added five more cases (R2-1 to R2-5). Findings of our own, made
+while writing the specification, the models and the RTL and while laying out both levels, are
+listed after them. Tool faults that a flow script works round are kept in their run records
+only. Every row names the test or run that covers it. A test named *bench:run* is a run of
+``tb/ncr_partition_tb.sv`` (partition) or ``tb/ncr_top_tb.sv`` (top).
+
+The last column gives each row's result on the current design: the RTL frozen at commit
+a15433b, the partition layout of partition_route_7 and the top layout of top_route_7. The
+benches' results come from the whole sign-off runs partition_signoff_2 and top_signoff_1, whose
+RTL and benches are the current ones, and from CI on commit 99128a5. Top_signoff_1 read the
+older top layout of top_route_5. On top_route_7 sign-off has checked only timing and antennas
+(top_signoff_2), and a row whose check needs more says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 24 7 24 20 20
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - result on the current design
    * - DR1
      - The store is never cleared, so after power-up, a core reset or a scan shift the first
        window of an event reads old contents, and reused indices bring back old hits.
@@ -25,6 +35,8 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - Sixteen written-word bits for each event in flight. The first write to a word writes it
        whole, and an unwritten word reads as empty.
      - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top run ``core_reset``; benches also pass from all-ones and random memory contents.
+     - Pass: both benches (partition_signoff_2, top_signoff_1, CI on 99128a5) and gate simulation
+       from all-ones and random starts.
    * - DR2
      - ``CLOSE_DELAY`` read live lets a write or an AXI reset skip or repeat closes, and a
        skipped event stalls the sorter.
@@ -32,6 +44,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - Event control keeps the oldest open event and closes, oldest first and once each, every
        event at least ``CLOSE_DELAY`` behind the one opened.
      - Top runs ``close_delay`` and ``axi_reset``; the message model changes ``CLOSE_DELAY`` between strobes.
+     - Pass (top_signoff_1). The message model finds no error (models note, section Runs).
    * - DR3
      - One write a cycle with scrubs needs 44 of 45 cycles, and at ``CLOSE_DELAY`` 2 reads block
        writes on the same macros, so the slot overflows.
@@ -39,18 +52,21 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - A write to every macro that the read leaves free, the default ``CLOSE_DELAY`` of 1, and
        no scrubs.
      - Partition run ``sustained`` (``FIGURE slot_cycles`` 29, at most 45) and ``merge`` (reads against writes on one macro set).
+     - Pass: 29 cycles a slot (partition_signoff_2).
    * - DR4
      - A stalled stub port stops the sorter, then the partitions, and the seed queue overflows.
      - serious
      - The sorter never stalls the partitions. An event that does not fit in the stub queue is
        dropped whole and counted.
      - Top run ``stall`` (``stub_ready`` low for more than 64 events, counted ``EVENT_DROPS``, later events exact).
+     - Pass (top_signoff_1).
    * - DR5
      - A core reset restarts a strobe count while the links go on, so every later word is
        dropped.
      - serious
      - ``evt_index`` names the event that each strobe opens.
      - Top run ``core_reset`` (events after the reset come out with their own indices).
+     - Pass (top_signoff_1).
    * - DR6
      - Two links write one boundary cell in one event, and the owner and the halo copy keep
        different classes.
@@ -58,6 +74,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - A boundary word is granted to both outputs in one cycle, so both copies see one order.
        Which class is kept is free.
      - Top run ``seams`` (two links on one boundary cell; owner and halo agree); message model, seam cell property.
+     - Pass (top_signoff_1). The message model finds no error.
    * - DR7
      - A cell written twice queues two seeds and gives two identical stubs, and a class lowered
        below the seed threshold still gives a stub.
@@ -65,12 +82,14 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - A seed equal to a queued one is not queued again, and cycle 3 checks the centre against
        the threshold again.
      - Partition run ``collide`` (raising, lowering, three writes of one seed) and ``merge`` (duplicates far apart).
+     - Pass (partition_signoff_2).
    * - DR8
      - The first partition size counted 71% utilization with the macros, not 52%, and three
        partitions did not fit the arm.
      - serious
      - Utilization counts cells and macros. The outline is set from the first synthesis.
      - Floorplan check in CI (utilization counted with macros, 51.9% at the floorplan, runs/partition_place_2).
+     - Pass: 51.8% at the floorplan of partition_route_7, and the floorplan check passes in CI.
    * - DR9
      - An extractor between the two banks' channels needs the pairs side by side, wider than
        the partition.
@@ -78,23 +97,32 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - Stacked pairs, with the extractor at the channels' ends and cycle 2 carrying the words to
        it.
      - Placed slow-corner timing of the SRAM read and capture paths (partition_place_2: read stage slack 1.025 ns).
+     - Pass: setup +0.434 ns at slow with sign-off parasitics (partition_signoff_2).
    * - DR10
      - SRAM input hold of up to 1.38 ns at slow fails on a plain register tree.
      - serious
      - An SRAM clock branch about 0.8 ns early at slow, charged to cycle 0.
-     - Clock tree run partition_cts_1 (SRAM clock lead 0.822 ns at slow, 0.430 ns at fast); sign-off hold on the SRAM pins is open.
+     - Clock tree run partition_cts_1 (SRAM clock lead 0.822 ns at slow, 0.430 ns at fast);
+       sign-off hold at every corner of both levels.
+     - Partition: pass, hold +0.065 ns at the worst corner, SRAM pins included
+       (partition_signoff_2). Top: the stub queue SRAM pins missed hold on top_route_5
+       (top_signoff_1). On top_route_7 none of them is among the five worst hold endpoints of any
+       corner, but the top's hold fails elsewhere (-0.246 ns, top_signoff_2), and not every SRAM
+       pin has been read.
    * - DR11
      - Seeds at eta 0 and 31 read a wrapped row, and phi 31 would be copied into partition 0's
        halo.
      - minor
      - Rows outside the sector read as empty. Phi 0 and phi 31 get no halo copy.
      - Partition runs ``edges0`` and ``edges3``; top run ``seams`` (sector edges eta 0 and 31, phi 0 and 31).
+     - Pass (partition_signoff_2, top_signoff_1).
    * - DR12
      - At 16 seeds an event a 32-entry seed queue overflows at ``CLOSE_DELAY`` 2.
      - minor
      - The queue holds ``CLOSE_DELAY`` + 1 events of seeds: 64 entries, with ``CLOSE_DELAY``
        limited to 1 and 2.
      - Partition run ``overflow`` (counted drops, and three events of 18 seeds open at once with none dropped).
+     - Pass (partition_signoff_2).
    * - R2-1
      - A link reset alone leaves the read pointer where it was, so the core side reads stale
        words. A core reset lowers ``link_ready`` only after the synchronizer, so words are taken
@@ -105,14 +133,17 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
        judged after it.
      - Top runs ``link_reset`` (no late word after the clear, a word offered in the first cycle
        after the reset) and ``core_reset`` (FIFO words kept and judged after the reset).
+     - Pass (top_signoff_1, whose ``link_reset`` run is the current one).
    * - R2-2
      - The AXI crossings assume no skew between ``clk`` and ``s_axi_aclk`` at the ports, so a
        0.3 ns skew from the chip's divider breaks hold on paths with no margin.
      - serious
      - The interface allows at most 0.3 ns between the two clock ports, and the SDC adds it to
        the setup and hold uncertainty of every path between them.
-     - Top SDC, read by the early sign-off in CI (``ci-top-early``). Sign-off hold at both
-       corners is open until the top is routed.
+     - Top SDC, read by the early sign-off in CI (``ci-top-early``); sign-off hold at every corner.
+     - Open. The SDC passes the sdc check (top_signoff_2), but on top_route_7 hold fails by 0.246
+       ns at fast from ``u_axi_regs/close_delay[0]`` to ``u_event_control.delay[0]``, because the
+       block's own ``s_axi_aclk`` registers arrive 0.62 ns before the ``clk`` ones (F17).
    * - R2-3
      - A word of the next event that leaves its FIFO one cycle before the strobe is dropped as
        early, so whether a cluster survives depends on clock phase.
@@ -121,6 +152,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
        Only words two or more events ahead are dropped.
      - Top run ``seams`` (a word of the next event offered seven link cycles before its strobe
        is stored).
+     - Pass (top_signoff_1).
    * - R2-4
      - At ``CLOSE_DELAY`` 3, three open events of 18 seeds need 54 entries, and a 48-entry queue
        drops true maxima.
@@ -128,6 +160,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - 64 entries, and ``CLOSE_DELAY`` limited to 1 and 2 (a write of 3 stores 2).
      - Partition run ``overflow`` (three events of 18 seeds open at once, none dropped); top
        runs ``registers`` and ``close_delay``.
+     - Pass (partition_signoff_2, top_signoff_1).
    * - R2-5
      - ``link_ready`` and ``stub_ready`` have no budget, so the block may take almost the whole
        cycle that the transmitter or receiver also needs.
@@ -136,6 +169,8 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
        specification, the SDC and the top's sign-off configuration. The locked limits do not
        carry them, and the integration notes ask the chip team to confirm both.
      - Top SDC and the sign-off ``sdc`` check (early sign-off in CI).
+     - The budgets are in place and pass the sdc check (top_signoff_2). Confirmation by the chip
+       team is open.
    * - F1
      - An index jump may name an index whose event is still in flight, or share a written-word
        slot with one (message and pipeline models; a jump from 10 to 18).
@@ -144,17 +179,20 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
        partition gives written-word slots in arrival order.
      - Top run ``registers`` (fails without the rule); partition runs ``indices`` and
        ``merge``.
+     - Pass (top_signoff_1, partition_signoff_2).
    * - F2
      - Clusters of two events reach a partition interleaved, so a seed queue that searches
        only its head declares an event done with seeds unread.
      - serious
      - The seed queue picks any seed of the oldest closed event.
      - Partition runs ``merge`` and ``overflow`` (events open together); pipeline model.
+     - Pass (partition_signoff_2). The pipeline model finds no error.
    * - F3
      - Strobes closer than the 45-cycle slot let more than eight events into flight.
      - minor
      - Such a strobe is ignored and counted in ``STROBES_IGNORED``.
      - Top run ``registers``.
+     - Pass (top_signoff_1).
    * - F4
      - A partition that ends a third event while the sorter still holds two of its events has
        nowhere to put the stubs.
@@ -163,6 +201,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - Top run ``sorter_limit`` (partition 2 reads 64 seeds of event 70 while partition 0 ends
        events 70, 71 and 90, so 90 is dropped whole and counted, and the events around it are
        exact).
+     - Pass (top_signoff_1).
    * - F5
      - The first top placement missed the clock by 6.03 ns: a link FIFO's head crossed the die
        and the crossbar's arbitration in one cycle, and one link reset register fed all twelve
@@ -174,6 +213,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
        12 link cycles that the interface allows before a closing strobe.
      - Top placement run top_place_4 (WNS -0.101 ns); top bench runs ``workload``, ``seams``
        and ``link_reset``.
+     - Placed slack +0.068 ns (top_place_7). The routed top misses setup for another cause (F19).
    * - F6
      - A one-cycle core reset 18 to 20 cycles after a closing strobe let one stub of the closed
        event into the first event after the reset, because the sorter takes its reset a cycle
@@ -182,6 +222,7 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - The sorter's list ignores a stub until its own reset has ended.
      - Top run ``reset_sweep`` (one-cycle and longer core resets at every offset after a closing
        strobe), which failed before the fix.
+     - Pass (top_signoff_1).
    * - F7
      - The Interface specification (section Sorting and the stub port) says that with strobes
        45 cycles apart no partition ends a third event while the sorter holds two of its
@@ -192,3 +233,146 @@ that covers it. A test named *bench:run* is a run of ``tb/ncr_partition_tb.sv`` 
      - None in the RTL, since the drop is the specified outcome. The interface now limits the
        remark to strobes that each close one event, and describes the drop after a jump.
      - Top run ``sorter_limit``, whose strobes from event 71 on are 45 cycles apart.
+     - Pass (top_signoff_1).
+   * - F8
+     - The write queue looked up ``cfg_dead_mask`` (320 to 1 by the cluster's cell) and merged the
+       result in the cycle that the input arrived, 1.179 ns over the clock at the first partition
+       placement, since the top keeps 3.778 ns of the cycle for these inputs.
+     - serious
+     - The write queue registers the mask row of the incoming eta with its input stage, so the
+       lookup starts from registers.
+     - partition_place_2 (placed slack +0.082 ns); sign-off setup of the partition.
+     - Pass: setup +0.434 ns at slow (partition_signoff_2).
+   * - F9
+     - The configuration may change 0.3 ns before a ``clk`` edge, so mask paths need hold delay at
+       fast, and hold repair put that delay on the row select shared with ``in_eta``, whose setup
+       then failed (-0.672 ns, partition_route_2). Sign-off later read the same path at -0.543 ns
+       with 13 slew pins, and a weak-driver path at -0.102 ns with one antenna net, where the flow
+       read them as met.
+     - serious
+     - A ``sg13g2_dlygate4sd3_1`` beside each mask pin, the eta nets held during hold repair, hold
+       repaired before setup, and global-route repair on 1.5 times the slow corner's wire
+       capacitance with diodes at half the antenna limit.
+     - partition_route_3, 5, 6 and 7; sign-off of the partition.
+     - Pass: setup +0.434 ns, hold +0.065 ns, no slew or antenna miss (partition_signoff_2).
+   * - F10
+     - The seed queue's two searches over 64 entries synthesized as chains of about 30 cells, and
+       the seed issue loop missed setup by 0.339 ns at sign-off (partition_signoff_1).
+     - serious
+     - Both searches run through ``ncr_first_one``, a tree of 4-entry groups.
+     - partition_route_5 (both searches gone from the failing paths); partition run ``overflow``;
+       sign-off of the partition.
+     - Pass: setup +0.434 ns at slow, and a lone seed still gives its stub 6 cycles after issue
+       (partition_signoff_2).
+   * - F11
+     - The top synthesized to about 42,000 cells, three times the first estimate, because the
+       sorter's lists, the FIFOs, the dead-cell mask and the counters store more than the estimate
+       allowed for.
+     - minor
+     - None in the design, since the function needs the storage. The plan takes 42,000 cells, and
+       the top's cell ceiling in its limits is twice that.
+     - synthesis_1; sign-off ``size``.
+     - 41,756 cells (synthesis_1); ``size`` passes (top_signoff_1).
+   * - F12
+     - With a 150 um spine the top's global route overflowed by 213,783, on the spine's horizontal
+       layers and in margin rows that only a path across a partition reaches (top_route_1). The
+       register strip at the spine's left end then held a third of the rest (top_route_2).
+     - serious
+     - A 250 um spine, which makes the die 5624.64 by 2812.32 um, no margin rows beside the
+       partitions, and no fence for the register file and counters.
+     - top_route_3 to top_route_7; the top's floorplan check.
+     - Pass: overflow 28 after global route and no violation after detailed routing (top_route_7).
+   * - F13
+     - The fence mapping spread each counter's 18-gate carry over the register strip, which missed
+       setup by up to 3.5 ns after the tree (top_place_5, top_cts_1, top_cts_2).
+     - serious
+     - The register fence is gone, so the placer keeps each counter together.
+     - top_place_7 (placed slack +0.068 ns, no counter among the ten worst paths).
+     - No counter among the ten worst setup endpoints of top_signoff_2.
+   * - F14
+     - The link FIFO's clear handshake had no reset, so four-state simulation of the netlist kept
+       ``link_ready`` unknown after every reset (xcheck_netlist_1). Silicon settles while
+       ``link_rst_n`` is low.
+     - minor
+     - The link reset holds the clear request, which gives the handshake a known state (the RTL
+       freeze commit, a15433b).
+     - ``make xcheck-netlist``, with a bad copy that must fail; four-state check of the RTL in CI.
+     - Pass on the routed netlists of top_route_5 (top_scan_2). Not run on top_route_7.
+   * - F15
+     - The crossbar's clock gates sit one level above their registers, so each gate enable has 1.15
+       ns less than its registers' paths, and setup ended on those enables (top_cts_4).
+     - serious
+     - Delay cells ahead of each gate's clock pin until its enable has 1.0 ns, while its registers'
+       paths keep 1.0 ns too. The stub queue's gated registers, which are the stub port's
+       registers, were skewed as well, which the step must not do.
+     - top_cts_5, top_cts_6; sign-off setup, hold and port-register skew.
+     - Open. Setup no longer ends on a gate enable, but hold fails on skewed gate enables (-0.240
+       ns at fast) and the ``clk`` port registers spread by 1.415 ns against 0.5 ns
+       (top_signoff_2).
+   * - F16
+     - The top's tree was balanced on the platform's clock wire estimate, and extraction put the
+       partitions' and stub queue macros' branches 0.5 to 0.65 ns late, which failed hold at the
+       partition inputs and the SRAM pins (top_route_5, top_signoff_1).
+     - serious
+     - The tree is built and balanced with Metal4's resistance and capacitance for clock wires.
+     - top_cts_6; sign-off hold of the top.
+     - None of those pins among the five worst hold endpoints of top_signoff_2. The top's hold
+       still fails (F15, F17).
+   * - F17
+     - Extraction puts the ``s_axi_aclk`` registers 0.62 ns (slow) and 0.41 ns (fast) ahead of the
+       ``clk`` ones, where the tree had matched them within 0.03 ns on estimates, because the
+       ``s_axi_aclk`` tree's delay cells sit on long wires (top_route_7).
+     - serious
+     - None run yet.
+     - Sign-off hold of the top.
+     - Open: -0.246 ns at fast on ``s_axi_aclk`` to ``clk`` paths (top_signoff_2).
+   * - F18
+     - Some leaf nets of the ``s_axi_aclk`` and ``link_clk`` trees reach registers up to 1.4 mm
+       from their driver (top_cts_6).
+     - serious
+     - None run yet. A buffer for each far group of sinks was sketched and found 159 groups, most
+       of them ordinary.
+     - Sign-off clock slew and port-register skew.
+     - Open: clock slew 360.2 ps at typical against 150 ps, ``link_clk`` port registers spread by
+       0.610 ns against 0.5 ns (top_signoff_2).
+   * - F19
+     - Global-route repair at nominal wire capacitance left weak drivers on long routed nets, and
+       the routed top missed setup by 1.573 ns (top_route_5, top_signoff_1).
+     - serious
+     - Global-route repair on 1.25 times the slow corner's wire capacitance with a 0.3 ns margin.
+     - top_route_7; sign-off setup, load and slew of the top; flat timing.
+     - Open: setup -0.798 ns on 20 endpoints, 8 pins over 300 fF and 3 over the slew limit
+       (top_signoff_2). Flat timing was not run on top_route_7.
+   * - F20
+     - Global-route parasitics put the top's register trees about 0.34 ns later than extraction
+       while the partition branches barely move, so hold repair there misjudges paths across the
+       partitions' edges (top_route_5, top_route_7).
+     - serious
+     - None run yet.
+     - Sign-off hold of the top.
+     - Open (see F15 and F17).
+   * - F21
+     - The abstract that the flow writes for the top obstructs the whole bounding box on every
+       layer, so a chip router could neither use TopMetal2, which belongs to the chip, nor the
+       notch for the transceiver bank.
+     - serious
+     - The hand-off cuts the obstructions to the L, adds the outline as an OVERLAP shape and leaves
+       TopMetal2 free, and stops if the final DEF draws on TopMetal2.
+     - ``make handoff-top``; ``make top-check`` (no shape on TopMetal2 at placement).
+     - Pass: the hand-off abstract of top_route_7 reads back in OpenROAD with its outline of two
+       rectangles and no TopMetal2 shape.
+   * - F22
+     - Sign-off took the top's first feed points as lying on no wire, since some sat on the
+       partitions' straps, which are a hardened block's pins there (top_signoff_1).
+     - minor
+     - Feed points only on the top's own straps, where the chip's TopMetal2 straps cross them.
+     - Sign-off ``ir`` of the top.
+     - 0.220% against 2% on the layout of top_route_5 (top_signoff_1, ``--only ir``). Not run on
+       top_route_7.
+   * - F23
+     - Mutant 107 of the top (the link FIFO's clear acknowledge) only makes ``link_ready`` rise
+       four cycles sooner after a link reset, which the interface bounds from above only.
+     - minor
+     - None, since no run written from the interface can tell. The mutant bars are met without it.
+     - Mutants of the top (mutants_2).
+     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_1).
