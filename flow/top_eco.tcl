@@ -106,43 +106,46 @@ foreach net [dict values $touched] {
     }
 }
 
-# The detailed router cannot read back a diagonal step in a stored path (DRT-1010) and then
-# leaves that net open, so such wires are routed again too. They were seen at partition pins
-# and at the die edge on the first routed top.
-proc diagonal_wire {wire} {
-    set decoder [odb::dbWireDecoder]
+# The detailed router misreads a stored path whose point after a turn carries a wire extension,
+# joins the segments on both sides of the turn into one diagonal one, and stops (DRT-1010). It
+# did so at partition pins and at the die edge on the first routed top, so every wire with an
+# extended point past its first segment on a layer is routed again too.
+set wire_decoder [odb::dbWireDecoder]
+proc extended_turn {wire} {
+    set decoder $::wire_decoder
     $decoder begin $wire
-    set last {}
-    set found 0
-    while {!$found} {
+    set points 0
+    while {1} {
         set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set last {}
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne {} && [lindex $point 0] != [lindex $last 0]
-                    && [lindex $point 1] != [lindex $last 1]} {
-                set found 1
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set points 0
+        } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set points 1
+        } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+            incr points
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            if {$points >= 2} {
+                return 1
             }
-            set last $point
+            incr points
         }
     }
-    odb::delete_dbWireDecoder $decoder
-    return $found
 }
-set diagonal 0
+set extended 0
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && [diagonal_wire $wire]} {
-        puts "ECO: diagonal step in the wire of [$net getName], routed again"
+    if {$wire ne "NULL" && [extended_turn $wire]} {
+        puts "ECO: extended point in the wire of [$net getName], routed again"
         odb::dbWire_destroy $wire
         dict set touched [$net getName] $net
-        incr diagonal
+        incr extended
     }
 }
-puts "ECO: $changed cells new, resized or moved, $diagonal wires with a diagonal step,\
+puts "ECO: $changed cells new, resized or moved, $extended wires with an extended point,\
     [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
@@ -168,7 +171,7 @@ set antennas [check_antennas]
 # REPORT
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "cells_changed $changed"
-puts $summary "wires_diagonal $diagonal"
+puts $summary "wires_extended $extended"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "antenna_nets_after $antennas"
 foreach line $before {
