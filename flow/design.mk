@@ -147,15 +147,19 @@ $(VIEWS)/$(DESIGN)_%.lib: $(OUT)/views.key $(OUT)/$(VIEWS_SOURCE).odb
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
 $(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).v: $(OUT)/final.odb
+	@mkdir -p $(@D)
 	cp $(OUT)/final.v $@
 
 $(VIEWS)/$(DESIGN).spef: $(OUT)/final.odb
+	@mkdir -p $(@D)
 	cp $(OUT)/final.spef $@
 
 $(VIEWS)/%.sdc: $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
 	cp constraints/$(DESIGN)/$*.sdc $@
 
 # The pictures in runs/ are made here from the placed and the final DEF.

@@ -154,12 +154,15 @@ $(TOP_VIEWS)/$(TOP_DESIGN)_%.lib: $(TOP_OUT)/views.key $(TOP_OUT)/final.odb
 $(TOP_VIEWS)/$(TOP_DESIGN).lef: $(TOP_VIEWS)/$(TOP_DESIGN)_slow.lib
 
 $(TOP_VIEWS)/$(TOP_DESIGN).gds: $(TOP_OUT)/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(TOP_VIEWS)/$(TOP_DESIGN).v: $(TOP_OUT)/final.odb
+	@mkdir -p $(@D)
 	cp $(TOP_OUT)/final.v $@
 
 $(TOP_VIEWS)/$(TOP_DESIGN).spef: $(TOP_OUT)/final.odb
+	@mkdir -p $(@D)
 	cp $(TOP_OUT)/final.spef $@
 
 $(TOP_VIEWS)/%.sdc: $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
