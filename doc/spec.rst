@@ -316,9 +316,9 @@ through one gate, and every output leaves a register.
      - tester timing
    * - ``scan_*``
      - ``func``
-     - 3.33 ns in and out
-     - held static in functional use; 40% of the shortest period, so that no port is left
-       unconstrained
+     - 40% of the period of the chain's clock, in and out: 3.48 ns on ``clk`` (chains 0, 1
+       and 4 to 11), 3.33 ns on ``link_clk`` (chain 2) and 6.96 ns on ``s_axi_aclk`` (chain 3)
+     - held static in functional use, and constrained so that no port is left unconstrained
 
 Every input is driven by ``sg13g2_buf_4``, the chip's usual repeater. Every output drives 20 fF:
 a register's D pin (about 3 fF) and up to 100 um of chip wiring at about 0.17 fF/um, rounded

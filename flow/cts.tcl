@@ -27,6 +27,16 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# LEAF SPREAD
+# The builder hung one register 500 um away straight on an upper tree net, which gave 372 ps of
+# clock slew at typ against 150 (partition_signoff_3), so sinks far from their driver get leaf
+# buffers of their own, as at the top.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set spread_buffers [spread_leaves [dbu $::env(CTS_LEAF_SPAN)] $::env(CTS_LEAF_BUFFER)]
+puts "$spread_buffers leaf buffers for spread clock sinks"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCH
@@ -194,6 +204,7 @@ set report [open $reports/cts_summary.rpt w]
 puts $report [format "sram_clock_lead_slow_ns %.3f" $lead]
 puts $report [format "sram_clock_lead_fast_ns %.3f" $fast_lead]
 puts $report "sram_clock_delay_cells $inserted"
+puts $report "leaf_spread_buffers $spread_buffers"
 foreach corner {slow fast} {
     puts $report [format "register_latency_%s_ns %.3f" $corner [mean_clock_arrival clk $corner]]
 }
