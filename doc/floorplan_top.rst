@@ -272,38 +272,52 @@ early, and ahead of the register trees while any branch is late.
 ``link_clk`` gets its tree from its pin at the notch and serves only the FIFO write sides along
 the notch. ``s_axi_aclk`` reaches our pin with ``clk``'s edges, so delay cells go ahead of its
 tree until its registers see the mean arrival of the core registers, and the paths between
-the two clocks keep only the chip's 0.3 ns of skew.
+the two clocks keep only the chip's 0.3 ns of skew. At both ports the delay cells drive a
+``sg13g2_buf_16`` beside the pin, and that buffer drives the long net to the tree's root,
+because a delay cell's own delay follows its load, which the estimates and extraction read
+differently.
 
-.. list-table:: Clock tree of run ``top_cts_3``, placement parasitics
+The trees are built and balanced on the wire RC fitted to sign-off's extraction
+(``flow/top_rc.tcl``, record rc_correlation_1), with clock wires estimated at 0.8 ohm/um.
+
+Under a clock gate the builder hangs a few registers straight on upper tree nets, some of them
+1.5 mm long. After the tree, the register sinks of every clock net are therefore cut into
+groups no wider or taller than 150 um, and each group away from the driver gets a
+``sg13g2_buf_8`` of its own (288 in run ``top_cts_7``).
+
+.. list-table:: Clock tree of run ``top_cts_7``, placement parasitics on the fitted RC
    :header-rows: 1
 
    * - quantity
      - slow
      - fast
    * - mean latency of the ``clk`` registers
-     - 4.76 ns
-     - 2.62 ns
+     - 4.334 ns
+     - 1.920 ns
    * - mean latency of the ``link_clk`` and ``s_axi_aclk`` registers
-     - 3.29 ns, 4.71 ns
-     - 1.67 ns, 2.29 ns
-   * - lead of the partitions' ``clk`` pins
-     - 1.37 to 1.43 ns
-     - 0.85 to 1.06 ns
+     - 3.825 ns, 4.389 ns
+     - 1.649 ns, 1.908 ns
+   * - lead of the partitions' ``clk`` pins, against the view's latency
+     - 1.609 to 1.672 ns, against 1.653 ns
+     - 0.711 to 0.758 ns, against 0.879 ns
    * - lead of the stub queue macros' clock pins
-     - 0.85 ns
-     - 0.70 ns
-
-The partition's view gives 0.687 ns of internal latency at fast, so at that corner the
-partitions' registers run up to 0.37 ns ahead of the top's.
+     - 0.744 ns
+     - 0.359 ns
 
 Clock gates sit one level below the leaves of their tree, so a gate's clock comes about
 1.15 ns before its registers', and the crossbar's gate enables, which run from the partitions'
 register slices through the head selection, missed setup by 0.27 ns after the tree (run
-``top_cts_4``). After the tree, delay cells therefore go ahead of each gate's clock pin until its
-enable has 1.0 ns of slack, for as long as the paths that its own registers launch keep 1.0 ns
-too; those registers had 5.8 to 7.1 ns. In run ``top_cts_5`` this put 114 delay cells ahead of
-19 gates, and the worst setup slack on placement parasitics went from -0.271 ns to -0.076 ns,
-for 3188 hold buffers against 2009.
+``top_cts_4``). After the tree, each gate whose enable has less than 1.0 ns of slack is
+therefore moved later, for as long as the paths that its own registers launch keep 1.0 ns too.
+A gate first takes a later net of the ungated tree within 150 um, whose buffers scale with the
+tree across corners, and delay cells go ahead of its clock pin only where no such net serves.
+In run ``top_cts_7`` 26 gates moved, 10 of them to a later net, with 109 delay cells.
+
+Gates with a port register behind them stay where the tree put them, because sign-off holds
+port registers within 0.5 ns of their clock's mean arrival, and moving the stub queue's gates
+put its output registers 1.4 ns late (top_signoff_2). The flow finds the port registers from
+the ports (649 registers, 4 gates kept), and gives any port register more than 0.25 ns ahead of
+the mean a delay cell on its clock pin.
 
 Routing
 -------
