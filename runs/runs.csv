@@ -45,3 +45,7 @@ flat_timing_2,99128a5,ncr_top,final,-1.573,,-0.147,,,,,flat timing on top_signof
 top_scan_2,8648a01,ncr_top,final,,,,,,,,scan shift through 12 chains (21087 flops) and four-state check pass on top_route_5's routed netlist
 top_route_7,8648a01,ncr_top,final,-0.220,-1.214,-0.289,28,0,,,on top_cts_6; global route -0.719/-0.237 ns on x1.25 capacitance; 0 route violations and 0 antennas after two diode rounds; flow extraction figures
 top_signoff_2,56aaf0f,ncr_top,signoff,-0.798,,-0.246,,,,,signoff --only timing,antenna on top_route_7: setup 20 endpoints; clk port skew 1.415 ns from gated stub-queue port registers; antennas and fanout clean
+partition_signoff_3,faed11a,ncr_partition,signoff,,,,,,,,whole signoff run on the partition rebuilt on a new machine: antenna (1 net at ratio 236) and clocks (372 ps slew at typ on one register hung on an upper tree net) failed; stopped in DRC
+partition_route_8,90c162e,ncr_partition,final,0.550,0.000,0.060,0,0,370562,,flow extraction; leaf spread (15 buffers) and two diode rounds; no antenna left
+partition_signoff_4,90c162e,ncr_partition,signoff,0.215,0.000,0.063,0,0,370562,15949,whole signoff run --record on partition_route_8 in make signoff: SIGNOFF PASS; power 33.39 mW
+top_cts_7,90c162e,ncr_top,cts,-0.058,-0.095,0.017,,,,,fitted RC; root buffers at clk and s_axi_aclk; 288 leaf spread buffers; 4 port-register gates kept; 26 gates skewed (10 by tree taps); 1748 hold buffers
