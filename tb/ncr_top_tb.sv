@@ -206,6 +206,13 @@ module ncr_top_tb;
   longint dropped_sum = 0;
   int link_ready_wait = -1;
   logic [11:0] link_ready_seen = '0;
+`ifdef NCR_SUSTAINED
+  int window_start = 0;
+  int window_end = 0;
+  int window_words = 0;
+  int stubs_sent = 0;
+  int event_drops = -1;
+`endif
 
   task automatic fail(input string text);
     errors++;
@@ -317,6 +324,12 @@ module ncr_top_tb;
           fail("stub_data or stub_valid changed while stub_ready was low");
         if (stub_valid === 1'b1 && stub_ready === 1'b1) begin
           words_received++;
+`ifdef NCR_SUSTAINED
+          if (stub_data[62] !== 1'b1)
+            stubs_sent++;
+          if (cycle >= window_start && cycle < window_end)
+            window_words++;
+`endif
           received.push_back(stub_data);
           if (stub_data[63])
             take_event();
@@ -568,6 +581,10 @@ module ncr_top_tb;
                      line[63:32]));
     if (a_of(line) >= 12'h200 && a_of(line) <= 12'h210)
       dropped_sum += data;
+`ifdef NCR_SUSTAINED
+    if (a_of(line) == 12'h210)
+      event_drops = int'(data);
+`endif
     $display("register %h = %0d", a_of(line), data);
   endtask
 
@@ -754,6 +771,254 @@ module ncr_top_tb;
     end
   endtask
 
+`ifdef NCR_SUSTAINED
+  // LOAD GENERATOR
+  // Every event gives each partition 16 seeds and 28 writes, halo copies included. Seeds stand
+  // at least two cells apart among empty-class neighbours, so each one gives a stub.
+  localparam int SLOT_CYCLES = 45;
+  localparam int LOAD_SEEDS = 16;
+  localparam int LOAD_WRITES = 28;
+  localparam int LONE_EVENTS = 4;
+  localparam int MEASURE_FROM = 8;
+  localparam int FIRST_EVENT = 40;
+  localparam int CELLS = 1024;            // cell 32 * eta + phi
+
+  int close_delay = 1;
+  int load_events = 40;
+  realtime load_from_ns = 0.0;
+  realtime load_to_ns = 0.0;
+  int unsigned random_state = 32'h6A09_E667;
+  int cell_class [CELLS];                 // -1 for an empty cell
+  logic [11:0] event_cells [$];           // {eta, phi, class}, seeds first
+  int writes_of [4];
+
+  function automatic int pick(input int range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % range);
+  endfunction
+
+  function automatic logic [127:0] line_of(input logic [7:0] tag, input int a, input int delay, input int b,
+                                           input logic [63:0] data);
+    return {tag, 16'(a), 16'(delay), 24'(b), data};
+  endfunction
+
+  // Partitions that store a column, the owner and a neighbour for an edge column
+  function automatic logic [3:0] copies_of(input int phi);
+    logic [3:0] copies = 4'b0001 << (phi / 8);
+    if (phi % 8 == 0 && phi > 0)
+      copies[phi / 8 - 1] = 1'b1;
+    if (phi % 8 == 7 && phi < 31)
+      copies[phi / 8 + 1] = 1'b1;
+    return copies;
+  endfunction
+
+  function automatic bit fits(input int phi, input int limit);
+    logic [3:0] copies = copies_of(phi);
+    for (int p = 0; p < 4; p++)
+      if (copies[p] && writes_of[p] >= limit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void place(input int eta, input int phi, input int charge_class);
+    logic [3:0] copies = copies_of(phi);
+    cell_class[32 * eta + phi] = charge_class;
+    event_cells.push_back({5'(eta), 5'(phi), 2'(charge_class)});
+    for (int p = 0; p < 4; p++)
+      if (copies[p])
+        writes_of[p]++;
+  endfunction
+
+  function automatic int weight(input int eta, input int phi);
+    if (eta < 0 || eta > 31 || phi < 0 || phi > 31 || cell_class[32 * eta + phi] < 0)
+      return 0;
+    return cell_class[32 * eta + phi] + 1;
+  endfunction
+
+  function automatic int offset(input int num, input int den);
+    int size = num < 0 ? -num : num;
+    int value = (8 * size + den) / (2 * den);
+    return num < 0 ? -value : value;
+  endfunction
+
+  // Window rule of the interface at the reset thresholds. The stub is packed as
+  // {sum, 31 - phi, 31 - eta, eta offset, phi offset, class}, so that a descending sort ranks it.
+  function automatic bit window_stub(input int position, output logic [25:0] stub);
+    int eta = position / 32;
+    int phi = position % 32;
+    int centre = weight(eta, phi);
+    int sum = 0;
+    int row_num = 0;
+    int column_num = 0;
+    bit maximum = 1'b1;
+    stub = '0;
+    if (centre < 2)
+      return 1'b0;
+    for (int k = 0; k < 9; k++) begin
+      int d_eta = k / 3 - 1;
+      int d_phi = k % 3 - 1;
+      int other = weight(eta + d_eta, phi + d_phi);
+      sum += other;
+      row_num += d_eta * other;
+      column_num += d_phi * other;
+      if (k < 4 && other >= centre)
+        maximum = 1'b0;
+      if (k > 4 && other > centre)
+        maximum = 1'b0;
+    end
+    if (!maximum)
+      return 1'b0;
+    stub = {6'(sum), 5'(31 - phi), 5'(31 - eta), 4'(offset(row_num, sum)), 4'(offset(column_num, sum)),
+            2'(centre - 1)};
+    return 1'b1;
+  endfunction
+
+  function automatic bit clear_of_seeds(input int eta, input int phi);
+    for (int k = 0; k < 9; k++)
+      if (weight(eta + k / 3 - 1, phi + k % 3 - 1) >= 2)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Seeds with room left for six empty-class neighbours in every partition, then the neighbours
+  task automatic make_event(input int seeds, input int writes);
+    int tries = 0;
+    logic [11:0] shuffled [$];
+    for (int position = 0; position < CELLS; position++)
+      cell_class[position] = -1;
+    event_cells.delete();
+    writes_of = '{0, 0, 0, 0};
+    for (int p = 0; p < 4; p++)
+      for (int count = 0; count < seeds && tries < 100000; tries++) begin
+        int eta = pick(32);
+        int phi = 8 * p + pick(8);
+        if (clear_of_seeds(eta, phi) && (seeds == 1 || fits(phi, writes - 6))) begin
+          place(eta, phi, 1 + pick(3));
+          count++;
+        end
+      end
+    for (tries = 0; tries < 100000; tries++) begin
+      int p = 0;
+      int eta;
+      int phi;
+      logic [11:0] seed;
+      for (int q = 1; q < 4; q++)
+        if (writes_of[q] < writes_of[p])
+          p = q;
+      if (writes_of[p] >= writes)
+        break;
+      seed = event_cells[seeds * p + pick(seeds)];
+      eta = int'(seed[11:7]) + pick(3) - 1;
+      phi = int'(seed[6:2]) + pick(3) - 1;
+      if (eta >= 0 && eta <= 31 && phi >= 0 && phi <= 31 && phi / 8 == p && cell_class[32 * eta + phi] < 0
+          && fits(phi, writes))
+        place(eta, phi, 0);
+    end
+    if (seeds > 1 && (writes_of[0] != writes || writes_of[1] != writes || writes_of[2] != writes
+                      || writes_of[3] != writes))
+      fail($sformatf("load event with %0d %0d %0d %0d writes in the partitions", writes_of[0], writes_of[1],
+                     writes_of[2], writes_of[3]));
+    while (event_cells.size() > 0) begin
+      int chosen = pick(event_cells.size());
+      shuffled.push_back(event_cells[chosen]);
+      event_cells.delete(chosen);
+    end
+    event_cells = shuffled;
+  endtask
+
+  // The event's words as the sorter sends them, the 16 largest sums with ties to lower phi and eta
+  function automatic int expect_event(input int index);
+    logic [25:0] stubs [$];
+    logic [25:0] stub;
+    int kept;
+    for (int position = 0; position < CELLS; position++)
+      if (window_stub(position, stub))
+        stubs.push_back(stub);
+    stubs.rsort();
+    kept = stubs.size() < 16 ? stubs.size() : 16;
+    event_index.push_back(index);
+    event_optional.push_back(1'b0);
+    event_option_first.push_back(option_word_first.size());
+    event_option_count.push_back(1);
+    option_word_first.push_back(expected_words.size());
+    option_word_count.push_back(kept == 0 ? 1 : kept);
+    if (kept == 0)
+      expected_words.push_back({2'b11, 55'd0, 7'(index)});
+    for (int rank = 0; rank < kept; rank++) begin
+      stub = stubs[rank];
+      expected_words.push_back({rank == kept - 1, 26'd0, 4'(rank), stub[1:0], stub[5:2], stub[9:6], stub[25:20],
+                                5'(31 - stub[19:15]), 5'(31 - stub[14:10]), 7'(index)});
+    end
+    return kept;
+  endfunction
+
+  // A slot that writes CLOSE_DELAY, the lone-seed slots, the load, and the slots that close it.
+  // The words of a slot leave every link three link cycles apart.
+  task automatic build_load(input int base);
+    int current = base;
+    int seeds = 0;
+    int kept = 0;
+    int closed = 0;
+    int slots = 1 + LONE_EVENTS + load_events + close_delay;
+    slot_start.push_back(current);
+    axi_operation.push_back(line_of(AXI_WRITE, 12'h004, 4, 4'hF, 64'(close_delay)));
+    axi_cycle.push_back(current + 4);
+    current += 100;
+    for (int slot = 1; slot < slots; slot++) begin
+      int number = slot - 1;
+      int index = (FIRST_EVENT + number) % 128;
+      slot_start.push_back(current);
+      strobe_cycle.push_back(current);
+      strobe_index.push_back(7'(index));
+      if (number == LONE_EVENTS + MEASURE_FROM)
+        window_start = current;
+      if (number == LONE_EVENTS + load_events)
+        window_end = current;
+      current += SLOT_CYCLES;
+      if (number >= LONE_EVENTS + load_events)
+        continue;
+      make_event(number < LONE_EVENTS ? 1 : LOAD_SEEDS, number < LONE_EVENTS ? 1 : LOAD_WRITES);
+      ncr_load::lone_event[index] = number < LONE_EVENTS;
+      foreach (event_cells[i]) begin
+        word_link.push_back(i % LINKS);
+        word_cleared.push_back(1'b0);
+        word_release.push_back(sample_time(slot_start[slot]) + (2 + 3 * (i / LINKS)) * link_period_ns);
+        word_data.push_back({13'(pick(8192)), event_cells[i][1:0], event_cells[i][6:2], event_cells[i][11:7],
+                             7'(index)});
+        word_deadline.push_back(slot + close_delay);
+      end
+      seeds += number < LONE_EVENTS ? 4 : 4 * LOAD_SEEDS;
+      kept += expect_event(index);
+      closed++;
+    end
+    slot_start.push_back(current);
+    for (int address = 12'h200; address <= 12'h224; address += 4) begin
+      logic [63:0] want = 0;
+      if (address == 12'h214)
+        want = seeds;
+      if (address == 12'h218)
+        want = kept;
+      if (address == 12'h21C)
+        want = closed;
+      final_reads.push_back(line_of(AXI_READ, address, 0, 0, want));
+    end
+    ncr_load::window_slots = load_events - MEASURE_FROM;
+  endtask
+
+  task automatic measure_window();
+    while (cycle < window_start)
+      @(negedge clk);
+    ncr_load::measuring = 1'b1;
+    load_from_ns = $realtime;
+    while (cycle < window_end)
+      @(negedge clk);
+    ncr_load::measuring = 1'b0;
+    load_to_ns = $realtime;
+  endtask
+`endif
+
   // SEQUENCE
   initial begin
     int waited;
@@ -761,12 +1026,20 @@ module ncr_top_tb;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", folder));
+`ifdef NCR_SUSTAINED
+    void'($value$plusargs("close_delay=%d", close_delay));
+    void'($value$plusargs("events=%d", load_events));
+    if (test != "load") begin
+`endif
     $readmemh({folder, "/top_", test, ".stim.hex"}, stimulus);
     $readmemh({folder, "/top_", test, ".expect.hex"}, expected);
     if (tag_of(stimulus[0]) != SLOT) begin
       $display("BENCH FAIL: no case %s in %s", test, folder);
       $finish;
     end
+`ifdef NCR_SUSTAINED
+    end
+`endif
 
     // Power-up: all three resets low together for at least 16 cycles of each clock
     repeat (2) @(negedge clk);
@@ -783,6 +1056,16 @@ module ncr_top_tb;
       register_checks();
     axi_tick();
     base = cycle + 4;
+`ifdef NCR_SUSTAINED
+    if (test == "load") begin
+      ncr_load::active = 1'b1;
+      ncr_load::prefix_names = 1'b1;
+      build_load(base);
+      fork
+        measure_window();
+      join_none
+    end else
+`endif
     load_cases(base);
     $display("test %s: %0d slots, %0d strobes, %0d expected events", test, slot_start.size() - 1,
              strobe_cycle.size(), event_index.size());
@@ -817,6 +1100,19 @@ module ncr_top_tb;
       scheduled_read(final_reads[i]);
     if (test == "workload")
       $display("FIGURE dropped %0d", dropped_sum);
+`ifdef NCR_SUSTAINED
+    if (test == "load") begin
+      ncr_load::report_now = 1'b1;
+      repeat (2) @(negedge clk);
+      errors += ncr_load::errors;
+      $display("FIGURE dropped %0d", dropped_sum);
+      $display("FIGURE event_drops %0d", event_drops);
+      $display("FIGURE stubs_sent %0d", stubs_sent);
+      $display("FIGURE stub_port_occupancy %0.3f", real'(window_words) / real'(window_end - window_start));
+      $display("FIGURE load_from_ns %0.1f", load_from_ns);
+      $display("FIGURE load_to_ns %0.1f", load_to_ns);
+    end
+`endif
     $display("%0d events and %0d words received, %0d optional events absent", events_received, words_received,
              optional_skipped);
     if (errors == 0)
@@ -834,3 +1130,25 @@ module ncr_top_tb;
   end
 
 endmodule
+
+`ifdef NCR_SUSTAINED
+// Each partition copy is measured at its own ports
+bind ncr_partition ncr_partition_monitor u_load_monitor (
+  .clk                (clk),
+  .rst_n              (rst_n),
+  .partition_id       (partition_id),
+  .cfg_seed_threshold (cfg_seed_threshold),
+  .in_valid           (in_valid),
+  .in_ready           (in_ready),
+  .in_close           (in_close),
+  .in_event           (in_event),
+  .in_eta             (in_eta),
+  .in_column          (in_column),
+  .in_class           (in_class),
+  .stub_valid         (stub_valid),
+  .stub_done          (stub_done),
+  .stub_event         (stub_event),
+  .stat_seed_issue    (stat_seed_issue),
+  .stat_seed_drop     (stat_seed_drop)
+);
+`endif
