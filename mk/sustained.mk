@@ -13,9 +13,11 @@ SUSTAINED_TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(op
 
 # RUNS
 # A run is its plusargs with commas for spaces, and names its log. The slot=0 runs offer the
-# partition's input back to back and so give its capacity.
+# partition's input back to back and so give its capacity. The bank=0 runs put every write of
+# an event in bank 0, so that one macro of the set takes them all.
 SUSTAINED_PARTITION_RUNS = test=load,close_delay=1 test=load,close_delay=2 \
-                           test=load,close_delay=1,slot=0 test=load,close_delay=2,slot=0
+                           test=load,close_delay=1,slot=0 test=load,close_delay=2,slot=0 \
+                           test=load,close_delay=2,bank=0 test=load,close_delay=2,bank=0,slot=0
 SUSTAINED_TOP_RUNS = test=load,close_delay=1 test=load,close_delay=2
 
 # Each run must end on BENCH PASS within the time-out. Its figures go to figures.txt beside the

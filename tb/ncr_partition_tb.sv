@@ -222,6 +222,7 @@ module ncr_partition_tb;
 
   int close_delay = 1;
   int slot_length = 45;
+  int only_bank = -1;                     // 0 or 1 puts every write in that bank
   int load_events = 40;
   int slot_next = 0;
   int slots_late = 0;
@@ -296,6 +297,10 @@ module ncr_partition_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit allowed(input int eta);
+    return eta >= 0 && eta <= 31 && (only_bank < 0 || eta / 2 % 2 == only_bank);
+  endfunction
+
   function automatic void place(input int eta, input int column, input int charge_class);
     cell_class[10 * eta + column] = charge_class;
     event_writes.push_back({5'(eta), 4'(column), 2'(charge_class)});
@@ -312,13 +317,13 @@ module ncr_partition_tb;
     while (event_writes.size() < seeds) begin
       int eta = pick(32);
       int column = 1 + pick(8);
-      if (clear_of_seeds(eta, column))
+      if (allowed(eta) && clear_of_seeds(eta, column))
         place(eta, column, 1 + pick(3));
     end
     while (seeds > 1 && halo < LOAD_HALO) begin
       int eta = pick(32);
       int column = 9 * pick(2);
-      if (class_at(eta, column) < 0 && clear_of_seeds(eta, column)) begin
+      if (allowed(eta) && class_at(eta, column) < 0 && clear_of_seeds(eta, column)) begin
         place(eta, column, pick(4));
         halo++;
       end
@@ -328,9 +333,11 @@ module ncr_partition_tb;
       int eta = int'(seed[10:6]) + pick(3) - 1;
       int column = int'(seed[5:2]) + pick(3) - 1;
       tries++;
-      if (eta >= 0 && eta <= 31 && column >= 0 && column <= 9 && class_at(eta, column) < 0)
+      if (allowed(eta) && column >= 0 && column <= 9 && class_at(eta, column) < 0)
         place(eta, column, 0);
     end
+    if (event_writes.size() != writes)
+      fail($sformatf("load event built with %0d writes", event_writes.size()));
     while (event_writes.size() > 0) begin
       int chosen = pick(event_writes.size());
       shuffled.push_back(event_writes[chosen]);
@@ -529,6 +536,7 @@ module ncr_partition_tb;
     void'($value$plusargs("close_delay=%d", close_delay));
     void'($value$plusargs("slot=%d", slot_length));
     void'($value$plusargs("events=%d", load_events));
+    void'($value$plusargs("bank=%d", only_bank));
     if (test == "load") begin
       ncr_load::active = 1'b1;
       ncr_load::single_partition = 1;
@@ -815,8 +823,8 @@ module ncr_partition_monitor (
     for (int macro = 0; macro < 4; macro++) begin
       int writes_seen = ncr_load::macro_writes.exists(4 * key + macro) ? ncr_load::macro_writes[4 * key + macro] : 0;
       int reads_seen = ncr_load::macro_reads.exists(4 * key + macro) ? ncr_load::macro_reads[4 * key + macro] : 0;
-      if (writes_seen == 0 || reads_seen == 0)
-        fault($sformatf("no access of macro %0d seen", macro));
+      if (reads_seen == 0)
+        fault($sformatf("no read of macro %0d seen", macro));
       $display("FIGURE %smacro%0d_writes_per_slot %0.2f", prefix, macro, real'(writes_seen) / slots);
       $display("FIGURE %smacro%0d_reads_per_slot %0.2f", prefix, macro, real'(reads_seen) / slots);
     end
