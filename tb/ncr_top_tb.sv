@@ -785,6 +785,7 @@ module ncr_top_tb;
 
   int close_delay = 1;
   int load_events = 40;
+  int load_words = 0;
   realtime load_from_ns = 0.0;
   realtime load_to_ns = 0.0;
   int unsigned random_state = 32'h6A09_E667;
@@ -989,6 +990,8 @@ module ncr_top_tb;
                              7'(index)});
         word_deadline.push_back(slot + close_delay);
       end
+      if (number >= LONE_EVENTS)
+        load_words += event_cells.size();
       seeds += number < LONE_EVENTS ? 4 : 4 * LOAD_SEEDS;
       kept += expect_event(index);
       closed++;
@@ -1108,6 +1111,7 @@ module ncr_top_tb;
       $display("FIGURE dropped %0d", dropped_sum);
       $display("FIGURE event_drops %0d", event_drops);
       $display("FIGURE stubs_sent %0d", stubs_sent);
+      $display("FIGURE link_words_per_slot %0.2f", real'(load_words) / real'(LINKS * load_events));
       $display("FIGURE stub_port_occupancy %0.3f", real'(window_words) / real'(window_end - window_start));
       $display("FIGURE load_from_ns %0.1f", load_from_ns);
       $display("FIGURE load_to_ns %0.1f", load_to_ns);
