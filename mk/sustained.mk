@@ -30,7 +30,7 @@ define sustained_runs
 	    timeout $(SUSTAINED_TIMEOUT) $(1) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=8.6956 > $(2)/$$run.log 2>&1; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | tail -n 1); \
 	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	    printf '%-36s %-12s %5d s\n' "$$run" "$${verdict:-no verdict}" $$(( $$(date +%s) - start )) | tee -a $(2)/times.txt; \
+	    printf '%-40s %-12s %5d s\n' "$$run" "$${verdict:-no verdict}" $$(( $$(date +%s) - start )) | tee -a $(2)/times.txt; \
 	    sed -n "s/^FIGURE /$$run /p" $(2)/$$run.log >> $(2)/figures.txt; \
 	done; \
 	exit $$status

@@ -694,6 +694,7 @@ module ncr_partition_monitor (
 );
 
   localparam int STUB_LATENCY = 6;
+  localparam int SLOT_CYCLES = 45;
 
   int cycle = 0;
   int writes = 0;
@@ -802,6 +803,8 @@ module ncr_partition_monitor (
     for (int i = 1; i < done_cycle.size(); i++)
       if (done_cycle[i] - done_cycle[i - 1] > gap)
         gap = done_cycle[i] - done_cycle[i - 1];
+    if (done_cycle[done_cycle.size() - 1] - done_cycle[0] > SLOT_CYCLES * (done_cycle.size() - 1))
+      fault("events ended more than 45 cycles apart on average");
     if (largest(lone_latency) > STUB_LATENCY)
       fault($sformatf("lone seed stub %0d cycles after its window read", largest(lone_latency)));
     if (seed_drops != 0)
