@@ -168,6 +168,61 @@ The seed queue holds the seeds of every open event and of the event being read. 
 is limited to 1 and 2 because a delay of 3 would need 72 entries for 18 seeds an event, more
 than the 64 that the plan allows.
 
+Macro load per slot
+~~~~~~~~~~~~~~~~~~~
+
+A macro does one access a cycle, so the slot holds while no macro is asked for more than 45
+accesses in it. We count the accesses of one macro, which belongs to one bank (rp[0]) and one
+event set (event[0]):
+
+* A window read takes one word from each bank of its event's set, so each of the 16 reads of an
+  event keeps both macros of the set for one cycle.
+* A write takes one word of one macro, in the bank of its row pair. The 28 writes of an event
+  split between the two macros of its set by their rows, so one macro takes at most 28 and
+  about 14 on average. Write combining can only lower the count.
+* An event's reads start only after its close token, so they never meet its own writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLOSE_DELAY``
+     - events of one slot
+     - accesses of the busiest macro
+     - worst case
+     - margin
+   * - 1
+     - read *k* - 1, write *k*
+     - 16 reads, or up to 28 writes
+     - 28 of 45
+     - 17 cycles
+   * - 2
+     - read *k* - 2, write *k* - 1 and *k*
+     - 16 reads and up to 28 writes
+     - 44 of 45
+     - 1 cycle
+
+With ``CLOSE_DELAY`` 1 the read event and the written event are adjacent indices, so they differ
+in event[0] and use different macro sets. A macro then carries either the reads or the writes
+of a slot, and no write waits. With ``CLOSE_DELAY`` 2 the read event *k* - 2 has the same
+event[0] as event *k*. The scheduler gives the read both macros of the set, and a write to
+either of them waits for the read's cycle. The input takes 29 of the slot's 45 cycles, so the
+write queue and the 16 spare input cycles absorb those waits. With one macro a bank, as the
+withdrawn 1024-word shape allowed, every slot would put 16 reads and up to 28 writes on the
+busier macro at either delay. The split by event[0] keeps the read set and the write set apart
+at the default delay of 1.
+
+The sustained run confirms the count on the RTL and on the partition's final netlist (run
+sustained_1). At both delays a partition takes 28.0 writes and 16.0 window reads a slot, drops
+no seed, and holds the 45-cycle slot with no slot started late. Offered back to back, it
+finishes an event every 29.0 cycles at ``CLOSE_DELAY`` 1, where the input limits it, and every
+36.4 cycles (39 at most) at 2. With every write of an event in one bank, a macro holds only
+8 words of the event, and write combining brought its writes down to about 14 in the slot that
+wrote its set, with a back-to-back slot of 30 cycles. The seed queue peaks at 17 entries at
+``CLOSE_DELAY`` 1 and 33 at 2, against 64. On the RTL, no read and write meet on a macro at
+``CLOSE_DELAY`` 1, and at 2 they meet in about 30 macro cycles a slot, with the write waiting in
+every one. Both runs use the kit's behavioural SRAM model, so they give cycle counts and say
+nothing of the macro's timing.
+
 Sizes
 -----
 
