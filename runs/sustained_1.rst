@@ -231,6 +231,8 @@ latencies, slot figures and seed-queue peaks. Only the writes counted in the mea
 differ, by up to two in 32 slots (partition 0 at ``CLOSE_DELAY`` 2: 27.88 against 27.94). The
 link FIFOs cross from ``link_clk``, and the 100 ps output delay of the netlist's flip-flops
 moves some crossings by a core cycle, and with them a word across the edge of the window.
+This run was built before the testbench checked the mean spacing of the done markers, and its
+figures give a mean of 45.00 cycles in every partition.
 
 The netlists are simulated by Verilator without timing annotation. The cells come from the
 kit's models with the ``delayed_*`` inputs of the timing checks replaced by the inputs
