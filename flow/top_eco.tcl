@@ -14,12 +14,8 @@ foreach {layer adjustment} $::env(TOP_ROUTE_LAYER_ADJUSTMENT) {
 }
 
 # PARASITICS
-# The kit's rules with the kit's via resistance, which set_calibrated_rc put in the database,
-# give sign-off's extraction to the picosecond (rc_correlation_1). Each corner reads it with
-# the capacitance scaled as sign-off scales it.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_nominal.spef
+# Each corner reads the extraction of top_eco_extract.tcl with the capacitance scaled as
+# sign-off scales it.
 set handle [open $out/eco_nominal.spef]
 set text [read $handle]
 close $handle

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_rc.tcl]
 
-load_built_tree eco
+load_built_tree $::env(TOP_FINAL_SOURCE)
 relax_scan_enable
 set_calibrated_rc
 set block [ord::get_db_block]

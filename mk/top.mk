@@ -73,8 +73,8 @@ TOP_RC_FILES := flow/top_rc.tcl flow/top_rc_fit.tcl
 TOP_KEY_CTS = $(call top_hash_files,flow/top_cts.tcl flow/clock_leaves.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_CTS)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GRT = $(call top_hash_files,flow/top_global_route.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_ROUTE = $(call top_hash_files,flow/top_detail_route.tcl flow/common.tcl)-$(call top_hash_settings,TOP_ROUTE)
-TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
-TOP_KEY_FINAL = $(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_eco_extract.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_FINAL = $(TOP_FINAL_SOURCE)-$(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GDS = $(call top_hash_files,flow/top_stream_gds.py)
 TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
 
@@ -126,10 +126,14 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/grt.odb
 
 # The ECO repairs the last misses on the routed database with its own extraction.
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
+	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/eco_extract.log flow/top_eco_extract.tcl
 	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/eco.log flow/top_eco.tcl
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/eco.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
+# TOP_FINAL_SOURCE = route takes the final stage straight from detailed routing, for a layout
+# on which the ECO stage did not finish.
+TOP_FINAL_SOURCE ?= eco
+$(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/$(TOP_FINAL_SOURCE).odb
+	TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
 # The partition's GDS comes in whole, beside the kit's cells and the stub queue macros, with the
 # cells that it shares with them read once.
