@@ -35,7 +35,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Sixteen written-word bits for each event in flight. The first write to a word writes it
        whole, and an unwritten word reads as empty.
      - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top run ``core_reset``; benches also pass from all-ones and random memory contents.
-     - Pass: both benches (partition_signoff_2, top_signoff_1, CI on 99128a5) and gate simulation
+     - Pass: both benches (partition_signoff_4, top_signoff_1, CI on 99128a5) and gate simulation
        from all-ones and random starts.
    * - DR2
      - ``CLOSE_DELAY`` read live lets a write or an AXI reset skip or repeat closes, and a
@@ -52,7 +52,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - A write to every macro that the read leaves free, the default ``CLOSE_DELAY`` of 1, and
        no scrubs.
      - Partition run ``sustained`` (``FIGURE slot_cycles`` 29, at most 45) and ``merge`` (reads against writes on one macro set).
-     - Pass: 29 cycles a slot (partition_signoff_2).
+     - Pass: 29 cycles a slot (partition_signoff_4).
    * - DR4
      - A stalled stub port stops the sorter, then the partitions, and the seed queue overflows.
      - serious
@@ -82,14 +82,14 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - A seed equal to a queued one is not queued again, and cycle 3 checks the centre against
        the threshold again.
      - Partition run ``collide`` (raising, lowering, three writes of one seed) and ``merge`` (duplicates far apart).
-     - Pass (partition_signoff_2).
+     - Pass (partition_signoff_4).
    * - DR8
      - The first partition size counted 71% utilization with the macros, not 52%, and three
        partitions did not fit the arm.
      - serious
      - Utilization counts cells and macros. The outline is set from the first synthesis.
      - Floorplan check in CI (utilization counted with macros, 51.9% at the floorplan, runs/partition_place_2).
-     - Pass: 51.8% at the floorplan of partition_route_7, and the floorplan check passes in CI.
+     - Pass: 51.99% at the floorplan of partition_route_8, and the floorplan check passes in CI.
    * - DR9
      - An extractor between the two banks' channels needs the pairs side by side, wider than
        the partition.
@@ -97,7 +97,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Stacked pairs, with the extractor at the channels' ends and cycle 2 carrying the words to
        it.
      - Placed slow-corner timing of the SRAM read and capture paths (partition_place_2: read stage slack 1.025 ns).
-     - Pass: setup +0.434 ns at slow with sign-off parasitics (partition_signoff_2).
+     - Pass: setup +0.215 ns at slow with sign-off parasitics (partition_signoff_4).
    * - DR10
      - SRAM input hold of up to 1.38 ns at slow fails on a plain register tree.
      - serious
@@ -105,7 +105,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Clock tree run partition_cts_1 (SRAM clock lead 0.822 ns at slow, 0.430 ns at fast);
        sign-off hold at every corner of both levels.
      - Partition: pass, hold +0.065 ns at the worst corner, SRAM pins included
-       (partition_signoff_2). Top: the stub queue SRAM pins missed hold on top_route_5
+       (partition_signoff_4). Top: the stub queue SRAM pins missed hold on top_route_5
        (top_signoff_1). On top_route_7 none of them is among the five worst hold endpoints of any
        corner, but the top's hold fails elsewhere (-0.246 ns, top_signoff_2), and not every SRAM
        pin has been read.
@@ -115,14 +115,14 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - minor
      - Rows outside the sector read as empty. Phi 0 and phi 31 get no halo copy.
      - Partition runs ``edges0`` and ``edges3``; top run ``seams`` (sector edges eta 0 and 31, phi 0 and 31).
-     - Pass (partition_signoff_2, top_signoff_1).
+     - Pass (partition_signoff_4, top_signoff_1).
    * - DR12
      - At 16 seeds an event a 32-entry seed queue overflows at ``CLOSE_DELAY`` 2.
      - minor
      - The queue holds ``CLOSE_DELAY`` + 1 events of seeds: 64 entries, with ``CLOSE_DELAY``
        limited to 1 and 2.
      - Partition run ``overflow`` (counted drops, and three events of 18 seeds open at once with none dropped).
-     - Pass (partition_signoff_2).
+     - Pass (partition_signoff_4).
    * - R2-1
      - A link reset alone leaves the read pointer where it was, so the core side reads stale
        words. A core reset lowers ``link_ready`` only after the synchronizer, so words are taken
@@ -160,7 +160,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - 64 entries, and ``CLOSE_DELAY`` limited to 1 and 2 (a write of 3 stores 2).
      - Partition run ``overflow`` (three events of 18 seeds open at once, none dropped); top
        runs ``registers`` and ``close_delay``.
-     - Pass (partition_signoff_2, top_signoff_1).
+     - Pass (partition_signoff_4, top_signoff_1).
    * - R2-5
      - ``link_ready`` and ``stub_ready`` have no budget, so the block may take almost the whole
        cycle that the transmitter or receiver also needs.
@@ -179,14 +179,14 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        partition gives written-word slots in arrival order.
      - Top run ``registers`` (fails without the rule); partition runs ``indices`` and
        ``merge``.
-     - Pass (top_signoff_1, partition_signoff_2).
+     - Pass (top_signoff_1, partition_signoff_4).
    * - F2
      - Clusters of two events reach a partition interleaved, so a seed queue that searches
        only its head declares an event done with seeds unread.
      - serious
      - The seed queue picks any seed of the oldest closed event.
      - Partition runs ``merge`` and ``overflow`` (events open together); pipeline model.
-     - Pass (partition_signoff_2). The pipeline model finds no error.
+     - Pass (partition_signoff_4). The pipeline model finds no error.
    * - F3
      - Strobes closer than the 45-cycle slot let more than eight events into flight.
      - minor
@@ -242,7 +242,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - The write queue registers the mask row of the incoming eta with its input stage, so the
        lookup starts from registers.
      - partition_place_2 (placed slack +0.082 ns); sign-off setup of the partition.
-     - Pass: setup +0.434 ns at slow (partition_signoff_2).
+     - Pass: setup +0.215 ns at slow (partition_signoff_4).
    * - F9
      - The configuration may change 0.3 ns before a ``clk`` edge, so mask paths need hold delay at
        fast, and hold repair put that delay on the row select shared with ``in_eta``, whose setup
@@ -254,7 +254,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        repaired before setup, and global-route repair on 1.5 times the slow corner's wire
        capacitance with diodes at half the antenna limit.
      - partition_route_3, 5, 6 and 7; sign-off of the partition.
-     - Pass: setup +0.434 ns, hold +0.065 ns, no slew or antenna miss (partition_signoff_2).
+     - Pass: setup +0.215 ns, hold +0.063 ns, no slew or antenna miss (partition_signoff_4).
    * - F10
      - The seed queue's two searches over 64 entries synthesized as chains of about 30 cells, and
        the seed issue loop missed setup by 0.339 ns at sign-off (partition_signoff_1).
@@ -262,8 +262,8 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Both searches run through ``ncr_first_one``, a tree of 4-entry groups.
      - partition_route_5 (both searches gone from the failing paths); partition run ``overflow``;
        sign-off of the partition.
-     - Pass: setup +0.434 ns at slow, and a lone seed still gives its stub 6 cycles after issue
-       (partition_signoff_2).
+     - Pass: setup +0.215 ns at slow, and a lone seed still gives its stub 6 cycles after issue
+       (partition_signoff_4).
    * - F11
      - The top synthesized to about 42,000 cells, three times the first estimate, because the
        sorter's lists, the FIFOs, the dead-cell mask and the counters store more than the estimate

@@ -49,3 +49,5 @@ partition_signoff_3,faed11a,ncr_partition,signoff,,,,,,,,whole signoff run on th
 partition_route_8,90c162e,ncr_partition,final,0.550,0.000,0.060,0,0,370562,,flow extraction; leaf spread (15 buffers) and two diode rounds; no antenna left
 partition_signoff_4,90c162e,ncr_partition,signoff,0.215,0.000,0.063,0,0,370562,15949,whole signoff run --record on partition_route_8 in make signoff: SIGNOFF PASS; power 33.39 mW
 top_cts_7,90c162e,ncr_top,cts,-0.058,-0.095,0.017,,,,,fitted RC; root buffers at clk and s_axi_aclk; 288 leaf spread buffers; 4 port-register gates kept; 26 gates skewed (10 by tree taps); 1748 hold buffers
+top_route_8,90c162e,ncr_top,final,-0.127,-0.473,-0.147,35,0,,,fitted RC; global route +0.187/-0.123 ns; 0 route violations and 0 antennas after two diode rounds; final taken from detailed routing (TOP_FINAL_SOURCE=route on 22e22aa); flow extraction equals sign-off's slack
+top_eco_1,90c162e,ncr_top,eco,0.058,0.000,0.050,,870704,,,repairs on sign-off's parasitics (93 DRV buffers, 12 resized, 4 hold buffers) reached +0.058/+0.050 ns; detailed route read 870704 violations after its first pass (wires rewritten by extraction in the same session); stopped

@@ -7,61 +7,64 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline, routed, run top_route_7](runs/ncr_top_route.png)
+![Top-level layout on the L outline, routed, run top_route_8](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
-The partition is **signed off**: a whole `signoff run` on partition_route_7 ended in SIGNOFF PASS.
-The top is **not signed off**. It has reached GDS, and its first whole sign-off run
-(top_signoff_1, on the layout of top_route_5) ends SIGNOFF FAIL; its misses stand in
-`signoff/pending` with their figures. The figures below come from the runs named in the last
-column, each on the commit it names (`+wip` marks flow files that were not yet committed when the
-run was made).
+The partition is **signed off**: `make -j2 signoff` rebuilt it from an empty `build/` and its
+whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**.
+Its layout of top_route_8 was read by a whole `signoff run` (top_signoff_3), which fails on
+setup and hold slack, slew at the slow corner and the `s_axi_aclk` port-register skew; every miss
+stands in `signoff/pending` with its figure and cause. The figures below come from the runs
+named in the last column, each on the commit it names.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_2 (bench `sustained`), 3922fa9 |
-| seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_2 (bench `latency`), 3922fa9 |
-| drops in the sustained workload | 0 | 0 | top_signoff_1 (bench `workload`), a12cdd5 |
-| partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_2, 3922fa9 |
+| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_4 (bench `sustained`), 90c162e |
+| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL and partition_route_8's netlist), f4c2fd8 |
+| planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1, f4c2fd8 |
+| seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_4 (bench `latency`), 90c162e; sustained_1 |
+| drops in the sustained workload | 0 | 0 | top_signoff_3 (bench `workload`), 22e22aa |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% | sustained_1 (RTL), f4c2fd8 |
+| partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_4, 90c162e |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,756 | synthesis_1, 9280e31 |
-| partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_2, 3922fa9 |
-| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_1, a12cdd5 |
-| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.434 ns | partition_signoff_2, 3922fa9 |
-| partition hold slack, worst corner | 0 ns | +0.065 ns | partition_signoff_2, 3922fa9 |
-| partition DRC, LVS, antennas, routing, slew | clean | clean | partition_signoff_2, 3922fa9 |
-| partition static IR drop | at most 1% | 0.109% (VDD), 0.096% (VSS) | partition_signoff_2, 3922fa9 |
-| partition port register skew, slow | at most 0.5 ns | 0.204 ns | partition_signoff_2, 3922fa9 |
-| partition utilization | 52% at the start | 51.8% at the floorplan | partition_route_7, 747b139 |
-| partition power, sustained workload | | 34.7 mW | partition_signoff_2, 3922fa9 |
-| top placed setup slack, slow corner | within 5% of the period (-0.43 ns) | +0.068 ns | top_place_7, 6eeea69+wip (RTL of a15433b) |
-| top setup slack, slow, signed-off parasitics | 0 ns | -1.573 ns (149 endpoints) | top_signoff_1, a12cdd5 |
-| top hold slack, worst corner, signed-off parasitics | 0 ns | -0.208 ns (slow) | top_signoff_1, a12cdd5 |
-| top setup slack, slow, signed-off parasitics, current flow | 0 ns | -0.798 ns (20 endpoints) | top_signoff_2 (timing only), 56aaf0f |
-| top hold slack, worst corner, current flow | 0 ns | -0.246 ns (fast) | top_signoff_2 (timing only), 56aaf0f |
-| top global-route overflow before detailed routing | 0 | 2 (top_route_5), 28 (top_route_7) | top_route_5, a12cdd5; top_route_7, 8648a01 |
-| top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_7, 8648a01 |
-| top DRC | no error | clean (the deck's density rules not checked) | top_signoff_1, a12cdd5 |
-| top LVS | clean | clean (partitions and SRAMs as black boxes) | top_signoff_1, a12cdd5 |
-| top antennas, sign-off | none | none (2 nets on top_route_5) | top_signoff_2, 56aaf0f |
-| top static IR drop | at most 2% | 0.220% | top_signoff_1 (`--only ir` with the feed points of 8648a01) |
-| top clock slew, typ | at most 150 ps | 360.2 ps on 45 pins | top_signoff_2, 56aaf0f |
-| top port register skew, slow | at most 0.5 ns | clk 1.415 ns, link_clk 0.610 ns (0.710 ns and clk within on top_route_5) | top_signoff_2, 56aaf0f |
+| partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_4, 90c162e |
+| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_1, a12cdd5 (same floorplan) |
+| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.215 ns | partition_signoff_4, 90c162e |
+| partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_4, 90c162e |
+| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 136 ps at typ) | partition_signoff_4, 90c162e |
+| partition static IR drop | at most 1% | 0.138% | partition_signoff_4, 90c162e |
+| partition port register skew, slow | at most 0.5 ns | 0.196 ns | partition_signoff_4, 90c162e |
+| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e |
+| partition power, sustained workload | | 33.39 mW | partition_signoff_4, 90c162e |
+| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns (9 endpoints, 0.500 ns in all) | top_signoff_3, 22e22aa |
+| top hold slack, signed-off parasitics | 0 ns | -0.086 ns slow, -0.128 ns typ, -0.147 ns fast (42 endpoints) | top_signoff_3, 22e22aa |
+| flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
+| top slew, slow | at most 2.507 ns | 3.059 ns on 7 pins (stub queue) | top_signoff_3, 22e22aa |
+| top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
+| top clock slew, typ | at most 150 ps | within (360.2 ps on top_route_7) | top_signoff_3, 22e22aa |
+| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk and link_clk within, s_axi_aclk 0.633 ns (7 of 100 registers) | top_signoff_3, 22e22aa |
+| top global-route overflow before detailed routing | 0 | 35 | top_route_8, 90c162e |
+| top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
+| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_3, 22e22aa |
+| top DRC | no error | clean on top_route_5 (the deck's density rules not checked); not read on top_route_8 | top_signoff_1, a12cdd5 |
+| top LVS | clean | clean on top_route_5 (partitions and SRAMs as black boxes); not read on top_route_8 | top_signoff_1, a12cdd5 |
+| top static IR drop | at most 2% | 0.23% (VDD), 0.14% (VSS) | top_signoff_3, 22e22aa |
+| top power, sustained workload | | 187 mW, each partition at 33.39 mW | top_signoff_3, 22e22aa |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
-| top scan shift, routed netlist | every chain | 12 chains, 21,087 flip-flops | top_scan_2, 8648a01 |
+| top scan shift, routed netlist | every chain | 12 chains, 21,087 flip-flops on top_route_5 | top_scan_2, 8648a01 |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_2, 3922fa9 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_1, a12cdd5 |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 314 of 315 | partition_signoff_2, top_signoff_1 |
-| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists | top_scan_2, 8648a01 |
-| flat timing across the hierarchy, slow | 0 ns | setup -1.573 ns, hold -0.147 ns | flat_timing_2, 99128a5 |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_4, 90c162e |
+| mutants, top | 26 of 30 and 14 of 20 | passes | top_signoff_3, 22e22aa |
+| line and branch coverage | 90% | partition 100% and 100%, top passes | partition_signoff_4, top_signoff_3 |
+| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of top_route_5 | top_scan_2, 8648a01 |
+| flat timing across the hierarchy, slow | 0 ns | setup -1.573 ns, hold -0.147 ns on top_route_5 | flat_timing_2, 99128a5 |
 
-Partition_signoff_2 is the whole sign-off run on the database of partition_route_7
-(`runs/partition_route_7.rst`), and its figures are recorded in `runs/signoff.csv`.
-Top_signoff_1 is the whole sign-off run on the layout of top_route_5 (`runs/top_signoff_1.rst`);
-its figures are not recorded in `runs/signoff.csv`, since the top has not passed.
-Top_signoff_2 is `signoff run signoff/ncr_top.toml --only timing,antenna` on the layout of
-top_route_7, which the committed flow builds (`runs/top_signoff_2.rst`).
+Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
+(`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
+Top_signoff_3 is the whole sign-off run on the layout of top_route_8 taken without its ECO
+(`runs/top_route_8.rst`, `runs/top_eco_1.rst`). Its DRC and LVS had not ended at this commit, so
+the DRC and LVS figures above are still those of top_route_5.
 
 ## Status
 
@@ -75,48 +78,54 @@ Closed:
 * Two Murphi models of the store protocol, which pass (`make model`, outside CI).
 * The reference model, the generated test cases and the self-checking benches of both levels,
   which pass with coverage and meet both mutant bars at both levels.
-* The partition, from RTL to GDS and hand-off views (GDS, LEF, Liberty per corner each written
-  in a session of its own, netlist, SPEF, SDC), signed off by a whole `signoff run`
-  (partition_signoff_2, SIGNOFF PASS). The scan shift simulation passes through both of its
-  chains on the final netlist (partition_scan_2).
-* The top from placement to GDS: scan stitched by location, clock trees with the partition
-  and SRAM branches balanced to their leads, clock gates skewed, global and detailed routing
-  with no violation, diodes, fill, extraction and a GDS with the four partitions merged
-  (top_route_5, top_route_7), and a whole `signoff run` on the layout of top_route_5
-  (top_signoff_1: SIGNOFF FAIL; DRC and LVS clean, IR drop 0.220%, power 191.55 mW).
-  The top's hand-off views (GDS, LEF, Liberty per corner each written in a session of its own,
-  netlist, SPEF, SDC) are written from the layout of top_route_7 by `make top-views`.
-* The project's own checks of the top, each seen to fail on a bad input, run on the routed top:
-  scan shift through all twelve chains and the four-state reset check pass (top_scan_2), flat
-  timing runs with every net annotated and fails on the same slack as sign-off (flat_timing_2).
-  The top's floorplan targets are checked by `make top-check`.
-* CI (`.ci/run`): the function checks with mutants and coverage at both levels, the partition
-  flow through global placement with the early sign-off, the top's early sign-off, a negative
-  test of the partition's floorplan check, and the four-state reset check of the top's RTL with
-  a bad copy that must fail. A clean clone of 99128a5 passed it (6 passed, 0 failed).
+* The sustained run on the rebanked store (`make sustained-rtl`, `make sustained-netlist`):
+  45 cycles a slot hold at both close delays with no seed dropped, on the RTL and on the
+  partition's final netlist, and a scheduler that loses writes under reads fails it
+  (`runs/sustained_1.rst`). The specification derives the margin (section Macro load per slot).
+* The partition, from RTL to GDS and hand-off views, signed off by a whole `signoff run` from
+  an empty `build/` (partition_signoff_4, SIGNOFF PASS). Scan shift through both of its chains
+  and the partition's floorplan check pass on it, as steps of `make -j2 signoff`.
+* The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
+  picosecond, and its estimates use per-layer RC fitted to that extraction
+  (`runs/rc_correlation_1.rst`).
+* The top's clock structure: clock slew at typical within 150 ps, and `clk` and `link_clk`
+  port registers within their skew bound (top_cts_7, top_signoff_3), against 360 ps and
+  1.415 ns on top_route_7.
+* `make -j2 signoff` builds both levels, runs `signoff run` on each and the project's own checks,
+  and `make handoff` writes the hand-off views (`doc/integration.rst`).
+* CI (`.ci/run`): a clean clone of 32f8849 passed it (6 passed, 0 failed).
 
 Open:
 
-* The top is not signed off. Top_signoff_1 failed slack (setup -1.573 ns, hold -0.208 ns),
-  electrical (loads over 300 fF, fanout 16 on four clock roots), clocks (clock slew 388 ps at
-  typ, link_clk port skew 0.710 ns) and antenna (2 nets); each row of `signoff/pending` names
-  its figure and cause. The current flow's layout (top_route_7, same commit as
-  now for the flow) was read by sign-off for timing and antennas only (top_signoff_2): setup
-  -0.798 ns, hold -0.246 ns, no antenna and fanout misses, and a new miss of the clk
-  port-register skew (1.415 ns), because the clock gate skew also delays the stub queue's gated
-  port registers. A whole sign-off run on this layout has not been made.
-* Clock spread: a few leaf nets of the `s_axi_aclk` and `link_clk` trees reach registers up to
-  1.4 mm from their driver, which gives the clock slew and the link_clk skew above. No fix has
-  been run (record top_cts_6).
-* Global-route parasitics put the register trees about 0.34 ns later than extraction does, while
-  the branches to the partitions barely move, so hold repair at global route reads paths out of
-  the partitions as worse than they are, and paths into them as better (top_route_5).
-* `ci-top-checks` is not in CI (it needs the top placed, about 30 minutes).
+* The top is not signed off. On top_route_8 (top_signoff_3) setup misses by 0.127 ns on 9
+  crossbar endpoints, hold by 0.147 ns on 42 scan paths into registers behind skewed clock
+  gates, 7 stub queue pins exceed the slew limit, and 7 `s_axi_aclk` port registers sit up to
+  0.633 ns after their clock's mean. The ECO stage repaired the first three on sign-off's own
+  parasitics (setup +0.058 ns, hold +0.050 ns, top_eco_1), but its routing failed, because the
+  extraction in the same session had rewritten the wires. The fix (extraction in its own
+  session) is committed and under test, and the top has not yet been signed off with it.
+* The tree step moves early port registers later, but has no step for late ones, which leaves
+  the `s_axi_aclk` miss.
+* DRC and LVS of top_route_8, the scan shift and four-state checks and flat timing on its
+  netlists, and the sustained run on the top's final netlist have not been read.
+* Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
+  passes at both levels.
+* `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
+  machine).
 * The top's cell count is three times its plan (storage the function needs).
 * Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst`. Control
   mutant 107 of the top (the link FIFO's clear acknowledge) only makes `link_ready` rise four
   cycles sooner after a link reset, which the interface bounds from above only, so no run
   written from the interface catches it.
+
+## Known limitations
+
+* The dead-cell mask's 1,024 wires from the register file set the spine at 250 um instead of
+  150 um, which makes the die about 17% larger (top floorplan note, section Die size).
+* Figures that rest on the SRAM's behavioural model (the sustained runs on netlists) show cycle
+  behaviour only, and the SRAM's timing rests on static timing.
+* The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
+  does not see the partitions' inputs; the top places a diode beside each of them.
 
 ## Tools
 
@@ -138,6 +147,9 @@ flow platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make top-scan-sim`, `make xcheck-netlist` | scan shift and four-state reset on the top's and partition's final netlists |
 | `make flat-timing` | flat timing of the top with every partition copy, from both levels' sign-off folders |
 | `make top-check` | the top's floorplan targets on its placed database |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (`doc/integration.rst`) |
+| `make sustained-rtl`, `make sustained-netlist` | the planned load on the RTL and on the final netlists (`runs/sustained_1.rst`) |
+| `make top-views TOP_FINAL_SOURCE=route` | the top's final stage straight from detailed routing, without the ECO stage |
 
 `build/` holds every result. A stage rebuilds when the content of its inputs changes.
 
