@@ -12,11 +12,9 @@ only. Every row names the test or run that covers it. A test named *bench:run* i
 ``tb/ncr_partition_tb.sv`` (partition) or ``tb/ncr_top_tb.sv`` (top).
 
 The last column gives each row's result on the current design: the RTL frozen at commit
-a15433b, the partition layout of partition_route_7 and the top layout of top_route_7. The
-benches' results come from the whole sign-off runs partition_signoff_2 and top_signoff_1, whose
-RTL and benches are the current ones, and from CI on commit 99128a5. Top_signoff_1 read the
-older top layout of top_route_5. On top_route_7 sign-off has checked only timing and antennas
-(top_signoff_2), and a row whose check needs more says so.
+a15433b, the partition layout of partition_route_8 and the top layout of top_route_8. The
+results come from the whole sign-off runs partition_signoff_4 and top_signoff_3, and from CI on
+commit 32f8849. A row whose run is older says so.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +33,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Sixteen written-word bits for each event in flight. The first write to a word writes it
        whole, and an unwritten word reads as empty.
      - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top run ``core_reset``; benches also pass from all-ones and random memory contents.
-     - Pass: both benches (partition_signoff_4, top_signoff_1, CI on 99128a5) and gate simulation
+     - Pass: both benches (partition_signoff_4, top_signoff_3, CI on 32f8849) and gate simulation
        from all-ones and random starts.
    * - DR2
      - ``CLOSE_DELAY`` read live lets a write or an AXI reset skip or repeat closes, and a
@@ -44,7 +42,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Event control keeps the oldest open event and closes, oldest first and once each, every
        event at least ``CLOSE_DELAY`` behind the one opened.
      - Top runs ``close_delay`` and ``axi_reset``; the message model changes ``CLOSE_DELAY`` between strobes.
-     - Pass (top_signoff_1). The message model finds no error (models note, section Runs).
+     - Pass (top_signoff_3). The message model finds no error (models note, section Runs).
    * - DR3
      - One write a cycle with scrubs needs 44 of 45 cycles, and at ``CLOSE_DELAY`` 2 reads block
        writes on the same macros, so the slot overflows.
@@ -59,14 +57,14 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - The sorter never stalls the partitions. An event that does not fit in the stub queue is
        dropped whole and counted.
      - Top run ``stall`` (``stub_ready`` low for more than 64 events, counted ``EVENT_DROPS``, later events exact).
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - DR5
      - A core reset restarts a strobe count while the links go on, so every later word is
        dropped.
      - serious
      - ``evt_index`` names the event that each strobe opens.
      - Top run ``core_reset`` (events after the reset come out with their own indices).
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - DR6
      - Two links write one boundary cell in one event, and the owner and the halo copy keep
        different classes.
@@ -74,7 +72,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - A boundary word is granted to both outputs in one cycle, so both copies see one order.
        Which class is kept is free.
      - Top run ``seams`` (two links on one boundary cell; owner and halo agree); message model, seam cell property.
-     - Pass (top_signoff_1). The message model finds no error.
+     - Pass (top_signoff_3). The message model finds no error.
    * - DR7
      - A cell written twice queues two seeds and gives two identical stubs, and a class lowered
        below the seed threshold still gives a stub.
@@ -115,7 +113,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - minor
      - Rows outside the sector read as empty. Phi 0 and phi 31 get no halo copy.
      - Partition runs ``edges0`` and ``edges3``; top run ``seams`` (sector edges eta 0 and 31, phi 0 and 31).
-     - Pass (partition_signoff_4, top_signoff_1).
+     - Pass (partition_signoff_4, top_signoff_3).
    * - DR12
      - At 16 seeds an event a 32-entry seed queue overflows at ``CLOSE_DELAY`` 2.
      - minor
@@ -133,7 +131,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        judged after it.
      - Top runs ``link_reset`` (no late word after the clear, a word offered in the first cycle
        after the reset) and ``core_reset`` (FIFO words kept and judged after the reset).
-     - Pass (top_signoff_1, whose ``link_reset`` run is the current one).
+     - Pass (top_signoff_3, whose ``link_reset`` run is the current one).
    * - R2-2
      - The AXI crossings assume no skew between ``clk`` and ``s_axi_aclk`` at the ports, so a
        0.3 ns skew from the chip's divider breaks hold on paths with no margin.
@@ -141,9 +139,8 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - The interface allows at most 0.3 ns between the two clock ports, and the SDC adds it to
        the setup and hold uncertainty of every path between them.
      - Top SDC, read by the early sign-off in CI (``ci-top-early``); sign-off hold at every corner.
-     - Open. The SDC passes the sdc check (top_signoff_2), but on top_route_7 hold fails by 0.246
-       ns at fast from ``u_axi_regs/close_delay[0]`` to ``u_event_control.delay[0]``, because the
-       block's own ``s_axi_aclk`` registers arrive 0.62 ns before the ``clk`` ones (F17).
+     - Pass for these paths: the SDC passes the sdc check, and no ``s_axi_aclk`` to ``clk`` path
+       is among the hold misses of top_signoff_3, whose misses are scan paths (F15).
    * - R2-3
      - A word of the next event that leaves its FIFO one cycle before the strobe is dropped as
        early, so whether a cluster survives depends on clock phase.
@@ -152,7 +149,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        Only words two or more events ahead are dropped.
      - Top run ``seams`` (a word of the next event offered seven link cycles before its strobe
        is stored).
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - R2-4
      - At ``CLOSE_DELAY`` 3, three open events of 18 seeds need 54 entries, and a 48-entry queue
        drops true maxima.
@@ -160,7 +157,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - 64 entries, and ``CLOSE_DELAY`` limited to 1 and 2 (a write of 3 stores 2).
      - Partition run ``overflow`` (three events of 18 seeds open at once, none dropped); top
        runs ``registers`` and ``close_delay``.
-     - Pass (partition_signoff_4, top_signoff_1).
+     - Pass (partition_signoff_4, top_signoff_3).
    * - R2-5
      - ``link_ready`` and ``stub_ready`` have no budget, so the block may take almost the whole
        cycle that the transmitter or receiver also needs.
@@ -169,7 +166,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        specification, the SDC and the top's sign-off configuration. The locked limits do not
        carry them, and the integration notes ask the chip team to confirm both.
      - Top SDC and the sign-off ``sdc`` check (early sign-off in CI).
-     - The budgets are in place and pass the sdc check (top_signoff_2). Confirmation by the chip
+     - The budgets are in place and pass the sdc check (top_signoff_3). Confirmation by the chip
        team is open.
    * - F1
      - An index jump may name an index whose event is still in flight, or share a written-word
@@ -179,7 +176,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        partition gives written-word slots in arrival order.
      - Top run ``registers`` (fails without the rule); partition runs ``indices`` and
        ``merge``.
-     - Pass (top_signoff_1, partition_signoff_4).
+     - Pass (top_signoff_3, partition_signoff_4).
    * - F2
      - Clusters of two events reach a partition interleaved, so a seed queue that searches
        only its head declares an event done with seeds unread.
@@ -192,7 +189,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - minor
      - Such a strobe is ignored and counted in ``STROBES_IGNORED``.
      - Top run ``registers``.
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - F4
      - A partition that ends a third event while the sorter still holds two of its events has
        nowhere to put the stubs.
@@ -201,7 +198,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - Top run ``sorter_limit`` (partition 2 reads 64 seeds of event 70 while partition 0 ends
        events 70, 71 and 90, so 90 is dropped whole and counted, and the events around it are
        exact).
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - F5
      - The first top placement missed the clock by 6.03 ns: a link FIFO's head crossed the die
        and the crossbar's arbitration in one cycle, and one link reset register fed all twelve
@@ -222,7 +219,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - The sorter's list ignores a stub until its own reset has ended.
      - Top run ``reset_sweep`` (one-cycle and longer core resets at every offset after a closing
        strobe), which failed before the fix.
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - F7
      - The Interface specification (section Sorting and the stub port) says that with strobes
        45 cycles apart no partition ends a third event while the sorter holds two of its
@@ -233,7 +230,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - None in the RTL, since the drop is the specified outcome. The interface now limits the
        remark to strobes that each close one event, and describes the drop after a jump.
      - Top run ``sorter_limit``, whose strobes from event 71 on are 45 cycles apart.
-     - Pass (top_signoff_1).
+     - Pass (top_signoff_3).
    * - F8
      - The write queue looked up ``cfg_dead_mask`` (320 to 1 by the cluster's cell) and merged the
        result in the cycle that the input arrived, 1.179 ns over the clock at the first partition
@@ -272,7 +269,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - None in the design, since the function needs the storage. The plan takes 42,000 cells, and
        the top's cell ceiling in its limits is twice that.
      - synthesis_1; sign-off ``size``.
-     - 41,756 cells (synthesis_1); ``size`` passes (top_signoff_1).
+     - 41,756 cells (synthesis_1); ``size`` passes (top_signoff_3).
    * - F12
      - With a 150 um spine the top's global route overflowed by 213,783, on the spine's horizontal
        layers and in margin rows that only a path across a partition reaches (top_route_1). The
@@ -280,15 +277,15 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - serious
      - A 250 um spine, which makes the die 5624.64 by 2812.32 um, no margin rows beside the
        partitions, and no fence for the register file and counters.
-     - top_route_3 to top_route_7; the top's floorplan check.
-     - Pass: overflow 28 after global route and no violation after detailed routing (top_route_7).
+     - top_route_3 to top_route_8; the top's floorplan check.
+     - Pass: overflow 35 after global route and no violation after detailed routing (top_route_8).
    * - F13
      - The fence mapping spread each counter's 18-gate carry over the register strip, which missed
        setup by up to 3.5 ns after the tree (top_place_5, top_cts_1, top_cts_2).
      - serious
      - The register fence is gone, so the placer keeps each counter together.
      - top_place_7 (placed slack +0.068 ns, no counter among the ten worst paths).
-     - No counter among the ten worst setup endpoints of top_signoff_2.
+     - No counter among the setup misses of top_signoff_3.
    * - F14
      - The link FIFO's clear handshake had no reset, so four-state simulation of the netlist kept
        ``link_ready`` unknown after every reset (xcheck_netlist_1). Silicon settles while
@@ -297,7 +294,7 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - The link reset holds the clear request, which gives the handshake a known state (the RTL
        freeze commit, a15433b).
      - ``make xcheck-netlist``, with a bad copy that must fail; four-state check of the RTL in CI.
-     - Pass on the routed netlists of top_route_5 (top_scan_2). Not run on top_route_7.
+     - Pass on the routed netlists of top_route_8 (top_scan_3).
    * - F15
      - The crossbar's clock gates sit one level above their registers, so each gate enable has 1.15
        ns less than its registers' paths, and setup ended on those enables (top_cts_4).
@@ -306,9 +303,11 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
        paths keep 1.0 ns too. The stub queue's gated registers, which are the stub port's
        registers, were skewed as well, which the step must not do.
      - top_cts_5, top_cts_6; sign-off setup, hold and port-register skew.
-     - Open. Setup no longer ends on a gate enable, but hold fails on skewed gate enables (-0.240
-       ns at fast) and the ``clk`` port registers spread by 1.415 ns against 0.5 ns
-       (top_signoff_2).
+     - Open. Gates with port registers behind them now stay, and the ``clk`` port registers are
+       within their bound (top_cts_7, top_signoff_3). Hold fails by 0.147 ns at fast on a scan
+       path into a register behind a skewed gate, and setup by 0.105 ns on gate enables from
+       the partitions' register slices (top_signoff_3). The ECO stage repaired both on
+       sign-off's parasitics (top_eco_1).
    * - F16
      - The top's tree was balanced on the platform's clock wire estimate, and extraction put the
        partitions' and stub queue macros' branches 0.5 to 0.65 ns late, which failed hold at the
@@ -325,32 +324,39 @@ older top layout of top_route_5. On top_route_7 sign-off has checked only timing
      - serious
      - None run yet.
      - Sign-off hold of the top.
-     - Open: -0.246 ns at fast on ``s_axi_aclk`` to ``clk`` paths (top_signoff_2).
+     - Pass on top_route_8: the delay cells at the port drive a strong root buffer, the tree is
+       balanced on the fitted RC, and the ``s_axi_aclk`` registers' mean is 0.006 ns from
+       ``clk``'s at slow on extraction (top_route_8). One ``s_axi_aclk`` port register is late
+       instead (F18).
    * - F18
      - Some leaf nets of the ``s_axi_aclk`` and ``link_clk`` trees reach registers up to 1.4 mm
        from their driver (top_cts_6).
      - serious
-     - None run yet. A buffer for each far group of sinks was sketched and found 159 groups, most
-       of them ordinary.
+     - The leaf spread gives each group of sinks wider or taller than 150 um a leaf buffer of its
+       own (top_cts_7, and the partition since partition_route_8).
      - Sign-off clock slew and port-register skew.
-     - Open: clock slew 360.2 ps at typical against 150 ps, ``link_clk`` port registers spread by
-       0.610 ns against 0.5 ns (top_signoff_2).
+     - Clock slew within 150 ps and ``link_clk`` port registers within 0.5 ns (top_signoff_3).
+       Open: 7 ``s_axi_aclk`` port registers up to 0.633 ns late against 0.522 ns, because
+       their leaf buffer hangs on a leaf net 2.6 mm long (top_signoff_3).
    * - F19
      - Global-route repair at nominal wire capacitance left weak drivers on long routed nets, and
        the routed top missed setup by 1.573 ns (top_route_5, top_signoff_1).
      - serious
      - Global-route repair on 1.25 times the slow corner's wire capacitance with a 0.3 ns margin.
      - top_route_7; sign-off setup, load and slew of the top; flat timing.
-     - Open: setup -0.798 ns on 20 endpoints, 8 pins over 300 fF and 3 over the slew limit
-       (top_signoff_2). Flat timing was not run on top_route_7.
+     - Open: setup -0.127 ns on 9 endpoints and 7 pins over the slew limit, no pin over its load
+       limit (top_signoff_3), after global-route repair on the fitted RC (rc_correlation_1).
    * - F20
      - Global-route parasitics put the top's register trees about 0.34 ns later than extraction
        while the partition branches barely move, so hold repair there misjudges paths across the
        partitions' edges (top_route_5, top_route_7).
      - serious
-     - None run yet.
+     - The flow's estimates use per-layer RC fitted to sign-off's extraction, and its own
+       extraction uses the kit's via resistance and sign-off's capacitance scale
+       (rc_correlation_1).
      - Sign-off hold of the top.
-     - Open (see F15 and F17).
+     - Pass: the flow's extraction of top_route_8 reads sign-off's worst setup and hold to the
+       picosecond (top_signoff_3). The hold misses left are F15's.
    * - F21
      - The abstract that the flow writes for the top obstructs the whole bounding box on every
        layer, so a chip router could neither use TopMetal2, which belongs to the chip, nor the

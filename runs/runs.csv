@@ -51,3 +51,4 @@ partition_signoff_4,90c162e,ncr_partition,signoff,0.215,0.000,0.063,0,0,370562,1
 top_cts_7,90c162e,ncr_top,cts,-0.058,-0.095,0.017,,,,,fitted RC; root buffers at clk and s_axi_aclk; 288 leaf spread buffers; 4 port-register gates kept; 26 gates skewed (10 by tree taps); 1748 hold buffers
 top_route_8,90c162e,ncr_top,final,-0.127,-0.473,-0.147,35,0,,,fitted RC; global route +0.187/-0.123 ns; 0 route violations and 0 antennas after two diode rounds; final taken from detailed routing (TOP_FINAL_SOURCE=route on 22e22aa); flow extraction equals sign-off's slack
 top_eco_1,90c162e,ncr_top,eco,0.058,0.000,0.050,,870704,,,repairs on sign-off's parasitics (93 DRV buffers, 12 resized, 4 hold buffers) reached +0.058/+0.050 ns; detailed route read 870704 violations after its first pass (wires rewritten by extraction in the same session); stopped
+top_scan_3,22e22aa,ncr_top,final,,,,,,,,scan shift through every chain and the four-state reset check pass on top_route_8's routed netlists (make top-scan-sim and xcheck-netlist)

@@ -27,8 +27,9 @@ them (``nothing fails under the pending row``). The list was rewritten from this
    PASS  ir           2 of 2 items passed, 1425 s
    PASS  lvs          11 of 11 items passed, 1987 s
 
-Every hold miss but one is at fast, and they are scan paths into registers behind skewed clock
-gates (the worst path's capture clock comes 1.24 ns after its launch clock at fast). The setup
+Every hold miss but one is at fast. The worst is a scan path into a crossbar head register
+behind a skewed clock gate, whose capture clock comes 1.24 ns after its launch clock, and the
+next are ``link_clk`` paths in the aligners and link FIFOs (-0.061 ns and less). The setup
 misses are crossbar paths from the head registers to ``out_words`` and clock gate enables.
 Sign-off's slack equals the flow's own extraction of top_route_8 to the picosecond
 (-0.127 ns setup, -0.147 ns hold).

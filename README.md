@@ -48,23 +48,23 @@ named in the last column, each on the commit it names.
 | top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_3, 22e22aa |
 | top DRC | no error | clean on top_route_5 (the deck's density rules not checked); not read on top_route_8 | top_signoff_1, a12cdd5 |
-| top LVS | clean | clean on top_route_5 (partitions and SRAMs as black boxes); not read on top_route_8 | top_signoff_1, a12cdd5 |
+| top LVS | clean | clean (partitions and SRAMs as black boxes) | top_signoff_3, 22e22aa |
 | top static IR drop | at most 2% | 0.23% (VDD), 0.14% (VSS) | top_signoff_3, 22e22aa |
 | top power, sustained workload | | 187 mW, each partition at 33.39 mW | top_signoff_3, 22e22aa |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
-| top scan shift, routed netlist | every chain | 12 chains, 21,087 flip-flops on top_route_5 | top_scan_2, 8648a01 |
+| top scan shift, routed netlist | every chain | every chain passes on top_route_8 | top_scan_3, 22e22aa |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_4, 90c162e |
 | mutants, top | 26 of 30 and 14 of 20 | passes | top_signoff_3, 22e22aa |
 | line and branch coverage | 90% | partition 100% and 100%, top passes | partition_signoff_4, top_signoff_3 |
-| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of top_route_5 | top_scan_2, 8648a01 |
+| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of top_route_8 | top_scan_3, 22e22aa |
 | flat timing across the hierarchy, slow | 0 ns | setup -1.573 ns, hold -0.147 ns on top_route_5 | flat_timing_2, 99128a5 |
 
 Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
 (`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
 Top_signoff_3 is the whole sign-off run on the layout of top_route_8 taken without its ECO
-(`runs/top_route_8.rst`, `runs/top_eco_1.rst`). Its DRC and LVS had not ended at this commit, so
-the DRC and LVS figures above are still those of top_route_5.
+(`runs/top_route_8.rst`, `runs/top_eco_1.rst`). Its DRC had not ended at this commit, so the DRC
+figure above is still that of top_route_5.
 
 ## Status
 
@@ -98,16 +98,16 @@ Closed:
 Open:
 
 * The top is not signed off. On top_route_8 (top_signoff_3) setup misses by 0.127 ns on 9
-  crossbar endpoints, hold by 0.147 ns on 42 scan paths into registers behind skewed clock
-  gates, 7 stub queue pins exceed the slew limit, and 7 `s_axi_aclk` port registers sit up to
+  crossbar endpoints, hold by 0.147 ns on 42 endpoints (the worst a scan path into a register
+  behind a skewed clock gate, the next link-side paths), 7 stub queue pins exceed the slew limit, and 7 `s_axi_aclk` port registers sit up to
   0.633 ns after their clock's mean. The ECO stage repaired the first three on sign-off's own
   parasitics (setup +0.058 ns, hold +0.050 ns, top_eco_1), but its routing failed, because the
   extraction in the same session had rewritten the wires. The fix (extraction in its own
   session) is committed and under test, and the top has not yet been signed off with it.
 * The tree step moves early port registers later, but has no step for late ones, which leaves
   the `s_axi_aclk` miss.
-* DRC and LVS of top_route_8, the scan shift and four-state checks and flat timing on its
-  netlists, and the sustained run on the top's final netlist have not been read.
+* DRC of top_route_8, flat timing on its netlists, and the sustained run on the top's final
+  netlist had not ended at this commit. LVS of top_route_8 passes (top_signoff_3).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
   passes at both levels.
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
