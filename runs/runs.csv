@@ -52,3 +52,4 @@ top_cts_7,90c162e,ncr_top,cts,-0.058,-0.095,0.017,,,,,fitted RC; root buffers at
 top_route_8,90c162e,ncr_top,final,-0.127,-0.473,-0.147,35,0,,,fitted RC; global route +0.187/-0.123 ns; 0 route violations and 0 antennas after two diode rounds; final taken from detailed routing (TOP_FINAL_SOURCE=route on 22e22aa); flow extraction equals sign-off's slack
 top_eco_1,90c162e,ncr_top,eco,0.058,0.000,0.050,,870704,,,repairs on sign-off's parasitics (93 DRV buffers, 12 resized, 4 hold buffers) reached +0.058/+0.050 ns; detailed route read 870704 violations after its first pass (wires rewritten by extraction in the same session); stopped
 top_scan_3,22e22aa,ncr_top,final,,,,,,,,scan shift through every chain and the four-state reset check pass on top_route_8's routed netlists (make top-scan-sim and xcheck-netlist)
+flat_timing_3,22e22aa,ncr_top,final,-0.127,,-0.147,,,,,flat timing on top_signoff_3's netlists and extraction with partition_route_8 in every copy: fails as sign-off's slack; paths across the partitions' edges meet setup and hold (worst hold +0.080 ns at fast); top-check passes

@@ -58,7 +58,7 @@ named in the last column, each on the commit it names.
 | mutants, top | 26 of 30 and 14 of 20 | passes | top_signoff_3, 22e22aa |
 | line and branch coverage | 90% | partition 100% and 100%, top passes | partition_signoff_4, top_signoff_3 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of top_route_8 | top_scan_3, 22e22aa |
-| flat timing across the hierarchy, slow | 0 ns | setup -1.573 ns, hold -0.147 ns on top_route_5 | flat_timing_2, 99128a5 |
+| flat timing across the hierarchy, both modes, three corners | 0 ns | setup -0.127 ns, hold -0.147 ns (fast), as sign-off; paths across the partitions' edges meet both | flat_timing_3, 22e22aa |
 
 Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
 (`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
@@ -106,8 +106,8 @@ Open:
   session) is committed and under test, and the top has not yet been signed off with it.
 * The tree step moves early port registers later, but has no step for late ones, which leaves
   the `s_axi_aclk` miss.
-* DRC of top_route_8, flat timing on its netlists, and the sustained run on the top's final
-  netlist had not ended at this commit. LVS of top_route_8 passes (top_signoff_3).
+* DRC of top_route_8 and the sustained run on the top's final netlist had not ended at this
+  commit. LVS of top_route_8 passes (top_signoff_3).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
   passes at both levels.
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
