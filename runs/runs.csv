@@ -53,3 +53,5 @@ top_route_8,90c162e,ncr_top,final,-0.127,-0.473,-0.147,35,0,,,fitted RC; global 
 top_eco_1,90c162e,ncr_top,eco,0.058,0.000,0.050,,870704,,,repairs on sign-off's parasitics (93 DRV buffers, 12 resized, 4 hold buffers) reached +0.058/+0.050 ns; detailed route read 870704 violations after its first pass (wires rewritten by extraction in the same session); stopped
 top_scan_3,22e22aa,ncr_top,final,,,,,,,,scan shift through every chain and the four-state reset check pass on top_route_8's routed netlists (make top-scan-sim and xcheck-netlist)
 flat_timing_3,22e22aa,ncr_top,final,-0.127,,-0.147,,,,,flat timing on top_signoff_3's netlists and extraction with partition_route_8 in every copy: fails as sign-off's slack; paths across the partitions' edges meet setup and hold (worst hold +0.080 ns at fast); top-check passes
+top_eco_2,22e22aa,ncr_top,eco,0.056,0.000,-0.033,,0,,,extraction in its own session: no extended wire; incremental route 2681 violations to 0 and one diode round; flow extraction after the ECO +0.056/-0.033 ns
+top_signoff_4,22e22aa,ncr_top,signoff,-0.005,,-0.033,,,,,signoff --only timing,antenna,routing on top_eco_2's layout: setup -0.005 ns on 1 port path, hold -0.033 ns on 1 scan path at fast, 7 scan_mode pins over the slew limit; antennas clean

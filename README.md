@@ -37,8 +37,8 @@ named in the last column, each on the commit it names.
 | partition port register skew, slow | at most 0.5 ns | 0.196 ns | partition_signoff_4, 90c162e |
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e |
 | partition power, sustained workload | | 33.39 mW | partition_signoff_4, 90c162e |
-| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns (9 endpoints, 0.500 ns in all) | top_signoff_3, 22e22aa |
-| top hold slack, signed-off parasitics | 0 ns | -0.086 ns slow, -0.128 ns typ, -0.147 ns fast (42 endpoints) | top_signoff_3, 22e22aa |
+| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns (9 endpoints, 0.500 ns in all); -0.005 ns (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_4 (timing only) |
+| top hold slack, signed-off parasitics | 0 ns | -0.086 ns slow, -0.128 ns typ, -0.147 ns fast (42 endpoints); -0.033 ns fast (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_4 (timing only) |
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
 | top slew, slow | at most 2.507 ns | 3.059 ns on 7 pins (stub queue) | top_signoff_3, 22e22aa |
 | top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
@@ -102,8 +102,12 @@ Open:
   behind a skewed clock gate, the next link-side paths), 7 stub queue pins exceed the slew limit, and 7 `s_axi_aclk` port registers sit up to
   0.633 ns after their clock's mean. The ECO stage repaired the first three on sign-off's own
   parasitics (setup +0.058 ns, hold +0.050 ns, top_eco_1), but its routing failed, because the
-  extraction in the same session had rewritten the wires. The fix (extraction in its own
-  session) is committed and under test, and the top has not yet been signed off with it.
+  extraction in the same session had rewritten the wires. With the extraction in its own
+  session the ECO routes clean (top_eco_2), and sign-off's timing of its layout
+  (top_signoff_4, timing, antennas and routing only) reads setup -0.005 ns on one port path,
+  hold -0.033 ns on one scan path at fast, and the 7 slew misses still there, all on the
+  constant `scan_mode` net, which the resizer leaves alone. That layout has had no whole
+  sign-off run, and `make signoff` has not yet run with the fixed ECO stage.
 * The tree step moves early port registers later, but has no step for late ones, which leaves
   the `s_axi_aclk` miss.
 * DRC of top_route_8 and the sustained run on the top's final netlist had not ended at this
