@@ -234,6 +234,27 @@ moves some crossings by a core cycle, and with them a word across the edge of th
 This run was built before the testbench checked the mean spacing of the done markers, and its
 figures give a mean of 45.00 cycles in every partition.
 
+The top's final netlist was then run, that of top_route_8 (commit 22e22aa, the layout that
+top_signoff_3 read), with partition_route_8's netlist in all four copies, by
+``make sustained-netlist-top SUSTAINED_PARTITION_NETLIST=build/ncr_partition/final.v
+SUSTAINED_TOP_NETLIST=build/ncr_top/final.v SUSTAINED_THREADS=3``. Both loads pass and print
+the RTL's top figures:
+
+.. code-block:: text
+
+   test=load,close_delay=1                  BENCH PASS      77 s
+   test=load,close_delay=2                  BENCH PASS     106 s
+   test=load,close_delay=2 dropped 0
+   test=load,close_delay=2 event_drops 0
+   test=load,close_delay=2 stubs_sent 656
+   test=load,close_delay=2 stub_port_occupancy 0.355
+   test=load,close_delay=2 p0_slot_cycles 45.00
+   test=load,close_delay=2 p0_seed_queue_peak 38
+
+Every partition copy reads 45.00 cycles a slot, 16.00 window reads, no seed dropped and 6
+cycles from issue to stub at both delays, with seed-queue peaks of 38, 38, 37 and 36 at
+``CLOSE_DELAY`` 2.
+
 The netlists are simulated by Verilator without timing annotation. The cells come from the
 kit's models with the ``delayed_*`` inputs of the timing checks replaced by the inputs
 themselves, and every flip-flop output and the SRAM's read data are delayed by 100 ps, so that
@@ -261,6 +282,9 @@ Commands and times
    * - ``make sustained-netlist-top`` with the top's synthesized netlist
      - 39 min 36 s
      - 2 min 38 s to 2 min 39 s
+   * - ``make sustained-netlist-top`` with the top's final netlist (3 threads)
+     - about 50 min
+     - 77 s and 106 s
 
 The netlist builds shared the machine with place-and-route runs, and the top's took most of
 its time in the C++ compiler on one large file.
@@ -273,9 +297,7 @@ equals that of the testbenches before this change, apart from the line numbers o
 Not run
 -------
 
-* The top's final netlist, which the flow had not written. The run is
-  ``make sustained-netlist-top`` once ``build/ncr_top/final.v`` and
-  ``build/ncr_partition/final.v`` exist, and its figures should then be added here.
+* The top's final netlist after its ECO stage (top_eco_2), which no whole sign-off run has read.
 * Any timing simulation. The cycle figures rest on static timing sign-off for the macros and
   the logic.
 * A stalled stub port under the load. The top runs hold ``stub_ready`` high, so the stub-port

@@ -25,7 +25,7 @@ named in the last column, each on the commit it names.
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1, f4c2fd8 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_4 (bench `latency`), 90c162e; sustained_1 |
 | drops in the sustained workload | 0 | 0 | top_signoff_3 (bench `workload`), 22e22aa |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% | sustained_1 (RTL), f4c2fd8 |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL and top_route_8's netlist) | sustained_1, f4c2fd8 and 22e22aa |
 | partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_4, 90c162e |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,756 | synthesis_1, 9280e31 |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_4, 90c162e |
@@ -80,7 +80,7 @@ Closed:
   which pass with coverage and meet both mutant bars at both levels.
 * The sustained run on the rebanked store (`make sustained-rtl`, `make sustained-netlist`):
   45 cycles a slot hold at both close delays with no seed dropped, on the RTL and on the
-  partition's final netlist, and a scheduler that loses writes under reads fails it
+  final netlists of both levels, and a scheduler that loses writes under reads fails it
   (`runs/sustained_1.rst`). The specification derives the margin (section Macro load per slot).
 * The partition, from RTL to GDS and hand-off views, signed off by a whole `signoff run` from
   an empty `build/` (partition_signoff_4, SIGNOFF PASS). Scan shift through both of its chains
@@ -110,8 +110,7 @@ Open:
   sign-off run, and `make signoff` has not yet run with the fixed ECO stage.
 * The tree step moves early port registers later, but has no step for late ones, which leaves
   the `s_axi_aclk` miss.
-* DRC of top_route_8 and the sustained run on the top's final netlist had not ended at this
-  commit. LVS of top_route_8 passes (top_signoff_3).
+* DRC of top_route_8 had not ended at this commit. LVS of top_route_8 passes (top_signoff_3).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
   passes at both levels.
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
