@@ -8,9 +8,9 @@ Integration notes
 Interface note, and the structure and budgets in the Specification.
 
 The top is not signed off yet (see the README). The top-level figures below come from the
-layout of run top_route_7 where no other run is named, and must be read again on the final
-layout. The partition figures
-come from partition_route_7, which passed a whole sign-off run (partition_signoff_2).
+layout of run top_route_8 and its whole sign-off run top_signoff_3 where no other run is
+named, and must be read again on the released layout. The partition figures come from
+partition_route_8, which passed a whole sign-off run (partition_signoff_4).
 
 Hand-off views
 --------------
@@ -68,11 +68,11 @@ every view.
      - layout run
      - extraction run
    * - ``ncr_partition``
-     - partition_route_7
-     - partition_signoff_2 (``build/signoff-partition``)
+     - partition_route_8
+     - partition_signoff_4 (``build/signoff-partition``)
    * - ``ncr_top``
-     - top_route_7
-     - top_signoff_2 (``build/signoff-top-d``, timing and antennas only)
+     - top_route_8
+     - top_signoff_3 (``build/signoff-top``)
 
 Some views need a word of explanation:
 
@@ -80,12 +80,10 @@ Some views need a word of explanation:
   hand off the extractions of the sign-off run instead. The slow SPEF is the max RC corner
   (capacitance times 1.12), the typical one is nominal, and the fast one is the min RC corner
   (capacitance times 0.88), all with nominal resistance. The partition's come from
-  ``build/signoff-partition`` (partition_signoff_2) and the top's from ``build/signoff-top``,
+  ``build/signoff-partition`` (partition_signoff_4) and the top's from ``build/signoff-top``,
   which ``make signoff`` writes. ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_PARTITION_SIGNOFF``
   name another sign-off folder. The copy is refused unless the run's report records the hash
-  of the very database that is handed off. No whole sign-off run has read top_route_7 yet. The
-  timing run top_signoff_2 read it, and its folder (``build/signoff-top-d``) served for the
-  top's extractions in the hand-off that we made from this layout.
+  of the very database that is handed off.
 * The Liberty views are timed on the flow's own extraction, not on sign-off's.
 * The abstract that ``write_abstract_lef`` writes for the top obstructs its whole bounding box
   on every layer, TopMetal2 and the notch included. The hand-off cuts the obstructions to the
@@ -203,9 +201,10 @@ transmitter the same 3.7 ns of the cycle that our link inputs keep, and the stub
 4.0 ns of our stub outputs. Chip integration must confirm both against the chip's floorplan.
 
 The budgets count from the mean arrival, so a port register whose clock comes late takes the
-difference out of the chip's share. On top_route_7 sign-off reads the ``clk`` port registers
-spread by up to 1.415 ns from their mean and the ``link_clk`` ones by 0.610 ns, against the
-specification's 0.5 ns. Both stand in ``signoff/pending``.
+difference out of the chip's share. On top_route_8 sign-off reads the ``clk`` and ``link_clk``
+port registers within the specification's 0.5 ns of their mean, and seven ``s_axi_aclk``
+port registers up to 0.633 ns late against 0.522 ns (top_signoff_3). That miss stands in
+``signoff/pending``.
 
 Clocks
 ------
@@ -217,8 +216,8 @@ larger skew is not covered. ``link_clk`` may have any phase, at 120.24 MHz at mo
 
 The Liberty views give the spread of the clock arrivals inside the block as the minimum and
 maximum clock tree path of each clock port. ``flow/handoff_clock_latency.py`` prints them, and
-the table below is its output for top_route_7 (rising edges, ns). These figures must be
-refreshed on the final layout.
+the table below is its output for top_route_8 (rising edges, ns), the layout of
+top_signoff_3. They must be read again from the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -228,25 +227,24 @@ refreshed on the final layout.
      - typical, min and max
      - fast, min and max
    * - ``clk``
-     - 2.281, 7.020
-     - 1.473, 4.585
-     - 1.029, 3.229
+     - 2.644, 8.028
+     - 1.678, 5.085
+     - 1.151, 3.471
    * - ``link_clk``
-     - 2.145, 3.043
-     - 1.396, 2.020
-     - 0.985, 1.465
+     - 3.236, 4.103
+     - 2.047, 2.610
+     - 1.399, 1.860
    * - ``s_axi_aclk``
-     - 3.551, 3.888
-     - 2.285, 2.529
-     - 1.569, 1.775
+     - 4.033, 4.910
+     - 2.566, 3.196
+     - 1.744, 2.229
 
 The ``clk`` range is wide because the partitions' clock pins and the stub queue macros hang on
-an early trunk, and the registers behind the skewed crossbar clock gates come late. A
-``report_clock_latency`` on the same database names a partition's ``clk`` pin as the earliest
-sink and ``u_crossbar/g_head[9].u_head.spare_data[10]`` as the latest. The mean arrival at the
-top's own registers, from the final stage's report of the same run, is 4.295 ns (``clk``),
-2.995 ns (``link_clk``) and 3.671 ns (``s_axi_aclk``) at slow, and 1.999, 1.343 and 1.591 ns at
-fast. Note that the 0.3 ns rule above applies at our ports, whatever the latencies inside.
+an early trunk, and the registers behind the skewed crossbar clock gates come late. The mean
+arrival at the top's own registers, from the final stage's report of the same run, is 4.297 ns
+(``clk``), 4.066 ns (``link_clk``) and 4.303 ns (``s_axi_aclk``) at slow, and 1.888, 1.742 and
+1.843 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the latencies
+inside.
 
 Resets
 ------
@@ -283,15 +281,15 @@ TopMetal1 strap of a net has a feed point of that net every 200 um (``TOP_FEED_*
      - run
    * - top, own straps
      - 2%
-     - 0.220%
-     - top_signoff_1 (``--only ir``, layout of top_route_5)
+     - 0.23% (VDD), 0.14% (VSS)
+     - top_signoff_3
    * - partition
      - 1%
-     - 0.109% (VDD), 0.096% (VSS)
-     - partition_signoff_2
+     - 0.138%
+     - partition_signoff_4
 
 The two levels' drops add, and the chip's own drop comes on top of the 3% per rail of the block.
-The top's drop has not been computed on top_route_7.
+
 
 Test
 ----
@@ -321,9 +319,9 @@ neither reads nor writes a macro. Both are held low in ``func``.
      - ``clk``
      - 1276, 1275
 
-The scan shift simulation passes through all twelve chains of the routed top of top_route_5
-(top_scan_2) and through both chains of the partition of partition_route_7 (partition_scan_2).
-It has not been run on top_route_7. No test patterns are delivered, since no ATPG has been run.
+The scan shift simulation passes through all twelve chains of the routed top of top_route_8
+(top_scan_3) and through both chains of the partition of partition_route_8, in ``make -j2
+signoff``. No test patterns are delivered, since no ATPG has been run.
 
 Kit setup
 ---------
