@@ -290,7 +290,6 @@ TopMetal1 strap of a net has a feed point of that net every 200 um (``TOP_FEED_*
 
 The two levels' drops add, and the chip's own drop comes on top of the 3% per rail of the block.
 
-
 Test
 ----
 

@@ -58,7 +58,13 @@ foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# The resizer leaves nets that case analysis holds constant, and scan_mode, which the port
+# drives alone across the whole die, reached 3.06 ns of slew at slow against 2.507
+# (top_signoff_3). Its case analysis is lifted for the design repair only.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
