@@ -382,3 +382,30 @@ commit 32f8849. A row whose run is older says so.
      - None, since no run written from the interface can tell. The mutant bars are met without it.
      - Mutants of the top (mutants_2).
      - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_1).
+   * - F24
+     - The rebuilt partition hung one register on an upper tree net whose loads spread over
+       500 um, which gave 372 ps of clock slew at typical against 150 ps (partition_signoff_3).
+     - serious
+     - The leaf spread of the top runs in the partition too, and diode rounds repeat while a
+       violation is left.
+     - partition_signoff_4.
+     - Pass: clock slew 136 ps at typical, no antenna violation (partition_signoff_4).
+   * - F25
+     - ``scan_mode`` is held constant in both modes, so no port buffer and no repair reaches it,
+       and the port drives 4.6 mm of wire to all four partitions and the stub queue alone: 3.06 ns
+       of slew at slow against 2.507 ns, which also slows the stub queue macro's enable
+       (top_signoff_3).
+     - serious
+     - The ECO stage lifts the case analysis of ``scan_mode`` for its design repair. The port
+       buffer step of the tree still leaves it.
+     - top_eco_3; sign-off slew of the top.
+     - Open until a sign-off run reads the layout of top_eco_3.
+   * - F26
+     - An ``s_axi_aclk`` port register 2.6 mm from its tree leaf gets a repair buffer and a leaf
+       buffer of its own on the way, and comes 0.633 ns after its clock's mean arrival against
+       0.522 ns (top_signoff_3).
+     - serious
+     - None run yet. The leaf spread should feed a far group from a tree net near it, or the
+       port-register step should also move late port registers earlier.
+     - Sign-off port-register skew of the top.
+     - Open (top_signoff_3).
