@@ -55,3 +55,5 @@ top_scan_3,22e22aa,ncr_top,final,,,,,,,,scan shift through every chain and the f
 flat_timing_3,22e22aa,ncr_top,final,-0.127,,-0.147,,,,,flat timing on top_signoff_3's netlists and extraction with partition_route_8 in every copy: fails as sign-off's slack; paths across the partitions' edges meet setup and hold (worst hold +0.080 ns at fast); top-check passes
 top_eco_2,22e22aa,ncr_top,eco,0.056,0.000,-0.033,,0,,,extraction in its own session: no extended wire; incremental route 2681 violations to 0 and one diode round; flow extraction after the ECO +0.056/-0.033 ns
 top_signoff_4,22e22aa,ncr_top,signoff,-0.005,,-0.033,,,,,signoff --only timing,antenna,routing on top_eco_2's layout: setup -0.005 ns on 1 port path, hold -0.033 ns on 1 scan path at fast, 7 scan_mode pins over the slew limit; antennas clean
+top_eco_3,886c0fc,ncr_top,eco,0.056,0.000,-0.032,,0,,,scan_mode case analysis lifted for the design repair: 95 DRV buffers; incremental route 2861 violations to 0 and one diode round
+top_signoff_5,886c0fc,ncr_top,signoff,-0.007,,-0.032,,,,,signoff --only timing,antenna,routing on top_eco_3's layout: setup -0.007 ns on 1 stub_ready path, hold -0.032 ns on 1 scan path at fast, no slew miss, antennas clean

@@ -15,7 +15,8 @@ The partition is **signed off**: `make -j2 signoff` rebuilt it from an empty `bu
 whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**.
 Its layout of top_route_8 was read by a whole `signoff run` (top_signoff_3), which fails on
 setup and hold slack, slew at the slow corner and the `s_axi_aclk` port-register skew; every miss
-stands in `signoff/pending` with its figure and cause. The figures below come from the runs
+stands in `signoff/pending` with its figure and cause. The ECO stage, fixed since, brings the
+same layout within 0.007 ns of setup and 0.032 ns of hold on sign-off's timing (top_eco_3). The figures below come from the runs
 named in the last column, each on the commit it names.
 
 | target | specification | measured | run, commit |
@@ -37,10 +38,10 @@ named in the last column, each on the commit it names.
 | partition port register skew, slow | at most 0.5 ns | 0.196 ns | partition_signoff_4, 90c162e |
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e |
 | partition power, sustained workload | | 33.39 mW | partition_signoff_4, 90c162e |
-| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns (9 endpoints, 0.500 ns in all); -0.005 ns (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_4 (timing only) |
-| top hold slack, signed-off parasitics | 0 ns | -0.086 ns slow, -0.128 ns typ, -0.147 ns fast (42 endpoints); -0.033 ns fast (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_4 (timing only) |
+| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns (9 endpoints, 0.500 ns in all); -0.007 ns (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
+| top hold slack, signed-off parasitics | 0 ns | -0.086 ns slow, -0.128 ns typ, -0.147 ns fast (42 endpoints); -0.032 ns fast (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
-| top slew, slow | at most 2.507 ns | 3.059 ns on 7 pins (stub queue) | top_signoff_3, 22e22aa |
+| top slew, slow | at most 2.507 ns | 3.059 ns on 7 pins of the constant `scan_mode` net; within after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
 | top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
 | top clock slew, typ | at most 150 ps | within (360.2 ps on top_route_7) | top_signoff_3, 22e22aa |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk and link_clk within, s_axi_aclk 0.633 ns (7 of 100 registers) | top_signoff_3, 22e22aa |
@@ -103,10 +104,10 @@ Open:
   0.633 ns after their clock's mean. The ECO stage repaired the first three on sign-off's own
   parasitics (setup +0.058 ns, hold +0.050 ns, top_eco_1), but its routing failed, because the
   extraction in the same session had rewritten the wires. With the extraction in its own
-  session the ECO routes clean (top_eco_2), and sign-off's timing of its layout
-  (top_signoff_4, timing, antennas and routing only) reads setup -0.005 ns on one port path,
-  hold -0.033 ns on one scan path at fast, and the 7 slew misses still there, all on the
-  constant `scan_mode` net, which the resizer leaves alone. That layout has had no whole
+  session the ECO routes clean (top_eco_2), and once it also repairs the constant `scan_mode`
+  net, which drove all 7 slew misses, sign-off's timing of its layout (top_signoff_5, timing,
+  antennas and routing only) reads setup -0.007 ns on one `stub_ready` path, hold -0.032 ns
+  on one scan path at fast, and no slew miss (top_eco_3). That layout has had no whole
   sign-off run, and `make signoff` has not yet run with the fixed ECO stage.
 * The tree step moves early port registers later, but has no step for late ones, which leaves
   the `s_axi_aclk` miss.
