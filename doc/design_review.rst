@@ -399,7 +399,8 @@ commit 32f8849. A row whose run is older says so.
      - The ECO stage lifts the case analysis of ``scan_mode`` for its design repair. The port
        buffer step of the tree still leaves it.
      - top_eco_3; sign-off slew of the top.
-     - Open until a sign-off run reads the layout of top_eco_3.
+     - No slew miss in sign-off's timing of the layout of top_eco_3 (top_signoff_5, timing,
+       antennas and routing only). No whole run has read it yet.
    * - F26
      - An ``s_axi_aclk`` port register 2.6 mm from its tree leaf gets a repair buffer and a leaf
        buffer of its own on the way, and comes 0.633 ns after its clock's mean arrival against
