@@ -15,9 +15,10 @@ The partition is **signed off**: `make -j2 signoff` rebuilt it from an empty `bu
 whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**.
 Its layout of top_route_8 was read by a whole `signoff run` (top_signoff_3), which fails on
 setup and hold slack, slew at the slow corner and the `s_axi_aclk` port-register skew. Every
-miss that the current flow leaves stands in `signoff/pending` with its figure and cause. The ECO stage, fixed since, brings the
-same layout within 0.007 ns of setup and 0.032 ns of hold on sign-off's timing (top_eco_3). The figures below come from the runs
-named in the last column, each on the commit it names.
+miss that the current flow leaves stands in `signoff/pending` with its figure and cause. The
+ECO stage, fixed since, brings the same layout within 0.007 ns of setup and 0.032 ns of hold
+on sign-off's timing, with no slew miss (top_eco_3). The figures below come from the runs named
+in the last column, each on the commit it names.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
