@@ -49,4 +49,5 @@ sign-off reads -0.007 ns. It is a path from the ``stub_ready`` port, and the 0.0
 the two readings was not traced. The hold miss is a scan path that the repair closed to
 +0.050 ns on its estimates, and the rerouting took 0.082 ns of it back.
 
-No whole sign-off run has read this layout.
+The ``s_axi_aclk`` port-register skew is unchanged (0.636 ns against 0.522 ns, 4 of 100
+registers over), and the routing check passes. No whole sign-off run has read this layout.
