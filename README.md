@@ -101,20 +101,26 @@ Open:
 
 * The top is not signed off. On top_route_8 (top_signoff_3) setup misses by 0.127 ns on 9
   crossbar endpoints, hold by 0.147 ns on 42 endpoints (the worst a scan path into a register
-  behind a skewed clock gate, the next link-side paths), 7 stub queue pins exceed the slew limit, and 7 `s_axi_aclk` port registers sit up to
-  0.633 ns after their clock's mean. The ECO stage repaired the first three on sign-off's own
-  parasitics (setup +0.058 ns, hold +0.050 ns, top_eco_1), but its routing failed, because the
-  extraction in the same session had rewritten the wires. With the extraction in its own
-  session the ECO routes clean (top_eco_2), and once it also repairs the constant `scan_mode`
-  net, which drove all 7 slew misses, sign-off's timing of its layout (top_signoff_5, timing,
-  antennas and routing only) reads setup -0.007 ns on one `stub_ready` path, hold -0.032 ns
-  on one scan path at fast, and no slew miss (top_eco_3). That layout has had no whole
-  sign-off run, and `make signoff` has not yet run with the fixed ECO stage.
-* The tree step moves early port registers later, but has no step for late ones, which leaves
-  the `s_axi_aclk` miss.
+  behind a skewed clock gate, the next link-side paths), 7 pins of the `scan_mode` net exceed
+  the slew limit, and 7 `s_axi_aclk` port registers sit up to 0.633 ns after their clock's
+  mean. The ECO stage repaired the first three on sign-off's own parasitics (setup +0.058 ns,
+  hold +0.050 ns, top_eco_1), but its routing failed, because the extraction in the same
+  session had rewritten the wires. With the extraction in its own session the ECO routes clean
+  (top_eco_2), and once it also repairs the constant `scan_mode` net, sign-off's timing of its
+  layout (top_signoff_5, timing, antennas and routing only) reads setup -0.007 ns on one
+  `stub_ready` path, hold -0.032 ns on one scan path at fast, and no slew miss (top_eco_3).
+  That layout has had no whole sign-off run, and `make signoff` has not yet run with the fixed
+  ECO stage.
+* The `s_axi_aclk` port skew: the register sits 2.6 mm from its tree leaf, and the leaf spread
+  feeds its group from that far leaf net, two stages later than its neighbours. The tree step
+  moves early port registers later but has no step for late ones.
+* The ECO's hold repair reached +0.050 ns on its estimates, and the rerouting took 0.082 ns
+  of it back on one path. The flow reads the last `stub_ready` setup path 0.063 ns better than
+  sign-off does, which was not traced.
 * DRC of top_route_8 had not ended at this commit. LVS of top_route_8 passes (top_signoff_3).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
-  passes at both levels.
+  passes at both levels. On the build machine that run takes about six and a half hours, of
+  which the top's sign-off takes about three (its DRC 2.8 hours).
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
   machine).
 * The top's cell count is three times its plan (storage the function needs).
