@@ -119,7 +119,7 @@ Open:
   sign-off does, which was not traced.
 * DRC of top_route_8 had not ended at this commit. LVS of top_route_8 passes (top_signoff_3).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
-  passes at both levels. On the build machine that run takes about six and a half hours, of
+  passes at both levels. On the build machine that run takes about seven hours, of
   which the top's sign-off takes about three (its DRC 2.8 hours).
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
   machine).
