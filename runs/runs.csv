@@ -57,3 +57,4 @@ top_eco_2,22e22aa,ncr_top,eco,0.056,0.000,-0.033,,0,,,extraction in its own sess
 top_signoff_4,22e22aa,ncr_top,signoff,-0.005,,-0.033,,,,,signoff --only timing,antenna,routing on top_eco_2's layout: setup -0.005 ns on 1 port path, hold -0.033 ns on 1 scan path at fast, 7 scan_mode pins over the slew limit; antennas clean
 top_eco_3,886c0fc,ncr_top,eco,0.056,0.000,-0.032,,0,,,scan_mode case analysis lifted for the design repair: 95 DRV buffers; incremental route 2861 violations to 0 and one diode round
 top_signoff_5,886c0fc,ncr_top,signoff,-0.007,,-0.032,,,,,signoff --only timing,antenna,routing on top_eco_3's layout: setup -0.007 ns on 1 stub_ready path, hold -0.032 ns on 1 scan path at fast, no slew miss, antennas clean
+top_signoff_3,22e22aa,ncr_top,signoff,-0.127,,-0.147,,0,1345690,41744,whole signoff run on top_route_8 without its ECO: FAIL on slack (9 setup and 42 hold endpoints) electrical (7 scan_mode slew pins) clocks (s_axi_aclk port skew 0.633 ns) and stale pending rows; DRC LVS routing IR (0.225%) power (187.19 mW) bench mutants coverage pass

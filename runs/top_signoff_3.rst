@@ -26,6 +26,13 @@ them (``nothing fails under the pending row``). The list was rewritten from this
    PASS  mutants      2 of 2 items passed, 1320 s
    PASS  ir           2 of 2 items passed, 1425 s
    PASS  lvs          11 of 11 items passed, 1987 s
+   PASS  drc          3 of 3 items passed, 9213 s
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ncr_top:record: remove the row
+   SIGNOFF FAIL ncr_top (not signed off): 27 passed; failed: clocks, electrical, record; open: slack; not applicable: frozen, rebuilt, faults
 
 Every hold miss but one is at fast. The worst is a scan path into a crossbar head register
 behind a skewed clock gate, whose capture clock comes 1.24 ns after its launch clock, and the
@@ -40,4 +47,8 @@ load limit. The new miss is the ``s_axi_aclk`` port skew: ``write_data[20]`` sit
 its tree leaf, whose net took a repair buffer and then a leaf buffer of its own, so its clock
 comes two stages later than its neighbours'.
 
-The whole run's DRC had not ended at this record's commit.
+The run took 2 hours 35 minutes, DRC 2 hours 34 of them beside the other checks, and DRC and
+LVS pass with the partitions and SRAMs as black boxes. Power on the workload is 187.19 mW with
+each partition at its own 33.39 mW, the static drop 0.225%, clock slew at typical 92.4 ps,
+and 70,709 cells are placed (41,744 logic cells). The ``--record`` option wrote the top's
+figures to ``runs/signoff.csv``, and they were taken out again, because the top has not passed.

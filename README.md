@@ -29,9 +29,9 @@ in the last column, each on the commit it names.
 | drops in the sustained workload | 0 | 0 | top_signoff_3 (bench `workload`), 22e22aa |
 | stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL and top_route_8's netlist) | sustained_1, f4c2fd8 and 22e22aa |
 | partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_4, 90c162e |
-| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,756 | synthesis_1, 9280e31 |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 logic cells, 70,709 placed | top_signoff_3, 22e22aa |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_4, 90c162e |
-| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_1, a12cdd5 (same floorplan) |
+| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_3, 22e22aa |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.215 ns | partition_signoff_4, 90c162e |
 | partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_4, 90c162e |
 | partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 136 ps at typ) | partition_signoff_4, 90c162e |
@@ -44,29 +44,30 @@ in the last column, each on the commit it names.
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
 | top slew, slow | at most 2.507 ns | 3.059 ns on 7 pins of the constant `scan_mode` net; within after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
 | top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
-| top clock slew, typ | at most 150 ps | within (360.2 ps on top_route_7) | top_signoff_3, 22e22aa |
+| top clock slew, typ | at most 150 ps | 92.4 ps (360.2 ps on top_route_7) | top_signoff_3, 22e22aa |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk and link_clk within, s_axi_aclk 0.633 ns (7 of 100 registers) | top_signoff_3, 22e22aa |
 | top global-route overflow before detailed routing | 0 | 35 | top_route_8, 90c162e |
 | top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_3, 22e22aa |
-| top DRC | no error | clean on top_route_5 (the deck's density rules not checked); not read on top_route_8 | top_signoff_1, a12cdd5 |
+| top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_3, 22e22aa |
 | top LVS | clean | clean (partitions and SRAMs as black boxes) | top_signoff_3, 22e22aa |
-| top static IR drop | at most 2% | 0.23% (VDD), 0.14% (VSS) | top_signoff_3, 22e22aa |
-| top power, sustained workload | | 187 mW, each partition at 33.39 mW | top_signoff_3, 22e22aa |
+| top static IR drop | at most 2% | 0.225% | top_signoff_3, 22e22aa |
+| top power, sustained workload | | 187.19 mW, each partition at 33.39 mW | top_signoff_3, 22e22aa |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
 | top scan shift, routed netlist | every chain | every chain passes on top_route_8 | top_scan_3, 22e22aa |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_4, 90c162e |
-| mutants, top | 26 of 30 and 14 of 20 | passes | top_signoff_3, 22e22aa |
-| line and branch coverage | 90% | partition 100% and 100%, top passes | partition_signoff_4, top_signoff_3 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_3, 22e22aa |
+| line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_4, top_signoff_3 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of top_route_8 | top_scan_3, 22e22aa |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | setup -0.127 ns, hold -0.147 ns (fast), as sign-off; paths across the partitions' edges meet both | flat_timing_3, 22e22aa |
 
 Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
 (`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
 Top_signoff_3 is the whole sign-off run on the layout of top_route_8 taken without its ECO
-(`runs/top_route_8.rst`, `runs/top_eco_1.rst`). Its DRC had not ended at this commit, so the DRC
-figure above is still that of top_route_5.
+(`runs/top_route_8.rst`, `runs/top_eco_1.rst`). It took 2 hours 35 minutes, DRC 2 hours 34 of them
+beside the other checks. Its figures are not in `runs/signoff.csv`, since the top has not
+passed.
 
 ## Status
 
@@ -117,7 +118,6 @@ Open:
 * The ECO's hold repair reached +0.050 ns on its estimates, and the rerouting took 0.082 ns
   of it back on one path. The flow reads the last `stub_ready` setup path 0.063 ns better than
   sign-off does, which was not traced.
-* DRC of top_route_8 had not ended at this commit. LVS of top_route_8 passes (top_signoff_3).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
   passes at both levels. On the build machine that run takes about seven hours, of
   which the top's sign-off takes about three (its DRC 2.8 hours).
