@@ -102,11 +102,10 @@ commit 32f8849. A row whose run is older says so.
      - An SRAM clock branch about 0.8 ns early at slow, charged to cycle 0.
      - Clock tree run partition_cts_1 (SRAM clock lead 0.822 ns at slow, 0.430 ns at fast);
        sign-off hold at every corner of both levels.
-     - Partition: pass, hold +0.065 ns at the worst corner, SRAM pins included
-       (partition_signoff_4). Top: the stub queue SRAM pins missed hold on top_route_5
-       (top_signoff_1). On top_route_7 none of them is among the five worst hold endpoints of any
-       corner, but the top's hold fails elsewhere (-0.246 ns, top_signoff_2), and not every SRAM
-       pin has been read.
+     - Partition: pass, hold +0.063 ns at the worst corner, SRAM pins included
+       (partition_signoff_4). Top: no SRAM or partition pin is among the 15 worst hold endpoints
+       at fast on top_route_8, but the top's hold fails elsewhere (-0.147 ns, top_signoff_3), and
+       not every SRAM pin has been read.
    * - DR11
      - Seeds at eta 0 and 31 read a wrapped row, and phi 31 would be copied into partition 0's
        halo.
@@ -373,15 +372,14 @@ commit 32f8849. A row whose run is older says so.
      - minor
      - Feed points only on the top's own straps, where the chip's TopMetal2 straps cross them.
      - Sign-off ``ir`` of the top.
-     - 0.220% against 2% on the layout of top_route_5 (top_signoff_1, ``--only ir``). Not run on
-       top_route_7.
+     - Pass: 0.225% against 2% on the layout of top_route_8 (top_signoff_3).
    * - F23
      - Mutant 107 of the top (the link FIFO's clear acknowledge) only makes ``link_ready`` rise
        four cycles sooner after a link reset, which the interface bounds from above only.
      - minor
      - None, since no run written from the interface can tell. The mutant bars are met without it.
      - Mutants of the top (mutants_2).
-     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_1).
+     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_3).
    * - F24
      - The rebuilt partition hung one register on an upper tree net whose loads spread over
        500 um, which gave 372 ps of clock slew at typical against 150 ps (partition_signoff_3).
