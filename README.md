@@ -95,8 +95,10 @@ Closed:
   port registers within their skew bound (top_cts_7, top_signoff_3), against 360 ps and
   1.415 ns on top_route_7.
 * `make -j2 signoff` builds both levels, runs `signoff run` on each and the project's own checks,
-  and `make handoff` writes the hand-off views (`doc/integration.rst`).
-* CI (`.ci/run`): a clean clone of 32f8849 passed it (6 passed, 0 failed).
+  and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
+  of each level from partition_route_8 and top_route_8 (the top with `TOP_FINAL_SOURCE=route`),
+  with the sign-off runs' extractions.
+* CI (`.ci/run`): a clean clone of bcc1e2f passed it (6 passed, 0 failed).
 
 Open:
 
