@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from handoff_outline import read_outline
+
 
 def fail(message):
     sys.exit(f"handoff_abstract: {message}")
@@ -42,17 +44,7 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # OUTLINE AND CHIP LAYERS
-with open(args.definition) as handle:
-    definition = handle.read()
-units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", definition, re.M)
-die = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", definition, re.M)
-if not units or not die:
-    fail(f"{args.definition} has no UNITS or DIEAREA line")
-scale = int(units.group(1))
-points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
-if len(points) == 2:
-    (left, bottom), (right, top) = points
-    points = [(left, bottom), (left, top), (right, top), (right, bottom)]
+definition, points = read_outline(args.definition, "handoff_abstract")
 outline = outline_rectangles(points)
 
 # A layer of the chip may be left free only when the layout draws nothing on it.

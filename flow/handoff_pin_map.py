@@ -2,6 +2,8 @@
 import argparse
 import re
 import sys
+
+from handoff_outline import read_outline
 from collections import defaultdict
 
 
@@ -19,17 +21,7 @@ parser.add_argument("--def", dest="definition", required=True)
 args = parser.parse_args()
 
 # OUTLINE
-with open(args.definition) as handle:
-    definition = handle.read()
-units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", definition, re.M)
-die = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", definition, re.M)
-if not units or not die:
-    fail(f"{args.definition} has no UNITS or DIEAREA line")
-scale = int(units.group(1))
-points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
-if len(points) == 2:
-    (left, bottom), (right, top) = points
-    points = [(left, bottom), (left, top), (right, top), (right, bottom)]
+definition, points = read_outline(args.definition, "handoff_pin_map")
 low_x, high_x = min(x for x, _ in points), max(x for x, _ in points)
 low_y, high_y = min(y for _, y in points), max(y for _, y in points)
 

@@ -46,7 +46,7 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(HANDOFF_VIEWS)/%
 	cp $< $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef: $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL).lef $(HANDOFF_SOURCE)/final.def flow/handoff_abstract.py
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef: $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL).lef $(HANDOFF_SOURCE)/final.def flow/handoff_abstract.py flow/handoff_outline.py
 	@mkdir -p $(@D)
 	python3 flow/handoff_abstract.py --lef $< --def $(HANDOFF_SOURCE)/final.def \
 	    --chip-layers $(HANDOFF_CHIP_LAYERS) --out $@
@@ -70,7 +70,7 @@ handoff-extractions: $(HANDOFF_SOURCE)/final.odb flow/handoff_parasitics.py
 	    --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)
 
 # INTEGRATION FIGURES
-$(HANDOFF_DIR)/pin_map.txt: $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL).lef $(HANDOFF_SOURCE)/final.def flow/handoff_pin_map.py
+$(HANDOFF_DIR)/pin_map.txt: $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL).lef $(HANDOFF_SOURCE)/final.def flow/handoff_pin_map.py flow/handoff_outline.py
 	@mkdir -p $(@D)
 	python3 flow/handoff_pin_map.py --lef $< --def $(HANDOFF_SOURCE)/final.def > $@.part
 	mv $@.part $@
