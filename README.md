@@ -98,7 +98,7 @@ Closed:
   and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
   of each level from partition_route_8 and top_route_8 (the top with `TOP_FINAL_SOURCE=route`),
   with the sign-off runs' extractions.
-* CI (`.ci/run`): a clean clone of bcc1e2f passed it (6 passed, 0 failed).
+* CI (`.ci/run`): a clean clone of 2824004 passed it (6 passed, 0 failed).
 
 Open:
 
