@@ -81,6 +81,12 @@ TOP_CTS_GATE_MARGIN = 1.0
 TOP_CTS_GATE_ROUNDS = 10
 TOP_CTS_GATE_REACH = 150
 TOP_CTS_PORT_SKEW = 0.25
+TOP_CTS_PORT_ROUNDS = 4
+# The stage of the buffer that feeds a late port register's leaf from an earlier tree net.
+TOP_CTS_FEED_DELAY = 0.15
+# An input whose nearest load is further from its pin gets a buffer at the pin's nearest row.
+TOP_CTS_PIN_REACH = 100
+TOP_CTS_PIN_BUFFER = sg13g2_buf_8
 TOP_CTS_SLEW_MARGIN = 25
 TOP_CTS_HOLD_MARGIN = 0.05
 
@@ -100,8 +106,11 @@ TOP_ROUTE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
 TOP_ECO_SLEW_MARGIN = 10
-TOP_ECO_SETUP_MARGIN = 0.05
-TOP_ECO_HOLD_MARGIN = 0.05
+# The ECO's incremental rerouting took 0.063 ns of setup and 0.082 ns of hold back from the
+# slacks that the stage had repaired to on extracted parasitics (top_eco_3 against
+# top_signoff_5), so both margins cover that.
+TOP_ECO_SETUP_MARGIN = 0.1
+TOP_ECO_HOLD_MARGIN = 0.12
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

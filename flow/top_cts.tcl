@@ -23,6 +23,74 @@ set clock_port_net [[$block findBTerm clk] getNet]
 # Every port that switches gets a buffer beside its pin. Setup repair from here on runs without
 # buffer removal, which would take them out again as needless.
 buffer_ports -inputs -outputs -buffer_cell $::env(TOP_CTS_PORT_BUFFER)
+
+# PIN BUFFERS
+# buffer_ports leaves alone an input whose only load is a buffer already, and the placer's
+# long-wire repair put that buffer up to 1.8 mm from some pins: sign-off drives stub_ready from
+# a buf_4 at its pin into 460 fF of wire, 0.63 ns, which was the last setup miss (top_signoff_5).
+# Every input whose nearest load lies more than TOP_CTS_PIN_REACH from its pin gets a buffer at
+# the row point nearest to the pin, which takes the long wire over; repair below buffers the
+# rest. The clock ports have root buffers of their own.
+proc nearest_row_point {x y width} {
+    set best {}
+    set best_distance 1e18
+    foreach row [[ord::get_db_block] getRows] {
+        set site_width [[$row getSite] getWidth]
+        set box [$row getBBox]
+        set low [$box xMin]
+        set high [expr {[$box xMax] - $width}]
+        if {$high < $low} continue
+        set row_x [expr {min(max($x, $low), $high)}]
+        set row_x [expr {$low + (($row_x - $low) / $site_width) * $site_width}]
+        set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $row_x [$box yMin]]
+        }
+    }
+    return $best
+}
+proc buffer_far_inputs {reach master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[regexp {^(clk|link_clk|s_axi_aclk)$} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads [$net getITerms]
+        if {![llength $loads]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [$box xCenter]
+        set pin_y [$box yCenter]
+        set nearest 1e18
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        if {$nearest <= $reach} continue
+        regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+        set name [string trimright "pin_buffer_$name" _]
+        lassign [nearest_row_point $pin_x $pin_y [$master getWidth]] x y
+        set inst [odb::dbInst_create $block $master $name]
+        set out_net [odb::dbNet_create $block ${name}_out]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $out_net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "pin buffer for %s at (%.1f, %.1f), its nearest load had been %.1f um away" \
+            [$bterm getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$nearest / 1000.0}]]
+        incr count
+    }
+    return $count
+}
+set pin_buffers [buffer_far_inputs [dbu $::env(TOP_CTS_PIN_REACH)] $::env(TOP_CTS_PIN_BUFFER)]
+global_connect
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
@@ -462,30 +530,122 @@ estimate_parasitics -placement
 # Port budgets count from the mean arrival, and sign-off holds port registers within 0.5 ns of
 # it. A port register more than TOP_CTS_PORT_SKEW ahead of the mean gets a delay cell on its
 # clock pin, shared by the early port registers of its leaf net.
+#
+# A port register more than TOP_CTS_PORT_SKEW after the mean hangs far from the rest of its
+# tree: u_axi_regs/write_data[20] sat 2.6 mm from its tree leaf, behind a leaf spread buffer and
+# a repair buffer, 0.633 ns after the mean against 0.522 (top_signoff_3). The buffer that drives
+# it is fed instead from an earlier net of the same ungated tree, through a new buffer beside
+# that net's driver, so that the long wire loads no upper tree net. The feed is the latest tree
+# buffer whose output comes at least the register's lateness plus TOP_CTS_FEED_DELAY (the new
+# buffer's own stage) before the present feed's, and which lies no further from the driven
+# buffer than the present feed plus TOP_CTS_GATE_REACH. A register behind a clock gate keeps
+# its feed, since an ungated net would bypass the gate.
+proc earlier_feed {driver lateness taps reach} {
+    set input [$driver findITerm A]
+    set feed_net [$input getNet]
+    set feed_driver ""
+    foreach iterm [$feed_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feed_driver [$iterm getInst]
+        }
+    }
+    if {$feed_driver eq ""} {
+        return ""
+    }
+    set feed_pin [get_pins [$feed_driver getName]/X]
+    set clock [get_name [lindex [get_property $feed_pin clocks] 0]]
+    set wanted [expr {[get_property $feed_pin arrival_max_rise] - $lateness - $::env(TOP_CTS_FEED_DELAY)}]
+    lassign [$input getAvgXY] ok x y
+    lassign [[$feed_driver findITerm X] getAvgXY] ok fx fy
+    set limit [expr {abs($fx - $x) + abs($fy - $y) + $reach}]
+    set best ""
+    set best_arrival -1e9
+    foreach tap $taps {
+        if {$tap eq $driver || $tap eq $feed_driver} continue
+        set output [$tap findITerm X]
+        lassign [$output getAvgXY] ok tx ty
+        if {abs($tx - $x) + abs($ty - $y) > $limit} continue
+        if {[llength [[$output getNet] getITerms]] > 7} continue
+        set pin [get_pins [$tap getName]/X]
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $wanted || $arrival <= $best_arrival} continue
+        set best $tap
+        set best_arrival $arrival
+    }
+    return $best
+}
+
 set port_delays 0
-for {set round 1} {$round <= 3} {incr round} {
+set port_feeds 0
+for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set groups [dict create]
+    set late_groups [dict create]
     set means [dict create]
     foreach clock {clk link_clk s_axi_aclk} {
         dict set means $clock [mean_clock_arrival $clock slow]
     }
-    set late 0
     dict for {name flag} $port_cells {
         set pin [get_pins -quiet $name/CLK]
         if {$pin eq ""} continue
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         if {![dict exists $means $clock]} continue
         set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+        set iterm [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
         if {$offset > $::env(TOP_CTS_PORT_SKEW)} {
-            incr late
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver ne ""} {
+                dict lappend late_groups [$driver getName] $offset
+            }
         }
         if {$offset >= -$::env(TOP_CTS_PORT_SKEW)} continue
-        set iterm [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
         dict lappend groups [[$iterm getNet] getName] [list $iterm [expr {-$offset}]]
     }
-    puts "port register skew round $round: [dict size $groups] leaf nets with early port registers, $late port registers late"
-    if {![dict size $groups]} break
+    set taps [ungated_taps]
+    set feeds 0
+    set kept 0
+    dict for {driver_name offsets} $late_groups {
+        set driver [$block findInst $driver_name]
+        if {[lsearch -exact $taps $driver] < 0} {
+            incr kept
+            continue
+        }
+        set lateness [tcl::mathfunc::max {*}$offsets]
+        set tap [earlier_feed $driver $lateness $taps [dbu $::env(TOP_CTS_GATE_REACH)]]
+        if {$tap eq ""} {
+            incr kept
+            continue
+        }
+        lassign [$tap getLocation] tx ty
+        set net [drive $::env(TOP_CTS_LEAF_BUFFER) port_feed_$port_feeds [[$tap findITerm X] getNet] $tx $ty]
+        set input [$driver findITerm A]
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        # A feed buffer of an earlier round that now drives nothing goes.
+        foreach iterm [$old_net getITerms] {
+            set old_feed [$iterm getInst]
+            if {![$iterm isOutputSignal] || ![string match port_feed_* [$old_feed getName]]} continue
+            if {[llength [$old_net getITerms]] == 1} {
+                [$old_feed findITerm A] disconnect
+                [$old_feed findITerm X] disconnect
+                odb::dbInst_destroy $old_feed
+                odb::dbNet_destroy $old_net
+            }
+            break
+        }
+        incr port_feeds
+        incr feeds
+    }
+    puts "port register skew round $round: [dict size $groups] leaf nets with early port registers,\
+        [dict size $late_groups] with late ones, $feeds fed earlier, $kept kept"
+    if {![dict size $groups] && !$feeds} break
     dict for {net_name members} $groups {
         set iterms [lmap member $members {lindex $member 0}]
         set missing [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
@@ -497,6 +657,8 @@ for {set round 1} {$round <= 3} {incr round} {
     pull_out_of_notch
     detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 }
+lappend branch_report "pin_buffers $pin_buffers"
+lappend branch_report "port_feeds $port_feeds"
 lappend branch_report "port_delay_cells $port_delays"
 estimate_parasitics -placement
 
