@@ -205,6 +205,15 @@ centred on its edge, so half of it lay outside the L (GRT-0036 in run ``top_rout
 The stub port leaves through the channel below the hub, whose 38.4 um hold 80 Metal4 tracks
 for its 66 wires.
 
+The tree step buffers every port (``buffer_ports``), but leaves alone an input whose only load
+is a buffer already, and the placer's long-wire repair had put that buffer up to 2.0 mm from
+some pins: sign-off drives ``stub_ready`` from a ``sg13g2_buf_4`` at its pin, and through 460 fF
+of wire that cost 0.63 ns and the last setup miss of run ``top_route_8`` after its ECO
+(top_signoff_5). Every input whose nearest load lies more than 100 um from its pin therefore
+gets a ``sg13g2_buf_8`` at the row point nearest to the pin (17 inputs in run ``top_cts_8``).
+The channel below the hub has no rows, so the ``stub_ready`` buffer stands at the channel's
+top, 1.16 mm from the pin, and the chip's driver still sees that wire.
+
 Scan chains
 -----------
 
@@ -318,6 +327,18 @@ port registers within 0.5 ns of their clock's mean arrival, and moving the stub 
 put its output registers 1.4 ns late (top_signoff_2). The flow finds the port registers from
 the ports (649 registers, 4 gates kept), and gives any port register more than 0.25 ns ahead of
 the mean a delay cell on its clock pin.
+
+A port register more than 0.25 ns after the mean hangs far from the rest of its tree: in run
+``top_cts_7`` 13 did, and sign-off read ``u_axi_regs/write_data[20]``, 2.6 mm from its leaf,
+0.633 ns after the mean against the 0.522 ns that ``s_axi_aclk`` allows (top_signoff_3). The
+buffer that drives such a register is fed instead from an earlier net of the same ungated
+tree, through a new ``sg13g2_buf_8`` beside that net's driver, so that the long wire loads no
+upper tree net. The feed is the latest tree buffer whose output comes the register's lateness
+plus 0.15 ns (the new buffer's stage) before the present feed's, and lies no more than 150 um
+further from the driven buffer than the present feed. Registers behind a clock gate keep their
+feed, since an ungated net would bypass the gate. In run ``top_cts_8`` seven buffers were fed
+earlier, two late groups kept their feed, and seven delay cells went ahead of early port
+registers.
 
 Routing
 -------

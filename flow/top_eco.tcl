@@ -66,7 +66,12 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+# Hold repair keeps the setup margin. Without it, the repaired +0.110 ns of setup came out at
+# -0.110 ns on a crossbar path that already carried three hold buffers (top_eco_4).
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
+set repaired [slack_figures]
+puts "estimated after the repair: [join $repaired {, }]"
 
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -178,6 +183,9 @@ puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "antenna_nets_after $antennas"
 foreach line $before {
     puts $summary "before_$line"
+}
+foreach line $repaired {
+    puts $summary "repaired_$line"
 }
 close $summary
 puts [exec cat $reports/eco_summary.rpt]

@@ -44,17 +44,20 @@ top_signoff_1,a12cdd5,ncr_top,signoff,-1.573,,-0.208,,0,1336900,,whole signoff r
 flat_timing_2,99128a5,ncr_top,final,-1.573,,-0.147,,,,,flat timing on top_signoff_1's netlists and extraction; every driver annotated
 top_scan_2,8648a01,ncr_top,final,,,,,,,,scan shift through 12 chains (21087 flops) and four-state check pass on top_route_5's routed netlist
 top_route_7,8648a01,ncr_top,final,-0.220,-1.214,-0.289,28,0,,,on top_cts_6; global route -0.719/-0.237 ns on x1.25 capacitance; 0 route violations and 0 antennas after two diode rounds; flow extraction figures
-top_signoff_2,56aaf0f,ncr_top,signoff,-0.798,,-0.246,,,,,signoff --only timing,antenna on top_route_7: setup 20 endpoints; clk port skew 1.415 ns from gated stub-queue port registers; antennas and fanout clean
+top_signoff_2,56aaf0f,ncr_top,signoff,-0.798,,-0.246,,,,,"signoff --only timing,antenna on top_route_7: setup 20 endpoints; clk port skew 1.415 ns from gated stub-queue port registers; antennas and fanout clean"
 partition_signoff_3,faed11a,ncr_partition,signoff,,,,,,,,whole signoff run on the partition rebuilt on a new machine: antenna (1 net at ratio 236) and clocks (372 ps slew at typ on one register hung on an upper tree net) failed; stopped in DRC
 partition_route_8,90c162e,ncr_partition,final,0.550,0.000,0.060,0,0,370562,,flow extraction; leaf spread (15 buffers) and two diode rounds; no antenna left
 partition_signoff_4,90c162e,ncr_partition,signoff,0.215,0.000,0.063,0,0,370562,15949,whole signoff run --record on partition_route_8 in make signoff: SIGNOFF PASS; power 33.39 mW
 top_cts_7,90c162e,ncr_top,cts,-0.058,-0.095,0.017,,,,,fitted RC; root buffers at clk and s_axi_aclk; 288 leaf spread buffers; 4 port-register gates kept; 26 gates skewed (10 by tree taps); 1748 hold buffers
 top_route_8,90c162e,ncr_top,final,-0.127,-0.473,-0.147,35,0,,,fitted RC; global route +0.187/-0.123 ns; 0 route violations and 0 antennas after two diode rounds; final taken from detailed routing (TOP_FINAL_SOURCE=route on 22e22aa); flow extraction equals sign-off's slack
-top_eco_1,90c162e,ncr_top,eco,0.058,0.000,0.050,,870704,,,repairs on sign-off's parasitics (93 DRV buffers, 12 resized, 4 hold buffers) reached +0.058/+0.050 ns; detailed route read 870704 violations after its first pass (wires rewritten by extraction in the same session); stopped
+top_eco_1,90c162e,ncr_top,eco,0.058,0.000,0.050,,870704,,,"repairs on sign-off's parasitics (93 DRV buffers, 12 resized, 4 hold buffers) reached +0.058/+0.050 ns; detailed route read 870704 violations after its first pass (wires rewritten by extraction in the same session); stopped"
 top_scan_3,22e22aa,ncr_top,final,,,,,,,,scan shift through every chain and the four-state reset check pass on top_route_8's routed netlists (make top-scan-sim and xcheck-netlist)
 flat_timing_3,22e22aa,ncr_top,final,-0.127,,-0.147,,,,,flat timing on top_signoff_3's netlists and extraction with partition_route_8 in every copy: fails as sign-off's slack; paths across the partitions' edges meet setup and hold (worst hold +0.080 ns at fast); top-check passes
 top_eco_2,22e22aa,ncr_top,eco,0.056,0.000,-0.033,,0,,,extraction in its own session: no extended wire; incremental route 2681 violations to 0 and one diode round; flow extraction after the ECO +0.056/-0.033 ns
-top_signoff_4,22e22aa,ncr_top,signoff,-0.005,,-0.033,,,,,signoff --only timing,antenna,routing on top_eco_2's layout: setup -0.005 ns on 1 port path, hold -0.033 ns on 1 scan path at fast, 7 scan_mode pins over the slew limit; antennas clean
+top_signoff_4,22e22aa,ncr_top,signoff,-0.005,,-0.033,,,,,"signoff --only timing,antenna,routing on top_eco_2's layout: setup -0.005 ns on 1 port path, hold -0.033 ns on 1 scan path at fast, 7 scan_mode pins over the slew limit; antennas clean"
 top_eco_3,886c0fc,ncr_top,eco,0.056,0.000,-0.032,,0,,,scan_mode case analysis lifted for the design repair: 95 DRV buffers; incremental route 2861 violations to 0 and one diode round
-top_signoff_5,886c0fc,ncr_top,signoff,-0.007,,-0.032,,,,,signoff --only timing,antenna,routing on top_eco_3's layout: setup -0.007 ns on 1 stub_ready path, hold -0.032 ns on 1 scan path at fast, no slew miss, antennas clean
+top_signoff_5,886c0fc,ncr_top,signoff,-0.007,,-0.032,,,,,"signoff --only timing,antenna,routing on top_eco_3's layout: setup -0.007 ns on 1 stub_ready path, hold -0.032 ns on 1 scan path at fast, no slew miss, antennas clean"
 top_signoff_3,22e22aa,ncr_top,signoff,-0.127,,-0.147,,0,1345690,41744,whole signoff run on top_route_8 without its ECO: FAIL on slack (9 setup and 42 hold endpoints) electrical (7 scan_mode slew pins) clocks (s_axi_aclk port skew 0.633 ns) and stale pending rows; DRC LVS routing IR (0.225%) power (187.19 mW) bench mutants coverage pass
+top_cts_8,077e4e4,ncr_top,cts,-0.074,-0.090,0.017,,,,,late port registers' leaf buffers fed from earlier tree nets (7 fed; 2 kept); 17 input pin buffers; 7 port-register delay cells; placement parasitics on the fitted RC
+top_route_9,077e4e4,ncr_top,route,-0.351,-3.188,-0.145,25,0,,,global route +0.002/-0.123 ns (fast hold); detailed route 0 violations; figures from the ECO stage's extraction of route.odb
+top_eco_4,077e4e4,ncr_top,eco,-0.110,-0.291,0.067,,0,,,ECO margins 0.1/0.12 ns: repaired to +0.110/+0.120 ns estimated; final extraction -0.110 ns on 3 crossbar endpoints behind hold buffers of a scan path; hold +0.067 ns fast
