@@ -111,6 +111,11 @@ TOP_ECO_SLEW_MARGIN = 10
 # top_signoff_5), so both margins cover that.
 TOP_ECO_SETUP_MARGIN = 0.1
 TOP_ECO_HOLD_MARGIN = 0.12
+# A round that repaired setup to +0.106 ns came out at -0.128 ns once the 3,737 nets of its
+# 1,889 changed cells were routed again, and the next two rounds, with 65 and 19 changed cells,
+# came out at -0.055 ns and +0.070 ns (top_eco_5). Each round repairs on the extraction of the
+# last round's layout.
+TOP_ECO_ROUNDS = 3
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

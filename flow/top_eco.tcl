@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] top_legalize.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_rc.tcl]
 
-load_built_tree route
+# Each round reads ECO_SOURCE (the routed database, or the last round's) and writes ECO_TARGET,
+# with its reports under that name.
+load_built_tree $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
 relax_scan_enable
 set_calibrated_rc
 set block [ord::get_db_block]
@@ -46,9 +49,9 @@ proc slack_figures {} {
 }
 set before [slack_figures]
 puts "extracted before the ECO: [join $before {, }]"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_checks.rpt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_before_timing.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/eco_before_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${target}_before_checks.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/${target}_before_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/${target}_before_timing.rpt
 
 # REPAIR
 # Load and slew first, then setup and hold, each with a small margin, since the parasitics are
@@ -59,6 +62,79 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SHARED HOLD BUFFERS
+# Hold repair in the tree and global-route steps put hold buffers ahead of every load of a net
+# when several of its loads missed hold. On u_crossbar/g_head[4].u_head.out_data[21] three of
+# them (2.07 ns at slow) served a scan path into a register whose clock comes 1.1 ns later, and
+# also the register's functional loads, which then missed setup by 0.128 ns and 0.055 ns after
+# the first and second ECO rounds (top_eco_5). A load that a hold buffer drives on a path with
+# less than the setup margin moves ahead of the buffers, to the net that drives the first of
+# them, and the hold repair below gives that load the delay that it needs on its own. A hold
+# buffer left without loads goes.
+proc hold_buffer {inst} {
+    return [expr {[regexp {(^|/)hold\d+$} [$inst getName]] &&
+                  [regexp {^sg13g2_(dlygate|buf)} [[$inst getMaster] getName]]}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc unshare_hold_buffers {margin} {
+    set moves {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set pins [lmap point [get_property $path points] {get_property $point pin}]
+        for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+            set driver_pin [sta::sta_to_db_pin [lindex $pins $i]]
+            set load_pin [sta::sta_to_db_pin [lindex $pins [expr {$i + 1}]]]
+            if {$driver_pin eq "NULL" || $load_pin eq "NULL"} continue
+            if {[$driver_pin getNet] ne [$load_pin getNet]} continue
+            if {![hold_buffer [$driver_pin getInst]] || [hold_buffer [$load_pin getInst]]} continue
+            set first [$driver_pin getInst]
+            while 1 {
+                set before [net_driver [[$first findITerm A] getNet]]
+                if {$before eq "" || ![hold_buffer $before]} break
+                set first $before
+            }
+            lappend moves [list $load_pin [[$first findITerm A] getNet]]
+        }
+    }
+    set moved 0
+    set removed 0
+    foreach move $moves {
+        lassign $move load_pin head_net
+        set old_net [$load_pin getNet]
+        if {$old_net eq $head_net} continue
+        dict set ::rewired [$old_net getName] $old_net
+        dict set ::rewired [$head_net getName] $head_net
+        $load_pin disconnect
+        $load_pin connect $head_net
+        incr moved
+        # Hold buffers left without loads go, from the last one back.
+        set net $old_net
+        while {[llength [$net getITerms]] == 1} {
+            set buffer [net_driver $net]
+            if {$buffer eq "" || ![hold_buffer $buffer]} break
+            set input_net [[$buffer findITerm A] getNet]
+            dict unset ::rewired [$net getName]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input_net
+        }
+    }
+    puts "shared hold buffers: $moved loads moved ahead of their hold buffers, $removed buffers removed"
+    return $moved
+}
+set rewired [dict create]
+set unshared [unshare_hold_buffers $::env(TOP_ECO_SETUP_MARGIN)]
+
 # The resizer leaves nets that case analysis holds constant, and scan_mode, which the port
 # drives alone across the whole die, reached 3.06 ns of slew at slow against 2.507
 # (top_signoff_3). Its case analysis is lifted for the design repair only.
@@ -66,8 +142,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
-# Hold repair keeps the setup margin. Without it, the repaired +0.110 ns of setup came out at
-# -0.110 ns on a crossbar path that already carried three hold buffers (top_eco_4).
+# Hold repair keeps the setup margin, and a second setup repair follows it.
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
 set repaired [slack_figures]
@@ -105,6 +180,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net [dict values $rewired] {
+    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]
@@ -154,13 +232,13 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed cells new, resized or moved, $extended wires with an extended point,\
     [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/${target}_congestion.rpt
 
 # ROUTE
 filler_placement $::env(TOP_ROUTE_FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${target}_drc.rpt -verbose 1
 global_connect
 
 # ANTENNAS
@@ -170,13 +248,14 @@ for {set round 1} {$round <= $::env(TOP_ROUTE_ANTENNA_ROUNDS) && [check_antennas
     filler_placement $::env(TOP_ROUTE_FILL_CELLS)
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $reports/eco_drc_antenna_$round.rpt -verbose 1
+    detailed_route -output_drc $reports/${target}_drc_antenna_$round.rpt -verbose 1
     global_connect
 }
 set antennas [check_antennas]
 
 # REPORT
-set summary [open $reports/eco_summary.rpt w]
+set summary [open $reports/${target}_summary.rpt w]
+puts $summary "hold_buffer_loads_moved $unshared"
 puts $summary "cells_changed $changed"
 puts $summary "wires_extended $extended"
 puts $summary "nets_rerouted [dict size $touched]"
@@ -188,6 +267,6 @@ foreach line $repaired {
     puts $summary "repaired_$line"
 }
 close $summary
-puts [exec cat $reports/eco_summary.rpt]
+puts [exec cat $reports/${target}_summary.rpt]
 
-write_db $out/eco.odb
+write_db $out/$target.odb

@@ -124,10 +124,20 @@ $(TOP_OUT)/grt.odb: $(TOP_OUT)/grt.key $(TOP_OUT)/cts.odb
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/grt.odb
 	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/route.log flow/top_detail_route.tcl
 
-# The ECO repairs the last misses on the routed database with its own extraction.
+# The ECO repairs the last misses on the routed database with its own extraction, in
+# TOP_ECO_ROUNDS rounds. Each round extracts the last round's layout and writes eco_N.odb, and
+# the last writes eco.odb.
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/eco_extract.log flow/top_eco_extract.tcl
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/eco.log flow/top_eco.tcl
+	@set -e; source=route; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	    target=eco_$$round; [ $$round -lt $(TOP_ECO_ROUNDS) ] || target=eco; \
+	    echo "ECO round $$round: $$source to $$target"; \
+	    ECO_SOURCE=$$source ECO_TARGET=$$target $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) \
+	        -log $(TOP_OUT)/logs/$${target}_extract.log flow/top_eco_extract.tcl; \
+	    ECO_SOURCE=$$source ECO_TARGET=$$target $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) \
+	        -log $(TOP_OUT)/logs/$$target.log flow/top_eco.tcl; \
+	    source=$$target; \
+	done
 
 # TOP_FINAL_SOURCE = route takes the final stage straight from detailed routing, for a layout
 # on which the ECO stage did not finish.
