@@ -404,7 +404,43 @@ commit 32f8849. A row whose run is older says so.
        buffer of its own on the way, and comes 0.633 ns after its clock's mean arrival against
        0.522 ns (top_signoff_3).
      - serious
-     - None run yet. The leaf spread should feed a far group from a tree net near it, or the
-       port-register step should also move late port registers earlier.
+     - The tree step feeds the buffer that drives a late port register from an earlier net of
+       the same ungated tree, through a new buffer beside that net's driver (top_cts_8, seven
+       buffers fed earlier).
      - Sign-off port-register skew of the top.
-     - Open (top_signoff_3).
+     - Pass: ``s_axi_aclk`` 0.480 ns, ``clk`` 0.454 ns and ``link_clk`` 0.493 ns at slow, no
+       register over (top_signoff_6, clocks only, second ECO round of top_eco_5).
+   * - F27
+     - ``buffer_ports`` leaves alone an input whose only load is a buffer, and the placer's
+       long-wire buffer of ``stub_ready`` stood 2.0 mm from its pin, so sign-off's port driver
+       saw 460 fF of wire, 0.63 ns, and the path missed setup by 0.007 ns (top_signoff_5).
+     - serious
+     - The tree step puts a buffer at the row point nearest to the pin of every input whose
+       nearest load lies more than 100 um away (17 inputs in top_cts_8). The ``stub_ready``
+       pin stands in a channel without rows, so 1.16 mm of wire stays on the chip's driver.
+     - Sign-off setup slack of the top.
+     - Pass: ``stub_ready`` is not among the worst setup paths (top_signoff_6, timing only).
+       The remaining wire is listed in the README's open items.
+   * - F28
+     - Rerouting the nets of the cells that an ECO round changes takes slack back: a round that
+       repaired setup to +0.106 ns came out at -0.128 ns (top_eco_5, round 1), and the one
+       before at -0.007 ns against +0.056 ns (top_eco_3, top_signoff_5).
+     - serious
+     - The ECO stage runs in three rounds, each on the extraction of the last round's layout,
+       with margins of 0.1 ns for setup and 0.12 ns for hold.
+     - top_eco_5; sign-off slack of the top.
+     - Rounds 2 and 3 came out at -0.055 ns and +0.070 ns on the flow's extraction (top_eco_5);
+       sign-off read the second at -0.0547 ns (top_signoff_6). The whole run on the third is
+       top_signoff_7.
+   * - F29
+     - Hold buffers that the tree and global-route steps put ahead of every load of a net slow
+       its functional loads too: one crossbar register carried 2.07 ns of them for a scan path
+       into a register clocked 1.1 ns later, and its paths into ``out_words`` missed setup
+       after every ECO round (top_eco_4, top_eco_5).
+     - serious
+     - Each ECO round first moves every load that a hold buffer drives on a path with less than
+       the setup margin ahead of the buffers, and the hold repair then gives that load only
+       the delay it needs.
+     - top_eco_5, round 3; sign-off slack of the top.
+     - The third round moved one load and its layout reads +0.070 ns setup and +0.075 ns hold
+       on the flow's extraction (top_eco_5); the whole run is top_signoff_7.

@@ -364,3 +364,24 @@ detailed routing clears: both runs routed with no violation, and two rounds of d
 detailed routing left no antenna violation in run ``top_route_7``. The top's GDS is streamed by
 ``flow/top_stream_gds.py``, which reads the partitions' GDS without adding the kit's cells, the
 SRAM and the vias that the top already holds a second time.
+
+ECO after routing
+-----------------
+
+The routed database is repaired on its own extraction (the kit's rules, with the capacitance
+scaled per corner as sign-off scales it), which reads sign-off's slack to the picosecond
+(rc_correlation_1, top_signoff_6). The stage runs in three rounds; each round extracts the
+last round's layout in a session of its own, because extraction rewrites the wires and the
+router then read 870,704 violations (top_eco_1). A round repairs load and slew, setup with a
+0.1 ns margin, hold with a 0.12 ns margin while keeping the setup margin, and setup again, then
+routes the nets of every new, resized or moved cell again and adds diodes while antenna
+violations are left.
+
+Rerouting takes slack back: the first round of run ``top_eco_5`` repaired setup to +0.106 ns
+and its layout read -0.128 ns, since 3,737 nets were routed again. The later rounds change far
+fewer cells (65 and 19) and lose less. Hold buffers that the tree and global-route steps put
+ahead of every load of a net also slowed that net's functional loads: one crossbar register
+carried 2.07 ns of them for a scan path into a register clocked 1.1 ns later. Before its repair,
+each round therefore moves every load that a hold buffer drives on a path with less than the
+setup margin ahead of the buffers, and the hold repair then gives that load only the delay that
+it needs.

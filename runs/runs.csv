@@ -61,3 +61,5 @@ top_signoff_3,22e22aa,ncr_top,signoff,-0.127,,-0.147,,0,1345690,41744,whole sign
 top_cts_8,077e4e4,ncr_top,cts,-0.074,-0.090,0.017,,,,,late port registers' leaf buffers fed from earlier tree nets (7 fed; 2 kept); 17 input pin buffers; 7 port-register delay cells; placement parasitics on the fitted RC
 top_route_9,077e4e4,ncr_top,route,-0.351,-3.188,-0.145,25,0,,,global route +0.002/-0.123 ns (fast hold); detailed route 0 violations; figures from the ECO stage's extraction of route.odb
 top_eco_4,077e4e4,ncr_top,eco,-0.110,-0.291,0.067,,0,,,ECO margins 0.1/0.12 ns: repaired to +0.110/+0.120 ns estimated; final extraction -0.110 ns on 3 crossbar endpoints behind hold buffers of a scan path; hold +0.067 ns fast
+top_eco_5,c27f84e,ncr_top,eco,0.070,0.000,0.075,,0,,,"three ECO rounds on top_route_9 (round 1 on dbd4963, rounds 2 and 3 run separately, see its record): flow extraction -0.128, -0.055 and +0.070 ns setup; hold +0.075 ns fast; 0 route violations and 0 antennas after each"
+top_signoff_6,c27f84e,ncr_top,signoff,-0.055,,0.027,,,,,"signoff --only timing,antenna,routing and --only clocks on the layout of top_eco_5's second round: setup -0.0547 ns on 2 crossbar endpoints (flow -0.055), hold +0.027 ns at fast on a link input port, no slew or load miss, port skew within for all three clocks (s_axi_aclk 0.480 ns), clock slew 85.0 ps typ"

@@ -7,18 +7,21 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline, routed, run top_route_8](runs/ncr_top_route.png)
+![Top-level layout on the L outline, routed, after the third ECO round of top_eco_5](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
 The partition is **signed off**: `make -j2 signoff` rebuilt it from an empty `build/` and its
-whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**.
-Its layout of top_route_8 was read by a whole `signoff run` (top_signoff_3), which fails on
-setup and hold slack, slew at the slow corner and the `s_axi_aclk` port-register skew. Every
-miss that the current flow leaves stands in `signoff/pending` with its figure and cause. The
-ECO stage, fixed since, brings the same layout within 0.007 ns of setup and 0.032 ns of hold
-on sign-off's timing, with no slew miss (top_eco_3). The figures below come from the runs named
-in the last column, each on the commit it names.
+whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**
+yet. Its last whole run (top_signoff_3, layout of top_route_8) failed on setup and hold slack,
+slew and the `s_axi_aclk` port-register skew. The flow since then (top_cts_8, top_route_9 and a
+three-round ECO, top_eco_5) gives a layout that the flow's extraction reads at +0.070 ns setup
+and +0.075 ns hold, and on whose second ECO round sign-off's timing read -0.055 ns setup, no
+hold miss (+0.027 ns at fast) and every port register within its bound (top_signoff_6, timing
+and clocks only).
+The whole run on the third round's layout, top_signoff_7, had not ended when these figures
+were written. The figures below come from the runs named in the last column, each on the
+commit it names.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -39,13 +42,13 @@ in the last column, each on the commit it names.
 | partition port register skew, slow | at most 0.5 ns | 0.196 ns | partition_signoff_4, 90c162e |
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e |
 | partition power, sustained workload | | 33.39 mW | partition_signoff_4, 90c162e |
-| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns (9 endpoints, 0.500 ns in all); -0.007 ns (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
-| top hold slack, signed-off parasitics | 0 ns | -0.086 ns slow, -0.128 ns typ, -0.147 ns fast (42 endpoints); -0.032 ns fast (1 endpoint) after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
+| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns on top_route_8; -0.055 ns (2 endpoints) after two ECO rounds; +0.070 ns on the flow's extraction after the third | top_signoff_3, 22e22aa; top_signoff_6 (timing only, second ECO round of top_eco_5); top_eco_5 |
+| top hold slack, signed-off parasitics | 0 ns | -0.147 ns fast on top_route_8; +0.027 ns fast after two ECO rounds; +0.075 ns fast on the flow's extraction after the third | top_signoff_3, 22e22aa; top_signoff_6 (timing only, second ECO round of top_eco_5); top_eco_5 |
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
-| top slew, slow | at most 2.507 ns | 3.059 ns on 7 pins of the constant `scan_mode` net; within after the ECO | top_signoff_3, 22e22aa; top_signoff_5 (timing only), 886c0fc |
+| top slew, slow | at most 2.507 ns | within, after the ECO's repair of the constant `scan_mode` net (3.059 ns on top_route_8) | top_signoff_6 (timing only, second ECO round of top_eco_5) |
 | top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
-| top clock slew, typ | at most 150 ps | 92.4 ps (360.2 ps on top_route_7) | top_signoff_3, 22e22aa |
-| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk and link_clk within, s_axi_aclk 0.633 ns (7 of 100 registers) | top_signoff_3, 22e22aa |
+| top clock slew, typ | at most 150 ps | 85.0 ps (92.4 ps on top_route_8) | top_signoff_6 (clocks only, second ECO round of top_eco_5) |
+| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.454 ns, link_clk 0.493 ns, s_axi_aclk 0.480 ns, no register over (was 0.633 ns for s_axi_aclk on top_route_8) | top_signoff_6 (clocks only, second ECO round of top_eco_5) |
 | top global-route overflow before detailed routing | 0 | 35 | top_route_8, 90c162e |
 | top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_3, 22e22aa |
@@ -91,9 +94,10 @@ Closed:
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
   (`runs/rc_correlation_1.rst`).
-* The top's clock structure: clock slew at typical within 150 ps, and `clk` and `link_clk`
-  port registers within their skew bound (top_cts_7, top_signoff_3), against 360 ps and
-  1.415 ns on top_route_7.
+* The top's clock structure: clock slew at typical within 150 ps (85.0 ps), and the port
+  registers of all three clocks within their skew bound (top_cts_8, top_signoff_6 clocks
+  only), against 360 ps and 1.415 ns on top_route_7 and 0.633 ns for `s_axi_aclk` on
+  top_route_8.
 * `make -j2 signoff` builds both levels, runs `signoff run` on each and the project's own checks,
   and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
   of each level from partition_route_8 and top_route_8 (the top with `TOP_FINAL_SOURCE=route`),
@@ -102,24 +106,22 @@ Closed:
 
 Open:
 
-* The top is not signed off. On top_route_8 (top_signoff_3) setup misses by 0.127 ns on 9
-  crossbar endpoints, hold by 0.147 ns on 42 endpoints (the worst a scan path into a register
-  behind a skewed clock gate, the next link-side paths), 7 pins of the `scan_mode` net exceed
-  the slew limit, and 7 `s_axi_aclk` port registers sit up to 0.633 ns after their clock's
-  mean. The ECO stage repaired the first three on sign-off's own parasitics (setup +0.058 ns,
-  hold +0.050 ns, top_eco_1), but its routing failed, because the extraction in the same
-  session had rewritten the wires. With the extraction in its own session the ECO routes clean
-  (top_eco_2), and once it also repairs the constant `scan_mode` net, sign-off's timing of its
-  layout (top_signoff_5, timing, antennas and routing only) reads setup -0.007 ns on one
-  `stub_ready` path, hold -0.032 ns on one scan path at fast, and no slew miss (top_eco_3).
-  That layout has had no whole sign-off run, and `make signoff` has not yet run with the fixed
-  ECO stage.
-* The `s_axi_aclk` port skew: the register sits 2.6 mm from its tree leaf, and the leaf spread
-  feeds its group from that far leaf net, two stages later than its neighbours. The tree step
-  moves early port registers later but has no step for late ones.
-* The ECO's hold repair reached +0.050 ns on its estimates, and the rerouting took 0.082 ns
-  of it back on one path. The flow reads the last `stub_ready` setup path 0.063 ns better than
-  sign-off does, which was not traced.
+* The top is not signed off. Its last whole run, top_signoff_3 on top_route_8, failed on setup
+  (-0.127 ns), hold (-0.147 ns at fast), 7 slew pins of the constant `scan_mode` net and the
+  `s_axi_aclk` port-register skew (0.633 ns). Since then: the tree step feeds late port
+  registers from an earlier tree net and buffers far inputs at their pins (top_cts_8), and the
+  ECO stage runs in three rounds, each on the extraction of the last round's layout, with
+  setup-critical loads moved ahead of shared hold buffers (top_eco_5). Sign-off's timing of the
+  second round's layout (top_signoff_6, timing and clocks only) reads every port register and
+  the hold within bounds and setup at -0.055 ns; the third round's layout reads +0.070 ns setup
+  on the flow's extraction, which has matched sign-off's to the picosecond. Its whole run
+  (top_signoff_7) had not ended when this was written.
+* The committed ECO stage (three rounds, each with the step for shared hold buffers) has not run
+  as a whole: the layout above came from one round of the earlier script, one round without
+  that step and one with it (`runs/top_eco_5.rst`). `make signoff` has not run with it.
+* The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
+  buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
+  section Pins).
 * Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
   passes at both levels. On the build machine that run takes about seven hours, of
   which the top's sign-off takes about three (its DRC 2.8 hours).
