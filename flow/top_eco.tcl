@@ -60,6 +60,20 @@ remove_fillers
 foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Each cell's pins and their nets, since the resizer also swaps the nets of a cell's inputs
+# without moving or resizing it.
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+    return $pins
+}
+foreach inst [$block getInsts] {
+    set pins_before([$inst getName]) [pin_nets $inst]
+}
 global_route -start_incremental
 
 # SHARED HOLD BUFFERS
@@ -184,6 +198,24 @@ foreach inst [$block getInsts] {
 foreach net [dict values $rewired] {
     dict set touched [$net getName] $net
 }
+# A cell that kept its master and place but whose pins changed nets, as after a pin swap, has
+# the nets on both sides routed again: their old wires would otherwise still reach the swapped
+# pins. Without this, a swap on _1676_ shorted _0427_ and net25709 in the layout of top_eco_5
+# (top_signoff_7, LVS).
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists pins_before($name)]} continue
+    set after [pin_nets $inst]
+    if {$after eq $pins_before($name)} continue
+    incr swapped
+    foreach {pin net_name} [concat $pins_before($name) $after] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            dict set touched $net_name $net
+        }
+    }
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -230,8 +262,8 @@ foreach net [$block getNets] {
         incr extended
     }
 }
-puts "ECO: $changed cells new, resized or moved, $extended wires with an extended point,\
-    [dict size $touched] nets routed again"
+puts "ECO: $changed cells new, resized or moved, $swapped cells with pins on other nets,\
+    $extended wires with an extended point, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/${target}_congestion.rpt
 
 # ROUTE
@@ -257,6 +289,7 @@ set antennas [check_antennas]
 set summary [open $reports/${target}_summary.rpt w]
 puts $summary "hold_buffer_loads_moved $unshared"
 puts $summary "cells_changed $changed"
+puts $summary "cells_with_pins_on_other_nets $swapped"
 puts $summary "wires_extended $extended"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "antenna_nets_after $antennas"
