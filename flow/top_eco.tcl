@@ -200,8 +200,8 @@ foreach net [dict values $rewired] {
 }
 # A cell that kept its master and place but whose pins changed nets, as after a pin swap, has
 # the nets on both sides routed again: their old wires would otherwise still reach the swapped
-# pins. Without this, a swap on _1676_ shorted _0427_ and net25709 in the layout of top_eco_5
-# (top_signoff_7, LVS).
+# pins. The first round of top_eco_5 swapped the inputs of 10 such cells, whose nets happened to
+# be routed again for other changes.
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
