@@ -430,8 +430,8 @@ commit 32f8849. A row whose run is older says so.
        with margins of 0.1 ns for setup and 0.12 ns for hold.
      - top_eco_5; sign-off slack of the top.
      - Rounds 2 and 3 came out at -0.055 ns and +0.070 ns on the flow's extraction (top_eco_5);
-       sign-off read the second at -0.0547 ns (top_signoff_6). The whole run on the third is
-       top_signoff_7.
+       sign-off read the second at -0.0547 ns (top_signoff_6) and the third at +0.070 ns setup
+       and +0.027 ns hold (top_signoff_7).
    * - F29
      - Hold buffers that the tree and global-route steps put ahead of every load of a net slow
        its functional loads too: one crossbar register carried 2.07 ns of them for a scan path
@@ -442,5 +442,24 @@ commit 32f8849. A row whose run is older says so.
        the setup margin ahead of the buffers, and the hold repair then gives that load only
        the delay it needs.
      - top_eco_5, round 3; sign-off slack of the top.
-     - The third round moved one load and its layout reads +0.070 ns setup and +0.075 ns hold
-       on the flow's extraction (top_eco_5); the whole run is top_signoff_7.
+     - Pass: the third round moved one load, and sign-off reads its layout at +0.070 ns setup
+       (top_signoff_7).
+   * - F30
+     - The resizer swaps the inputs of cells that keep their master and place (10 cells in the
+       first round of top_eco_5), and the ECO stage routed again only the nets of new, resized
+       or moved cells, so a swap's old wires could still reach the swapped pins.
+     - serious
+     - Each ECO round compares every cell's pin-to-net map before and after the repair, and
+       routes the nets on both sides of a change again (commit 0fd15f2).
+     - LVS of the top.
+     - Not yet run in a round. In top_eco_5 the swapped cells' nets were routed again for other
+       changes, and the one LVS short of top_signoff_7 is not a swap.
+   * - F31
+     - LVS of the layout of top_eco_5 finds one short between ``_0427_`` and ``net25709``, two
+       nets of the stub queue's free-word logic, whose wires are unchanged since detailed
+       routing of top_route_9 (top_signoff_7).
+     - serious
+     - None yet: the router reported no violation and no merged Metal1 to Metal4 shape of the
+       streamed GDS near the nets' cells touches both. The cause is not found.
+     - LVS of the top.
+     - Open (top_signoff_7), listed in ``signoff/pending``.

@@ -201,10 +201,16 @@ transmitter the same 3.7 ns of the cycle that our link inputs keep, and the stub
 4.0 ns of our stub outputs. Chip integration must confirm both against the chip's floorplan.
 
 The budgets count from the mean arrival, so a port register whose clock comes late takes the
-difference out of the chip's share. On top_route_8 sign-off reads the ``clk`` and ``link_clk``
-port registers within the specification's 0.5 ns of their mean, and seven ``s_axi_aclk``
-port registers up to 0.633 ns late against 0.522 ns (top_signoff_3). That miss stands in
-``signoff/pending``.
+difference out of the chip's share. On the layout of the second ECO round of top_eco_5,
+sign-off reads every port register within its bound at slow: ``clk`` 0.454 ns and ``link_clk``
+0.493 ns against 0.5 ns, ``s_axi_aclk`` 0.480 ns against 0.522 ns (top_signoff_6, clocks only).
+On top_route_8 seven ``s_axi_aclk`` port registers had been up to 0.633 ns late
+(top_signoff_3).
+
+The ``stub_ready`` pin stands at the bottom edge, in the channel below the hub, which has no
+rows. Its first buffer therefore sits at the channel's top, 1.16 mm from the pin, and the
+chip's driver sees that wire as well as the buffer. The port budget above was met with
+sign-off's ``sg13g2_buf_4`` as that driver.
 
 Clocks
 ------
@@ -216,8 +222,8 @@ larger skew is not covered. ``link_clk`` may have any phase, at 120.24 MHz at mo
 
 The Liberty views give the spread of the clock arrivals inside the block as the minimum and
 maximum clock tree path of each clock port. ``flow/handoff_clock_latency.py`` prints them, and
-the table below is its output for top_route_8 (rising edges, ns), the layout of
-top_signoff_3. They must be read again from the released layout.
+the table below is its output for the views of the third ECO round of top_eco_5 (rising edges,
+ns), the layout of top_signoff_7. They must be read again from the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -227,24 +233,24 @@ top_signoff_3. They must be read again from the released layout.
      - typical, min and max
      - fast, min and max
    * - ``clk``
-     - 2.644, 8.028
-     - 1.678, 5.085
-     - 1.151, 3.471
+     - 2.594, 8.042
+     - 1.643, 5.085
+     - 1.125, 3.468
    * - ``link_clk``
-     - 3.236, 4.103
-     - 2.047, 2.610
-     - 1.399, 1.860
+     - 3.238, 4.167
+     - 2.053, 2.644
+     - 1.405, 1.812
    * - ``s_axi_aclk``
-     - 4.033, 4.910
-     - 2.566, 3.196
-     - 1.744, 2.229
+     - 3.739, 4.587
+     - 2.378, 2.945
+     - 1.634, 2.019
 
 The ``clk`` range is wide because the partitions' clock pins and the stub queue macros hang on
 an early trunk, and the registers behind the skewed crossbar clock gates come late. The mean
-arrival at the top's own registers, from the final stage's report of the same run, is 4.297 ns
-(``clk``), 4.066 ns (``link_clk``) and 4.303 ns (``s_axi_aclk``) at slow, and 1.888, 1.742 and
-1.843 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the latencies
-inside.
+arrival at the top's own registers, from the final stage's report of the same layout, is
+4.266 ns (``clk``), 4.052 ns (``link_clk``) and 4.245 ns (``s_axi_aclk``) at slow, and 1.866,
+1.742 and 1.820 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the
+latencies inside.
 
 Resets
 ------

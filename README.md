@@ -12,16 +12,15 @@ SRAMs of the 512x64 shape in an L-shaped outline.
 ## Targets and measured figures
 
 The partition is **signed off**: `make -j2 signoff` rebuilt it from an empty `build/` and its
-whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**
-yet. Its last whole run (top_signoff_3, layout of top_route_8) failed on setup and hold slack,
-slew and the `s_axi_aclk` port-register skew. The flow since then (top_cts_8, top_route_9 and a
-three-round ECO, top_eco_5) gives a layout that the flow's extraction reads at +0.070 ns setup
-and +0.075 ns hold, and on whose second ECO round sign-off's timing read -0.055 ns setup, no
-hold miss (+0.027 ns at fast) and every port register within its bound (top_signoff_6, timing
-and clocks only).
-The whole run on the third round's layout, top_signoff_7, had not ended when these figures
-were written. The figures below come from the runs named in the last column, each on the
-commit it names.
+whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**.
+The whole run on its newest layout (top_signoff_7, the third ECO round of top_eco_5) passes
+slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power
+and mutants, and fails LVS on one short between two nets that detailed routing left
+(`signoff/pending`); its DRC had not ended when this was written. Flat timing, the scan shift
+and the four-state check pass on that layout. That layout did not come from one run of the
+committed flow (`runs/top_eco_5.rst`), and no `make signoff` has run on the committed flow
+yet. The figures below come from the runs named in the last column, each on the commit it
+names.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,28 +41,28 @@ commit it names.
 | partition port register skew, slow | at most 0.5 ns | 0.196 ns | partition_signoff_4, 90c162e |
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e |
 | partition power, sustained workload | | 33.39 mW | partition_signoff_4, 90c162e |
-| top setup slack, slow, signed-off parasitics | 0 ns | -0.127 ns on top_route_8; -0.055 ns (2 endpoints) after two ECO rounds; +0.070 ns on the flow's extraction after the third | top_signoff_3, 22e22aa; top_signoff_6 (timing only, second ECO round of top_eco_5); top_eco_5 |
-| top hold slack, signed-off parasitics | 0 ns | -0.147 ns fast on top_route_8; +0.027 ns fast after two ECO rounds; +0.075 ns fast on the flow's extraction after the third | top_signoff_3, 22e22aa; top_signoff_6 (timing only, second ECO round of top_eco_5); top_eco_5 |
+| top setup slack, slow, signed-off parasitics | 0 ns | +0.070 ns (-0.127 ns on top_route_8) | top_signoff_7, c27f84e |
+| top hold slack, signed-off parasitics | 0 ns | +0.027 ns fast, +0.080 ns typ, +0.124 ns slow (-0.147 ns fast on top_route_8) | top_signoff_7, c27f84e |
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
-| top slew, slow | at most 2.507 ns | within, after the ECO's repair of the constant `scan_mode` net (3.059 ns on top_route_8) | top_signoff_6 (timing only, second ECO round of top_eco_5) |
+| top slew, slow | at most 2.507 ns | within (3.059 ns on 7 `scan_mode` pins on top_route_8) | top_signoff_7, c27f84e |
 | top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
-| top clock slew, typ | at most 150 ps | 85.0 ps (92.4 ps on top_route_8) | top_signoff_6 (clocks only, second ECO round of top_eco_5) |
-| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.454 ns, link_clk 0.493 ns, s_axi_aclk 0.480 ns, no register over (was 0.633 ns for s_axi_aclk on top_route_8) | top_signoff_6 (clocks only, second ECO round of top_eco_5) |
+| top clock slew, typ | at most 150 ps | 85.0 ps on the second ECO round's layout; within on the third (92.4 ps on top_route_8) | top_signoff_6; top_signoff_7, c27f84e |
+| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.454 ns, link_clk 0.493 ns, s_axi_aclk 0.480 ns, no register over (0.633 ns for s_axi_aclk on top_route_8) | top_signoff_6 (clocks only, second ECO round); clocks pass in top_signoff_7, c27f84e |
 | top global-route overflow before detailed routing | 0 | 35 | top_route_8, 90c162e |
 | top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_3, 22e22aa |
 | top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_3, 22e22aa |
-| top LVS | clean | clean (partitions and SRAMs as black boxes) | top_signoff_3, 22e22aa |
+| top LVS | clean | 1 short, `_0427_` with `net25709`, cause not found (clean on top_route_8) | top_signoff_7, c27f84e |
 | top static IR drop | at most 2% | 0.225% | top_signoff_3, 22e22aa |
 | top power, sustained workload | | 187.19 mW, each partition at 33.39 mW | top_signoff_3, 22e22aa |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
-| top scan shift, routed netlist | every chain | every chain passes on top_route_8 | top_scan_3, 22e22aa |
+| top scan shift, routed netlist | every chain | every chain passes (21,087 flops) on the third ECO round's layout | top_scan_4, c27f84e |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_4, 90c162e |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_3, 22e22aa |
 | line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_4, top_signoff_3 |
-| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of top_route_8 | top_scan_3, 22e22aa |
-| flat timing across the hierarchy, both modes, three corners | 0 ns | setup -0.127 ns, hold -0.147 ns (fast), as sign-off; paths across the partitions' edges meet both | flat_timing_3, 22e22aa |
+| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of the third ECO round's layout | top_scan_4, c27f84e |
+| flat timing across the hierarchy, both modes, three corners | 0 ns | setup +0.070 ns, hold +0.027 ns, as sign-off | flat_timing_4, c27f84e |
 
 Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
 (`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
@@ -106,19 +105,17 @@ Closed:
 
 Open:
 
-* The top is not signed off. Its last whole run, top_signoff_3 on top_route_8, failed on setup
-  (-0.127 ns), hold (-0.147 ns at fast), 7 slew pins of the constant `scan_mode` net and the
-  `s_axi_aclk` port-register skew (0.633 ns). Since then: the tree step feeds late port
-  registers from an earlier tree net and buffers far inputs at their pins (top_cts_8), and the
-  ECO stage runs in three rounds, each on the extraction of the last round's layout, with
-  setup-critical loads moved ahead of shared hold buffers (top_eco_5). Sign-off's timing of the
-  second round's layout (top_signoff_6, timing and clocks only) reads every port register and
-  the hold within bounds and setup at -0.055 ns; the third round's layout reads +0.070 ns setup
-  on the flow's extraction, which has matched sign-off's to the picosecond. Its whole run
-  (top_signoff_7) had not ended when this was written.
-* The committed ECO stage (three rounds, each with the step for shared hold buffers) has not run
-  as a whole: the layout above came from one round of the earlier script, one round without
-  that step and one with it (`runs/top_eco_5.rst`). `make signoff` has not run with it.
+* The top is not signed off. Its newest layout (third ECO round of top_eco_5) fails LVS on
+  one short, `_0427_` with `net25709`, two nets of the stub queue's free-word logic whose wires
+  have not changed since detailed routing (top_route_9); the router reported no violation and a
+  search of the streamed GDS found no shape that joins them, so the cause is not found
+  (top_signoff_7). Its DRC had not ended when this was written. Everything else that sign-off
+  judges passes on it, setup +0.070 ns and hold +0.027 ns included.
+* The committed flow has not run as a whole since these changes: the layout came from one ECO
+  round of an earlier script, one without the step for shared hold buffers and one with it
+  (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started and had not
+  ended when this was written; since its route stage is the same as top_route_9's, it may meet
+  the same short.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
