@@ -457,9 +457,12 @@ commit 32f8849. A row whose run is older says so.
    * - F31
      - LVS of the layout of top_eco_5 finds one short between ``_0427_`` and ``net25709``, two
        nets of the stub queue's free-word logic, whose wires are unchanged since detailed
-       routing of top_route_9 (top_signoff_7).
+       routing of top_route_9, where the router reported no violation (top_signoff_7).
      - serious
-     - None yet: the router reported no violation and no merged Metal1 to Metal4 shape of the
-       streamed GDS near the nets' cells touches both. The cause is not found.
+     - The cause is not found: no merged shape or connected path of Metal1 to Metal4 in the
+       GDS joins the two nets. Routing only those two nets again cured the short (top_lvs_1),
+       and the ECO stage now routes the nets that ``TOP_ECO_REROUTE_NETS`` names again in
+       every round.
      - LVS of the top.
-     - Open (top_signoff_7), listed in ``signoff/pending``.
+     - Open: the cure passed ``--only lvs`` on an experiment layout (top_lvs_1); no whole run
+       of the committed flow has judged it. Listed in ``signoff/pending``.

@@ -116,6 +116,10 @@ TOP_ECO_HOLD_MARGIN = 0.12
 # came out at -0.055 ns and +0.070 ns (top_eco_5). Each round repairs on the extraction of the
 # last round's layout.
 TOP_ECO_ROUNDS = 3
+# Sign-off's LVS found _0427_ shorted with net25709, two nets whose wires came unchanged from
+# detailed routing, where the router reported no violation (top_signoff_7). Its cause is not
+# found; routing the two nets again cured it (top_lvs_1).
+TOP_ECO_REROUTE_NETS = _0427_ net25709
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

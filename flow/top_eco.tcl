@@ -198,6 +198,15 @@ foreach inst [$block getInsts] {
 foreach net [dict values $rewired] {
     dict set touched [$net getName] $net
 }
+# Nets that TOP_ECO_REROUTE_NETS names are routed again in every round. The stage stops if one of
+# them is missing, since the list belongs to one layout.
+foreach name $::env(TOP_ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "TOP_ECO_REROUTE_NETS names $name, which this layout does not have"
+    }
+    dict set touched $name $net
+}
 # A cell that kept its master and place but whose pins changed nets, as after a pin swap, has
 # the nets on both sides routed again: their old wires would otherwise still reach the swapped
 # pins. The first round of top_eco_5 swapped the inputs of 10 such cells, whose nets happened to

@@ -66,3 +66,4 @@ top_signoff_6,c27f84e,ncr_top,signoff,-0.055,,0.027,,,,,"signoff --only timing,a
 top_signoff_7,c27f84e,ncr_top,signoff,0.070,,0.027,,,,,"whole signoff run on the layout of top_eco_5's third ECO round: slack clocks electrical routing antenna power IR mutants pass; LVS fails on 1 short (_0427_ with net25709, present since detailed routing); DRC not ended when recorded"
 flat_timing_4,c27f84e,ncr_top,final,0.070,,0.027,,,,,"flat timing on top_signoff_7's netlists and extraction with partition_route_8 in every copy: FLAT PASS in both modes at three corners; bad input fails as it must"
 top_scan_4,c27f84e,ncr_top,final,,,,,,,,"scan shift through all 12 chains (21087 flops) and the four-state reset check pass on the third ECO round's routed netlist; top floorplan checks pass"
+top_lvs_1,89b7602,ncr_top,route,,,,,,,,"the LVS short of top_signoff_7 (_0427_ with net25709) is gone once only those two nets are routed again on the same layout (signoff --only lvs passes every item); the shape that made it was not found"

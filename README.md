@@ -16,7 +16,8 @@ whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **no
 The whole run on its newest layout (top_signoff_7, the third ECO round of top_eco_5) passes
 slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power
 and mutants, and fails LVS on one short between two nets that detailed routing left
-(`signoff/pending`); its DRC had not ended when this was written. Flat timing, the scan shift
+(`signoff/pending`), which routing those two nets again cured (top_lvs_1); its DRC had not
+ended when this was written. Flat timing, the scan shift
 and the four-state check pass on that layout. That layout did not come from one run of the
 committed flow (`runs/top_eco_5.rst`), and no `make signoff` has run on the committed flow
 yet. The figures below come from the runs named in the last column, each on the commit it
@@ -107,10 +108,12 @@ Open:
 
 * The top is not signed off. Its newest layout (third ECO round of top_eco_5) fails LVS on
   one short, `_0427_` with `net25709`, two nets of the stub queue's free-word logic whose wires
-  have not changed since detailed routing (top_route_9); the router reported no violation and a
-  search of the streamed GDS found no shape that joins them, so the cause is not found
-  (top_signoff_7). Its DRC had not ended when this was written. Everything else that sign-off
-  judges passes on it, setup +0.070 ns and hold +0.027 ns included.
+  came unchanged from detailed routing (top_route_9), where the router reported no violation
+  (top_signoff_7). No shape of the GDS that we could find joins them, so the cause is not
+  found; routing only those two nets again cured it (top_lvs_1), and the ECO stage now routes
+  them again in every round (`TOP_ECO_REROUTE_NETS`). Everything else that sign-off judges
+  passes on that layout, setup +0.070 ns and hold +0.027 ns included; its DRC had not ended
+  when this was written.
 * The committed flow has not run as a whole since these changes: the layout came from one ECO
   round of an earlier script, one without the step for shared hold buffers and one with it
   (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started and had not
