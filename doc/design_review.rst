@@ -466,3 +466,14 @@ commit 32f8849. A row whose run is older says so.
      - LVS of the top.
      - Open: the cure passed ``--only lvs`` on an experiment layout (top_lvs_1); no whole run
        of the committed flow has judged it. Listed in ``signoff/pending``.
+   * - F32
+     - The partition does not rebuild to the same layout: a clean clone of 0fd15f2 gave a
+       synthesized netlist that differs from partition_route_8's with every stage key equal,
+       and the partition built from it missed sign-off's setup by 0.082 ns on the input path
+       ``in_eta[1]`` to ``u_write_queue.dead_row_padded[1]`` (release run of 0fd15f2,
+       partition-signoff step).
+     - serious
+     - None yet. The signed-off partition stays partition_route_8. The source of the netlist
+       difference and the flow's reading of that port path are to be found.
+     - Sign-off of the partition in a clean ``make -j2 signoff``.
+     - Open.

@@ -119,6 +119,14 @@ Open:
   (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started and had not
   ended when this was written; since its route stage is the same as top_route_9's, it may meet
   the same short.
+* The partition does not rebuild to the same layout. In a clean clone of 0fd15f2, `make -j2
+  signoff` gave a synthesized netlist that differs from the one of partition_route_8 although
+  every stage key was equal (buffer cells of the seed queue's free search connected in
+  another order), and the partition built from it failed sign-off's setup by 0.082 ns on an
+  input port path, `in_eta[1]` to `u_write_queue.dead_row_padded[1]`, which its flow read at
+  +0.380 ns worst (release run, partition-signoff step, 1 of 2 endpoints). The signed-off
+  partition is the one of partition_route_8; the cause of the netlist difference and the
+  flow's reading of that port path are open.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
