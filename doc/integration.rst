@@ -287,8 +287,8 @@ TopMetal1 strap of a net has a feed point of that net every 200 um (``TOP_FEED_*
      - run
    * - top, own straps
      - 2%
-     - 0.23% (VDD), 0.14% (VSS)
-     - top_signoff_3
+     - 0.224% (VDD), 0.136% (VSS)
+     - top_signoff_7
    * - partition
      - 1%
      - 0.138%

@@ -63,7 +63,7 @@ top_route_9,077e4e4,ncr_top,route,-0.351,-3.188,-0.145,25,0,,,global route +0.00
 top_eco_4,077e4e4,ncr_top,eco,-0.110,-0.291,0.067,,0,,,ECO margins 0.1/0.12 ns: repaired to +0.110/+0.120 ns estimated; final extraction -0.110 ns on 3 crossbar endpoints behind hold buffers of a scan path; hold +0.067 ns fast
 top_eco_5,c27f84e,ncr_top,eco,0.070,0.000,0.075,,0,,,"three ECO rounds on top_route_9 (round 1 on dbd4963, rounds 2 and 3 run separately, see its record): flow extraction -0.128, -0.055 and +0.070 ns setup; hold +0.075 ns fast; 0 route violations and 0 antennas after each"
 top_signoff_6,c27f84e,ncr_top,signoff,-0.055,,0.027,,,,,"signoff --only timing,antenna,routing and --only clocks on the layout of top_eco_5's second round: setup -0.0547 ns on 2 crossbar endpoints (flow -0.055), hold +0.027 ns at fast on a link input port, no slew or load miss, port skew within for all three clocks (s_axi_aclk 0.480 ns), clock slew 85.0 ps typ"
-top_signoff_7,c27f84e,ncr_top,signoff,0.070,,0.027,,,,,"whole signoff run on the layout of top_eco_5's third ECO round: slack clocks electrical routing antenna power IR mutants pass; LVS fails on 1 short (_0427_ with net25709, present since detailed routing); DRC not ended when recorded"
+top_signoff_7,c27f84e,ncr_top,signoff,0.070,,0.027,,0,1377000,41744,"whole signoff run on the layout of top_eco_5's third ECO round: slack clocks electrical routing antenna power IR mutants pass; LVS fails on 1 short (_0427_ with net25709, present since detailed routing); DRC passes; power 187.39 mW; IR 0.224%; SIGNOFF FAIL on lvs only"
 flat_timing_4,c27f84e,ncr_top,final,0.070,,0.027,,,,,"flat timing on top_signoff_7's netlists and extraction with partition_route_8 in every copy: FLAT PASS in both modes at three corners; bad input fails as it must"
 top_scan_4,c27f84e,ncr_top,final,,,,,,,,"scan shift through all 12 chains (21087 flops) and the four-state reset check pass on the third ECO round's routed netlist; top floorplan checks pass"
 top_lvs_1,89b7602,ncr_top,route,,,,,,,,"the LVS short of top_signoff_7 (_0427_ with net25709) is gone once only those two nets are routed again on the same layout (signoff --only lvs passes every item); the shape that made it was not found"

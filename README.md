@@ -16,8 +16,7 @@ whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **no
 The whole run on its newest layout (top_signoff_7, the third ECO round of top_eco_5) passes
 slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power
 and mutants, and fails LVS on one short between two nets that detailed routing left
-(`signoff/pending`), which routing those two nets again cured (top_lvs_1); its DRC had not
-ended when this was written. Flat timing, the scan shift
+(`signoff/pending`), which routing those two nets again cured (top_lvs_1); DRC passes. Flat timing, the scan shift
 and the four-state check pass on that layout. That layout did not come from one run of the
 committed flow (`runs/top_eco_5.rst`), and no `make signoff` has run on the committed flow
 yet. The figures below come from the runs named in the last column, each on the commit it
@@ -46,22 +45,22 @@ names.
 | top hold slack, signed-off parasitics | 0 ns | +0.027 ns fast, +0.080 ns typ, +0.124 ns slow (-0.147 ns fast on top_route_8) | top_signoff_7, c27f84e |
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
 | top slew, slow | at most 2.507 ns | within (3.059 ns on 7 `scan_mode` pins on top_route_8) | top_signoff_7, c27f84e |
-| top load capacitance and fanout | within the limits | within | top_signoff_3, 22e22aa |
+| top load capacitance and fanout | within the limits | within | top_signoff_7, c27f84e |
 | top clock slew, typ | at most 150 ps | 85.0 ps on the second ECO round's layout; within on the third (92.4 ps on top_route_8) | top_signoff_6; top_signoff_7, c27f84e |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.454 ns, link_clk 0.493 ns, s_axi_aclk 0.480 ns, no register over (0.633 ns for s_axi_aclk on top_route_8) | top_signoff_6 (clocks only, second ECO round); clocks pass in top_signoff_7, c27f84e |
 | top global-route overflow before detailed routing | 0 | 35 | top_route_8, 90c162e |
 | top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
-| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_3, 22e22aa |
-| top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_3, 22e22aa |
+| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_7, c27f84e |
+| top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_7, c27f84e |
 | top LVS | clean | 1 short, `_0427_` with `net25709`, cause not found (clean on top_route_8) | top_signoff_7, c27f84e |
-| top static IR drop | at most 2% | 0.225% | top_signoff_3, 22e22aa |
-| top power, sustained workload | | 187.19 mW, each partition at 33.39 mW | top_signoff_3, 22e22aa |
+| top static IR drop | at most 2% | 0.224% | top_signoff_7, c27f84e |
+| top power, sustained workload | | 187.39 mW, each partition at 33.39 mW | top_signoff_7, c27f84e |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
 | top scan shift, routed netlist | every chain | every chain passes (21,087 flops) on the third ECO round's layout | top_scan_4, c27f84e |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_4, 90c162e |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_3, 22e22aa |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_4, top_signoff_3 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_7, c27f84e |
+| line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_4, top_signoff_7 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of the third ECO round's layout | top_scan_4, c27f84e |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | setup +0.070 ns, hold +0.027 ns, as sign-off | flat_timing_4, c27f84e |
 
@@ -102,7 +101,7 @@ Closed:
   and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
   of each level from partition_route_8 and top_route_8 (the top with `TOP_FINAL_SOURCE=route`),
   with the sign-off runs' extractions.
-* CI (`.ci/run`): a clean clone of 2824004 passed it (6 passed, 0 failed).
+* CI (`.ci/run`): a clean clone of 9518967 passed it (6 passed, 0 failed).
 
 Open:
 
@@ -112,8 +111,7 @@ Open:
   (top_signoff_7). No shape of the GDS that we could find joins them, so the cause is not
   found; routing only those two nets again cured it (top_lvs_1), and the ECO stage now routes
   them again in every round (`TOP_ECO_REROUTE_NETS`). Everything else that sign-off judges
-  passes on that layout, setup +0.070 ns and hold +0.027 ns included; its DRC had not ended
-  when this was written.
+  passes on that layout, setup +0.070 ns, hold +0.027 ns and DRC included.
 * The committed flow has not run as a whole since these changes: the layout came from one ECO
   round of an earlier script, one without the step for shared hold buffers and one with it
   (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started and had not
