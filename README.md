@@ -114,9 +114,9 @@ Open:
   passes on that layout, setup +0.070 ns, hold +0.027 ns and DRC included.
 * The committed flow has not run as a whole since these changes: the layout came from one ECO
   round of an earlier script, one without the step for shared hold buffers and one with it
-  (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started and had not
-  ended when this was written; since its route stage is the same as top_route_9's, it may meet
-  the same short.
+  (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started in a clean
+  clone and stopped by hand once its top flow had reached detailed routing, since it could not
+  end within the session; its partition steps ran (see the next item).
 * The partition does not rebuild to the same layout. In a clean clone of 0fd15f2, `make -j2
   signoff` gave a synthesized netlist that differs from the one of partition_route_8 although
   every stage key was equal (buffer cells of the seed queue's free search connected in
