@@ -70,9 +70,9 @@ pdn_key = $(call hash_files,flow/pdn.tcl flow/common.tcl)-$(call hash_settings,P
 place_key = $(call hash_files,flow/place.tcl flow/scan_chains.tcl flow/channels.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,PLACE)
 report_key = $(call hash_files,flow/report_place.tcl flow/common.tcl $(SDC_FUNC))
 cts_key = $(call hash_files,flow/cts.tcl flow/clock_leaves.tcl flow/channels.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,CTS)
-grt_key = $(call hash_files,flow/global_route.tcl flow/channels.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
+grt_key = $(call hash_files,flow/global_route.tcl flow/top_rc.tcl flow/top_rc_fit.tcl flow/channels.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
 route_key = $(call hash_files,flow/detail_route.tcl flow/corners.tcl flow/common.tcl)-$(call hash_settings,ROUTE)
-final_key = $(call hash_files,flow/final.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
+final_key = $(call hash_files,flow/final.tcl flow/top_rc.tcl flow/top_rc_fit.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,ROUTE)
 gds_key = $(call hash_files,flow/stream_gds.py)
 views_key = $(call hash_files,flow/views.tcl flow/common.tcl $(SDC_FUNC))-$(call hash_settings,VIEWS)
 

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] top_rc.tcl]
 
 load_built_tree route
+set_calibrated_rc ROUTE_RC
 set block [ord::get_db_block]
 
 # DATABASE AND NETLIST
@@ -11,12 +13,27 @@ write_def $out/final.def
 write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $out/final.v
 
 # PARASITICS
-# The platform's extraction rules hold one model, so one SPEF serves both corners here. Sign-off
-# extracts each corner with its own RC.
+# The kit's rules hold one model, and each corner takes it with its capacitance scaled as
+# sign-off scales it (ROUTE_RC_CAP_SCALE), with the kit's via resistance from set_calibrated_rc.
+# final.spef stays at nominal RC; final_CORNER.spef carry each corner's scale.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/final.spef
-read_spef $out/final.spef
+set handle [open $out/final.spef]
+set text [read $handle]
+close $handle
+foreach {corner scale} $::env(ROUTE_RC_CAP_SCALE) {
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} {
+        error "$out/final.spef has no C_UNIT line of 1 PF"
+    }
+    set handle [open $out/final_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    if {$corner in {slow fast}} {
+        read_spef -corner $corner $out/final_$corner.spef
+    }
+}
+unset text scaled
 
 # TIMING
 set report $reports/final_timing.rpt

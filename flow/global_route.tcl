@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] top_rc.tcl]
 
 load_built_tree cts
 set block [ord::get_db_block]
@@ -14,15 +15,12 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 }
 
 # WIRE ESTIMATES
-# The slow corner's layer capacitance is scaled up for this stage's repair, because extraction
-# gave long nets up to 2.2 times the platform's estimate (partition_route_5) and sign-off adds
-# 12% for max RC. The fast corner keeps the estimate, which stays on the hold side.
-set tech [ord::get_db_tech]
-foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $layer_name]
-    est::set_layer_rc_cmd $layer slow [est::layer_resistance $layer slow] \
-        [expr {$::env(ROUTE_CAP_SCALE) * [est::layer_capacitance $layer slow]}]
-}
+# Repair here runs on the layer RC fitted to sign-off's extraction, with the kit's via resistance
+# and the capacitance scaled per corner as sign-off scales it (ROUTE_RC_CAP_SCALE). The platform's
+# estimates, with the slow corner's capacitance scaled by 1.5 by hand, read the partition's final
+# extraction 0.33 to 0.46 ns later than sign-off did (partition_signoff_4, and a clean rebuild
+# whose sign-off missed setup by 0.082 ns on the eta input into the dead-row select).
+set_calibrated_rc ROUTE_RC
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose

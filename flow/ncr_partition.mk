@@ -62,7 +62,11 @@ CTS_REPAIR_ROUNDS = 4
 ROUTE_SIGNAL_LAYERS = Metal2-Metal5
 ROUTE_CLOCK_LAYERS = Metal2-Metal5
 ROUTE_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-ROUTE_CAP_SCALE = 1.5
+# From global routing on, the wires take the RC fitted to sign-off's extraction (flow/top_rc.tcl),
+# with the capacitance scaled per corner as sign-off scales it.
+ROUTE_RC_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+ROUTE_RC_SINGLE_CORNER = slow
+ROUTE_RC_CLOCK_ESTIMATE_RES = 0.8
 ROUTE_SETUP_MARGIN = 0.4
 ROUTE_SLEW_MARGIN = 30
 ROUTE_ANTENNA_MARGIN = 50

@@ -1,5 +1,10 @@
 yosys -import
 
+# ABC reads the Liberty itself. With Yosys's on-disk cache of the merged library, the run that
+# writes the cache mapped the same logic to a netlist in another order than the runs that read
+# it, so the netlist hung on the state of /tmp (review F32).
+libcache -scl -disable
+
 set top $::env(DESIGN)
 set out $::env(OUT)
 set reports $out/reports

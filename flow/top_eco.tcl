@@ -198,13 +198,16 @@ foreach inst [$block getInsts] {
 foreach net [dict values $rewired] {
     dict set touched [$net getName] $net
 }
-# Nets that TOP_ECO_REROUTE_NETS names are routed again in every round. The stage stops if one of
-# them is missing, since the list belongs to one layout.
+# Nets that TOP_ECO_REROUTE_NETS names are routed again in every round. The list belongs to the
+# layout whose LVS short it cured (top_lvs_1); a name that this layout does not have is reported
+# and skipped, since a rebuilt layout names its repair nets anew.
 foreach name $::env(TOP_ECO_REROUTE_NETS) {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "TOP_ECO_REROUTE_NETS names $name, which this layout does not have"
+        puts "TOP_ECO_REROUTE_NETS: $name is not in this layout, skipped"
+        continue
     }
+    puts "TOP_ECO_REROUTE_NETS: $name routed again"
     dict set touched $name $net
 }
 # A cell that kept its master and place but whose pins changed nets, as after a pin swap, has

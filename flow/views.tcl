@@ -42,7 +42,7 @@ if {$source eq "place"} {
     read_sdc $views/view_$corner.sdc
     set_propagated_clock [all_clocks]
     if {$source eq "final"} {
-        read_spef $out/final.spef
+        read_spef $out/final_$corner.spef
     } else {
         source $::env(PLATFORM_DIR)/setRC.tcl
         estimate_parasitics -placement
