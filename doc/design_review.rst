@@ -473,7 +473,20 @@ commit 32f8849. A row whose run is older says so.
        ``in_eta[1]`` to ``u_write_queue.dead_row_padded[1]`` (release run of 0fd15f2,
        partition-signoff step).
      - serious
-     - None yet. The signed-off partition stays partition_route_8. The source of the netlist
-       difference and the flow's reading of that port path are to be found.
-     - Sign-off of the partition in a clean ``make -j2 signoff``.
-     - Open.
+     - Two causes. (1) Yosys keeps an on-disk cache of the merged Liberty for ABC in the
+       temporary folder; the run that writes the cache mapped to a netlist in another order
+       than the runs that read it, and two cold runs differed from each other too, while runs
+       with the cache warm, and runs with it disabled, gave one netlist. Synthesis now runs
+       with the cache disabled (``libcache -scl -disable``). (2) The partition's flow read its
+       final extraction 0.33 ns (partition_signoff_4) to 0.46 ns (the failing rebuild) above
+       sign-off: the platform's via resistance (2 ohm against the kit's 20) and one nominal
+       SPEF for both corners, where sign-off scales capacitance by 1.12 at slow. From global
+       routing on, the partition now takes the wire RC fitted to sign-off's extraction
+       (``runs/rc_correlation_1.rst``) with the kit's vias and per-corner scale, as the top
+       does, and its final report and views read the scaled extraction.
+     - Synthesis run cold, warm and with the cache disabled (synthesis_2); sign-off of the
+       partition in a clean ``make -j2 signoff`` of the committed flow (partition_signoff_5).
+     - Closed: the release run of fa20706 rebuilt the partition from an empty folder and its
+       sign-off passed (partition_signoff_5: setup +0.298 ns against the flow's +0.308 ns, hold
+       +0.052 ns); synthesis gave one netlist cold, warm and with the cache disabled
+       (``runs/synthesis_2.rst``).

@@ -67,3 +67,6 @@ top_signoff_7,c27f84e,ncr_top,signoff,0.070,,0.027,,0,1377000,41744,"whole signo
 flat_timing_4,c27f84e,ncr_top,final,0.070,,0.027,,,,,"flat timing on top_signoff_7's netlists and extraction with partition_route_8 in every copy: FLAT PASS in both modes at three corners; bad input fails as it must"
 top_scan_4,c27f84e,ncr_top,final,,,,,,,,"scan shift through all 12 chains (21087 flops) and the four-state reset check pass on the third ECO round's routed netlist; top floorplan checks pass"
 top_lvs_1,89b7602,ncr_top,route,,,,,,,,"the LVS short of top_signoff_7 (_0427_ with net25709) is gone once only those two nets are routed again on the same layout (signoff --only lvs passes every item); the shape that made it was not found"
+synthesis_2,fa20706,ncr_partition,synth,,,,,,,15955,"Liberty cache for ABC disabled: one netlist for cold, warm and disabled runs (7ad72a95); the top's netlist unchanged byte for byte"
+partition_route_9,fa20706,ncr_partition,final,0.308,0.000,0.052,0,0,369007,,"release run of fa20706; global route, final extraction and views on the RC fitted to sign-off's extraction; flow final within 10 ps of sign-off"
+partition_signoff_5,fa20706,ncr_partition,signoff,0.298,0.000,0.052,0,0,369007,15949,"whole signoff run --record in the release run's make signoff: SIGNOFF PASS; power 33.47 mW; IR 0.108%"

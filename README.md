@@ -11,36 +11,37 @@ SRAMs of the 512x64 shape in an L-shaped outline.
 
 ## Targets and measured figures
 
-The partition is **signed off**: `make -j2 signoff` rebuilt it from an empty `build/` and its
-whole `signoff run` ended in SIGNOFF PASS (partition_signoff_4). The top is **not signed off**.
-The whole run on its newest layout (top_signoff_7, the third ECO round of top_eco_5) passes
-slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power
-and mutants, and fails LVS on one short between two nets that detailed routing left
-(`signoff/pending`), which routing those two nets again cured (top_lvs_1); DRC passes. Flat timing, the scan shift
-and the four-state check pass on that layout. That layout did not come from one run of the
-committed flow (`runs/top_eco_5.rst`), and no `make signoff` has run on the committed flow
-yet. The figures below come from the runs named in the last column, each on the commit it
-names.
+The partition is **signed off**: the release run of commit fa20706 (`make -k -j2 signoff` in a
+clean clone, `build/` empty) rebuilt it from the RTL and its whole `signoff run` ended in
+SIGNOFF PASS (partition_signoff_5). The top is **not signed off**. That run's top flow was
+still running when these figures were written; the top's figures below come from its last
+whole run (top_signoff_7) on an earlier layout, built on the earlier partition
+(partition_route_8) from rounds of the ECO stage that did not run as one make. That run passes
+slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power,
+mutants and DRC, and fails LVS on one short between two nets that detailed routing left
+(`signoff/pending`), which routing those two nets again cured (top_lvs_1). Flat timing, the
+scan shift and the four-state check pass on that layout. The figures below come from the runs
+named in the last column, each on the commit it names.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_4 (bench `sustained`), 90c162e |
+| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_5 (bench `sustained`), fa20706 |
 | planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL and partition_route_8's netlist), f4c2fd8 |
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1, f4c2fd8 |
-| seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_4 (bench `latency`), 90c162e; sustained_1 |
+| seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_5 (bench `latency`), fa20706; sustained_1 |
 | drops in the sustained workload | 0 | 0 | top_signoff_3 (bench `workload`), 22e22aa |
 | stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL and top_route_8's netlist) | sustained_1, f4c2fd8 and 22e22aa |
-| partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_4, 90c162e |
+| partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_5, fa20706 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 logic cells, 70,709 placed | top_signoff_3, 22e22aa |
-| partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_4, 90c162e |
+| partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_5, fa20706 |
 | top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_3, 22e22aa |
-| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.215 ns | partition_signoff_4, 90c162e |
-| partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_4, 90c162e |
-| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 136 ps at typ) | partition_signoff_4, 90c162e |
-| partition static IR drop | at most 1% | 0.138% | partition_signoff_4, 90c162e |
-| partition port register skew, slow | at most 0.5 ns | 0.196 ns | partition_signoff_4, 90c162e |
-| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e |
-| partition power, sustained workload | | 33.39 mW | partition_signoff_4, 90c162e |
+| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.298 ns (flow extraction +0.308 ns) | partition_signoff_5, fa20706 |
+| partition hold slack, worst corner | 0 ns | +0.052 ns (fast) | partition_signoff_5, fa20706 |
+| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 91.4 ps at typ) | partition_signoff_5, fa20706 |
+| partition static IR drop | at most 1% | 0.108% (VDD), 0.091% (VSS) | partition_signoff_5, fa20706 |
+| partition port register skew, slow | at most 0.5 ns | 0.225 ns | partition_signoff_5, fa20706 |
+| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e (floorplan unchanged since) |
+| partition power, sustained workload | | 33.47 mW | partition_signoff_5, fa20706 |
 | top setup slack, slow, signed-off parasitics | 0 ns | +0.070 ns (-0.127 ns on top_route_8) | top_signoff_7, c27f84e |
 | top hold slack, signed-off parasitics | 0 ns | +0.027 ns fast, +0.080 ns typ, +0.124 ns slow (-0.147 ns fast on top_route_8) | top_signoff_7, c27f84e |
 | flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
@@ -58,9 +59,9 @@ names.
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
 | top scan shift, routed netlist | every chain | every chain passes (21,087 flops) on the third ECO round's layout | top_scan_4, c27f84e |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_4, 90c162e |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_5, fa20706 |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_7, c27f84e |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_4, top_signoff_7 |
+| line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_5, top_signoff_7 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of the third ECO round's layout | top_scan_4, c27f84e |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | setup +0.070 ns, hold +0.027 ns, as sign-off | flat_timing_4, c27f84e |
 
@@ -88,8 +89,13 @@ Closed:
   final netlists of both levels, and a scheduler that loses writes under reads fails it
   (`runs/sustained_1.rst`). The specification derives the margin (section Macro load per slot).
 * The partition, from RTL to GDS and hand-off views, signed off by a whole `signoff run` from
-  an empty `build/` (partition_signoff_4, SIGNOFF PASS). Scan shift through both of its chains
-  and the partition's floorplan check pass on it, as steps of `make -j2 signoff`.
+  an empty `build/` in the release run of fa20706 (partition_signoff_5, SIGNOFF PASS, setup
+  +0.298 ns, hold +0.052 ns). Scan shift through both of its chains and the partition's
+  floorplan check pass on it, as steps of the same run.
+* The partition synthesizes to one netlist: synthesis no longer depends on Yosys's on-disk
+  Liberty cache, which gave another netlist order in the run that wrote it
+  (`runs/synthesis_2.rst`), and the partition's flow reads sign-off's setup slack within
+  10 ps, where it read 0.33 to 0.46 ns high (review F32).
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
   (`runs/rc_correlation_1.rst`).
@@ -112,19 +118,11 @@ Open:
   found; routing only those two nets again cured it (top_lvs_1), and the ECO stage now routes
   them again in every round (`TOP_ECO_REROUTE_NETS`). Everything else that sign-off judges
   passes on that layout, setup +0.070 ns, hold +0.027 ns and DRC included.
-* The committed flow has not run as a whole since these changes: the layout came from one ECO
-  round of an earlier script, one without the step for shared hold buffers and one with it
-  (`runs/top_eco_5.rst`). A clean `make -j2 signoff` of commit 0fd15f2 was started in a clean
-  clone and stopped by hand once its top flow had reached detailed routing, since it could not
-  end within the session; its partition steps ran (see the next item).
-* The partition does not rebuild to the same layout. In a clean clone of 0fd15f2, `make -j2
-  signoff` gave a synthesized netlist that differs from the one of partition_route_8 although
-  every stage key was equal (buffer cells of the seed queue's free search connected in
-  another order), and the partition built from it failed sign-off's setup by 0.082 ns on an
-  input port path, `in_eta[1]` to `u_write_queue.dead_row_padded[1]`, which its flow read at
-  +0.380 ns worst (release run, partition-signoff step, 1 of 2 endpoints). The signed-off
-  partition is the one of partition_route_8; the cause of the netlist difference and the
-  flow's reading of that port path are open.
+* The committed flow has not yet ended one `make signoff` at the top. The release run of
+  fa20706 (clean clone, `build/` empty, `make -k -j2 signoff THREADS=8 TOP_THREADS=12`)
+  finished its partition steps (partition_signoff_5, SIGNOFF PASS; floorplan checks and scan
+  shift pass) and was building the top when these notes were written. It resumes from its last
+  finished stage when the same command is run again in that clone.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
