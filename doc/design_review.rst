@@ -464,8 +464,10 @@ commit 32f8849. A row whose run is older says so.
        and the ECO stage now routes the nets that ``TOP_ECO_REROUTE_NETS`` names again in
        every round.
      - LVS of the top.
-     - Open: the cure passed ``--only lvs`` on an experiment layout (top_lvs_1); no whole run
-       of the committed flow has judged it. Listed in ``signoff/pending``.
+     - Open: the cure passed ``--only lvs`` on an experiment layout (top_lvs_1). The release
+       run of fa20706 builds the top anew on the rebuilt partition, so the two net names may
+       not recur (the ECO stage reports each listed name that it routes again or skips); the
+       row left ``signoff/pending`` for that run, whose LVS judges the new layout.
    * - F32
      - The partition does not rebuild to the same layout: a clean clone of 0fd15f2 gave a
        synthesized netlist that differs from partition_route_8's with every stage key equal,

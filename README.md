@@ -18,8 +18,9 @@ still running when these figures were written; the top's figures below come from
 whole run (top_signoff_7) on an earlier layout, built on the earlier partition
 (partition_route_8) from rounds of the ECO stage that did not run as one make. That run passes
 slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power,
-mutants and DRC, and fails LVS on one short between two nets that detailed routing left
-(`signoff/pending`), which routing those two nets again cured (top_lvs_1). Flat timing, the
+mutants and DRC, and fails LVS on one short between two nets that detailed routing left,
+which routing those two nets again cured (top_lvs_1). `signoff/pending` is empty for the
+release run, whose top is a new layout: that run judges LVS afresh. Flat timing, the
 scan shift and the four-state check pass on that layout. The figures below come from the runs
 named in the last column, each on the commit it names.
 
