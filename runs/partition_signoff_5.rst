@@ -96,3 +96,22 @@ The flow's final extraction now reads sign-off's setup slack within 10 ps (+0.30
 +0.298 ns), where it read 0.335 ns high on partition_route_8 and 0.462 ns high on the failing
 rebuild of 0fd15f2. The project's partition steps of the same run, floorplan checks with their
 failing-input tests and the scan shift through both chains, passed.
+
+Release bars
+------------
+
+``signoff run signoff/ncr_partition.toml --release -j 4`` on the same layout, in the same
+clone (commit e506ca6, whose flow files equal fa20706's), took 16 minutes and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 903 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          10 of 10 items passed, 954 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ncr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With ``--release`` the command leaves out the kit's extra DRC rules on a layout of over
+10,000 cells, as its note says; the whole run above (without ``--release``) ran them and
+passed. The record check compared the run's figures with ``runs/signoff.csv`` and passed.

@@ -70,3 +70,4 @@ top_lvs_1,89b7602,ncr_top,route,,,,,,,,"the LVS short of top_signoff_7 (_0427_ w
 synthesis_2,fa20706,ncr_partition,synth,,,,,,,15955,"Liberty cache for ABC disabled: one netlist for cold, warm and disabled runs (7ad72a95); the top's netlist unchanged byte for byte"
 partition_route_9,fa20706,ncr_partition,final,0.308,0.000,0.052,0,0,369007,,"release run of fa20706; global route, final extraction and views on the RC fitted to sign-off's extraction; flow final within 10 ps of sign-off"
 partition_signoff_5,fa20706,ncr_partition,signoff,0.298,0.000,0.052,0,0,369007,15949,"whole signoff run --record in the release run's make signoff: SIGNOFF PASS; power 33.47 mW; IR 0.108%"
+partition_release_1,e506ca6,ncr_partition,signoff,0.298,0.000,0.052,0,0,369007,15949,"signoff run --release on partition_route_9 (flow files of fa20706): SIGNOFF PASS, 30 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size"
