@@ -7,10 +7,11 @@ Integration notes
 ``ncr_partition`` and the two stub queue SRAMs. The ports and registers are specified in the
 Interface note, and the structure and budgets in the Specification.
 
-The top is not signed off yet (see the README). The top-level figures below come from the
-layout of run top_route_8 and its whole sign-off run top_signoff_3 where no other run is
-named, and must be read again on the released layout. The partition figures come from
-partition_route_8, which passed a whole sign-off run (partition_signoff_4).
+The top is not signed off yet (see the README). Figures below name their run. The release
+run of fa20706 built both levels from an empty folder: its partition (partition_route_9)
+passed a whole sign-off run (partition_signoff_5), and its top layout is the one that
+top_signoff_8 judges. Figures that name top_route_8, top_signoff_3 or top_signoff_7 come from
+earlier layouts and must be read again on the released layout.
 
 Hand-off views
 --------------
@@ -84,7 +85,9 @@ Some views need a word of explanation:
   which ``make signoff`` writes. ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_PARTITION_SIGNOFF``
   name another sign-off folder. The copy is refused unless the run's report records the hash
   of the very database that is handed off.
-* The Liberty views are timed on the flow's own extraction, not on sign-off's.
+* The Liberty views are timed on the flow's own extraction, not on sign-off's, each corner
+  with its capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast) and the kit's
+  via resistance.
 * The abstract that ``write_abstract_lef`` writes for the top obstructs its whole bounding box
   on every layer, TopMetal2 and the notch included. The hand-off cuts the obstructions to the
   L, adds the outline as an OVERLAP shape, and leaves TopMetal2 free. It stops instead if the
@@ -222,8 +225,8 @@ larger skew is not covered. ``link_clk`` may have any phase, at 120.24 MHz at mo
 
 The Liberty views give the spread of the clock arrivals inside the block as the minimum and
 maximum clock tree path of each clock port. ``flow/handoff_clock_latency.py`` prints them, and
-the table below is its output for the views of the third ECO round of top_eco_5 (rising edges,
-ns), the layout of top_signoff_7. They must be read again from the released layout.
+the table below is its output for the top's views from the release run of fa20706 (rising
+edges, ns), the layout that that run's sign-off judged (top_signoff_8).
 
 .. list-table::
    :header-rows: 1
@@ -233,23 +236,23 @@ ns), the layout of top_signoff_7. They must be read again from the released layo
      - typical, min and max
      - fast, min and max
    * - ``clk``
-     - 2.594, 8.042
-     - 1.643, 5.085
-     - 1.125, 3.468
+     - 2.325, 7.580
+     - 1.470, 4.808
+     - 1.004, 3.284
    * - ``link_clk``
-     - 3.238, 4.167
-     - 2.053, 2.644
-     - 1.405, 1.812
+     - 2.487, 3.296
+     - 1.571, 2.109
+     - 1.071, 1.452
    * - ``s_axi_aclk``
-     - 3.739, 4.587
-     - 2.378, 2.945
-     - 1.634, 2.019
+     - 3.555, 4.344
+     - 2.245, 2.754
+     - 1.516, 1.864
 
 The ``clk`` range is wide because the partitions' clock pins and the stub queue macros hang on
 an early trunk, and the registers behind the skewed crossbar clock gates come late. The mean
 arrival at the top's own registers, from the final stage's report of the same layout, is
-4.266 ns (``clk``), 4.052 ns (``link_clk``) and 4.245 ns (``s_axi_aclk``) at slow, and 1.866,
-1.742 and 1.820 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the
+4.031 ns (``clk``), 3.218 ns (``link_clk``) and 4.043 ns (``s_axi_aclk``) at slow, and 1.774,
+1.365 and 1.728 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the
 latencies inside.
 
 Resets

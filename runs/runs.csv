@@ -71,3 +71,6 @@ synthesis_2,fa20706,ncr_partition,synth,,,,,,,15955,"Liberty cache for ABC disab
 partition_route_9,fa20706,ncr_partition,final,0.308,0.000,0.052,0,0,369007,,"release run of fa20706; global route, final extraction and views on the RC fitted to sign-off's extraction; flow final within 10 ps of sign-off"
 partition_signoff_5,fa20706,ncr_partition,signoff,0.298,0.000,0.052,0,0,369007,15949,"whole signoff run --record in the release run's make signoff: SIGNOFF PASS; power 33.47 mW; IR 0.108%"
 partition_release_1,e506ca6,ncr_partition,signoff,0.298,0.000,0.052,0,0,369007,15949,"signoff run --release on partition_route_9 (flow files of fa20706): SIGNOFF PASS, 30 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size"
+top_cts_9,fa20706,ncr_top,cts,-0.084,-0.098,0.044,,,,,"release run of fa20706; tree on the rebuilt partition's views (latency 1.741 ns slow); 18 pin buffers, 18 port feeds, 7 port delay cells"
+top_route_10,fa20706,ncr_top,route,0.032,0.000,-0.056,12,0,,,"release run of fa20706; global route figures; detailed route 0 violations and 0 antenna nets after two antenna rounds"
+top_eco_6,fa20706,ncr_top,eco,0.028,0.000,0.042,,0,,,"release run of fa20706, three ECO rounds in one make: extracted -0.264, +0.045, +0.041 ns setup before each round; final flow extraction +0.028/+0.042 ns"

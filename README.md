@@ -13,16 +13,14 @@ SRAMs of the 512x64 shape in an L-shaped outline.
 
 The partition is **signed off**: the release run of commit fa20706 (`make -k -j2 signoff` in a
 clean clone, `build/` empty) rebuilt it from the RTL and its whole `signoff run` ended in
-SIGNOFF PASS (partition_signoff_5). The top is **not signed off**. That run's top flow was
-still running when these figures were written; the top's figures below come from its last
+SIGNOFF PASS (partition_signoff_5), and `signoff run --release` passed on it too. The top is
+**not signed off yet**: the same run built it to GDS through the three ECO rounds (3 hours 30
+minutes), and its whole `signoff run` (top_signoff_8) has passed every check but DRC, which
+was still running when these figures were written (slack with setup +0.107 ns and hold
++0.042 ns, clocks, slew and load, routing, antennas, IR, power, mutants and LVS). The rows of
+the table that name top_signoff_8 come from that run; the other top rows come from the last
 whole run (top_signoff_7) on an earlier layout, built on the earlier partition
-(partition_route_8) from rounds of the ECO stage that did not run as one make. That run passes
-slack (setup +0.070 ns, hold +0.027 ns), clocks, slew and load, routing, antennas, IR, power,
-mutants and DRC, and fails LVS on one short between two nets that detailed routing left,
-which routing those two nets again cured (top_lvs_1). `signoff/pending` is empty for the
-release run, whose top is a new layout: that run judges LVS afresh. Flat timing, the
-scan shift and the four-state check pass on that layout. The figures below come from the runs
-named in the last column, each on the commit it names.
+(partition_route_8), and are replaced when the run ends. Each row names its run and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -43,18 +41,19 @@ named in the last column, each on the commit it names.
 | partition port register skew, slow | at most 0.5 ns | 0.225 ns | partition_signoff_5, fa20706 |
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e (floorplan unchanged since) |
 | partition power, sustained workload | | 33.47 mW | partition_signoff_5, fa20706 |
-| top setup slack, slow, signed-off parasitics | 0 ns | +0.070 ns (-0.127 ns on top_route_8) | top_signoff_7, c27f84e |
-| top hold slack, signed-off parasitics | 0 ns | +0.027 ns fast, +0.080 ns typ, +0.124 ns slow (-0.147 ns fast on top_route_8) | top_signoff_7, c27f84e |
-| flow extraction against sign-off's, worst setup and hold | equal | -0.127 against -0.127 ns, -0.147 against -0.147 ns | top_route_8 and top_signoff_3 |
+| top setup slack, slow, signed-off parasitics | 0 ns | +0.107 ns (flow extraction +0.028 ns) | top_signoff_8, fa20706 |
+| top hold slack, signed-off parasitics | 0 ns | +0.042 ns fast, +0.100 ns typ, +0.248 ns slow (flow extraction +0.042 ns fast) | top_signoff_8, fa20706 |
+| flow extraction against sign-off's, worst setup and hold, top | equal | +0.028 against +0.107 ns, +0.042 against +0.042 ns (final stage) | top_eco_6 and top_signoff_8, fa20706 |
+| flow extraction against sign-off's, worst setup, partition | equal | +0.308 against +0.298 ns | partition_route_9 and partition_signoff_5, fa20706 |
 | top slew, slow | at most 2.507 ns | within (3.059 ns on 7 `scan_mode` pins on top_route_8) | top_signoff_7, c27f84e |
 | top load capacitance and fanout | within the limits | within | top_signoff_7, c27f84e |
 | top clock slew, typ | at most 150 ps | 85.0 ps on the second ECO round's layout; within on the third (92.4 ps on top_route_8) | top_signoff_6; top_signoff_7, c27f84e |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.454 ns, link_clk 0.493 ns, s_axi_aclk 0.480 ns, no register over (0.633 ns for s_axi_aclk on top_route_8) | top_signoff_6 (clocks only, second ECO round); clocks pass in top_signoff_7, c27f84e |
-| top global-route overflow before detailed routing | 0 | 35 | top_route_8, 90c162e |
-| top detailed-route violations and antennas after routing | 0 | 0 and 0 | top_route_8, 90c162e |
+| top global-route overflow before detailed routing | 0 | 12 | top_route_10, fa20706 |
+| top detailed-route violations and antennas after routing | 0 | 0 and 0, after routing and after each ECO round | top_route_10 and top_eco_6, fa20706 |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_7, c27f84e |
 | top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_7, c27f84e |
-| top LVS | clean | 1 short, `_0427_` with `net25709`, cause not found (clean on top_route_8) | top_signoff_7, c27f84e |
+| top LVS | clean | clean (1 short on the earlier layout of top_signoff_7, review F31) | top_signoff_8, fa20706 |
 | top static IR drop | at most 2% | 0.224% | top_signoff_7, c27f84e |
 | top power, sustained workload | | 187.39 mW, each partition at 33.39 mW | top_signoff_7, c27f84e |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
@@ -108,28 +107,27 @@ Closed:
   and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
   of each level from partition_route_8 and top_route_8 (the top with `TOP_FINAL_SOURCE=route`),
   with the sign-off runs' extractions.
-* CI (`.ci/run`): a clean clone of 9518967 passed it (6 passed, 0 failed).
+* CI (`.ci/run`): a clean clone of e506ca6 passed it (6 passed, 0 failed).
 
 Open:
 
-* The top is not signed off. Its newest layout (third ECO round of top_eco_5) fails LVS on
-  one short, `_0427_` with `net25709`, two nets of the stub queue's free-word logic whose wires
-  came unchanged from detailed routing (top_route_9), where the router reported no violation
-  (top_signoff_7). No shape of the GDS that we could find joins them, so the cause is not
-  found; routing only those two nets again cured it (top_lvs_1), and the ECO stage now routes
-  them again in every round (`TOP_ECO_REROUTE_NETS`). Everything else that sign-off judges
-  passes on that layout, setup +0.070 ns, hold +0.027 ns and DRC included.
-* The committed flow has not yet ended one `make signoff` at the top. The release run of
-  fa20706 (clean clone, `build/` empty, `make -k -j2 signoff THREADS=8 TOP_THREADS=12`)
-  finished its partition steps (partition_signoff_5, SIGNOFF PASS; floorplan checks and scan
-  shift pass) and was building the top when these notes were written. It resumes from its last
-  finished stage when the same command is run again in that clone.
+* The top is not signed off yet. The release run of fa20706 (clean clone, `build/` empty,
+  `make -k -j2 signoff THREADS=8 TOP_THREADS=12`, started 02:01 UTC on 2026-12-22) built both
+  levels, signed off the partition, and passed the top's floorplan check, scan shift through
+  all twelve chains and the four-state check on the new layout. Its top `signoff run`
+  (top_signoff_8) had passed every check but DRC when these notes were written; DRC, flat
+  timing across the hierarchy and the run's summary follow it. `runs/top_signoff_8.rst` holds
+  what has ended.
+* The LVS short of the earlier layout (`_0427_` with `net25709`, top_signoff_7, review F31)
+  did not recur on the release layout, whose LVS passes; its cause was never found.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
-* Release 1.0 has not been made: it waits for one `make -j2 signoff` from a clean clone that
-  passes at both levels. On the build machine that run takes about seven hours, of
-  which the top's sign-off takes about three (its DRC 2.8 hours).
+* Release 1.0 has not been made: it waits for the release run's top sign-off and summary,
+  and for `signoff run --release` at the top, which the command allows only once the top's
+  figures are in `runs/signoff.csv` (written by the whole run). On the build machine the run
+  takes about 6 hours 45 minutes: partition 29 minutes, top flow 3 hours 30, top sign-off about
+  2 hours 45 (its DRC the longest check).
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
   machine).
 * The top's cell count is three times its plan (storage the function needs).
