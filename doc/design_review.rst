@@ -11,10 +11,11 @@ listed after them. Tool faults that a flow script works round are kept in their 
 only. Every row names the test or run that covers it. A test named *bench:run* is a run of
 ``tb/ncr_partition_tb.sv`` (partition) or ``tb/ncr_top_tb.sv`` (top).
 
-The last column gives each row's result on the current design: the RTL frozen at commit
-a15433b, the partition layout of partition_route_8 and the top layout of top_route_8. The
-results come from the whole sign-off runs partition_signoff_4 and top_signoff_3, and from CI on
-commit 32f8849. A row whose run is older says so.
+The last column gives each row's result on the design of the release run of commit fa20706:
+the RTL frozen at commit a15433b, the partition layout of partition_route_9 and the top layout
+of that run's third ECO round (top_eco_6). The results come from that run's whole sign-off runs,
+partition_signoff_5 and top_signoff_8, from its project steps, and from CI on commit e506ca6. A
+row whose run is older says so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ commit 32f8849. A row whose run is older says so.
      - Sixteen written-word bits for each event in flight. The first write to a word writes it
        whole, and an unwritten word reads as empty.
      - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top run ``core_reset``; benches also pass from all-ones and random memory contents.
-     - Pass: both benches (partition_signoff_4, top_signoff_3, CI on 32f8849) and gate simulation
+     - Pass: both benches (partition_signoff_5, top_signoff_8, CI on e506ca6) and gate simulation
        from all-ones and random starts.
    * - DR2
      - ``CLOSE_DELAY`` read live lets a write or an AXI reset skip or repeat closes, and a
@@ -42,7 +43,7 @@ commit 32f8849. A row whose run is older says so.
      - Event control keeps the oldest open event and closes, oldest first and once each, every
        event at least ``CLOSE_DELAY`` behind the one opened.
      - Top runs ``close_delay`` and ``axi_reset``; the message model changes ``CLOSE_DELAY`` between strobes.
-     - Pass (top_signoff_3). The message model finds no error (models note, section Runs).
+     - Pass (top_signoff_8). The message model finds no error (models note, section Runs).
    * - DR3
      - One write a cycle with scrubs needs 44 of 45 cycles, and at ``CLOSE_DELAY`` 2 reads block
        writes on the same macros, so the slot overflows.
@@ -50,21 +51,21 @@ commit 32f8849. A row whose run is older says so.
      - A write to every macro that the read leaves free, the default ``CLOSE_DELAY`` of 1, and
        no scrubs.
      - Partition run ``sustained`` (``FIGURE slot_cycles`` 29, at most 45) and ``merge`` (reads against writes on one macro set).
-     - Pass: 29 cycles a slot (partition_signoff_4).
+     - Pass: 29 cycles a slot (partition_signoff_5).
    * - DR4
      - A stalled stub port stops the sorter, then the partitions, and the seed queue overflows.
      - serious
      - The sorter never stalls the partitions. An event that does not fit in the stub queue is
        dropped whole and counted.
      - Top run ``stall`` (``stub_ready`` low for more than 64 events, counted ``EVENT_DROPS``, later events exact).
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - DR5
      - A core reset restarts a strobe count while the links go on, so every later word is
        dropped.
      - serious
      - ``evt_index`` names the event that each strobe opens.
      - Top run ``core_reset`` (events after the reset come out with their own indices).
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - DR6
      - Two links write one boundary cell in one event, and the owner and the halo copy keep
        different classes.
@@ -72,7 +73,7 @@ commit 32f8849. A row whose run is older says so.
      - A boundary word is granted to both outputs in one cycle, so both copies see one order.
        Which class is kept is free.
      - Top run ``seams`` (two links on one boundary cell; owner and halo agree); message model, seam cell property.
-     - Pass (top_signoff_3). The message model finds no error.
+     - Pass (top_signoff_8). The message model finds no error.
    * - DR7
      - A cell written twice queues two seeds and gives two identical stubs, and a class lowered
        below the seed threshold still gives a stub.
@@ -80,14 +81,15 @@ commit 32f8849. A row whose run is older says so.
      - A seed equal to a queued one is not queued again, and cycle 3 checks the centre against
        the threshold again.
      - Partition run ``collide`` (raising, lowering, three writes of one seed) and ``merge`` (duplicates far apart).
-     - Pass (partition_signoff_4).
+     - Pass (partition_signoff_5).
    * - DR8
      - The first partition size counted 71% utilization with the macros, not 52%, and three
        partitions did not fit the arm.
      - serious
      - Utilization counts cells and macros. The outline is set from the first synthesis.
      - Floorplan check in CI (utilization counted with macros, 51.9% at the floorplan, runs/partition_place_2).
-     - Pass: 51.99% at the floorplan of partition_route_8, and the floorplan check passes in CI.
+     - Pass: 51.99% at the floorplan of partition_route_9, and the floorplan check passes in CI
+       and in the release run.
    * - DR9
      - An extractor between the two banks' channels needs the pairs side by side, wider than
        the partition.
@@ -95,31 +97,30 @@ commit 32f8849. A row whose run is older says so.
      - Stacked pairs, with the extractor at the channels' ends and cycle 2 carrying the words to
        it.
      - Placed slow-corner timing of the SRAM read and capture paths (partition_place_2: read stage slack 1.025 ns).
-     - Pass: setup +0.215 ns at slow with sign-off parasitics (partition_signoff_4).
+     - Pass: setup +0.298 ns at slow with sign-off parasitics (partition_signoff_5).
    * - DR10
      - SRAM input hold of up to 1.38 ns at slow fails on a plain register tree.
      - serious
      - An SRAM clock branch about 0.8 ns early at slow, charged to cycle 0.
      - Clock tree run partition_cts_1 (SRAM clock lead 0.822 ns at slow, 0.430 ns at fast);
        sign-off hold at every corner of both levels.
-     - Partition: pass, hold +0.063 ns at the worst corner, SRAM pins included
-       (partition_signoff_4). Top: no SRAM or partition pin is among the 15 worst hold endpoints
-       at fast on top_route_8, but the top's hold fails elsewhere (-0.147 ns, top_signoff_3), and
-       not every SRAM pin has been read.
+     - Pass at both levels: hold +0.052 ns at the worst corner of the partition
+       (partition_signoff_5) and +0.042 ns at fast at the top (top_signoff_8), every endpoint
+       at every corner, SRAM and partition pins included.
    * - DR11
      - Seeds at eta 0 and 31 read a wrapped row, and phi 31 would be copied into partition 0's
        halo.
      - minor
      - Rows outside the sector read as empty. Phi 0 and phi 31 get no halo copy.
      - Partition runs ``edges0`` and ``edges3``; top run ``seams`` (sector edges eta 0 and 31, phi 0 and 31).
-     - Pass (partition_signoff_4, top_signoff_3).
+     - Pass (partition_signoff_5, top_signoff_8).
    * - DR12
      - At 16 seeds an event a 32-entry seed queue overflows at ``CLOSE_DELAY`` 2.
      - minor
      - The queue holds ``CLOSE_DELAY`` + 1 events of seeds: 64 entries, with ``CLOSE_DELAY``
        limited to 1 and 2.
      - Partition run ``overflow`` (counted drops, and three events of 18 seeds open at once with none dropped).
-     - Pass (partition_signoff_4).
+     - Pass (partition_signoff_5).
    * - R2-1
      - A link reset alone leaves the read pointer where it was, so the core side reads stale
        words. A core reset lowers ``link_ready`` only after the synchronizer, so words are taken
@@ -130,7 +131,7 @@ commit 32f8849. A row whose run is older says so.
        judged after it.
      - Top runs ``link_reset`` (no late word after the clear, a word offered in the first cycle
        after the reset) and ``core_reset`` (FIFO words kept and judged after the reset).
-     - Pass (top_signoff_3, whose ``link_reset`` run is the current one).
+     - Pass (top_signoff_8).
    * - R2-2
      - The AXI crossings assume no skew between ``clk`` and ``s_axi_aclk`` at the ports, so a
        0.3 ns skew from the chip's divider breaks hold on paths with no margin.
@@ -138,8 +139,8 @@ commit 32f8849. A row whose run is older says so.
      - The interface allows at most 0.3 ns between the two clock ports, and the SDC adds it to
        the setup and hold uncertainty of every path between them.
      - Top SDC, read by the early sign-off in CI (``ci-top-early``); sign-off hold at every corner.
-     - Pass for these paths: the SDC passes the sdc check, and no ``s_axi_aclk`` to ``clk`` path
-       is among the hold misses of top_signoff_3, whose misses are scan paths (F15).
+     - Pass: the SDC passes the sdc check, and setup and hold pass at every corner
+       (top_signoff_8).
    * - R2-3
      - A word of the next event that leaves its FIFO one cycle before the strobe is dropped as
        early, so whether a cluster survives depends on clock phase.
@@ -148,7 +149,7 @@ commit 32f8849. A row whose run is older says so.
        Only words two or more events ahead are dropped.
      - Top run ``seams`` (a word of the next event offered seven link cycles before its strobe
        is stored).
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - R2-4
      - At ``CLOSE_DELAY`` 3, three open events of 18 seeds need 54 entries, and a 48-entry queue
        drops true maxima.
@@ -156,7 +157,7 @@ commit 32f8849. A row whose run is older says so.
      - 64 entries, and ``CLOSE_DELAY`` limited to 1 and 2 (a write of 3 stores 2).
      - Partition run ``overflow`` (three events of 18 seeds open at once, none dropped); top
        runs ``registers`` and ``close_delay``.
-     - Pass (partition_signoff_4, top_signoff_3).
+     - Pass (partition_signoff_5, top_signoff_8).
    * - R2-5
      - ``link_ready`` and ``stub_ready`` have no budget, so the block may take almost the whole
        cycle that the transmitter or receiver also needs.
@@ -165,8 +166,8 @@ commit 32f8849. A row whose run is older says so.
        specification, the SDC and the top's sign-off configuration. The locked limits do not
        carry them, and the integration notes ask the chip team to confirm both.
      - Top SDC and the sign-off ``sdc`` check (early sign-off in CI).
-     - The budgets are in place and pass the sdc check (top_signoff_3). Confirmation by the chip
-       team is open.
+     - The budgets are in place and pass the sdc check (top_signoff_8). Confirmation by chip
+       integration is open.
    * - F1
      - An index jump may name an index whose event is still in flight, or share a written-word
        slot with one (message and pipeline models; a jump from 10 to 18).
@@ -175,20 +176,20 @@ commit 32f8849. A row whose run is older says so.
        partition gives written-word slots in arrival order.
      - Top run ``registers`` (fails without the rule); partition runs ``indices`` and
        ``merge``.
-     - Pass (top_signoff_3, partition_signoff_4).
+     - Pass (top_signoff_8, partition_signoff_5).
    * - F2
      - Clusters of two events reach a partition interleaved, so a seed queue that searches
        only its head declares an event done with seeds unread.
      - serious
      - The seed queue picks any seed of the oldest closed event.
      - Partition runs ``merge`` and ``overflow`` (events open together); pipeline model.
-     - Pass (partition_signoff_4). The pipeline model finds no error.
+     - Pass (partition_signoff_5). The pipeline model finds no error.
    * - F3
      - Strobes closer than the 45-cycle slot let more than eight events into flight.
      - minor
      - Such a strobe is ignored and counted in ``STROBES_IGNORED``.
      - Top run ``registers``.
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - F4
      - A partition that ends a third event while the sorter still holds two of its events has
        nowhere to put the stubs.
@@ -197,7 +198,7 @@ commit 32f8849. A row whose run is older says so.
      - Top run ``sorter_limit`` (partition 2 reads 64 seeds of event 70 while partition 0 ends
        events 70, 71 and 90, so 90 is dropped whole and counted, and the events around it are
        exact).
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - F5
      - The first top placement missed the clock by 6.03 ns: a link FIFO's head crossed the die
        and the crossbar's arbitration in one cycle, and one link reset register fed all twelve
@@ -209,7 +210,7 @@ commit 32f8849. A row whose run is older says so.
        12 link cycles that the interface allows before a closing strobe.
      - Top placement run top_place_4 (WNS -0.101 ns); top bench runs ``workload``, ``seams``
        and ``link_reset``.
-     - Placed slack +0.068 ns (top_place_7). The routed top misses setup for another cause (F19).
+     - Pass: setup +0.107 ns at slow on the routed top (top_signoff_8).
    * - F6
      - A one-cycle core reset 18 to 20 cycles after a closing strobe let one stub of the closed
        event into the first event after the reset, because the sorter takes its reset a cycle
@@ -218,7 +219,7 @@ commit 32f8849. A row whose run is older says so.
      - The sorter's list ignores a stub until its own reset has ended.
      - Top run ``reset_sweep`` (one-cycle and longer core resets at every offset after a closing
        strobe), which failed before the fix.
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - F7
      - The Interface specification (section Sorting and the stub port) says that with strobes
        45 cycles apart no partition ends a third event while the sorter holds two of its
@@ -229,7 +230,7 @@ commit 32f8849. A row whose run is older says so.
      - None in the RTL, since the drop is the specified outcome. The interface now limits the
        remark to strobes that each close one event, and describes the drop after a jump.
      - Top run ``sorter_limit``, whose strobes from event 71 on are 45 cycles apart.
-     - Pass (top_signoff_3).
+     - Pass (top_signoff_8).
    * - F8
      - The write queue looked up ``cfg_dead_mask`` (320 to 1 by the cluster's cell) and merged the
        result in the cycle that the input arrived, 1.179 ns over the clock at the first partition
@@ -238,7 +239,7 @@ commit 32f8849. A row whose run is older says so.
      - The write queue registers the mask row of the incoming eta with its input stage, so the
        lookup starts from registers.
      - partition_place_2 (placed slack +0.082 ns); sign-off setup of the partition.
-     - Pass: setup +0.215 ns at slow (partition_signoff_4).
+     - Pass: setup +0.298 ns at slow (partition_signoff_5).
    * - F9
      - The configuration may change 0.3 ns before a ``clk`` edge, so mask paths need hold delay at
        fast, and hold repair put that delay on the row select shared with ``in_eta``, whose setup
@@ -247,10 +248,11 @@ commit 32f8849. A row whose run is older says so.
        read them as met.
      - serious
      - A ``sg13g2_dlygate4sd3_1`` beside each mask pin, the eta nets held during hold repair, hold
-       repaired before setup, and global-route repair on 1.5 times the slow corner's wire
-       capacitance with diodes at half the antenna limit.
+       repaired before setup, global-route repair first on 1.5 times the slow corner's wire
+       capacitance and since fa20706 on the wire RC fitted to sign-off's extraction (F32), with
+       diodes at half the antenna limit.
      - partition_route_3, 5, 6 and 7; sign-off of the partition.
-     - Pass: setup +0.215 ns, hold +0.063 ns, no slew or antenna miss (partition_signoff_4).
+     - Pass: setup +0.298 ns, hold +0.052 ns, no slew or antenna miss (partition_signoff_5).
    * - F10
      - The seed queue's two searches over 64 entries synthesized as chains of about 30 cells, and
        the seed issue loop missed setup by 0.339 ns at sign-off (partition_signoff_1).
@@ -258,8 +260,8 @@ commit 32f8849. A row whose run is older says so.
      - Both searches run through ``ncr_first_one``, a tree of 4-entry groups.
      - partition_route_5 (both searches gone from the failing paths); partition run ``overflow``;
        sign-off of the partition.
-     - Pass: setup +0.215 ns at slow, and a lone seed still gives its stub 6 cycles after issue
-       (partition_signoff_4).
+     - Pass: setup +0.298 ns at slow, and a lone seed still gives its stub 6 cycles after issue
+       (partition_signoff_5).
    * - F11
      - The top synthesized to about 42,000 cells, three times the first estimate, because the
        sorter's lists, the FIFOs, the dead-cell mask and the counters store more than the estimate
@@ -268,7 +270,7 @@ commit 32f8849. A row whose run is older says so.
      - None in the design, since the function needs the storage. The plan takes 42,000 cells, and
        the top's cell ceiling in its limits is twice that.
      - synthesis_1; sign-off ``size``.
-     - 41,756 cells (synthesis_1); ``size`` passes (top_signoff_3).
+     - 41,756 cells (synthesis_1); ``size`` passes (top_signoff_8).
    * - F12
      - With a 150 um spine the top's global route overflowed by 213,783, on the spine's horizontal
        layers and in margin rows that only a path across a partition reaches (top_route_1). The
@@ -277,14 +279,15 @@ commit 32f8849. A row whose run is older says so.
      - A 250 um spine, which makes the die 5624.64 by 2812.32 um, no margin rows beside the
        partitions, and no fence for the register file and counters.
      - top_route_3 to top_route_8; the top's floorplan check.
-     - Pass: overflow 35 after global route and no violation after detailed routing (top_route_8).
+     - Pass: overflow 12 after global route and no violation after detailed routing
+       (top_route_10).
    * - F13
      - The fence mapping spread each counter's 18-gate carry over the register strip, which missed
        setup by up to 3.5 ns after the tree (top_place_5, top_cts_1, top_cts_2).
      - serious
      - The register fence is gone, so the placer keeps each counter together.
      - top_place_7 (placed slack +0.068 ns, no counter among the ten worst paths).
-     - No counter among the setup misses of top_signoff_3.
+     - Pass: setup passes at every corner (top_signoff_8).
    * - F14
      - The link FIFO's clear handshake had no reset, so four-state simulation of the netlist kept
        ``link_ready`` unknown after every reset (xcheck_netlist_1). Silicon settles while
@@ -293,7 +296,7 @@ commit 32f8849. A row whose run is older says so.
      - The link reset holds the clear request, which gives the handshake a known state (the RTL
        freeze commit, a15433b).
      - ``make xcheck-netlist``, with a bad copy that must fail; four-state check of the RTL in CI.
-     - Pass on the routed netlists of top_route_8 (top_scan_3).
+     - Pass on the final netlists of the release layout (the release run's xcheck-netlist step).
    * - F15
      - The crossbar's clock gates sit one level above their registers, so each gate enable has 1.15
        ns less than its registers' paths, and setup ended on those enables (top_cts_4).
@@ -302,11 +305,8 @@ commit 32f8849. A row whose run is older says so.
        paths keep 1.0 ns too. The stub queue's gated registers, which are the stub port's
        registers, were skewed as well, which the step must not do.
      - top_cts_5, top_cts_6; sign-off setup, hold and port-register skew.
-     - Open. Gates with port registers behind them now stay, and the ``clk`` port registers are
-       within their bound (top_cts_7, top_signoff_3). Hold fails by 0.147 ns at fast on a scan
-       path into a register behind a skewed gate, and setup by 0.105 ns on gate enables from
-       the partitions' register slices (top_signoff_3). The ECO stage repaired both on
-       sign-off's parasitics (top_eco_1).
+     - Pass: gates with port registers behind them stay; setup, hold and the port registers'
+       skew pass at every corner (top_signoff_8, slack 30 of 30, clocks 22 of 22).
    * - F16
      - The top's tree was balanced on the platform's clock wire estimate, and extraction put the
        partitions' and stub queue macros' branches 0.5 to 0.65 ns late, which failed hold at the
@@ -314,8 +314,7 @@ commit 32f8849. A row whose run is older says so.
      - serious
      - The tree is built and balanced with Metal4's resistance and capacitance for clock wires.
      - top_cts_6; sign-off hold of the top.
-     - None of those pins among the five worst hold endpoints of top_signoff_2. The top's hold
-       still fails (F15, F17).
+     - Pass: hold passes at every corner, partition and SRAM pins included (top_signoff_8).
    * - F17
      - Extraction puts the ``s_axi_aclk`` registers 0.62 ns (slow) and 0.41 ns (fast) ahead of the
        ``clk`` ones, where the tree had matched them within 0.03 ns on estimates, because the
@@ -323,10 +322,10 @@ commit 32f8849. A row whose run is older says so.
      - serious
      - None run yet.
      - Sign-off hold of the top.
-     - Pass on top_route_8: the delay cells at the port drive a strong root buffer, the tree is
-       balanced on the fitted RC, and the ``s_axi_aclk`` registers' mean is 0.006 ns from
-       ``clk``'s at slow on extraction (top_route_8). One ``s_axi_aclk`` port register is late
-       instead (F18).
+     - Pass: the delay cells at the port drive a strong root buffer and the tree is balanced on
+       the fitted RC; the flow's final extraction puts the ``s_axi_aclk`` registers' mean
+       0.012 ns after ``clk``'s at slow (top_eco_6), and hold passes at every corner
+       (top_signoff_8).
    * - F18
      - Some leaf nets of the ``s_axi_aclk`` and ``link_clk`` trees reach registers up to 1.4 mm
        from their driver (top_cts_6).
@@ -334,17 +333,17 @@ commit 32f8849. A row whose run is older says so.
      - The leaf spread gives each group of sinks wider or taller than 150 um a leaf buffer of its
        own (top_cts_7, and the partition since partition_route_8).
      - Sign-off clock slew and port-register skew.
-     - Clock slew within 150 ps and ``link_clk`` port registers within 0.5 ns (top_signoff_3).
-       Open: 7 ``s_axi_aclk`` port registers up to 0.633 ns late against 0.522 ns, because
-       their leaf buffer hangs on a leaf net 2.6 mm long (top_signoff_3).
+     - Pass: clock slew and every port register's skew within bound at every corner
+       (top_signoff_8, clocks 22 of 22); the late ``s_axi_aclk`` port registers are fed
+       earlier (F26).
    * - F19
      - Global-route repair at nominal wire capacitance left weak drivers on long routed nets, and
        the routed top missed setup by 1.573 ns (top_route_5, top_signoff_1).
      - serious
      - Global-route repair on 1.25 times the slow corner's wire capacitance with a 0.3 ns margin.
      - top_route_7; sign-off setup, load and slew of the top; flat timing.
-     - Open: setup -0.127 ns on 9 endpoints and 7 pins over the slew limit, no pin over its load
-       limit (top_signoff_3), after global-route repair on the fitted RC (rc_correlation_1).
+     - Pass: setup +0.107 ns, and no pin over its slew, load or fanout limit (top_signoff_8,
+       electrical 19 of 19), after global-route repair on the fitted RC and the ECO stage.
    * - F20
      - Global-route parasitics put the top's register trees about 0.34 ns later than extraction
        while the partition branches barely move, so hold repair there misjudges paths across the
@@ -354,8 +353,9 @@ commit 32f8849. A row whose run is older says so.
        extraction uses the kit's via resistance and sign-off's capacitance scale
        (rc_correlation_1).
      - Sign-off hold of the top.
-     - Pass: the flow's extraction of top_route_8 reads sign-off's worst setup and hold to the
-       picosecond (top_signoff_3). The hold misses left are F15's.
+     - Pass: the flow's final extraction of the release layout reads sign-off's worst hold to
+       the picosecond (+0.042 ns) and its worst setup 0.079 ns low (+0.028 against +0.107 ns,
+       top_eco_6 and top_signoff_8); hold passes at every corner.
    * - F21
      - The abstract that the flow writes for the top obstructs the whole bounding box on every
        layer, so a chip router could neither use TopMetal2, which belongs to the chip, nor the
@@ -372,14 +372,15 @@ commit 32f8849. A row whose run is older says so.
      - minor
      - Feed points only on the top's own straps, where the chip's TopMetal2 straps cross them.
      - Sign-off ``ir`` of the top.
-     - Pass: 0.225% against 2% on the layout of top_route_8 (top_signoff_3).
+     - Pass: 0.25% (VDD) and 0.13% (VSS) against 2% on the release layout (top_signoff_8, as its
+       drop analysis prints them).
    * - F23
      - Mutant 107 of the top (the link FIFO's clear acknowledge) only makes ``link_ready`` rise
        four cycles sooner after a link reset, which the interface bounds from above only.
      - minor
      - None, since no run written from the interface can tell. The mutant bars are met without it.
      - Mutants of the top (mutants_2).
-     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_3).
+     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_8; 107 among the survivors).
    * - F24
      - The rebuilt partition hung one register on an upper tree net whose loads spread over
        500 um, which gave 372 ps of clock slew at typical against 150 ps (partition_signoff_3).
@@ -387,7 +388,7 @@ commit 32f8849. A row whose run is older says so.
      - The leaf spread of the top runs in the partition too, and diode rounds repeat while a
        violation is left.
      - partition_signoff_4.
-     - Pass: clock slew 136 ps at typical, no antenna violation (partition_signoff_4).
+     - Pass: clock slew 91.4 ps at typical, no antenna violation (partition_signoff_5).
    * - F25
      - ``scan_mode`` is held constant in both modes, so no port buffer and no repair reaches it,
        and the port drives 4.6 mm of wire to all four partitions and the stub queue alone: 3.06 ns
@@ -397,8 +398,7 @@ commit 32f8849. A row whose run is older says so.
      - The ECO stage lifts the case analysis of ``scan_mode`` for its design repair. The port
        buffer step of the tree still leaves it.
      - top_eco_3; sign-off slew of the top.
-     - No slew miss in sign-off's timing of the layout of top_eco_3 (top_signoff_5, timing,
-       antennas and routing only). No whole run has read it yet.
+     - Pass: no pin over its slew limit in a whole run (top_signoff_8, electrical 19 of 19).
    * - F26
      - An ``s_axi_aclk`` port register 2.6 mm from its tree leaf gets a repair buffer and a leaf
        buffer of its own on the way, and comes 0.633 ns after its clock's mean arrival against
@@ -408,8 +408,9 @@ commit 32f8849. A row whose run is older says so.
        the same ungated tree, through a new buffer beside that net's driver (top_cts_8, seven
        buffers fed earlier).
      - Sign-off port-register skew of the top.
-     - Pass: ``s_axi_aclk`` 0.480 ns, ``clk`` 0.454 ns and ``link_clk`` 0.493 ns at slow, no
-       register over (top_signoff_6, clocks only, second ECO round of top_eco_5).
+     - Pass: every port register within its bound at every corner (top_signoff_8, clocks 22 of
+       22); on the earlier layout ``s_axi_aclk`` 0.480 ns, ``clk`` 0.454 ns and ``link_clk``
+       0.493 ns at slow (top_signoff_6).
    * - F27
      - ``buffer_ports`` leaves alone an input whose only load is a buffer, and the placer's
        long-wire buffer of ``stub_ready`` stood 2.0 mm from its pin, so sign-off's port driver
@@ -419,8 +420,8 @@ commit 32f8849. A row whose run is older says so.
        nearest load lies more than 100 um away (17 inputs in top_cts_8). The ``stub_ready``
        pin stands in a channel without rows, so 1.16 mm of wire stays on the chip's driver.
      - Sign-off setup slack of the top.
-     - Pass: ``stub_ready`` is not among the worst setup paths (top_signoff_6, timing only).
-       The remaining wire is listed in the README's open items.
+     - Pass: setup passes at every corner (top_signoff_8, 18 pin buffers in top_cts_9). The
+       remaining wire is listed in the README's open items.
    * - F28
      - Rerouting the nets of the cells that an ECO round changes takes slack back: a round that
        repaired setup to +0.106 ns came out at -0.128 ns (top_eco_5, round 1), and the one
@@ -429,9 +430,9 @@ commit 32f8849. A row whose run is older says so.
      - The ECO stage runs in three rounds, each on the extraction of the last round's layout,
        with margins of 0.1 ns for setup and 0.12 ns for hold.
      - top_eco_5; sign-off slack of the top.
-     - Rounds 2 and 3 came out at -0.055 ns and +0.070 ns on the flow's extraction (top_eco_5);
-       sign-off read the second at -0.0547 ns (top_signoff_6) and the third at +0.070 ns setup
-       and +0.027 ns hold (top_signoff_7).
+     - Pass: in the release run the rounds read -0.264, +0.045 and +0.041 ns setup extracted
+       before each round and +0.028 ns after the third (top_eco_6); sign-off reads +0.107 ns
+       setup and +0.042 ns hold (top_signoff_8).
    * - F29
      - Hold buffers that the tree and global-route steps put ahead of every load of a net slow
        its functional loads too: one crossbar register carried 2.07 ns of them for a scan path
@@ -442,8 +443,8 @@ commit 32f8849. A row whose run is older says so.
        the setup margin ahead of the buffers, and the hold repair then gives that load only
        the delay it needs.
      - top_eco_5, round 3; sign-off slack of the top.
-     - Pass: the third round moved one load, and sign-off reads its layout at +0.070 ns setup
-       (top_signoff_7).
+     - Pass: the release run's rounds moved 6, 4 and 3 loads ahead of their hold buffers,
+       and sign-off reads +0.107 ns setup (top_signoff_8).
    * - F30
      - The resizer swaps the inputs of cells that keep their master and place (10 cells in the
        first round of top_eco_5), and the ECO stage routed again only the nets of new, resized
@@ -452,8 +453,8 @@ commit 32f8849. A row whose run is older says so.
      - Each ECO round compares every cell's pin-to-net map before and after the repair, and
        routes the nets on both sides of a change again (commit 0fd15f2).
      - LVS of the top.
-     - Not yet run in a round. In top_eco_5 the swapped cells' nets were routed again for other
-       changes, and the one LVS short of top_signoff_7 is not a swap.
+     - Pass: the release run's first round found 2,280 cells with pins on other nets and routed
+       their nets again, and its LVS passes (top_eco_6, top_signoff_8).
    * - F31
      - LVS of the layout of top_eco_5 finds one short between ``_0427_`` and ``net25709``, two
        nets of the stub queue's free-word logic, whose wires are unchanged since detailed
@@ -464,10 +465,11 @@ commit 32f8849. A row whose run is older says so.
        and the ECO stage now routes the nets that ``TOP_ECO_REROUTE_NETS`` names again in
        every round.
      - LVS of the top.
-     - Open: the cure passed ``--only lvs`` on an experiment layout (top_lvs_1). The release
-       run of fa20706 builds the top anew on the rebuilt partition, so the two net names may
-       not recur (the ECO stage reports each listed name that it routes again or skips); the
-       row left ``signoff/pending`` for that run, whose LVS judges the new layout.
+     - Closed on the released layout: the release run of fa20706 built the top anew on the
+       rebuilt partition, its ECO stage routed ``_0427_`` again and found no ``net25709``, and
+       its LVS passes, 11 of 11 items (top_signoff_8). The cause of the short on the earlier
+       layout was never found, so a short of this kind may come back on another layout; the
+       whole sign-off run is what finds it.
    * - F32
      - The partition does not rebuild to the same layout: a clean clone of 0fd15f2 gave a
        synthesized netlist that differs from partition_route_8's with every stage key equal,
