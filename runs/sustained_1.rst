@@ -255,6 +255,31 @@ Every partition copy reads 45.00 cycles a slot, 16.00 window reads, no seed drop
 cycles from issue to stub at both delays, with seed-queue peaks of 38, 38, 37 and 36 at
 ``CLOSE_DELAY`` 2.
 
+Release netlists
+~~~~~~~~~~~~~~~~
+
+The runs were repeated on the final netlists of the release run of commit fa20706, whose
+layouts that run signed off (partition_signoff_5) or judged (top_signoff_8), in the release
+clone: ``make sustained-netlist-partition SUSTAINED_THREADS=4`` (partition_route_9's netlist),
+then ``make sustained-netlist-top SUSTAINED_THREADS=3`` (the top of top_eco_6 with
+partition_route_9's netlist in all four copies). Every run passes, and the figures files equal
+those of the earlier netlists above, line for line (compared with ``diff``): the partition's six
+runs as on partition_route_8's netlist, and the top's two runs as on top_route_8's, among them
+
+.. code-block:: text
+
+   test=load,close_delay=1                  BENCH PASS      53 s
+   test=load,close_delay=2                  BENCH PASS      65 s
+   test=load,close_delay=2 dropped 0
+   test=load,close_delay=2 event_drops 0
+   test=load,close_delay=2 stubs_sent 656
+   test=load,close_delay=2 stub_port_occupancy 0.355
+   test=load,close_delay=2 p0_slot_cycles 45.00
+   test=load,close_delay=2 p0_slot_cycles_max 56
+   test=load,close_delay=2 p0_seed_queue_peak 38
+
+The top's netlist took about 50 minutes to build beside the top's sign-off.
+
 The netlists are simulated by Verilator without timing annotation. The cells come from the
 kit's models with the ``delayed_*`` inputs of the timing checks replaced by the inputs
 themselves, and every flip-flop output and the SRAM's read data are delayed by 100 ps, so that
@@ -297,7 +322,7 @@ equals that of the testbenches before this change, apart from the line numbers o
 Not run
 -------
 
-* The top's final netlist after its ECO stage (top_eco_2), which no whole sign-off run has read.
+* The top's final netlist of an ECO stage before the release run's (top_eco_2 to top_eco_5).
 * Any timing simulation. The cycle figures rest on static timing sign-off for the macros and
   the logic.
 * A stalled stub port under the load. The top runs hold ``stub_ready`` high, so the stub-port

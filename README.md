@@ -25,11 +25,11 @@ whole run (top_signoff_7) on an earlier layout, built on the earlier partition
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_5 (bench `sustained`), fa20706 |
-| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL and partition_route_8's netlist), f4c2fd8 |
-| planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1, f4c2fd8 |
+| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL, partition_route_8's netlist, and partition_route_9's of the release run, equal), f4c2fd8 and fa20706 |
+| planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1 (RTL and both netlists), f4c2fd8 and fa20706 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_5 (bench `latency`), fa20706; sustained_1 |
 | drops in the sustained workload | 0 | 0 | top_signoff_3 (bench `workload`), 22e22aa |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL and top_route_8's netlist) | sustained_1, f4c2fd8 and 22e22aa |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL, top_route_8's netlist, and the release run's top netlist, equal) | sustained_1, f4c2fd8, 22e22aa and fa20706 |
 | partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_5, fa20706 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 logic cells, 70,709 placed | top_signoff_3, 22e22aa |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_5, fa20706 |
@@ -86,8 +86,8 @@ Closed:
   which pass with coverage and meet both mutant bars at both levels.
 * The sustained run on the rebanked store (`make sustained-rtl`, `make sustained-netlist`):
   45 cycles a slot hold at both close delays with no seed dropped, on the RTL and on the
-  final netlists of both levels, and a scheduler that loses writes under reads fails it
-  (`runs/sustained_1.rst`). The specification derives the margin (section Macro load per slot).
+  final netlists of both levels, those of the release run included, and a scheduler that
+  loses writes under reads fails it (`runs/sustained_1.rst`). The specification derives the margin (section Macro load per slot).
 * The partition, from RTL to GDS and hand-off views, signed off by a whole `signoff run` from
   an empty `build/` in the release run of fa20706 (partition_signoff_5, SIGNOFF PASS, setup
   +0.298 ns, hold +0.052 ns). Scan shift through both of its chains and the partition's
