@@ -69,11 +69,11 @@ every view.
      - layout run
      - extraction run
    * - ``ncr_partition``
-     - partition_route_8
-     - partition_signoff_4 (``build/signoff-partition``)
+     - partition_route_9 (release run of fa20706)
+     - partition_signoff_5 (``build/signoff-partition``)
    * - ``ncr_top``
-     - top_route_8
-     - top_signoff_3 (``build/signoff-top``)
+     - top_eco_6, third ECO round (release run of fa20706)
+     - top_signoff_8 (``build/signoff-top``)
 
 Some views need a word of explanation:
 
@@ -81,7 +81,8 @@ Some views need a word of explanation:
   hand off the extractions of the sign-off run instead. The slow SPEF is the max RC corner
   (capacitance times 1.12), the typical one is nominal, and the fast one is the min RC corner
   (capacitance times 0.88), all with nominal resistance. The partition's come from
-  ``build/signoff-partition`` (partition_signoff_4) and the top's from ``build/signoff-top``,
+  ``build/signoff-partition`` (partition_signoff_5) and the top's from ``build/signoff-top``
+  (top_signoff_8),
   which ``make signoff`` writes. ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_PARTITION_SIGNOFF``
   name another sign-off folder. The copy is refused unless the run's report records the hash
   of the very database that is handed off.
@@ -327,9 +328,9 @@ neither reads nor writes a macro. Both are held low in ``func``.
      - ``clk``
      - 1276, 1275
 
-The scan shift simulation passes through all twelve chains of the routed top of top_route_8
-(top_scan_3) and through both chains of the partition of partition_route_8, in ``make -j2
-signoff``. No test patterns are delivered, since no ATPG has been run.
+The scan shift simulation passes through all twelve chains of the top and both chains of the
+partition on the final netlists of the release run of fa20706 (its top-scan-sim and
+partition-scan-sim steps). No test patterns are delivered, since no ATPG has been run.
 
 Kit setup
 ---------
