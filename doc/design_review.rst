@@ -372,8 +372,7 @@ row whose run is older says so.
      - minor
      - Feed points only on the top's own straps, where the chip's TopMetal2 straps cross them.
      - Sign-off ``ir`` of the top.
-     - Pass: 0.25% (VDD) and 0.13% (VSS) against 2% on the release layout (top_signoff_8, as its
-       drop analysis prints them).
+     - Pass: 0.2525% (VDD) and 0.1328% (VSS) against 2% on the release layout (top_signoff_8).
    * - F23
      - Mutant 107 of the top (the link FIFO's clear acknowledge) only makes ``link_ready`` rise
        four cycles sooner after a link reset, which the interface bounds from above only.

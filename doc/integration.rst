@@ -7,7 +7,8 @@ Integration notes
 ``ncr_partition`` and the two stub queue SRAMs. The ports and registers are specified in the
 Interface note, and the structure and budgets in the Specification.
 
-The top is not signed off yet (see the README). Figures below name their run. The release
+Both levels passed sign-off in the release run of fa20706 (see the README). Figures below name
+their run. The release
 run of fa20706 built both levels from an empty folder: its partition (partition_route_9)
 passed a whole sign-off run (partition_signoff_5), and its top layout is the one that
 top_signoff_8 judges. Figures that name top_route_8, top_signoff_3 or top_signoff_7 come from
@@ -291,12 +292,12 @@ TopMetal1 strap of a net has a feed point of that net every 200 um (``TOP_FEED_*
      - run
    * - top, own straps
      - 2%
-     - 0.224% (VDD), 0.136% (VSS)
-     - top_signoff_7
+     - 0.2525% (VDD), 0.1328% (VSS)
+     - top_signoff_8
    * - partition
      - 1%
-     - 0.138%
-     - partition_signoff_4
+     - 0.108% (VDD), 0.091% (VSS)
+     - partition_signoff_5
 
 The two levels' drops add, and the chip's own drop comes on top of the 3% per rail of the block.
 

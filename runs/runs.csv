@@ -74,3 +74,4 @@ partition_release_1,e506ca6,ncr_partition,signoff,0.298,0.000,0.052,0,0,369007,1
 top_cts_9,fa20706,ncr_top,cts,-0.084,-0.098,0.044,,,,,"release run of fa20706; tree on the rebuilt partition's views (latency 1.741 ns slow); 18 pin buffers, 18 port feeds, 7 port delay cells"
 top_route_10,fa20706,ncr_top,route,0.032,0.000,-0.056,12,0,,,"release run of fa20706; global route figures; detailed route 0 violations and 0 antenna nets after two antenna rounds"
 top_eco_6,fa20706,ncr_top,eco,0.028,0.000,0.042,,0,,,"release run of fa20706, three ECO rounds in one make: extracted -0.264, +0.045, +0.041 ns setup before each round; final flow extraction +0.028/+0.042 ns"
+top_signoff_8,e506ca6,ncr_top,signoff,0.107,,0.042,,0,1377100,,"release run of fa20706 (flow files), whole signoff run --record: SIGNOFF PASS; DRC 8672 s; power 188.31 mW; IR 0.2525%; make signoff PASS with every project step (401 min)"

@@ -101,4 +101,38 @@ read data), and hold slack +0.042 ns at fast (``g_link[4].u_fifo/read_data[1]``,
 +0.100 ns at typical and +0.248 ns at slow, read from the timing reports of the run. LVS passes
 on this layout, so the short of top_signoff_7 (review F31) did not recur.
 
-DRC was still running when this record was written (about 2 hours 40 minutes on the top).
+DRC passed at 8,672 s, and the run ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8672 s
+   SIGNOFF PASS ncr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: power_mw=188.31 setup_slack_ns=0.10682 hold_slack_ns=0.042257 die_area_um2=1.5818e+07
+
+Clocks at slow: port-register skew ``clk`` 0.396 ns, ``link_clk`` 0.405 ns (at most 0.5) and
+``s_axi_aclk`` 0.460 ns (at most 0.522), no register over; clock slew 93.1 ps at typical. IR
+drop 0.2525% (VDD) and 0.1328% (VSS) against 2%. Power on the workload 188.31 mW.
+
+The run's summary (``build/signoff-summary.txt`` of the release clone; ``+wip`` because the run
+itself rewrites ``runs/signoff.csv`` and the layout pictures):
+
+.. code-block:: text
+
+   make signoff on e506ca6+wip, 401 minutes, logs in build/signoff-steps
+   step                 verdict   minutes  note
+   partition-build      PASS         29.4  
+   top-build            PASS        210.2  
+   partition-signoff    PASS         26.0  29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   partition-check      PASS          0.2  
+   partition-scan-sim   PASS          0.7  
+   top-signoff          PASS        144.8  30 passed; not applicable: frozen, rebuilt, faults, record
+   top-check            PASS          0.2  
+   top-scan-sim         PASS         15.6  
+   xcheck-netlist       PASS          1.8  
+   flat-timing          PASS         17.0  
+   make signoff: PASS
+
+Both levels signed off and every project step passed in one ``make signoff`` of the committed
+flow (401 minutes). The top's ``signoff run --release`` has not run: the command refuses
+``--record`` with ``--release``, so it can follow only once the whole run has recorded the
+top's figures, and it did not fit in the session.

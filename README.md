@@ -11,16 +11,14 @@ SRAMs of the 512x64 shape in an L-shaped outline.
 
 ## Targets and measured figures
 
-The partition is **signed off**: the release run of commit fa20706 (`make -k -j2 signoff` in a
-clean clone, `build/` empty) rebuilt it from the RTL and its whole `signoff run` ended in
-SIGNOFF PASS (partition_signoff_5), and `signoff run --release` passed on it too. The top is
-**not signed off yet**: the same run built it to GDS through the three ECO rounds (3 hours 30
-minutes), and its whole `signoff run` (top_signoff_8) has passed every check but DRC, which
-was still running when these figures were written (slack with setup +0.107 ns and hold
-+0.042 ns, clocks, slew and load, routing, antennas, IR, power, mutants and LVS). The rows of
-the table that name top_signoff_8 come from that run; the other top rows come from the last
-whole run (top_signoff_7) on an earlier layout, built on the earlier partition
-(partition_route_8), and are replaced when the run ends. Each row names its run and commit.
+Both levels are **signed off**. The release run, one `make -k -j2 signoff THREADS=8
+TOP_THREADS=12` in a clean clone with an empty `build/` (flow files of commit fa20706; the clone
+stood at e506ca6, which changes records, docs and an emptied `signoff/pending` only), rebuilt
+both levels from the RTL and ended in `make signoff: PASS` after 401 minutes: SIGNOFF PASS for
+`ncr_partition` (partition_signoff_5) and `ncr_top` (top_signoff_8), and flat timing, scan
+shift, four-state and floorplan checks pass. `signoff/pending` is empty. `signoff run
+--release` passed on the partition; at the top it has not run yet (see Open). Rows that name
+an earlier run come from an earlier layout and say so.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,12 +26,12 @@ whole run (top_signoff_7) on an earlier layout, built on the earlier partition
 | planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL, partition_route_8's netlist, and partition_route_9's of the release run, equal), f4c2fd8 and fa20706 |
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1 (RTL and both netlists), f4c2fd8 and fa20706 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_5 (bench `latency`), fa20706; sustained_1 |
-| drops in the sustained workload | 0 | 0 | top_signoff_3 (bench `workload`), 22e22aa |
+| drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_8, fa20706 |
 | stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL, top_route_8's netlist, and the release run's top netlist, equal) | sustained_1, f4c2fd8, 22e22aa and fa20706 |
 | partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_5, fa20706 |
-| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 logic cells, 70,709 placed | top_signoff_3, 22e22aa |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 logic cells, 70,709 placed (earlier layout; `size` passes on the release layout, top_signoff_8) | top_signoff_3, 22e22aa |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_5, fa20706 |
-| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_3, 22e22aa |
+| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_8, fa20706 |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.298 ns (flow extraction +0.308 ns) | partition_signoff_5, fa20706 |
 | partition hold slack, worst corner | 0 ns | +0.052 ns (fast) | partition_signoff_5, fa20706 |
 | partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 91.4 ps at typ) | partition_signoff_5, fa20706 |
@@ -45,25 +43,25 @@ whole run (top_signoff_7) on an earlier layout, built on the earlier partition
 | top hold slack, signed-off parasitics | 0 ns | +0.042 ns fast, +0.100 ns typ, +0.248 ns slow (flow extraction +0.042 ns fast) | top_signoff_8, fa20706 |
 | flow extraction against sign-off's, worst setup and hold, top | equal | +0.028 against +0.107 ns, +0.042 against +0.042 ns (final stage) | top_eco_6 and top_signoff_8, fa20706 |
 | flow extraction against sign-off's, worst setup, partition | equal | +0.308 against +0.298 ns | partition_route_9 and partition_signoff_5, fa20706 |
-| top slew, slow | at most 2.507 ns | within (3.059 ns on 7 `scan_mode` pins on top_route_8) | top_signoff_7, c27f84e |
-| top load capacitance and fanout | within the limits | within | top_signoff_7, c27f84e |
-| top clock slew, typ | at most 150 ps | 85.0 ps on the second ECO round's layout; within on the third (92.4 ps on top_route_8) | top_signoff_6; top_signoff_7, c27f84e |
-| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.454 ns, link_clk 0.493 ns, s_axi_aclk 0.480 ns, no register over (0.633 ns for s_axi_aclk on top_route_8) | top_signoff_6 (clocks only, second ECO round); clocks pass in top_signoff_7, c27f84e |
+| top slew, slow | at most 2.507 ns | within | top_signoff_8, fa20706 |
+| top load capacitance and fanout | within the limits | within | top_signoff_8, fa20706 |
+| top clock slew, typ | at most 150 ps | 93.1 ps | top_signoff_8, fa20706 |
+| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.396 ns, link_clk 0.405 ns, s_axi_aclk 0.460 ns, no register over | top_signoff_8, fa20706 |
 | top global-route overflow before detailed routing | 0 | 12 | top_route_10, fa20706 |
 | top detailed-route violations and antennas after routing | 0 | 0 and 0, after routing and after each ECO round | top_route_10 and top_eco_6, fa20706 |
-| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_7, c27f84e |
-| top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_7, c27f84e |
+| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_8, fa20706 |
+| top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_8, fa20706 |
 | top LVS | clean | clean (1 short on the earlier layout of top_signoff_7, review F31) | top_signoff_8, fa20706 |
-| top static IR drop | at most 2% | 0.224% | top_signoff_7, c27f84e |
-| top power, sustained workload | | 187.39 mW, each partition at 33.39 mW | top_signoff_7, c27f84e |
+| top static IR drop | at most 2% | 0.2525% (VDD), 0.1328% (VSS) | top_signoff_8, fa20706 |
+| top power, sustained workload | | 188.31 mW, each partition at 33.47 mW | top_signoff_8, fa20706 |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
-| top scan shift, routed netlist | every chain | every chain passes (21,087 flops) on the third ECO round's layout | top_scan_4, c27f84e |
+| top scan shift, routed netlist | every chain | every chain passes (21,087 flops) | release run's top-scan-sim step, fa20706 |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_5, fa20706 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_7, c27f84e |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 99.7% | partition_signoff_5, top_signoff_7 |
-| four-state reset check, top | no unknown control output | passes on the RTL and on the routed netlists of the third ECO round's layout | top_scan_4, c27f84e |
-| flat timing across the hierarchy, both modes, three corners | 0 ns | setup +0.070 ns, hold +0.027 ns, as sign-off | flat_timing_4, c27f84e |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_8, fa20706 |
+| line and branch coverage | 90% | partition 100% and 100%, top passes | partition_signoff_5, top_signoff_8 |
+| four-state reset check, top | no unknown control output | passes on the RTL and on the release layout's final netlists | release run's xcheck-netlist step, fa20706 |
+| flat timing across the hierarchy, both modes, three corners | 0 ns | passes | release run's flat-timing step, fa20706 |
 
 Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
 (`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
@@ -111,23 +109,17 @@ Closed:
 
 Open:
 
-* The top is not signed off yet. The release run of fa20706 (clean clone, `build/` empty,
-  `make -k -j2 signoff THREADS=8 TOP_THREADS=12`, started 02:01 UTC on 2026-12-22) built both
-  levels, signed off the partition, and passed the top's floorplan check, scan shift through
-  all twelve chains and the four-state check on the new layout. Its top `signoff run`
-  (top_signoff_8) had passed every check but DRC when these notes were written; DRC, flat
-  timing across the hierarchy and the run's summary follow it. `runs/top_signoff_8.rst` holds
-  what has ended.
+* `signoff run --release` at the top has not run. The command refuses `--record` with
+  `--release`, so it can only follow the whole run that recorded the top's figures, which
+  ended too late in the session (about 1.5 hours expected). Release 1.0 waits for it.
 * The LVS short of the earlier layout (`_0427_` with `net25709`, top_signoff_7, review F31)
   did not recur on the release layout, whose LVS passes; its cause was never found.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
-* Release 1.0 has not been made: it waits for the release run's top sign-off and summary,
-  and for `signoff run --release` at the top, which the command allows only once the top's
-  figures are in `runs/signoff.csv` (written by the whole run). On the build machine the run
-  takes about 6 hours 45 minutes: partition 29 minutes, top flow 3 hours 30, top sign-off about
-  2 hours 45 (its DRC the longest check).
+* Release 1.0 has not been named: both levels passed one clean `make signoff` (commit
+  e506ca6, flow files of fa20706), and `make handoff` wrote the 14 views of each level from
+  that run's layouts and extractions; it waits only for the top's `signoff run --release`.
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
   machine).
 * The top's cell count is three times its plan (storage the function needs).
