@@ -489,7 +489,26 @@ row whose run is older says so.
        does, and its final report and views read the scaled extraction.
      - Synthesis run cold, warm and with the cache disabled (synthesis_2); sign-off of the
        partition in a clean ``make -j2 signoff`` of the committed flow (partition_signoff_5).
-     - Closed: the release run of fa20706 rebuilt the partition from an empty folder and its
-       sign-off passed (partition_signoff_5: setup +0.298 ns against the flow's +0.308 ns, hold
-       +0.052 ns); synthesis gave one netlist cold, warm and with the cache disabled
-       (``runs/synthesis_2.rst``).
+     - Pass for the parasitics: the release run of fa20706 rebuilt the partition from an empty
+       folder and its sign-off passed (partition_signoff_5: setup +0.298 ns against the flow's
+       +0.308 ns, hold +0.052 ns), and a second rebuild read sign-off's slack to the picosecond
+       (partition_signoff_6, +0.198 ns). Open for repeatability: the disabled cache gave one
+       netlist only for runs started from the login shell, and placement does not repeat
+       (F33).
+   * - F33
+     - A rebuild of one commit does not repeat its layout. The partition's netlist hangs on how
+       Yosys is started (15 runs with HOME on a folder under ``/tmp`` gave 15 netlists, 27 from
+       the login shell one), and global placement at 8 threads gave another placement from the
+       same database in a second run. A rebuild of the release commit on a replaced machine
+       gave a partition with setup +0.198 ns against the release run's +0.298 ns.
+     - serious
+     - None in release 1.0, since every fix changes the released netlist and layout. Each
+       rebuild is judged by its own whole sign-off run, which ``make signoff`` makes. Planned:
+       Yosys in a fixed environment, and a global placement that repeats, each with its own
+       repeat check, then both levels signed off again.
+     - ``make synth-repeat`` (four syntheses, two in the caller's environment and two with HOME
+       under ``/tmp``; outside CI, since it fails); ``make synth-repeat-control``; the
+       placement repeat of synthesis_3; partition_signoff_6 and top_signoff_9 on the rebuild.
+     - Open: ``make synth-repeat`` fails (two netlists in four runs), the control passes; the
+       rebuilt partition passes its whole sign-off and ``--release`` (partition_signoff_6)
+       (``runs/synthesis_3.rst``).

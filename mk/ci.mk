@@ -3,7 +3,7 @@
 # empties its folder first.
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-checks
+.PHONY: ci ci-function ci-checks synth-repeat synth-repeat-control
 ci: setup ci-function ci-flow ci-top-early ci-checks
 
 ci-function: setup
@@ -34,6 +34,16 @@ ci-checks: partition-place
 	fi
 	grep "not on the bottom edge" $(CI_OUT)/bad_pin_edge.txt
 	echo "ci-checks: the floorplan check fails on the wrong pin edge, as it must"
+
+# The partition's synthesis four times, two in the caller's environment and two with HOME on a
+# fresh folder under /tmp, must give one netlist. It fails on the committed flow
+# (runs/synthesis_3.rst), so it stands outside CI as a listed miss; synth-repeat-control runs it
+# four times in the caller's environment.
+synth-repeat:
+	flow/synth_repeat.sh $(CI_OUT)/synth-repeat
+
+synth-repeat-control:
+	flow/synth_repeat.sh $(CI_OUT)/synth-repeat-control same
 
 # Four-state reset check of the top in Icarus, with its own bad copy.
 .PHONY: xcheck

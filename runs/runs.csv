@@ -75,3 +75,7 @@ top_cts_9,fa20706,ncr_top,cts,-0.084,-0.098,0.044,,,,,"release run of fa20706; t
 top_route_10,fa20706,ncr_top,route,0.032,0.000,-0.056,12,0,,,"release run of fa20706; global route figures; detailed route 0 violations and 0 antenna nets after two antenna rounds"
 top_eco_6,fa20706,ncr_top,eco,0.028,0.000,0.042,,0,,,"release run of fa20706, three ECO rounds in one make: extracted -0.264, +0.045, +0.041 ns setup before each round; final flow extraction +0.028/+0.042 ns"
 top_signoff_8,e506ca6,ncr_top,signoff,0.107,,0.042,,0,1377100,,"release run of fa20706 (flow files), whole signoff run --record: SIGNOFF PASS; DRC 8672 s; power 188.31 mW; IR 0.2525%; make signoff PASS with every project step (401 min)"
+partition_route_10,f443863,ncr_partition,final,0.198,0.000,0.073,0,0,367501,,"rebuild of the release commit's flow on a replaced machine: same netlist as partition_route_9, another placement (global placement does not repeat at 8 threads, synthesis_3); flow final equals sign-off to the picosecond"
+partition_signoff_6,f443863,ncr_partition,signoff,0.198,0.000,0.073,0,0,367501,15949,"whole signoff run --record on partition_route_10: SIGNOFF PASS; power 33.23 mW; IR 0.1375%; clock slew 115.8 ps"
+partition_release_2,f443863,ncr_partition,signoff,0.198,0.000,0.073,0,0,367501,15949,"signoff run --release on partition_route_10: SIGNOFF PASS, 30 passed, record 16 of 16 against partition_signoff_6"
+synthesis_3,f443863,ncr_partition,synth,,,,,,,18231,"partition netlist hangs on how Yosys is started (HOME under /tmp: 15 runs, 15 netlists; login shell: 27 runs, one); top netlist one in every case; make synth-repeat fails (listed miss)"

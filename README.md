@@ -7,7 +7,7 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline, routed, after the third ECO round of top_eco_5](runs/ncr_top_route.png)
+![Top-level layout on the L outline: the final database of the release run, after the third ECO round of top_eco_6](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
@@ -63,13 +63,6 @@ an earlier run come from an earlier layout and say so.
 | four-state reset check, top | no unknown control output | passes on the RTL and on the release layout's final netlists | release run's xcheck-netlist step, fa20706 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes | release run's flat-timing step, fa20706 |
 
-Partition_signoff_4 is the whole sign-off run of `make -j2 signoff` on partition_route_8
-(`runs/partition_signoff_4.rst`), and its figures are recorded in `runs/signoff.csv`.
-Top_signoff_3 is the whole sign-off run on the layout of top_route_8 taken without its ECO
-(`runs/top_route_8.rst`, `runs/top_eco_1.rst`). It took 2 hours 35 minutes, DRC 2 hours 34 of them
-beside the other checks. Its figures are not in `runs/signoff.csv`, since the top has not
-passed.
-
 ## Status
 
 The RTL is frozen at commit a15433b (see the specification, section RTL freeze). An RTL change
@@ -112,6 +105,14 @@ Open:
 * `signoff run --release` at the top has not run. The command refuses `--record` with
   `--release`, so it can only follow the whole run that recorded the top's figures, which
   ended too late in the session (about 1.5 hours expected). Release 1.0 waits for it.
+* A rebuild of one commit does not repeat its layout (review F33, `runs/synthesis_3.rst`): the
+  partition's netlist hangs on how Yosys is started (HOME on a folder under `/tmp` gave another
+  netlist in each of 15 runs; from the login shell 27 runs gave one), and global placement at
+  8 threads gave another placement from the same database. A rebuild of the release commit on
+  a replaced machine passed the partition's whole sign-off and `--release` with setup
+  +0.198 ns, against +0.298 ns on the release run's layout (partition_signoff_6). `make
+  synth-repeat` checks the netlist and fails on the committed flow; it is a listed miss and
+  stands outside CI. No fix is in release 1.0, since any fix changes the released layout.
 * The LVS short of the earlier layout (`_0427_` with `net25709`, top_signoff_7, review F31)
   did not recur on the release layout, whose LVS passes; its cause was never found.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
@@ -122,7 +123,6 @@ Open:
   that run's layouts and extractions; it waits only for the top's `signoff run --release`.
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
   machine).
-* The top's cell count is three times its plan (storage the function needs).
 * Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst`. Control
   mutant 107 of the top (the link FIFO's clear acknowledge) only makes `link_ready` rise four
   cycles sooner after a link reset, which the interface bounds from above only, so no run
@@ -157,6 +157,7 @@ flow platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make top-scan-sim`, `make xcheck-netlist` | scan shift and four-state reset on the top's and partition's final netlists |
 | `make flat-timing` | flat timing of the top with every partition copy, from both levels' sign-off folders |
 | `make top-check` | the top's floorplan targets on its placed database |
+| `make synth-repeat` | four partition syntheses from two environments, which must give one netlist; fails on the committed flow (review F33); `make synth-repeat-control` runs four in one environment |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`doc/integration.rst`) |
 | `make sustained-rtl`, `make sustained-netlist` | the planned load on the RTL and on the final netlists (`runs/sustained_1.rst`) |
 | `make top-views TOP_FINAL_SOURCE=route` | the top's final stage straight from detailed routing, without the ECO stage |
