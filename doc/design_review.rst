@@ -499,8 +499,9 @@ row whose run is older says so.
      - A rebuild of one commit does not repeat its layout. The partition's netlist hangs on how
        Yosys is started (15 runs with HOME on a folder under ``/tmp`` gave 15 netlists, 27 from
        the login shell one), and global placement at 8 threads gave another placement from the
-       same database in a second run. A rebuild of the release commit on a replaced machine
-       gave a partition with setup +0.198 ns against the release run's +0.298 ns.
+       same database in a second run (at one thread, two runs gave one database). A rebuild of
+       the release commit on a replaced machine gave a partition with setup +0.198 ns against
+       the release run's +0.298 ns.
      - serious
      - None in release 1.0, since every fix changes the released netlist and layout. Each
        rebuild is judged by its own whole sign-off run, which ``make signoff`` makes. Planned:
@@ -509,6 +510,7 @@ row whose run is older says so.
      - ``make synth-repeat`` (four syntheses, two in the caller's environment and two with HOME
        under ``/tmp``; outside CI, since it fails); ``make synth-repeat-control``; the
        placement repeat of synthesis_3; partition_signoff_6 and top_signoff_9 on the rebuild.
-     - Open: ``make synth-repeat`` fails (two netlists in four runs), the control passes; the
-       rebuilt partition passes its whole sign-off and ``--release`` (partition_signoff_6)
+     - Open: ``make synth-repeat`` fails (two netlists in four runs), the control passes;
+       placement at one thread repeated byte for byte, at 8 threads it did not; the rebuilt
+       partition passes its whole sign-off and ``--release`` (partition_signoff_6)
        (``runs/synthesis_3.rst``).

@@ -92,6 +92,12 @@ The two logs first differ in the second iteration of the initial placement's con
 gradient (HPWL 1,961,243,691 against 1,962,079,776). Global placement at a fixed count of 8
 threads therefore does not repeat on this machine either, and every later stage follows it.
 
+The same stage was then run twice side by side at one thread (``THREADS=1``), from the same
+database: both runs gave 22,302 cells and a legalized HPWL of 1,377,353.8 um, equal logs and
+equal ``place.odb`` files byte for byte (MD5 3c2fdc08...), in 1 minute 25 seconds each against
+3 minutes at 8 threads. One thread is thus the candidate for a placement that repeats; the
+flow was not changed, since that changes the released layout.
+
 Consequences
 ------------
 
@@ -125,6 +131,6 @@ b4e1694c....) ``make synth-repeat-control``, four runs in the caller's environme
 The check stands outside CI, since it fails; it is a listed miss (review F33). A fix was not
 made in this release, since every fix changes the released netlist and layout and needs both
 levels signed off again. The next steps: run Yosys with a fixed environment (``env -i`` and an
-explicit variable list) and find the pass that orders ``insbuf``'s buffers, and run global
-placement so that it repeats (one thread for its initial placement, or a deterministic
-reduction), each proved by a repeat check of its own before the layouts are rebuilt.
+explicit variable list) and find the pass that orders ``insbuf``'s buffers, and run the
+placement stage at one thread, which repeated above, each proved by a repeat check of its own
+before the layouts are rebuilt.
