@@ -15,7 +15,8 @@ The last column gives each row's result on the design of the release run of comm
 the RTL frozen at commit a15433b, the partition layout of partition_route_9 and the top layout
 of that run's third ECO round (top_eco_6). The results come from that run's whole sign-off runs,
 partition_signoff_5 and top_signoff_8, from its project steps, and from CI on commit e506ca6. A
-row whose run is older says so.
+row whose run is older says so, and so does a row whose result comes from the rebuild of the
+same commit on another machine (partition_signoff_6, top_signoff_9).
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +364,14 @@ row whose run is older says so.
      - serious
      - The hand-off cuts the obstructions to the L, adds the outline as an OVERLAP shape and leaves
        TopMetal2 free, and stops if the final DEF draws on TopMetal2.
-     - ``make handoff-top``; ``make top-check`` (no shape on TopMetal2 at placement).
-     - Pass: the hand-off abstract of top_route_7 reads back in OpenROAD with its outline of two
-       rectangles and no TopMetal2 shape.
+     - ``make handoff-top``, whose abstract step reads the abstract back in OpenROAD
+       (``flow/handoff_readback.tcl``: no pin or obstruction on TopMetal2, the outline's
+       OVERLAP rectangles); ``make top-check`` (no shape on TopMetal2 at placement).
+     - Pass: the hand-off abstract of the rebuild of the release commit (top_signoff_9's
+       layout) reads back as 5624.64 x 2812.32 um with 622 pins, an outline of two rectangles
+       and obstructions on GatPoly to TopMetal1 only; the flow's own view fails the same check
+       (one TopMetal2 obstruction, no outline); the partition's abstract reads back with no
+       TopMetal2 shape (``runs/top_signoff_9.rst``).
    * - F22
      - Sign-off took the top's first feed points as lying on no wire, since some sat on the
        partitions' straps, which are a hardened block's pins there (top_signoff_1).

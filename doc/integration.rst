@@ -39,7 +39,7 @@ every view.
    * - LEF abstract
      - ``LEVEL.lef``
      - ``write_abstract_lef`` in the slow-corner views session, then
-       ``flow/handoff_abstract.py``
+       ``flow/handoff_abstract.py``, read back by ``flow/handoff_readback.tcl``
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one OpenROAD session for each corner with only that corner's
@@ -94,7 +94,9 @@ Some views need a word of explanation:
   on every layer, TopMetal2 and the notch included. The hand-off cuts the obstructions to the
   L, adds the outline as an OVERLAP shape, and leaves TopMetal2 free. It stops instead if the
   final DEF draws anything on TopMetal2 or if the abstract's size differs from the DEF's
-  outline. The partition's abstract passes through unchanged.
+  outline. The partition's abstract passes through unchanged. Each abstract is then read back
+  in OpenROAD with the technology LEF, and the hand-off stops unless no pin or obstruction lies
+  on TopMetal2 and the top carries its two outline rectangles.
 * The constraints source the sign-off command's SDC helper (``sdc.tcl`` in its installation),
   which sets every port budget against the mean clock arrival at the port registers. A tool
   without it must take those arrivals from the clock latencies below.

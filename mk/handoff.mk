@@ -6,6 +6,11 @@ HANDOFF_PARTITION_SIGNOFF ?= build/signoff-partition
 HANDOFF_TOP_SIGNOFF ?= build/signoff-top
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_CHIP_LAYERS := TopMetal2
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# OVERLAP rectangles of each level's outline: the top's L is two, and the partition's rectangle
+# needs none.
+HANDOFF_OVERLAPS_ncr_top := 2
+HANDOFF_OVERLAPS_ncr_partition := 0
 
 .PHONY: handoff handoff-partition handoff-top handoff-level handoff-extractions
 
@@ -49,7 +54,11 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(HANDOFF_VIEWS)/%
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef: $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL).lef $(HANDOFF_SOURCE)/final.def flow/handoff_abstract.py flow/handoff_outline.py
 	@mkdir -p $(@D)
 	python3 flow/handoff_abstract.py --lef $< --def $(HANDOFF_SOURCE)/final.def \
-	    --chip-layers $(HANDOFF_CHIP_LAYERS) --out $@
+	    --chip-layers $(HANDOFF_CHIP_LAYERS) --out $@.part
+	READBACK_TECH_LEF=$(HANDOFF_TECH_LEF) READBACK_LEF=$@.part READBACK_CELL=$(HANDOFF_LEVEL) \
+	    READBACK_CHIP_LAYERS='$(HANDOFF_CHIP_LAYERS)' READBACK_OVERLAPS=$(HANDOFF_OVERLAPS_$(HANDOFF_LEVEL)) \
+	    openroad -no_init -no_splash -exit flow/handoff_readback.tcl
+	mv $@.part $@
 
 # NETLIST WITH SUPPLY PINS
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL).pg.v: $(HANDOFF_SOURCE)/final.odb flow/handoff_netlist.tcl

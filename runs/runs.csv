@@ -79,3 +79,6 @@ partition_route_10,f443863,ncr_partition,final,0.198,0.000,0.073,0,0,367501,,"re
 partition_signoff_6,f443863,ncr_partition,signoff,0.198,0.000,0.073,0,0,367501,15949,"whole signoff run --record on partition_route_10: SIGNOFF PASS; power 33.23 mW; IR 0.1375%; clock slew 115.8 ps"
 partition_release_2,f443863,ncr_partition,signoff,0.198,0.000,0.073,0,0,367501,15949,"signoff run --release on partition_route_10: SIGNOFF PASS, 30 passed, record 16 of 16 against partition_signoff_6"
 synthesis_3,f443863,ncr_partition,synth,,,,,,,18231,"partition netlist hangs on how Yosys is started (HOME under /tmp: 15 runs, 15 netlists; login shell: 27 runs, one); top netlist one in every case; make synth-repeat fails (listed miss)"
+top_route_11,f443863,ncr_top,route,0.033,0.000,-0.080,21,0,,,"rebuild of the release commit's flow on a replaced machine, on partition_route_10; global route figures; detailed route 0 violations, 0 antenna nets"
+top_eco_7,f443863,ncr_top,eco,0.049,0.000,0.049,,0,,,"rebuild, three ECO rounds in one make: extracted -0.391, -0.228, +0.063 ns setup before each round; final flow extraction +0.049/+0.049 ns"
+top_signoff_9,f443863,ncr_top,signoff,0.049,,0.049,,0,1371864,41744,"signoff run --release on the rebuild (top_eco_7): SIGNOFF PASS, 31 passed, record 16 of 16 against top_signoff_8; power 186.32 mW; IR 0.2413%; clock slew 122.8 ps; kit's extra DRC rules not run by the command at this size"

@@ -16,8 +16,10 @@ TOP_THREADS=12` in a clean clone with an empty `build/` (flow files of commit fa
 stood at e506ca6, which changes records, docs and an emptied `signoff/pending` only), rebuilt
 both levels from the RTL and ended in `make signoff: PASS` after 401 minutes: SIGNOFF PASS for
 `ncr_partition` (partition_signoff_5) and `ncr_top` (top_signoff_8), and flat timing, scan
-shift, four-state and floorplan checks pass. `signoff/pending` is empty. `signoff run
---release` passed on the partition; at the top it has not run yet (see Open). Rows that name
+shift, four-state and floorplan checks pass. `signoff/pending` is empty. This is **release
+1.0** (section Release 1.0). `signoff run --release` passed on the partition's release layout;
+at the top it passed on a rebuild of the same commit on another machine (top_signoff_9), since
+the release run's top databases went with the replaced machine. Rows that name
 an earlier run come from an earlier layout and say so.
 
 | target | specification | measured | run, commit |
@@ -29,7 +31,7 @@ an earlier run come from an earlier layout and say so.
 | drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_8, fa20706 |
 | stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL, top_route_8's netlist, and the release run's top netlist, equal) | sustained_1, f4c2fd8, 22e22aa and fa20706 |
 | partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_5, fa20706 |
-| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 logic cells, 70,709 placed (earlier layout; `size` passes on the release layout, top_signoff_8) | top_signoff_3, 22e22aa |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 cells, buffers and ties aside (the release run's netlist); 72,347 placed on the rebuild, 105,540 over all levels | top_signoff_8 (`size` passes) and top_signoff_9 (rebuild of e506ca6's flow, f443863) |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_5, fa20706 |
 | top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_8, fa20706 |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.298 ns (flow extraction +0.308 ns) | partition_signoff_5, fa20706 |
@@ -83,10 +85,10 @@ Closed:
   an empty `build/` in the release run of fa20706 (partition_signoff_5, SIGNOFF PASS, setup
   +0.298 ns, hold +0.052 ns). Scan shift through both of its chains and the partition's
   floorplan check pass on it, as steps of the same run.
-* The partition synthesizes to one netlist: synthesis no longer depends on Yosys's on-disk
-  Liberty cache, which gave another netlist order in the run that wrote it
-  (`runs/synthesis_2.rst`), and the partition's flow reads sign-off's setup slack within
-  10 ps, where it read 0.33 to 0.46 ns high (review F32).
+* The partition's flow reads sign-off's setup slack within 10 ps (to the picosecond on the
+  rebuild), where it read 0.33 to 0.46 ns high (review F32). Synthesis no longer uses Yosys's
+  on-disk Liberty cache (`runs/synthesis_2.rst`); that alone did not make the netlist repeat
+  (Open, review F33).
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
   (`runs/rc_correlation_1.rst`).
@@ -96,15 +98,21 @@ Closed:
   top_route_8.
 * `make -j2 signoff` builds both levels, runs `signoff run` on each and the project's own checks,
   and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
-  of each level from partition_route_8 and top_route_8 (the top with `TOP_FINAL_SOURCE=route`),
-  with the sign-off runs' extractions.
-* CI (`.ci/run`): a clean clone of e506ca6 passed it (6 passed, 0 failed).
+  of each level from the release run's final databases, with that run's sign-off extractions;
+  its abstract step reads each abstract back in OpenROAD (review F21).
+* Release 1.0 (section Release 1.0): both levels signed off in one clean `make signoff`, the
+  hand-off views written from it, and `signoff run --release` passed at both levels
+  (partition_release_1 on the release layout; partition_signoff_6 and top_signoff_9 on a
+  rebuild of the same commit).
+* CI (`.ci/run`): a clean clone of f443863 passed it on the replaced machine (6 passed,
+  0 failed, 10 minutes).
 
 Open:
 
-* `signoff run --release` at the top has not run. The command refuses `--record` with
-  `--release`, so it can only follow the whole run that recorded the top's figures, which
-  ended too late in the session (about 1.5 hours expected). Release 1.0 waits for it.
+* The top's `signoff run --release` ran on a rebuild of the release commit, not on the
+  release run's own layout, whose databases went with the replaced build machine
+  (`runs/top_signoff_9.rst`). Its record check held the rebuild to the release run's figures
+  and passed.
 * A rebuild of one commit does not repeat its layout (review F33, `runs/synthesis_3.rst`): the
   partition's netlist hangs on how Yosys is started (HOME on a folder under `/tmp` gave another
   netlist in each of 15 runs; from the login shell 27 runs gave one), and global placement at
@@ -118,15 +126,35 @@ Open:
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
-* Release 1.0 has not been named: both levels passed one clean `make signoff` (commit
-  e506ca6, flow files of fa20706), and `make handoff` wrote the 14 views of each level from
-  that run's layouts and extractions; it waits only for the top's `signoff run --release`.
 * `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
   machine).
 * Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst`. Control
   mutant 107 of the top (the link FIFO's clear acknowledge) only makes `link_ready` rise four
   cycles sooner after a link reset, which the interface bounds from above only, so no run
   written from the interface catches it.
+
+## Release 1.0
+
+* **Name:** release 1.0 of `ncr_top` with its four `ncr_partition` copies.
+* **Commit:** e506ca6. A clean clone of it, with an empty `build/`, ran the `make signoff` whose
+  figures the table above gives (its flow files equal fa20706's). The commits after it change
+  records, documents, the hand-off's abstract read-back and the check `make synth-repeat`,
+  none of which the build runs.
+* **Sign-off:** SIGNOFF PASS at both levels in that run (partition_signoff_5, top_signoff_8),
+  and every project step passed (`make signoff: PASS`, 401 minutes). `signoff run --release`
+  passed on the partition's release layout (partition_release_1, 30 passed). At the top it
+  passed on a rebuild of the same commit (top_signoff_9, 31 passed, record 16 of 16 against
+  the release run's figures), whose partition passed its own whole run and `--release`
+  (partition_signoff_6).
+* **Rebuild:** in a clean clone, from a login shell, with `build/` empty:
+  `make -k -j2 signoff THREADS=8 TOP_THREADS=12` (401 minutes on the release machine, 15
+  cores), then `make handoff`, then `signoff run signoff/ncr_partition.toml --release` and
+  `signoff run signoff/ncr_top.toml --release` (13 and 27 minutes on the rebuild). A rebuild
+  gives a layout of its own (review F33), which its own sign-off runs judge; the rebuild of
+  this session passed every one of them.
+* **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
+  integration notes (`doc/integration.rst`) with the stage and run of each.
+* **Known limitations:** the next section, and the Open items above.
 
 ## Known limitations
 
@@ -136,6 +164,13 @@ Open:
   behaviour only, and the SRAM's timing rests on static timing.
 * The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
   does not see the partitions' inputs; the top places a diode beside each of them.
+* A rebuild does not repeat the released layout (review F33): each rebuild must be signed off
+  by its own runs, as `make signoff` does. The rebuild of the release commit on another machine
+  passed with setup +0.049 ns at the top and +0.198 ns in the partition (release run: +0.107
+  and +0.298 ns).
+* Sign-off's DRC leaves out the deck's density rules, and `--release` leaves out the kit's extra
+  rules at this size; the release run's whole runs ran the extra rules and passed.
+* The `stub_ready` input's first buffer sits 1.16 mm from its pin (Open above).
 
 ## Tools
 
