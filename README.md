@@ -150,8 +150,10 @@ Open:
   `make -k -j2 signoff THREADS=8 TOP_THREADS=12` (401 minutes on the release machine, 15
   cores), then `make handoff`, then `signoff run signoff/ncr_partition.toml --release` and
   `signoff run signoff/ncr_top.toml --release` (13 and 27 minutes on the rebuild). A rebuild
-  gives a layout of its own (review F33), which its own sign-off runs judge; the rebuild of
-  this session passed every one of them.
+  gives a layout of its own (review F33), which its own sign-off runs judge. The rebuild of
+  2026-12-22 on another machine passed the partition's whole run and `--release` and the top's
+  `--release` (partition_signoff_6, top_signoff_9); the project's own steps (flat timing, scan
+  shift, four-state, floorplan checks) were not run on it.
 * **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
   integration notes (`doc/integration.rst`) with the stage and run of each.
 * **Known limitations:** the next section, and the Open items above.
