@@ -104,8 +104,8 @@ Closed:
   hand-off views written from it, and `signoff run --release` passed at both levels
   (partition_release_1 on the release layout; partition_signoff_6 and top_signoff_9 on a
   rebuild of the same commit).
-* CI (`.ci/run`): a clean clone of f443863 passed it on the replaced machine (6 passed,
-  0 failed, 10 minutes).
+* CI (`.ci/run`): clean clones of f443863 and c232130 passed it on the replaced machine (6
+  passed, 0 failed, 11 minutes each); the commits after c232130 change the README only.
 
 Open:
 
