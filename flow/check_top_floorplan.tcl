@@ -16,6 +16,13 @@ proc setting {name} {
     return [dict get $settings $name]
 }
 
+# The floorplan database has no power grid yet, and placement adds and resizes cells in the
+# fences, so a few checks depend on the stage.
+set stage $::env(TOP_CHECK_STAGE)
+if {$stage ni {floorplan place}} {
+    error "TOP_CHECK_STAGE is $stage, not floorplan or place"
+}
+
 set failures {}
 proc fail {message} {
     global failures
@@ -34,13 +41,16 @@ foreach name {TOP_FLOORPLAN_PIN_LAYER_H TOP_FLOORPLAN_PIN_LAYER_V} {
         fail "$name [setting $name] lies above Metal5"
     }
 }
-set top_signal_layer [lindex [split [setting TOP_PLACE_SIGNAL_LAYERS] -] end]
-if {[lsearch $metal_order $top_signal_layer] < 0 || [lsearch $metal_order $top_signal_layer] > 4} {
-    fail "TOP_PLACE_SIGNAL_LAYERS reaches $top_signal_layer, above Metal5"
+foreach name {TOP_PLACE_SIGNAL_LAYERS TOP_ROUTE_SIGNAL_LAYERS TOP_ROUTE_CLOCK_LAYERS} {
+    set top_signal_layer [lindex [split [setting $name] -] end]
+    if {[lsearch $metal_order $top_signal_layer] < 0 || [lsearch $metal_order $top_signal_layer] > 4} {
+        fail "$name reaches $top_signal_layer, above Metal5"
+    }
 }
 
 # DATABASE
 read_db $::env(TOP_CHECK_DB)
+puts "$stage stage, $::env(TOP_CHECK_DB)"
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 proc label {inst} {
@@ -286,26 +296,161 @@ if {[llength $misplaced]} {
     fail "[llength $misplaced] pins lie off their stretch of edge, the first [lindex $misplaced 0]"
 }
 
-# TOPMETAL2
-# TopMetal2 belongs to the chip, so no shape of the top may lie on it.
-set chip_layer 0
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia]} {
-                set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
-                set layer [$via getTopLayer]
-            } else {
-                set layer [$wire getTechLayer]
+# FENCES
+# Each fence of flow/top_fences.tcl is a region with one box, a strip along the notch edge where
+# its links enter. The outline gives three sides of the strip, and the fourth, left empty in the
+# list, lies as deep as the fenced cells need at the fence density.
+source [file join [file dirname [info script]] top_fences.tcl]
+set space [setting TOP_FLOORPLAN_CORE_SPACE]
+set density [setting TOP_FLOORPLAN_FENCE_DENSITY]
+set notch_inside [expr {[um $notch_x] - $space}]
+set seam_inside [expr {[um $seam] - $space}]
+set strips [dict create \
+    edge_links [list right 0 5 [list {} [um $seam] $notch_inside [expr {[um [$die yMax]] - $space}]]] \
+    floor_links [list top 6 11 [list [um $notch_x] {} [expr {[um [$die xMax]] - $space}] $seam_inside]]]
+foreach name [dict keys $fence_units] {
+    if {![dict exists $strips $name]} {
+        fail "fence $name has no strip in this check"
+    }
+}
+foreach region [$block getRegions] {
+    if {![dict exists $fence_units [$region getName]]} {
+        fail "region [$region getName] is not a fence of flow/top_fences.tcl"
+    }
+}
+
+set fence_boxes {}
+dict for {name strip} $strips {
+    lassign $strip edge first_link last_link sides
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        fail "the database has no region $name"
+        continue
+    }
+    if {[$region getRegionType] ne "INCLUSIVE"} {
+        fail "region $name is [$region getRegionType], not INCLUSIVE"
+    }
+    set boundaries [$region getBoundaries]
+    if {[llength $boundaries] != 1} {
+        fail "region $name has [llength $boundaries] boxes, not one"
+        continue
+    }
+    set box [lindex $boundaries 0]
+    set drawn [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+
+    # Members and their links
+    set members [fence_members [dict get $fence_units $name]]
+    set links {}
+    foreach inst $members {
+        regexp {^g_link\[(\d+)\]} [string map {\\ {} / .} [$inst getName]] -> link
+        lappend links $link
+    }
+    set links [lsort -integer -unique $links]
+    set expected_links {}
+    for {set link $first_link} {$link <= $last_link} {incr link} {
+        lappend expected_links $link
+    }
+    if {$links ne $expected_links} {
+        fail "region $name holds the FIFOs of links {$links}, not links $first_link to $last_link"
+    }
+    foreach inst [$region getRegionInsts] {
+        if {$inst ni $members} {
+            fail "region $name holds [label $inst], which its patterns do not match"
+        }
+    }
+
+    # The floorplan sizes a fence before repair_tie_fanout, which puts one tie cell at every
+    # tied pin and names it after its load, so ties join the fence afterwards. Cells without
+    # a signal input are left out of the area, and the depth is held to 1 % for the few ties
+    # that the netlist brought in and the repair replaced.
+    set cell_area 0.0
+    set cell_count 0
+    set tie_count 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] ne "OUTPUT"} {
+                incr inputs
             }
-            if {[$layer getName] eq "TopMetal2"} {
-                incr chip_layer
+        }
+        if {!$inputs} {
+            incr tie_count
+            continue
+        }
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cell_count
+    }
+    lassign $drawn x0 y0 x1 y1
+    puts [format "%-12s %4d cells and %d ties of links %d to %d, %.0f um2 in %.2f x %.2f um at (%.2f %.2f)" \
+        $name $cell_count $tie_count $first_link $last_link $cell_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+    if {!$cell_count} {
+        fail "no cell matches the patterns of region $name"
+        continue
+    }
+
+    # Fixed sides and depth
+    lassign $sides side_x0 side_y0 side_x1 side_y1
+    foreach side {x0 y0 x1 y1} {
+        set want [set side_$side]
+        if {$want ne "" && abs([set $side] - $want) > 1.0 / $units} {
+            fail [format "region %s has %s = %.3f um, not %.3f um" $name $side [set $side] $want]
+        }
+    }
+    if {$stage eq "floorplan"} {
+        set span [expr {$edge eq "right" ? $y1 - $y0 : $x1 - $x0}]
+        set depth [expr {$edge eq "right" ? $x1 - $x0 : $y1 - $y0}]
+        set need [expr {$cell_area / $density / $span}]
+        if {abs($depth - $need) > 0.01 * $need} {
+            fail [format "region %s is %.2f um deep, but its %d cells of %.0f um2 need %.2f um at density %s" \
+                $name $depth $cell_count $cell_area $need $density]
+        }
+    }
+
+    foreach macro $macros {
+        set outline [$macro getBBox]
+        if {[um [$outline xMin]] < $x1 && [um [$outline xMax]] > $x0 && [um [$outline yMin]] < $y1 && [um [$outline yMax]] > $y0} {
+            fail "region $name reaches over [label $macro]"
+        }
+    }
+    foreach {other other_box} $fence_boxes {
+        lassign $other_box other_x0 other_y0 other_x1 other_y1
+        if {$other_x0 < $x1 && $x0 < $other_x1 && $other_y0 < $y1 && $y0 < $other_y1} {
+            fail "regions $other and $name overlap"
+        }
+    }
+    lappend fence_boxes $name $drawn
+}
+
+# TOPMETAL2
+# TopMetal2 belongs to the chip, so no shape of the top may lie on it. The floorplan has pins as
+# its only shapes, which are held to Metal5 above, and the power grid is judged on the placed top.
+if {$stage eq "place"} {
+    set grid_shapes 0
+    set chip_layer 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$wire getTechLayer]
+                }
+                incr grid_shapes
+                if {[$layer getName] eq "TopMetal2"} {
+                    incr chip_layer
+                }
             }
         }
     }
-}
-if {$chip_layer} {
-    fail "$chip_layer special wires lie on TopMetal2"
+    puts "power grid $grid_shapes special shapes, $chip_layer on TopMetal2"
+    if {!$grid_shapes} {
+        fail "the placed top has no power grid to judge"
+    }
+    if {$chip_layer} {
+        fail "$chip_layer special wires lie on TopMetal2"
+    }
 }
 
 # VERDICT

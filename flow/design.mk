@@ -53,10 +53,26 @@ endif
 
 export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% VIEWS_%,$(.VARIABLES))
 
+# THREADS sets the checks and reports; each layout stage runs at the fixed count that its
+# settings give (*_THREADS), so that a rebuild repeats.
 THREADS ?= 8
 export THREADS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-YOSYS := TMPDIR=/tmp yosys -q -c
+
+# Yosys and the layout stages start in a fixed environment: only the variables below, HOME on a
+# folder inside build/ given by a relative path, and a fixed locale. Their results otherwise hung
+# on the caller's environment (runs/repeat_1.rst).
+STAGE_VARIABLES := $(sort PATH PDK_ROOT FLOW_HOME DESIGN OUT RTL_FILES CLOCK_PERIOD SDC_FUNC SDC_SHIFT \
+    PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST MACRO_LEFS MACRO_LIBS_SLOW \
+    MACRO_LIBS_TYP MACRO_LIBS_FAST MACRO_GDS CELL_GDS RCX_RULES CELL_VERILOG VIEWS_SOURCE \
+    $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% VIEWS_%,$(.VARIABLES)))
+STAGE_HOME := build/home
+stage_env = mkdir -p $(STAGE_HOME) && env -i HOME=$(STAGE_HOME) TMPDIR=/tmp LC_ALL=C \
+    $(foreach name,$(STAGE_VARIABLES),$(name)='$($(name))')
+openroad_at = $(stage_env) LD_PRELOAD=$(MALLOC_SHIM) $(2) openroad -no_init -no_splash -exit -threads $(1)
+YOSYS = $(stage_env) yosys -q -c
+
+include flow/align_malloc.mk
 
 # CONTENT KEYS
 # A stage reruns when the hash of its scripts, inputs and settings changes, never on file dates
@@ -97,32 +113,34 @@ $(OUT)/views.key: FORCE ; $(call write_key,$(views_key))
 FORCE:
 
 # STAGES
+$(foreach stage,floorplan pdn place cts grt route final,$(OUT)/$(stage).odb): $(MALLOC_SHIM)
+
 $(OUT)/synth.v: $(OUT)/synth.key
 	$(YOSYS) flow/synth.tcl -l $(OUT)/logs/synth.log
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.key $(OUT)/synth.v
-	$(OPENROAD) -log $(OUT)/logs/floorplan.log flow/floorplan.tcl
+	$(call openroad_at,$(FLOORPLAN_THREADS)) -log $(OUT)/logs/floorplan.log flow/floorplan.tcl
 
 $(OUT)/pdn.odb: $(OUT)/pdn.key $(OUT)/floorplan.odb
-	$(OPENROAD) -log $(OUT)/logs/pdn.log flow/pdn.tcl
+	$(call openroad_at,$(PDN_THREADS)) -log $(OUT)/logs/pdn.log flow/pdn.tcl
 
 $(OUT)/place.odb: $(OUT)/place.key $(OUT)/pdn.odb
-	$(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
+	$(call openroad_at,$(PLACE_THREADS)) -log $(OUT)/logs/place.log flow/place.tcl
 
 $(OUT)/reports/place_timing.rpt: $(OUT)/report.key $(OUT)/place.odb
 	$(OPENROAD) -log $(OUT)/logs/report_place.log flow/report_place.tcl
 
 $(OUT)/cts.odb: $(OUT)/cts.key $(OUT)/place.odb
-	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
+	$(call openroad_at,$(CTS_THREADS)) -log $(OUT)/logs/cts.log flow/cts.tcl
 
 $(OUT)/grt.odb: $(OUT)/grt.key $(OUT)/cts.odb
-	$(OPENROAD) -log $(OUT)/logs/grt.log flow/global_route.tcl
+	$(call openroad_at,$(ROUTE_GRT_THREADS)) -log $(OUT)/logs/grt.log flow/global_route.tcl
 
 $(OUT)/route.odb: $(OUT)/route.key $(OUT)/grt.odb
-	$(OPENROAD) -log $(OUT)/logs/route.log flow/detail_route.tcl
+	$(call openroad_at,$(ROUTE_DRT_THREADS)) -log $(OUT)/logs/route.log flow/detail_route.tcl
 
 $(OUT)/final.odb: $(OUT)/final.key $(OUT)/route.odb
-	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
+	$(call openroad_at,$(ROUTE_FINAL_THREADS)) -log $(OUT)/logs/final.log flow/final.tcl
 
 $(OUT)/final.gds: $(OUT)/gds.key $(OUT)/final.odb
 	klayout -zz -r flow/stream_gds.py -rd definition=$(abspath $(OUT)/final.def) -rd gds=$(abspath $@) \
@@ -142,7 +160,7 @@ VIEW_FILES += $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spe
 endif
 
 $(VIEWS)/$(DESIGN)_%.lib: $(OUT)/views.key $(OUT)/$(VIEWS_SOURCE).odb
-	VIEWS_CORNER=$* $(OPENROAD) -log $(OUT)/logs/views_$*.log flow/views.tcl
+	$(call openroad_at,$(VIEWS_THREADS),VIEWS_CORNER=$*) -log $(OUT)/logs/views_$*.log flow/views.tcl
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 

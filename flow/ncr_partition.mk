@@ -72,3 +72,16 @@ ROUTE_SLEW_MARGIN = 30
 ROUTE_ANTENNA_MARGIN = 50
 ROUTE_ANTENNA_ROUNDS = 3
 ROUTE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# THREADS
+# Every layout stage runs at a thread count of its own, fixed here and not by the caller, at
+# which two runs from one database give one database byte for byte (runs/repeat_1.rst). Global
+# placement repeats at one thread only, so the placement stage runs at one.
+FLOORPLAN_THREADS = 8
+PDN_THREADS = 8
+PLACE_THREADS = 1
+CTS_THREADS = 8
+ROUTE_GRT_THREADS = 8
+ROUTE_DRT_THREADS = 8
+ROUTE_FINAL_THREADS = 8
+VIEWS_THREADS = 8

@@ -127,3 +127,17 @@ TOP_ECO_REROUTE_NETS = _0427_ net25709
 TOP_FEED_PITCH = 200
 TOP_FEED_FIRST_VDD = 100
 TOP_FEED_FIRST_VSS = 200
+
+# THREADS
+# Every layout stage runs at a thread count of its own, fixed here and not by the caller, at
+# which a rebuild repeats byte for byte (runs/repeat_1.rst). Global placement repeats at one
+# thread only, so the placement stage runs at one.
+TOP_FLOORPLAN_THREADS = 12
+TOP_PDN_THREADS = 12
+TOP_PLACE_THREADS = 1
+TOP_CTS_THREADS = 12
+TOP_ROUTE_GRT_THREADS = 12
+TOP_ROUTE_DRT_THREADS = 12
+TOP_ECO_THREADS = 12
+TOP_ROUTE_FINAL_THREADS = 12
+TOP_VIEWS_THREADS = 12

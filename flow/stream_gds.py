@@ -39,5 +39,10 @@ empty = [name for name in placed if output.cell(name) is not None and output.cel
 if empty:
     print("stream_gds: %d cells have no layout, %s among them" % (len(empty), empty[0]), file=sys.stderr, flush=True)
     os._exit(1)
-output.write(gds)
+# The library and cell records carry no write date, so that a rebuild gives the same file byte
+# for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(gds, save_options)
 print("stream_gds: wrote %s with %d cells" % (gds, output.cells()))

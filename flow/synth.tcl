@@ -50,7 +50,12 @@ opt -purge
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 
 # Registers keep their RTL names, which the equivalence proofs match on.
+# splitnets adds the new one-bit wires in the order of the old wires' memory addresses, which
+# hang on how the process was started, and that order reached ABC's input and insbuf's buffer
+# names. sort puts the module's objects back in name order after every splitnets
+# (runs/repeat_1.rst).
 splitnets
+sort
 yosys rename -wire t:*DFF*
 
 # FLIP-FLOPS
@@ -70,6 +75,7 @@ abc -script $::env(SYNTH_ABC_SCRIPT) -liberty $cell_lib {*}$dont_use \
     -constr $constraints -D [expr {round($::env(CLOCK_PERIOD) * 1000)}]
 
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X

@@ -1,46 +1,65 @@
 #!/usr/bin/env bash
-# Synthesises the partition four times side by side and fails unless all four netlists are equal
-# byte for byte (runs/synthesis_3.rst).
+# Synthesises both levels in four environments side by side and fails unless each level gives
+# one netlist byte for byte (runs/repeat_1.rst).
 #
-#   flow/synth_repeat.sh OUT        the check: runs 1 and 2 keep the caller's environment, and runs
-#                                   3 and 4 start with HOME on a fresh folder under /tmp, as
-#                                   CI's empty HOME gives
-#   flow/synth_repeat.sh OUT same   the control: every run keeps the caller's environment
+#   flow/synth_repeat.sh OUT
+#
+# The four starts: the caller's environment, HOME on a fresh folder under /tmp, HOME unset, and
+# the environment that .ci/run gives (HOME on a fresh folder under /tmp, TMPDIR=/tmp,
+# LC_ALL=C.UTF-8, CI=true).
 set -u
-out=${1:?usage: synth_repeat.sh OUT [same]}
-mode=${2:-mixed}
-case "$mode" in mixed|same) ;; *) echo "synth_repeat: unknown mode $mode"; exit 2 ;; esac
-runs="1 2 3 4"
+out=${1:?usage: synth_repeat.sh OUT}
+starts="caller tmp-home no-home ci"
 rm -rf "$out"
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
+start_env() {
+    case "$1" in
+        caller) echo "" ;;
+        tmp-home) echo "HOME=$(mktemp -d /tmp/ncr-synth-home.XXXXXX)" ;;
+        no-home) echo "-u HOME" ;;
+        ci) echo "HOME=$(mktemp -d /tmp/ncr-synth-home.XXXXXX) TMPDIR=/tmp LC_ALL=C.UTF-8 CI=true" ;;
+    esac
+}
+
+# RUNS
 declare -A pids
-for run in $runs; do
-    home=$HOME
-    [ "$mode" = mixed ] && [ "$run" -gt 2 ] && home=$(mktemp -d /tmp/ncr-synth-home.XXXXXX)
-    HOME=$home make --no-print-directory -f flow/design.mk DESIGN=ncr_partition \
-        OUT="$out/run$run" synth > "$out/run$run.log" 2>&1 &
-    pids[$run]=$!
+for start in $starts; do
+    settings=$(start_env "$start")
+    env $settings make --no-print-directory -f flow/design.mk DESIGN=ncr_partition \
+        OUT="$out/ncr_partition-$start" synth > "$out/ncr_partition-$start.log" 2>&1 &
+    pids[ncr_partition-$start]=$!
+    env $settings make --no-print-directory TOP_OUT="$out/ncr_top-$start" \
+        "$out/ncr_top-$start/synth.v" > "$out/ncr_top-$start.log" 2>&1 &
+    pids[ncr_top-$start]=$!
 done
+
 status=0
-for run in $runs; do
+for run in "${!pids[@]}"; do
     if ! wait "${pids[$run]}"; then
-        echo "synth_repeat: FAIL, synthesis run $run stopped (see $out/run$run.log)"
+        echo "synth_repeat: FAIL, synthesis $run stopped (see $out/$run.log)"
         status=1
-    elif [ ! -s "$out/run$run/synth.v" ]; then
-        echo "synth_repeat: FAIL, synthesis run $run wrote no netlist"
+    elif [ ! -s "$out/$run/synth.v" ]; then
+        echo "synth_repeat: FAIL, synthesis $run wrote no netlist"
         status=1
     fi
 done
 [ "$status" -eq 0 ] || exit 1
 
-hashes=""
-for run in $runs; do
-    hashes="$hashes $(sha256sum < "$out/run$run/synth.v" | cut -c1-16)"
+# COMPARISON
+for level in ncr_partition ncr_top; do
+    hashes=""
+    for start in $starts; do
+        hashes="$hashes $start=$(sha256sum < "$out/$level-$start/synth.v" | cut -c1-16)"
+    done
+    distinct=$(for start in $starts; do sha256sum < "$out/$level-$start/synth.v"; done | sort -u | wc -l)
+    if [ "$distinct" -ne 1 ]; then
+        echo "synth_repeat: FAIL, $level gave $distinct netlists:$hashes"
+        status=1
+    else
+        echo "synth_repeat: $level gave one netlist:$hashes"
+    fi
 done
-distinct=$(echo $hashes | tr ' ' '\n' | sort -u | wc -l)
-if [ "$distinct" -ne 1 ]; then
-    echo "synth_repeat: FAIL ($mode): four runs gave $distinct netlists:$hashes"
-    exit 1
-fi
-echo "synth_repeat: PASS ($mode): four runs gave one netlist,$hashes"
+[ "$status" -eq 0 ] || exit 1
+echo "synth_repeat: PASS"

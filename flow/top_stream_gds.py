@@ -84,5 +84,10 @@ output.create_cell(top).copy_tree(chip)
 empty = [name for name in abstract_names if output.cell(name) is not None and output.cell(name).is_empty()]
 if empty:
     fail("%d cells have no layout, %s among them" % (len(empty), empty[0]))
-output.write(gds)
+# The library and cell records carry no write date, so that a rebuild gives the same file byte
+# for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(gds, save_options)
 print("top_stream_gds: wrote %s with %d cells" % (gds, output.cells()))

@@ -91,27 +91,46 @@ flat-timing: setup
 	exit $$status
 
 # TOP FLOORPLAN
-CHECK_TOP_DB ?= build/ncr_top/place.odb
-CHECK_FLOORPLAN := TOP_CHECK_DB=$(CHECK_TOP_DB) TOP_PARTITION=ncr_partition \
-    openroad -no_init -no_splash -exit -threads 1 flow/check_top_floorplan.tcl
+# One script judges the top's floorplan database in CI and the placed top in sign-off, where it
+# also judges the power grid. A run passes only if it prints CHECK PASS, so a crash fails.
+top_floorplan_check = TOP_CHECK_STAGE=$(1) TOP_CHECK_DB=build/ncr_top/$(1).odb SETTINGS_FILE=$(2) \
+    TOP_PARTITION=ncr_partition openroad -no_init -no_splash -exit -threads 1 flow/check_top_floorplan.tcl
 
-.PHONY: top-check ci-top-checks
+define top_floorplan_pass
+	mkdir -p $(CHECK_OUT)/$(1)
+	$(call top_floorplan_check,$(1),flow/ncr_top.mk) > $(CHECK_OUT)/$(1)/check.txt 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/$(1)/check.txt; \
+	[ $$status -eq 0 ] && grep -qx 'CHECK PASS' $(CHECK_OUT)/$(1)/check.txt
+endef
+
+# A copy of the settings with one bad value must fail the check with the expected line.
+define top_floorplan_bad
+	sed 's/^$(3) *=.*/$(3) = $(4)/' flow/ncr_top.mk > $(CHECK_OUT)/$(1)/$(2).mk
+	grep -qx '$(3) = $(4)' $(CHECK_OUT)/$(1)/$(2).mk
+	if $(call top_floorplan_check,$(1),$(CHECK_OUT)/$(1)/$(2).mk) > $(CHECK_OUT)/$(1)/$(2).txt 2>&1; then \
+	    echo "$@: the check passed $(2).mk"; exit 1; \
+	fi
+	grep "$(5)" $(CHECK_OUT)/$(1)/$(2).txt
+endef
+
+.PHONY: top-check ci-top-checks ci-top-floorplan
 top-check: top-place
-	mkdir -p $(CHECK_OUT)
-	SETTINGS_FILE=flow/ncr_top.mk $(CHECK_FLOORPLAN) | tee $(CHECK_OUT)/floorplan.txt; \
-	exit $${PIPESTATUS[0]}
+	$(call top_floorplan_pass,place)
 
-# The check must fail on settings that break a target: a channel minimum above the channels
-# that were built, and a stub port stretch too short for its pins.
 ci-top-checks: top-place
-	mkdir -p $(CHECK_OUT)
-	sed 's/^TOP_FLOORPLAN_MIN_CHANNEL *=.*/TOP_FLOORPLAN_MIN_CHANNEL = 45/' flow/ncr_top.mk > $(CHECK_OUT)/bad_min_channel.mk
-	sed 's/^TOP_FLOORPLAN_STUB_SPREAD *=.*/TOP_FLOORPLAN_STUB_SPREAD = 60/' flow/ncr_top.mk > $(CHECK_OUT)/bad_stub_spread.mk
-	for bad in bad_min_channel bad_stub_spread; do \
-	    if SETTINGS_FILE=$(CHECK_OUT)/$$bad.mk $(CHECK_FLOORPLAN) > $(CHECK_OUT)/$$bad.txt 2>&1; then \
-	        echo "ci-top-checks: the floorplan check passed $$bad.mk"; exit 1; \
-	    fi; \
-	done
-	grep "below the floorplan's 45 um" $(CHECK_OUT)/bad_min_channel.txt
-	grep "off their stretch of edge" $(CHECK_OUT)/bad_stub_spread.txt
-	echo "ci-top-checks: the floorplan check fails on both bad settings, as it must"
+	mkdir -p $(CHECK_OUT)/place
+	$(call top_floorplan_bad,place,bad_min_channel,TOP_FLOORPLAN_MIN_CHANNEL,45,below the floorplan's 45 um)
+	$(call top_floorplan_bad,place,bad_stub_spread,TOP_FLOORPLAN_STUB_SPREAD,60,off their stretch of edge)
+	$(call top_floorplan_bad,place,bad_core_space,TOP_FLOORPLAN_CORE_SPACE,10,region edge_links has x1)
+	echo "$@: the check fails on every bad setting, as it must"
+
+# CI has the partition only to placement, so the top's floorplan is built on the partition views
+# written from its placed database.
+ci-top-floorplan: setup
+	$(PARTITION) VIEWS_SOURCE=place views
+	$(MAKE) --no-print-directory top-floorplan
+	$(call top_floorplan_pass,floorplan)
+	$(call top_floorplan_bad,floorplan,bad_min_channel,TOP_FLOORPLAN_MIN_CHANNEL,45,below the floorplan's 45 um)
+	$(call top_floorplan_bad,floorplan,bad_stub_spread,TOP_FLOORPLAN_STUB_SPREAD,60,off their stretch of edge)
+	$(call top_floorplan_bad,floorplan,bad_fence_density,TOP_FLOORPLAN_FENCE_DENSITY,0.45,at density 0.45)
+	echo "$@: the check fails on every bad setting, as it must"

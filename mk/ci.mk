@@ -3,8 +3,8 @@
 # empties its folder first.
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-checks synth-repeat synth-repeat-control
-ci: setup ci-function ci-flow ci-top-early ci-checks
+.PHONY: ci ci-function ci-checks synth-repeat place-repeat stage-repeat
+ci: setup ci-function ci-flow place-repeat synth-repeat ci-top-early ci-top-floorplan ci-checks
 
 ci-function: setup
 	mkdir -p $(CI_OUT)
@@ -35,15 +35,30 @@ ci-checks: partition-place
 	grep "not on the bottom edge" $(CI_OUT)/bad_pin_edge.txt
 	echo "ci-checks: the floorplan check fails on the wrong pin edge, as it must"
 
-# The partition's synthesis four times, two in the caller's environment and two with HOME on a
-# fresh folder under /tmp, must give one netlist. It fails on the committed flow
-# (runs/synthesis_3.rst), so it stands outside CI as a listed miss; synth-repeat-control runs it
-# four times in the caller's environment.
+# REPEAT CHECKS
+# Both levels' syntheses must give one netlist whatever environment starts them, and the
+# partition's placement one database in two runs from one power-grid database.
 synth-repeat:
 	flow/synth_repeat.sh $(CI_OUT)/synth-repeat
 
-synth-repeat-control:
-	flow/synth_repeat.sh $(CI_OUT)/synth-repeat-control same
+place-repeat: partition-pdn
+	mkdir -p $(CI_OUT)
+	STAGE_REPEAT_SECOND=PLACE_DENSITY=0.62 flow/stage_repeat.sh ncr_partition place build/ncr_partition \
+	    $(CI_OUT)/place-repeat-bad > $(CI_OUT)/place-repeat-bad.txt 2>&1 & bad=$$!; \
+	flow/stage_repeat.sh ncr_partition place build/ncr_partition $(CI_OUT)/place-repeat; status=$$?; \
+	if wait $$bad; then \
+	    echo "place-repeat: the check passed two runs at different densities"; exit 1; \
+	fi; \
+	grep "DIFFERENT place.odb" $(CI_OUT)/place-repeat-bad.txt || exit 1; \
+	echo "place-repeat: the check fails on two runs at different densities, as it must"; \
+	exit $$status
+
+# Any stage of either level from its input in build/, such as
+# make stage-repeat LEVEL=ncr_top STAGE=cts.
+LEVEL ?= ncr_partition
+STAGE ?= place
+stage-repeat: setup
+	flow/stage_repeat.sh $(LEVEL) $(STAGE) build/$(LEVEL) build/repeat/$(LEVEL)-$(STAGE)
 
 # Four-state reset check of the top in Icarus, with its own bad copy.
 .PHONY: xcheck

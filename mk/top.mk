@@ -53,10 +53,19 @@ TOP_ENV_LAYOUT := $(TOP_ENV) MACRO_LEFS='$(TOP_SRAM_LEF) $(TOP_PARTITION_LEF)' \
     CELL_LIB_TYP=$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     CELL_LIB_FAST=$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
-    $(foreach name,$(filter TOP_FLOORPLAN_% TOP_PDN_% TOP_PLACE_% TOP_RC_% TOP_CTS_% TOP_ROUTE_% TOP_ECO_%,$(.VARIABLES)),$(name)='$($(name))')
+    $(foreach name,$(sort $(filter TOP_FLOORPLAN_% TOP_PDN_% TOP_PLACE_% TOP_RC_% TOP_CTS_% TOP_ROUTE_% TOP_ECO_%,$(.VARIABLES))),$(name)='$($(name))')
 
+# TOP_THREADS sets the checks and reports; each layout stage runs at the fixed count that its
+# settings give (TOP_*_THREADS), so that a rebuild repeats.
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
-TOP_YOSYS := TMPDIR=/tmp yosys -q -c
+
+# Yosys and the layout stages start in the fixed environment that the partition's stages have
+# (flow/design.mk): env -i clears the caller's variables, and TOP_ENV_SYNTH or TOP_ENV_LAYOUT
+# gives the top's.
+TOP_STAGE_ENV = mkdir -p build/home && env -i HOME=build/home TMPDIR=/tmp LC_ALL=C \
+    PATH='$(PATH)' PDK_ROOT='$(PDK_ROOT)' FLOW_HOME='$(FLOW_HOME)'
+top_openroad_at = $(TOP_STAGE_ENV) LD_PRELOAD=$(MALLOC_SHIM) $(TOP_ENV_LAYOUT) $(2) openroad -no_init -no_splash -exit -threads $(1)
+TOP_YOSYS = $(TOP_STAGE_ENV) $(TOP_ENV_SYNTH) yosys -q -c
 
 # CONTENT KEYS
 # Stages rerun when their scripts, inputs or settings change, as the partition's do.
@@ -76,7 +85,7 @@ TOP_KEY_ROUTE = $(call top_hash_files,flow/top_detail_route.tcl flow/common.tcl)
 TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_eco_extract.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_FINAL = $(TOP_FINAL_SOURCE)-$(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GDS = $(call top_hash_files,flow/top_stream_gds.py)
-TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
+TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))-$(call top_hash_settings,TOP_VIEWS)
 
 define top_write_key
 	@mkdir -p $(@D)/logs
@@ -100,29 +109,32 @@ $(TOP_OUT)/views.key: FORCE ; $(call top_write_key,$(TOP_KEY_VIEWS))
 FORCE:
 
 # STAGES
+include flow/align_malloc.mk
+$(foreach stage,floorplan pdn place cts grt route eco final,$(TOP_OUT)/$(stage).odb): $(MALLOC_SHIM)
+
 $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.key
-	$(TOP_ENV_SYNTH) $(TOP_YOSYS) flow/top_synth.tcl -l $(TOP_OUT)/logs/synth.log
+	$(TOP_YOSYS) flow/top_synth.tcl -l $(TOP_OUT)/logs/synth.log
 
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/floorplan.key $(TOP_OUT)/synth.v
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/floorplan.log flow/top_floorplan.tcl
+	$(call top_openroad_at,$(TOP_FLOORPLAN_THREADS)) -log $(TOP_OUT)/logs/floorplan.log flow/top_floorplan.tcl
 
 $(TOP_OUT)/pdn.odb: $(TOP_OUT)/pdn.key $(TOP_OUT)/floorplan.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/pdn.log flow/top_pdn.tcl
+	$(call top_openroad_at,$(TOP_PDN_THREADS)) -log $(TOP_OUT)/logs/pdn.log flow/top_pdn.tcl
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.key $(TOP_OUT)/pdn.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/place.log flow/top_place.tcl
+	$(call top_openroad_at,$(TOP_PLACE_THREADS)) -log $(TOP_OUT)/logs/place.log flow/top_place.tcl
 
 $(TOP_OUT)/reports/place_timing.rpt: $(TOP_OUT)/report.key $(TOP_OUT)/place.odb
 	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/report_place.log flow/top_report_place.tcl
 
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.key $(TOP_OUT)/place.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/cts.log flow/top_cts.tcl
+	$(call top_openroad_at,$(TOP_CTS_THREADS)) -log $(TOP_OUT)/logs/cts.log flow/top_cts.tcl
 
 $(TOP_OUT)/grt.odb: $(TOP_OUT)/grt.key $(TOP_OUT)/cts.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/grt.log flow/top_global_route.tcl
+	$(call top_openroad_at,$(TOP_ROUTE_GRT_THREADS)) -log $(TOP_OUT)/logs/grt.log flow/top_global_route.tcl
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/grt.odb
-	$(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/route.log flow/top_detail_route.tcl
+	$(call top_openroad_at,$(TOP_ROUTE_DRT_THREADS)) -log $(TOP_OUT)/logs/route.log flow/top_detail_route.tcl
 
 # The ECO repairs the last misses on the routed database with its own extraction, in
 # TOP_ECO_ROUNDS rounds. Each round extracts the last round's layout and writes eco_N.odb, and
@@ -132,9 +144,9 @@ $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	    target=eco_$$round; [ $$round -lt $(TOP_ECO_ROUNDS) ] || target=eco; \
 	    echo "ECO round $$round: $$source to $$target"; \
-	    ECO_SOURCE=$$source ECO_TARGET=$$target $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) \
+	    $(call top_openroad_at,$(TOP_ECO_THREADS),ECO_SOURCE=$$source ECO_TARGET=$$target) \
 	        -log $(TOP_OUT)/logs/$${target}_extract.log flow/top_eco_extract.tcl; \
-	    ECO_SOURCE=$$source ECO_TARGET=$$target $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) \
+	    $(call top_openroad_at,$(TOP_ECO_THREADS),ECO_SOURCE=$$source ECO_TARGET=$$target) \
 	        -log $(TOP_OUT)/logs/$$target.log flow/top_eco.tcl; \
 	    source=$$target; \
 	done
@@ -143,7 +155,7 @@ $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
 # on which the ECO stage did not finish.
 TOP_FINAL_SOURCE ?= eco
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/$(TOP_FINAL_SOURCE).odb
-	TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
+	$(call top_openroad_at,$(TOP_ROUTE_FINAL_THREADS),TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE)) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
 # The partition's GDS comes in whole, beside the kit's cells and the stub queue macros, with the
 # cells that it shares with them read once.
@@ -163,7 +175,7 @@ TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP_DESIGN
     $(TOP_VIEWS)/$(TOP_DESIGN).spef $(TOP_VIEWS)/func.sdc $(TOP_VIEWS)/shift.sdc
 
 $(TOP_VIEWS)/$(TOP_DESIGN)_%.lib: $(TOP_OUT)/views.key $(TOP_OUT)/final.odb
-	VIEWS_CORNER=$* $(TOP_ENV_LAYOUT) $(TOP_OPENROAD) -log $(TOP_OUT)/logs/views_$*.log flow/top_views.tcl
+	$(call top_openroad_at,$(TOP_VIEWS_THREADS),VIEWS_CORNER=$*) -log $(TOP_OUT)/logs/views_$*.log flow/top_views.tcl
 
 $(TOP_VIEWS)/$(TOP_DESIGN).lef: $(TOP_VIEWS)/$(TOP_DESIGN)_slow.lib
 
