@@ -90,7 +90,7 @@ proc buffer_far_inputs {reach master_name} {
     return $count
 }
 set pin_buffers [buffer_far_inputs [dbu $::env(TOP_CTS_PIN_REACH)] $::env(TOP_CTS_PIN_BUFFER)]
-global_connect
+connect_supplies
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
@@ -132,7 +132,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set spread_buffers [spread_leaves [dbu $::env(TOP_CTS_LEAF_SPAN)] $::env(TOP_CTS_LEAF_BUFFER)]
 puts "$spread_buffers leaf buffers for spread clock sinks"
-global_connect
+connect_supplies
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
@@ -213,7 +213,7 @@ foreach target $targets {
     }
     dict set leaves $name [$block findInst early_${name}_leaf]
 }
-global_connect
+connect_supplies
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
@@ -331,7 +331,7 @@ while 1 {
         incr inserted
     }
 }
-global_connect
+connect_supplies
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
@@ -353,7 +353,7 @@ while 1 {
         [expr {[$axi_box xMax] + [dbu 2.0]}] [$axi_box yMin]
     incr axi_delays
 }
-global_connect
+connect_supplies
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
@@ -521,7 +521,7 @@ lappend branch_report "gate_tap_moves $gate_moves"
 lappend branch_report "gate_delay_cells $gate_delays"
 lappend branch_report "skewed_gates [dict size $skewed_gates]"
 lappend branch_report "port_register_gates_kept [dict size $port_gates]"
-global_connect
+connect_supplies
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
@@ -653,7 +653,7 @@ for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
         insert_delay $missing port_delay_$port_delays [[lindex $iterms 0] getNet] $iterms [$box xMin] [$box yMin]
         incr port_delays
     }
-    global_connect
+    connect_supplies
     pull_out_of_notch
     detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 }
@@ -673,7 +673,7 @@ repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffer_rem
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
 pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
-global_connect
+connect_supplies
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -74,7 +74,7 @@ detailed_placement
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] top_scan_chains.tcl]
-global_connect
+connect_supplies
 detailed_placement
 
 # SCAN ENABLE
