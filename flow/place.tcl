@@ -51,7 +51,9 @@ proc capture_cone {flop} {
     if {![llength $xs]} {
         error "[$flop getName] is reached from no macro read pin"
     }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [lsort -unique $cells]]
+    # Sorted by database id, since a list of handles sorts by memory address.
+    set cells [lsort -unique -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $cells]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $cells]
 }
 
 set halo [dbu $::env(FLOORPLAN_HALO)]

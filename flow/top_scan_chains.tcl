@@ -179,7 +179,10 @@ foreach inst [by_location $gates] {
         }
     }
 }
-foreach tie [lsort -unique $ties] {
+# The ties go in the order of their database ids. Sorted as handles, they went in the order of
+# their memory addresses, and the freed ids that the scan enable buffers took next came in
+# another order in another build (runs/repeat_1.rst).
+foreach tie [lsort -unique -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $ties] {
     remove_unloaded $tie
 }
 
