@@ -6,9 +6,8 @@ proc relax_scan_enable {} {
     set_max_delay [expr {4 * $::env(CLOCK_PERIOD)}] -from [get_ports scan_en]
 }
 
-# Supply pins of new cells are joined in the order of the cells' creation. global_connect joins
-# them in the order of their addresses in memory, which differed between two builds of one
-# commit and gave their databases another order of VDD and VSS pins (runs/repeat_1.rst).
+# Supply pins of new cells are joined in the order of the cells' database ids, so that the
+# order of a supply net's pins cannot hang on memory addresses (runs/repeat_1.rst).
 proc connect_supplies {} {
     set block [ord::get_db_block]
     set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
