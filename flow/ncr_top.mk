@@ -131,9 +131,10 @@ TOP_FEED_FIRST_VSS = 200
 # THREADS
 # Every layout stage runs at a thread count of its own, fixed here and not by the caller, at
 # which a rebuild repeats byte for byte (runs/repeat_1.rst). Global placement repeats at one
-# thread only, so the placement stage runs at one.
-TOP_FLOORPLAN_THREADS = 12
-TOP_PDN_THREADS = 12
+# thread only, and the power grid at 12 threads once wrote a database that differed from
+# another build's in 694 bytes with an equal DEF, so these stages and the floorplan run at one.
+TOP_FLOORPLAN_THREADS = 1
+TOP_PDN_THREADS = 1
 TOP_PLACE_THREADS = 1
 TOP_CTS_THREADS = 12
 TOP_ROUTE_GRT_THREADS = 12
