@@ -69,10 +69,10 @@ STAGE_VARIABLES := $(sort PATH PDK_ROOT FLOW_HOME DESIGN OUT RTL_FILES CLOCK_PER
 STAGE_HOME := build/home
 stage_env = mkdir -p $(STAGE_HOME) && env -i HOME=$(STAGE_HOME) TMPDIR=/tmp LC_ALL=C \
     $(foreach name,$(STAGE_VARIABLES),$(name)='$($(name))')
-openroad_at = $(stage_env) LD_PRELOAD=$(MALLOC_SHIM) $(2) openroad -no_init -no_splash -exit -threads $(1)
+openroad_at = $(enter_stage_dir) $(stage_env) LD_PRELOAD=$(MALLOC_SHIM) $(2) openroad -no_init -no_splash -exit -threads $(1)
 YOSYS = $(stage_env) yosys -q -c
 
-include flow/align_malloc.mk
+include flow/stage.mk
 
 # CONTENT KEYS
 # A stage reruns when the hash of its scripts, inputs and settings changes, never on file dates

@@ -64,7 +64,7 @@ TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 # gives the top's.
 TOP_STAGE_ENV = mkdir -p build/home && env -i HOME=build/home TMPDIR=/tmp LC_ALL=C \
     PATH='$(PATH)' PDK_ROOT='$(PDK_ROOT)' FLOW_HOME='$(FLOW_HOME)'
-top_openroad_at = $(TOP_STAGE_ENV) LD_PRELOAD=$(MALLOC_SHIM) $(TOP_ENV_LAYOUT) $(2) openroad -no_init -no_splash -exit -threads $(1)
+top_openroad_at = $(enter_stage_dir) $(TOP_STAGE_ENV) LD_PRELOAD=$(MALLOC_SHIM) $(TOP_ENV_LAYOUT) $(2) openroad -no_init -no_splash -exit -threads $(1)
 TOP_YOSYS = $(TOP_STAGE_ENV) $(TOP_ENV_SYNTH) yosys -q -c
 
 # CONTENT KEYS
@@ -109,7 +109,7 @@ $(TOP_OUT)/views.key: FORCE ; $(call top_write_key,$(TOP_KEY_VIEWS))
 FORCE:
 
 # STAGES
-include flow/align_malloc.mk
+include flow/stage.mk
 $(foreach stage,floorplan pdn place cts grt route eco final,$(TOP_OUT)/$(stage).odb): $(MALLOC_SHIM)
 
 $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.key
