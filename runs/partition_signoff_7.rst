@@ -1,0 +1,103 @@
+Partition sign-off, run 7 (release 1.1 run)
+===========================================
+
+The release 1.1 run is one ``make -k -j2 signoff THREADS=8 TOP_THREADS=12``, started at 22:13
+UTC on 2026-12-22 from a login shell in a clean clone of e6bd0e9 with an empty ``build/``. Its
+partition is partition_route_11, the first layout of the repeatable flow (``runs/repeat_1.rst``).
+The netlist is new (MD5 4f7ec727...), since synthesis now sorts the design after ``splitnets``,
+and so is the placement, since the channel groups are now ordered by database id. The partition
+build step took 1,152 s.
+
+Flow (partition_route_11)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup slack (ns)
+     - hold slack (ns)
+     - other
+   * - placement
+     - +0.174
+     - +0.330
+     - 22,253 cells, 335,956 um2
+   * - clock tree
+     - +0.174
+     - +0.050
+     - SRAM clock lead 0.793 ns slow, 0.375 ns fast
+   * - global route (calibrated RC)
+     - +0.385
+     - +0.059
+     -
+   * - detailed route
+     -
+     -
+     - 0 violations, 0 antenna nets
+   * - final (extraction, slow and fast)
+     - +0.022
+     - +0.063
+     - equal to sign-off's to the picosecond
+
+The global route's estimate read setup 0.36 ns higher than the extraction of the routed
+layout, where it read 0.21 ns high on partition_route_10 (+0.411 against +0.198 ns). The worst path ends
+at an SRAM data input (``u_write_queue.entry_event[14]`` to ``gen_macro[3]`` ``A_DIN[43]``).
+The margin is thin but positive, and nothing in the flow repairs setup after global routing.
+
+Sign-off (partition_signoff_7)
+------------------------------
+
+The whole ``signoff run --record`` of the step ended in SIGNOFF PASS after 795 s, 28 checks
+passed (lock, frozen, rebuilt, levels, faults and record not applicable at this level):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 82 s
+   PASS  clocks       10 of 10 items passed, 162 s
+   PASS  routing      6 of 6 items passed, 234 s
+   PASS  ir           2 of 2 items passed, 274 s
+   PASS  lvs          10 of 10 items passed, 358 s
+   PASS  drc          3 of 3 items passed, 791 s
+           note: density was not checked
+   figures: bench_slot_cycles=29 bench_stub_latency_cycles=6 synth_cells=18226 die_area_um2=1.7794e+06 ... power_mw=33.238 period_ns=8.6956 setup_slack_ns=0.022069 hold_slack_ns=0.063091
+   SIGNOFF PASS ncr_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (partition_signoff_5)
+     - release 1.1 (partition_signoff_7)
+   * - setup slack, slow
+     - +0.298 ns
+     - +0.022 ns
+   * - hold slack, fast
+     - +0.052 ns
+     - +0.063 ns
+   * - clock slew, typ
+     - 91.4 ps
+     - 102.1 ps
+   * - port register skew, slow
+     - 0.225 ns
+     - 0.163 ns
+   * - static IR drop, VDD and VSS
+     - 0.108%, 0.091%
+     - 0.234%, 0.105%
+   * - power, sustained workload
+     - 33.47 mW
+     - 33.24 mW
+   * - cells, buffers and ties aside
+     - 15,949
+     - 15,930
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - line and branch coverage
+     - 100%, 100%
+     - 100%, 100%
+
+The project's partition steps of the same run passed: the floorplan check with its negative
+test (5 s) and scan shift through both chains of the final netlist (19 s).
+
+The second clean build (``runs/repeat_1.rst``) gave this partition byte for byte, synthesized
+netlist, every stage database, DEF, final netlist, GDS and the four views.
