@@ -16,7 +16,9 @@ the RTL frozen at commit a15433b, the partition layout of partition_route_9 and 
 of that run's third ECO round (top_eco_6). The results come from that run's whole sign-off runs,
 partition_signoff_5 and top_signoff_8, from its project steps, and from CI on commit e506ca6. A
 row whose run is older says so, and so does a row whose result comes from the rebuild of the
-same commit on another machine (partition_signoff_6, top_signoff_9).
+same commit on another machine (partition_signoff_6, top_signoff_9). The release 1.1 run, whose
+layouts are new, had not finished when this table was written; rows F33 and F34 give its
+results, and the partition's own sign-off in it passed (partition_signoff_7).
 
 .. list-table::
    :header-rows: 1
@@ -506,17 +508,38 @@ same commit on another machine (partition_signoff_6, top_signoff_9).
        Yosys is started (15 runs with HOME on a folder under ``/tmp`` gave 15 netlists, 27 from
        the login shell one), and global placement at 8 threads gave another placement from the
        same database in a second run (at one thread, two runs gave one database). A rebuild of
-       the release commit on a replaced machine gave a partition with setup +0.198 ns against
-       the release run's +0.298 ns.
+       the release 1.0 commit on a replaced machine gave a partition with setup +0.198 ns
+       against the release run's +0.298 ns.
      - serious
-     - None in release 1.0, since every fix changes the released netlist and layout. Each
-       rebuild is judged by its own whole sign-off run, which ``make signoff`` makes. Planned:
-       Yosys in a fixed environment, and a global placement that repeats, each with its own
-       repeat check, then both levels signed off again.
-     - ``make synth-repeat`` (four syntheses, two in the caller's environment and two with HOME
-       under ``/tmp``; outside CI, since it fails); ``make synth-repeat-control``; the
-       placement repeat of synthesis_3; partition_signoff_6 and top_signoff_9 on the rebuild.
-     - Open: ``make synth-repeat`` fails (two netlists in four runs), the control passes;
-       placement at one thread repeated byte for byte, at 8 threads it did not; the rebuilt
-       partition passes its whole sign-off and ``--release`` (partition_signoff_6)
-       (``runs/synthesis_3.rst``).
+     - Release 1.1 (``runs/repeat_1.rst``): ``sort`` after every ``splitnets``, whose new wires
+       came in the order of memory addresses; Yosys and every layout stage in a fixed
+       environment; a 64-byte-aligned allocator preloaded into OpenROAD, since global placement
+       hung on the heap's alignment even at one thread; every layout stage run from a folder
+       whose path has one length for every clone; Tcl lists of cells sorted by database id
+       instead of by handle; every stage at a fixed thread count, placement and the top's
+       floorplan and power grid at one; GDS without write dates.
+     - ``make synth-repeat`` (both levels, four starts; fails on the 1.0 flow) and ``make
+       place-repeat`` (with its negative test) in CI; ``make stage-repeat``;
+       ``flow/compare_builds.sh`` on two clean builds of the release 1.1 commit.
+     - Pass for synthesis and the partition: ``make synth-repeat`` passes in CI on e6bd0e9 and
+       failed on the 1.0 flow, ``make place-repeat`` passes in CI, and the second clean build
+       of e6bd0e9 equals the release run's partition at every stage (netlists, databases, DEF,
+       GDS, views). Open for the top until its later stages are compared: equal up to
+       the first ECO round, ``eco_1.odb`` (``runs/repeat_1.rst``).
+   * - F34
+     - The top's fences hold their cells only loosely. The floorplan makes the two regions
+       without members, and the placement script spreads each fenced unit into its strip after
+       global placement, but the later repair and legalization move cells freely. On a placed
+       top of the release 1.1 flow, 552 of 5,089 ``edge_links`` cells lie outside their strip
+       (293 of them more than 20 um, the worst 1,393 um) and 194 of 5,087 ``floor_links`` cells
+       (the worst 18 um). The tie cells that ``repair_tie_fanout`` adds after the strips are
+       sized (1,446 a fence) raise the fenced area by 9.6%, so the strips fill to about 0.66
+       instead of 0.60.
+     - minor
+     - None in release 1.1, since it changes the layout. Timing, routing and sign-off pass
+       with it. Planned: members assigned to the regions, ties repaired before the strips are
+       sized, and a containment check in the top's floorplan checks on the placed top.
+     - The floorplan check of the strips on the floorplan database (``make
+       ci-top-floorplan``, in CI), which sizes them without the ties; a probe of the placed
+       top for cells outside their strips (not a committed check, since it would fail).
+     - Open (``runs/top_floorplan_check_2.rst``).

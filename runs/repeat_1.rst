@@ -1,0 +1,354 @@
+Repeat 1: a build that repeats byte for byte
+============================================
+
+Release 1.0 did not repeat its own layout (review F33, ``runs/synthesis_3.rst``). The
+partition's netlist hung on how Yosys was started, and global placement gave another placement
+from the same database. We found four causes: the order of a Yosys pass, OpenROAD's
+sensitivity to the heap's alignment and to the length of the clone's path, and sorts of
+database handles in our own Tcl. They are fixed in commits 73906be to e6bd0e9, the release 1.1
+commit. All runs below were made on the 15-core build machine on 2026-12-22.
+
+Synthesis: splitnets orders new wires by memory address
+-------------------------------------------------------
+
+We wrote the design out with ``write_rtlil`` after every command of ``flow/synth.tcl`` in two
+runs that gave different netlists (HOME unset against HOME on a missing path). The dumps are
+equal up to ``clockgate``. After the first ``splitnets`` they differ, but equal once sorted line
+by line. The content is the same and only the order of the module's wires differs. That order
+reached ABC's input, ``opt_clean``'s rebuilt connections and in the end ``insbuf``, whose buffers
+take their names in the order of the connections.
+
+The stored public source of the ``splitnets`` pass keeps the wires to split in a
+``std::map<RTLIL::Wire*, ...>``, so the new one-bit wires are added in the order of the old
+wires' addresses on the heap. The heap layout hangs on everything the process allocated
+before, which the environment (HOME, its length, its folder) changes. This is why the
+synthesis_3 runs repeated from one shell and not from another. We read that copy of the
+source but not the source of the installed Yosys 0.69, so the cause rests on the dumps and on
+the fix below.
+
+The fix is in the synthesis script: ``sort`` after each ``splitnets`` puts the module's wires,
+cells and attributes back in name order. The netlists change, so both levels start afresh from
+this commit (partition MD5 4f7ec727..., top 5c8d0522...).
+
+.. list-table:: Partition netlist (MD5) by start of Yosys
+   :header-rows: 1
+
+   * - start of Yosys
+     - 1.0 flow (e506ca6)
+     - this flow (73906be)
+   * - login shell, HOME ``/root``
+     - 7ad72a95... (28 runs, synthesis_3 and this record)
+     - 4f7ec727...
+   * - HOME on folders under ``/tmp``
+     - a netlist for each folder in synthesis_3; b4e1694c... in three runs here
+     - 4f7ec727... (two folders)
+   * - HOME unset
+     - b4e1694c... (synthesis_3)
+     - 4f7ec727...
+   * - HOME on a missing path, with or without an extra variable of 3 to 16 characters
+     - 7ad72a95... without; four netlists with variables of 1, 3, 8 and 13 characters
+       (synthesis_3)
+     - 4f7ec727...
+   * - script with ``write_rtlil`` after every command, HOME ``/root`` and unset
+     - b4e1694c... and 7ad72a95..., the other way round from the plain script
+     - 4f7ec727... (with ``sort``, four starts)
+
+Yosys also starts in a fixed environment now (``env -i`` with an explicit variable list, HOME
+on ``build/home`` given relative, ``LC_ALL=C``), though with the sort in place the netlist no
+longer needs it.
+
+Placement: vector sums hang on heap alignment
+---------------------------------------------
+
+With synthesis fixed, we ran the partition's placement stage at one thread in two clones of one
+commit, at different folders (``/var/cache/ncr-exp/ta``, 21 characters, and one of 52),
+from the same ``pdn.odb``. The logs are equal up to the initial placement's conjugate-gradient
+iterations, where HPWL first differs (1,965,034,251 against 1,963,121,057 at the second) with
+residuals equal to the printed digits, so the difference is in floating-point rounding and not
+in the netlist.
+Two runs in folders of the same path length gave the same database every time, and CI's
+negative test showed the same effect from the output folder's name alone (``OUT`` four
+characters longer gave another placement).
+
+.. list-table:: Partition ``place.odb`` from one ``pdn.odb``, two clone folders, one thread
+   :header-rows: 1
+
+   * - environment of the stage
+     - short folder
+     - long folder
+   * - ``env -i``, fixed variables
+     - cd9addc9...
+     - 33da9c2b...
+   * - as above, ``MALLOC_MMAP_THRESHOLD_=65536``
+     - af1053ab...
+     - 3d513f39...
+   * - as above, 64-byte-aligned allocator preloaded
+     - 37071ed0...
+     - 37071ed0...
+
+A string of another length shifts every later heap block by a multiple of 16 bytes, which
+changes whether a buffer starts on a 32-byte boundary. Vectorized sums then split their work
+differently and round differently. A fixed environment alone did not help, because the
+clone's folder reaches the heap through the tools' path handling. The fix is
+``flow/align_malloc.c``, a small allocator built by make (``build/lib/libalign_malloc.so``) and
+preloaded into every OpenROAD layout stage, which starts every heap block on a 64-byte
+boundary. We did not find the sum in OpenROAD's source that is sensitive, so the alignment is
+the likely cause and not a proven one; the table is the evidence that the fix works.
+
+Clone folder
+------------
+
+The allocator did not cover everything. The top's power grid stage, run at one thread from one
+floorplan database, wrote ``pdn.odb`` files that differ in a few hundred bytes, with equal DEF
+files and logs, and global placement then followed the difference:
+
+.. list-table:: Top ``pdn.odb`` from one ``floorplan.odb``, one thread
+   :header-rows: 1
+
+   * - clone folder (characters), build folder
+     - ``pdn.odb``
+   * - ``/var/cache/ncr-exp/ta`` (21), its own
+     - ba298ecb..., twice
+   * - the same clone, ``build/`` linked to a folder of 44 characters instead of 27
+     - ba298ecb...
+   * - a copy of that clone at a 53-character folder, ``build/`` of 27 characters
+     - 5b22b208...
+   * - ``make stage-repeat`` in the first clone (``TOP_OUT`` an absolute path), two runs
+     - 49b6b7b9..., twice
+
+The build folder's name does not matter, but the clone's does, and so does the text of
+``TOP_OUT``. The scripts' paths are normalized against the working folder, so the clone's path
+enters the heap. Since e6bd0e9 every layout stage runs in a folder ``/tmp/ncr-stage-`` plus 16
+hexadecimal digits of the clone path's hash (``flow/stage.mk``), which holds rsync copies of
+``flow/`` and ``constraints/`` and a link to ``build/``. The path has one length for every
+clone. The two clones above then gave one top ``pdn.odb`` (ba298ecb...), one ``global.odb``
+(dffb54bc...) and one ``place.odb`` (0a764129...).
+
+Tcl lists of database handles
+-----------------------------
+
+The first pair of clean builds of 73906be gave one partition and equal top databases up to
+global placement, but two top ``place.odb`` files. Their DEF files are equal but for the order
+of about 400 pins of the scan enable buffers in the VDD and VSS nets, and the logs are equal.
+The scan flow (``flow/top_scan_chains.tcl``) removed the clock gates' tie cells in the order of
+``lsort -unique`` over their handles, and a handle's text holds the object's memory address.
+The freed database ids then went to the scan enable buffers in another order. The ties are now
+removed in the order of their database ids, and the partition's placement script sorts its
+channel groups the same way (it sorted handles too, and its result changed with the fix,
+``place.odb`` 37071ed0... to ea6a7447...). After the fix, the top's placement stage gave one
+database in both clones (afa3c996...).
+
+Before the cause was found, the top's ``global_connect`` calls were replaced by
+``connect_supplies`` (``flow/top_common.tcl``), which joins the supply pins of unconnected
+cells in database order. That change alone did not make the placement repeat, and we did not
+show that ``global_connect`` hangs on addresses. It stays, since its order is fixed by
+construction.
+
+Thread counts
+-------------
+
+Each layout stage now runs at a thread count fixed in its settings (``*_THREADS`` in
+``flow/ncr_partition.mk`` and ``flow/ncr_top.mk``), whatever ``THREADS`` or ``TOP_THREADS``
+the caller gives, which now only set the checks and reports. Placement runs at one thread at
+both levels, and so do the top's floorplan and power grid, where a run at 12 threads once gave
+a ``pdn.odb`` of its own (c9c62ff). That difference may equally have come from the clone's
+path, which was not yet known then. Synthesis_3 saw placement at 8 threads give two
+placements from one database; with the new netlist, one pair of runs at 8 threads side by side
+gave one database, which is too little to keep 8 threads. Every other stage stays at 8 threads
+in the partition and 12 at the top, where the repeats below passed.
+
+GDS
+---
+
+KLayout writes the write date into the library and cell records by default. Both GDS writers
+now turn that off (``gds2_write_timestamps``), so the GDS compares byte for byte without an
+exception.
+
+Stage repeats
+-------------
+
+``make stage-repeat LEVEL=... STAGE=...`` (``flow/stage_repeat.sh``) copies a build folder
+without the stage's outputs and those of later stages, runs the stage twice side by side and
+compares every file that the stage writes, logs aside. The partition's runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - files compared
+     - result
+   * - floorplan
+     - 8
+     - ``floorplan.odb``, floorplan report
+     - equal
+   * - power grid
+     - 8
+     - ``pdn.odb``
+     - equal
+   * - placement
+     - 1
+     - ``place.odb``, scan chain report
+     - equal, also to the build's own
+   * - clock tree
+     - 8
+     - ``cts.odb``, two reports
+     - equal, also to the build's own
+   * - global route
+     - 8
+     - ``grt.odb``, two reports
+     - equal, also to the build's own
+   * - detailed route
+     - 8
+     - ``route.odb``, two DRC reports
+     - equal, also to the build's own
+
+These ran in a clone without the allocator and the fixed environment, where runs in folders of
+one path length repeat. In the CI run of e6bd0e9 the placement repeat gave one ``place.odb``
+in both runs and in CI's own build (ea6a7447...). The top's clock tree and global route ran in
+the two experiment clones of 21 and 53 characters of e6bd0e9's flow, from one placement made
+on partition views written from the partition's placement, and
+gave one ``cts.odb`` (38ce7ec7...) and one ``grt.odb`` (1ff402e3...). The final stage, the GDS
+and the top's later stages are covered by the two clean builds below, which ran in different
+folders with different HOME.
+
+``make place-repeat`` runs the placement repeat in CI, beside a negative test that gives the
+second run another density; the check must report ``DIFFERENT place.odb`` and fail, which it
+does. ``make synth-repeat`` (``flow/synth_repeat.sh``) synthesizes both levels in four starts
+side by side (the caller's environment, HOME on a fresh folder under ``/tmp``, HOME unset, and
+CI's environment) and fails unless each level gives one netlist. On the 1.0 flow (a worktree
+of e506ca6 with the new script) it fails as it must:
+
+.. code-block:: text
+
+   synth_repeat: FAIL, ncr_partition gave 2 netlists: caller=b8b3fce638677f99 tmp-home=d28c974c5e214050 no-home=b8b3fce638677f99 ci=b8b3fce638677f99
+   synth_repeat: ncr_top gave one netlist: caller=02ec6c4e671ad228 tmp-home=02ec6c4e671ad228 no-home=02ec6c4e671ad228 ci=02ec6c4e671ad228
+
+On 73906be it passes:
+
+.. code-block:: text
+
+   synth_repeat: ncr_partition gave one netlist: caller=d1b35bee013c8c62 tmp-home=d1b35bee013c8c62 no-home=d1b35bee013c8c62 ci=d1b35bee013c8c62
+   synth_repeat: ncr_top gave one netlist: caller=50c1bc7d6c025f07 tmp-home=50c1bc7d6c025f07 no-home=50c1bc7d6c025f07 ci=50c1bc7d6c025f07
+   synth_repeat: PASS
+
+(SHA-256 prefixes; d1b35bee... is the partition netlist of MD5 4f7ec727..., 50c1bc7d... the
+top's of MD5 5c8d0522....)
+
+Two clean builds
+----------------
+
+The release run (``runs/partition_signoff_7.rst``) and a second build of the same commit ran
+side by side from 22:13 UTC:
+
+* the release run: ``make -k -j2 signoff THREADS=8 TOP_THREADS=12`` from a login shell (HOME
+  ``/root``) in a clean clone at ``/var/cache/ncr-release/ncr``, with ``build/`` a link to an
+  empty folder;
+* the second build: ``make -k build/signoff-steps/top-build THREADS=8 TOP_THREADS=12`` with
+  HOME on an empty folder under ``/tmp``, not a login shell, under ``nice -n 10`` until 23:28 UTC
+  and at the release run's priority after that, in a clean
+  clone at ``/var/cache/ncr-second/checkout-second-build`` (43 characters against 26).
+
+``flow/compare_builds.sh`` compared their ``build/`` folders at 01:22 UTC, when the top of
+the release run had reached its second ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - MD5
+     - result
+   * - ``ncr_partition/synth.v``
+     - 4f7ec727...
+     - equal
+   * - ``ncr_partition/floorplan.odb``
+     - 9a1e5b5b...
+     - equal
+   * - ``ncr_partition/pdn.odb``
+     - b11b7b16...
+     - equal
+   * - ``ncr_partition/place.odb``
+     - ea6a7447...
+     - equal
+   * - ``ncr_partition/cts.odb``
+     - f42d1fe0...
+     - equal
+   * - ``ncr_partition/grt.odb``
+     - 0eca342b...
+     - equal
+   * - ``ncr_partition/route.odb``
+     - f8d994fb...
+     - equal
+   * - ``ncr_partition/final.odb``
+     - f8d994fb...
+     - equal
+   * - ``ncr_partition/final.def``
+     - a0a39a3c...
+     - equal
+   * - ``ncr_partition/final.v``
+     - c8b2589e...
+     - equal
+   * - ``ncr_partition/final.gds``
+     - 81a58231...
+     - equal
+   * - ``ncr_top/synth.v``
+     - 5c8d0522...
+     - equal
+   * - ``ncr_top/floorplan.odb``
+     - 4881ff29...
+     - equal
+   * - ``ncr_top/pdn.odb``
+     - ba298ecb...
+     - equal
+   * - ``ncr_top/place.odb``
+     - d3569875...
+     - equal
+   * - ``ncr_top/cts.odb``
+     - 965c4d2f...
+     - equal
+   * - ``ncr_top/grt.odb``
+     - 5e93f7b3...
+     - equal
+   * - ``ncr_top/route.odb``
+     - 357d411b...
+     - equal
+   * - ``ncr_top/eco_1.odb``
+     - 18506b85...
+     - equal
+   * - ``ncr_top/eco_2.odb``
+     - 
+     - not built yet
+   * - ``ncr_top/eco.odb``
+     - 
+     - not built yet
+   * - ``ncr_top/final.odb``
+     - 
+     - not built yet
+   * - ``ncr_top/final.def``
+     - 
+     - not built yet
+   * - ``ncr_top/final.v``
+     - 
+     - not built yet
+   * - ``ncr_top/final.gds``
+     - 
+     - not built yet
+
+The partition's four hand-off views (LEF and the three Liberty files) are equal too. The
+extractions that the top's ECO stage writes (``eco_nominal.spef`` and its two scaled copies)
+differ in their ``*DATE`` header line only; they are not hand-off files and are not in the
+table. The
+compare script fails on the missing top files, as it must while the builds run, and it also
+failed, from ``place.odb`` on, when given a partition built earlier the same day from a working
+copy of the flow without the allocator, the stage folder and the sort by database id.
+The top's later stages, the release run's top sign-off, ``make handoff`` and ``signoff run
+--release`` at both levels were not reached when this record was written. The release run
+resumes from its last finished stage with the same command in the same clone; a later record
+will say where it resumed and give the rest of this table.
+
+Not checked
+-----------
+
+* The hand-off views (Liberty, LEF, SPEF) are not part of the comparison.
+* The allocator's cause is inferred from the runs, not traced in OpenROAD's source.
+* A rebuild on another machine, or with other tool versions, was not tried.

@@ -7,44 +7,43 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline: the final database of the release run, after the third ECO round of top_eco_6](runs/ncr_top_route.png)
+![Top-level layout on the L outline: the final database of the release 1.1 run, after the third ECO round of top_eco_8](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
-Both levels are **signed off**. The release run, one `make -k -j2 signoff THREADS=8
-TOP_THREADS=12` in a clean clone with an empty `build/` (flow files of commit fa20706; the clone
-stood at e506ca6, which changes records, docs and an emptied `signoff/pending` only), rebuilt
-both levels from the RTL and ended in `make signoff: PASS` after 401 minutes: SIGNOFF PASS for
-`ncr_partition` (partition_signoff_5) and `ncr_top` (top_signoff_8), and flat timing, scan
-shift, four-state and floorplan checks pass. `signoff/pending` is empty. This is **release
-1.0** (section Release 1.0). `signoff run --release` passed on the partition's release layout;
-at the top it passed on a rebuild of the same commit on another machine (top_signoff_9), since
-the release run's top databases went with the replaced machine. Rows that name
-an earlier run come from an earlier layout and say so.
+Both levels are **signed off** in **release 1.0** (section Release 1.0), whose top figures below
+stand. **Release 1.1** (section Release 1.1) rebuilds both levels with a flow that repeats byte
+for byte, and is in progress. Its release run, one `make -k -j2 signoff THREADS=8
+TOP_THREADS=12` from a login shell in a clean clone of e6bd0e9 with an empty `build/`, started at
+22:13 UTC on 2026-12-22. Its partition passed its whole sign-off (partition_signoff_7, SIGNOFF
+PASS) and the partition's floorplan check and scan shift, and its top had reached its second ECO round
+when this README was written, so the top's sign-off, `make handoff` and both `--release` runs
+are still to come. A second clean build of the same commit, in another folder with another
+HOME, gave the partition byte for byte and the top up to the first ECO round (`runs/repeat_1.rst`).
+`signoff/pending` is empty. Figures that name e6bd0e9 belong to release 1.1; figures that name
+fa20706 or an earlier commit belong to release 1.0 or an earlier layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_5 (bench `sustained`), fa20706 |
-| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL, partition_route_8's netlist, and partition_route_9's of the release run, equal), f4c2fd8 and fa20706 |
-| planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1 (RTL and both netlists), f4c2fd8 and fa20706 |
-| seed issue to stub, lone seed | at most 6 cycles | 6 cycles (6 under the planned load too) | partition_signoff_5 (bench `latency`), fa20706; sustained_1 |
+| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_7 (bench `sustained`), e6bd0e9 |
+| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL and release 1.0 netlists), f4c2fd8 and fa20706; not run on the release 1.1 netlists |
+| planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1 (RTL and release 1.0 netlists), f4c2fd8 and fa20706 |
+| seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), e6bd0e9 |
 | drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_8, fa20706 |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (RTL, top_route_8's netlist, and the release run's top netlist, equal) | sustained_1, f4c2fd8, 22e22aa and fa20706 |
-| partition cells, buffers and ties aside | about 16,000 | 15,949 | partition_signoff_5, fa20706 |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% | sustained_1 (RTL and release 1.0 netlists), f4c2fd8, 22e22aa and fa20706 |
+| partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, e6bd0e9 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 cells, buffers and ties aside (the release run's netlist); 72,347 placed on the rebuild, 105,540 over all levels | top_signoff_8 (`size` passes) and top_signoff_9 (rebuild of e506ca6's flow, f443863) |
-| partition die area, bounding box | at most 1.78e6 um2 | 1.779e6 um2 | partition_signoff_5, fa20706 |
+| partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, e6bd0e9 |
 | top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_8, fa20706 |
-| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.298 ns (flow extraction +0.308 ns) | partition_signoff_5, fa20706 |
-| partition hold slack, worst corner | 0 ns | +0.052 ns (fast) | partition_signoff_5, fa20706 |
-| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 91.4 ps at typ) | partition_signoff_5, fa20706 |
-| partition static IR drop | at most 1% | 0.108% (VDD), 0.091% (VSS) | partition_signoff_5, fa20706 |
-| partition port register skew, slow | at most 0.5 ns | 0.225 ns | partition_signoff_5, fa20706 |
-| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_8, 90c162e (floorplan unchanged since) |
-| partition power, sustained workload | | 33.47 mW | partition_signoff_5, fa20706 |
+| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, e6bd0e9 |
+| partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_7, e6bd0e9 |
+| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 102.1 ps at typ) | partition_signoff_7, e6bd0e9 |
+| partition static IR drop | at most 1% | 0.234% (VDD), 0.105% (VSS) | partition_signoff_7, e6bd0e9 |
+| partition port register skew, slow | at most 0.5 ns | 0.163 ns | partition_signoff_7, e6bd0e9 |
+| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_11, e6bd0e9 |
+| partition power, sustained workload | | 33.24 mW | partition_signoff_7, e6bd0e9 |
 | top setup slack, slow, signed-off parasitics | 0 ns | +0.107 ns (flow extraction +0.028 ns) | top_signoff_8, fa20706 |
 | top hold slack, signed-off parasitics | 0 ns | +0.042 ns fast, +0.100 ns typ, +0.248 ns slow (flow extraction +0.042 ns fast) | top_signoff_8, fa20706 |
-| flow extraction against sign-off's, worst setup and hold, top | equal | +0.028 against +0.107 ns, +0.042 against +0.042 ns (final stage) | top_eco_6 and top_signoff_8, fa20706 |
-| flow extraction against sign-off's, worst setup, partition | equal | +0.308 against +0.298 ns | partition_route_9 and partition_signoff_5, fa20706 |
 | top slew, slow | at most 2.507 ns | within | top_signoff_8, fa20706 |
 | top load capacitance and fanout | within the limits | within | top_signoff_8, fa20706 |
 | top clock slew, typ | at most 150 ps | 93.1 ps | top_signoff_8, fa20706 |
@@ -58,12 +57,13 @@ an earlier run come from an earlier layout and say so.
 | top power, sustained workload | | 188.31 mW, each partition at 33.47 mW | top_signoff_8, fa20706 |
 | top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
 | top scan shift, routed netlist | every chain | every chain passes (21,087 flops) | release run's top-scan-sim step, fa20706 |
-| channels between partitions | at most 50 um | 38.4 um | top floorplan check on top_place_4 and top_place_5 |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_5, fa20706 |
+| channels between partitions | at most 50 um | 38.4 um | top floorplan check on the floorplan database in CI, e6bd0e9 |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_7, e6bd0e9 |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_8, fa20706 |
-| line and branch coverage | 90% | partition 100% and 100%, top passes | partition_signoff_5, top_signoff_8 |
+| line and branch coverage | 90% | partition 100% and 100% (partition_signoff_7, e6bd0e9); top passes (top_signoff_8, fa20706) | partition_signoff_7, top_signoff_8 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the release layout's final netlists | release run's xcheck-netlist step, fa20706 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes | release run's flat-timing step, fa20706 |
+| rebuild, second clean clone | equal byte for byte | partition equal at every stage; top equal up to the first ECO round, later stages not yet built | repeat_1, e6bd0e9 |
 
 ## Status
 
@@ -79,59 +79,90 @@ Closed:
   which pass with coverage and meet both mutant bars at both levels.
 * The sustained run on the rebanked store (`make sustained-rtl`, `make sustained-netlist`):
   45 cycles a slot hold at both close delays with no seed dropped, on the RTL and on the
-  final netlists of both levels, those of the release run included, and a scheduler that
-  loses writes under reads fails it (`runs/sustained_1.rst`). The specification derives the margin (section Macro load per slot).
-* The partition, from RTL to GDS and hand-off views, signed off by a whole `signoff run` from
-  an empty `build/` in the release run of fa20706 (partition_signoff_5, SIGNOFF PASS, setup
-  +0.298 ns, hold +0.052 ns). Scan shift through both of its chains and the partition's
-  floorplan check pass on it, as steps of the same run.
-* The partition's flow reads sign-off's setup slack within 10 ps (to the picosecond on the
-  rebuild), where it read 0.33 to 0.46 ns high (review F32). Synthesis no longer uses Yosys's
-  on-disk Liberty cache (`runs/synthesis_2.rst`); that alone did not make the netlist repeat
-  (Open, review F33).
+  final netlists of release 1.0 (`runs/sustained_1.rst`). The specification derives the margin
+  (section Macro load per slot). It was not run on the release 1.1 netlists.
+* Release 1.1's partition, from RTL to GDS and hand-off views, signed off by a whole `signoff
+  run` in its release run (partition_signoff_7, SIGNOFF PASS), with its floorplan check and
+  scan shift as steps of the same run.
+* The build repeats (review F33, `runs/repeat_1.rst`): both levels' syntheses give one netlist
+  from any environment (`make synth-repeat`, in CI, fails on the 1.0 flow), the partition's
+  placement repeats (`make place-repeat`, in CI, with its negative test), and a second clean
+  build of e6bd0e9 in another folder with another HOME equals the release run's partition at
+  every stage (netlists, databases, DEF, GDS, views) and its top up to the first ECO round
+  (`flow/compare_builds.sh`).
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
-  (`runs/rc_correlation_1.rst`).
-* The top's clock structure: clock slew at typical within 150 ps (85.0 ps), and the port
-  registers of all three clocks within their skew bound (top_cts_8, top_signoff_6 clocks
-  only), against 360 ps and 1.415 ns on top_route_7 and 0.633 ns for `s_axi_aclk` on
-  top_route_8.
-* `make -j2 signoff` builds both levels, runs `signoff run` on each and the project's own checks,
-  and `make handoff` writes the hand-off views (`doc/integration.rst`). It wrote all 14 views
-  of each level from the release run's final databases, with that run's sign-off extractions;
-  its abstract step reads each abstract back in OpenROAD (review F21).
-* Release 1.0 (section Release 1.0): both levels signed off in one clean `make signoff`, the
-  hand-off views written from it, and `signoff run --release` passed at both levels
-  (partition_release_1 on the release layout; partition_signoff_6 and top_signoff_9 on a
-  rebuild of the same commit).
-* CI (`.ci/run`): clean clones of f443863 and c232130 passed it on the replaced machine (6
-  passed, 0 failed, 11 minutes each); the commits after c232130 change the README only.
+  (`runs/rc_correlation_1.rst`); the release 1.1 partition's final extraction equals
+  sign-off's to the picosecond (partition_signoff_7).
+* The top's floorplan checks run in CI on its floorplan database, fences included
+  (`make ci-top-floorplan`, `runs/top_floorplan_check_2.rst`); those that need the placed top
+  run in `make signoff`.
+* `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
+  abstract back in OpenROAD (review F21).
+* Release 1.0 (section Release 1.0).
+* CI (`.ci/run`): a clean clone of e6bd0e9 passed it (9 passed, 0 failed, 11.5 minutes beside
+  the release run); the commits after e6bd0e9 change records and documents only.
 
 Open:
 
-* The top's `signoff run --release` ran on a rebuild of the release commit, not on the
-  release run's own layout, whose databases went with the replaced build machine
-  (`runs/top_signoff_9.rst`). Its record check held the rebuild to the release run's figures
-  and passed.
-* A rebuild of one commit does not repeat its layout (review F33, `runs/synthesis_3.rst`): the
-  partition's netlist hangs on how Yosys is started (HOME on a folder under `/tmp` gave another
-  netlist in each of 15 runs; from the login shell 27 runs gave one), and global placement at
-  8 threads gave another placement from the same database. A rebuild of the release commit on
-  a replaced machine passed the partition's whole sign-off and `--release` with setup
-  +0.198 ns, against +0.298 ns on the release run's layout (partition_signoff_6). `make
-  synth-repeat` checks the netlist and fails on the committed flow; it is a listed miss and
-  stands outside CI. No fix is in release 1.0, since any fix changes the released layout.
-* The LVS short of the earlier layout (`_0427_` with `net25709`, top_signoff_7, review F31)
-  did not recur on the release layout, whose LVS passes; its cause was never found.
+* Release 1.1's top: its release run had reached its second ECO round; the top's whole sign-off, the
+  project's top steps, `make handoff`, `signoff run --release` at both levels and the
+  comparison of the top's later stages with the second build are still to come. The run
+  resumes from its last finished stage (`runs/repeat_1.rst`, section Two clean builds).
+* The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
+  `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
+  before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
+* The partition's setup margin is thin in release 1.1 (+0.022 ns at slow, against +0.298 ns in
+  release 1.0): the global route's estimate read 0.36 ns more than the extraction
+  (`runs/partition_signoff_7.rst`).
+* The allocator fix (`flow/align_malloc.c`) rests on the runs of `runs/repeat_1.rst`; the sum
+  in OpenROAD that hangs on alignment was not found. A rebuild on another machine or with
+  other tool versions was not tried.
+* The LVS short of a release 1.0 era layout (`_0427_` with `net25709`, top_signoff_7, review
+  F31) has not recurred; its cause was never found.
 * The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
   buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
   section Pins).
-* `ci-top-checks` is not in CI (it needs the top placed, about 10 minutes on the build
-  machine).
+* The top's floorplan checks on the placed top (`make top-check ci-top-checks`) run in `make
+  signoff` only, since they need the placed top.
 * Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst`. Control
   mutant 107 of the top (the link FIFO's clear acknowledge) only makes `link_ready` rise four
   cycles sooner after a link reset, which the interface bounds from above only, so no run
   written from the interface catches it.
+
+## Release 1.1
+
+* **Name:** release 1.1 of `ncr_top` with its four `ncr_partition` copies, not yet released:
+  its partition is signed off and its top's sign-off is in progress. It differs from release
+  1.0 in the flow only (the RTL is the same), so both levels are new layouts.
+* **Commit:** e6bd0e9. A clean clone of it, with an empty `build/`, runs the release run. The
+  commits after it change records and documents only.
+* **What changed:** the build repeats byte for byte (review F33, `runs/repeat_1.rst`).
+  Synthesis sorts the design after `splitnets`; Yosys and every layout stage start in a fixed
+  environment; OpenROAD runs with a 64-byte-aligned allocator preloaded
+  (`flow/align_malloc.c`) and from a stage folder under `/tmp` whose path has one length for
+  every clone (`flow/stage.mk`); Tcl lists of cells are sorted by database id; each stage runs
+  at a thread count fixed in its settings, placement and the top's floorplan and power grid at
+  one; GDS files carry no write date. `make synth-repeat`, `make place-repeat` and the top's
+  floorplan checks on its floorplan database run in CI.
+* **Sign-off:** the partition passed its whole run in the release run (partition_signoff_7,
+  SIGNOFF PASS, setup +0.022 ns, hold +0.063 ns). The top is in progress (its second ECO round); its
+  whole run, `make handoff` and `signoff run --release` at both levels are still to come.
+* **Repeat:** a second clean build of e6bd0e9 (another folder, another HOME, not a login
+  shell) gave the partition byte for byte at every stage, and the top up to the first ECO round
+  (`runs/repeat_1.rst`).
+* **Hashes (MD5):** partition synthesized netlist 4f7ec72773ff45f984bea580bc58813b, final
+  netlist c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14; top
+  synthesized netlist 5c8d0522278fc061cd50a3519e00b906. The top's final netlist and GDS are
+  not yet built.
+* **Rebuild:** in a clean clone, with `build/` empty: `make -k -j2 signoff THREADS=8
+  TOP_THREADS=12`, then `make handoff`, then `signoff run signoff/ncr_partition.toml --release`
+  and `signoff run signoff/ncr_top.toml --release`. THREADS and TOP_THREADS set only the checks
+  and reports now; the layout does not depend on them. The build needs `gcc` for the allocator
+  and `rsync` for the stage folder.
+* **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
+  integration notes (`doc/integration.rst`).
+* **Still open:** the Open items above.
 
 ## Release 1.0
 
@@ -166,10 +197,9 @@ Open:
   behaviour only, and the SRAM's timing rests on static timing.
 * The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
   does not see the partitions' inputs; the top places a diode beside each of them.
-* A rebuild does not repeat the released layout (review F33): each rebuild must be signed off
-  by its own runs, as `make signoff` does. The rebuild of the release commit on another machine
-  passed with setup +0.049 ns at the top and +0.198 ns in the partition (release run: +0.107
-  and +0.298 ns).
+* A rebuild of release 1.0 does not repeat its layout (review F33); release 1.1 does, on this
+  machine and tool versions. The layout stages write into `/tmp/ncr-stage-*` (the scripts'
+  copies) and preload a small allocator built from `flow/align_malloc.c`.
 * Sign-off's DRC leaves out the deck's density rules, and `--release` leaves out the kit's extra
   rules at this size; the release run's whole runs ran the extra rules and passed.
 * The `stub_ready` input's first buffer sits 1.16 mm from its pin (Open above).
@@ -179,7 +209,8 @@ Open:
 The project needs these tools, as installed on the build machine: `signoff` (the sign-off
 command, the only judge of sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
 Verilog, KLayout with its Python module, Python 3, the IHP SG13G2 kit in `$PDK_ROOT` and the
-flow platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+flow platform in `$FLOW_HOME`, `gcc` (the allocator that the layout stages preload) and `rsync`
+(the stage folder under `/tmp`). `make model` also needs Debian's `rumur`.
 
 | command | does |
 |---|---|
@@ -194,7 +225,11 @@ flow platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make top-scan-sim`, `make xcheck-netlist` | scan shift and four-state reset on the top's and partition's final netlists |
 | `make flat-timing` | flat timing of the top with every partition copy, from both levels' sign-off folders |
 | `make top-check` | the top's floorplan targets on its placed database |
-| `make synth-repeat` | four partition syntheses from two environments, which must give one netlist; fails on the committed flow (review F33); `make synth-repeat-control` runs four in one environment |
+| `make synth-repeat` | both levels synthesized in four environments side by side, which must give one netlist each (in CI) |
+| `make place-repeat` | the partition's placement twice from one database, which must give one database, with its negative test (in CI) |
+| `make stage-repeat LEVEL=ncr_top STAGE=cts` | any stage of either level twice from its input in `build/`, compared byte for byte |
+| `flow/compare_builds.sh A B` | two `build/` folders' netlists, stage databases and GDS compared byte for byte |
+| `make ci-top-floorplan` | the top's floorplan checks on its floorplan database, with their negative tests (in CI) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`doc/integration.rst`) |
 | `make sustained-rtl`, `make sustained-netlist` | the planned load on the RTL and on the final netlists (`runs/sustained_1.rst`) |
 | `make top-views TOP_FINAL_SOURCE=route` | the top's final stage straight from detailed routing, without the ECO stage |
