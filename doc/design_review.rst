@@ -525,7 +525,7 @@ results, and the partition's own sign-off in it passed (partition_signoff_7).
        failed on the 1.0 flow, ``make place-repeat`` passes in CI, and the second clean build
        of e6bd0e9 equals the release run's partition at every stage (netlists, databases, DEF,
        GDS, views). Open for the top until its later stages are compared: equal up to
-       the first ECO round, ``eco_1.odb`` (``runs/repeat_1.rst``).
+       the second ECO round, ``eco_2.odb`` (``runs/repeat_1.rst``).
    * - F34
      - The top's fences hold their cells only loosely. The floorplan makes the two regions
        without members, and the placement script spreads each fenced unit into its strip after

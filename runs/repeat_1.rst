@@ -249,8 +249,8 @@ side by side from 22:13 UTC:
   and at the release run's priority after that, in a clean
   clone at ``/var/cache/ncr-second/checkout-second-build`` (43 characters against 26).
 
-``flow/compare_builds.sh`` compared their ``build/`` folders at 01:22 UTC, when the top of
-the release run had reached its second ECO round:
+``flow/compare_builds.sh`` compared their ``build/`` folders at 01:33 UTC, when the top of
+the release run had reached its third ECO round:
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +316,8 @@ the release run had reached its second ECO round:
      - 18506b85...
      - equal
    * - ``ncr_top/eco_2.odb``
-     - 
-     - not built yet
+     - 45428336...
+     - equal
    * - ``ncr_top/eco.odb``
      - 
      - not built yet

@@ -82,8 +82,8 @@ synthesis_3,f443863,ncr_partition,synth,,,,,,,18231,"partition netlist hangs on 
 top_route_11,f443863,ncr_top,route,0.033,0.000,-0.080,21,0,,,"rebuild of the release commit's flow on a replaced machine, on partition_route_10; global route figures; detailed route 0 violations, 0 antenna nets"
 top_eco_7,f443863,ncr_top,eco,0.049,0.000,0.049,,0,,,"rebuild, three ECO rounds in one make: extracted -0.391, -0.228, +0.063 ns setup before each round; final flow extraction +0.049/+0.049 ns"
 top_signoff_9,f443863,ncr_top,signoff,0.049,,0.049,,0,1371864,41744,"signoff run --release on the rebuild (top_eco_7): SIGNOFF PASS, 31 passed, record 16 of 16 against top_signoff_8; power 186.32 mW; IR 0.2413%; clock slew 122.8 ps; kit's extra DRC rules not run by the command at this size"
-repeat_1,e6bd0e9,both,repeat,,,,,,,,"build repeats byte for byte: sort after splitnets, fixed environment, 64-byte-aligned allocator, stage folder of fixed path length, handle sorts by database id, fixed thread counts; make synth-repeat fails on the 1.0 flow and passes; second clean build equals the release run: partition at every stage, top up to the first ECO round (run in progress)"
+repeat_1,e6bd0e9,both,repeat,,,,,,,,"build repeats byte for byte: sort after splitnets, fixed environment, 64-byte-aligned allocator, stage folder of fixed path length, handle sorts by database id, fixed thread counts; make synth-repeat fails on the 1.0 flow and passes; second clean build equals the release run: partition at every stage, top up to the second ECO round (run in progress)"
 top_floorplan_check_2,e6bd0e9,ncr_top,floorplan,,,,,,,,"top floorplan checks on the floorplan database in CI (make ci-top-floorplan, 25 s), fence check added; three bad settings fail as they must; fenced cells outside their strips on the placed top (review F34)"
 partition_route_11,e6bd0e9,ncr_partition,final,0.022,0.000,0.063,0,0,368200,,"release 1.1 run; new netlist and channel order; global route read setup 0.36 ns above extraction; flow final equals sign-off to the picosecond; second clean build equal byte for byte"
 partition_signoff_7,e6bd0e9,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"whole signoff run --record in the release 1.1 run's make signoff: SIGNOFF PASS, 28 passed; power 33.24 mW; IR 0.234%; clock slew 102.1 ps; port skew 0.163 ns"
-top_route_12,e6bd0e9,ncr_top,route,-0.046,-0.046,-0.104,89,0,,,"release 1.1 run, in progress: global route figures after repair; detailed route 0 violations, 0 antennas; extraction before the first ECO round -0.293 ns setup; second clean build equal through the first ECO round"
+top_route_12,e6bd0e9,ncr_top,route,-0.046,-0.046,-0.104,89,0,,,"release 1.1 run, in progress: global route figures after repair; detailed route 0 violations, 0 antennas; ECO rounds repair setup to -0.193 and -0.238 ns only (-0.313 before round 3; stub_ready to an early stub queue clock gate); second clean build equal through the second ECO round"

@@ -35,7 +35,45 @@ after it. The second clean build of the same commit built the same stages beside
      - 0 violations after the first pass (27 on its way), 0 after each of the two antenna
        rounds, 0 antenna violations
 
-The misses at global route are of the size that the ECO stage closed in release 1.0 (top_route_11:
-+0.033 ns setup and -0.080 ns hold before three rounds, +0.049 ns and +0.049 ns after). The ECO
-stage, the final stage, the GDS, the views and the top's sign-off had not run when this
-record was written. The release run resumes from its last finished stage.
+The ECO stage does not close setup on this layout. Each round repairs on the extraction of
+the last round's layout (slow corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup before
+     - TNS before
+     - hold before (slow, fast)
+     - setup after repair
+     - cells changed
+   * - 1
+     - -0.293
+     - -4.612
+     - -0.182, -0.180
+     - -0.193
+     - 1,994
+   * - 2
+     - -0.272
+     - -12.094
+     - +0.218, +0.033
+     - -0.238
+     - 237
+   * - 3
+     - -0.313
+     -
+     -
+     -
+     -
+
+Release 1.0's rounds went from -0.391 to +0.063 ns (top_eco_7). Here hold closes in the first
+round, but setup does not and the TNS grows. The worst path before round 3 runs from the
+``stub_ready`` input (external delay 4.0 ns after the port registers' mean clock arrival of
+5.437 ns) through the stub queue's control logic to the enable of its clock gate
+``u_stub_queue/_1868_``, whose clock arrives at 3.984 ns, 1.45 ns before that mean. This is the
+pin that stands 1.16 mm from its first buffer (top floorplan note, section Pins), now paired
+with an early gate. Setup repair cannot move the gate's clock, so the next step is in the
+clock tree stage, which skews clock gates late on their own (27 skewed gates here), or in the
+input's buffering. The third round, the final stage, the GDS, the views and the top's sign-off
+had not run when this record was written, and the top is expected to miss setup at sign-off
+until this path is fixed. The release run resumes from its last finished stage.

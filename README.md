@@ -7,7 +7,7 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline: the final database of the release 1.1 run, after the third ECO round of top_eco_8](runs/ncr_top_route.png)
+![Top-level layout on the L outline: the final database of the release 1.0 run, after the third ECO round of top_eco_6](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
@@ -16,10 +16,10 @@ stand. **Release 1.1** (section Release 1.1) rebuilds both levels with a flow th
 for byte, and is in progress. Its release run, one `make -k -j2 signoff THREADS=8
 TOP_THREADS=12` from a login shell in a clean clone of e6bd0e9 with an empty `build/`, started at
 22:13 UTC on 2026-12-22. Its partition passed its whole sign-off (partition_signoff_7, SIGNOFF
-PASS) and the partition's floorplan check and scan shift, and its top had reached its second ECO round
+PASS) and the partition's floorplan check and scan shift, and its top had reached its third ECO round
 when this README was written, so the top's sign-off, `make handoff` and both `--release` runs
 are still to come. A second clean build of the same commit, in another folder with another
-HOME, gave the partition byte for byte and the top up to the first ECO round (`runs/repeat_1.rst`).
+HOME, gave the partition byte for byte and the top up to the second ECO round (`runs/repeat_1.rst`).
 `signoff/pending` is empty. Figures that name e6bd0e9 belong to release 1.1; figures that name
 fa20706 or an earlier commit belong to release 1.0 or an earlier layout.
 
@@ -63,7 +63,7 @@ fa20706 or an earlier commit belong to release 1.0 or an earlier layout.
 | line and branch coverage | 90% | partition 100% and 100% (partition_signoff_7, e6bd0e9); top passes (top_signoff_8, fa20706) | partition_signoff_7, top_signoff_8 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the release layout's final netlists | release run's xcheck-netlist step, fa20706 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes | release run's flat-timing step, fa20706 |
-| rebuild, second clean clone | equal byte for byte | partition equal at every stage; top equal up to the first ECO round, later stages not yet built | repeat_1, e6bd0e9 |
+| rebuild, second clean clone | equal byte for byte | partition equal at every stage; top equal up to the second ECO round, later stages not yet built | repeat_1, e6bd0e9 |
 
 ## Status
 
@@ -88,7 +88,7 @@ Closed:
   from any environment (`make synth-repeat`, in CI, fails on the 1.0 flow), the partition's
   placement repeats (`make place-repeat`, in CI, with its negative test), and a second clean
   build of e6bd0e9 in another folder with another HOME equals the release run's partition at
-  every stage (netlists, databases, DEF, GDS, views) and its top up to the first ECO round
+  every stage (netlists, databases, DEF, GDS, views) and its top up to the second ECO round
   (`flow/compare_builds.sh`).
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
@@ -100,15 +100,23 @@ Closed:
 * `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
   abstract back in OpenROAD (review F21).
 * Release 1.0 (section Release 1.0).
-* CI (`.ci/run`): a clean clone of e6bd0e9 passed it (9 passed, 0 failed, 11.5 minutes beside
-  the release run); the commits after e6bd0e9 change records and documents only.
+* CI (`.ci/run`): clean clones of e6bd0e9 and 75a4679 passed it (9 passed, 0 failed; 11.5 and
+  9.3 minutes beside the two builds); the commits after 75a4679 change records and documents
+  only.
 
 Open:
 
-* Release 1.1's top: its release run had reached its second ECO round; the top's whole sign-off, the
+* Release 1.1's top: its release run had reached its third ECO round; the top's whole sign-off, the
   project's top steps, `make handoff`, `signoff run --release` at both levels and the
   comparison of the top's later stages with the second build are still to come. The run
   resumes from its last finished stage (`runs/repeat_1.rst`, section Two clean builds).
+* Release 1.1's top does not close setup in its ECO stage: -0.193 and -0.238 ns after the
+  first two rounds, -0.313 ns before the third, where release 1.0's rounds reached +0.063 ns.
+  The worst path runs from the `stub_ready` input to a stub queue clock gate whose clock comes
+  1.45 ns before the port registers' mean, which setup repair cannot move
+  (`runs/top_route_12.rst`). The top is expected to miss setup at sign-off until the clock
+  tree or the input's buffering is changed, which changes the layout and needs both builds
+  again.
 * The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
   `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
   before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
@@ -146,10 +154,10 @@ Open:
   one; GDS files carry no write date. `make synth-repeat`, `make place-repeat` and the top's
   floorplan checks on its floorplan database run in CI.
 * **Sign-off:** the partition passed its whole run in the release run (partition_signoff_7,
-  SIGNOFF PASS, setup +0.022 ns, hold +0.063 ns). The top is in progress (its second ECO round); its
+  SIGNOFF PASS, setup +0.022 ns, hold +0.063 ns). The top is in progress (its third ECO round); its
   whole run, `make handoff` and `signoff run --release` at both levels are still to come.
 * **Repeat:** a second clean build of e6bd0e9 (another folder, another HOME, not a login
-  shell) gave the partition byte for byte at every stage, and the top up to the first ECO round
+  shell) gave the partition byte for byte at every stage, and the top up to the second ECO round
   (`runs/repeat_1.rst`).
 * **Hashes (MD5):** partition synthesized netlist 4f7ec72773ff45f984bea580bc58813b, final
   netlist c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14; top
