@@ -205,8 +205,9 @@ Open:
   behaviour only, and the SRAM's timing rests on static timing.
 * The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
   does not see the partitions' inputs; the top places a diode beside each of them.
-* A rebuild of release 1.0 does not repeat its layout (review F33); release 1.1 does, on this
-  machine and tool versions. The layout stages write into `/tmp/ncr-stage-*` (the scripts'
+* A rebuild of release 1.0 does not repeat its layout (review F33). Release 1.1's flow does on
+  this machine and tool versions, shown so far for the partition at every stage and for the
+  top through its second ECO round (`runs/repeat_1.rst`). The layout stages write into `/tmp/ncr-stage-*` (the scripts'
   copies) and preload a small allocator built from `flow/align_malloc.c`.
 * Sign-off's DRC leaves out the deck's density rules, and `--release` leaves out the kit's extra
   rules at this size; the release run's whole runs ran the extra rules and passed.
