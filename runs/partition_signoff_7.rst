@@ -101,3 +101,6 @@ test (5 s) and scan shift through both chains of the final netlist (19 s).
 
 The second clean build (``runs/repeat_1.rst``) gave this partition byte for byte, synthesized
 netlist, every stage database, DEF, final netlist, GDS and the four views.
+
+The partition's layout pictures in ``runs/`` (``ncr_partition_place.png`` and
+``ncr_partition_route.png``) are this run's, written by its build step.
