@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_legalize.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_rc.tcl]
+source [file join [file dirname [info script]] top_port_reference.tcl]
 
 # Each round reads ECO_SOURCE (the routed database, or the last round's) and writes ECO_TARGET,
 # with its reports under that name.
@@ -33,6 +34,7 @@ foreach {corner scale} $::env(TOP_RC_CAP_SCALE) {
     read_spef -corner $corner $out/eco_$corner.spef
 }
 unset text scaled
+read_port_reference [list slow $out/eco_slow.spef fast $out/eco_fast.spef]
 
 # Nets that the repair creates or changes are estimated, and the rest keep the extraction.
 est::set_parasitics_src placement

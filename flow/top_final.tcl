@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_rc.tcl]
+source [file join [file dirname [info script]] top_port_reference.tcl]
 
 load_built_tree $::env(TOP_FINAL_SOURCE)
 relax_scan_enable
@@ -35,6 +36,7 @@ foreach {corner scale} $::env(TOP_RC_CAP_SCALE) {
     }
 }
 unset text scaled
+read_port_reference [list slow $out/final_slow.spef fast $out/final_fast.spef]
 
 # TIMING
 set report $reports/final_timing.rpt

@@ -82,8 +82,8 @@ TOP_RC_FILES := flow/top_rc.tcl flow/top_rc_fit.tcl
 TOP_KEY_CTS = $(call top_hash_files,flow/top_cts.tcl flow/clock_leaves.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_CTS)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GRT = $(call top_hash_files,flow/top_global_route.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_ROUTE = $(call top_hash_files,flow/top_detail_route.tcl flow/common.tcl)-$(call top_hash_settings,TOP_ROUTE)
-TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_eco_extract.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
-TOP_KEY_FINAL = $(TOP_FINAL_SOURCE)-$(call top_hash_files,flow/top_final.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_port_reference.tcl flow/top_eco_extract.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_FINAL = $(TOP_FINAL_SOURCE)-$(call top_hash_files,flow/top_final.tcl flow/top_port_reference.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GDS = $(call top_hash_files,flow/top_stream_gds.py)
 TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))-$(call top_hash_settings,TOP_VIEWS)
 
