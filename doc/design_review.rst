@@ -543,3 +543,25 @@ results, and the partition's own sign-off in it passed (partition_signoff_7).
        ci-top-floorplan``, in CI), which sizes them without the ties; a probe of the placed
        top for cells outside their strips (not a committed check, since it would fail).
      - Open (``runs/top_floorplan_check_2.rst``).
+   * - F35
+     - The flow times port paths against another register than sign-off does. The SDC counts
+       port delays from the register whose clock arrival lies nearest the mean
+       (``at_mean_arrival``), and chooses that register when the SDC is read. The stages that
+       load a built database read the SDC before any parasitics, so the choice is made on a
+       tree without wire delay: on the extraction of the release 1.1 run's second ECO round,
+       clk's chosen register came 0.46 ns after the mean, every input path read that much too
+       late and every output path that much too early. The ECO rounds repaired the false
+       input misses (stub_ready into the stub queue's clock gates, -0.313 ns) and left the true
+       ones; the total negative slack grew from round to round.
+     - serious
+     - The top's ECO and final stages read the SDC again once the extraction is in, and the
+       extraction again after it (``flow/top_port_reference.tcl``, commit a2fe219): on the
+       same database the worst setup reads -0.106 ns at the stub queue gate and -0.124 ns
+       worst, and the total negative slack -1.7 ns instead of -25.9 ns. The top's clock tree
+       and global-route stages and the partition's global-route and final stages still choose
+       the register before their parasitics; changing them changes the layout of the
+       released stages, so it waits for the next release.
+     - The top's ECO rounds and final report of the release 1.1 run (``runs/top_eco_8.rst``);
+       sign-off's slack check on the same layout.
+     - Open: the release 1.1 run's top ECO with the fix was running when this table was
+       written.

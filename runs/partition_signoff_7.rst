@@ -104,3 +104,36 @@ netlist, every stage database, DEF, final netlist, GDS and the four views.
 
 The partition's layout pictures in ``runs/`` (``ncr_partition_place.png`` and
 ``ncr_partition_route.png``) are this run's, written by its build step.
+
+Resumed run and release bars
+----------------------------
+
+The release run was stopped by the end of its session during the top's third ECO round. It
+resumed at 02:13 UTC on 2026-12-23 in the same clone, checked out at commit a2fe219, whose
+changes touch only the top's ECO and final stages (``flow/top_port_reference.tcl``, review F35),
+with the same ``make -k -j2 signoff THREADS=8 TOP_THREADS=12`` from a login shell. Every
+partition stage's content key was unchanged, so no partition stage ran again; the sign-off
+steps did. The partition's whole run passed again in 901 s with the same figures, line for line
+(setup +0.022069 ns, hold +0.063091 ns, power 33.238 mW), and its floorplan check and scan shift
+passed again.
+
+``make handoff-partition`` then wrote the partition's hand-off views from this layout, and
+``signoff run signoff/ncr_partition.toml --release -j 8 --out build/signoff-partition-release``
+ran on it from 02:32 to 02:38 UTC (partition_release_2):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 78 s
+   PASS  mutants      2 of 2 items passed, 297 s
+   PASS  lvs          10 of 10 items passed, 316 s
+   PASS  drc          3 of 3 items passed, 331 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ncr_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The command did not run the kit's extra DRC rules at this size, and did not check density, as
+its notes say; both stand as in release 1.0. ``lock`` is not applicable in a clone that has no
+locked copy beside it.

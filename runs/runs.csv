@@ -87,3 +87,4 @@ top_floorplan_check_2,e6bd0e9,ncr_top,floorplan,,,,,,,,"top floorplan checks on 
 partition_route_11,e6bd0e9,ncr_partition,final,0.022,0.000,0.063,0,0,368200,,"release 1.1 run; new netlist and channel order; global route read setup 0.36 ns above extraction; flow final equals sign-off to the picosecond; second clean build equal byte for byte"
 partition_signoff_7,e6bd0e9,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"whole signoff run --record in the release 1.1 run's make signoff: SIGNOFF PASS, 28 passed; power 33.24 mW; IR 0.234%; clock slew 102.1 ps; port skew 0.163 ns"
 top_route_12,e6bd0e9,ncr_top,route,-0.046,-0.046,-0.104,89,0,,,"release 1.1 run, in progress: global route figures after repair; detailed route 0 violations, 0 antennas; ECO rounds repair setup to -0.193 and -0.238 ns only (-0.313 before round 3; stub_ready to an early stub queue clock gate); second clean build equal through the second ECO round"
+partition_release_2,a2fe219,ncr_partition,signoff,0.022,0.000,0.063,0,0,368198,15930,"signoff run --release on the release 1.1 run's partition (partition_route_11, flow files of e6bd0e9): SIGNOFF PASS, 29 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size"
