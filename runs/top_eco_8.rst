@@ -76,3 +76,35 @@ same commit (``runs/repeat_1.rst``).
      - +0.005
      - 1,978
      - 02:55
+   * - 2
+     - -0.138
+     - -0.197
+     - +0.206, +0.046
+     - -0.011
+     - 237
+     - 03:30
+   * - 3
+     - -0.178
+     - -0.265
+     - +0.197, +0.061
+     - -0.016
+     -
+     -
+
+With the reference chosen on the extraction the first round starts from -0.093 ns instead of
+-0.293 ns and closes hold, but the stage still does not converge on setup: each round's
+extraction reads 0.14 to 0.15 ns below the repair's own estimate of the round before, and
+the repair does not reach its margin of +0.1 ns on the estimate either. The worst paths before
+the third round show why:
+
+* ``u_axi_regs/read_word[0]`` to ``s_axi_rdata[30]`` (``s_axi_aclk``, -0.178 ns): the read
+  select drives the register file's read multiplexer through a chain of ten ``sg13g2_buf_1``
+  from the placement's repair (``place25493`` to ``place25510``) and three ``sg13g2_buf_1``
+  fanout buffers, two of them added by the second round's design repair (``fanout35003``,
+  ``fanout35004``, 1.06 and 1.24 ns each), with three hold buffers on the same path.
+* ``stub_ready`` to ``u_stub_queue/head_valid`` (-0.026 ns): seven ``sg13g2_buf_1``
+  rebuffers in a row (``rebuffer33084`` to ``rebuffer33090``), 0.75 ns, strung by the setup
+  repair of the earlier rounds.
+
+Both are the repair's own weak buffers on long wires, whose delay the placement estimate
+reads low.
