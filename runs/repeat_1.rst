@@ -318,21 +318,6 @@ the release run had reached its third ECO round:
    * - ``ncr_top/eco_2.odb``
      - 45428336...
      - equal
-   * - ``ncr_top/eco.odb``
-     - 
-     - not built yet
-   * - ``ncr_top/final.odb``
-     - 
-     - not built yet
-   * - ``ncr_top/final.def``
-     - 
-     - not built yet
-   * - ``ncr_top/final.v``
-     - 
-     - not built yet
-   * - ``ncr_top/final.gds``
-     - 
-     - not built yet
 
 The partition's four hand-off views (LEF and the three Liberty files) are equal too. The
 extractions that the top's ECO stage writes (``eco_nominal.spef`` and its two scaled copies)
@@ -341,10 +326,67 @@ table. The
 compare script fails on the missing top files, as it must while the builds run, and it also
 failed, from ``place.odb`` on, when given a partition built earlier the same day from a working
 copy of the flow without the allocator, the stage folder and the sort by database id.
-The top's later stages, the release run's top sign-off, ``make handoff`` and ``signoff run
---release`` at both levels were not reached when this record was written. The release run
-resumes from its last finished stage with the same command in the same clone; a later record
-will say where it resumed and give the rest of this table.
+
+Both builds resumed and finished
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs were stopped by the end of their session during the top's third ECO round. The ECO
+stage then changed (commit a2fe219, ``runs/top_eco_8.rst``): the SDC is read again once the
+extraction is in. Both clones were checked out at a2fe219 and resumed at 02:13 UTC on
+2026-12-23 with their own commands, side by side. Every stage up to detailed routing kept its
+content key in both, so each resumed at the ECO stage from its own ``route.odb``; ``eco_1.odb``
+and ``eco_2.odb`` above were built again, and the release run went on into its sign-off steps.
+``flow/compare_builds.sh /var/cache/ncr-release/build /var/cache/ncr-second/build`` at 04:16
+UTC printed ``compare_builds: PASS, 25 files equal``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - MD5
+     - result
+   * - ``ncr_partition/synth.v`` to ``ncr_partition/final.gds``
+     - as in the table above
+     - equal
+   * - ``ncr_top/synth.v`` to ``ncr_top/route.odb``
+     - as in the table above
+     - equal
+   * - ``ncr_top/eco_1.odb``
+     - 0c83a01ae64543bf10fc4d7cd7d340d0
+     - equal
+   * - ``ncr_top/eco_2.odb``
+     - 6fcd27363c8c57fd3acbd55616ce788e
+     - equal
+   * - ``ncr_top/eco.odb``
+     - b9146985065c2eefd02cb54b67437ee5
+     - equal
+   * - ``ncr_top/final.odb``
+     - b9146985065c2eefd02cb54b67437ee5
+     - equal
+   * - ``ncr_top/final.def``
+     - 05b63191e0b85d4304cd9c022195a965
+     - equal
+   * - ``ncr_top/final.v``
+     - f6e033ba499013f193f523fcf7039f37
+     - equal
+   * - ``ncr_top/final.gds``
+     - 3760cce22f65945e548db44ffbd43cb5
+     - equal
+
+The top's four hand-off views are equal too (``ncr_top.lef`` 471dc4a0..., ``ncr_top_slow.lib``
+a10001b7..., ``ncr_top_typ.lib`` 81557d5e..., ``ncr_top_fast.lib`` bd6fe18e..., compared with
+``md5sum``), and the top's extractions (``final.spef``, its scaled copies and the view
+``ncr_top.spef``) differ in their ``*DATE`` line only (``diff`` without that line). The
+partition's ``final.spef`` is equal. Every stage of both levels, from synthesis to GDS and
+views, thus repeats byte for byte across the two clean builds at commit a2fe219's flow.
+The partition's stages from floorplan to detailed route, and the top's clock tree and global
+route, were also run twice on their own from one database (section Stage repeats); the repeat
+of every other stage (both syntheses aside, which ``make synth-repeat`` covers) rests on this
+comparison of two builds.
+
+This layout does not pass sign-off: the top's final extraction reads setup -0.164 ns at slow
+(``runs/top_eco_8.rst``), so the release run's top sign-off cannot pass, and ``make handoff``
+and the top's ``--release`` run wait for a layout that does.
 
 Not checked
 -----------
