@@ -120,6 +120,15 @@ TOP_ECO_ROUNDS = 3
 # detailed routing, where the router reported no violation (top_signoff_7). Its cause is not
 # found; routing the two nets again cured it (top_lvs_1).
 TOP_ECO_REROUTE_NETS = _0427_ net25709
+# Sign-off holds every clock pin to 150 ps of slew at typical. A clock pin that reads more than
+# TOP_ECO_CLOCK_SLEW at slow, about 0.13 ns at typical (slow reads 1.56 times typical on the
+# extraction), gets a TOP_ECO_CLOCK_SINK_BUFFER of its own (runs/top_eco_8.rst).
+TOP_ECO_CLOCK_SLEW = 0.2
+TOP_ECO_CLOCK_SINK_BUFFER = sg13g2_buf_4
+# The repair's own sg13g2_buf_1 rebuffers on the paths within the setup margin come out before
+# each round's repair, and the repair does not use that buffer: strung in chains on long wires,
+# they read 0.14 to 0.15 ns slower on the extraction than on the estimate (runs/top_eco_8.rst).
+TOP_ECO_WEAK_BUFFER = sg13g2_buf_1
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

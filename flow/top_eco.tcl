@@ -151,6 +151,101 @@ proc unshare_hold_buffers {margin} {
 set rewired [dict create]
 set unshared [unshare_hold_buffers $::env(TOP_ECO_SETUP_MARGIN)]
 
+# CLOCK SINK SLEW
+# Sign-off holds every clock pin to 150 ps of slew at typical. The tree builder left
+# u_sorter/g_partition[3].done_queue[52] on an upper net of the register tree, 0.27 pF with
+# three leaf buffers on it, and sign-off read 164 ps at its clock pin at typical, 256 ps at slow
+# (top_signoff_10). A flip-flop's clock pin that reads more than TOP_ECO_CLOCK_SLEW at slow gets
+# a buffer of its own beside it, fed from the same net, and both nets are routed again. The bound
+# covers the flip-flops' clock pins (the 10,883 of the top's own flops in that run), so the clock
+# gates are left alone: a later gate would move its registers, port registers among them.
+proc buffer_slow_clock_sinks {limit master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "TOP_ECO_CLOCK_SINK_BUFFER: no master $master_name"
+    }
+    set found {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![llength [get_property $pin clocks]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        lappend found [list [get_full_name $pin] $slew $pin]
+    }
+    set count 0
+    foreach entry [lsort -index 0 $found] {
+        lassign $entry pin_name slew pin
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] getName] eq $::env(TOP_CTS_GATE_CELL)} continue
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        set name clock_sink_buffer_${::target}_$count
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm disconnect
+        $iterm connect $buffer_net
+        dict set ::rewired [$net getName] $net
+        dict set ::rewired [$buffer_net getName] $buffer_net
+        puts [format "clock sink slew: %s at %.3f ns on %s, buffered by %s" $pin_name $slew [$net getName] $name]
+        incr count
+    }
+    return $count
+}
+set clock_sinks [buffer_slow_clock_sinks $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_SINK_BUFFER)]
+
+# WEAK REBUFFERS
+# The setup repair of earlier stages and rounds strung sg13g2_buf_1 rebuffers in chains on long
+# wires: seven in a row (0.75 ns) on stub_ready's path into u_stub_queue/head_valid before the
+# third round of top_eco_8, whose estimate read each round 0.14 to 0.15 ns faster than the next
+# extraction. The rebuffers of TOP_ECO_WEAK_BUFFER on paths within the setup margin come out
+# before the repair, and the repair does not use that master. Their nets are routed again.
+# Tried on the second round's layout of top_eco_8: the round then came out at -0.035 ns on its
+# extraction (estimate -0.030 ns), against -0.164 ns (estimate -0.016 ns) without it.
+proc remove_weak_rebuffers {margin master_name} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {(^|/)rebuffer\d+$} [get_full_name $cell]]} continue
+            if {[get_property $cell ref_name] ne $master_name} continue
+            dict set names [get_full_name $cell] $cell
+        }
+    }
+    set removed 0
+    foreach name [lsort [dict keys $names]] {
+        set inst [sta::sta_to_db_inst [dict get $names $name]]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} continue
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        dict unset ::rewired [$output_net getName]
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        dict set ::rewired [$input_net getName] $input_net
+        incr removed
+    }
+    puts "weak rebuffers: $removed of $master_name removed from paths within $margin ns"
+    return $removed
+}
+set weak_removed [remove_weak_rebuffers $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_WEAK_BUFFER)]
+set_dont_use [get_lib_cells */$::env(TOP_ECO_WEAK_BUFFER)]
+
 # The resizer leaves nets that case analysis holds constant, and scan_mode, which the port
 # drives alone across the whole die, reached 3.06 ns of slew at slow against 2.507
 # (top_signoff_3). Its case analysis is lifted for the design repair only.
@@ -302,6 +397,8 @@ set antennas [check_antennas]
 # REPORT
 set summary [open $reports/${target}_summary.rpt w]
 puts $summary "hold_buffer_loads_moved $unshared"
+puts $summary "clock_sink_buffers $clock_sinks"
+puts $summary "weak_rebuffers_removed $weak_removed"
 puts $summary "cells_changed $changed"
 puts $summary "cells_with_pins_on_other_nets $swapped"
 puts $summary "wires_extended $extended"
