@@ -129,6 +129,13 @@ TOP_ECO_CLOCK_SINK_BUFFER = sg13g2_buf_4
 # each round's repair, and the repair does not use that buffer: strung in chains on long wires,
 # they read 0.14 to 0.15 ns slower on the extraction than on the estimate (runs/top_eco_8.rst).
 TOP_ECO_WEAK_BUFFER = sg13g2_buf_1
+# A clock gate or flip-flop that captures a path within TOP_ECO_SKEW_STEP of the setup margin on
+# the extraction, whose launched paths and hold have room and whose latest register stays within
+# TOP_ECO_SKEW_PORT_SKEW of its clock's mean arrival, gets a TOP_ECO_SKEW_BUFFER on its clock pin
+# in each round (runs/top_eco_8.rst). Sign-off holds port registers to 0.5 ns of the mean.
+TOP_ECO_SKEW_BUFFER = sg13g2_buf_2
+TOP_ECO_SKEW_STEP = 0.08
+TOP_ECO_SKEW_PORT_SKEW = 0.35
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

@@ -151,6 +151,113 @@ proc unshare_hold_buffers {margin} {
 set rewired [dict create]
 set unshared [unshare_hold_buffers $::env(TOP_ECO_SETUP_MARGIN)]
 
+# CAPTURE SKEW
+# The clock tree stage skews a clock gate later only where none of its registers faces a port,
+# so the stub queue's gates, whose registers stub_ready reaches, keep a clock 1.3 ns before the
+# mean, and stub_ready into u_stub_queue/_1866_ was the worst path left after E4 of top_eco_8
+# (-0.049 ns), then stub_ready into the free_words counter after E5 (-0.040 ns). Here, on the
+# extraction, a clock gate or flip-flop that captures a path within TOP_ECO_SKEW_STEP of the
+# setup margin gets one TOP_ECO_SKEW_BUFFER on its clock pin, when the paths that it and its
+# registers launch keep the margin beyond the shift, its data inputs keep TOP_ECO_SKEW_STEP of
+# hold, and its latest register stays within TOP_ECO_SKEW_PORT_SKEW of its clock's mean
+# arrival. The buffer's delay is taken as TOP_ECO_SKEW_STEP. Hold repair below mends the rest.
+proc pin_named {cell pin_name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[string match */$pin_name [get_full_name $pin]]} {
+            return $pin
+        }
+    }
+    return ""
+}
+proc skew_early_captures {margin step port_skew master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "TOP_ECO_SKEW_BUFFER: no master $master_name"
+    }
+    set means [dict create]
+    foreach clock {clk link_clk s_axi_aclk} {
+        dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max [expr {$margin - $step}] \
+                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set db_master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$db_master isBlock] || ![$db_master isSequential]} continue
+        if {[pin_named $cell CLK] eq ""} continue
+        dict set candidates [get_full_name $cell] [list $cell [get_property $pin slack_max]]
+    }
+    set chosen {}
+    foreach name [lsort [dict keys $candidates]] {
+        lassign [dict get $candidates $name] cell capture_slack
+        if {[get_property $cell ref_name] eq $::env(TOP_CTS_GATE_CELL)} {
+            set registers [get_cells -of_objects [get_fanout -from [pin_named $cell GCLK] -endpoints_only -flat]]
+        } else {
+            set registers [list $cell]
+        }
+        set launch_slack 1e9
+        set latest -1e9
+        foreach register $registers {
+            foreach pin [get_pins -of_objects $register] {
+                if {[get_property $pin direction] eq "output"} {
+                    set slack [get_property $pin slack_max]
+                    if {$slack ne ""} {
+                        set launch_slack [expr {min($launch_slack, $slack)}]
+                    }
+                } elseif {[string match */CLK [get_full_name $pin]]} {
+                    set clocks [get_property $pin clocks]
+                    if {![llength $clocks]} continue
+                    set clock [get_name [lindex $clocks 0]]
+                    if {![dict exists $means $clock]} continue
+                    set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+                    set latest [expr {max($latest, $offset)}]
+                }
+            }
+        }
+        set hold_slack 1e9
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] ne "input" || [string match */CLK [get_full_name $pin]]} continue
+            set slack [get_property $pin slack_min]
+            if {$slack ne ""} {
+                set hold_slack [expr {min($hold_slack, $slack)}]
+            }
+        }
+        set shift [expr {min($margin - $capture_slack, $launch_slack - $margin, $port_skew - $latest, $hold_slack)}]
+        puts [format "capture skew: %s captures %.3f ns, launches %.3f ns, hold %.3f ns, latest %+.3f ns, room %.3f ns" \
+                  $name $capture_slack $launch_slack $hold_slack $latest $shift]
+        if {$shift < $step} continue
+        lappend chosen [list $name $cell]
+    }
+    set count 0
+    foreach entry $chosen {
+        lassign $entry name cell
+        set inst [sta::sta_to_db_inst $cell]
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        set buffer_name capture_skew_buffer_${::target}_$count
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+        $buffer_net setSigType CLOCK
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm disconnect
+        $iterm connect $buffer_net
+        dict set ::rewired [$net getName] $net
+        dict set ::rewired [$buffer_net getName] $buffer_net
+        puts "capture skew: $name clocked later through $buffer_name"
+        incr count
+    }
+    return $count
+}
+set skew_buffers [skew_early_captures $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_SKEW_STEP) \
+                      $::env(TOP_ECO_SKEW_PORT_SKEW) $::env(TOP_ECO_SKEW_BUFFER)]
+
 # CLOCK SINK SLEW
 # Sign-off holds every clock pin to 150 ps of slew at typical. The tree builder left
 # u_sorter/g_partition[3].done_queue[52] on an upper net of the register tree, 0.27 pF with
@@ -397,6 +504,7 @@ set antennas [check_antennas]
 # REPORT
 set summary [open $reports/${target}_summary.rpt w]
 puts $summary "hold_buffer_loads_moved $unshared"
+puts $summary "capture_skew_buffers $skew_buffers"
 puts $summary "clock_sink_buffers $clock_sinks"
 puts $summary "weak_rebuffers_removed $weak_removed"
 puts $summary "cells_changed $changed"
