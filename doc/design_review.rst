@@ -17,8 +17,9 @@ of that run's third ECO round (top_eco_6). The results come from that run's whol
 partition_signoff_5 and top_signoff_8, from its project steps, and from CI on commit e506ca6. A
 row whose run is older says so, and so does a row whose result comes from the rebuild of the
 same commit on another machine (partition_signoff_6, top_signoff_9). The release 1.1 run, whose
-layouts are new, had not finished when this table was written; rows F33 and F34 give its
-results, and the partition's own sign-off in it passed (partition_signoff_7).
+layouts are new, is not signed off at the top: rows F33 to F35 give its results, its
+partition passed its whole sign-off and ``--release`` (partition_signoff_7, partition_release_2),
+and its top failed setup and the clock slew of one pin (top_signoff_10).
 
 .. list-table::
    :header-rows: 1
@@ -521,11 +522,14 @@ results, and the partition's own sign-off in it passed (partition_signoff_7).
      - ``make synth-repeat`` (both levels, four starts; fails on the 1.0 flow) and ``make
        place-repeat`` (with its negative test) in CI; ``make stage-repeat``;
        ``flow/compare_builds.sh`` on two clean builds of the release 1.1 commit.
-     - Pass for synthesis and the partition: ``make synth-repeat`` passes in CI on e6bd0e9 and
-       failed on the 1.0 flow, ``make place-repeat`` passes in CI, and the second clean build
-       of e6bd0e9 equals the release run's partition at every stage (netlists, databases, DEF,
-       GDS, views). Open for the top until its later stages are compared: equal up to
-       the second ECO round, ``eco_2.odb`` (``runs/repeat_1.rst``).
+     - Pass: ``make synth-repeat`` passes in CI and failed on the 1.0 flow, ``make
+       place-repeat`` passes in CI, and the second clean build equals the release run at every
+       stage of both levels, from the synthesized netlists to the final netlists, GDS and
+       hand-off views (25 files, ``runs/repeat_1.rst``; both resumed at a2fe219 from the top's
+       ECO stage). That layout's top is not signed off (top_signoff_10). Open: a third clean
+       build (of f75f86f) gave the top's ``pdn.odb`` with its grid's shapes stored in another
+       order (340 bytes differ; the DEF, the log, and the DEF of placement and clock tree after
+       it are equal), cause not found (``runs/repeat_1.rst``, A third clean build).
    * - F34
      - The top's fences hold their cells only loosely. The floorplan makes the two regions
        without members, and the placement script spreads each fenced unit into its strip after
@@ -563,5 +567,8 @@ results, and the partition's own sign-off in it passed (partition_signoff_7).
        released stages, so it waits for the next release.
      - The top's ECO rounds and final report of the release 1.1 run (``runs/top_eco_8.rst``);
        sign-off's slack check on the same layout.
-     - Open: the release 1.1 run's top ECO with the fix was running when this table was
-       written.
+     - Pass for the reference itself: with it, the release 1.1 run's first ECO round starts
+       from -0.093 ns instead of -0.293 ns, and sign-off's worst setup on the resulting layout
+       (-0.160 ns, top_signoff_10) matches the flow's final extraction (-0.164 ns). Open for
+       the top's setup, which the ECO stage did not close for other reasons
+       (``runs/top_eco_8.rst``), and for the earlier stages named above.

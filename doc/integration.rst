@@ -12,7 +12,9 @@ their run. The release
 run of fa20706 built both levels from an empty folder: its partition (partition_route_9)
 passed a whole sign-off run (partition_signoff_5), and its top layout is the one that
 top_signoff_8 judges. Figures that name top_route_8, top_signoff_3 or top_signoff_7 come from
-earlier layouts and must be read again on the released layout.
+earlier layouts and must be read again on the released layout. Release 1.1 (see the README)
+has a new layout at both levels; its partition is signed off and its top is not yet, so the
+figures below stay release 1.0's until its top is signed off, and then come from its run.
 
 Hand-off views
 --------------

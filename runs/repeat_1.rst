@@ -388,6 +388,26 @@ This layout does not pass sign-off: the top's final extraction reads setup -0.16
 (``runs/top_eco_8.rst``), so the release run's top sign-off cannot pass, and ``make handoff``
 and the top's ``--release`` run wait for a layout that does.
 
+A third clean build
+~~~~~~~~~~~~~~~~~~~
+
+The second release run (a clean clone of f75f86f at ``/var/cache/ncr-release2/ncr``, 25
+characters, empty ``build/``, login shell, started 04:51 UTC on 2026-12-23 while other runs
+loaded the machine) gave the partition byte for byte again (synthesized and final netlists,
+``route.odb``, GDS, the four views) and the top's synthesized netlist and ``floorplan.odb``,
+but not the top's ``pdn.odb``: 340 of its 30,652,317 bytes differ (from byte 27,238,602 on),
+with the same size, the same log line for line, and the same DEF (``write_def`` of both
+databases, equal byte for byte). The differing bytes are record ids and links of the grid's
+shapes, so the grid's shapes are stored in another order. The difference is carried on:
+``place.odb`` and ``cts.odb`` differ from the first two builds' too, while their DEF and
+their logs are equal. The stage repeat of the top's grid stage, run afterwards in the second
+build's clone from its floorplan database, gave the first two builds' ``pdn.odb`` in both runs
+(``flow/stage_repeat.sh ncr_top pdn``). The cause is not found: the grid stage runs at one
+thread, from the same input, scripts, settings and allocator, and in a stage folder of the
+same path length. So the databases of the top do not repeat byte for byte in every build,
+though in three builds their DEF did at every stage compared (grid, placement, tree). Stages
+after the tree were not compared for this build when this record was written.
+
 Not checked
 -----------
 

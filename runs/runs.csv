@@ -88,3 +88,5 @@ partition_route_11,e6bd0e9,ncr_partition,final,0.022,0.000,0.063,0,0,368200,,"re
 partition_signoff_7,e6bd0e9,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"whole signoff run --record in the release 1.1 run's make signoff: SIGNOFF PASS, 28 passed; power 33.24 mW; IR 0.234%; clock slew 102.1 ps; port skew 0.163 ns"
 top_route_12,e6bd0e9,ncr_top,route,-0.046,-0.046,-0.104,89,0,,,"release 1.1 run, in progress: global route figures after repair; detailed route 0 violations, 0 antennas; ECO rounds repair setup to -0.193 and -0.238 ns only (-0.313 before round 3; stub_ready to an early stub queue clock gate); second clean build equal through the second ECO round"
 partition_release_2,a2fe219,ncr_partition,signoff,0.022,0.000,0.063,0,0,368198,15930,"signoff run --release on the release 1.1 run's partition (partition_route_11, flow files of e6bd0e9): SIGNOFF PASS, 29 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size"
+top_eco_8,a2fe219,ncr_top,eco,-0.164,-0.395,0.074,0,0,,,"release 1.1 run's ECO again from route.odb with the port reference chosen on the extraction: rounds from -0.093, -0.138, -0.178 ns (estimates +0.005, -0.011, -0.016); final extraction -0.164 ns; trials E1 to E5 of the weak rebuffer removal, clock sink and gate buffers on its layouts"
+top_signoff_10,a2fe219,ncr_top,signoff,-0.160,-0.351,0.074,0,0,1398000,,"signoff run --record on top_eco_8's layout: SIGNOFF FAIL, 27 passed; setup -0.160 ns (stub_ready to u_stub_queue/head_valid, 9 endpoints), clock slew 164.2 ps at typ on one register; DRC, LVS, IR, power, mutants pass; project top steps pass"

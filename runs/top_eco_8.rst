@@ -88,8 +88,15 @@ same commit (``runs/repeat_1.rst``).
      - -0.265
      - +0.197, +0.061
      - -0.016
+     - 49
+     - 03:57
+   * - final stage
+     - -0.164
+     - -0.395
+     - +0.209, +0.074
      -
      -
+     - 04:03
 
 With the reference chosen on the extraction the first round starts from -0.093 ns instead of
 -0.293 ns and closes hold, but the stage still does not converge on setup: each round's
@@ -108,3 +115,117 @@ the third round show why:
 
 Both are the repair's own weak buffers on long wires, whose delay the placement estimate
 reads low.
+
+The final stage's extraction reads setup -0.164 ns at slow (``u_axi_regs`` read path) and hold
++0.074 ns at fast. This is the layout that the release run's top sign-off judges
+(``runs/top_signoff_10.rst``); it misses setup.
+
+Trials on the second round's layout
+-----------------------------------
+
+Each trial ran one ECO round on a copy of this run's ``eco_2.odb`` in a scratch clone, then
+extracted the result and read it with the port reference chosen on that extraction, as the next
+round would. The baseline is this run's own third round and final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change to the round
+     - estimate after repair (ns)
+     - extraction after the round (ns)
+   * - baseline (round 3)
+     - none
+     - -0.016
+     - -0.164, TNS -0.395
+   * - E1
+     - ``sg13g2_buf_1`` rebuffers (``rebuffer*``) on paths within the 0.1 ns margin taken out
+       before the repair (18 cells), and ``sg13g2_buf_1`` not used by the repair
+     - -0.030
+     - -0.035, TNS -0.097
+   * - E2
+     - as E1, with ``fanout*`` and ``place*`` buffers too, ``sg13g2_buf_2`` as well, within
+       0.3 ns (106 cells)
+     - -0.230
+     - not routed (stopped)
+   * - E3
+     - the repair's own buffer removal allowed (no ``-skip_buffer_removal``), the 452 port and
+       pin buffers held by ``set_dont_touch``, ``sg13g2_buf_1`` not used
+     - -
+     - crashed: GRT-0703 in the incremental global route during the repair
+   * - E4
+     - E1 and the clock sink buffers below, on the final stage's layout (a fourth round)
+     - -0.019
+     - -0.049, TNS -0.134 (stub_ready into the stub queue gate ``_1866_``)
+   * - E5
+     - E4's script with the capture skew below for clock gates only, on E4's layout (a fifth
+       round): one buffer on ``u_stub_queue/_1866_``, 5 rebuffers out
+     - -0.028
+     - -0.040, TNS -0.061 (stub_ready into ``u_stub_queue/free_words[7]``)
+   * - E6
+     - the script of 88bf135 (capture skew for gates and flip-flops), on E5's layout (a sixth
+       round): four ``free_words`` registers clocked later
+     - +0.058
+     - +0.047, TNS 0, hold +0.084 ns at fast
+
+The first tries of E1 and E2 used ``remove_buffers`` inside the incremental global route and
+stopped with GRT-0703; the removal is now done as the shared hold buffers are, by moving the
+loads onto the input net in the database. With E1 the estimate agrees with the extraction to
+5 ps, where the baseline's read 0.15 ns optimistic: the chains of ``sg13g2_buf_1`` on long
+wires were what the estimate misjudged. The worst path left in E1 is ``stub_ready`` into the
+stub queue's ``free_words`` counter (-0.035 ns), with no weak buffer on it.
+
+Clock sink slew
+---------------
+
+The release run's top sign-off failed the clock slew bound on one pin (164 ps at typical against
+150 ps, ``u_sorter/g_partition[3].done_queue[52]``, ``runs/top_signoff_10.rst``). The register
+hangs on ``clknet_6_19_0_clk_regs``, an upper net of the register tree with three leaf buffers
+on it (0.27 pF, 800 um); the tree builder put it there, as ``cts.odb`` already shows. Its slew
+at slow on the flow's extraction is 0.256 ns, 1.56 times the typical figure. Of the clock pins
+at slow, three read over 0.2 ns (0.219, 0.256 and 0.278 ns, the last a link FIFO clock gate) and
+19 between 0.16 and 0.18 ns.
+
+Fix (commit f75f86f)
+--------------------
+
+The ECO stage now, in every round, before the repair:
+
+* gives each flip-flop clock pin over ``TOP_ECO_CLOCK_SLEW`` (0.2 ns at slow, about 0.13 ns at
+  typical) a ``sg13g2_buf_4`` of its own beside it, fed from the same net; clock gates are left
+  alone, since the bound covers the flip-flops and a later gate would move its registers;
+* takes out the ``sg13g2_buf_1`` rebuffers on paths within the setup margin and keeps the
+  repair from using that master (E1).
+
+E4 ran that script's round on the final stage's layout; it buffered the three pins named above
+(the clock gate among them, before the gates were left out) and removed 30 rebuffers. A new
+release run of f75f86f started at 04:51 UTC in a clean clone with an empty ``build/``.
+
+Capture skew (commit 88bf135)
+-----------------------------
+
+What E4 left are input paths from ``stub_ready`` into the stub queue: the enables of its clock
+gates, whose clock comes 1.3 ns before the mean because their registers face the port and the
+clock tree stage leaves such gates in place, and its ``free_words`` counter. The ECO stage now
+also gives a clock gate or flip-flop that captures a path within ``TOP_ECO_SKEW_STEP`` (0.08 ns)
+of the setup margin a ``sg13g2_buf_2`` on its clock pin, when the paths that it and its
+registers launch keep the margin beyond the shift, its data inputs keep 0.08 ns of hold, and its
+latest register stays within 0.35 ns of the mean (sign-off allows 0.5 ns). E5 ran the gates'
+part of it. E6 ran the committed script on E5's layout (a sixth round): it clocked the four
+``u_stub_queue/free_words`` registers whose capture was within reach later (rooms 0.101 to
+0.140 ns, their latest register 0.10 ns before the mean), removed no rebuffer, and the
+estimate after repair read +0.058 ns. Its extraction read:
+
+.. code-block:: text
+
+   JUDGE wns_slow 0.047
+   JUDGE hold_slow 0.228
+   JUDGE wns_fast 2.539
+   JUDGE hold_fast 0.084
+   JUDGE tns 0.000
+
+That is the first layout of release 1.1 whose flow extraction meets setup and hold, but it is
+the end of a chain of trial rounds (rounds 1 to 3, the final stage, E4, E5, E6) on scratch
+copies, not a build of the committed flow: the ECO stage runs three rounds from
+``route.odb``, and the whole stage has not run with these changes, so whether it closes setup
+is not yet known. Sign-off did not read the trial layouts.

@@ -13,15 +13,18 @@ SRAMs of the 512x64 shape in an L-shaped outline.
 
 Both levels are **signed off** in **release 1.0** (section Release 1.0), whose top figures below
 stand. **Release 1.1** (section Release 1.1) rebuilds both levels with a flow that repeats byte
-for byte, and is in progress. Its release run, one `make -k -j2 signoff THREADS=8
-TOP_THREADS=12` from a login shell in a clean clone of e6bd0e9 with an empty `build/`, started at
-22:13 UTC on 2026-12-22. Its partition passed its whole sign-off (partition_signoff_7, SIGNOFF
-PASS) and the partition's floorplan check and scan shift, and its top had reached its third ECO round
-when this README was written, so the top's sign-off, `make handoff` and both `--release` runs
-are still to come. A second clean build of the same commit, in another folder with another
-HOME, gave the partition byte for byte and the top up to the second ECO round (`runs/repeat_1.rst`).
-`signoff/pending` is empty. Figures that name e6bd0e9 belong to release 1.1; figures that name
-fa20706 or an earlier commit belong to release 1.0 or an earlier layout.
+for byte, and is **not yet signed off at the top**. Its first release run (a clean clone of
+e6bd0e9 with an empty `build/`, started 22:13 UTC on 2026-12-22, resumed at a2fe219 from the
+top's ECO stage) and a second clean build gave both levels byte for byte, from synthesis to GDS
+and views (`runs/repeat_1.rst`). Its partition passed its whole sign-off and `signoff run
+--release` (partition_signoff_7, partition_release_2), but its top fails sign-off on setup
+(-0.160 ns, `stub_ready` into the stub queue) and on the clock slew of one pin (164 ps at typ)
+(top_signoff_10, `runs/top_eco_8.rst`). The top's ECO stage was changed for both (f75f86f and
+88bf135), and a second release run, a clean clone of f75f86f with an empty
+`build/`, started at 04:51 UTC on 2026-12-23; it had not reached the top's ECO stage when this
+README was written. `signoff/pending` is empty. Figures that name e6bd0e9 or a2fe219 belong to
+release 1.1; figures that name fa20706 or an earlier commit belong to release 1.0 or an earlier
+layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -63,7 +66,8 @@ fa20706 or an earlier commit belong to release 1.0 or an earlier layout.
 | line and branch coverage | 90% | partition 100% and 100% (partition_signoff_7, e6bd0e9); top passes (top_signoff_8, fa20706) | partition_signoff_7, top_signoff_8 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the release layout's final netlists | release run's xcheck-netlist step, fa20706 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes | release run's flat-timing step, fa20706 |
-| rebuild, second clean clone | equal byte for byte | partition equal at every stage; top equal up to the second ECO round, later stages not yet built | repeat_1, e6bd0e9 |
+| rebuild, second clean clone | equal byte for byte | both levels equal at every stage, synthesis to GDS and views (25 files; SPEFs equal but for their write date); the layout fails the top's sign-off | repeat_1, a2fe219 (flow of e6bd0e9 up to detailed routing) |
+| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 passed, record 16 of 16 (partition_release_2, a2fe219); top of release 1.1: not run, its layout fails sign-off (top_signoff_10) | partition_release_2, top_signoff_10 |
 
 ## Status
 
@@ -82,14 +86,19 @@ Closed:
   final netlists of release 1.0 (`runs/sustained_1.rst`). The specification derives the margin
   (section Macro load per slot). It was not run on the release 1.1 netlists.
 * Release 1.1's partition, from RTL to GDS and hand-off views, signed off by a whole `signoff
-  run` in its release run (partition_signoff_7, SIGNOFF PASS), with its floorplan check and
-  scan shift as steps of the same run.
+  run` in its release run (partition_signoff_7, SIGNOFF PASS, again on the resumed run), with
+  its floorplan check and scan shift as steps of the same run, and by `signoff run --release` on
+  that run's layout after `make handoff-partition` (partition_release_2, SIGNOFF PASS, 29
+  passed, record 16 of 16).
 * The build repeats (review F33, `runs/repeat_1.rst`): both levels' syntheses give one netlist
   from any environment (`make synth-repeat`, in CI, fails on the 1.0 flow), the partition's
-  placement repeats (`make place-repeat`, in CI, with its negative test), and a second clean
-  build of e6bd0e9 in another folder with another HOME equals the release run's partition at
-  every stage (netlists, databases, DEF, GDS, views) and its top up to the second ECO round
-  (`flow/compare_builds.sh`).
+  placement repeats (`make place-repeat`, in CI, with its negative test), and two clean builds
+  of one flow in other folders with other HOME gave both levels byte for byte at every stage,
+  synthesized netlists, every stage database, DEF, final netlists, GDS and the hand-off views
+  (`flow/compare_builds.sh`: 25 files equal; the extractions differ in their write date only).
+* The top's ECO stage times port paths against the register that sign-off does (review F35):
+  it read the SDC before the extraction, so its port reference lay 0.46 ns off and its rounds
+  repaired false misses (`runs/top_eco_8.rst`).
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
   (`runs/rc_correlation_1.rst`); the release 1.1 partition's final extraction equals
@@ -100,23 +109,34 @@ Closed:
 * `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
   abstract back in OpenROAD (review F21).
 * Release 1.0 (section Release 1.0).
-* CI (`.ci/run`): clean clones of e6bd0e9 and 75a4679 passed it (9 passed, 0 failed; 11.5 and
-  9.3 minutes beside the two builds); the commits after 75a4679 change records and documents
-  only.
+* CI (`.ci/run`): clean clones of a2fe219 and f75f86f passed it (9 passed, 0 failed; 12 and
+  13 minutes beside the builds); later commits are named in the Release 1.1 section.
 
 Open:
 
-* Release 1.1's top: its release run had reached its third ECO round; the top's whole sign-off, the
-  project's top steps, `make handoff`, `signoff run --release` at both levels and the
-  comparison of the top's later stages with the second build are still to come. The run
-  resumes from its last finished stage (`runs/repeat_1.rst`, section Two clean builds).
-* Release 1.1's top does not close setup in its ECO stage: -0.193 and -0.238 ns after the
-  first two rounds, -0.313 ns before the third, where release 1.0's rounds reached +0.063 ns.
-  The worst path runs from the `stub_ready` input to a stub queue clock gate whose clock comes
-  1.45 ns before the port registers' mean, which setup repair cannot move
-  (`runs/top_route_12.rst`). The top is expected to miss setup at sign-off until the clock
-  tree or the input's buffering is changed, which changes the layout and needs both builds
-  again.
+* Release 1.1's top is not signed off. The first release run's top (top_eco_8, a2fe219) fails
+  sign-off (top_signoff_10): setup -0.160 ns at slow (`stub_ready` into
+  `u_stub_queue/head_valid`, 9 endpoints, 0.351 ns in all) and the clock slew of one register
+  (164 ps at typ against 150 ps; the tree builder left it on an upper tree net). Its ECO
+  rounds did not converge: each extraction read 0.14 to 0.15 ns below the repair's estimate,
+  because of the repair's own chains of `sg13g2_buf_1` on long wires.
+* The ECO stage now takes those rebuffers out and does not use `sg13g2_buf_1`, buffers clock
+  pins over 0.2 ns of slew at slow, and clocks early capturing gates and flip-flops later where
+  their launched paths, hold and port skew allow (f75f86f, 88bf135). Tried one round at a time
+  on the release run's layouts, successive trial rounds reached -0.035, -0.049, -0.040 and
+  finally +0.047 ns on extraction (hold +0.084 ns), where the stage had reached -0.164 ns
+  (`runs/top_eco_8.rst`); the whole stage from detailed routing has not run with it, so it is
+  not known to close in its three rounds.
+* The second release run (clean clone of f75f86f, started 04:51 UTC on 2026-12-23) must resume
+  at 88bf135 (or the ECO stage's final commit), from its last finished stage, then run the top's sign-off,
+  `make handoff` and the top's `--release`; its second build compared with it. The integration
+  notes' figures are release 1.0's until then.
+* The top's clock tree and global-route stages, and the partition's global-route and final
+  stages, still choose the port reference before their parasitics (review F35).
+* The top's databases do not repeat byte for byte in every build: a third clean build (of
+  f75f86f) stored the top's grid shapes in another order in `pdn.odb` (340 bytes), with the same
+  DEF, and that order carries into the later databases, whose DEF stayed equal as far as
+  compared (placement, clock tree). Cause not found (review F33, `runs/repeat_1.rst`).
 * The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
   `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
   before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
@@ -140,36 +160,49 @@ Open:
 
 ## Release 1.1
 
-* **Name:** release 1.1 of `ncr_top` with its four `ncr_partition` copies, not yet released:
-  its partition is signed off and its top's sign-off is in progress. It differs from release
-  1.0 in the flow only (the RTL is the same), so both levels are new layouts.
-* **Commit:** e6bd0e9. A clean clone of it, with an empty `build/`, runs the release run. The
-  commits after it change records and documents only.
-* **What changed:** the build repeats byte for byte (review F33, `runs/repeat_1.rst`).
-  Synthesis sorts the design after `splitnets`; Yosys and every layout stage start in a fixed
-  environment; OpenROAD runs with a 64-byte-aligned allocator preloaded
-  (`flow/align_malloc.c`) and from a stage folder under `/tmp` whose path has one length for
-  every clone (`flow/stage.mk`); Tcl lists of cells are sorted by database id; each stage runs
-  at a thread count fixed in its settings, placement and the top's floorplan and power grid at
-  one; GDS files carry no write date. `make synth-repeat`, `make place-repeat` and the top's
-  floorplan checks on its floorplan database run in CI.
-* **Sign-off:** the partition passed its whole run in the release run (partition_signoff_7,
-  SIGNOFF PASS, setup +0.022 ns, hold +0.063 ns). The top is in progress (its third ECO round); its
-  whole run, `make handoff` and `signoff run --release` at both levels are still to come.
-* **Repeat:** a second clean build of e6bd0e9 (another folder, another HOME, not a login
-  shell) gave the partition byte for byte at every stage, and the top up to the second ECO round
-  (`runs/repeat_1.rst`).
-* **Hashes (MD5):** partition synthesized netlist 4f7ec72773ff45f984bea580bc58813b, final
-  netlist c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14; top
-  synthesized netlist 5c8d0522278fc061cd50a3519e00b906. The top's final netlist and GDS are
-  not yet built.
+* **Name:** release 1.1 of `ncr_top` with its four `ncr_partition` copies, **not yet
+  released**: its partition is signed off, its top is not. It differs from release 1.0 in the
+  flow only (the RTL is the same), so both levels are new layouts.
+* **Commits:** the flow of e6bd0e9 makes the build repeat; a2fe219 makes the top's ECO and final
+  stages choose the port reference on the extraction; f75f86f and 88bf135 change the
+  top's ECO stage again (weak rebuffers, clock sink slew, capture skew). The first release run
+  ran e6bd0e9 to the top's third ECO round and resumed at a2fe219 from the ECO stage; the
+  second release run is a clean clone of f75f86f and will resume at the ECO stage's final
+  commit.
+* **What changed:** the build repeats (review F33, `runs/repeat_1.rst`). Synthesis sorts the
+  design after `splitnets`; Yosys and every layout stage start in a fixed environment;
+  OpenROAD runs with a 64-byte-aligned allocator preloaded (`flow/align_malloc.c`) and from a
+  stage folder under `/tmp` whose path has one length for every clone (`flow/stage.mk`); Tcl
+  lists of cells are sorted by database id; each stage runs at a thread count fixed in its
+  settings, placement and the top's floorplan and power grid at one; GDS files carry no write
+  date. `make synth-repeat`, `make place-repeat` and the top's floorplan checks on its
+  floorplan database run in CI. The top's ECO stage reads the SDC again after the extraction
+  (review F35) and, since f75f86f, mends its own weak buffers, slow clock pins and early
+  capture clocks (`runs/top_eco_8.rst`).
+* **Sign-off:** the partition passed its whole run in the release run, and again on the resume
+  (partition_signoff_7: SIGNOFF PASS, setup +0.022 ns, hold +0.063 ns), and `signoff run
+  --release` after `make handoff-partition` (partition_release_2, SIGNOFF PASS). The first
+  release run's top failed (top_signoff_10: setup -0.160 ns, clock slew 164 ps at one pin;
+  DRC, LVS, IR, power, mutants and every project top step passed), so the top's `make
+  handoff` and `--release` were not run.
+* **Repeat:** the first release run and a second clean build (another folder, another HOME, not
+  a login shell) were equal at every stage of both levels, from synthesis to GDS and views
+  (`runs/repeat_1.rst`). A third clean build stored the top's grid shapes in another order
+  (same DEF); see Open.
+* **Hashes (MD5) of the first release run:** partition synthesized netlist
+  4f7ec72773ff45f984bea580bc58813b, final netlist c8b2589e1546d50a4037fbd7be02ffad, GDS
+  81a5823151797f14b5d1edfd166a2e14 (signed off, and equal in the third build); top synthesized
+  netlist 5c8d0522278fc061cd50a3519e00b906, final netlist f6e033ba499013f193f523fcf7039f37, GDS
+  3760cce22f65945e548db44ffbd43cb5 (not signed off; the released top will be another layout).
 * **Rebuild:** in a clean clone, with `build/` empty: `make -k -j2 signoff THREADS=8
   TOP_THREADS=12`, then `make handoff`, then `signoff run signoff/ncr_partition.toml --release`
   and `signoff run signoff/ncr_top.toml --release`. THREADS and TOP_THREADS set only the checks
-  and reports now; the layout does not depend on them. The build needs `gcc` for the allocator
-  and `rsync` for the stage folder.
+  and reports; the layout does not depend on them. The build needs `gcc` for the allocator and
+  `rsync` for the stage folder. The resumed first release run's `make signoff` took 192 minutes
+  from the top's ECO stage.
 * **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
-  integration notes (`doc/integration.rst`).
+  integration notes (`doc/integration.rst`), whose figures are release 1.0's until the top of
+  release 1.1 is signed off.
 * **Still open:** the Open items above.
 
 ## Release 1.0
@@ -206,9 +239,11 @@ Open:
 * The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
   does not see the partitions' inputs; the top places a diode beside each of them.
 * A rebuild of release 1.0 does not repeat its layout (review F33). Release 1.1's flow does on
-  this machine and tool versions, shown so far for the partition at every stage and for the
-  top through its second ECO round (`runs/repeat_1.rst`). The layout stages write into `/tmp/ncr-stage-*` (the scripts'
-  copies) and preload a small allocator built from `flow/align_malloc.c`.
+  this machine and tool versions, shown by two clean builds equal at every stage of both levels
+  through GDS and views (`runs/repeat_1.rst`); the ECO stage changed after them, so the
+  second release run's later stages are to be compared again. The layout stages write into
+  `/tmp/ncr-stage-*` (the scripts' copies) and preload a small allocator built from
+  `flow/align_malloc.c`.
 * Sign-off's DRC leaves out the deck's density rules, and `--release` leaves out the kit's extra
   rules at this size; the release run's whole runs ran the extra rules and passed.
 * The `stub_ready` input's first buffer sits 1.16 mm from its pin (Open above).
