@@ -391,9 +391,9 @@ and the top's ``--release`` run wait for a layout that does.
 A third clean build
 ~~~~~~~~~~~~~~~~~~~
 
-The second release run (a clean clone of f75f86f at ``/var/cache/ncr-release2/ncr``, 25
-characters, empty ``build/``, login shell, started 04:51 UTC on 2026-12-23 while other runs
-loaded the machine) gave the partition byte for byte again (synthesized and final netlists,
+A run of f75f86f (a clean clone at ``/var/cache/ncr-release2/ncr``, 25 characters, empty
+``build/``, login shell, started 04:51 UTC on 2026-12-23 while other runs loaded the machine,
+stopped at 05:54 UTC in the top's detailed routing) gave the partition byte for byte again (synthesized and final netlists,
 ``route.odb``, GDS, the four views) and the top's synthesized netlist and ``floorplan.odb``,
 but not the top's ``pdn.odb``: 340 of its 30,652,317 bytes differ (from byte 27,238,602 on),
 with the same size, the same log line for line, and the same DEF (``write_def`` of both

@@ -199,7 +199,11 @@ The ECO stage now, in every round, before the repair:
 
 E4 ran that script's round on the final stage's layout; it buffered the three pins named above
 (the clock gate among them, before the gates were left out) and removed 30 rebuffers. A new
-release run of f75f86f started at 04:51 UTC in a clean clone with an empty ``build/``.
+release run of f75f86f started at 04:51 UTC in a clean clone with an empty ``build/``; it was
+stopped at 05:54 UTC in the top's detailed routing, once 88bf135 (below) was made, and a clean
+clone of 88bf135 with an empty ``build/`` started in its place (the second release run). The
+second clean build's clone was checked out at 88bf135 at the same time and resumed from its
+``route.odb``, so that both builds reach the new ECO stage.
 
 Capture skew (commit 88bf135)
 -----------------------------

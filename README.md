@@ -20,9 +20,10 @@ and views (`runs/repeat_1.rst`). Its partition passed its whole sign-off and `si
 --release` (partition_signoff_7, partition_release_2), but its top fails sign-off on setup
 (-0.160 ns, `stub_ready` into the stub queue) and on the clock slew of one pin (164 ps at typ)
 (top_signoff_10, `runs/top_eco_8.rst`). The top's ECO stage was changed for both (f75f86f and
-88bf135), and a second release run, a clean clone of f75f86f with an empty
-`build/`, started at 04:51 UTC on 2026-12-23; it had not reached the top's ECO stage when this
-README was written. `signoff/pending` is empty. Figures that name e6bd0e9 or a2fe219 belong to
+88bf135). A run of f75f86f, started 04:51 UTC, was stopped in the top's detailed routing once
+88bf135 was made; the second release run, a clean clone of 88bf135 with an empty `build/`,
+started at 05:54 UTC on 2026-12-23 and was in the partition's build when this README was
+written. `signoff/pending` is empty. Figures that name e6bd0e9 or a2fe219 belong to
 release 1.1; figures that name fa20706 or an earlier commit belong to release 1.0 or an earlier
 layout.
 
@@ -127,8 +128,8 @@ Open:
   finally +0.047 ns on extraction (hold +0.084 ns), where the stage had reached -0.164 ns
   (`runs/top_eco_8.rst`); the whole stage from detailed routing has not run with it, so it is
   not known to close in its three rounds.
-* The second release run (clean clone of f75f86f, started 04:51 UTC on 2026-12-23) must resume
-  at 88bf135 (or the ECO stage's final commit), from its last finished stage, then run the top's sign-off,
+* The second release run (clean clone of 88bf135 at `/var/cache/ncr-release3/ncr`, started
+  05:54 UTC on 2026-12-23) must resume from its last finished stage with the same command, then run the top's sign-off,
   `make handoff` and the top's `--release`; its second build compared with it. The integration
   notes' figures are release 1.0's until then.
 * The top's clock tree and global-route stages, and the partition's global-route and final
@@ -167,8 +168,7 @@ Open:
   stages choose the port reference on the extraction; f75f86f and 88bf135 change the
   top's ECO stage again (weak rebuffers, clock sink slew, capture skew). The first release run
   ran e6bd0e9 to the top's third ECO round and resumed at a2fe219 from the ECO stage; the
-  second release run is a clean clone of f75f86f and will resume at the ECO stage's final
-  commit.
+  second release run is a clean clone of 88bf135 and resumes at that commit.
 * **What changed:** the build repeats (review F33, `runs/repeat_1.rst`). Synthesis sorts the
   design after `splitnets`; Yosys and every layout stage start in a fixed environment;
   OpenROAD runs with a 64-byte-aligned allocator preloaded (`flow/align_malloc.c`) and from a
