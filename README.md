@@ -12,8 +12,9 @@ SRAMs of the 512x64 shape in an L-shaped outline.
 ## Targets and measured figures
 
 Both levels are **signed off** in **release 1.0** (section Release 1.0), whose top figures below
-stand. **Release 1.1** (section Release 1.1) rebuilds both levels with a flow that repeats byte
-for byte, and is **not yet signed off at the top**. Its first release run (a clean clone of
+stand. **Release 1.1** (section Release 1.1) rebuilds both levels with a flow made to repeat byte
+for byte (two clean builds equal; a third differed in the order of the top's grid records, see
+Open), and is **not yet signed off at the top**. Its first release run (a clean clone of
 e6bd0e9 with an empty `build/`, started 22:13 UTC on 2026-12-22, resumed at a2fe219 from the
 top's ECO stage) and a second clean build gave both levels byte for byte, from synthesis to GDS
 and views (`runs/repeat_1.rst`). Its partition passed its whole sign-off and `signoff run
@@ -138,6 +139,9 @@ Open:
   f75f86f) stored the top's grid shapes in another order in `pdn.odb` (340 bytes), with the same
   DEF, and that order carries into the later databases, whose DEF stayed equal as far as
   compared (placement, clock tree). Cause not found (review F33, `runs/repeat_1.rst`).
+* The top's link_clk port register skew was 0.497 ns against sign-off's 0.5 ns on the first
+  release run's layout (top_signoff_10, an early register, `g_link[8].u_fifo/ready_register`);
+  the ECO stage's new clock buffers raise the mean slightly and so that lead.
 * The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
   `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
   before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
