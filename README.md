@@ -111,8 +111,9 @@ Closed:
 * `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
   abstract back in OpenROAD (review F21).
 * Release 1.0 (section Release 1.0).
-* CI (`.ci/run`): clean clones of a2fe219 and f75f86f passed it (9 passed, 0 failed; 12 and
-  13 minutes beside the builds); later commits are named in the Release 1.1 section.
+* CI (`.ci/run`): clean clones of a2fe219, f75f86f and 0210319 (which holds 88bf135's flow)
+  passed it (9 passed, 0 failed; 12, 13 and 11 minutes beside the builds); the commits after
+  0210319 change the README and records only.
 
 Open:
 
