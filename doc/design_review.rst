@@ -529,7 +529,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        ECO stage). That layout's top is not signed off (top_signoff_10). Open: a third clean
        build (of f75f86f) gave the top's ``pdn.odb`` with its grid's shapes stored in another
        order (340 bytes differ; the DEF, the log, and the DEF of placement and clock tree after
-       it are equal), cause not found (``runs/repeat_1.rst``, A third clean build).
+       it are equal); the next clean build (of 88bf135) gave the first builds' ``pdn.odb``
+       again; cause not found (``runs/repeat_1.rst``, A third clean build).
    * - F34
      - The top's fences hold their cells only loosely. The floorplan makes the two regions
        without members, and the placement script spreads each fenced unit into its strip after

@@ -406,7 +406,11 @@ build's clone from its floorplan database, gave the first two builds' ``pdn.odb`
 thread, from the same input, scripts, settings and allocator, and in a stage folder of the
 same path length. So the databases of the top do not repeat byte for byte in every build,
 though in three builds their DEF did at every stage compared (grid, placement, tree). Stages
-after the tree were not compared for this build when this record was written.
+after the tree were not compared for this build, which was stopped. The second release run, a
+clean clone of 88bf135 at ``/var/cache/ncr-release3/ncr`` (25 characters too) started at 05:54
+UTC, gave the first two builds' ``pdn.odb`` again (ba298ecb...), with the same partition GDS
+(81a58231...) and top ``floorplan.odb`` (4881ff29...); in four builds of the grid stage and two
+stage repeats, one gave the other record order.
 
 Not checked
 -----------

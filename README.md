@@ -136,10 +136,11 @@ Open:
   notes' figures are release 1.0's until then.
 * The top's clock tree and global-route stages, and the partition's global-route and final
   stages, still choose the port reference before their parasitics (review F35).
-* The top's databases do not repeat byte for byte in every build: a third clean build (of
+* The top's databases did not repeat byte for byte in every build: one clean build (of
   f75f86f) stored the top's grid shapes in another order in `pdn.odb` (340 bytes), with the same
-  DEF, and that order carries into the later databases, whose DEF stayed equal as far as
-  compared (placement, clock tree). Cause not found (review F33, `runs/repeat_1.rst`).
+  DEF, and that order carried into the later databases, whose DEF stayed equal as far as
+  compared (placement, clock tree); the next clean build gave the first builds' `pdn.odb`
+  again. Cause not found (review F33, `runs/repeat_1.rst`).
 * The top's link_clk port register skew was 0.497 ns against sign-off's 0.5 ns on the first
   release run's layout (top_signoff_10, an early register, `g_link[8].u_fifo/ready_register`);
   the ECO stage's new clock buffers raise the mean slightly and so that lead.
