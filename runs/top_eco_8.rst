@@ -233,3 +233,44 @@ the end of a chain of trial rounds (rounds 1 to 3, the final stage, E4, E5, E6) 
 copies, not a build of the committed flow: the ECO stage runs three rounds from
 ``route.odb``, and the whole stage has not run with these changes, so whether it closes setup
 is not yet known. Sign-off did not read the trial layouts.
+
+Whole stage at 88bf135 (second build's clone)
+---------------------------------------------
+
+The second clean build's clone, checked out at 88bf135, ran the whole ECO stage from its
+``route.odb`` (equal to the first release run's) from 05:55 UTC on 2026-12-23, beside the second
+release run. Each round's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extracted before (setup slow, hold fast, TNS; ns)
+     - new clock buffers, rebuffers out
+     - estimate after repair (setup, hold fast; ns)
+     - ended
+   * - 1
+     - -0.093, -0.180, -0.598
+     - capture skew on 7 (crossbar gate ``_7949_``, ``out_words[45]``, ``[72]``, ``[74]``,
+       stub queue gate ``_1866_``, ``free_words[10]``, ``[7]``); clock sinks
+       ``u_sorter/data_sampled[86]`` (0.218 ns) and ``u_sorter/g_partition[3].done_queue[52]``
+       (0.303 ns)
+     - +0.071, +0.120
+     - 06:30
+   * - 2
+     - -0.158, +0.056, -0.158 (one endpoint: the crossbar gate ``u_crossbar/_7936_``, whose
+       enable path carries two hold buffers of round 1)
+     - capture skew on ``u_crossbar/_7946_``; 2 rebuffers out
+     - +0.064, +0.120
+     - 07:01
+   * - 3
+     - **+0.065, +0.062, 0**
+     - 
+     -
+     - running at 07:10
+
+The layout after the second round is the first of the release 1.1 top whose flow extraction
+meets setup and hold, with the ECO stage as committed. The third round, the final stage, GDS and
+views had not finished when this record was written, and sign-off has not read this layout.
+The second release run builds the same stages from its own clean clone; the two are to be
+compared, and its top signed off, in the next run of the record.

@@ -128,8 +128,10 @@ Open:
   their launched paths, hold and port skew allow (f75f86f, 88bf135). Tried one round at a time
   on the release run's layouts, successive trial rounds reached -0.035, -0.049, -0.040 and
   finally +0.047 ns on extraction (hold +0.084 ns), where the stage had reached -0.164 ns
-  (`runs/top_eco_8.rst`); the whole stage from detailed routing has not run with it, so it is
-  not known to close in its three rounds.
+  (`runs/top_eco_8.rst`). The whole stage as committed (88bf135), run from the first release
+  run's `route.odb` in the second build's clone, reads setup +0.065 ns and hold +0.062 ns on
+  the extraction after its second round (TNS 0); its third round, final stage and GDS were
+  running when this README was written, and sign-off has not read that layout.
 * The second release run (clean clone of 88bf135 at `/var/cache/ncr-release3/ncr`, started
   05:54 UTC on 2026-12-23) must resume from its last finished stage with the same command, then run the top's sign-off,
   `make handoff` and the top's `--release`; its second build compared with it. The integration
