@@ -234,8 +234,8 @@ copies, not a build of the committed flow: the ECO stage runs three rounds from
 ``route.odb``, and the whole stage has not run with these changes, so whether it closes setup
 is not yet known. Sign-off did not read the trial layouts.
 
-Whole stage at 88bf135 (second build's clone)
----------------------------------------------
+Whole stage at 88bf135 (top_eco_9, second build's clone)
+--------------------------------------------------------
 
 The second clean build's clone, checked out at 88bf135, ran the whole ECO stage from its
 ``route.odb`` (equal to the first release run's) from 05:55 UTC on 2026-12-23, beside the second
