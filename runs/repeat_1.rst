@@ -409,8 +409,10 @@ though in three builds their DEF did at every stage compared (grid, placement, t
 after the tree were not compared for this build, which was stopped. The second release run, a
 clean clone of 88bf135 at ``/var/cache/ncr-release3/ncr`` (25 characters too) started at 05:54
 UTC, gave the first two builds' ``pdn.odb`` again (ba298ecb...), with the same partition GDS
-(81a58231...) and top ``floorplan.odb`` (4881ff29...); in four builds of the grid stage and two
-stage repeats, one gave the other record order.
+(81a58231...) and top ``floorplan.odb`` (4881ff29...), and then their ``place.odb``
+(d3569875...), ``cts.odb`` (965c4d2f...) and ``grt.odb`` (5e93f7b3...) byte for byte, as far as
+it had got at 07:10 UTC; in four builds of the grid stage and two stage repeats, one gave the
+other record order.
 
 Not checked
 -----------
