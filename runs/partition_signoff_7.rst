@@ -137,3 +137,24 @@ ran on it from 02:32 to 02:38 UTC (partition_release_2):
 The command did not run the kit's extra DRC rules at this size, and did not check density, as
 its notes say; both stand as in release 1.0. ``lock`` is not applicable in a clone that has no
 locked copy beside it.
+
+Second release run (88bf135)
+----------------------------
+
+The second release run, a clean clone of 88bf135 with an empty ``build/``, started ``make -k
+-j2 signoff THREADS=8 TOP_THREADS=12`` from a login shell at 05:54 UTC on 2026-12-23. Its
+partition stages equal the first release run's byte for byte (``runs/repeat_1.rst``), so this
+is the same partition layout. Its whole partition sign-off passed (793 s), with the floorplan
+check and scan shift. The session then ended during the top's detailed routing; the run
+resumed at 07:22 UTC with the same command, and the partition's sign-off steps ran again and
+passed again with the same figures (setup +0.022069 ns, hold +0.063091 ns, power 33.238 mW;
+07:22 to 07:40).
+
+``make handoff-partition`` then wrote the partition's views in that clone, and ``signoff run
+signoff/ncr_partition.toml --release -j 8 --out build/signoff-partition-release`` ran from
+08:10 to 08:15 UTC (partition_release_3): SIGNOFF PASS, 29 passed, record 16 of 16, not
+applicable lock, frozen, rebuilt, levels and faults; the same notes as partition_release_2 (the
+kit's extra DRC rules not run at this size, density not checked, the SRAMs checked as black
+boxes). ``lock`` cannot be compared in a clone with no locked copy beside it; ``signoff run
+--only lock`` passed on both levels in the working checkout, whose locked limits are those of
+88bf135.

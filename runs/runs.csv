@@ -90,4 +90,6 @@ top_route_12,e6bd0e9,ncr_top,route,-0.046,-0.046,-0.104,89,0,,,"release 1.1 run,
 partition_release_2,a2fe219,ncr_partition,signoff,0.022,0.000,0.063,0,0,368198,15930,"signoff run --release on the release 1.1 run's partition (partition_route_11, flow files of e6bd0e9): SIGNOFF PASS, 29 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size"
 top_eco_8,a2fe219,ncr_top,eco,-0.164,-0.395,0.074,0,0,,,"release 1.1 run's ECO again from route.odb with the port reference chosen on the extraction: rounds from -0.093, -0.138, -0.178 ns (estimates +0.005, -0.011, -0.016); final extraction -0.164 ns; trials E1 to E5 of the weak rebuffer removal, clock sink and gate buffers on its layouts"
 top_signoff_10,a2fe219,ncr_top,signoff,-0.160,-0.351,0.074,0,0,1398000,,"signoff run --record on top_eco_8's layout: SIGNOFF FAIL, 27 passed; setup -0.160 ns (stub_ready to u_stub_queue/head_valid, 9 endpoints), clock slew 164.2 ps at typ on one register; DRC, LVS, IR, power, mutants pass; project top steps pass"
-top_eco_9,88bf135,ncr_top,eco,0.065,0.000,0.062,0,,,,"ECO stage of 88bf135 from the first release run's route.odb in the second build's clone: extraction before round 3 (after round 2) setup +0.065 ns, hold +0.062 ns, TNS 0; rounds 1 and 2 from -0.093 and -0.158 ns; round 3 and later stages running; not read by sign-off"
+top_eco_9,88bf135,ncr_top,eco,0.065,0.000,0.065,0,,,,"ECO stage of 88bf135 from the first release run's route.odb in the second build's clone: rounds from -0.093, -0.158 and +0.065 ns setup (estimates +0.071, +0.064, +0.057); round 3 run again from eco_2.odb after the session ended; final extraction setup +0.065 ns, hold +0.065 ns fast, TNS 0"
+partition_release_3,88bf135,ncr_partition,signoff,0.022,0.000,0.063,0,0,368198,15930,"signoff run --release on the second release run's partition (clean clone of 88bf135) after make handoff-partition: SIGNOFF PASS, 29 passed, record 16 of 16; lock not applicable in the clone (no lock copy beside it), passed on the same lock files in the working checkout"
+top_signoff_11,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,,,,"signoff run --only slack,clocks,electrical,parasitics on top_eco_9's final layout (second build's clone): all 4 pass; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; partial run, signs nothing off"

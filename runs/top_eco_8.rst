@@ -265,12 +265,25 @@ release run. Each round's log:
      - 07:01
    * - 3
      - **+0.065, +0.062, 0**
-     - 
-     -
-     - running at 07:10
+     - none; no hold buffer moved
+     - +0.057, +0.120 (25 cells changed, 180 nets routed again, 0 antenna nets after)
+     - 07:46
+
+The session that ran these rounds ended during the third round; that round was run again
+from ``eco_2.odb`` with the stage's own two commands (extraction, then ``flow/top_eco.tcl``),
+taken from ``make -n`` of the same clone, at 07:22 UTC on 2026-12-23. ``make
+build/signoff-steps/top-build`` then built the final stage, GDS and views from that
+``eco.odb`` (07:54 to 07:58). The final stage's extraction reads:
+
+.. code-block:: text
+
+   wns_slow_ns 0.065
+   hold_slow_ns 0.219
+   wns_fast_ns 2.544
+   hold_fast_ns 0.065
+   tns_ns 0.000
 
 The layout after the second round is the first of the release 1.1 top whose flow extraction
-meets setup and hold, with the ECO stage as committed. The third round, the final stage, GDS and
-views had not finished when this record was written, and sign-off has not read this layout.
-The second release run builds the same stages from its own clean clone; the two are to be
-compared, and its top signed off, in the next run of the record.
+meets setup and hold, with the ECO stage as committed. Sign-off's timing checks on the final
+layout of this clone are in ``runs/top_signoff_11.rst``; the second release run builds the same
+stages from its own clean clone, and its own sign-off is the one that counts.
