@@ -414,9 +414,61 @@ UTC, gave the first two builds' ``pdn.odb`` again (ba298ecb...), with the same p
 it had got at 07:10 UTC; in four builds of the grid stage and two stage repeats, one gave the
 other record order.
 
+Second release run against the second build, at 88bf135
+-------------------------------------------------------
+
+The second release run (clean clone of 88bf135, empty ``build/``, login shell, started 05:54
+UTC on 2026-12-23, stopped by the end of its session in the top's detailed routing and resumed
+at 07:22 UTC with the same command from that stage) finished the top's build step at 09:09
+UTC. The second build's clone (another folder, HOME on ``/tmp/ncr-second-home``, not a login
+shell) had built every stage up to detailed routing with the flows of e6bd0e9 and a2fe219,
+whose stage keys for those stages equal 88bf135's (the keys hash each stage's scripts,
+settings and inputs), then ran the ECO stage of 88bf135 from its ``route.odb``
+(``runs/top_eco_8.rst``, top_eco_9; its third round started again from ``eco_2.odb`` after the
+end of a session), the final stage, GDS and views. ``flow/compare_builds.sh`` on the two
+``build/`` folders:
+
+.. code-block:: text
+
+   compare_builds: same ncr_partition/synth.v 4f7ec72773ff45f984bea580bc58813b
+   compare_builds: same ncr_partition/floorplan.odb 9a1e5b5b2a3cfc21efe7a265c29064fa
+   compare_builds: same ncr_partition/pdn.odb b11b7b1670a403089e4edca937658fea
+   compare_builds: same ncr_partition/place.odb ea6a74470d95927596a0f4012000d465
+   compare_builds: same ncr_partition/cts.odb f42d1fe0370cef4841edaed6270007a0
+   compare_builds: same ncr_partition/grt.odb 0eca342bd56488de95d65e5ef25d33d8
+   compare_builds: same ncr_partition/route.odb f8d994fbedec52ee7e1e03e6b7e2f591
+   compare_builds: same ncr_partition/final.odb f8d994fbedec52ee7e1e03e6b7e2f591
+   compare_builds: same ncr_partition/final.def a0a39a3cbc323e9523aaaf9977bd4da5
+   compare_builds: same ncr_partition/final.v c8b2589e1546d50a4037fbd7be02ffad
+   compare_builds: same ncr_partition/final.gds 81a5823151797f14b5d1edfd166a2e14
+   compare_builds: same ncr_top/synth.v 5c8d0522278fc061cd50a3519e00b906
+   compare_builds: same ncr_top/floorplan.odb 4881ff29393d813027784f5947cd5946
+   compare_builds: same ncr_top/pdn.odb ba298ecb272be314cde395ba571af9b6
+   compare_builds: same ncr_top/place.odb d35698757c39e42b4a6ada26259286fc
+   compare_builds: same ncr_top/cts.odb 965c4d2f2591e9b8b56df886533bcf33
+   compare_builds: same ncr_top/grt.odb 5e93f7b3ad6c8b8420e064cc7e81f155
+   compare_builds: same ncr_top/route.odb 357d411b39318a7926ef7bcf179840a4
+   compare_builds: same ncr_top/eco_1.odb 2c81c445ce45d9b08bde8df3a54aaf0a
+   compare_builds: same ncr_top/eco_2.odb 17e2851f975e1555327bd80e9640bf8b
+   compare_builds: same ncr_top/eco.odb 5a168e17dab5b7b9d4d8b484f0d58a77
+   compare_builds: same ncr_top/final.odb 5a168e17dab5b7b9d4d8b484f0d58a77
+   compare_builds: same ncr_top/final.def 09bfbbd9f6379e90ec2cb1562b04f8fc
+   compare_builds: same ncr_top/final.v 3a6ee52dadaeb28d41f1038a5b764600
+   compare_builds: same ncr_top/final.gds 55d27747042f5b6f8190426b0246bf3e
+   compare_builds: PASS, 25 files equal
+
+The flow's views of both levels (``build/LEVEL/views``: GDS, LEF, netlist, the three Liberty
+views and the SDC files) were compared by MD5 as well and are equal; the views' SPEF and the
+top's three final SPEFs are equal once their ``*DATE`` line is left out. The final database
+of each level equals its last routed one (``final.odb`` is written from ``route.odb`` or
+``eco.odb`` with nothing changed). The partition's files are those of the first release run,
+and its GDS, final netlist and views those that partition_release_2 and partition_release_3
+read.
+
 Not checked
 -----------
 
-* The hand-off views (Liberty, LEF, SPEF) are not part of the comparison.
+* ``flow/compare_builds.sh`` does not compare the views; those of 88bf135 were compared by
+  hand (above). The hand-off folders of ``make handoff`` were not compared between builds.
 * The allocator's cause is inferred from the runs, not traced in OpenROAD's source.
 * A rebuild on another machine, or with other tool versions, was not tried.

@@ -280,6 +280,37 @@ runs as on partition_route_8's netlist, and the top's two runs as on top_route_8
 
 The top's netlist took about 50 minutes to build beside the top's sign-off.
 
+Release 1.1 netlists
+~~~~~~~~~~~~~~~~~~~~
+
+The runs were made again on the final netlists of release 1.1 (flow of 88bf135): the
+partition's ``c8b2589e...`` and the top's ``3a6ee52d...`` (MD5), in the second build's clone,
+whose final netlists equal the second release run's byte for byte (``runs/repeat_1.rst``), by
+``make -k sustained-netlist SUSTAINED_THREADS=2`` from 08:27 UTC on 2026-12-23, beside the
+release run. All eight runs pass:
+
+.. code-block:: text
+
+   test=load,close_delay=1                  BENCH PASS       2 s   (partition, and five more)
+   test=load,close_delay=1                  BENCH PASS      29 s   (top)
+   test=load,close_delay=2                  BENCH PASS      30 s   (top)
+   test=load,close_delay=2 dropped 0
+   test=load,close_delay=2 event_drops 0
+   test=load,close_delay=2 stubs_sent 656
+   test=load,close_delay=2 stub_port_occupancy 0.355
+   test=load,close_delay=2 p0_slot_cycles 45.00
+   test=load,close_delay=2 p0_slot_cycles_max 56
+   test=load,close_delay=2 p0_seed_queue_peak 38
+
+The partition's six runs give 45.00 cycles a slot paced at both delays, 29.00 and 36.42
+(largest 39) back to back, no seed dropped and 6 cycles from issue to stub, as on the earlier
+netlists. At the top, every copy reads 45.00 cycles a slot (largest gap 45 at ``CLOSE_DELAY``
+1, 56 at 2), no seed dropped, 6 cycles from issue to stub, seed-queue peaks 16 at
+``CLOSE_DELAY`` 1 and 38, 38, 37, 36 at 2; the stub port is busy 0.356 and 0.355 of the
+cycles. The writes counted in the window at ``CLOSE_DELAY`` 2 are 27.88, 28.06, 28.12 and
+28.03 (the link crossings move a word across the window's edge, as above). The figures files
+were not compared line for line with release 1.0's, whose files are not kept.
+
 The netlists are simulated by Verilator without timing annotation. The cells come from the
 kit's models with the ``delayed_*`` inputs of the timing checks replaced by the inputs
 themselves, and every flip-flop output and the SRAM's read data are delayed by 100 ps, so that
