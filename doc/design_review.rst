@@ -11,15 +11,17 @@ listed after them. Tool faults that a flow script works round are kept in their 
 only. Every row names the test or run that covers it. A test named *bench:run* is a run of
 ``tb/ncr_partition_tb.sv`` (partition) or ``tb/ncr_top_tb.sv`` (top).
 
-The last column gives each row's result on the design of the release run of commit fa20706:
-the RTL frozen at commit a15433b, the partition layout of partition_route_9 and the top layout
-of that run's third ECO round (top_eco_6). The results come from that run's whole sign-off runs,
-partition_signoff_5 and top_signoff_8, from its project steps, and from CI on commit e506ca6. A
-row whose run is older says so, and so does a row whose result comes from the rebuild of the
-same commit on another machine (partition_signoff_6, top_signoff_9). The release 1.1 run, whose
-layouts are new, is not signed off at the top: rows F33 to F35 give its results, its
-partition passed its whole sign-off and ``--release`` (partition_signoff_7, partition_release_2),
-and its top failed setup and the clock slew of one pin (top_signoff_10).
+The last column gives each row's result on release 1.1, from its second release run. That run is
+a clean clone of commit 88bf135 with an empty build folder, in which ``make signoff`` (resumed
+once from the top's detailed routing) passed at both levels with every project step. Release 1.1
+keeps the RTL frozen at commit a15433b and changes only the flow, so both layouts are new. The
+partition layout is that of partition_route_11, and the top layout is that of the ECO stage of
+88bf135 (top_eco_9). These stage records come from other clean builds, whose databases the
+second release run repeats byte for byte (repeat_1). The results come from the run's whole
+sign-off runs, partition_signoff_7 and top_signoff_12, from its project steps, from the release
+bars on its layouts (partition_release_3, top_release_1), from the sustained runs on its final
+netlists (sustained_1), and from CI on commit 87716f4. A row whose result comes from an older
+run says so. The results on release 1.0 (commit e506ca6) are kept in the history of this file.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - Sixteen written-word bits for each event in flight. The first write to a word writes it
        whole, and an unwritten word reads as empty.
      - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top run ``core_reset``; benches also pass from all-ones and random memory contents.
-     - Pass: both benches (partition_signoff_5, top_signoff_8, CI on e506ca6) and gate simulation
-       from all-ones and random starts.
+     - Pass: both benches, and gate simulation from all-ones and random starts
+       (partition_signoff_7, top_signoff_12). The benches also pass in CI on 87716f4.
    * - DR2
      - ``CLOSE_DELAY`` read live lets a write or an AXI reset skip or repeat closes, and a
        skipped event stalls the sorter.
@@ -47,7 +49,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - Event control keeps the oldest open event and closes, oldest first and once each, every
        event at least ``CLOSE_DELAY`` behind the one opened.
      - Top runs ``close_delay`` and ``axi_reset``; the message model changes ``CLOSE_DELAY`` between strobes.
-     - Pass (top_signoff_8). The message model finds no error (models note, section Runs).
+     - Pass (top_signoff_12). The message model finds no error in its own, older run (models note,
+       section Runs).
    * - DR3
      - One write a cycle with scrubs needs 44 of 45 cycles, and at ``CLOSE_DELAY`` 2 reads block
        writes on the same macros, so the slot overflows.
@@ -55,21 +58,23 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - A write to every macro that the read leaves free, the default ``CLOSE_DELAY`` of 1, and
        no scrubs.
      - Partition run ``sustained`` (``FIGURE slot_cycles`` 29, at most 45) and ``merge`` (reads against writes on one macro set).
-     - Pass: 29 cycles a slot (partition_signoff_5).
+     - Pass: 29 cycles a slot (partition_signoff_7). On the final netlists of release 1.1 the
+       planned load takes 45.00 cycles a slot paced, and 29.00 and 36.42 (largest 39) back to back
+       at ``CLOSE_DELAY`` 1 and 2 (sustained_1).
    * - DR4
      - A stalled stub port stops the sorter, then the partitions, and the seed queue overflows.
      - serious
      - The sorter never stalls the partitions. An event that does not fit in the stub queue is
        dropped whole and counted.
      - Top run ``stall`` (``stub_ready`` low for more than 64 events, counted ``EVENT_DROPS``, later events exact).
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - DR5
      - A core reset restarts a strobe count while the links go on, so every later word is
        dropped.
      - serious
      - ``evt_index`` names the event that each strobe opens.
      - Top run ``core_reset`` (events after the reset come out with their own indices).
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - DR6
      - Two links write one boundary cell in one event, and the owner and the halo copy keep
        different classes.
@@ -77,7 +82,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - A boundary word is granted to both outputs in one cycle, so both copies see one order.
        Which class is kept is free.
      - Top run ``seams`` (two links on one boundary cell; owner and halo agree); message model, seam cell property.
-     - Pass (top_signoff_8). The message model finds no error.
+     - Pass (top_signoff_12). The message model finds no error in its own, older run.
    * - DR7
      - A cell written twice queues two seeds and gives two identical stubs, and a class lowered
        below the seed threshold still gives a stub.
@@ -85,15 +90,15 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - A seed equal to a queued one is not queued again, and cycle 3 checks the centre against
        the threshold again.
      - Partition run ``collide`` (raising, lowering, three writes of one seed) and ``merge`` (duplicates far apart).
-     - Pass (partition_signoff_5).
+     - Pass (partition_signoff_7).
    * - DR8
      - The first partition size counted 71% utilization with the macros, not 52%, and three
        partitions did not fit the arm.
      - serious
      - Utilization counts cells and macros. The outline is set from the first synthesis.
      - Floorplan check in CI (utilization counted with macros, 51.9% at the floorplan, runs/partition_place_2).
-     - Pass: 51.99% at the floorplan of partition_route_9, and the floorplan check passes in CI
-       and in the release run.
+     - Pass: 51.99% at the floorplan of partition_route_11, and the floorplan check passes in CI on
+       87716f4 and in the second release run.
    * - DR9
      - An extractor between the two banks' channels needs the pairs side by side, wider than
        the partition.
@@ -101,30 +106,33 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - Stacked pairs, with the extractor at the channels' ends and cycle 2 carrying the words to
        it.
      - Placed slow-corner timing of the SRAM read and capture paths (partition_place_2: read stage slack 1.025 ns).
-     - Pass: setup +0.298 ns at slow with sign-off parasitics (partition_signoff_5).
+     - Pass: setup +0.022 ns at slow with sign-off parasitics (partition_signoff_7). The margin is
+       thin (F32), and the worst path ends at an SRAM data input (``u_write_queue.entry_event[14]``
+       to ``gen_macro[3]`` ``A_DIN[43]``).
    * - DR10
      - SRAM input hold of up to 1.38 ns at slow fails on a plain register tree.
      - serious
      - An SRAM clock branch about 0.8 ns early at slow, charged to cycle 0.
      - Clock tree run partition_cts_1 (SRAM clock lead 0.822 ns at slow, 0.430 ns at fast);
        sign-off hold at every corner of both levels.
-     - Pass at both levels: hold +0.052 ns at the worst corner of the partition
-       (partition_signoff_5) and +0.042 ns at fast at the top (top_signoff_8), every endpoint
-       at every corner, SRAM and partition pins included.
+     - Pass at both levels: hold +0.063 ns at fast, the worst corner, in the partition
+       (partition_signoff_7) and +0.065 ns at fast at the top (top_signoff_12), every endpoint at
+       every corner, SRAM and partition pins included. The release 1.1 partition's SRAM clock lead
+       is 0.793 ns at slow and 0.375 ns at fast (partition_route_11).
    * - DR11
      - Seeds at eta 0 and 31 read a wrapped row, and phi 31 would be copied into partition 0's
        halo.
      - minor
      - Rows outside the sector read as empty. Phi 0 and phi 31 get no halo copy.
      - Partition runs ``edges0`` and ``edges3``; top run ``seams`` (sector edges eta 0 and 31, phi 0 and 31).
-     - Pass (partition_signoff_5, top_signoff_8).
+     - Pass (partition_signoff_7, top_signoff_12).
    * - DR12
      - At 16 seeds an event a 32-entry seed queue overflows at ``CLOSE_DELAY`` 2.
      - minor
      - The queue holds ``CLOSE_DELAY`` + 1 events of seeds: 64 entries, with ``CLOSE_DELAY``
        limited to 1 and 2.
      - Partition run ``overflow`` (counted drops, and three events of 18 seeds open at once with none dropped).
-     - Pass (partition_signoff_5).
+     - Pass (partition_signoff_7).
    * - R2-1
      - A link reset alone leaves the read pointer where it was, so the core side reads stale
        words. A core reset lowers ``link_ready`` only after the synchronizer, so words are taken
@@ -135,7 +143,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        judged after it.
      - Top runs ``link_reset`` (no late word after the clear, a word offered in the first cycle
        after the reset) and ``core_reset`` (FIFO words kept and judged after the reset).
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - R2-2
      - The AXI crossings assume no skew between ``clk`` and ``s_axi_aclk`` at the ports, so a
        0.3 ns skew from the chip's divider breaks hold on paths with no margin.
@@ -144,7 +152,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        the setup and hold uncertainty of every path between them.
      - Top SDC, read by the early sign-off in CI (``ci-top-early``); sign-off hold at every corner.
      - Pass: the SDC passes the sdc check, and setup and hold pass at every corner
-       (top_signoff_8).
+       (top_signoff_12).
    * - R2-3
      - A word of the next event that leaves its FIFO one cycle before the strobe is dropped as
        early, so whether a cluster survives depends on clock phase.
@@ -153,7 +161,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        Only words two or more events ahead are dropped.
      - Top run ``seams`` (a word of the next event offered seven link cycles before its strobe
        is stored).
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - R2-4
      - At ``CLOSE_DELAY`` 3, three open events of 18 seeds need 54 entries, and a 48-entry queue
        drops true maxima.
@@ -161,7 +169,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - 64 entries, and ``CLOSE_DELAY`` limited to 1 and 2 (a write of 3 stores 2).
      - Partition run ``overflow`` (three events of 18 seeds open at once, none dropped); top
        runs ``registers`` and ``close_delay``.
-     - Pass (partition_signoff_5, top_signoff_8).
+     - Pass (partition_signoff_7, top_signoff_12).
    * - R2-5
      - ``link_ready`` and ``stub_ready`` have no budget, so the block may take almost the whole
        cycle that the transmitter or receiver also needs.
@@ -170,7 +178,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        specification, the SDC and the top's sign-off configuration. The locked limits do not
        carry them, and the integration notes ask the chip team to confirm both.
      - Top SDC and the sign-off ``sdc`` check (early sign-off in CI).
-     - The budgets are in place and pass the sdc check (top_signoff_8). Confirmation by chip
+     - The budgets are in place and pass the sdc check (top_signoff_12). Confirmation by chip
        integration is open.
    * - F1
      - An index jump may name an index whose event is still in flight, or share a written-word
@@ -180,20 +188,20 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        partition gives written-word slots in arrival order.
      - Top run ``registers`` (fails without the rule); partition runs ``indices`` and
        ``merge``.
-     - Pass (top_signoff_8, partition_signoff_5).
+     - Pass (top_signoff_12, partition_signoff_7).
    * - F2
      - Clusters of two events reach a partition interleaved, so a seed queue that searches
        only its head declares an event done with seeds unread.
      - serious
      - The seed queue picks any seed of the oldest closed event.
      - Partition runs ``merge`` and ``overflow`` (events open together); pipeline model.
-     - Pass (partition_signoff_5). The pipeline model finds no error.
+     - Pass (partition_signoff_7). The pipeline model finds no error in its own, older run.
    * - F3
      - Strobes closer than the 45-cycle slot let more than eight events into flight.
      - minor
      - Such a strobe is ignored and counted in ``STROBES_IGNORED``.
      - Top run ``registers``.
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - F4
      - A partition that ends a third event while the sorter still holds two of its events has
        nowhere to put the stubs.
@@ -202,7 +210,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - Top run ``sorter_limit`` (partition 2 reads 64 seeds of event 70 while partition 0 ends
        events 70, 71 and 90, so 90 is dropped whole and counted, and the events around it are
        exact).
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - F5
      - The first top placement missed the clock by 6.03 ns: a link FIFO's head crossed the die
        and the crossbar's arbitration in one cycle, and one link reset register fed all twelve
@@ -214,7 +222,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        12 link cycles that the interface allows before a closing strobe.
      - Top placement run top_place_4 (WNS -0.101 ns); top bench runs ``workload``, ``seams``
        and ``link_reset``.
-     - Pass: setup +0.107 ns at slow on the routed top (top_signoff_8).
+     - Pass: setup +0.065 ns at slow on the routed top (top_signoff_12).
    * - F6
      - A one-cycle core reset 18 to 20 cycles after a closing strobe let one stub of the closed
        event into the first event after the reset, because the sorter takes its reset a cycle
@@ -223,7 +231,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The sorter's list ignores a stub until its own reset has ended.
      - Top run ``reset_sweep`` (one-cycle and longer core resets at every offset after a closing
        strobe), which failed before the fix.
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - F7
      - The Interface specification (section Sorting and the stub port) says that with strobes
        45 cycles apart no partition ends a third event while the sorter holds two of its
@@ -234,7 +242,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - None in the RTL, since the drop is the specified outcome. The interface now limits the
        remark to strobes that each close one event, and describes the drop after a jump.
      - Top run ``sorter_limit``, whose strobes from event 71 on are 45 cycles apart.
-     - Pass (top_signoff_8).
+     - Pass (top_signoff_12).
    * - F8
      - The write queue looked up ``cfg_dead_mask`` (320 to 1 by the cluster's cell) and merged the
        result in the cycle that the input arrived, 1.179 ns over the clock at the first partition
@@ -243,7 +251,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The write queue registers the mask row of the incoming eta with its input stage, so the
        lookup starts from registers.
      - partition_place_2 (placed slack +0.082 ns); sign-off setup of the partition.
-     - Pass: setup +0.298 ns at slow (partition_signoff_5).
+     - Pass: setup +0.022 ns at slow (partition_signoff_7).
    * - F9
      - The configuration may change 0.3 ns before a ``clk`` edge, so mask paths need hold delay at
        fast, and hold repair put that delay on the row select shared with ``in_eta``, whose setup
@@ -256,7 +264,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        capacitance and since fa20706 on the wire RC fitted to sign-off's extraction (F32), with
        diodes at half the antenna limit.
      - partition_route_3, 5, 6 and 7; sign-off of the partition.
-     - Pass: setup +0.298 ns, hold +0.052 ns, no slew or antenna miss (partition_signoff_5).
+     - Pass: setup +0.022 ns, hold +0.063 ns, no slew or antenna miss (partition_signoff_7).
    * - F10
      - The seed queue's two searches over 64 entries synthesized as chains of about 30 cells, and
        the seed issue loop missed setup by 0.339 ns at sign-off (partition_signoff_1).
@@ -264,8 +272,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - Both searches run through ``ncr_first_one``, a tree of 4-entry groups.
      - partition_route_5 (both searches gone from the failing paths); partition run ``overflow``;
        sign-off of the partition.
-     - Pass: setup +0.298 ns at slow, and a lone seed still gives its stub 6 cycles after issue
-       (partition_signoff_5).
+     - Pass: setup +0.022 ns at slow, and a lone seed still gives its stub 6 cycles after issue
+       (partition_signoff_7).
    * - F11
      - The top synthesized to about 42,000 cells, three times the first estimate, because the
        sorter's lists, the FIFOs, the dead-cell mask and the counters store more than the estimate
@@ -274,7 +282,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - None in the design, since the function needs the storage. The plan takes 42,000 cells, and
        the top's cell ceiling in its limits is twice that.
      - synthesis_1; sign-off ``size``.
-     - 41,756 cells (synthesis_1); ``size`` passes (top_signoff_8).
+     - 41,756 cells at the first synthesis (synthesis_1). The release 1.1 top counts 45,101 cells
+       with buffers and ties, and ``size`` passes (top_signoff_12).
    * - F12
      - With a 150 um spine the top's global route overflowed by 213,783, on the spine's horizontal
        layers and in margin rows that only a path across a partition reaches (top_route_1). The
@@ -283,15 +292,16 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - A 250 um spine, which makes the die 5624.64 by 2812.32 um, no margin rows beside the
        partitions, and no fence for the register file and counters.
      - top_route_3 to top_route_8; the top's floorplan check.
-     - Pass: overflow 12 after global route and no violation after detailed routing
-       (top_route_10).
+     - Pass: no violation after detailed routing (top_route_12), and sign-off's routing check is
+       clean (top_signoff_12). The global route leaves an overflow of 89 (Metal3 22, Metal5 67),
+       where release 1.0 left 12.
    * - F13
      - The fence mapping spread each counter's 18-gate carry over the register strip, which missed
        setup by up to 3.5 ns after the tree (top_place_5, top_cts_1, top_cts_2).
      - serious
      - The register fence is gone, so the placer keeps each counter together.
      - top_place_7 (placed slack +0.068 ns, no counter among the ten worst paths).
-     - Pass: setup passes at every corner (top_signoff_8).
+     - Pass: setup passes at every corner (top_signoff_12).
    * - F14
      - The link FIFO's clear handshake had no reset, so four-state simulation of the netlist kept
        ``link_ready`` unknown after every reset (xcheck_netlist_1). Silicon settles while
@@ -300,7 +310,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The link reset holds the clear request, which gives the handshake a known state (the RTL
        freeze commit, a15433b).
      - ``make xcheck-netlist``, with a bad copy that must fail; four-state check of the RTL in CI.
-     - Pass on the final netlists of the release layout (the release run's xcheck-netlist step).
+     - Pass on the final netlists of release 1.1 (the second release run's xcheck-netlist step),
+       and on the RTL in CI on 87716f4.
    * - F15
      - The crossbar's clock gates sit one level above their registers, so each gate enable has 1.15
        ns less than its registers' paths, and setup ended on those enables (top_cts_4).
@@ -309,8 +320,9 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        paths keep 1.0 ns too. The stub queue's gated registers, which are the stub port's
        registers, were skewed as well, which the step must not do.
      - top_cts_5, top_cts_6; sign-off setup, hold and port-register skew.
-     - Pass: gates with port registers behind them stay; setup, hold and the port registers'
-       skew pass at every corner (top_signoff_8, slack 30 of 30, clocks 22 of 22).
+     - Pass. Gates with port registers behind them stay, and setup, hold and the port registers'
+       skew pass at every corner (top_signoff_12, slack 30 of 30, clocks 22 of 22). The link_clk
+       skew keeps only 9 ps of margin (F26).
    * - F16
      - The top's tree was balanced on the platform's clock wire estimate, and extraction put the
        partitions' and stub queue macros' branches 0.5 to 0.65 ns late, which failed hold at the
@@ -318,7 +330,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - serious
      - The tree is built and balanced with Metal4's resistance and capacitance for clock wires.
      - top_cts_6; sign-off hold of the top.
-     - Pass: hold passes at every corner, partition and SRAM pins included (top_signoff_8).
+     - Pass: hold passes at every corner, partition and SRAM pins included (top_signoff_12).
    * - F17
      - Extraction puts the ``s_axi_aclk`` registers 0.62 ns (slow) and 0.41 ns (fast) ahead of the
        ``clk`` ones, where the tree had matched them within 0.03 ns on estimates, because the
@@ -326,10 +338,9 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - serious
      - None run yet.
      - Sign-off hold of the top.
-     - Pass: the delay cells at the port drive a strong root buffer and the tree is balanced on
-       the fitted RC; the flow's final extraction puts the ``s_axi_aclk`` registers' mean
-       0.012 ns after ``clk``'s at slow (top_eco_6), and hold passes at every corner
-       (top_signoff_8).
+     - Pass: hold passes at every corner (top_signoff_12). At slow, sign-off puts the mean clock
+       arrival of the ``s_axi_aclk`` port registers 0.088 ns before that of the ``clk`` ones (4.901
+       against 4.989 ns, top_signoff_11 on the same layout).
    * - F18
      - Some leaf nets of the ``s_axi_aclk`` and ``link_clk`` trees reach registers up to 1.4 mm
        from their driver (top_cts_6).
@@ -337,17 +348,17 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The leaf spread gives each group of sinks wider or taller than 150 um a leaf buffer of its
        own (top_cts_7, and the partition since partition_route_8).
      - Sign-off clock slew and port-register skew.
-     - Pass: clock slew and every port register's skew within bound at every corner
-       (top_signoff_8, clocks 22 of 22); the late ``s_axi_aclk`` port registers are fed
-       earlier (F26).
+     - Pass: clock slew 111.4 ps at typical, and every port register's skew within its bound at
+       every corner (top_signoff_12, clocks 22 of 22). The late ``s_axi_aclk`` port registers are
+       fed earlier (F26).
    * - F19
      - Global-route repair at nominal wire capacitance left weak drivers on long routed nets, and
        the routed top missed setup by 1.573 ns (top_route_5, top_signoff_1).
      - serious
      - Global-route repair on 1.25 times the slow corner's wire capacitance with a 0.3 ns margin.
      - top_route_7; sign-off setup, load and slew of the top; flat timing.
-     - Pass: setup +0.107 ns, and no pin over its slew, load or fanout limit (top_signoff_8,
-       electrical 19 of 19), after global-route repair on the fitted RC and the ECO stage.
+     - Pass: setup +0.065 ns, no pin over its slew, load or fanout limit (top_signoff_12), and flat
+       timing passes (F20), after global-route repair on the fitted RC and the ECO stage.
    * - F20
      - Global-route parasitics put the top's register trees about 0.34 ns later than extraction
        while the partition branches barely move, so hold repair there misjudges paths across the
@@ -357,9 +368,11 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        extraction uses the kit's via resistance and sign-off's capacitance scale
        (rc_correlation_1).
      - Sign-off hold of the top.
-     - Pass: the flow's final extraction of the release layout reads sign-off's worst hold to
-       the picosecond (+0.042 ns) and its worst setup 0.079 ns low (+0.028 against +0.107 ns,
-       top_eco_6 and top_signoff_8); hold passes at every corner.
+     - Pass: the flow's final extraction of the release 1.1 top reads sign-off's worst setup and
+       hold to the picosecond (+0.065 ns at slow and +0.065 ns at fast, top_eco_9 and
+       top_signoff_12), and hold passes at every corner. Flat timing, which reads only the paths
+       across a partition's edge, passes in both modes at three corners with a worst setup slack of
+       21.186 ns and a worst hold slack of 0.056 ns (the second release run's flat-timing step).
    * - F21
      - The abstract that the flow writes for the top obstructs the whole bounding box on every
        layer, so a chip router could neither use TopMetal2, which belongs to the chip, nor the
@@ -370,25 +383,25 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - ``make handoff-top``, whose abstract step reads the abstract back in OpenROAD
        (``flow/handoff_readback.tcl``: no pin or obstruction on TopMetal2, the outline's
        OVERLAP rectangles); ``make top-check`` (no shape on TopMetal2 at placement).
-     - Pass: the hand-off abstract of the rebuild of the release commit (top_signoff_9's
-       layout) reads back as 5624.64 x 2812.32 um with 622 pins, an outline of two rectangles
-       and obstructions on GatPoly to TopMetal1 only; the flow's own view fails the same check
-       (one TopMetal2 obstruction, no outline); the partition's abstract reads back with no
-       TopMetal2 shape (``runs/top_signoff_9.rst``).
+     - Pass: ``make handoff``, whose abstract step reads each abstract back, wrote both levels'
+       views from the second release run's layouts before top_release_1, and ``make top-check``
+       passed in that run (top_signoff_12). The read-back's figures for the release 1.1 abstract
+       were not recorded.
    * - F22
      - Sign-off took the top's first feed points as lying on no wire, since some sat on the
        partitions' straps, which are a hardened block's pins there (top_signoff_1).
      - minor
      - Feed points only on the top's own straps, where the chip's TopMetal2 straps cross them.
      - Sign-off ``ir`` of the top.
-     - Pass: 0.2525% (VDD) and 0.1328% (VSS) against 2% on the release layout (top_signoff_8).
+     - Pass: 0.2616% (VDD) and 0.1623% (VSS) against 2% (top_signoff_12).
    * - F23
      - Mutant 107 of the top (the link FIFO's clear acknowledge) only makes ``link_ready`` rise
        four cycles sooner after a link reset, which the interface bounds from above only.
      - minor
      - None, since no run written from the interface can tell. The mutant bars are met without it.
      - Mutants of the top (mutants_2).
-     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_8; 107 among the survivors).
+     - 28 of 30 and 18 of 20 against 26 and 14 (top_signoff_12). The survivors are 7, 21, 106 and
+       107.
    * - F24
      - The rebuilt partition hung one register on an upper tree net whose loads spread over
        500 um, which gave 372 ps of clock slew at typical against 150 ps (partition_signoff_3).
@@ -396,7 +409,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The leaf spread of the top runs in the partition too, and diode rounds repeat while a
        violation is left.
      - partition_signoff_4.
-     - Pass: clock slew 91.4 ps at typical, no antenna violation (partition_signoff_5).
+     - Pass: clock slew 102.1 ps at typical, no antenna violation (partition_signoff_7).
    * - F25
      - ``scan_mode`` is held constant in both modes, so no port buffer and no repair reaches it,
        and the port drives 4.6 mm of wire to all four partitions and the stub queue alone: 3.06 ns
@@ -406,7 +419,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The ECO stage lifts the case analysis of ``scan_mode`` for its design repair. The port
        buffer step of the tree still leaves it.
      - top_eco_3; sign-off slew of the top.
-     - Pass: no pin over its slew limit in a whole run (top_signoff_8, electrical 19 of 19).
+     - Pass: no pin over its slew limit in a whole run (top_signoff_12).
    * - F26
      - An ``s_axi_aclk`` port register 2.6 mm from its tree leaf gets a repair buffer and a leaf
        buffer of its own on the way, and comes 0.633 ns after its clock's mean arrival against
@@ -416,9 +429,11 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        the same ungated tree, through a new buffer beside that net's driver (top_cts_8, seven
        buffers fed earlier).
      - Sign-off port-register skew of the top.
-     - Pass: every port register within its bound at every corner (top_signoff_8, clocks 22 of
-       22); on the earlier layout ``s_axi_aclk`` 0.480 ns, ``clk`` 0.454 ns and ``link_clk``
-       0.493 ns at slow (top_signoff_6).
+     - Pass: every port register within its bound at every corner (top_signoff_12, clocks 22 of
+       22). At slow the skew is 0.477 ns for ``clk``, 0.491 ns for ``link_clk`` and 0.382 ns for
+       ``s_axi_aclk``, against 0.5, 0.5 and 0.522 ns. The ``link_clk`` margin of 9 ps
+       (``g_link[8].u_fifo/ready_register`` at 3.358 ns against a mean of 3.850 ns) and the ``clk``
+       margin of 23 ps stay listed as weaknesses.
    * - F27
      - ``buffer_ports`` leaves alone an input whose only load is a buffer, and the placer's
        long-wire buffer of ``stub_ready`` stood 2.0 mm from its pin, so sign-off's port driver
@@ -428,8 +443,9 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        nearest load lies more than 100 um away (17 inputs in top_cts_8). The ``stub_ready``
        pin stands in a channel without rows, so 1.16 mm of wire stays on the chip's driver.
      - Sign-off setup slack of the top.
-     - Pass: setup passes at every corner (top_signoff_8, 18 pin buffers in top_cts_9). The
-       remaining wire is listed in the README's open items.
+     - Pass: setup passes at every corner (top_signoff_12). The top's worst setup path still starts
+       at ``stub_ready`` (+0.065 ns into ``u_stub_queue/free_words[7]``), and the remaining wire is
+       listed in the README's open items.
    * - F28
      - Rerouting the nets of the cells that an ECO round changes takes slack back: a round that
        repaired setup to +0.106 ns came out at -0.128 ns (top_eco_5, round 1), and the one
@@ -438,9 +454,9 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The ECO stage runs in three rounds, each on the extraction of the last round's layout,
        with margins of 0.1 ns for setup and 0.12 ns for hold.
      - top_eco_5; sign-off slack of the top.
-     - Pass: in the release run the rounds read -0.264, +0.045 and +0.041 ns setup extracted
-       before each round and +0.028 ns after the third (top_eco_6); sign-off reads +0.107 ns
-       setup and +0.042 ns hold (top_signoff_8).
+     - Pass: the ECO stage of 88bf135 read -0.093, -0.158 and +0.065 ns setup extracted before its
+       three rounds and +0.065 ns after the third (top_eco_9, whose databases the second release
+       run repeats). Sign-off reads +0.065 ns setup and +0.065 ns hold (top_signoff_12).
    * - F29
      - Hold buffers that the tree and global-route steps put ahead of every load of a net slow
        its functional loads too: one crossbar register carried 2.07 ns of them for a scan path
@@ -451,8 +467,9 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        the setup margin ahead of the buffers, and the hold repair then gives that load only
        the delay it needs.
      - top_eco_5, round 3; sign-off slack of the top.
-     - Pass: the release run's rounds moved 6, 4 and 3 loads ahead of their hold buffers,
-       and sign-off reads +0.107 ns setup (top_signoff_8).
+     - Pass: sign-off reads +0.065 ns setup (top_signoff_12). The third ECO round moved no load
+       ahead of its hold buffers (top_eco_9), and the counts of the first two rounds are not
+       recorded.
    * - F30
      - The resizer swaps the inputs of cells that keep their master and place (10 cells in the
        first round of top_eco_5), and the ECO stage routed again only the nets of new, resized
@@ -461,8 +478,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - Each ECO round compares every cell's pin-to-net map before and after the repair, and
        routes the nets on both sides of a change again (commit 0fd15f2).
      - LVS of the top.
-     - Pass: the release run's first round found 2,280 cells with pins on other nets and routed
-       their nets again, and its LVS passes (top_eco_6, top_signoff_8).
+     - Pass: LVS of the release 1.1 top passes, 11 of 11 items (top_signoff_12). The number of
+       cells whose pins changed nets in its ECO rounds is not recorded.
    * - F31
      - LVS of the layout of top_eco_5 finds one short between ``_0427_`` and ``net25709``, two
        nets of the stub queue's free-word logic, whose wires are unchanged since detailed
@@ -473,11 +490,9 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        and the ECO stage now routes the nets that ``TOP_ECO_REROUTE_NETS`` names again in
        every round.
      - LVS of the top.
-     - Closed on the released layout: the release run of fa20706 built the top anew on the
-       rebuilt partition, its ECO stage routed ``_0427_`` again and found no ``net25709``, and
-       its LVS passes, 11 of 11 items (top_signoff_8). The cause of the short on the earlier
-       layout was never found, so a short of this kind may come back on another layout; the
-       whole sign-off run is what finds it.
+     - Not seen again: the release 1.1 top, a new layout, passes LVS, 11 of 11 items
+       (top_signoff_12). The cause was never found, so a short of this kind may come back on
+       another layout, and only the whole sign-off run finds it.
    * - F32
      - The partition does not rebuild to the same layout: a clean clone of 0fd15f2 gave a
        synthesized netlist that differs from partition_route_8's with every stage key equal,
@@ -497,13 +512,14 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        (``runs/rc_correlation_1.rst``) with the kit's vias and per-corner scale, as the top
        does, and its final report and views read the scaled extraction.
      - Synthesis run cold, warm and with the cache disabled (synthesis_2); sign-off of the
-       partition in a clean ``make -j2 signoff`` of the committed flow (partition_signoff_5).
-     - Pass for the parasitics: the release run of fa20706 rebuilt the partition from an empty
-       folder and its sign-off passed (partition_signoff_5: setup +0.298 ns against the flow's
-       +0.308 ns, hold +0.052 ns), and a second rebuild read sign-off's slack to the picosecond
-       (partition_signoff_6, +0.198 ns). Open for repeatability: the disabled cache gave one
-       netlist only for runs started from the login shell, and placement does not repeat
-       (F33).
+       partition in a clean ``make -j2 signoff`` of the committed flow (partition_signoff_5, and
+       partition_signoff_7 in release 1.1); the two clean builds of release 1.1 (repeat_1).
+     - Pass: the second release run rebuilt the partition from an empty folder, equal byte for byte
+       to the first release 1.1 run and to a second clean build (repeat_1). Its sign-off passed
+       with the flow's final extraction equal to sign-off's to the picosecond (partition_signoff_7:
+       setup +0.022 ns, hold +0.063 ns). The setup margin is thin, against +0.298 ns in release
+       1.0, because the global route's estimate read 0.36 ns above the extraction and nothing
+       repairs setup after global routing.
    * - F33
      - A rebuild of one commit does not repeat its layout. The partition's netlist hangs on how
        Yosys is started (15 runs with HOME on a folder under ``/tmp`` gave 15 netlists, 27 from
@@ -522,15 +538,14 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - ``make synth-repeat`` (both levels, four starts; fails on the 1.0 flow) and ``make
        place-repeat`` (with its negative test) in CI; ``make stage-repeat``;
        ``flow/compare_builds.sh`` on two clean builds of the release 1.1 commit.
-     - Pass: ``make synth-repeat`` passes in CI and failed on the 1.0 flow, ``make
-       place-repeat`` passes in CI, and the second clean build equals the release run at every
-       stage of both levels, from the synthesized netlists to the final netlists, GDS and
-       hand-off views (25 files, ``runs/repeat_1.rst``; both resumed at a2fe219 from the top's
-       ECO stage). That layout's top is not signed off (top_signoff_10). Open: a third clean
-       build (of f75f86f) gave the top's ``pdn.odb`` with its grid's shapes stored in another
-       order (340 bytes differ; the DEF, the log, and the DEF of placement and clock tree after
-       it are equal); the next clean build (of 88bf135) gave the first builds' ``pdn.odb``
-       again; cause not found (``runs/repeat_1.rst``, A third clean build).
+     - Pass: ``make synth-repeat`` and ``make place-repeat`` pass in CI on 87716f4, and ``make
+       synth-repeat`` fails on the 1.0 flow. The second release run and a second clean build
+       (another clone, another HOME) are equal byte for byte at every stage of both levels, from
+       the synthesized netlists to GDS (25 files, ``flow/compare_builds.sh``). Their views are
+       equal, and their SPEFs are equal but for the ``*DATE`` line (``runs/repeat_1.rst``). Open:
+       in one of four builds the top's ``pdn.odb`` stored the grid's records in another order (340
+       bytes differ, the DEF is equal), and the cause is not found (``runs/repeat_1.rst``, A third
+       clean build).
    * - F34
      - The top's fences hold their cells only loosely. The floorplan makes the two regions
        without members, and the placement script spreads each fenced unit into its strip after
@@ -547,7 +562,8 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
      - The floorplan check of the strips on the floorplan database (``make
        ci-top-floorplan``, in CI), which sizes them without the ties; a probe of the placed
        top for cells outside their strips (not a committed check, since it would fail).
-     - Open (``runs/top_floorplan_check_2.rst``).
+     - Open (``runs/top_floorplan_check_2.rst``). The fences are unchanged in 88bf135, and timing,
+       routing and sign-off pass with them (top_signoff_12).
    * - F35
      - The flow times port paths against another register than sign-off does. The SDC counts
        port delays from the register whose clock arrival lies nearest the mean
@@ -568,8 +584,7 @@ and its top failed setup and the clock slew of one pin (top_signoff_10).
        released stages, so it waits for the next release.
      - The top's ECO rounds and final report of the release 1.1 run (``runs/top_eco_8.rst``);
        sign-off's slack check on the same layout.
-     - Pass for the reference itself: with it, the release 1.1 run's first ECO round starts
-       from -0.093 ns instead of -0.293 ns, and sign-off's worst setup on the resulting layout
-       (-0.160 ns, top_signoff_10) matches the flow's final extraction (-0.164 ns). Open for
-       the top's setup, which the ECO stage did not close for other reasons
-       (``runs/top_eco_8.rst``), and for the earlier stages named above.
+     - Pass for the top's ECO and final stages: the first ECO round starts from -0.093 ns instead
+       of -0.293 ns, the ECO stage of 88bf135 closes setup, and sign-off reads the same worst setup
+       as the flow's final extraction (+0.065 ns, top_eco_9 and top_signoff_12). Open for the top's
+       clock tree and global-route stages and for the partition's global-route and final stages.

@@ -7,14 +7,12 @@ Integration notes
 ``ncr_partition`` and the two stub queue SRAMs. The ports and registers are specified in the
 Interface note, and the structure and budgets in the Specification.
 
-Both levels passed sign-off in the release run of fa20706 (see the README). Figures below name
-their run. The release
-run of fa20706 built both levels from an empty folder: its partition (partition_route_9)
-passed a whole sign-off run (partition_signoff_5), and its top layout is the one that
-top_signoff_8 judges. Figures that name top_route_8, top_signoff_3 or top_signoff_7 come from
-earlier layouts and must be read again on the released layout. Release 1.1 (see the README)
-has a new layout at both levels; its partition is signed off and its top is not yet, so the
-figures below stay release 1.0's until its top is signed off, and then come from its run.
+The figures below belong to release 1.1 (commit 88bf135, see the README) and name their run.
+Its second release run built both levels from an empty folder in a clean clone. Its partition
+(the layout of partition_route_11, equal byte for byte in both release 1.1 runs) passed a whole
+sign-off run (partition_signoff_7), and its top layout, after the ECO stage of 88bf135, is the
+one that top_signoff_12 judges. A second clean build gave both levels byte for byte. Release
+1.0's figures are in this note as of commit e506ca6.
 
 Hand-off views
 --------------
@@ -72,11 +70,11 @@ every view.
      - layout run
      - extraction run
    * - ``ncr_partition``
-     - partition_route_9 (release run of fa20706)
-     - partition_signoff_5 (``build/signoff-partition``)
+     - partition_route_11 (release 1.1)
+     - partition_signoff_7 (``build/signoff-partition``)
    * - ``ncr_top``
-     - top_eco_6, third ECO round (release run of fa20706)
-     - top_signoff_8 (``build/signoff-top``)
+     - ECO stage of 88bf135, third round (second release run of release 1.1, top_eco_9)
+     - top_signoff_12 (``build/signoff-top``)
 
 Some views need a word of explanation:
 
@@ -84,9 +82,8 @@ Some views need a word of explanation:
   hand off the extractions of the sign-off run instead. The slow SPEF is the max RC corner
   (capacitance times 1.12), the typical one is nominal, and the fast one is the min RC corner
   (capacitance times 0.88), all with nominal resistance. The partition's come from
-  ``build/signoff-partition`` (partition_signoff_5) and the top's from ``build/signoff-top``
-  (top_signoff_8),
-  which ``make signoff`` writes. ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_PARTITION_SIGNOFF``
+  ``build/signoff-partition`` (partition_signoff_7) and the top's from ``build/signoff-top``
+  (top_signoff_12), which ``make signoff`` writes. ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_PARTITION_SIGNOFF``
   name another sign-off folder. The copy is refused unless the run's report records the hash
   of the very database that is handed off.
 * The Liberty views are timed on the flow's own extraction, not on sign-off's, each corner
@@ -210,11 +207,11 @@ transmitter the same 3.7 ns of the cycle that our link inputs keep, and the stub
 4.0 ns of our stub outputs. Chip integration must confirm both against the chip's floorplan.
 
 The budgets count from the mean arrival, so a port register whose clock comes late takes the
-difference out of the chip's share. On the layout of the second ECO round of top_eco_5,
-sign-off reads every port register within its bound at slow: ``clk`` 0.454 ns and ``link_clk``
-0.493 ns against 0.5 ns, ``s_axi_aclk`` 0.480 ns against 0.522 ns (top_signoff_6, clocks only).
-On top_route_8 seven ``s_axi_aclk`` port registers had been up to 0.633 ns late
-(top_signoff_3).
+difference out of the chip's share. On the released layout sign-off reads every port register
+within its bound at slow: ``clk`` 0.477 ns and ``link_clk`` 0.491 ns against 0.5 ns,
+``s_axi_aclk`` 0.382 ns against 0.522 ns (top_signoff_12). The ``link_clk`` figure leaves 9 ps.
+It comes from an early register, ``g_link[8].u_fifo/ready_register``, clocked at 3.358 ns
+against a mean of 3.850 ns, so the ``link_ready`` outputs see the least margin.
 
 The ``stub_ready`` pin stands at the bottom edge, in the channel below the hub, which has no
 rows. Its first buffer therefore sits at the channel's top, 1.16 mm from the pin, and the
@@ -231,8 +228,8 @@ larger skew is not covered. ``link_clk`` may have any phase, at 120.24 MHz at mo
 
 The Liberty views give the spread of the clock arrivals inside the block as the minimum and
 maximum clock tree path of each clock port. ``flow/handoff_clock_latency.py`` prints them, and
-the table below is its output for the top's views from the release run of fa20706 (rising
-edges, ns), the layout that that run's sign-off judged (top_signoff_8).
+the table below is its output for the top's views of release 1.1 (rising edges, ns), the
+layout that top_signoff_12 judged.
 
 .. list-table::
    :header-rows: 1
@@ -242,23 +239,23 @@ edges, ns), the layout that that run's sign-off judged (top_signoff_8).
      - typical, min and max
      - fast, min and max
    * - ``clk``
-     - 2.325, 7.580
-     - 1.470, 4.808
-     - 1.004, 3.284
+     - 3.180, 8.359
+     - 2.006, 5.317
+     - 1.371, 3.638
    * - ``link_clk``
-     - 2.487, 3.296
-     - 1.571, 2.109
-     - 1.071, 1.452
+     - 2.947, 3.953
+     - 1.869, 2.532
+     - 1.283, 1.823
    * - ``s_axi_aclk``
-     - 3.555, 4.344
-     - 2.245, 2.754
-     - 1.516, 1.864
+     - 4.491, 5.309
+     - 2.846, 3.392
+     - 1.940, 2.323
 
 The ``clk`` range is wide because the partitions' clock pins and the stub queue macros hang on
-an early trunk, and the registers behind the skewed crossbar clock gates come late. The mean
-arrival at the top's own registers, from the final stage's report of the same layout, is
-4.031 ns (``clk``), 3.218 ns (``link_clk``) and 4.043 ns (``s_axi_aclk``) at slow, and 1.774,
-1.365 and 1.728 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the
+an early trunk, and the registers behind the skewed crossbar clock gates come late. The ECO
+stage also clocks some early capture gates and flip-flops later, which moves the maxima up.
+The mean arrival at the port registers of the same layout is 4.989 ns (``clk``), 3.850 ns
+(``link_clk``) and 4.901 ns (``s_axi_aclk``) at slow, and 2.198, 1.653 and 2.116 ns at fast. Note that the 0.3 ns rule above applies at our ports, whatever the
 latencies inside.
 
 Resets
@@ -296,12 +293,12 @@ TopMetal1 strap of a net has a feed point of that net every 200 um (``TOP_FEED_*
      - run
    * - top, own straps
      - 2%
-     - 0.2525% (VDD), 0.1328% (VSS)
-     - top_signoff_8
+     - 0.2616% (VDD), 0.1623% (VSS)
+     - top_signoff_12
    * - partition
      - 1%
-     - 0.108% (VDD), 0.091% (VSS)
-     - partition_signoff_5
+     - 0.234% (VDD), 0.105% (VSS)
+     - partition_signoff_7
 
 The two levels' drops add, and the chip's own drop comes on top of the 3% per rail of the block.
 
@@ -334,8 +331,8 @@ neither reads nor writes a macro. Both are held low in ``func``.
      - 1276, 1275
 
 The scan shift simulation passes through all twelve chains of the top and both chains of the
-partition on the final netlists of the release run of fa20706 (its top-scan-sim and
-partition-scan-sim steps). No test patterns are delivered, since no ATPG has been run.
+partition on the final netlists of release 1.1 (the top-scan-sim and partition-scan-sim steps
+of its second release run). No test patterns are delivered, since no ATPG has been run.
 
 Kit setup
 ---------

@@ -93,5 +93,5 @@ top_signoff_10,a2fe219,ncr_top,signoff,-0.160,-0.351,0.074,0,0,1398000,,"signoff
 top_eco_9,88bf135,ncr_top,eco,0.065,0.000,0.065,0,,,,"ECO stage of 88bf135 from the first release run's route.odb in the second build's clone: rounds from -0.093, -0.158 and +0.065 ns setup (estimates +0.071, +0.064, +0.057); round 3 run again from eco_2.odb after the session ended; final extraction setup +0.065 ns, hold +0.065 ns fast, TNS 0"
 partition_release_3,88bf135,ncr_partition,signoff,0.022,0.000,0.063,0,0,368198,15930,"signoff run --release on the second release run's partition (clean clone of 88bf135) after make handoff-partition: SIGNOFF PASS, 29 passed, record 16 of 16; lock not applicable in the clone (no lock copy beside it), passed on the same lock files in the working checkout"
 top_signoff_11,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,,,,"signoff run --only slack,clocks,electrical,parasitics on top_eco_9's final layout (second build's clone): all 4 pass; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; partial run, signs nothing off"
-top_signoff_12,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,45101,"whole signoff run --record in the second release run's make signoff (clean clone, resumed at the top's detailed route): SIGNOFF PASS, 29 passed; power 187.82 mW; IR 0.2616%; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; project top steps pass; make signoff: PASS"
-top_release_1,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,45101,"signoff run --release on top_signoff_12's layout after make handoff: SIGNOFF PASS, 30 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size, density not checked"
+top_signoff_12,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,,"synth_cells 45,101 with buffers and ties; whole signoff run --record in the second release run's make signoff (clean clone, resumed at the top's detailed route): SIGNOFF PASS, 29 passed; power 187.82 mW; IR 0.2616%; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; project top steps pass; make signoff: PASS"
+top_release_1,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,,"signoff run --release on top_signoff_12's layout after make handoff: SIGNOFF PASS, 30 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size, density not checked"

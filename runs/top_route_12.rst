@@ -1,5 +1,5 @@
-Top route 12 (release 1.1 run, in progress)
-===========================================
+Top route 12 (release 1.1)
+==========================
 
 The top of the release 1.1 run is built on partition_route_11's views by the run's top-build
 step, which started at 22:38 UTC once the partition's build step had passed. Its netlist is new
@@ -77,3 +77,16 @@ clock tree stage, which skews clock gates late on their own (27 skewed gates her
 input's buffering. The third round, the final stage, the GDS, the views and the top's sign-off
 had not run when this record was written, and the top is expected to miss setup at sign-off
 until this path is fixed. The release run resumes from its last finished stage.
+
+Outcome
+-------
+
+The third round did not run in this form. The ECO stage was changed (f75f86f, 88bf135) to
+take out its own weak rebuffers, buffer slow clock pins and clock early capture gates later,
+and was run again from this ``route.odb`` (``runs/top_eco_8.rst``, top_eco_9): its rounds start
+from -0.093, -0.158 and +0.065 ns setup, and the final extraction reads +0.065 ns setup and
++0.065 ns hold at fast. The second release run of 88bf135 built the same placement, clock tree,
+global route and detailed route byte for byte (``runs/repeat_1.rst``), so the figures of the
+table above are release 1.1's, and its top passed sign-off (top_signoff_12). The overflow of
+89 after global routing stays a miss of the plan's zero. Detailed routing cleared it with no
+violation, and its congestion map was not read.

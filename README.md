@@ -7,176 +7,153 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline: the final database of the release 1.0 run, after the third ECO round of top_eco_6](runs/ncr_top_route.png)
+![Top-level layout on the L outline: the final database of release 1.1, from its second release run (top_signoff_12)](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
-Both levels are **signed off** in **release 1.0** (section Release 1.0), whose top figures below
-stand. **Release 1.1** (section Release 1.1) rebuilds both levels with a flow made to repeat byte
-for byte (two clean builds equal; a third differed in the order of the top's grid records, see
-Open), and is **not yet signed off at the top**. Its first release run (a clean clone of
-e6bd0e9 with an empty `build/`, started 22:13 UTC on 2026-12-22, resumed at a2fe219 from the
-top's ECO stage) and a second clean build gave both levels byte for byte, from synthesis to GDS
-and views (`runs/repeat_1.rst`). Its partition passed its whole sign-off and `signoff run
---release` (partition_signoff_7, partition_release_2), but its top fails sign-off on setup
-(-0.160 ns, `stub_ready` into the stub queue) and on the clock slew of one pin (164 ps at typ)
-(top_signoff_10, `runs/top_eco_8.rst`). The top's ECO stage was changed for both (f75f86f and
-88bf135). A run of f75f86f, started 04:51 UTC, was stopped in the top's detailed routing once
-88bf135 was made; the second release run, a clean clone of 88bf135 with an empty `build/`,
-started at 05:54 UTC on 2026-12-23 and was in the partition's build when this README was
-written. `signoff/pending` is empty. Figures that name e6bd0e9 or a2fe219 belong to
-release 1.1; figures that name fa20706 or an earlier commit belong to release 1.0 or an earlier
-layout.
+Both levels are **signed off** in **release 1.1** (commit 88bf135, section Release 1.1). Its
+second release run, a clean clone of 88bf135 with an empty `build/` started from a login shell
+on 2026-12-23 and resumed once from the top's detailed routing, ended `make signoff: PASS` with
+SIGNOFF PASS at both levels (partition_signoff_7, top_signoff_12) and every project step, and
+`signoff run --release` passed on both levels of that run's own layouts (partition_release_3,
+top_release_1). A second clean build of the same commit, in another folder with another HOME,
+gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.rst`). The
+figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
+in its section and in this file as of that commit. `signoff/pending` is empty.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_7 (bench `sustained`), e6bd0e9 |
-| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1 (RTL and release 1.0 netlists), f4c2fd8 and fa20706; not run on the release 1.1 netlists |
-| planned load, strobe every 45 cycles | no slot late, no seed dropped | 0 late, 0 dropped, seed queue peak 33 of 64 | sustained_1 (RTL and release 1.0 netlists), f4c2fd8 and fa20706 |
-| seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), e6bd0e9 |
-| drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_8, fa20706 |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% | sustained_1 (RTL and release 1.0 netlists), f4c2fd8, 22e22aa and fa20706 |
-| partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, e6bd0e9 |
-| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 41,744 cells, buffers and ties aside (the release run's netlist); 72,347 placed on the rebuild, 105,540 over all levels | top_signoff_8 (`size` passes) and top_signoff_9 (rebuild of e506ca6's flow, f443863) |
-| partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, e6bd0e9 |
-| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_8, fa20706 |
-| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, e6bd0e9 |
-| partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_7, e6bd0e9 |
-| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 102.1 ps at typ) | partition_signoff_7, e6bd0e9 |
-| partition static IR drop | at most 1% | 0.234% (VDD), 0.105% (VSS) | partition_signoff_7, e6bd0e9 |
-| partition port register skew, slow | at most 0.5 ns | 0.163 ns | partition_signoff_7, e6bd0e9 |
-| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_11, e6bd0e9 |
-| partition power, sustained workload | | 33.24 mW | partition_signoff_7, e6bd0e9 |
-| top setup slack, slow, signed-off parasitics | 0 ns | +0.107 ns (flow extraction +0.028 ns) | top_signoff_8, fa20706 |
-| top hold slack, signed-off parasitics | 0 ns | +0.042 ns fast, +0.100 ns typ, +0.248 ns slow (flow extraction +0.042 ns fast) | top_signoff_8, fa20706 |
-| top slew, slow | at most 2.507 ns | within | top_signoff_8, fa20706 |
-| top load capacitance and fanout | within the limits | within | top_signoff_8, fa20706 |
-| top clock slew, typ | at most 150 ps | 93.1 ps | top_signoff_8, fa20706 |
-| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.396 ns, link_clk 0.405 ns, s_axi_aclk 0.460 ns, no register over | top_signoff_8, fa20706 |
-| top global-route overflow before detailed routing | 0 | 12 | top_route_10, fa20706 |
-| top detailed-route violations and antennas after routing | 0 | 0 and 0, after routing and after each ECO round | top_route_10 and top_eco_6, fa20706 |
-| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_8, fa20706 |
-| top DRC | no error | clean (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_8, fa20706 |
-| top LVS | clean | clean (1 short on the earlier layout of top_signoff_7, review F31) | top_signoff_8, fa20706 |
-| top static IR drop | at most 2% | 0.2525% (VDD), 0.1328% (VSS) | top_signoff_8, fa20706 |
-| top power, sustained workload | | 188.31 mW, each partition at 33.47 mW | top_signoff_8, fa20706 |
-| top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_place_7 |
-| top scan shift, routed netlist | every chain | every chain passes (21,087 flops) | release run's top-scan-sim step, fa20706 |
-| channels between partitions | at most 50 um | 38.4 um | top floorplan check on the floorplan database in CI, e6bd0e9 |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_7, e6bd0e9 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_8, fa20706 |
-| line and branch coverage | 90% | partition 100% and 100% (partition_signoff_7, e6bd0e9); top passes (top_signoff_8, fa20706) | partition_signoff_7, top_signoff_8 |
-| four-state reset check, top | no unknown control output | passes on the RTL and on the release layout's final netlists | release run's xcheck-netlist step, fa20706 |
-| flat timing across the hierarchy, both modes, three corners | 0 ns | passes | release run's flat-timing step, fa20706 |
-| rebuild, second clean clone | equal byte for byte | both levels equal at every stage, synthesis to GDS and views (25 files; SPEFs equal but for their write date); the layout fails the top's sign-off | repeat_1, a2fe219 (flow of e6bd0e9 up to detailed routing) |
-| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 passed, record 16 of 16 (partition_release_2, a2fe219); top of release 1.1: not run, its layout fails sign-off (top_signoff_10) | partition_release_2, top_signoff_10 |
+| sustained event slot, partition | at most 45 cycles | 29 cycles | partition_signoff_7 (bench `sustained`), 88bf135 |
+| planned load (28 writes, 16 stubs a slot), partition, back to back | at most 45 cycles a slot | 29.0 at `close_delay` 1, 36.4 at 2 (largest 39) | sustained_1, release 1.1 netlists, 88bf135 |
+| planned load, strobe every 45 cycles | no slot late, no seed dropped | 45.00 cycles a slot at every copy, 0 dropped, seed queue peak 38 of 64 | sustained_1, release 1.1 netlists, 88bf135 |
+| seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), 88bf135 |
+| drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_12, 88bf135 |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% | sustained_1, release 1.1 netlists, 88bf135 |
+| partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes | top_signoff_12, 88bf135 |
+| partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
+| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_12, 88bf135 |
+| partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, 88bf135 |
+| partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_7, 88bf135 |
+| partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 102.1 ps at typ) | partition_signoff_7, 88bf135 |
+| partition static IR drop | at most 1% | 0.234% (VDD), 0.105% (VSS) | partition_signoff_7, 88bf135 |
+| partition port register skew, slow | at most 0.5 ns | 0.163 ns | partition_signoff_7, 88bf135 |
+| partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_11, 88bf135 |
+| partition power, sustained workload | | 33.24 mW | partition_signoff_7, 88bf135 |
+| top setup slack, slow, signed-off parasitics | 0 ns | +0.065 ns, `stub_ready` to the stub queue (flow extraction +0.065 ns) | top_signoff_12, 88bf135 |
+| top hold slack, signed-off parasitics | 0 ns | +0.065 ns fast, +0.180 ns typ, +0.219 ns slow (flow extraction +0.065 ns fast) | top_signoff_12, 88bf135 |
+| top slew, load capacitance and fanout | within the limits | within | top_signoff_12, 88bf135 |
+| top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
+| top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.477 ns, link_clk 0.491 ns, s_axi_aclk 0.382 ns, no register over | top_signoff_12, 88bf135 |
+| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (Open) | top_route_12, 88bf135 (stage equal in both builds) |
+| top detailed-route violations and antennas | 0 | 0 and 0, after routing and after each ECO round | top_route_12 and top_eco_9, 88bf135 |
+| top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_12, 88bf135 |
+| top DRC | no error | clean, 862 rules (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_12, 88bf135 |
+| top LVS | clean | clean, 11 of 11 | top_signoff_12, 88bf135 |
+| top static IR drop | at most 2% | 0.2616% (VDD), 0.1623% (VSS) | top_signoff_12, 88bf135 |
+| top power, sustained workload | | 187.82 mW, each partition at 33.24 mW | top_signoff_12, 88bf135 |
+| top scan chains | one clock each | 3712, 3711 (clk), 2328 (link_clk), 1132 (s_axi_aclk), no lockup latch | top_route_12 (placement), 88bf135 |
+| top scan shift, routed netlist | every chain | every chain passes (21,087 flip-flops) | second release run's top-scan-sim step, 88bf135 |
+| channels between partitions | at most 50 um | 38.4 um | top floorplan check on the floorplan database in CI, 87716f4 |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_7, 88bf135 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_12, 88bf135 |
+| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches | partition_signoff_7, top_signoff_12, 88bf135 |
+| four-state reset check, top | no unknown control output | passes on the RTL and on the final netlists | second release run's xcheck-netlist step, 88bf135 |
+| flat timing across the hierarchy, both modes, three corners | 0 ns | passes, worst setup 21.186 ns and hold 0.056 ns on the paths across a partition edge | second release run's flat-timing step, 88bf135 |
+| rebuild, second clean clone | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date | repeat_1, 88bf135 |
+| synthesis and placement repeat | one netlist, one database | `make synth-repeat` and `make place-repeat` pass | CI on 87716f4 |
+| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each | partition_release_3, top_release_1, 88bf135 |
 
 ## Status
 
 The RTL is frozen at commit a15433b (see the specification, section RTL freeze). An RTL change
-after it names its reason in the commit message.
+after it names its reason in the commit message. Release 1.1 changes the flow only.
 
 Closed:
 
 * The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the integration
-  notes and the design review, with a row and a covering run for every finding.
+  notes and the design review, with a row and a covering run for every finding, whose results
+  are release 1.1's.
 * Two Murphi models of the store protocol, which pass (`make model`, outside CI).
 * The reference model, the generated test cases and the self-checking benches of both levels,
   which pass with coverage and meet both mutant bars at both levels.
 * The sustained run on the rebanked store (`make sustained-rtl`, `make sustained-netlist`):
-  45 cycles a slot hold at both close delays with no seed dropped, on the RTL and on the
-  final netlists of release 1.0 (`runs/sustained_1.rst`). The specification derives the margin
-  (section Macro load per slot). It was not run on the release 1.1 netlists.
-* Release 1.1's partition, from RTL to GDS and hand-off views, signed off by a whole `signoff
-  run` in its release run (partition_signoff_7, SIGNOFF PASS, again on the resumed run), with
-  its floorplan check and scan shift as steps of the same run, and by `signoff run --release` on
-  that run's layout after `make handoff-partition` (partition_release_2, SIGNOFF PASS, 29
-  passed, record 16 of 16).
+  45 cycles a slot hold at both close delays with no seed dropped, on the RTL and on the final
+  netlists of releases 1.0 and 1.1 (`runs/sustained_1.rst`). The specification derives the
+  margin (section Macro load per slot).
+* Release 1.1 at both levels, from RTL to GDS and hand-off views: `make signoff: PASS` in a
+  clean clone, SIGNOFF PASS at both levels with every project step (partition_signoff_7,
+  top_signoff_12), then `make handoff` and `signoff run --release` on both levels of that run's
+  layouts (partition_release_3, top_release_1).
 * The build repeats (review F33, `runs/repeat_1.rst`): both levels' syntheses give one netlist
   from any environment (`make synth-repeat`, in CI, fails on the 1.0 flow), the partition's
-  placement repeats (`make place-repeat`, in CI, with its negative test), and two clean builds
-  of one flow in other folders with other HOME gave both levels byte for byte at every stage,
-  synthesized netlists, every stage database, DEF, final netlists, GDS and the hand-off views
-  (`flow/compare_builds.sh`: 25 files equal; the extractions differ in their write date only).
-* The top's ECO stage times port paths against the register that sign-off does (review F35):
-  it read the SDC before the extraction, so its port reference lay 0.46 ns off and its rounds
-  repaired false misses (`runs/top_eco_8.rst`).
+  placement repeats (`make place-repeat`, in CI, with its negative test), and the second
+  release run and a second clean build in another folder with another HOME gave both levels
+  byte for byte at every stage, synthesized netlists, every stage database, DEF, final
+  netlists, GDS and the views (`flow/compare_builds.sh`: 25 files equal; the extractions
+  differ in their write date only).
+* The top's ECO stage times port paths against the register that sign-off does (review F35),
+  mends its own weak rebuffers, buffers slow clock pins and clocks early capture gates later
+  (`runs/top_eco_8.rst`). Its rounds on the release layout start from -0.093, -0.158 and
+  +0.065 ns setup, and sign-off reads the flow's final figures to the picosecond.
 * The flow's parasitics: the top's flow extraction reads sign-off's setup and hold slack to the
   picosecond, and its estimates use per-layer RC fitted to that extraction
-  (`runs/rc_correlation_1.rst`); the release 1.1 partition's final extraction equals
-  sign-off's to the picosecond (partition_signoff_7).
+  (`runs/rc_correlation_1.rst`); the partition's final extraction equals sign-off's as well
+  (partition_signoff_7).
 * The top's floorplan checks run in CI on its floorplan database, fences included
   (`make ci-top-floorplan`, `runs/top_floorplan_check_2.rst`); those that need the placed top
   run in `make signoff`.
 * `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
   abstract back in OpenROAD (review F21).
 * Release 1.0 (section Release 1.0).
-* CI (`.ci/run`): clean clones of a2fe219, f75f86f and 0210319 (which holds 88bf135's flow)
-  passed it (9 passed, 0 failed; 12, 13 and 11 minutes beside the builds); the commits after
-  0210319 change the README and records only.
+* CI (`.ci/run`): a clean clone of 87716f4 passed it with HOME unset, 9 passed and 0 failed,
+  in 14 minutes on an idle machine (the build machine had been replaced). The commits after
+  87716f4 change the README and records only.
 
 Open:
 
-* Release 1.1's top is not signed off. The first release run's top (top_eco_8, a2fe219) fails
-  sign-off (top_signoff_10): setup -0.160 ns at slow (`stub_ready` into
-  `u_stub_queue/head_valid`, 9 endpoints, 0.351 ns in all) and the clock slew of one register
-  (164 ps at typ against 150 ps; the tree builder left it on an upper tree net). Its ECO
-  rounds did not converge: each extraction read 0.14 to 0.15 ns below the repair's estimate,
-  because of the repair's own chains of `sg13g2_buf_1` on long wires.
-* The ECO stage now takes those rebuffers out and does not use `sg13g2_buf_1`, buffers clock
-  pins over 0.2 ns of slew at slow, and clocks early capturing gates and flip-flops later where
-  their launched paths, hold and port skew allow (f75f86f, 88bf135). Tried one round at a time
-  on the release run's layouts, successive trial rounds reached -0.035, -0.049, -0.040 and
-  finally +0.047 ns on extraction (hold +0.084 ns), where the stage had reached -0.164 ns
-  (`runs/top_eco_8.rst`). The whole stage as committed (88bf135), run from the first release
-  run's `route.odb` in the second build's clone, reads setup +0.065 ns and hold +0.062 ns on
-  the extraction after its second round (TNS 0); its third round, final stage and GDS were
-  running when this README was written, and sign-off has not read that layout.
-* The second release run (clean clone of 88bf135 at `/var/cache/ncr-release3/ncr`, started
-  05:54 UTC on 2026-12-23) must resume from its last finished stage with the same command, then run the top's sign-off,
-  `make handoff` and the top's `--release`; its second build compared with it. The integration
-  notes' figures are release 1.0's until then.
+* The top's global route leaves an overflow of 89 (Metal3 22, Metal5 67) before detailed
+  routing (top_route_12), where release 1.0's left 12 and the plan asks for none. Detailed
+  routing ends with no violation and the layout passes sign-off, but the congestion was not
+  mapped on this layout.
 * The top's clock tree and global-route stages, and the partition's global-route and final
-  stages, still choose the port reference before their parasitics (review F35).
-* The top's databases did not repeat byte for byte in every build: one clean build (of
-  f75f86f) stored the top's grid shapes in another order in `pdn.odb` (340 bytes), with the same
-  DEF, and that order carried into the later databases, whose DEF stayed equal as far as
-  compared (placement, clock tree); the next clean build gave the first builds' `pdn.odb`
-  again. Cause not found (review F33, `runs/repeat_1.rst`).
-* The top's link_clk port register skew was 0.497 ns against sign-off's 0.5 ns on the first
-  release run's layout (top_signoff_10, an early register, `g_link[8].u_fifo/ready_register`);
-  the ECO stage's new clock buffers raise the mean slightly and so that lead.
+  stages, still choose the port reference before their parasitics (review F35). The partition's
+  global route read setup 0.36 ns above its extraction, and its setup margin is thin
+  (+0.022 ns at slow, against +0.298 ns in release 1.0, `runs/partition_signoff_7.rst`).
+* The top's setup margin is +0.065 ns, on the `stub_ready` input into the stub queue. The pin
+  stands in the channel below the hub, which has no rows, so its first buffer sits 1.16 mm
+  from it and the chip's driver sees that wire (top floorplan note, section Pins).
+* Port register skew keeps 9 ps under its bound on `link_clk` (`g_link[8].u_fifo/ready_register`
+  at 3.358 ns against a mean of 3.850 ns) and 23 ps on `clk` (top_signoff_12).
+* The top's databases did not repeat byte for byte in every build: in one of four clean builds
+  of the grid stage the top's `pdn.odb` stored its grid shapes in another order (340 bytes, same
+  DEF), which carried into the later databases. The release run and the second build agree.
+  Cause not found (review F33, `runs/repeat_1.rst`).
+* The allocator fix (`flow/align_malloc.c`) rests on the runs of `runs/repeat_1.rst`; the sum
+  in OpenROAD that hangs on alignment was not found. A rebuild on another machine or with
+  other tool versions was not tried, and the hand-off folders of the two builds were not
+  compared (their views were).
 * The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
   `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
   before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
-* The partition's setup margin is thin in release 1.1 (+0.022 ns at slow, against +0.298 ns in
-  release 1.0): the global route's estimate read 0.36 ns more than the extraction
-  (`runs/partition_signoff_7.rst`).
-* The allocator fix (`flow/align_malloc.c`) rests on the runs of `runs/repeat_1.rst`; the sum
-  in OpenROAD that hangs on alignment was not found. A rebuild on another machine or with
-  other tool versions was not tried.
 * The LVS short of a release 1.0 era layout (`_0427_` with `net25709`, top_signoff_7, review
   F31) has not recurred; its cause was never found.
-* The `stub_ready` pin stands in the channel below the hub, which has no rows, so its first
-  buffer sits 1.16 mm from the pin and the chip's driver sees that wire (top floorplan note,
-  section Pins).
 * The top's floorplan checks on the placed top (`make top-check ci-top-checks`) run in `make
   signoff` only, since they need the placed top.
-* Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst`. Control
-  mutant 107 of the top (the link FIFO's clear acknowledge) only makes `link_ready` rise four
-  cycles sooner after a link reset, which the interface bounds from above only, so no run
-  written from the interface catches it.
+* Survivors of the mutant runs are listed with their reasons in `runs/mutants_2.rst` (top
+  survivors 7, 21, 106 and 107 in top_signoff_12). Control mutant 107 of the top (the link
+  FIFO's clear acknowledge) only makes `link_ready` rise four cycles sooner after a link reset,
+  which the interface bounds from above only, so no run written from the interface catches it.
 
 ## Release 1.1
 
-* **Name:** release 1.1 of `ncr_top` with its four `ncr_partition` copies, **not yet
-  released**: its partition is signed off, its top is not. It differs from release 1.0 in the
-  flow only (the RTL is the same), so both levels are new layouts.
-* **Commits:** the flow of e6bd0e9 makes the build repeat; a2fe219 makes the top's ECO and final
-  stages choose the port reference on the extraction; f75f86f and 88bf135 change the
-  top's ECO stage again (weak rebuffers, clock sink slew, capture skew). The first release run
-  ran e6bd0e9 to the top's third ECO round and resumed at a2fe219 from the ECO stage; the
-  second release run is a clean clone of 88bf135 and resumes at that commit.
+* **Name:** release 1.1 of `ncr_top` with its four `ncr_partition` copies, released and signed
+  off at both levels. It differs from release 1.0 in the flow only (the RTL is the same), so
+  both levels are new layouts.
+* **Commit:** 88bf135. The second release run is a clean clone of it, and its figures are the
+  table's. The commits after it change records and documents only, which the build does not
+  read. The first release run (e6bd0e9, resumed at a2fe219) gave the same partition and a top
+  that failed sign-off (top_signoff_10), which led to the ECO stage of f75f86f and 88bf135.
 * **What changed:** the build repeats (review F33, `runs/repeat_1.rst`). Synthesis sorts the
   design after `splitnets`; Yosys and every layout stage start in a fixed environment;
   OpenROAD runs with a 64-byte-aligned allocator preloaded (`flow/align_malloc.c`) and from a
@@ -185,41 +162,48 @@ Open:
   settings, placement and the top's floorplan and power grid at one; GDS files carry no write
   date. `make synth-repeat`, `make place-repeat` and the top's floorplan checks on its
   floorplan database run in CI. The top's ECO stage reads the SDC again after the extraction
-  (review F35) and, since f75f86f, mends its own weak buffers, slow clock pins and early
-  capture clocks (`runs/top_eco_8.rst`).
-* **Sign-off:** the partition passed its whole run in the release run, and again on the resume
-  (partition_signoff_7: SIGNOFF PASS, setup +0.022 ns, hold +0.063 ns), and `signoff run
-  --release` after `make handoff-partition` (partition_release_2, SIGNOFF PASS). The first
-  release run's top failed (top_signoff_10: setup -0.160 ns, clock slew 164 ps at one pin;
-  DRC, LVS, IR, power, mutants and every project top step passed), so the top's `make
-  handoff` and `--release` were not run.
-* **Repeat:** the first release run and a second clean build (another folder, another HOME, not
-  a login shell) were equal at every stage of both levels, from synthesis to GDS and views
-  (`runs/repeat_1.rst`). A third clean build stored the top's grid shapes in another order
-  (same DEF); see Open.
-* **Hashes (MD5) of the first release run:** partition synthesized netlist
-  4f7ec72773ff45f984bea580bc58813b, final netlist c8b2589e1546d50a4037fbd7be02ffad, GDS
-  81a5823151797f14b5d1edfd166a2e14 (signed off, and equal in the third build); top synthesized
-  netlist 5c8d0522278fc061cd50a3519e00b906, final netlist f6e033ba499013f193f523fcf7039f37, GDS
-  3760cce22f65945e548db44ffbd43cb5 (not signed off; the released top will be another layout).
+  (review F35), mends its own weak buffers, slow clock pins and early capture clocks
+  (`runs/top_eco_8.rst`).
+* **Sign-off:** in the second release run, `make -k -j2 signoff THREADS=8 TOP_THREADS=12` from
+  a login shell, started 05:54 UTC on 2026-12-23, stopped in the top's detailed routing by the
+  end of a session and resumed at 07:22 UTC from that stage, ended `make signoff: PASS` 180
+  minutes after the resume (about 4 h 20 min in all). The partition passed its whole run twice
+  in it (partition_signoff_7) and the top once (top_signoff_12, SIGNOFF PASS, 29 passed); top
+  floorplan check, scan shift, four-state check and flat timing passed. `make handoff`, then
+  `signoff run --release` on each level of that run: partition_release_3 (29 passed) and
+  top_release_1 (30 passed), SIGNOFF PASS with record 16 of 16 at each. The command did not run
+  the kit's extra DRC rules at this size, and density is not checked.
+* **Repeat:** the second release run and a second clean build (another clone, HOME under `/tmp`,
+  not a login shell) are equal at every stage of both levels, from synthesis to GDS
+  (`runs/repeat_1.rst`, hashes there). One earlier build of the grid stage stored the top's
+  grid in another order (Open).
+* **Hashes (MD5):** partition synthesized netlist 4f7ec72773ff45f984bea580bc58813b, final
+  netlist c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14; top
+  synthesized netlist 5c8d0522278fc061cd50a3519e00b906, final netlist
+  3a6ee52dadaeb28d41f1038a5b764600, GDS 55d27747042f5b6f8190426b0246bf3e. These are
+  `build/LEVEL/final.v` and `final.gds`; `make handoff` lists the SHA256 of every view it
+  writes in `SHA256SUMS`.
 * **Rebuild:** in a clean clone, with `build/` empty: `make -k -j2 signoff THREADS=8
   TOP_THREADS=12`, then `make handoff`, then `signoff run signoff/ncr_partition.toml --release`
-  and `signoff run signoff/ncr_top.toml --release`. THREADS and TOP_THREADS set only the checks
-  and reports; the layout does not depend on them. The build needs `gcc` for the allocator and
-  `rsync` for the stage folder. The resumed first release run's `make signoff` took 192 minutes
-  from the top's ECO stage.
+  and `signoff run signoff/ncr_top.toml --release` (5 and 14 minutes). THREADS and TOP_THREADS
+  set only the checks and reports; the layout does not depend on them. The build needs `gcc`
+  for the allocator and `rsync` for the stage folder. On a 15-core machine the whole make takes
+  about 4.5 hours. A run that stops resumes from its last finished stage with the same command.
 * **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
-  integration notes (`doc/integration.rst`), whose figures are release 1.0's until the top of
-  release 1.1 is signed off.
+  integration notes (`doc/integration.rst`) with release 1.1's clock latencies, port skew, IR
+  drop and scan chains.
 * **Still open:** the Open items above.
 
 ## Release 1.0
 
 * **Name:** release 1.0 of `ncr_top` with its four `ncr_partition` copies.
 * **Commit:** e506ca6. A clean clone of it, with an empty `build/`, ran the `make signoff` whose
-  figures the table above gives (its flow files equal fa20706's). The commits after it change
-  records, documents, the hand-off's abstract read-back and the check `make synth-repeat`,
-  none of which the build runs.
+  figures this README gives as of that commit (its flow files equal fa20706's). The commits
+  after it up to release 1.1 change records, documents, the hand-off's abstract read-back and
+  the check `make synth-repeat`, none of which the build runs.
+* **Figures:** partition setup +0.298 ns and hold +0.052 ns (partition_signoff_5); top setup
+  +0.107 ns, hold +0.042 ns at fast, clock slew 93.1 ps at typ, IR drop 0.2525%, power
+  188.31 mW (top_signoff_8).
 * **Sign-off:** SIGNOFF PASS at both levels in that run (partition_signoff_5, top_signoff_8),
   and every project step passed (`make signoff: PASS`, 401 minutes). `signoff run --release`
   passed on the partition's release layout (partition_release_1, 30 passed). At the top it
@@ -247,13 +231,13 @@ Open:
 * The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
   does not see the partitions' inputs; the top places a diode beside each of them.
 * A rebuild of release 1.0 does not repeat its layout (review F33). Release 1.1's flow does on
-  this machine and tool versions, shown by two clean builds equal at every stage of both levels
-  through GDS and views (`runs/repeat_1.rst`); the ECO stage changed after them, so the
-  second release run's later stages are to be compared again. The layout stages write into
-  `/tmp/ncr-stage-*` (the scripts' copies) and preload a small allocator built from
-  `flow/align_malloc.c`.
+  this machine's tool versions, shown by the second release run and a second clean build,
+  equal at every stage of both levels through GDS and views (`runs/repeat_1.rst`). The layout
+  stages write into `/tmp/ncr-stage-*` (the scripts' copies) and preload a small allocator
+  built from `flow/align_malloc.c`.
 * Sign-off's DRC leaves out the deck's density rules, and `--release` leaves out the kit's extra
-  rules at this size; the release run's whole runs ran the extra rules and passed.
+  rules at this size; the whole runs of the release run (partition_signoff_7, top_signoff_12)
+  ran them and passed.
 * The `stub_ready` input's first buffer sits 1.16 mm from its pin (Open above).
 
 ## Tools
