@@ -465,10 +465,52 @@ of each level equals its last routed one (``final.odb`` is written from ``route.
 and its GDS, final netlist and views those that partition_release_2 and partition_release_3
 read.
 
+Rebuild on a replaced machine, at 88bf135
+-----------------------------------------
+
+The build machine was replaced after the second release run, and the release run's
+``build/`` went with it. A clean clone of 88bf135 on the new machine (15 cores, Yosys 0.69,
+OpenROAD 26Q2; the earlier machine's CPU model and tool versions were not recorded), with an
+empty ``build/``, ran ``make -k -j2 build/signoff-steps/top-build THREADS=8 TOP_THREADS=12`` from
+a login shell on 2026-12-23 from 12:11 UTC. The target builds both levels through GDS and views
+without the sign-off steps. Note that a step target called on its own needs
+``build/signoff-steps`` made first, which ``make signoff`` does. Every file was compared by MD5
+against the hashes of the two builds above:
+
+.. code-block:: text
+
+   ncr_partition/synth.v        4f7ec72773ff45f984bea580bc58813b  same
+   ncr_partition/floorplan.odb  9a1e5b5b2a3cfc21efe7a265c29064fa  same
+   ncr_partition/pdn.odb        b11b7b1670a403089e4edca937658fea  same
+   ncr_partition/place.odb      ea6a74470d95927596a0f4012000d465  same
+   ncr_partition/cts.odb        f42d1fe0370cef4841edaed6270007a0  same
+   ncr_partition/grt.odb        0eca342bd56488de95d65e5ef25d33d8  same
+   ncr_partition/route.odb      f8d994fbedec52ee7e1e03e6b7e2f591  same
+   ncr_partition/final.odb      f8d994fbedec52ee7e1e03e6b7e2f591  same
+   ncr_partition/final.def      a0a39a3cbc323e9523aaaf9977bd4da5  same
+   ncr_partition/final.v        c8b2589e1546d50a4037fbd7be02ffad  same
+   ncr_partition/final.gds      81a5823151797f14b5d1edfd166a2e14  same
+   ncr_top/synth.v              5c8d0522278fc061cd50a3519e00b906  same
+   ncr_top/floorplan.odb        4881ff29393d813027784f5947cd5946  same
+   ncr_top/pdn.odb              ba298ecb272be314cde395ba571af9b6  same
+   ncr_top/place.odb            d35698757c39e42b4a6ada26259286fc  same
+   ncr_top/cts.odb              965c4d2f2591e9b8b56df886533bcf33  same
+   ncr_top/grt.odb              5e93f7b3ad6c8b8420e064cc7e81f155  same
+   ncr_top/route.odb            357d411b39318a7926ef7bcf179840a4  same
+   ncr_top/eco_1.odb            2c81c445ce45d9b08bde8df3a54aaf0a  same
+
+The top's second and third ECO rounds, final stage and GDS were still running when this was
+written, so the top's ``eco_2.odb``, ``eco.odb``, ``final.def``, ``final.v`` and ``final.gds`` are
+not compared here. The views were not compared, since the release run's view hashes were not
+kept.
+The partition took 26 minutes (final database at 12:37 UTC) and the top's detailed route ended
+at 14:41 UTC. The ECO rounds logged the same extracted figures as top_eco_9 (-0.093 and
+-0.158 ns setup before rounds 1 and 2).
+
 Not checked
 -----------
 
 * ``flow/compare_builds.sh`` does not compare the views; those of 88bf135 were compared by
   hand (above). The hand-off folders of ``make handoff`` were not compared between builds.
 * The allocator's cause is inferred from the runs, not traced in OpenROAD's source.
-* A rebuild on another machine, or with other tool versions, was not tried.
+* A rebuild with other tool versions was not tried.
