@@ -106,9 +106,9 @@ Closed:
 * `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
   abstract back in OpenROAD (review F21).
 * Release 1.0 (section Release 1.0).
-* CI (`.ci/run`): a clean clone of 87716f4 passed it with HOME unset, 9 passed and 0 failed,
-  in 14 minutes on an idle machine (the build machine had been replaced). The commits after
-  87716f4 change the README and records only.
+* CI (`.ci/run`): clean clones of 87716f4 and d26e1bf passed it with HOME unset, 9 passed and
+  0 failed, in 14 minutes on an idle machine and 20 minutes beside a build (the build machine
+  had been replaced). The commits after d26e1bf change the README and records only.
 
 Open:
 
@@ -130,9 +130,11 @@ Open:
   DEF), which carried into the later databases. The release run and the second build agree.
   Cause not found (review F33, `runs/repeat_1.rst`).
 * The allocator fix (`flow/align_malloc.c`) rests on the runs of `runs/repeat_1.rst`; the sum
-  in OpenROAD that hangs on alignment was not found. A rebuild on another machine or with
-  other tool versions was not tried, and the hand-off folders of the two builds were not
-  compared (their views were).
+  in OpenROAD that hangs on alignment was not found. A rebuild with other tool versions was not
+  tried, and the hand-off folders of the two builds were not compared (their views were). A
+  clean rebuild on the replaced build machine equals the release run through the partition's
+  GDS and the top's first ECO round; its later top stages are in `runs/repeat_1.rst` (section
+  Rebuild on a replaced machine).
 * The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
   `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
   before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
