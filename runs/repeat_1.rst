@@ -498,14 +498,34 @@ against the hashes of the two builds above:
    ncr_top/grt.odb              5e93f7b3ad6c8b8420e064cc7e81f155  same
    ncr_top/route.odb            357d411b39318a7926ef7bcf179840a4  same
    ncr_top/eco_1.odb            2c81c445ce45d9b08bde8df3a54aaf0a  same
+   ncr_top/eco_2.odb            17e2851f975e1555327bd80e9640bf8b  same
+   ncr_top/eco.odb              5a168e17dab5b7b9d4d8b484f0d58a77  same
+   ncr_top/final.odb            5a168e17dab5b7b9d4d8b484f0d58a77  same
+   ncr_top/final.def            09bfbbd9f6379e90ec2cb1562b04f8fc  same
+   ncr_top/final.v              3a6ee52dadaeb28d41f1038a5b764600  same
+   ncr_top/final.gds            55d27747042f5b6f8190426b0246bf3e  same
 
-The top's second and third ECO rounds, final stage and GDS were still running when this was
-written, so the top's ``eco_2.odb``, ``eco.odb``, ``final.def``, ``final.v`` and ``final.gds`` are
-not compared here. The views were not compared, since the release run's view hashes were not
-kept.
+All 25 files are equal, so release 1.1 rebuilds byte for byte on the replaced machine. The
+release run's view hashes were not kept, so the views were compared only where an earlier
+record gives a hash: the top's LEF (471dc4a0...) equals the one above. For the next rebuild,
+the views of this one (MD5):
+
+.. code-block:: text
+
+   ncr_partition.lef       cf6ed20582ddc0efbd7364cf98d97b8f
+   ncr_partition_slow.lib  0f09d784975d0e777afd47b2dbd84e33
+   ncr_partition_typ.lib   e2dfd93656e8bff81e78877c1b347046
+   ncr_partition_fast.lib  9bb4922a17bf010e2729b0f9cdd7503c
+   ncr_top.lef             471dc4a0540807d37ca5d77ba1302466
+   ncr_top_slow.lib        8248e53c359fe067168321c8988d6912
+   ncr_top_typ.lib         8379e765f79956df8391e66d46c9ae9e
+   ncr_top_fast.lib        d508379354b44a59622e9801bbd46bc4
+
 The partition took 26 minutes (final database at 12:37 UTC) and the top's detailed route ended
-at 14:41 UTC. The ECO rounds logged the same extracted figures as top_eco_9 (-0.093 and
--0.158 ns setup before rounds 1 and 2).
+at 14:41 UTC. The ECO rounds logged the same extracted figures as top_eco_9 (-0.093, -0.158
+and +0.065 ns setup before rounds 1 to 3), and the top's views were written at 17:09 UTC, with
+CI run beside the second round. No sign-off ran on this rebuild, since its files equal the
+signed-off ones.
 
 Not checked
 -----------

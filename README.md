@@ -132,9 +132,9 @@ Open:
 * The allocator fix (`flow/align_malloc.c`) rests on the runs of `runs/repeat_1.rst`; the sum
   in OpenROAD that hangs on alignment was not found. A rebuild with other tool versions was not
   tried, and the hand-off folders of the two builds were not compared (their views were). A
-  clean rebuild on the replaced build machine equals the release run through the partition's
-  GDS and the top's first ECO round; its later top stages are in `runs/repeat_1.rst` (section
-  Rebuild on a replaced machine).
+  clean rebuild of 88bf135 on the replaced build machine equals the release run in all 25
+  compared files, GDS and final netlists of both levels included (`runs/repeat_1.rst`,
+  section Rebuild on a replaced machine).
 * The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
   `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
   before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
@@ -177,7 +177,8 @@ Open:
   the kit's extra DRC rules at this size, and density is not checked.
 * **Repeat:** the second release run and a second clean build (another clone, HOME under `/tmp`,
   not a login shell) are equal at every stage of both levels, from synthesis to GDS
-  (`runs/repeat_1.rst`, hashes there). One earlier build of the grid stage stored the top's
+  (`runs/repeat_1.rst`, hashes there). A third clean build, on the machine that replaced the
+  release run's, equals them as well (25 files, 2026-12-23). One earlier build of the grid stage stored the top's
   grid in another order (Open).
 * **Hashes (MD5):** partition synthesized netlist 4f7ec72773ff45f984bea580bc58813b, final
   netlist c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14; top
