@@ -95,3 +95,4 @@ partition_release_3,88bf135,ncr_partition,signoff,0.022,0.000,0.063,0,0,368198,1
 top_signoff_11,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,,,,"signoff run --only slack,clocks,electrical,parasitics on top_eco_9's final layout (second build's clone): all 4 pass; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; partial run, signs nothing off"
 top_signoff_12,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,,"synth_cells 45,101 with buffers and ties; whole signoff run --record in the second release run's make signoff (clean clone, resumed at the top's detailed route): SIGNOFF PASS, 29 passed; power 187.82 mW; IR 0.2616%; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; project top steps pass; make signoff: PASS"
 top_release_1,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,,"signoff run --release on top_signoff_12's layout after make handoff: SIGNOFF PASS, 30 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size, density not checked"
+repeat_2,88bf135,both,repeat,0.065,0.000,0.065,,0,,,"clean rebuild of release 1.1 on the replaced build machine (make build/signoff-steps/top-build, login shell): all 25 files equal to the release run, synthesis to GDS and final netlists of both levels; runs/repeat_1.rst, section Rebuild on a replaced machine; no sign-off run on it"

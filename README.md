@@ -60,7 +60,7 @@ in its section and in this file as of that commit. `signoff/pending` is empty.
 | line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches | partition_signoff_7, top_signoff_12, 88bf135 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the final netlists | second release run's xcheck-netlist step, 88bf135 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes, worst setup 21.186 ns and hold 0.056 ns on the paths across a partition edge | second release run's flat-timing step, 88bf135 |
-| rebuild, second clean clone | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date | repeat_1, 88bf135 |
+| rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
 | synthesis and placement repeat | one netlist, one database | `make synth-repeat` and `make place-repeat` pass | CI on 87716f4 |
 | release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each | partition_release_3, top_release_1, 88bf135 |
 
