@@ -66,4 +66,4 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-max = 1.582e7
+max = 1.385e7
