@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it: ordinary operation at the stated load, limits, errors and mode
 changes, and the budgets for timing, area, pins, power and capacity. Rows DR1 to DR12 are the
 findings of that review (Design review of the architecture plan, its table of findings). A
-second reading of the plan added five more cases (R2-1 to R2-5). Findings of our own, made
+second reading of the plan added five more cases (R2-1 to R2-5). Rows DR13 to DR17 come from the
+review of the smaller outline (Design review of the architecture plan, section Review of the
+smaller-outline derivative), and their results are those of the work on release 1.2, which is
+not finished. Findings of our own, made
 while writing the specification, the models and the RTL and while laying out both levels, are
 listed after them. Tool faults that a flow script works round are kept in their run records
 only. Every row names the test or run that covers it. A test named *bench:run* is a run of
@@ -588,3 +591,76 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        of -0.293 ns, the ECO stage of 88bf135 closes setup, and sign-off reads the same worst setup
        as the flow's final extraction (+0.065 ns, top_eco_9 and top_signoff_12). Open for the top's
        clock tree and global-route stages and for the partition's global-route and final stages.
+       The release 1.2 flow chooses the top's register on the estimated parasitics in the clock
+       tree stage twice and in the global-route stage after each route
+       (``estimate_port_reference``). The clock tree stage ran so on the 89 and 90-step trials
+       (``runs/top_place_8.rst``); no global route has finished with it, and no layout is
+       signed off with it. The partition's part stays open, since release 1.2 reuses the
+       partition unchanged.
+   * - DR13
+     - The outline was derived from an early partition height of 1126.44 um. The released
+       partition is 1130.22 um tall, so a 150 um spine needs 87 grid steps (1.3843e7 um2), and
+       86 steps leave 147.4 um.
+     - serious
+     - The floorplan note's Die size section derives the outline from the abstract and the
+       three bounds, 87 steps for the planned 162.5 um spine; the die-area goal is 1.385e7 um2.
+     - The top floorplan check in CI re-derives the die width from the abstract and the bounds
+       and checks the spine height under the notch (``make ci-top-floorplan``, with negative
+       tests for both).
+     - Pass for the derivation: the floorplan of 87 steps reads 5261.76 x 2630.88 um, spine
+       162.54 um, and the check fails on a spine setting of 250 um. The 86-step die was not
+       tried, since 87 steps do not route.
+   * - DR14
+     - The plan counted about 550 usable tracks under the notch where some 527 are usable, and
+       release 1.1's overflow was never located.
+     - serious
+     - Count usable tracks per layer from the routing grid, count every net across the notch
+       line and each partition edge on the placed netlist, hold the floorplan to 70 %; read
+       release 1.1's congestion map first; keep the mask registers beside their partitions.
+     - ``flow/top_crossings.tcl`` (``make top-crossings``, negative test in ``make
+       ci-top-checks``), ``runs/top_congestion_1.rst``, the global route's congestion map
+       (``make top-congestion-map``).
+     - Open. Release 1.1's overflow lies in the spine just right of the notch corner, and the
+       spine is the constraint (``runs/top_congestion_1.rst``). The count fails on every outline
+       tried: at 87 steps 657 nets on 598 usable tracks, at 90 steps 653 on 764, and release
+       1.1 read 665 on 932 (0.714). The mask registers stood beside their partitions already in
+       release 1.1, and fencing them with their row mux added wire (``runs/top_place_8.rst``).
+   * - DR15
+     - At 86 steps the ``edge_links`` strip has 144.9 um where it needs 140.8 um at 0.60, and
+       release 1.1 had 552 stray cells.
+     - serious
+     - Size the strips after the tie cells go in, hold every fenced cell inside its strip
+       after legalization and in every later stage.
+     - The floorplan check sizes the strips with their ties (CI); ``flow/top_fence_check.tcl``
+       on any stage's database (``make top-fence-check STAGE=...``) with its negative test
+       (``make top-fence-check-bad``).
+     - Open. The strips are sized with their ties (153.1 um for ``edge_links`` at 87 steps) and
+       new cells join their fences in every legalization, but 273 of 4,764 ``edge_links``
+       members still lie outside on the placed top, the worst by 28 um. The negative test fails
+       as it must.
+   * - DR16
+     - The channel below the hub has no rows and only a VSS strap, and pins at the long arm's
+       right end would add 66 wires under the notch.
+     - serious
+     - Powered rows at the channel's foot for the stub port's last registers and the
+       ``stub_ready`` buffer, within about 100 um of the pins.
+     - ``flow/top_pin_reach.tcl`` on the placed and final top (``make top-pin-reach``); the
+       floorplan check's stub port rows and rails; the stub port's paths in the sign-off
+       timing record.
+     - Partly. Four rows in the bottom margin, fed from the straps under partitions 0 and 1,
+       hold the stub outputs' registers and the ``stub_ready`` buffer, and every stub port is
+       within 100 um of its first cell on the placed top. The path from ``stub_ready`` through
+       the hub's prefetch logic back to those registers misses by about 1.0 ns at placement;
+       not yet routed or signed off.
+   * - DR17
+     - Cell room was planned on 0.94 mm2 where placement holds 1.13 mm2, and the hub's free
+       rows fall from about 1.07 to 0.69 mm2.
+     - serious
+     - An area budget per region from the placed netlist with its buffers, before the
+       floorplan is fixed.
+     - ``flow/top_regions.tcl`` (``make top-regions``), the hub density in the top floorplan
+       check on the placed top (``make top-check``, negative test in ``make ci-top-checks``).
+     - Pass for the budget: at 87 steps the hub's budget is 0.69 mm2 on 0.78 mm2 of rows
+       (0.89), the placed hub stands at 0.58 and the spine beside partitions 0 and 3 at 0.70,
+       and no region is above 0.75 (``runs/top_place_8.rst``). At 90 steps the budget is 0.72
+       of the hub's rows.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_legalize.tcl]
+source [file join [file dirname [info script]] top_port_reference.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corners
@@ -91,7 +92,7 @@ proc buffer_far_inputs {reach master_name} {
 }
 set pin_buffers [buffer_far_inputs [dbu $::env(TOP_CTS_PIN_REACH)] $::env(TOP_CTS_PIN_BUFFER)]
 connect_supplies
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # MACRO CLOCK PINS
@@ -133,7 +134,7 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 set spread_buffers [spread_leaves [dbu $::env(TOP_CTS_LEAF_SPAN)] $::env(TOP_CTS_LEAF_BUFFER)]
 puts "$spread_buffers leaf buffers for spread clock sinks"
 connect_supplies
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
@@ -214,7 +215,7 @@ foreach target $targets {
     dict set leaves $name [$block findInst early_${name}_leaf]
 }
 connect_supplies
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # BRANCH LEADS
@@ -332,7 +333,7 @@ while 1 {
     }
 }
 connect_supplies
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # REGISTER CLOCK
@@ -354,7 +355,7 @@ while 1 {
     incr axi_delays
 }
 connect_supplies
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 set branch_report {}
@@ -377,12 +378,8 @@ lappend branch_report "register_clock_delay_cells $axi_delays"
 
 # POST-TREE CONSTRAINTS
 # Port budgets count from the registers' mean arrival once the tree exists, so the SDC is read
-# again.
-read_tree_constraints
-free_scan_enable
-relax_scan_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# again, with the reference register chosen on the placement parasitics.
+estimate_port_reference placement
 
 # PORT REGISTERS
 # The registers that sign-off holds to the port skew bound: those that an input port reaches
@@ -522,7 +519,7 @@ lappend branch_report "gate_delay_cells $gate_delays"
 lappend branch_report "skewed_gates [dict size $skewed_gates]"
 lappend branch_report "port_register_gates_kept [dict size $port_gates]"
 connect_supplies
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
@@ -654,7 +651,7 @@ for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
         incr port_delays
     }
     connect_supplies
-    pull_out_of_notch
+    prepare_legalization
     detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 }
 lappend branch_report "pin_buffers $pin_buffers"
@@ -664,14 +661,15 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Slew and load are repaired with a margin, because sign-off reads them on maximum RC and the
-# flow on nominal RC.
+# flow on nominal RC. The reference register is chosen again on the finished tree.
+estimate_port_reference placement
 repair_design -slew_margin $::env(TOP_CTS_SLEW_MARGIN) -cap_margin $::env(TOP_CTS_SLEW_MARGIN)
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 connect_supplies
 check_placement -verbose

@@ -375,7 +375,7 @@ foreach inst [$block getInsts] {
         lappend unchanged $inst
     }
 }
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_legalize.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_rc.tcl]
+source [file join [file dirname [info script]] top_port_reference.tcl]
 
 load_built_tree cts
 relax_scan_enable
@@ -106,7 +107,7 @@ foreach partition [macro_instances] {
 }
 puts "$diodes diodes at partition pins"
 global_connect
-pull_out_of_notch
+prepare_legalization
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # GLOBAL ROUTE
@@ -114,7 +115,7 @@ detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 # so that the congestion report shows where it lies.
 global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
     -congestion_report_file $reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_port_reference global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -132,11 +133,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || [sta::worst_slack
     repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
     repair_timing -setup -setup_margin $margin -skip_buffer_removal -repair_tns $::env(TOP_ROUTE_REPAIR_TNS)
-    pull_out_of_notch
+    prepare_legalization
     detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
     global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
         -congestion_report_file $reports/congestion_repair.rpt -verbose
-    estimate_parasitics -global_routing
+    estimate_port_reference global_routing
 }
 
 # ANTENNAS

@@ -19,7 +19,10 @@ SIGNOFF PASS at both levels (partition_signoff_7, top_signoff_12) and every proj
 top_release_1). A second clean build of the same commit, in another folder with another HOME,
 gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.rst`). The
 figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
-in its section and in this file as of that commit. `signoff/pending` is empty.
+in its section and in this file as of that commit. `signoff/pending` is empty. Release 1.2,
+the same design on a smaller outline, is in progress and not signed off (section Release 1.2):
+its die-area goal (at most 1.385e7 um2) is in the locked limits, and the table's die-area row
+still gives release 1.1's die against its own goal.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -32,7 +35,7 @@ in its section and in this file as of that commit. `signoff/pending` is empty.
 | partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes | top_signoff_12, 88bf135 |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
-| top die area, bounding box | at most 1.582e7 um2 | 1.5818e7 um2 | top_signoff_12, 88bf135 |
+| top die area, bounding box | at most 1.582e7 um2 (release 1.1); at most 1.385e7 um2 (release 1.2) | 1.5818e7 um2 (release 1.1); release 1.2 not routed yet | top_signoff_12, 88bf135; runs/top_place_8.rst |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, 88bf135 |
 | partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_7, 88bf135 |
 | partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 102.1 ps at typ) | partition_signoff_7, 88bf135 |
@@ -112,12 +115,18 @@ Closed:
 
 Open:
 
+* Release 1.2 (section Release 1.2): the planned outline of 87 steps does not route, and
+  neither do 89 or 90 steps; the crossing count, the fence check (`make top-fence-check`)
+  and the `stub_ready` path into the stub port rows fail on the placed top; nothing of it is
+  routed or signed off.
 * The top's global route leaves an overflow of 89 (Metal3 22, Metal5 67) before detailed
   routing (top_route_12), where release 1.0's left 12 and the plan asks for none. Detailed
   routing ends with no violation and the layout passes sign-off, but the congestion was not
   mapped on this layout.
-* The top's clock tree and global-route stages, and the partition's global-route and final
-  stages, still choose the port reference before their parasitics (review F35). The partition's
+* The partition's global-route and final stages, and the released top's clock tree and
+  global-route stages, choose the port reference before their parasitics (review F35). The
+  flow of release 1.2 makes the top's choice on the estimated parasitics, not yet in a
+  released layout. The partition's
   global route read setup 0.36 ns above its extraction, and its setup margin is thin
   (+0.022 ns at slow, against +0.298 ns in release 1.0, `runs/partition_signoff_7.rst`).
 * The top's setup margin is +0.065 ns, on the `stub_ready` input into the stub queue. The pin
@@ -135,9 +144,10 @@ Open:
   clean rebuild of 88bf135 on the replaced build machine equals the release run in all 25
   compared files, GDS and final netlists of both levels included (`runs/repeat_1.rst`,
   section Rebuild on a replaced machine).
-* The top's fences hold their cells only loosely: on the placed top, 552 of 5,089
-  `edge_links` cells lie outside their strip, the worst 1,393 um, and the strips are sized
-  before the tie cells go in (review F34). Timing, routing and sign-off pass with it.
+* The top's fences hold their cells only loosely (review F34, DR15). On release 1.1's placed
+  top 552 of 5,089 `edge_links` cells lie outside their strip, the worst 1,393 um. The flow of
+  release 1.2 sizes the strips with their ties and joins new cells to their fences, and on its
+  placed top 273 of 4,764 lie outside, the worst by 28 um; `make top-fence-check` still fails.
 * The LVS short of a release 1.0 era layout (`_0427_` with `net25709`, top_signoff_7, review
   F31) has not recurred; its cause was never found.
 * The top's floorplan checks on the placed top (`make top-check ci-top-checks`) run in `make
@@ -146,6 +156,40 @@ Open:
   survivors 7, 21, 106 and 107 in top_signoff_12). Control mutant 107 of the top (the link
   FIFO's clear acknowledge) only makes `link_ready` rise four cycles sooner after a link reset,
   which the interface bounds from above only, so no run written from the interface catches it.
+
+## Release 1.2 (in progress)
+
+Release 1.2 keeps the RTL of the freeze, the testbenches, the constraints and the partition of
+release 1.1 (its build repeats, so its final netlist and GDS keep release 1.1's hashes) and
+puts the top on the smallest outline that routes and closes. The planned outline is 87 grid
+steps, 5261.76 x 2630.88 um (1.3843e7 um2), with a spine of 162.5 um under the notch, and the
+committed flow builds it (`TOP_FLOORPLAN_SPINE`, top floorplan note, section Die size).
+
+What the flow has gained so far:
+
+* The floorplan derives the die from the partition's abstract and its three bounds, and the
+  floorplan check in CI re-derives the width and checks the spine height (review DR13).
+* `flow/top_crossings.tcl` counts the nets across the notch line and each partition edge
+  against the usable horizontal tracks (`make top-crossings`), release 1.1's congestion map is
+  read (`runs/top_congestion_1.rst`), and every global route's map can be drawn
+  (`make top-congestion-map`) (DR14).
+* The link strips are sized with their tie cells, new cells of fenced units join their fences
+  in every legalization, and `flow/top_fence_check.tcl` checks every stage (DR15, F34).
+* Powered rows at the foot of the channel between partitions 0 and 1 hold the stub port's
+  output registers and the `stub_ready` buffer, and `flow/top_pin_reach.tcl` measures every
+  pin's distance to its first cell (DR16).
+* `flow/top_regions.tcl` gives each region's area budget and density, and the top floorplan
+  check holds the placed hub's density (DR17).
+* The clock tree and global-route stages choose the port reference register on their
+  estimated parasitics (review F35, the top's part).
+
+What is open: the planned spine does not route. On three placements of 87 steps the notch
+line carries 594 to 657 nets on 598 usable tracks, and 89 and 90 steps overflowed by 19,030
+and 6,095 in their first global route after the clock tree (`runs/top_place_8.rst`). The
+crossing gate of 0.70 fails on every outline tried, release 1.1's included (0.714). The
+fence check fails (273 of 4,764 `edge_links` members outside, the worst by 28 um), and the
+`stub_ready` path into the stub port's registers misses by about 1.0 ns at placement. No
+detailed route, sign-off, release run or second build of release 1.2 exists yet.
 
 ## Release 1.1
 
@@ -227,8 +271,12 @@ Open:
 
 ## Known limitations
 
-* The dead-cell mask's 1,024 wires from the register file set the spine at 250 um instead of
-  150 um, which makes the die about 17% larger (top floorplan note, section Die size).
+* The top's die is set by the wiring under the notch, not by its cells. About 650 nets cross
+  the notch line on every outline tried, and the spine of release 1.1 (253 um) carries them
+  with a global-route overflow of 89 just right of the notch corner. The dead-cell mask is not
+  the cause, since its registers already stand beside their partitions. The planned outline,
+  12.5% smaller, does not route yet (top floorplan note, section Die size;
+  `runs/top_congestion_1.rst`, `runs/top_place_8.rst`).
 * Figures that rest on the SRAM's behavioural model (the sustained runs on netlists) show cycle
   behaviour only, and the SRAM's timing rests on static timing.
 * The partition's abstract carries no antenna figures, so sign-off's antenna check of the top
@@ -264,6 +312,11 @@ flow platform in `$FLOW_HOME`, `gcc` (the allocator that the layout stages prelo
 | `make top-scan-sim`, `make xcheck-netlist` | scan shift and four-state reset on the top's and partition's final netlists |
 | `make flat-timing` | flat timing of the top with every partition copy, from both levels' sign-off folders |
 | `make top-check` | the top's floorplan targets on its placed database |
+| `make top-crossings` | nets across the notch line and each partition edge against the spine's usable tracks, on the placed top |
+| `make top-regions` | area budget and density of each region of the placed top |
+| `make top-fence-check STAGE=place` | every fenced cell inside its strip, on any stage's database (`make top-fence-check-bad` is its negative test) |
+| `make top-pin-reach STAGE=place` | each top pin's distance to its first cell, on any stage's database |
+| `make top-congestion-map` | draws the top's global-route congestion map to `runs/ncr_top_congestion.png` |
 | `make synth-repeat` | both levels synthesized in four environments side by side, which must give one netlist each (in CI) |
 | `make place-repeat` | the partition's placement twice from one database, which must give one database, with its negative test (in CI) |
 | `make stage-repeat LEVEL=ncr_top STAGE=cts` | any stage of either level twice from its input in `build/`, compared byte for byte |
