@@ -96,3 +96,7 @@ top_signoff_11,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,,,,"signoff run --onl
 top_signoff_12,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,,"synth_cells 45,101 with buffers and ties; whole signoff run --record in the second release run's make signoff (clean clone, resumed at the top's detailed route): SIGNOFF PASS, 29 passed; power 187.82 mW; IR 0.2616%; clock slew 111.4 ps typ; port skew clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns; project top steps pass; make signoff: PASS"
 top_release_1,88bf135,ncr_top,signoff,0.065,0.000,0.065,0,0,1398240,,"signoff run --release on top_signoff_12's layout after make handoff: SIGNOFF PASS, 30 passed, record 16 of 16; the kit's extra DRC rules not run by the command at this size, density not checked"
 repeat_2,88bf135,both,repeat,0.065,0.000,0.065,,0,,,"clean rebuild of release 1.1 on the replaced build machine (make build/signoff-steps/top-build, login shell): all 25 files equal to the release run, synthesis to GDS and final netlists of both levels; runs/repeat_1.rst, section Rebuild on a replaced machine; no sign-off run on it"
+top_congestion_1,88bf135,ncr_top,grt,-0.046,,,89,,,,"release 1.1's final global route read back from its database (repeat_2 build): all 89 overflow horizontal, in two upright columns of the spine under the notch (x 2873 and 3377-3420 um); notch line 665 nets on 932 usable tracks (0.714) on the placed top; the spine, not the hub, is the constraint"
+top_place_8,348055e,ncr_top,place,-0.996,-43.1,,11130,,,,"planned outline, 87 steps (5261.76 x 2630.88 um): notch line 657 nets on 598 usable tracks (1.099); quick global route before the tree 11,130 (release 1.1: 270); fence check fails (273 of 4,764 edge_links members outside, worst 28 um); every stub port within 64 um of its first cell; worst path stub_ready through the hub to the stub port registers; earlier attempts 1 and 2 in runs/top_place_8.rst"
+top_place_8_89,348055e (working state before it)+spine 185,ncr_top,place,-1.094,,,19030,,,,"89 steps (5382.72 x 2691.36 um), attempt 3's flow before the stub_ready buffer and the buffer rule of the fences: notch 651 on 709 (0.918); quick global route 1,282; first global route of the stage after the tree 19,030 (7 threads, not the flow's 12), stopped there"
+top_place_8_90,348055e (working state before it)+spine 200,ncr_top,place,-1.050,,,6095,,,,"90 steps (5443.20 x 2721.60 um), attempt 3's flow before the stub_ready buffer and the buffer rule of the fences: notch 653 on 764 (0.855); quick global route 115; first global route of the stage after the tree 6,095, 1,664 of them at the stub port rows and the channel's foot (7 threads, not the flow's 12), stopped there"

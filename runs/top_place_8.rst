@@ -60,14 +60,26 @@ Outlines and placements
      - 115 (wire 7.11 m)
      - 6,095
      - -1.050
+   * - 91 steps (5503.68 x 2751.84 um, spine 223.0 um), 348055e
+     - 643 on 821, 0.783
+     - 1
+     - running
+     - -1.458
+   * - 92 steps (5564.16 x 2782.08 um, spine 238.1 um), 348055e
+     - 621 on 877, 0.708
+     - 18
+     - running
+     - -1.141
    * - 90 steps, without mask fences and without the free rows east of the notch line
      - 642 on 764, 0.840
      - 503 (wire 6.85 m)
      - not run
      - -1.050
 
-The clock tree and global-route stages of the 89 and 90-step trials ran at 7 threads each, side
-by side, where the flow fixes 12, so their layouts are not the flow's own. Their global routes
+The 89 and 90-step trials ran the flow as it stood before ``stub_ready`` got its buffer at
+placement and before repair buffers were kept out of the fences, and their clock tree and
+global-route stages ran at 7 threads each, side by side, where the flow fixes 12, so their
+layouts are not the flow's own. Their global routes
 were stopped after the first route's report, since both were far from an overflow of 0.
 
 What the runs show
@@ -97,8 +109,7 @@ the channel between partitions 0 and 1 and in the stub port rows, where the 64 d
 the stub port come down the channel and fan out over 614 um of rows 19 um tall.
 
 At 87 steps the planned spine is not routable with this netlist and these placements after
-three attempts, and neither are 89 or 90 steps. Release 1.1's 93 steps route. The outlines of
-91 and 92 steps were not tried.
+three attempts, and neither are 89 or 90 steps. Release 1.1's 93 steps route.
 
 Stub port
 ---------
@@ -110,7 +121,12 @@ hub, so ``stub_ready`` climbs the channel to the prefetch logic and the mux outp
 -0.996 ns at placement on 87 steps, against +0.167 ns for release 1.1's whole top. Fencing all
 four prefetch entries at the foot (995 cells in 2611 um of rows) made it worse, -5.162 ns,
 because the prefetch count and the hub's read logic then loop through the channel within a
-cycle.
+cycle. Fencing the first entry's input mux and clock gate with it (264 cells in 768 um of rows,
+with the channels' vertical adjustments lowered to 0.05 in the quick route, since they hold no
+cells) left the slot enables in the hub: ``stub_ready`` into the entry's clock gate read
+-1.991 ns, and the quick route overflowed by about 21,900. The prefetch control is shared by
+all four entries, so the registers at the foot close only with that control at the foot as
+well, which takes a copy of it, or with the entry kept in the hub and a buffer at the pin.
 
 Regions and fences (87 steps, attempt 3)
 ----------------------------------------

@@ -111,7 +111,9 @@ Closed:
 * Release 1.0 (section Release 1.0).
 * CI (`.ci/run`): clean clones of 87716f4 and d26e1bf passed it with HOME unset, 9 passed and
   0 failed, in 14 minutes on an idle machine and 20 minutes beside a build (the build machine
-  had been replaced). The commits after d26e1bf change the README and records only.
+  had been replaced). A clean clone of 348055e, the first commit of release 1.2's flow, passed
+  it too (9 passed, 0 failed, 17 minutes beside layout runs), the top floorplan checks of the
+  new outline with their negative tests among them.
 
 Open:
 
