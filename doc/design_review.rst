@@ -650,8 +650,9 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - Partly. Four rows in the bottom margin, fed from the straps under partitions 0 and 1,
        hold the stub outputs' registers and the ``stub_ready`` buffer, and every stub port is
        within 100 um of its first cell on the placed top. The path from ``stub_ready`` through
-       the hub's prefetch logic back to those registers misses by about 1.0 ns at placement;
-       not yet routed or signed off.
+       the hub's prefetch logic back to those registers misses by about 1.0 ns at placement,
+       the rows overflow the first global route (all 997 of it at 92 steps), and at 91 steps
+       the tree stage found no site there for three registers; not yet routed or signed off.
    * - DR17
      - Cell room was planned on 0.94 mm2 where placement holds 1.13 mm2, and the hub's free
        rows fall from about 1.07 to 0.69 mm2.

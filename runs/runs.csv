@@ -100,3 +100,5 @@ top_congestion_1,88bf135,ncr_top,grt,-0.046,,,89,,,,"release 1.1's final global 
 top_place_8,348055e,ncr_top,place,-0.996,-43.1,,11130,,,,"planned outline, 87 steps (5261.76 x 2630.88 um): notch line 657 nets on 598 usable tracks (1.099); quick global route before the tree 11,130 (release 1.1: 270); fence check fails (273 of 4,764 edge_links members outside, worst 28 um); every stub port within 64 um of its first cell; worst path stub_ready through the hub to the stub port registers; earlier attempts 1 and 2 in runs/top_place_8.rst"
 top_place_8_89,348055e (working state before it)+spine 185,ncr_top,place,-1.094,,,19030,,,,"89 steps (5382.72 x 2691.36 um), attempt 3's flow before the stub_ready buffer and the buffer rule of the fences: notch 651 on 709 (0.918); quick global route 1,282; first global route of the stage after the tree 19,030 (7 threads, not the flow's 12), stopped there"
 top_place_8_90,348055e (working state before it)+spine 200,ncr_top,place,-1.050,,,6095,,,,"90 steps (5443.20 x 2721.60 um), attempt 3's flow before the stub_ready buffer and the buffer rule of the fences: notch 653 on 764 (0.855); quick global route 115; first global route of the stage after the tree 6,095, 1,664 of them at the stub port rows and the channel's foot (7 threads, not the flow's 12), stopped there"
+top_place_8_91,dfb23de+spine 215,ncr_top,place,-1.458,,,1,,,,"91 steps (5503.68 x 2751.84 um): notch 643 on 821 (0.783); quick global route 1; the tree stage (5 threads) stopped with DPL-0036, three stub port registers without a site in the stub port rows"
+top_place_8_92,dfb23de+spine 230,ncr_top,place,-1.141,,,997,,,,"92 steps (5564.16 x 2782.08 um): notch 621 on 877 (0.708); quick global route 18; first global route of the stage after the tree (5 threads) 997 (Metal2 325, Metal3 596, Metal4 76), all at the stub port rows and the channel's foot, none in the spine"

@@ -63,12 +63,13 @@ Outlines and placements
    * - 91 steps (5503.68 x 2751.84 um, spine 223.0 um), 348055e
      - 643 on 821, 0.783
      - 1
-     - running
+     - none: the tree stage stopped (DPL-0036), three stub port registers found no site in
+       the stub port rows
      - -1.458
    * - 92 steps (5564.16 x 2782.08 um, spine 238.1 um), 348055e
      - 621 on 877, 0.708
      - 18
-     - running
+     - 997, every GCell of it at the stub port rows and the channel's foot
      - -1.141
    * - 90 steps, without mask fences and without the free rows east of the notch line
      - 642 on 764, 0.840
@@ -108,8 +109,18 @@ overflows far more than the quick measure. At 90 steps 1,664 of the 6,095 lie at
 the channel between partitions 0 and 1 and in the stub port rows, where the 64 data wires of
 the stub port come down the channel and fan out over 614 um of rows 19 um tall.
 
+The 91 and 92-step trials ran 348055e itself, with the tree and global-route stages at 5
+threads each. At 92 steps the spine under the notch routes: the whole first-route overflow
+(Metal2 325, Metal3 596, Metal4 76) lies between x = 1000 and 2000 um below y = 300 um, in the
+stub port rows and at the foot of the channel, where the stub port's 64 data wires come down
+and fan out over rows 19 um tall beside 66 pins and their buffers. At 91 steps the tree
+stage's legalization found no site in those rows for three of their registers. The stub port
+rows, as built, are a defect of their own, whatever the spine.
+
 At 87 steps the planned spine is not routable with this netlist and these placements after
-three attempts, and neither are 89 or 90 steps. Release 1.1's 93 steps route.
+three attempts, and neither are 89 or 90 steps. Release 1.1's 93 steps route, and 92 steps
+route in the spine. The smallest outline is not settled, because the stub port rows add
+overflow of their own on every outline.
 
 Stub port
 ---------

@@ -187,7 +187,11 @@ What the flow has gained so far:
 
 What is open: the planned spine does not route. On three placements of 87 steps the notch
 line carries 594 to 657 nets on 598 usable tracks, and 89 and 90 steps overflowed by 19,030
-and 6,095 in their first global route after the clock tree (`runs/top_place_8.rst`). The
+and 6,095 in their first global route after the clock tree (`runs/top_place_8.rst`). At 92
+steps (5564.16 x 2782.08 um, 1.548e7 um2) the spine routes, and the whole overflow of that
+route (997) lies in the stub port rows at the channel's foot, which at 91 steps also left the
+tree stage's legalization without sites, so those rows must be reworked before any outline is
+settled. The
 crossing gate of 0.70 fails on every outline tried, release 1.1's included (0.714). The
 fence check fails (273 of 4,764 `edge_links` members outside, the worst by 28 um), and the
 `stub_ready` path into the stub port's registers misses by about 1.0 ns at placement. No
