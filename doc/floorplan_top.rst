@@ -197,9 +197,8 @@ global placement has run (the placer cannot take members on the L die):
      - link FIFOs 6 to 11
      - along the notch's lower edge, 79.4 um deep
    * - ``stub_port``
-     - the stub queue's first prefetch entry (``stub_data``) and ``head_valid``, the drivers
-       of the stub outputs and the buffers of ``stub_ready``
-     - the stub port rows, 614.4 um by 15.1 um
+     - the buffers that drive the stub outputs and the first buffer of ``stub_ready``
+     - the stub port rows, 192 um by 15.1 um
    * - ``mask_lane_0`` to ``mask_lane_3``
      - the dead-cell mask registers of byte lane *p*, with their row mux, clock gates and
        enables
@@ -221,23 +220,34 @@ budget in a 17.39 ns period needs no registers beside the pins.
 Stub port rows
 --------------
 
-The stub pins sit on the bottom edge at the foot of the channel between partitions 0 and 1.
-The channel has no rows and only a VSS strap, so release 1.1's ``stub_ready`` buffer stood at
-the channel's top, 1.16 mm from its pin. The floorplan now keeps four rows in the bottom
-margin across the channel, 614.4 um wide and a row clear of the partitions. Their Metal1 rails
-reach the TopMetal1 straps that run in line with partitions 0 and 1 under them, so the rows
-are fed from both nets. The ``stub_port`` fence holds the stub outputs' registers and the first
-buffer of ``stub_ready``, which placement inserts and the fence takes to the pin
-(``flow/top_pin_reach.tcl`` reads every stub port within 100 um of its first cell on the placed
-top).
+The stub pins sit on the bottom edge at the foot of the channel between partitions 0 and 1,
+spread over 120 um. The channel has no rows and only a VSS strap, so release 1.1's
+``stub_ready`` buffer stood at the channel's top, 1.16 mm from its pin. The floorplan now keeps
+four rows in the bottom margin across the channel, 192 um wide and a row clear of the
+partitions. Their Metal1 rails reach the TopMetal1 straps that run in line with partitions 0
+and 1 under them, so the rows are fed from both nets. Placement inserts a buffer of its own
+(``TOP_PLACE_STUB_OUTPUT_BUFFER``) on each stub output, which drives the port alone, and the
+first buffer of ``stub_ready`` (``TOP_PLACE_STUB_READY_BUFFER``); the ``stub_port`` fence holds
+these 67 buffers in the rows, so that every stub pin's first cell stands within 100 um of it
+(``flow/top_pin_reach.tcl``).
 
-The registers at the foot move the wire from the output path into the register path. The
-first entry's input mux stays in the hub, so ``stub_ready`` reaches the hub's prefetch logic
-and the mux's output comes back down the channel within one cycle: this path misses by about
-1.0 ns at placement, against +0.17 ns in release 1.1. Moving the mux to the foot would bring
-the captured word and the second entry down the channel (128 wires, where the channel holds
-116 usable tracks), and moving all four entries to the foot put paths from the foot through
-the hub and back in one cycle (-5.2 ns at placement, ``runs/top_place_8.rst``).
+The stub outputs' registers, the first prefetch entry of the stub queue, stay in the hub beside
+the prefetch control. This falls short of the design review's aim (DR16) that the last output
+registers stand within about 100 um of their pins, for two measured reasons:
+
+* ``stub_ready`` steers the entry's input mux and the prefetch control within the cycle, and
+  that control is shared by all four entries. With the entry's registers at the foot the path
+  from ``stub_ready`` through the hub and back down the channel missed by about 1.0 ns at
+  placement (-0.996 ns at 87 steps), with the entry's mux there as well by 1.99 ns, and with
+  all four entries there by 5.2 ns (``runs/top_place_8.rst``).
+* With the 64 registers, their clock, scan and enables in four rows 614 um wide and 19 um
+  tall, the first global route overflowed in those rows on every outline (997 at 92 steps, all
+  of it there), and at 91 steps the tree stage found no site in them for three registers. With
+  the buffers alone in 192 um of rows the same outlines route there without overflow
+  (``runs/top_place_9.rst``).
+
+The output path keeps its budget: the register in the hub and about 1.2 mm of wire to the pin
+take far less than the 4.7 ns that the output delay of 4.0 ns leaves.
 
 Pins
 ----

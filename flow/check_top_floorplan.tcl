@@ -463,15 +463,19 @@ dict for {name strip} $strips {
         }
     }
 
+    # Before placement a fence at ports counts the buffers that placement inserts there.
+    set masters [lmap inst $members { $inst getMaster }]
+    if {$stage eq "floorplan"} {
+        lappend masters {*}[planned_port_masters $name]
+    }
     set cell_area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
+    foreach master $masters {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     lassign $drawn x0 y0 x1 y1
     puts [format "%-12s %5d cells, %.0f um2 in %.2f x %.2f um at (%.2f %.2f)" \
         $name [llength $members] $cell_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
-    if {![llength $members]} {
+    if {![llength $masters]} {
         fail "no cell matches the patterns of region $name"
         continue
     }

@@ -16,15 +16,22 @@ TOP_FLOORPLAN_MARGIN = 19.2
 TOP_FLOORPLAN_CORE_SPACE = 3.78
 TOP_FLOORPLAN_MIN_CHANNEL = 20
 TOP_FLOORPLAN_MAX_CHANNEL = 50
-TOP_FLOORPLAN_SPINE = 162.5
+# The spine under the notch sets the die (the floorplan note, Die size). 230 um gives 92 grid
+# steps, 5564.16 x 2782.08 um: the smallest outline whose global route ended without overflow.
+# The planned 87 steps (162.5 um) overflowed in three attempts, 89 and 90 steps overflowed in
+# the spine, and 91 steps (215 um) left 23 (runs/top_place_8.rst, runs/top_place_9.rst).
+TOP_FLOORPLAN_SPINE = 230
 TOP_FLOORPLAN_HALO = 10
 TOP_FLOORPLAN_PAIR_CHANNEL = 45
-TOP_FLOORPLAN_FENCE_DENSITY = 0.60
+# The link strips are sized for their members at this density. At 0.60 the legalizer set down
+# 287 members of edge_links outside it at the strip's top end, where the clock and repair
+# buffers of its links fill the rows too (runs/top_place_9.rst).
+TOP_FLOORPLAN_FENCE_DENSITY = 0.50
 TOP_FLOORPLAN_TRACK_PITCH_X = 0.48
 TOP_FLOORPLAN_TRACK_PITCH_Y = 0.42
 TOP_FLOORPLAN_SCAN_CHAINS = 4
-TOP_FLOORPLAN_STUB_SPREAD = 480
-TOP_FLOORPLAN_STUB_ROWS_WIDTH = 614.4
+TOP_FLOORPLAN_STUB_SPREAD = 120
+TOP_FLOORPLAN_STUB_ROWS_WIDTH = 192
 TOP_FLOORPLAN_PIN_LAYER_H = Metal3
 TOP_FLOORPLAN_PIN_LAYER_V = Metal4
 TOP_FLOORPLAN_PIN_DISTANCE = 2
@@ -42,6 +49,7 @@ TOP_PDN_MACRO_STRAP_WIDTH = 2.0
 TOP_PLACE_DENSITY = 0.60
 TOP_PLACE_FENCE_FANOUT = 8
 TOP_PLACE_STUB_READY_BUFFER = sg13g2_buf_8
+TOP_PLACE_STUB_OUTPUT_BUFFER = sg13g2_buf_4
 TOP_PLACE_SIGNAL_LAYERS = Metal2-Metal5
 TOP_PLACE_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 TOP_PLACE_EARLY_SRAM_CLOCK = 0.8
@@ -95,6 +103,8 @@ TOP_CTS_PIN_REACH = 100
 TOP_CTS_PIN_BUFFER = sg13g2_buf_8
 TOP_CTS_SLEW_MARGIN = 25
 TOP_CTS_HOLD_MARGIN = 0.05
+# Setup repair in the tree and global-route stages leaves this buffer out, as the ECO does.
+TOP_CTS_WEAK_BUFFER = sg13g2_buf_1
 
 # ROUTING
 TOP_ROUTE_SIGNAL_LAYERS = Metal2-Metal5

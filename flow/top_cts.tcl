@@ -93,7 +93,7 @@ proc buffer_far_inputs {reach master_name} {
 set pin_buffers [buffer_far_inputs [dbu $::env(TOP_CTS_PIN_REACH)] $::env(TOP_CTS_PIN_BUFFER)]
 connect_supplies
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # MACRO CLOCK PINS
 # The partitions' clk pins and the stub queue macros' clock pins are taken off clk while the
@@ -135,7 +135,7 @@ set spread_buffers [spread_leaves [dbu $::env(TOP_CTS_LEAF_SPAN)] $::env(TOP_CTS
 puts "$spread_buffers leaf buffers for spread clock sinks"
 connect_supplies
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # EARLY TRUNK
@@ -216,7 +216,7 @@ foreach target $targets {
 }
 connect_supplies
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # BRANCH LEADS
 # A partition's registers sit the clock tree of its view behind its clk pin, and that latency,
@@ -334,7 +334,7 @@ while 1 {
 }
 connect_supplies
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # REGISTER CLOCK
 # s_axi_aclk reaches our port with clk's edges, so its tree is delayed until its registers see
@@ -356,7 +356,7 @@ while 1 {
 }
 connect_supplies
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 set branch_report {}
 foreach corner {slow fast} {
@@ -520,7 +520,7 @@ lappend branch_report "skewed_gates [dict size $skewed_gates]"
 lappend branch_report "port_register_gates_kept [dict size $port_gates]"
 connect_supplies
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # PORT REGISTER SKEW
@@ -573,6 +573,12 @@ proc earlier_feed {driver lateness taps reach} {
     return $best
 }
 
+# The skew is measured as the timing repair below will read it: with the SDC read again on the
+# built tree and the reference register chosen on it. Measured before that, clk's mean read
+# 4.066 ns and no port register early; the repair then read a mean of 4.393 ns, the reference
+# register at 4.610 ns and the stub queue's output registers at 3.762 ns (the smaller outline
+# at 92 grid steps, runs/top_place_9.rst).
+estimate_port_reference placement
 set port_delays 0
 set port_feeds 0
 for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
@@ -652,7 +658,7 @@ for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
     }
     connect_supplies
     prepare_legalization
-    detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+    legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 }
 lappend branch_report "pin_buffers $pin_buffers"
 lappend branch_report "port_feeds $port_feeds"
@@ -665,12 +671,16 @@ estimate_parasitics -placement
 estimate_port_reference placement
 repair_design -slew_margin $::env(TOP_CTS_SLEW_MARGIN) -cap_margin $::env(TOP_CTS_SLEW_MARGIN)
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
+# Setup repair does not use TOP_CTS_WEAK_BUFFER: on the smaller outline's tree stage at 91 grid
+# steps it strung 21 of them within 70 um on the stub_ready path to the stub queue's head
+# register, where they took 2.45 ns of a path that missed by 1.08 ns (runs/top_place_9.rst).
+set_dont_use [get_lib_cells */$::env(TOP_CTS_WEAK_BUFFER)]
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 connect_supplies
 check_placement -verbose
 estimate_parasitics -placement

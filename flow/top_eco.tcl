@@ -376,7 +376,7 @@ foreach inst [$block getInsts] {
     }
 }
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }

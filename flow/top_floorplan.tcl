@@ -233,13 +233,14 @@ repair_tie_fanout -separation 2 [tie_pin sg13g2_tiehi L_HI]
 source [file join [file dirname [info script]] top_fences.tcl]
 
 proc fence {name edge x0 y0 x1 y1} {
-    set members [fence_cells $name]
-    if {![llength $members]} {
+    set masters [lmap inst [fence_cells $name] { $inst getMaster }]
+    # The port buffers that placement inserts count from the floorplan on.
+    lappend masters {*}[planned_port_masters $name]
+    if {![llength $masters]} {
         error "no instance matches the patterns of region $name"
     }
     set cell_area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
+    foreach master $masters {
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 
@@ -278,7 +279,7 @@ proc fence {name edge x0 y0 x1 y1} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    return [format "%s %d cells, %.0f um2, %.1f x %.1f um" $name [llength $members] $cell_area \
+    return [format "%s %d cells, %.0f um2, %.1f x %.1f um" $name [llength $masters] $cell_area \
         [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 

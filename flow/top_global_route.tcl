@@ -108,7 +108,7 @@ foreach partition [macro_instances] {
 puts "$diodes diodes at partition pins"
 global_connect
 prepare_legalization
-detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # GLOBAL ROUTE
 # The router stops after TOP_ROUTE_CONGESTION_ITERATIONS rounds with whatever overflow is left,
@@ -131,10 +131,11 @@ report_worst_slack -min
 set margin $::env(TOP_ROUTE_SETUP_MARGIN)
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || [sta::worst_slack_cmd min] < 0} {
     repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN)
+    set_dont_use [get_lib_cells */$::env(TOP_CTS_WEAK_BUFFER)]
     repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
     repair_timing -setup -setup_margin $margin -skip_buffer_removal -repair_tns $::env(TOP_ROUTE_REPAIR_TNS)
     prepare_legalization
-    detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+    legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
     global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
         -congestion_report_file $reports/congestion_repair.rpt -verbose
     estimate_port_reference global_routing

@@ -54,6 +54,41 @@ write_db $out/global.odb
 insert_buffer -buffer_cell $::env(TOP_PLACE_STUB_READY_BUFFER) -net stub_ready \
     -buffer_name stub_ready_buffer -net_name stub_ready_buffered
 
+# STUB OUTPUTS
+# Each stub output gets a buffer of its own here, which the stub port's fence takes to the rows
+# at its pin. The buffer drives the port alone, so the registers that drive the outputs, which
+# stay in the hub (the floorplan note, Stub port rows), keep their other loads on their own
+# wire.
+set output_buffer [[ord::get_db] findMaster $::env(TOP_PLACE_STUB_OUTPUT_BUFFER)]
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![string match stub_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set name [$bterm getName]
+    set index [regsub -all {[^0-9]} $name {}]
+    set suffix [expr {$index eq "" ? [string map {stub_ {}} $name] : "data_$index"}]
+    set wire [$bterm getNet]
+    set driver [$wire getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "$name has no driver"
+    }
+    set buffer [odb::dbInst_create $block $output_buffer stub_out_buffer_$suffix]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    # The port keeps its net, which the buffer now drives; the register and its other loads move
+    # to a net of their own.
+    set inner [odb::dbNet_create $block stub_out_$suffix]
+    foreach iterm [$wire getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    foreach mterm [$output_buffer getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        [$buffer findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "OUTPUT" ? $wire : $inner}]
+    }
+    if {[[$wire getFirstOutput] getInst] ne $buffer || [llength [$wire getITerms]] != 1} {
+        error "the buffer of $name does not drive its port alone"
+    }
+}
+
 # FENCES
 # Each fenced unit is spread evenly over its strip by the rank of each cell's target in x and y.
 # A member's target is the mean of the fixed pins it reaches, ports and partition pins, or else
@@ -219,13 +254,13 @@ foreach region [$block getRegions] {
     }
 }
 join_fences
-detailed_placement
+legalize_in_fences
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] top_scan_chains.tcl]
 connect_supplies
 join_fences
-detailed_placement
+legalize_in_fences
 
 # SCAN ENABLE
 unset_case_analysis [get_ports scan_en]
@@ -236,12 +271,12 @@ relax_scan_enable
 estimate_parasitics -placement
 repair_design
 join_fences
-detailed_placement
+legalize_in_fences
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN)
 join_fences
-detailed_placement
+legalize_in_fences
 check_placement -verbose
 
 # CHECKS

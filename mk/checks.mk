@@ -159,5 +159,5 @@ ci-top-floorplan: setup
 	$(call top_floorplan_bad,floorplan,bad_stub_spread,TOP_FLOORPLAN_STUB_SPREAD,60,off their stretch of edge)
 	$(call top_floorplan_bad,floorplan,bad_fence_density,TOP_FLOORPLAN_FENCE_DENSITY,0.45,at density 0.45)
 	$(call top_floorplan_bad,floorplan,bad_spine,TOP_FLOORPLAN_SPINE,250,that its bounds give)
-	$(call top_floorplan_bad,floorplan,bad_stub_rows,TOP_FLOORPLAN_STUB_ROWS_WIDTH,300,stub port rows are 614.40 um wide)
+	$(call top_floorplan_bad,floorplan,bad_stub_rows,TOP_FLOORPLAN_STUB_ROWS_WIDTH,300,stub port rows are 192.00 um wide)
 	echo "$@: the check fails on every bad setting, as it must"
