@@ -134,15 +134,30 @@ spine under the notch:
      - 1.4814e7
      - 207.9 um
      - 1089.6 um
+   * - 91
+     - 5503.68 x 2751.84
+     - 1.5145e7
+     - 223.0 um
+     - 1119.9 um
+   * - 92 (release 1.2)
+     - 5564.16 x 2782.08
+     - 1.5480e7
+     - 238.1 um
+     - 1150.1 um
    * - 93 (release 1.1)
      - 5624.64 x 2812.32
      - 1.5818e7
      - 253.3 um
      - 1180.3 um
 
-The flow takes the spine height from ``TOP_FLOORPLAN_SPINE`` (162.5 um, the planned 87 steps)
-and the floorplan check in CI derives the same width from the abstract and the three bounds.
-Below a spine of about 87 um the hub bound binds.
+The flow takes the spine height from ``TOP_FLOORPLAN_SPINE`` and the floorplan check in CI
+derives the same width from the abstract and the three bounds. Below a spine of about 87 um the
+hub bound binds. The planned 87 steps (a setting of 162.5 um) did not route, and release 1.2 is
+built on 92 steps (a setting of 230 um, which rounds up to a spine of 238.1 um): the smallest
+outline whose global route ended without overflow. At 91 steps the first global route after
+the clock tree left 23 overflowing GCells, all in the spine just right of the notch corner,
+and at 89 and 90 steps thousands (``runs/top_place_8.rst``, ``runs/top_place_9.rst``). The
+die-area goal of 1.385e7 um2 is therefore not met, and it stands in ``signoff/pending``.
 
 Cell room does not set the die. The placed top holds about 1.14 mm2 of cells with its buffers,
 and the unfenced rows of the planned outline hold about 1.5 mm2 outside the strips. The hub is
@@ -159,12 +174,15 @@ nets that cross the notch line and the vertical line at each partition edge, aga
 horizontal tracks of Metal3 and Metal5 across the spine there after the global route's layer
 adjustments, and fails a line above 70 % of them. Release 1.1 read 665 nets on 932 usable
 tracks at the notch (0.714), and its global route left its overflow of 89 in the spine just
-right of the notch corner (``runs/top_congestion_1.rst``). At 87 steps the spine holds 598
-usable tracks there and the best placement so far reads 594 nets before repair and 657 after
-it, so the planned spine is not yet routable (section Open items of the README,
-``runs/top_place_8.rst``). The dead-cell mask's 1,024 wires, which the first floorplans
-blamed for the spine height, are not the cause: the placer already put each partition's mask
-registers beside that partition's mask pins in release 1.1.
+right of the notch corner (``runs/top_congestion_1.rst``). About 630 nets cross the notch
+line on every outline tried, so the ratio falls only as the spine grows: at 87 steps the spine
+holds 598 usable tracks there and the placements read 594 to 657 nets, at 91 steps 635 on
+821 (0.773) and at 92 steps 627 on 877 (0.715). No outline below release 1.1's passes the
+gate of 0.70, and the global route, not the count, decided the outline. Of the nets at the
+line, about 200 belong to the AXI4-Lite registers' write decode and read mux for the mask
+lanes right of it (``runs/top_place_9.rst``). The dead-cell mask's 1,024 wires, which the
+first floorplans blamed for the spine height, are not the cause: the placer already put each
+partition's mask registers beside that partition's mask pins in release 1.1.
 
 Spine and hub
 -------------
@@ -189,30 +207,36 @@ global placement has run (the placer cannot take members on the L die):
 
    * - fence
      - units
-     - strip (87 steps)
+     - strip (92 steps)
    * - ``edge_links``
      - link FIFOs 0 to 5
-     - along the notch's upright edge, 153.1 um deep
+     - along the notch's upright edge, 173.3 um deep
    * - ``floor_links``
      - link FIFOs 6 to 11
-     - along the notch's lower edge, 79.4 um deep
+     - along the notch's lower edge, 86.9 um deep
    * - ``stub_port``
      - the buffers that drive the stub outputs and the first buffer of ``stub_ready``
      - the stub port rows, 192 um by 15.1 um
    * - ``mask_lane_0`` to ``mask_lane_3``
      - the dead-cell mask registers of byte lane *p*, with their row mux, clock gates and
        enables
-     - beside partition *p*'s mask pins, a halo from its pin edge, 1225.9 um by 34.0 um
+     - beside partition *p*'s mask pins, a halo from its pin edge, 1225.9 um by 37.8 um
+       (41.6 um for lane 0)
 
 During global placement the strips are blocked, and so are the rows east of the notch line,
 so that the hub's logic stays west of it. Each fenced unit is then spread over its strip by
 the rank of each cell's target in x and y, where a target is the mean of the fixed pins that
 the cell reaches (ports, partition pins) or of its anchored neighbours. A link strip is split
 among its links by their pins. Every later legalization joins new cells of a fenced unit to
-its fence. The legalizer holds most members in their strips, but not all: on the placed top
-273 of 4,764 ``edge_links`` members lie outside, the worst by 28 um (release 1.1: 552, the
-worst by 1,393 um). Giving the regions groups, which the legalizer enforces, stopped it with
-DPL-0017, so the fence check (``flow/top_fence_check.tcl``) still fails.
+its fence. The legalizer does not hold a region's members inside it: a member that finds no
+free site near its point goes to the nearest free one, and at the strips' ends that lay
+outside (287 of 4,764 ``edge_links`` members on a placed top of 91 steps with the strips at
+density 0.60). The strips are now sized at density 0.50, and after each legalization
+``legalize_in_fences`` moves every member outside its region back in, to the nearest bin of
+the region with room, and legalizes again, for up to six rounds (``runs/top_place_9.rst``).
+``flow/top_fence_check.tcl`` checks any stage's database (``make top-fence-check
+STAGE=...``). Giving the regions groups, which the legalizer enforces, had stopped it with
+DPL-0017.
 
 The register file and the counters are placed by their loads, since their 8.7 ns AXI4-Lite
 budget in a 17.39 ns period needs no registers beside the pins.
@@ -228,7 +252,7 @@ partitions. Their Metal1 rails reach the TopMetal1 straps that run in line with 
 and 1 under them, so the rows are fed from both nets. Placement inserts a buffer of its own
 (``TOP_PLACE_STUB_OUTPUT_BUFFER``) on each stub output, which drives the port alone, and the
 first buffer of ``stub_ready`` (``TOP_PLACE_STUB_READY_BUFFER``); the ``stub_port`` fence holds
-these 67 buffers in the rows, so that every stub pin's first cell stands within 100 um of it
+these 66 buffers in the rows, so that every stub pin's first cell stands within 100 um of it
 (``flow/top_pin_reach.tcl``).
 
 The stub outputs' registers, the first prefetch entry of the stub queue, stay in the hub beside

@@ -180,9 +180,14 @@ proc skew_early_captures {margin step port_skew master_name} {
         dict set means $clock [mean_clock_arrival $clock slow]
     }
     set candidates [dict create]
-    foreach path [find_timing_paths -path_delay max -slack_max [expr {$margin - $step}] \
-                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-        set pin [get_property $path endpoint]
+    # The endpoints are read off the paths first: a slack read below updates the timing after
+    # this round's edits, which frees the paths that find_timing_paths returned (a crash in
+    # the first round of the smaller outline's release run, runs/top_place_9.rst).
+    set endpoints [lmap path [find_timing_paths -path_delay max -slack_max [expr {$margin - $step}] \
+                                  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        get_property $path endpoint
+    }]
+    foreach pin $endpoints {
         if {[get_property $pin is_port]} continue
         set cell [get_cells -of_objects $pin]
         set db_master [[sta::sta_to_db_inst $cell] getMaster]

@@ -1,0 +1,134 @@
+Top place 9 (the smaller outline: stub port rework, 91 and 92 grid steps)
+=========================================================================
+
+These runs follow ``runs/top_place_8.rst`` on a replaced build machine. The partition was
+rebuilt first from the same commit and equals release 1.1 (final netlist
+c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14). Each run took the top
+from synthesis through the clock tree to the first global route of the global-route stage, at
+91 grid steps (``TOP_FLOORPLAN_SPINE=215``, 5503.68 x 2751.84 um, 1.5145e7 um2) and at 92
+steps (``TOP_FLOORPLAN_SPINE=230``, 5564.16 x 2782.08 um, 1.5480e7 um2), side by side with the
+stages at their fixed thread counts. The global-route stages were stopped after their first
+route once it was read. The flow is that of 342936e less the changes that each run's section
+names.
+
+Stub port
+---------
+
+In ``runs/top_place_8.rst`` the stub port rows held the 64 registers of the stub queue's first
+prefetch entry with their clock, scan and enables, in four rows 614.4 um wide and 19 um tall,
+and the first global route overflowed there on every outline (997 at 92 steps, all of it at the
+foot). These runs keep the registers in the hub and give each stub output a buffer of its own
+at placement (``TOP_PLACE_STUB_OUTPUT_BUFFER``, sg13g2_buf_4), which drives the port alone. The
+``stub_port`` fence holds those 65 buffers and the first buffer of ``stub_ready``; the rows are
+192 um wide and the pins spread over 120 um, as in release 1.1. The floorplan sizes the fence
+from the buffers that placement will insert. In every run below the fence held all 66 of its
+members on the placed top, and no global route overflowed at the foot.
+
+Run A: the stub port alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - 91 steps
+     - 92 steps
+   * - nets across the notch line, usable tracks, ratio (placed top)
+     - 649 on 821, 0.790
+     - 625 on 877, 0.713
+   * - fenced cells outside their fence (placed top)
+     - fence check: ``edge_links`` 287 of 4,764 (worst 35.04 um), ``floor_links`` 288
+       (11.34 um), mask lanes 1, 1, 46 and 26; placement's last legalization counted 668
+       region members outside
+     - placement's last legalization counted 613 region members outside (fence check not run)
+   * - worst setup after the tree (slow, placement parasitics)
+     - -1.083 ns
+     - -0.797 ns
+   * - first global route after the tree, overflow
+     - 64 (Metal3 8, Metal5 56)
+     - 0
+
+At 91 steps every overflowing GCell lies between x = 2800 and 2900 um and y = 1150 and
+1390 um: the spine under the notch just right of the notch corner, where release 1.1's overflow
+lay too (``runs/top_congestion_1.rst``). The nets there are the AXI4-Lite registers' lane logic,
+dead-cell mask bits, the scan enable tree and clock nets.
+
+Of the 649 nets across the notch line at 91 steps, the count script put 219 in no group. 199 of
+them are nets of ``u_axi_regs``: the write decode and read mux between the hub and mask lanes 1
+and 2, and long-wire repeaters of repair on them; 13 are the sorter's outputs to partition 2,
+cut by repair's repeaters east of the line, so that the segment across the line reaches no
+partition pin. The rest are partitions 1 and 2's ports (71 and 85), links 6 to 11 (about 140),
+scan (17) and clock (27).
+
+The worst path after the tree at 91 steps ran from ``stub_ready`` to the stub queue's head
+register, through 21 sg13g2_buf_1 rebuffers that setup repair had strung within 70 um; they took
+2.45 ns of the path. The cure (repair leaves out ``TOP_CTS_WEAK_BUFFER``, as the ECO does) went
+into run B.
+
+Run B: fences at 0.50, no weak rebuffers
+----------------------------------------
+
+Run B adds three changes: the link strips are sized for their members at density 0.50 instead
+of 0.60 (``TOP_FLOORPLAN_FENCE_DENSITY``), each legalization moves the fenced cells that it set
+outside their fence back in and legalizes again (``legalize_in_fences`` in
+``flow/top_fences.tcl``, in its first form), and setup repair in the tree and global-route
+stages leaves out sg13g2_buf_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - 91 steps
+     - 92 steps
+   * - nets across the notch line, usable tracks, ratio (placed top)
+     - 635 on 821, 0.773
+     - 627 on 877, 0.715
+   * - fenced cells outside their fence (placed top)
+     - ``edge_links`` 3 (worst 3.36 um) and one repair buffer that the check counted into mask
+       lane 2 (2,006.88 um)
+     - ``edge_links`` 2 (worst 2.40 um) and one repair buffer in mask lane 2 (394.08 um)
+   * - worst setup after the tree (slow, placement parasitics)
+     - -1.050 ns
+     - -1.246 ns
+   * - first global route after the tree, overflow
+     - 23 (Metal3 10, Metal5 13)
+     - 0
+
+At 91 steps the 23 overflowing GCells lie in the same place as run A's, between x = 2800 and
+2900 um and y = 1150 and 1400 um. The die is therefore 92 steps, the smallest outline whose
+global route ended without overflow; 91 steps is one step short, and the planned 87 steps
+five.
+
+Fences
+~~~~~~
+
+The members left outside stood at the top end of ``edge_links``, where link 5's cells share
+the last rows with clock and repair buffers. The legalizer returned each of them to the free
+site that it had just left outside, since the rows inside were full near the point it was
+moved to. Tried on run B's placed database at 91 steps, the final form of
+``legalize_in_fences`` (from the second round on, the nearest bin of about 20 um whose rows are
+less than 70%, then 50%, 35%, 25% and 20% filled, away from the box's sides from the third
+round) brought the three members in within three rounds and left none outside. The repair
+buffer was a long-wire repeater of ``u_axi_regs`` that the lanes' cone took in, since it
+drives only lane members; cones now leave out repair's buffers and delay cells, as the
+patterns always did.
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+Both runs' worst path after the tree goes from ``stub_ready`` into the stub queue's output
+registers, whose clock arrived 0.66 ns (91 steps) and 0.85 ns (92 steps) before the port
+reference register: the taps to the stub queue are shorter on the smaller outline. The tree
+stage's port skew step had found no early port register at 92 steps, because it measured
+before the SDC was read again: clk's mean read 4.066 ns there, and 4.393 ns at the timing
+repair, with the reference register at 4.610 ns and the stub queue's registers at 3.762 ns.
+The step now measures after reading the SDC again, as the repair does (342936e).
+
+What these runs do not show
+---------------------------
+
+* No run went past the first global route; timing after routing, detailed routing and
+  sign-off of the 92-step top are the release run's.
+* Neither outline passes the crossing gate of 0.70 (0.713 and 0.715 at 92 steps): the count
+  is a planning measure, and the global route is the one that decided here.
+* 91 steps was not tried again with the final legalization and port skew step.
