@@ -381,7 +381,10 @@ foreach inst [$block getInsts] {
     }
 }
 prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+# Plain legalization: the unchanged cells are locked here, and legalize_in_fences would move
+# locked fence members (ODB-0359 in the release run of 0703ea5). The fence check reads the
+# final database.
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
