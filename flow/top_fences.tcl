@@ -274,8 +274,6 @@ proc legalize_in_fences {args} {
         if {![llength $outside]} break
         array unset bins
         foreach {inst box} $outside {
-            # A cell that the stage has locked, as the ECO locks its unchanged cells, stays.
-            if {[$inst getPlacementStatus] ne "PLACED"} continue
             set master [$inst getMaster]
             lassign [$inst getLocation] x y
             # Two sites in from the box's sides, since its sides need not lie on the rows' sites.
