@@ -607,9 +607,11 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - The top floorplan check in CI re-derives the die width from the abstract and the bounds
        and checks the spine height under the notch (``make ci-top-floorplan``, with negative
        tests for both).
-     - Pass for the derivation: the floorplan of 87 steps reads 5261.76 x 2630.88 um, spine
-       162.54 um, and the check fails on a spine setting of 250 um. The 86-step die was not
-       tried, since 87 steps do not route.
+     - Pass for the derivation: the floorplan of 87 steps read 5261.76 x 2630.88 um, spine
+       162.54 um, and the check fails on a spine setting of 250 um (CI on 342936e). The
+       planned 87 steps did not route, so release 1.2 is built on 92 steps (5564.16 x
+       2782.08 um, 1.5480e7 um2) and the die-area goal stands in ``signoff/pending``
+       (``runs/top_place_8.rst``, ``runs/top_place_9.rst``). The 86-step die was not tried.
    * - DR14
      - The plan counted about 550 usable tracks under the notch where some 527 are usable, and
        release 1.1's overflow was never located.
@@ -619,12 +621,15 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        release 1.1's congestion map first; keep the mask registers beside their partitions.
      - ``flow/top_crossings.tcl`` (``make top-crossings``, negative test in ``make
        ci-top-checks``), ``runs/top_congestion_1.rst``, the global route's congestion map
-       (``make top-congestion-map``).
-     - Open. Release 1.1's overflow lies in the spine just right of the notch corner, and the
-       spine is the constraint (``runs/top_congestion_1.rst``). The count fails on every outline
-       tried: at 87 steps 657 nets on 598 usable tracks, at 90 steps 653 on 764, and release
-       1.1 read 665 on 932 (0.714). The mask registers stood beside their partitions already in
-       release 1.1, and fencing them with their row mux added wire (``runs/top_place_8.rst``).
+       (``make top-congestion-map``, ``runs/release_1_2_congestion.png``).
+     - Partly. Release 1.1's overflow lies in the spine just right of the notch corner, and the
+       spine is the constraint (``runs/top_congestion_1.rst``). About 630 nets cross the notch
+       line on every outline, so the count fails the 0.70 gate on every outline below release
+       1.1's, and on release 1.1's own (0.714): release 1.2's placed top reads 627 nets on
+       877 usable tracks (0.715). The outline was chosen by the global route instead: at 92
+       steps the release run's global route ends with no overflow, both at its first route and
+       after repair, and its map is committed; 91 steps left 23 in the spine. The mask
+       registers stand beside their partitions in fenced lanes (``runs/top_place_9.rst``).
    * - DR15
      - At 86 steps the ``edge_links`` strip has 144.9 um where it needs 140.8 um at 0.60, and
        release 1.1 had 552 stray cells.
@@ -634,10 +639,12 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - The floorplan check sizes the strips with their ties (CI); ``flow/top_fence_check.tcl``
        on any stage's database (``make top-fence-check STAGE=...``) with its negative test
        (``make top-fence-check-bad``).
-     - Open. The strips are sized with their ties (153.1 um for ``edge_links`` at 87 steps) and
-       new cells join their fences in every legalization, but 273 of 4,764 ``edge_links``
-       members still lie outside on the placed top, the worst by 28 um. The negative test fails
-       as it must.
+     - Partly. The strips are sized with their ties at density 0.50 (``edge_links`` 173.3 um
+       deep at 92 steps) and each legalization of placement, the tree and the global route
+       moves members that it set outside back in: the release run's placed top has every
+       member of the seven fences inside (``runs/top_place_9.rst``). The ECO legalizes with the
+       plain legalizer, since it locks its unchanged cells; the later stages were not checked
+       yet. The negative test fails as it must.
    * - DR16
      - The channel below the hub has no rows and only a VSS strap, and pins at the long arm's
        right end would add 66 wires under the notch.
@@ -647,12 +654,14 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - ``flow/top_pin_reach.tcl`` on the placed and final top (``make top-pin-reach``); the
        floorplan check's stub port rows and rails; the stub port's paths in the sign-off
        timing record.
-     - Partly. Four rows in the bottom margin, fed from the straps under partitions 0 and 1,
-       hold the stub outputs' registers and the ``stub_ready`` buffer, and every stub port is
-       within 100 um of its first cell on the placed top. The path from ``stub_ready`` through
-       the hub's prefetch logic back to those registers misses by about 1.0 ns at placement,
-       the rows overflow the first global route (all 997 of it at 92 steps), and at 91 steps
-       the tree stage found no site there for three registers; not yet routed or signed off.
+     - Partly. Four rows in the bottom margin, 192 um wide and fed from the straps under
+       partitions 0 and 1, hold a buffer for each stub output and the first buffer of
+       ``stub_ready``; on the release run's placed top every stub port is within 71.8 um of its
+       first cell. The output registers stay in the hub: at the foot they put the
+       ``stub_ready`` path through the shared prefetch control back down the channel (-1.0 ns
+       at placement) and overflowed the rows in every global route (top floorplan note,
+       section Stub port rows). The ``stub_ready`` paths into the stub queue are the worst of
+       the release run's layout.
    * - DR17
      - Cell room was planned on 0.94 mm2 where placement holds 1.13 mm2, and the hub's free
        rows fall from about 1.07 to 0.69 mm2.
@@ -663,5 +672,7 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        check on the placed top (``make top-check``, negative test in ``make ci-top-checks``).
      - Pass for the budget: at 87 steps the hub's budget is 0.69 mm2 on 0.78 mm2 of rows
        (0.89), the placed hub stands at 0.58 and the spine beside partitions 0 and 3 at 0.70,
-       and no region is above 0.75 (``runs/top_place_8.rst``). At 90 steps the budget is 0.72
-       of the hub's rows.
+       and no region is above 0.75 (``runs/top_place_8.rst``). On the release run's placed top
+       of 92 steps the hub's budget is 0.68 mm2 on 1.03 mm2 of rows (0.66), the hub stands at
+       0.40, the spine beside partitions 0 and 3 at 0.48 and the link strips at 0.53 and 0.54
+       (``flow/top_regions.tcl``, CHECK PASS, ``runs/top_place_9.rst``).

@@ -102,3 +102,9 @@ top_place_8_89,348055e (working state before it)+spine 185,ncr_top,place,-1.094,
 top_place_8_90,348055e (working state before it)+spine 200,ncr_top,place,-1.050,,,6095,,,,"90 steps (5443.20 x 2721.60 um), attempt 3's flow before the stub_ready buffer and the buffer rule of the fences: notch 653 on 764 (0.855); quick global route 115; first global route of the stage after the tree 6,095, 1,664 of them at the stub port rows and the channel's foot (7 threads, not the flow's 12), stopped there"
 top_place_8_91,dfb23de+spine 215,ncr_top,place,-1.458,,,1,,,,"91 steps (5503.68 x 2751.84 um): notch 643 on 821 (0.783); quick global route 1; the tree stage (5 threads) stopped with DPL-0036, three stub port registers without a site in the stub port rows"
 top_place_8_92,dfb23de+spine 230,ncr_top,place,-1.141,,,997,,,,"92 steps (5564.16 x 2782.08 um): notch 621 on 877 (0.708); quick global route 18; first global route of the stage after the tree (5 threads) 997 (Metal2 325, Metal3 596, Metal4 76), all at the stub port rows and the channel's foot, none in the spine"
+top_place_9_a91,33d4d25+stub buffers+spine 215,ncr_top,cts,-1.083,,,64,,,,"91 steps (5503.68 x 2751.84 um), stub outputs buffered at the foot and their registers in the hub: notch 649 on 821 (0.790); worst after the tree stub_ready to the stub queue's head register through 21 sg13g2_buf_1 (2.45 ns); first global route after the tree 64 (Metal3 8, Metal5 56), all at x 2800-2900 um, y 1150-1390 um"
+top_place_9_a92,33d4d25+stub buffers+spine 230,ncr_top,cts,-0.797,,,0,,,,"92 steps (5564.16 x 2782.08 um), same flow: notch 625 on 877 (0.713); first global route after the tree 0"
+top_place_9_b91,342936e less the port skew change+spine 215,ncr_top,cts,-1.050,,,23,,,,"91 steps with the strips at density 0.50, fence legalization and no sg13g2_buf_1 in repair: notch 635 on 821 (0.773); 3 edge_links members outside on the placed top; first global route after the tree 23 (Metal3 10, Metal5 13), same place as run A's"
+top_place_9_b92,342936e less the port skew change,ncr_top,cts,-1.246,,,0,,,,"92 steps, same flow: notch 627 on 877 (0.715); 2 edge_links members outside on the placed top; worst after the tree stub_ready to stub_data[27], whose clock came 0.85 ns before the port reference; first global route after the tree 0"
+top_place_9_trial,342936e+stub registers at the prefetch control,ncr_top,grt,-0.583,-48.5,,0,,,,"the 64 stub output registers and their data drivers moved to the mean point of stub_ready's loads after global placement; after the tree -0.911 ns (release run -1.246); global-route stage overflow 0, setup -0.583 ns (release run -0.718); not in the flow"
+top_route_13,342936e,ncr_top,grt,-0.718,-31.9,-0.216,0,,,,"release run of 342936e, 92 steps (5564.16 x 2782.08 um): placed top fences all inside, stub ports within 71.8 um, hub budget 0.66 of its rows, notch 627 on 877 (0.715); first global route after the tree 0, after repair 0; detailed route 0 violations; map runs/release_1_2_congestion.png"

@@ -132,3 +132,67 @@ What these runs do not show
 * Neither outline passes the crossing gate of 0.70 (0.713 and 0.715 at 92 steps): the count
   is a planning measure, and the global route is the one that decided here.
 * 91 steps was not tried again with the final legalization and port skew step.
+
+The release run of release 1.2
+------------------------------
+
+``make -k -j2 signoff THREADS=8 TOP_THREADS=12`` ran from a login shell with an empty HOME in a
+clean clone of 342936e with an empty ``build/`` (``/var/cache/ncr-rel/ncr``), from 04:05 UTC.
+The partition's build, sign-off, floorplan check and scan shift passed (partition_signoff_8
+below). The top's first ECO round stopped on signal 11: the capture skew step read a path's
+endpoint after a slack query had updated the timing and freed the paths (fixed in 0703ea5).
+With that fix the round stopped on ODB-0359, since the ECO locks its unchanged cells and the
+fence legalization moved a locked member (fixed in 5d0d4c4; 30d9bb3 takes back a first fix in
+the fence code, whose key would have rebuilt the top from its floorplan). The clone was pulled
+to 30d9bb3 and ``make signoff`` started again; every stage before the ECO kept its key, so the
+top resumed from its routed database. The stage files' dates were reset after the keys had
+been written back, since the killed run had rewritten four keys with another content for a
+minute.
+
+Placed top (342936e, unchanged in 30d9bb3):
+
+* fences: every member of the seven fences inside (``flow/top_fence_check.tcl``, CHECK PASS);
+* pins: every stub port within 71.8 um of its first cell (``flow/top_pin_reach.tcl``, CHECK
+  PASS);
+* regions: hub budget 0.68 mm2 on 1.03 mm2 of rows (0.66), hub density 0.40, spine beside
+  partitions 0 and 3 0.48, link strips 0.53 and 0.54 (``flow/top_regions.tcl``, CHECK PASS);
+* crossings: notch line 627 nets on 877 usable tracks, 0.715, over the gate of 0.70 (CHECK
+  FAIL); partitions 1 and 2 68 and 95 nets, links 6 to 11 132, AXI4-Lite registers and the
+  sorter's cut nets 194, scan 21, clock 26;
+* setup at placement -1.141 ns (``scan_out[9]``, unbuffered from partition 2 before the tree
+  stage's port buffers), hold +0.195 ns.
+
+Tree: worst setup -1.246 ns, ``stub_ready`` to ``u_stub_queue/stub_data[27]``, whose clock
+(3.762 ns, with the early derate) comes 0.85 ns before the port reference's (4.610 ns, late
+derate); the port skew step, now measuring after the SDC is read again, still found no early
+port register, since against the mean (4.399 ns on a reading of the tree database) the stub
+queue's register read 4.158 ns with the late derate (0.24 ns early, inside the step's 0.25 ns).
+The derates of 0.95 and 1.05 on about 4.2 ns of tree take about 0.42 ns of this path between the
+reference and the capture register, with no common path credited.
+
+Global route: first route after the tree overflow 0, worst setup -1.44 ns on its parasitics;
+after the stage's repair and second route overflow 0, setup -0.718 ns, TNS -31.9 ns, hold
+-0.119 ns slow and -0.216 ns fast. The congestion map of the final global route
+(``runs/release_1_2_congestion.png``, ``make top-congestion-map`` on the run's ``grt.odb``) has
+no overflowing GCell on any layer. Its hottest horizontal stretch is the spine under the notch
+just right of the notch corner, where release 1.1's overflow lay, and the spine beside
+partitions 0 and 3; the map counts the partitions, the notch and every obstruction as usage, so
+its layer totals (89.0% on Metal3, 82.9% on Metal5) are no routing demand.
+
+Detailed route: 0 violations; after two antenna rounds the router's check still found 2 nets.
+
+ECO, first round: extraction before it -1.060 ns setup, -0.057 ns hold at slow and -0.195 ns
+at fast, TNS -59.0 ns (release 1.1's first round read -0.264 ns).
+
+Trial: the stub output registers at the prefetch control
+--------------------------------------------------------
+
+A trial on the flow of 342936e moved, after global placement, each of the 64 registers that
+drive the stub outputs and the cell that drives its data input to the mean point of
+``stub_ready``'s loads in the stub queue (1745.1, 1749.2 um), and let the legalizer set them
+down there. Their outputs keep the port's budget, while the placer had set them near
+y = 1250 um, between the prefetch control (near y = 1800 um) and the pins, so that the
+control's select ran back down the channel to them. After the tree the worst path read
+-0.911 ns (the release run: -1.246 ns), still ``stub_ready`` into ``stub_data``, and after the
+global-route stage -0.583 ns (release run: -0.718 ns), with overflow 0. The trial stopped
+there; the change is not in the flow.

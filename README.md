@@ -35,7 +35,7 @@ still gives release 1.1's die against its own goal.
 | partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes | top_signoff_12, 88bf135 |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
-| top die area, bounding box | at most 1.582e7 um2 (release 1.1); at most 1.385e7 um2 (release 1.2) | 1.5818e7 um2 (release 1.1); release 1.2 not routed yet | top_signoff_12, 88bf135; runs/top_place_8.rst |
+| top die area, bounding box | at most 1.582e7 um2 (release 1.1); at most 1.385e7 um2 (release 1.2) | 1.5818e7 um2 (release 1.1); 1.5480e7 um2, 92 grid steps (release 1.2, goal unmet, listed in `signoff/pending`) | top_signoff_12, 88bf135; release run of 342936e (runs/top_place_9.rst) |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, 88bf135 |
 | partition hold slack, worst corner | 0 ns | +0.063 ns (fast) | partition_signoff_7, 88bf135 |
 | partition DRC, LVS, antennas, routing, slew | clean | clean (clock slew 102.1 ps at typ) | partition_signoff_7, 88bf135 |
@@ -48,7 +48,7 @@ still gives release 1.1's die against its own goal.
 | top slew, load capacitance and fanout | within the limits | within | top_signoff_12, 88bf135 |
 | top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.477 ns, link_clk 0.491 ns, s_axi_aclk 0.382 ns, no register over | top_signoff_12, 88bf135 |
-| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (Open) | top_route_12, 88bf135 (stage equal in both builds) |
+| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (release 1.1); 0 (release 1.2, map `runs/release_1_2_congestion.png`) | top_route_12, 88bf135 (stage equal in both builds); release run of 342936e (runs/top_place_9.rst) |
 | top detailed-route violations and antennas | 0 | 0 and 0, after routing and after each ECO round | top_route_12 and top_eco_9, 88bf135 |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_12, 88bf135 |
 | top DRC | no error | clean, 862 rules (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_12, 88bf135 |
@@ -162,12 +162,19 @@ Open:
 ## Release 1.2 (in progress)
 
 Release 1.2 keeps the RTL of the freeze, the testbenches, the constraints and the partition of
-release 1.1 (its build repeats, so its final netlist and GDS keep release 1.1's hashes) and
-puts the top on the smallest outline that routes and closes. The planned outline is 87 grid
-steps, 5261.76 x 2630.88 um (1.3843e7 um2), with a spine of 162.5 um under the notch, and the
-committed flow builds it (`TOP_FLOORPLAN_SPINE`, top floorplan note, section Die size).
+release 1.1 (its build repeats: on the replaced build machine its final netlist and GDS again
+hash to c8b2589e1546d50a4037fbd7be02ffad and 81a5823151797f14b5d1edfd166a2e14) and puts the
+top on the smallest outline that routes and closes.
 
-What the flow has gained so far:
+The outline is 92 grid steps, 5564.16 x 2782.08 um (1.5480e7 um2, 2.1% below release 1.1),
+with a spine of 238.1 um under the notch (`TOP_FLOORPLAN_SPINE` = 230, top floorplan note,
+section Die size). The planned 87 steps (5261.76 x 2630.88 um, 1.3843e7 um2) did not route
+in three placements, 89 and 90 steps overflowed by thousands in the spine at the first global
+route after the clock tree, and 91 steps left 23 there (`runs/top_place_8.rst`,
+`runs/top_place_9.rst`). The die-area goal of 1.385e7 um2 is therefore unmet and listed in
+`signoff/pending`.
+
+What the flow has gained:
 
 * The floorplan derives the die from the partition's abstract and its three bounds, and the
   floorplan check in CI re-derives the width and checks the spine height (review DR13).
@@ -175,27 +182,43 @@ What the flow has gained so far:
   against the usable horizontal tracks (`make top-crossings`), release 1.1's congestion map is
   read (`runs/top_congestion_1.rst`), and every global route's map can be drawn
   (`make top-congestion-map`) (DR14).
-* The link strips are sized with their tie cells, new cells of fenced units join their fences
-  in every legalization, and `flow/top_fence_check.tcl` checks every stage (DR15, F34).
-* Powered rows at the foot of the channel between partitions 0 and 1 hold the stub port's
-  output registers and the `stub_ready` buffer, and `flow/top_pin_reach.tcl` measures every
-  pin's distance to its first cell (DR16).
+* The link strips are sized with their tie cells at density 0.50, new cells of fenced units
+  join their fences in every legalization, each legalization moves the members that it set
+  outside back in, and `flow/top_fence_check.tcl` checks every stage (DR15, F34).
+* Powered rows at the foot of the channel between partitions 0 and 1 hold a buffer for each
+  stub output and the first buffer of `stub_ready`, within 100 um of their pins, and
+  `flow/top_pin_reach.tcl` measures every pin's distance to its first cell (DR16). The stub
+  outputs' registers stay in the hub (top floorplan note, section Stub port rows).
 * `flow/top_regions.tcl` gives each region's area budget and density, and the top floorplan
   check holds the placed hub's density (DR17).
 * The clock tree and global-route stages choose the port reference register on their
-  estimated parasitics (review F35, the top's part).
+  estimated parasitics (review F35, the top's part), and setup repair there leaves out
+  sg13g2_buf_1, which it had strung 21 deep on one path.
 
-What is open: the planned spine does not route. On three placements of 87 steps the notch
-line carries 594 to 657 nets on 598 usable tracks, and 89 and 90 steps overflowed by 19,030
-and 6,095 in their first global route after the clock tree (`runs/top_place_8.rst`). At 92
-steps (5564.16 x 2782.08 um, 1.548e7 um2) the spine routes, and the whole overflow of that
-route (997) lies in the stub port rows at the channel's foot, which at 91 steps also left the
-tree stage's legalization without sites, so those rows must be reworked before any outline is
-settled. The
-crossing gate of 0.70 fails on every outline tried, release 1.1's included (0.714). The
-fence check fails (273 of 4,764 `edge_links` members outside, the worst by 28 um), and the
-`stub_ready` path into the stub port's registers misses by about 1.0 ns at placement. No
-detailed route, sign-off, release run or second build of release 1.2 exists yet.
+Release run (`runs/top_place_9.rst`, section The release run of release 1.2): a clean clone of
+342936e ran `make signoff` from an empty `build/`. The partition's build and sign-off passed
+with release 1.1's hashes and figures (partition_signoff_8). The top placed with every fenced
+cell inside its fence and every stub port within 71.8 um of its first cell, and its global
+route ended with no overflow (congestion map `runs/release_1_2_congestion.png`); detailed
+routing left no violation. The first ECO round stopped twice on flow faults, fixed in 0703ea5
+and 5d0d4c4, and the run resumed at 30d9bb3 from the routed database. Setup is the open
+problem: the `stub_ready` paths into the stub queue read -1.060 ns on the routed top's
+extraction before the ECO (release 1.1: -0.264 ns) and -0.829 ns estimated after the first
+round's repair.
+
+Open in release 1.2:
+
+* The die-area goal (1.385e7 um2): the die is 1.5480e7 um2 (`signoff/pending`).
+* The crossing gate of 0.70 fails on every outline below release 1.1's (0.715 on release 1.2's
+  placed top); the global route decided the outline (review DR14).
+* Setup on the `stub_ready` paths into the stub queue. The stub queue's registers are clocked
+  earlier than on release 1.1's outline, within the tree stage's port skew step of 0.25 ns, and
+  the clock derates of 0.95 and 1.05 cost these input paths about 0.42 ns against the port
+  reference. Moving the 64 output registers and their data drivers to the prefetch control
+  gained 0.33 ns after the tree and 0.135 ns at global route in a trial that is not in the flow
+  (`runs/top_place_9.rst`).
+* The fence check after the ECO stage, the pin check on the final top, the top's sign-off,
+  `--release`, the second build and the sustained runs of release 1.2.
 
 ## Release 1.1
 
