@@ -19,10 +19,10 @@ SIGNOFF PASS at both levels (partition_signoff_7, top_signoff_12) and every proj
 top_release_1). A second clean build of the same commit, in another folder with another HOME,
 gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.rst`). The
 figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
-in its section and in this file as of that commit. `signoff/pending` is empty. Release 1.2,
-the same design on a smaller outline, is in progress and not signed off (section Release 1.2):
-its die-area goal (at most 1.385e7 um2) is in the locked limits, and the table's die-area row
-still gives release 1.1's die against its own goal.
+in its section and in this file as of that commit. Release 1.2, the same design on a smaller
+outline, is in progress and not signed off (section Release 1.2): its die-area goal (at most
+1.385e7 um2) is in the locked limits, the die of 92 grid steps misses it, and
+`signoff/pending` lists that one item; rows that name release 1.2 say so.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -118,9 +118,9 @@ Closed:
 Open:
 
 * Release 1.2 (section Release 1.2): the planned outline of 87 steps does not route, and
-  neither do 89 or 90 steps; the crossing count, the fence check (`make top-fence-check`)
-  and the `stub_ready` path into the stub port rows fail on the placed top; nothing of it is
-  routed or signed off.
+  the top is built on 92 steps, which route with no global-route overflow; the die-area goal
+  and the crossing gate are unmet, setup on `stub_ready` into the stub queue misses, and the
+  top is not signed off.
 * The top's global route leaves an overflow of 89 (Metal3 22, Metal5 67) before detailed
   routing (top_route_12), where release 1.0's left 12 and the plan asks for none. Detailed
   routing ends with no violation and the layout passes sign-off, but the congestion was not
