@@ -108,3 +108,5 @@ top_place_9_b91,342936e less the port skew change+spine 215,ncr_top,cts,-1.050,,
 top_place_9_b92,342936e less the port skew change,ncr_top,cts,-1.246,,,0,,,,"92 steps, same flow: notch 627 on 877 (0.715); 2 edge_links members outside on the placed top; worst after the tree stub_ready to stub_data[27], whose clock came 0.85 ns before the port reference; first global route after the tree 0"
 top_place_9_trial,342936e+stub registers at the prefetch control,ncr_top,grt,-0.583,-48.5,,0,,,,"the 64 stub output registers and their data drivers moved to the mean point of stub_ready's loads after global placement; after the tree -0.911 ns (release run -1.246); global-route stage overflow 0, setup -0.583 ns (release run -0.718); not in the flow"
 top_route_13,342936e,ncr_top,grt,-0.718,-31.9,-0.216,0,,,,"release run of 342936e, 92 steps (5564.16 x 2782.08 um): placed top fences all inside, stub ports within 71.8 um, hub budget 0.66 of its rows, notch 627 on 877 (0.715); first global route after the tree 0, after repair 0; detailed route 0 violations; map runs/release_1_2_congestion.png"
+partition_signoff_8,342936e,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of release 1.2 (clean clone of 342936e): partition build equal to release 1.1 (c8b2589e..., 81a58231...), whole signoff run --record SIGNOFF PASS, 28 passed, figures equal release 1.1's; passed again by hand on the resumed run at 30d9bb3"
+top_place_9_trial2,342936e+stub registers at the prefetch control+input port skew 0.3,ncr_top,cts,-1.058,,0.017,,,,,"first trial plus input-capturing port registers delayed to 0.3 ns after the mean (78 leaf nets): worst after the tree -1.058 ns, worse than the first trial's -0.911; not in the flow"

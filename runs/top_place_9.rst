@@ -149,6 +149,15 @@ top resumed from its routed database. The stage files' dates were reset after th
 been written back, since the killed run had rewritten four keys with another content for a
 minute.
 
+Partition (partition_signoff_8): the partition's build repeated release 1.1 (final netlist
+c8b2589e1546d50a4037fbd7be02ffad, GDS 81a5823151797f14b5d1edfd166a2e14), and
+``signoff run signoff/ncr_partition.toml --record`` passed on it in the first invocation
+(SIGNOFF PASS, 28 passed; setup +0.022 ns, hold +0.063 ns, power 33.238 mW, the figures of
+release 1.1, so ``runs/signoff.csv`` is unchanged). In the resumed invocation the step stopped
+at once with SIGNOFF ERROR, because the killed run's sign-off still held its folder; the same
+command, run by hand in the clone once that run had ended, passed again with the same figures.
+The partition's floorplan check and scan shift passed in both invocations.
+
 Placed top (342936e, unchanged in 30d9bb3):
 
 * fences: every member of the seven fences inside (``flow/top_fence_check.tcl``, CHECK PASS);
@@ -182,7 +191,23 @@ its layer totals (89.0% on Metal3, 82.9% on Metal5) are no routing demand.
 Detailed route: 0 violations; after two antenna rounds the router's check still found 2 nets.
 
 ECO, first round: extraction before it -1.060 ns setup, -0.057 ns hold at slow and -0.195 ns
-at fast, TNS -59.0 ns (release 1.1's first round read -0.264 ns).
+at fast, TNS -59.0 ns (release 1.1's first round read -0.264 ns). Its repair estimated -0.829 ns
+and TNS -101.5 ns; it changed 2,434 cells and routed 11,605 nets again. The second round's
+extraction read -1.173 ns setup, TNS -128.9 ns, hold +0.184 ns slow and +0.019 ns fast: the
+repair does not converge on these paths, and the run was stopped in the second round's repair
+at 07:20 UTC. No final database, GDS, views or top sign-off of release 1.2 exist.
+
+Second build
+~~~~~~~~~~~~
+
+A second clean clone with another HOME (``/var/cache/ncr-second/ncr``, ``make -k
+build/signoff-steps/top-build THREADS=8 TOP_THREADS=12`` under ``nice``, pulled to each fix as
+the release run was) built the same stages. At 07:20 UTC its files equalled the release run's
+byte for byte: the partition's synthesis, placement, route, final database, final netlist
+(c8b2589e1546d50a4037fbd7be02ffad) and GDS (81a5823151797f14b5d1edfd166a2e14), and the top's
+synthesis (5c8d0522278fc061cd50a3519e00b906), floorplan, grid, placement
+(d914d58bdbd64a59ba0bc7a4e80ea4c4), tree (e633f63a5e87378bac125e01c853e7f6) and global route
+(0e0d49df267043d774f4c8208963fea8). Its detailed route had not ended.
 
 Trial: the stub output registers at the prefetch control
 --------------------------------------------------------
@@ -196,3 +221,14 @@ control's select ran back down the channel to them. After the tree the worst pat
 -0.911 ns (the release run: -1.246 ns), still ``stub_ready`` into ``stub_data``, and after the
 global-route stage -0.583 ns (release run: -0.718 ns), with overflow 0. The trial stopped
 there; the change is not in the flow.
+
+Trial: input port registers clocked after the mean
+--------------------------------------------------
+
+A second trial, on top of the first, had the tree stage's port skew step clock every port
+register that captures an input path below the setup margin, and whose launched paths had a
+nanosecond more than the shift, 0.3 ns after its clock's mean instead of within 0.25 ns of it.
+The step put delay cells on 78 leaf nets, yet the worst path after the tree read -1.058 ns
+(``stub_ready`` into ``stub_data[8]``, whose clock came 0.135 ns later than in the release run),
+worse than the first trial's -0.911 ns. The change is not in the flow, and the cause of the
+small shift was not found in the time left.

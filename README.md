@@ -44,6 +44,9 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_11, 88bf135 |
 | partition power, sustained workload | | 33.24 mW | partition_signoff_7, 88bf135 |
 | top setup slack, slow, signed-off parasitics | 0 ns | +0.065 ns, `stub_ready` to the stub queue (flow extraction +0.065 ns) | top_signoff_12, 88bf135 |
+| top setup slack, release 1.2 | 0 ns | -1.060 ns on the routed top's extraction, -1.173 ns after the first ECO round, `stub_ready` into the stub queue; not closed, no final layout | release run of 342936e resumed at 30d9bb3 (runs/top_place_9.rst) |
+| top fences, release 1.2 | every member inside | all seven fences, placed top (later stages not checked) | release run of 342936e (runs/top_place_9.rst) |
+| stub port's first cells, release 1.2 | within about 100 um of the pins | within 71.8 um, placed top (final top not built) | release run of 342936e (runs/top_place_9.rst) |
 | top hold slack, signed-off parasitics | 0 ns | +0.065 ns fast, +0.180 ns typ, +0.219 ns slow (flow extraction +0.065 ns fast) | top_signoff_12, 88bf135 |
 | top slew, load capacitance and fanout | within the limits | within | top_signoff_12, 88bf135 |
 | top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
@@ -218,7 +221,15 @@ Open in release 1.2:
   gained 0.33 ns after the tree and 0.135 ns at global route in a trial that is not in the flow
   (`runs/top_place_9.rst`).
 * The fence check after the ECO stage, the pin check on the final top, the top's sign-off,
-  `--release`, the second build and the sustained runs of release 1.2.
+  `make handoff`, `--release` and the sustained runs of release 1.2. A second clean build
+  equals the release run byte for byte through the top's global route and the whole
+  partition; the later stages were not compared.
+* Next for the setup miss: the two trials of `runs/top_place_9.rst` (output registers at the
+  prefetch control, which helped; input port registers clocked late, which did not) point at
+  the stub queue's own placement and clock. The stub queue's prefetch control, its 64 output
+  registers and its clock gates want one place near the channel's top, and the ECO's repair,
+  which made the path worse on extraction in its second round, needs a look at what it
+  changed there.
 
 ## Release 1.1
 
