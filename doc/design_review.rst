@@ -642,9 +642,10 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - Partly. The strips are sized with their ties at density 0.50 (``edge_links`` 173.3 um
        deep at 92 steps) and each legalization of placement, the tree and the global route
        moves members that it set outside back in: the release run's placed top has every
-       member of the seven fences inside (``runs/top_place_9.rst``). The ECO legalizes with the
-       plain legalizer, since it locks its unchanged cells; the later stages were not checked
-       yet. The negative test fails as it must.
+       member of the seven fences inside, and so has its tree database, but after the
+       global-route stage and on the routed top 19 members lie outside, by at most 7.56 um
+       (``runs/top_place_9.rst``). The ECO legalizes with the plain legalizer, since it locks
+       its unchanged cells. The negative test fails as it must.
    * - DR16
      - The channel below the hub has no rows and only a VSS strap, and pins at the long arm's
        right end would add 66 wires under the notch.
@@ -656,8 +657,8 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        timing record.
      - Partly. Four rows in the bottom margin, 192 um wide and fed from the straps under
        partitions 0 and 1, hold a buffer for each stub output and the first buffer of
-       ``stub_ready``; on the release run's placed top every stub port is within 71.8 um of its
-       first cell. The output registers stay in the hub: at the foot they put the
+       ``stub_ready``; every stub port is within 71.8 um of its first cell on the release run's
+       placed top and within 41.38 um on its routed top. The output registers stay in the hub: at the foot they put the
        ``stub_ready`` path through the shared prefetch control back down the channel (-1.0 ns
        at placement) and overflowed the rows in every global route (top floorplan note,
        section Stub port rows). The ``stub_ready`` paths into the stub queue are the worst of

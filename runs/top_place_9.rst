@@ -197,6 +197,16 @@ extraction read -1.173 ns setup, TNS -128.9 ns, hold +0.184 ns slow and +0.019 n
 repair does not converge on these paths, and the run was stopped in the second round's repair
 at 07:20 UTC. No final database, GDS, views or top sign-off of release 1.2 exist.
 
+Checks on the release run's later databases (``flow/top_fence_check.tcl`` and
+``flow/top_pin_reach.tcl`` run by hand on copies):
+
+* tree database: every member of the seven fences inside (CHECK PASS);
+* global-route and routed databases: CHECK FAIL, 19 members outside, by at most 7.56 um:
+  8 of ``floor_links`` (link 10), 4 of mask lane 1 and 7 of mask lane 2. The stage's own
+  legalizations had reported no region member outside, so these cells were not region members
+  when it ran, or were set down after its last legalization; the cause is not traced;
+* routed database: every stub port within 41.38 um of its first cell (CHECK PASS).
+
 Second build
 ~~~~~~~~~~~~
 

@@ -45,8 +45,8 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 | partition power, sustained workload | | 33.24 mW | partition_signoff_7, 88bf135 |
 | top setup slack, slow, signed-off parasitics | 0 ns | +0.065 ns, `stub_ready` to the stub queue (flow extraction +0.065 ns) | top_signoff_12, 88bf135 |
 | top setup slack, release 1.2 | 0 ns | -1.060 ns on the routed top's extraction, -1.173 ns after the first ECO round, `stub_ready` into the stub queue; not closed, no final layout | release run of 342936e resumed at 30d9bb3 (runs/top_place_9.rst) |
-| top fences, release 1.2 | every member inside | all seven fences, placed top (later stages not checked) | release run of 342936e (runs/top_place_9.rst) |
-| stub port's first cells, release 1.2 | within about 100 um of the pins | within 71.8 um, placed top (final top not built) | release run of 342936e (runs/top_place_9.rst) |
+| top fences, release 1.2 | every member inside | all inside on the placed top and after the tree; 19 outside (at most 7.56 um) after the global-route stage and routing, a miss | release run of 342936e (runs/top_place_9.rst) |
+| stub port's first cells, release 1.2 | within about 100 um of the pins | within 71.8 um on the placed top and 41.38 um on the routed top (final top not built) | release run of 342936e (runs/top_place_9.rst) |
 | top hold slack, signed-off parasitics | 0 ns | +0.065 ns fast, +0.180 ns typ, +0.219 ns slow (flow extraction +0.065 ns fast) | top_signoff_12, 88bf135 |
 | top slew, load capacitance and fanout | within the limits | within | top_signoff_12, 88bf135 |
 | top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
@@ -220,7 +220,8 @@ Open in release 1.2:
   reference. Moving the 64 output registers and their data drivers to the prefetch control
   gained 0.33 ns after the tree and 0.135 ns at global route in a trial that is not in the flow
   (`runs/top_place_9.rst`).
-* The fence check after the ECO stage, the pin check on the final top, the top's sign-off,
+* The fence check fails after the global-route stage (19 members outside, by at most
+  7.56 um) and was not run after the ECO; the pin check on the final top, the top's sign-off,
   `make handoff`, `--release` and the sustained runs of release 1.2. A second clean build
   equals the release run byte for byte through the top's global route and the whole
   partition; the later stages were not compared.
