@@ -658,7 +658,8 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - Partly. Four rows in the bottom margin, 192 um wide and fed from the straps under
        partitions 0 and 1, hold a buffer for each stub output and the first buffer of
        ``stub_ready``; every stub port is within 71.8 um of its first cell on the release run's
-       placed top and within 41.38 um on its routed top. The output registers stay in the hub: at the foot they put the
+       placed top and within 41.38 um on its routed top. The output registers stay in the
+       hub: at the foot they put the
        ``stub_ready`` path through the shared prefetch control back down the channel (-1.0 ns
        at placement) and overflowed the rows in every global route (top floorplan note,
        section Stub port rows). The ``stub_ready`` paths into the stub queue are the worst of
