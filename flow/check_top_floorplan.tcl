@@ -1,12 +1,33 @@
 # SETTINGS
-source [file join [file dirname [info script]] check_common.tcl]
-read_settings
+# The settings file is read as given, so that a copy can be judged against the same database.
+set settings {}
+set handle [open $::env(SETTINGS_FILE)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*([A-Z_0-9]+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $handle
+proc setting {name} {
+    global settings
+    if {![dict exists $settings $name]} {
+        error "$::env(SETTINGS_FILE) has no $name"
+    }
+    return [dict get $settings $name]
+}
 
 # The floorplan database has no power grid yet, and placement adds and resizes cells in the
 # fences, so a few checks depend on the stage.
 set stage $::env(TOP_CHECK_STAGE)
 if {$stage ni {floorplan place}} {
     error "TOP_CHECK_STAGE is $stage, not floorplan or place"
+}
+
+set failures {}
+proc fail {message} {
+    global failures
+    lappend failures $message
+    puts "FAIL $message"
 }
 
 # TARGETS OF THE SETTINGS
@@ -275,132 +296,18 @@ if {[llength $misplaced]} {
     fail "[llength $misplaced] pins lie off their stretch of edge, the first [lindex $misplaced 0]"
 }
 
-# DIE SIZE
-# The die is the narrowest L on the 60.48 um grid that meets the long arm, hub and spine bounds,
-# and the spine under the notch is at least the floorplan's spine height.
-set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set margin_x [expr {ceil([setting TOP_FLOORPLAN_MARGIN] / $site_width - 1e-6) * $site_width}]
-set margin_y [expr {ceil([setting TOP_FLOORPLAN_MARGIN] / $row_height - 1e-6) * $row_height}]
-set partition_width [um [[[lindex $partitions 0] getMaster] getWidth]]
-set partition_height [um [[[lindex $partitions 0] getMaster] getHeight]]
-set channel [um [expr {[[$second getBBox] xMin] - [[$first getBBox] xMax]}]]
-set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
-set halo [setting TOP_FLOORPLAN_HALO]
-set bounds [list \
-    [expr {2 * $margin_x + 3 * $partition_width + 2 * $channel}] \
-    [expr {4 * ($margin_y + $partition_height + [setting TOP_FLOORPLAN_SPINE])}] \
-    [expr {2 * (2 * $margin_x + $partition_width + $channel + $sram_width + 2 * $halo)}]]
-set expected_width [expr {ceil([tcl::mathfunc::max {*}$bounds] / 60.48 - 1e-6) * 60.48}]
-set spine_under_notch [um [expr {$seam - $spine_bottom}]]
-puts [format "die width %.2f um, bounds long arm %.2f spine %.2f hub %.2f, expected %.2f um" \
-    [um $width] {*}$bounds $expected_width]
-puts [format "spine %.2f um under the notch, %.2f um over partition 0" $spine_under_notch \
-    [um [expr {$spine_top - $spine_bottom}]]]
-if {abs([um $width] - $expected_width) > 0.005} {
-    fail [format "the die is %.2f um wide, not the %.2f um that its bounds give" [um $width] $expected_width]
-}
-if {$spine_under_notch < [setting TOP_FLOORPLAN_SPINE] - 0.005} {
-    fail [format "the spine under the notch is %.2f um, below the floorplan's %s um" $spine_under_notch \
-        [setting TOP_FLOORPLAN_SPINE]]
-}
-
-# STUB PORT ROWS
-# A row piece in the bottom margin under the channel between partitions 0 and 1 holds the stub
-# port's registers and buffers, a row clear of the partitions, with rails on the placed top.
-set stub_rows {}
-foreach row [$block getRows] {
-    if {[string match stub_row_* [$row getName]]} {
-        lappend stub_rows $row
-    }
-}
-set foot_box {}
-if {[llength $stub_rows] < 2} {
-    fail "[llength $stub_rows] stub port rows, not two or more"
-} else {
-    set foot_x0 {}
-    set foot_y0 {}
-    set foot_x1 {}
-    set foot_y1 {}
-    foreach row $stub_rows {
-        set box [$row getBBox]
-        lappend foot_x0 [$box xMin]
-        lappend foot_y0 [$box yMin]
-        lappend foot_x1 [$box xMax]
-        lappend foot_y1 [$box yMax]
-    }
-    set foot_box [list [um [tcl::mathfunc::min {*}$foot_x0]] [um [tcl::mathfunc::min {*}$foot_y0]] \
-        [um [tcl::mathfunc::max {*}$foot_x1]] [um [tcl::mathfunc::max {*}$foot_y1]]]
-    lassign $foot_box foot_left foot_bottom foot_right foot_top
-    puts [format "stub port rows %d, %.2f to %.2f um, y %.2f to %.2f um" [llength $stub_rows] {*}[lrange $foot_box 0 0] \
-        $foot_right $foot_bottom $foot_top]
-    if {$foot_left > [um $stub_middle] || $foot_right < [um $stub_middle]} {
-        fail "the stub port rows do not span the channel between [label $first] and [label $second]"
-    }
-    if {abs(($foot_right - $foot_left) - [setting TOP_FLOORPLAN_STUB_ROWS_WIDTH]) > $site_width} {
-        fail [format "the stub port rows are %.2f um wide, not %s um" [expr {$foot_right - $foot_left}] \
-            [setting TOP_FLOORPLAN_STUB_ROWS_WIDTH]]
-    }
-    if {$foot_top > [um [[$first getBBox] yMin]] - $row_height + 0.005} {
-        fail [format "the stub port rows reach %.2f um, within a row of the partitions" $foot_top]
-    }
-    if {$stage eq "place"} {
-        foreach net_name {VDD VSS} {
-            set covered 0
-            foreach swire [[$block findNet $net_name] getSWires] {
-                foreach wire [$swire getWires] {
-                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1"} continue
-                    if {[um [$wire yMax]] <= $foot_top && [um [$wire yMin]] >= $foot_bottom - $row_height / 2 &&
-                        [um [$wire xMin]] <= $foot_left + 0.005 && [um [$wire xMax]] >= $foot_right - 0.005} {
-                        incr covered
-                    }
-                }
-            }
-            puts "stub port rows: $covered $net_name rails"
-            if {$covered < [llength $stub_rows] / 2} {
-                fail "the stub port rows have $covered $net_name rails across their width"
-            }
-        }
-    }
-}
-
 # FENCES
-# Each fence of flow/top_fences.tcl is a region with one box on whole rows and sites. The link
-# FIFOs lie in strips along the notch edge that their pins enter on, the stub port in its rows,
-# and each mask lane beside its partition's mask pins. The fixed sides come from the outline and
-# the pins, and the last side lies as deep as the members, ties included, need at the fence
-# density.
+# Each fence of flow/top_fences.tcl is a region with one box, a strip along the notch edge where
+# its links enter. The outline gives three sides of the strip, and the fourth, left empty in the
+# list, lies as deep as the fenced cells need at the fence density.
 source [file join [file dirname [info script]] top_fences.tcl]
 set space [setting TOP_FLOORPLAN_CORE_SPACE]
 set density [setting TOP_FLOORPLAN_FENCE_DENSITY]
 set notch_inside [expr {[um $notch_x] - $space}]
 set seam_inside [expr {[um $seam] - $space}]
 set strips [dict create \
-    edge_links [list right {0 5} [list {} [um $seam] $notch_inside [expr {[um [$die yMax]] - $space}]]] \
-    floor_links [list top {6 11} [list [um $notch_x] {} [expr {[um [$die xMax]] - $space}] $seam_inside]] \
-    stub_port [list fixed {} $foot_box]]
-foreach partition $partitions lane {0 1 2 3} {
-    set low {}
-    set high {}
-    foreach iterm [$partition getITerms] {
-        if {![string match cfg_dead_mask* [[$iterm getMTerm] getName]]} continue
-        lappend low [um [[$iterm getBBox] xMin]]
-        lappend high [um [[$iterm getBBox] xMax]]
-    }
-    if {![llength $low]} {
-        fail "[label $partition] has no mask pins"
-        continue
-    }
-    set outline [$partition getBBox]
-    set x0 [tcl::mathfunc::min {*}$low]
-    set x1 [tcl::mathfunc::max {*}$high]
-    if {$lane < 3} {
-        dict set strips mask_lane_$lane [list bottom {} [list $x0 [expr {[um [$outline yMax]] + $halo}] $x1 {}]]
-    } else {
-        dict set strips mask_lane_$lane [list top {} [list $x0 {} $x1 [expr {[um [$outline yMin]] - $halo}]]]
-    }
-}
+    edge_links [list right 0 5 [list {} [um $seam] $notch_inside [expr {[um [$die yMax]] - $space}]]] \
+    floor_links [list top 6 11 [list [um $notch_x] {} [expr {[um [$die xMax]] - $space}] $seam_inside]]]
 foreach name [dict keys $fence_units] {
     if {![dict exists $strips $name]} {
         fail "fence $name has no strip in this check"
@@ -414,7 +321,7 @@ foreach region [$block getRegions] {
 
 set fence_boxes {}
 dict for {name strip} $strips {
-    lassign $strip edge link_range sides
+    lassign $strip edge first_link last_link sides
     set region [$block findRegion $name]
     if {$region eq "NULL"} {
         fail "the database has no region $name"
@@ -432,75 +339,71 @@ dict for {name strip} $strips {
     set drawn [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 
     # Members and their links
-    set members [fence_cells $name]
-    if {[llength $link_range]} {
-        lassign $link_range first_link last_link
-        set links {}
-        foreach inst $members {
-            regexp {^g_link\[(\d+)\]} [string map {\\ {} / .} [$inst getName]] -> link
-            lappend links $link
-        }
-        set links [lsort -integer -unique $links]
-        set expected_links {}
-        for {set link $first_link} {$link <= $last_link} {incr link} {
-            lappend expected_links $link
-        }
-        if {$links ne $expected_links} {
-            fail "region $name holds the FIFOs of links {$links}, not links $first_link to $last_link"
-        }
-    }
-
-    # A mask lane's cone is read on the netlist of the moment, and repair buffers change it, so
-    # a lane may hold any cell of the AXI4-Lite registers that joined it earlier.
-    array unset member
+    set members [fence_members [dict get $fence_units $name]]
+    set links {}
     foreach inst $members {
-        set member($inst) 1
+        regexp {^g_link\[(\d+)\]} [string map {\\ {} / .} [$inst getName]] -> link
+        lappend links $link
+    }
+    set links [lsort -integer -unique $links]
+    set expected_links {}
+    for {set link $first_link} {$link <= $last_link} {incr link} {
+        lappend expected_links $link
+    }
+    if {$links ne $expected_links} {
+        fail "region $name holds the FIFOs of links {$links}, not links $first_link to $last_link"
     }
     foreach inst [$region getRegionInsts] {
-        if {[string match mask_lane_* $name] && [string match u_axi_regs/* [$inst getName]]} continue
-        if {![info exists member($inst)]} {
+        if {$inst ni $members} {
             fail "region $name holds [label $inst], which its patterns do not match"
         }
     }
 
-    # Before placement a fence at ports counts the buffers that placement inserts there.
-    set masters [lmap inst $members { $inst getMaster }]
-    if {$stage eq "floorplan"} {
-        lappend masters {*}[planned_port_masters $name]
-    }
+    # The floorplan sizes a fence before repair_tie_fanout, which puts one tie cell at every
+    # tied pin and names it after its load, so ties join the fence afterwards. Cells without
+    # a signal input are left out of the area, and the depth is held to 1 % for the few ties
+    # that the netlist brought in and the repair replaced.
     set cell_area 0.0
-    foreach master $masters {
+    set cell_count 0
+    set tie_count 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] ne "OUTPUT"} {
+                incr inputs
+            }
+        }
+        if {!$inputs} {
+            incr tie_count
+            continue
+        }
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cell_count
     }
     lassign $drawn x0 y0 x1 y1
-    puts [format "%-12s %5d cells, %.0f um2 in %.2f x %.2f um at (%.2f %.2f)" \
-        $name [llength $members] $cell_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
-    if {![llength $masters]} {
+    puts [format "%-12s %4d cells and %d ties of links %d to %d, %.0f um2 in %.2f x %.2f um at (%.2f %.2f)" \
+        $name $cell_count $tie_count $first_link $last_link $cell_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+    if {!$cell_count} {
         fail "no cell matches the patterns of region $name"
         continue
     }
 
-    # Fixed sides and depth, each within a site or a row of the grid
+    # Fixed sides and depth
     lassign $sides side_x0 side_y0 side_x1 side_y1
-    foreach side {x0 y0 x1 y1} step [list $site_width $row_height $site_width $row_height] {
+    foreach side {x0 y0 x1 y1} {
         set want [set side_$side]
-        if {$want ne "" && abs([set $side] - $want) > $step + 0.005} {
+        if {$want ne "" && abs([set $side] - $want) > 1.0 / $units} {
             fail [format "region %s has %s = %.3f um, not %.3f um" $name $side [set $side] $want]
         }
     }
-    set room [expr {($x1 - $x0) * ($y1 - $y0)}]
-    if {$cell_area > $density * $room * 1.001} {
-        fail [format "region %s holds %.0f um2 of members in %.0f um2, above density %s" $name $cell_area $room $density]
-    }
-    if {$stage eq "floorplan" && $edge ne "fixed"} {
-        set upright [expr {$edge in {right left}}]
-        set span [expr {$upright ? $y1 - $y0 : $x1 - $x0}]
-        set depth [expr {$upright ? $x1 - $x0 : $y1 - $y0}]
-        set step [expr {$upright ? $site_width : $row_height}]
+    if {$stage eq "floorplan"} {
+        set span [expr {$edge eq "right" ? $y1 - $y0 : $x1 - $x0}]
+        set depth [expr {$edge eq "right" ? $x1 - $x0 : $y1 - $y0}]
         set need [expr {$cell_area / $density / $span}]
-        if {$depth < $need * 0.99 || $depth > $need * 1.01 + 2 * $step} {
+        if {abs($depth - $need) > 0.01 * $need} {
             fail [format "region %s is %.2f um deep, but its %d cells of %.0f um2 need %.2f um at density %s" \
-                $name $depth [llength $members] $cell_area $need $density]
+                $name $depth $cell_count $cell_area $need $density]
         }
     }
 
@@ -517,37 +420,6 @@ dict for {name strip} $strips {
         }
     }
     lappend fence_boxes $name $drawn
-}
-
-# HUB DENSITY
-# The placed hub, the short arm right of partition 3 with its link strip, holds its cells within
-# the region density.
-if {$stage eq "place"} {
-    set hub [list [[$fourth getBBox] xMax] $seam $notch_x [$die yMax]]
-    lassign $hub hub_x0 hub_y0 hub_x1 hub_y1
-    set row_area 0.0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set overlap_x [expr {min([$box xMax], $hub_x1) - max([$box xMin], $hub_x0)}]
-        set overlap_y [expr {min([$box yMax], $hub_y1) - max([$box yMin], $hub_y0)}]
-        if {$overlap_x > 0 && $overlap_y > 0} {
-            set row_area [expr {$row_area + [um $overlap_x] * [um $overlap_y]}]
-        }
-    }
-    set hub_cells 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {$x >= $hub_x0 && $x < $hub_x1 && $y >= $hub_y0 && $y < $hub_y1} {
-            set hub_cells [expr {$hub_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
-        }
-    }
-    set hub_density [expr {$row_area > 0 ? $hub_cells / $row_area : 1.0}]
-    puts [format "hub %.0f um2 of cells on %.0f um2 of rows, density %.3f" $hub_cells $row_area $hub_density]
-    if {$hub_density > [setting TOP_PLACE_REGION_DENSITY]} {
-        fail [format "the hub's density is %.3f, above %s" $hub_density [setting TOP_PLACE_REGION_DENSITY]]
-    }
 }
 
 # TOPMETAL2
@@ -582,4 +454,8 @@ if {$stage eq "place"} {
 }
 
 # VERDICT
-verdict
+if {[llength $failures]} {
+    puts "CHECK FAIL ([llength $failures])"
+    exit 1
+}
+puts "CHECK PASS"

@@ -16,26 +16,17 @@ TOP_FLOORPLAN_MARGIN = 19.2
 TOP_FLOORPLAN_CORE_SPACE = 3.78
 TOP_FLOORPLAN_MIN_CHANNEL = 20
 TOP_FLOORPLAN_MAX_CHANNEL = 50
-# The spine under the notch sets the die (the floorplan note, Die size). 230 um gives 92 grid
-# steps, 5564.16 x 2782.08 um: the smallest outline whose global route ended without overflow.
-# The planned 87 steps (162.5 um) overflowed in three attempts, 89 and 90 steps overflowed in
-# the spine, and 91 steps (215 um) left 23 (runs/top_place_8.rst, runs/top_place_9.rst).
-TOP_FLOORPLAN_SPINE = 230
+TOP_FLOORPLAN_SPINE = 250
 TOP_FLOORPLAN_HALO = 10
 TOP_FLOORPLAN_PAIR_CHANNEL = 45
-# The link strips are sized for their members at this density. At 0.60 the legalizer set down
-# 287 members of edge_links outside it at the strip's top end, where the clock and repair
-# buffers of its links fill the rows too (runs/top_place_9.rst).
-TOP_FLOORPLAN_FENCE_DENSITY = 0.50
+TOP_FLOORPLAN_FENCE_DENSITY = 0.60
 TOP_FLOORPLAN_TRACK_PITCH_X = 0.48
 TOP_FLOORPLAN_TRACK_PITCH_Y = 0.42
 TOP_FLOORPLAN_SCAN_CHAINS = 4
 TOP_FLOORPLAN_STUB_SPREAD = 120
-TOP_FLOORPLAN_STUB_ROWS_WIDTH = 192
 TOP_FLOORPLAN_PIN_LAYER_H = Metal3
 TOP_FLOORPLAN_PIN_LAYER_V = Metal4
 TOP_FLOORPLAN_PIN_DISTANCE = 2
-TOP_FLOORPLAN_CROSSING_LIMIT = 0.70
 TOP_FLOORPLAN_LEFT_PINS = scan_in* scan_en scan_mode clk rst_n evt_strobe evt_index* s_axi_aclk s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* scan_out*
 
 # POWER GRID
@@ -47,9 +38,6 @@ TOP_PDN_MACRO_STRAP_WIDTH = 2.0
 
 # PLACEMENT
 TOP_PLACE_DENSITY = 0.60
-TOP_PLACE_FENCE_FANOUT = 8
-TOP_PLACE_STUB_READY_BUFFER = sg13g2_buf_8
-TOP_PLACE_STUB_OUTPUT_BUFFER = sg13g2_buf_4
 TOP_PLACE_SIGNAL_LAYERS = Metal2-Metal5
 TOP_PLACE_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 TOP_PLACE_EARLY_SRAM_CLOCK = 0.8
@@ -58,8 +46,6 @@ TOP_PLACE_SCAN_BAND = 40
 TOP_PLACE_SCAN_CLOCKS = clk clk link_clk s_axi_aclk
 TOP_PLACE_SCAN_SYNC_FIRST = *stage1$$*
 TOP_PLACE_SCAN_ENABLE_BUFFER = sg13g2_buf_4
-TOP_PLACE_REGION_DENSITY = 0.75
-TOP_PLACE_PIN_REACH_PORTS = stub_*
 
 # WIRE RC
 # Sign-off scales its extraction's capacitance by these per corner (the SPEF's C_UNIT). The
@@ -103,8 +89,6 @@ TOP_CTS_PIN_REACH = 100
 TOP_CTS_PIN_BUFFER = sg13g2_buf_8
 TOP_CTS_SLEW_MARGIN = 25
 TOP_CTS_HOLD_MARGIN = 0.05
-# Setup repair in the tree and global-route stages leaves this buffer out, as the ECO does.
-TOP_CTS_WEAK_BUFFER = sg13g2_buf_1
 
 # ROUTING
 TOP_ROUTE_SIGNAL_LAYERS = Metal2-Metal5

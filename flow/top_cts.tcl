@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_legalize.tcl]
-source [file join [file dirname [info script]] top_port_reference.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corners
@@ -92,8 +91,8 @@ proc buffer_far_inputs {reach master_name} {
 }
 set pin_buffers [buffer_far_inputs [dbu $::env(TOP_CTS_PIN_REACH)] $::env(TOP_CTS_PIN_BUFFER)]
 connect_supplies
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # MACRO CLOCK PINS
 # The partitions' clk pins and the stub queue macros' clock pins are taken off clk while the
@@ -134,8 +133,8 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 set spread_buffers [spread_leaves [dbu $::env(TOP_CTS_LEAF_SPAN)] $::env(TOP_CTS_LEAF_BUFFER)]
 puts "$spread_buffers leaf buffers for spread clock sinks"
 connect_supplies
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # EARLY TRUNK
@@ -215,8 +214,8 @@ foreach target $targets {
     dict set leaves $name [$block findInst early_${name}_leaf]
 }
 connect_supplies
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # BRANCH LEADS
 # A partition's registers sit the clock tree of its view behind its clk pin, and that latency,
@@ -333,8 +332,8 @@ while 1 {
     }
 }
 connect_supplies
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # REGISTER CLOCK
 # s_axi_aclk reaches our port with clk's edges, so its tree is delayed until its registers see
@@ -355,8 +354,8 @@ while 1 {
     incr axi_delays
 }
 connect_supplies
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 set branch_report {}
 foreach corner {slow fast} {
@@ -378,8 +377,12 @@ lappend branch_report "register_clock_delay_cells $axi_delays"
 
 # POST-TREE CONSTRAINTS
 # Port budgets count from the registers' mean arrival once the tree exists, so the SDC is read
-# again, with the reference register chosen on the placement parasitics.
-estimate_port_reference placement
+# again.
+read_tree_constraints
+free_scan_enable
+relax_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # PORT REGISTERS
 # The registers that sign-off holds to the port skew bound: those that an input port reaches
@@ -519,8 +522,8 @@ lappend branch_report "gate_delay_cells $gate_delays"
 lappend branch_report "skewed_gates [dict size $skewed_gates]"
 lappend branch_report "port_register_gates_kept [dict size $port_gates]"
 connect_supplies
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # PORT REGISTER SKEW
@@ -573,12 +576,6 @@ proc earlier_feed {driver lateness taps reach} {
     return $best
 }
 
-# The skew is measured as the timing repair below will read it: with the SDC read again on the
-# built tree and the reference register chosen on it. Measured before that, clk's mean read
-# 4.066 ns and no port register early; the repair then read a mean of 4.393 ns, the reference
-# register at 4.610 ns and the stub queue's output registers at 3.762 ns (the smaller outline
-# at 92 grid steps, runs/top_place_9.rst).
-estimate_port_reference placement
 set port_delays 0
 set port_feeds 0
 for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
@@ -657,8 +654,8 @@ for {set round 1} {$round <= $::env(TOP_CTS_PORT_ROUNDS)} {incr round} {
         incr port_delays
     }
     connect_supplies
-    prepare_legalization
-    legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+    pull_out_of_notch
+    detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 }
 lappend branch_report "pin_buffers $pin_buffers"
 lappend branch_report "port_feeds $port_feeds"
@@ -667,20 +664,15 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Slew and load are repaired with a margin, because sign-off reads them on maximum RC and the
-# flow on nominal RC. The reference register is chosen again on the finished tree.
-estimate_port_reference placement
+# flow on nominal RC.
 repair_design -slew_margin $::env(TOP_CTS_SLEW_MARGIN) -cap_margin $::env(TOP_CTS_SLEW_MARGIN)
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 estimate_parasitics -placement
-# Setup repair does not use TOP_CTS_WEAK_BUFFER: on the smaller outline's tree stage at 91 grid
-# steps it strung 21 of them within 70 um on the stub_ready path to the stub queue's head
-# register, where they took 2.45 ns of a path that missed by 1.08 ns (runs/top_place_9.rst).
-set_dont_use [get_lib_cells */$::env(TOP_CTS_WEAK_BUFFER)]
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 connect_supplies
 check_placement -verbose
 estimate_parasitics -placement

@@ -180,9 +180,8 @@ proc skew_early_captures {margin step port_skew master_name} {
         dict set means $clock [mean_clock_arrival $clock slow]
     }
     set candidates [dict create]
-    # The endpoints are read off the paths first: a slack read below updates the timing after
-    # this round's edits, which frees the paths that find_timing_paths returned (a crash in
-    # the first round of the smaller outline's release run, runs/top_place_9.rst).
+    # The endpoints are read off the paths first, since a slack query below updates the timing
+    # after this round's edits and frees the paths that find_timing_paths returned.
     set endpoints [lmap path [find_timing_paths -path_delay max -slack_max [expr {$margin - $step}] \
                                   -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
         get_property $path endpoint
@@ -380,10 +379,7 @@ foreach inst [$block getInsts] {
         lappend unchanged $inst
     }
 }
-prepare_legalization
-# Plain legalization: the unchanged cells are locked here, and legalize_in_fences would move
-# locked fence members (ODB-0359 in the release run of 0703ea5). The fence check reads the
-# final database.
+pull_out_of_notch
 detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED

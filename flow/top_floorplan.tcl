@@ -116,11 +116,6 @@ set core_outline [list $space $space [expr {$die_width - $space}] $space \
     [expr {$die_width - $space}] [expr {$seam - $space}] [expr {$notch_x - $space}] [expr {$seam - $space}] \
     [expr {$notch_x - $space}] [expr {$die_height - $space}] $space [expr {$die_height - $space}]]
 initialize_floorplan -site CoreSite -die_area $die_outline -core_area $core_outline
-set row_orient [dict create]
-foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set row_origin_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
 
 # TRACKS
 # The platform's tracks miss the cells' grid. These follow the site and the row's Metal1 tracks.
@@ -193,36 +188,6 @@ foreach row [$block getRows] {
     }
 }
 
-# STUB PORT ROWS
-# The stub pins sit at the foot of the channel between partitions 0 and 1, which has no rows.
-# A row piece in the bottom margin across the channel, fed by the straps in line with both
-# partitions, takes the stub port's output registers and the first buffer of stub_ready. It
-# stops a row short of the partitions.
-set stub_middle [expr {$margin_x + $partition_width + $channel / 2}]
-set foot_half [expr {$::env(TOP_FLOORPLAN_STUB_ROWS_WIDTH) / 2.0}]
-set site_dbu [$site getWidth]
-set foot_left [dbu [expr {$stub_middle - $foot_half}]]
-set foot_left [expr {$row_origin_x + int(ceil(($foot_left - $row_origin_x) / double($site_dbu))) * $site_dbu}]
-set foot_sites [expr {int([dbu [expr {2 * $foot_half}]] / $site_dbu)}]
-set foot_rows 0
-set foot_y [[$block getCoreArea] yMin]
-while {$foot_y + 2 * [$site getHeight] <= [dbu $margin_y]} {
-    odb::dbRow_create $block stub_row_$foot_rows $site $foot_left $foot_y [dict get $row_orient $foot_y] \
-        HORIZONTAL $foot_sites $site_dbu
-    set foot_y [expr {$foot_y + [$site getHeight]}]
-    incr foot_rows
-}
-if {$foot_rows < 2} {
-    error "the bottom margin holds $foot_rows stub port rows"
-}
-set foot_box [list [microns $foot_left] [microns [[$block getCoreArea] yMin]] \
-    [microns [expr {$foot_left + $foot_sites * $site_dbu}]] [microns $foot_y]]
-
-# TIE CELLS
-# The ties of fenced units count in their fences' area, so they go in first.
-repair_tie_fanout -separation 2 [tie_pin sg13g2_tielo L_LO]
-repair_tie_fanout -separation 2 [tie_pin sg13g2_tiehi L_HI]
-
 # REGIONS
 # The link FIFOs lie along the notch edge that their pins enter on. Each fence is a strip that
 # starts at its edge and is as deep as its cells need at the fence density. Placement fills the
@@ -233,14 +198,13 @@ repair_tie_fanout -separation 2 [tie_pin sg13g2_tiehi L_HI]
 source [file join [file dirname [info script]] top_fences.tcl]
 
 proc fence {name edge x0 y0 x1 y1} {
-    set masters [lmap inst [fence_cells $name] { $inst getMaster }]
-    # The port buffers that placement inserts count from the floorplan on.
-    lappend masters {*}[planned_port_masters $name]
-    if {![llength $masters]} {
+    set members [fence_members [dict get $::fence_units $name]]
+    if {![llength $members]} {
         error "no instance matches the patterns of region $name"
     }
     set cell_area 0.0
-    foreach master $masters {
+    foreach inst $members {
+        set master [$inst getMaster]
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 
@@ -249,25 +213,7 @@ proc fence {name edge x0 y0 x1 y1} {
         right { set x0 [expr {$x1 - $need / ($y1 - $y0)}] }
         top { set y0 [expr {$y1 - $need / ($x1 - $x0)}] }
         left { set x1 [expr {$x0 + $need / ($y1 - $y0)}] }
-        bottom { set y1 [expr {$y0 + $need / ($x1 - $x0)}] }
-        fixed {
-            if {$need > ($x1 - $x0) * ($y1 - $y0)} {
-                error [format "region %s needs %.0f um2 and holds %.0f um2" $name $need [expr {($x1 - $x0) * ($y1 - $y0)}]]
-            }
-        }
     }
-    # The box takes whole rows and sites, so that legal members lie inside it.
-    set core [[ord::get_db_block] getCoreArea]
-    set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
-    set step_x [microns [$site getWidth]]
-    set step_y [microns [$site getHeight]]
-    set origin_x [microns [$core xMin]]
-    set origin_y [microns [$core yMin]]
-    set x0 [expr {$origin_x + floor(($x0 - $origin_x) / $step_x + 1e-6) * $step_x}]
-    set x1 [expr {$origin_x + ceil(($x1 - $origin_x) / $step_x - 1e-6) * $step_x}]
-    set y0 [expr {$origin_y + floor(($y0 - $origin_y) / $step_y + 1e-6) * $step_y}]
-    set y1 [expr {$origin_y + ceil(($y1 - $origin_y) / $step_y - 1e-6) * $step_y}]
-
     foreach macro [macro_instances] {
         set outline [$macro getBBox]
         if {[microns [$outline xMin]] < $x1 && [microns [$outline xMax]] > $x0 &&
@@ -279,38 +225,16 @@ proc fence {name edge x0 y0 x1 y1} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    return [format "%s %d cells, %.0f um2, %.1f x %.1f um" $name [llength $masters] $cell_area \
+    return [format "%s %d cells, %.0f um2, %.1f x %.1f um" $name [llength $members] $cell_area \
         [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
-set fences {}
-lappend fences [fence edge_links right $hub_left $seam [expr {$notch_x - $space}] [expr {$die_height - $space}]]
-lappend fences [fence floor_links top $notch_x $spine_bottom [expr {$die_width - $space}] [expr {$seam - $space}]]
-lappend fences [fence stub_port fixed {*}$foot_box]
+set edge_links [fence edge_links right $hub_left $seam [expr {$notch_x - $space}] [expr {$die_height - $space}]]
+set floor_links [fence floor_links top $notch_x $spine_bottom [expr {$die_width - $space}] [expr {$seam - $space}]]
 
-# The dead-cell mask registers of each partition stand in a strip beside its mask pins, so that
-# only their row mux's eight bits and the write data travel to the AXI4-Lite registers. A strip
-# starts a halo from the partition's pin edge.
-foreach partition $partitions lane {0 1 2 3} {
-    set low {}
-    set high {}
-    foreach iterm [$partition getITerms] {
-        if {![string match cfg_dead_mask* [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        lappend low [microns [$box xMin]]
-        lappend high [microns [$box xMax]]
-    }
-    set x0 [tcl::mathfunc::min {*}$low]
-    set x1 [tcl::mathfunc::max {*}$high]
-    set outline [$partition getBBox]
-    if {$lane < 3} {
-        set y0 [expr {[microns [$outline yMax]] + $halo}]
-        lappend fences [fence mask_lane_$lane bottom $x0 $y0 $x1 $spine_top]
-    } else {
-        set y1 [expr {[microns [$outline yMin]] - $halo}]
-        lappend fences [fence mask_lane_$lane top $x0 $spine_bottom $x1 $y1]
-    }
-}
+# TIE CELLS
+repair_tie_fanout -separation 2 [tie_pin sg13g2_tielo L_LO]
+repair_tie_fanout -separation 2 [tie_pin sg13g2_tiehi L_HI]
 
 # PINS
 # Each group is spread evenly along its stretch of edge in data-flow order, on the tracks of the
@@ -428,8 +352,7 @@ puts $report [format "hub_um %.2f %.2f" [expr {$notch_x - $hub_left}] $seam]
 puts $report [format "width_um long_arm %.2f spine %.2f hub %.2f" $long_arm_width $spine_width $hub_width]
 puts $report "short_rows_removed $short_rows"
 puts $report "margin_rows_removed $margin_rows"
-puts $report "stub_rows $foot_rows [format {%.2f %.2f %.2f %.2f} {*}$foot_box]"
-foreach fenced $fences {
+foreach fenced [list $edge_links $floor_links] {
     puts $report "region $fenced"
 }
 close $report

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] top_legalize.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] top_rc.tcl]
-source [file join [file dirname [info script]] top_port_reference.tcl]
 
 load_built_tree cts
 relax_scan_enable
@@ -107,15 +106,15 @@ foreach partition [macro_instances] {
 }
 puts "$diodes diodes at partition pins"
 global_connect
-prepare_legalization
-legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+pull_out_of_notch
+detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
 
 # GLOBAL ROUTE
 # The router stops after TOP_ROUTE_CONGESTION_ITERATIONS rounds with whatever overflow is left,
 # so that the congestion report shows where it lies.
 global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
     -congestion_report_file $reports/congestion.rpt -verbose
-estimate_port_reference global_routing
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -131,14 +130,13 @@ report_worst_slack -min
 set margin $::env(TOP_ROUTE_SETUP_MARGIN)
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || [sta::worst_slack_cmd min] < 0} {
     repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_SLEW_MARGIN)
-    set_dont_use [get_lib_cells */$::env(TOP_CTS_WEAK_BUFFER)]
     repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
     repair_timing -setup -setup_margin $margin -skip_buffer_removal -repair_tns $::env(TOP_ROUTE_REPAIR_TNS)
-    prepare_legalization
-    legalize_in_fences -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
+    pull_out_of_notch
+    detailed_placement -max_displacement $::env(TOP_CTS_MAX_DISPLACEMENT)
     global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
         -congestion_report_file $reports/congestion_repair.rpt -verbose
-    estimate_port_reference global_routing
+    estimate_parasitics -global_routing
 }
 
 # ANTENNAS

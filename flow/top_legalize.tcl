@@ -1,10 +1,7 @@
-source [file join [file dirname [info script]] top_fences.tcl]
-
 # The tree builder and the resizer place cells by the bounding box of the L, so some land in the
 # notch, farther from any row than the legalizer searches. Each such cell is moved across the
-# nearer notch edge into the core before legalization, and new cells of fenced units join their
-# fences.
-proc prepare_legalization {} {
+# nearer notch edge into the core before legalization.
+proc pull_out_of_notch {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set space [dbu $::env(TOP_FLOORPLAN_CORE_SPACE)]
@@ -24,5 +21,4 @@ proc prepare_legalization {} {
         incr moved
     }
     puts "$moved cells moved out of the notch"
-    join_fences
 }

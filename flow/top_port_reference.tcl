@@ -32,24 +32,3 @@ proc read_port_reference {corner_spefs} {
             mean arrival [format %.3f [mean_clock_arrival $clock slow]] ns at slow"
     }
 }
-
-# The tree and global route stages make the same choice on the parasitics that they estimate,
-# placement or global routing, and estimate again after the SDC, for its port loads.
-proc estimate_port_reference {source} {
-    estimate_parasitics -$source
-    array unset ::clock_arrival::chosen
-    read_constraints
-    free_scan_enable
-    relax_scan_enable
-    set_calibrated_rc
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -$source
-    foreach clock {clk link_clk s_axi_aclk} {
-        set chosen [array names ::clock_arrival::chosen "$clock,*"]
-        if {[llength $chosen] != 1} {
-            error "estimate_port_reference: [llength $chosen] reference registers for $clock"
-        }
-        puts "port reference of $clock on $source parasitics: [lindex [split [lindex $chosen 0] ,] 1],\
-            mean arrival [format %.3f [mean_clock_arrival $clock slow]] ns at slow"
-    }
-}

@@ -39,25 +39,22 @@ foreach inst [$block getInsts] {
 
 # ORDER BY LOCATION
 # Each domain's flops are taken in horizontal bands from the top of the die, left to right in one
-# band and back in the next, first left of the notch line and then right of it, so that a chain
-# crosses the spine under the notch once. Neighbours in that order alternate between the chains
-# of the domain, so those chains follow one path and differ in length by one flop at most.
+# band and back in the next. Neighbours in that order alternate between the chains of the domain,
+# so those chains follow one path and differ in length by one flop at most.
 set core [$block getCoreArea]
 set bands [expr {int(ceil(double([$core dy]) / $band_height))}]
 set chain_clocks $::env(TOP_PLACE_SCAN_CLOCKS)
 for {set k 0} {$k < [llength $chain_clocks]} {incr k} {
     set chains($k) {}
 }
-set notch_x [expr {[[$block getDieArea] xMax] / 2}]
 proc by_location {insts} {
-    global bands band_height core notch_x
+    global bands band_height core
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
         set band [expr {min($bands - 1, ([$core yMax] - $y) / $band_height)}]
         set along [expr {$band % 2 ? -$x : $x}]
-        set side [expr {$x >= $notch_x}]
-        lappend keyed [list [expr {$side * $bands + $band}] $along $y $inst]
+        lappend keyed [list $band $along $y $inst]
     }
     return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]] {
         lindex $entry 3

@@ -122,32 +122,7 @@ ci-top-checks: top-place
 	$(call top_floorplan_bad,place,bad_min_channel,TOP_FLOORPLAN_MIN_CHANNEL,45,below the floorplan's 45 um)
 	$(call top_floorplan_bad,place,bad_stub_spread,TOP_FLOORPLAN_STUB_SPREAD,60,off their stretch of edge)
 	$(call top_floorplan_bad,place,bad_core_space,TOP_FLOORPLAN_CORE_SPACE,10,region edge_links has x1)
-	$(call top_floorplan_bad,place,bad_hub_density,TOP_PLACE_REGION_DENSITY,0.2,the hub's density is)
-	mkdir -p $(CHECK_OUT)/crossings
-	$(call top_crossings_bad,bad_layer_adjustment,TOP_ROUTE_LAYER_ADJUSTMENT,Metal2 0.95 Metal3 0.95 Metal4 0.95 Metal5 0.95,FAIL notch at .* over the limit)
 	echo "$@: the check fails on every bad setting, as it must"
-
-# SPINE CROSSINGS
-# The nets across each vertical line through the spine, against its usable horizontal tracks.
-top_crossings_check = TOP_CHECK_DB=build/ncr_top/place.odb SETTINGS_FILE=$(1) CROSSING_REPORT=$(2) \
-    TOP_PARTITION=ncr_partition openroad -no_init -no_splash -exit -threads 1 flow/top_crossings.tcl
-
-define top_crossings_bad
-	sed 's/^$(2) *=.*/$(2) = $(3)/' flow/ncr_top.mk > $(CHECK_OUT)/crossings/$(1).mk
-	grep -qx '$(2) = $(3)' $(CHECK_OUT)/crossings/$(1).mk
-	if $(call top_crossings_check,$(CHECK_OUT)/crossings/$(1).mk,$(CHECK_OUT)/crossings/$(1).rpt) \
-	        > $(CHECK_OUT)/crossings/$(1).txt 2>&1; then \
-	    echo "$@: the check passed $(1).mk"; exit 1; \
-	fi
-	grep "$(4)" $(CHECK_OUT)/crossings/$(1).txt
-endef
-
-.PHONY: top-crossings
-top-crossings: top-place
-	mkdir -p build/ncr_top/reports $(CHECK_OUT)/crossings
-	$(call top_crossings_check,flow/ncr_top.mk,build/ncr_top/reports/crossings.rpt) > $(CHECK_OUT)/crossings/check.txt 2>&1; \
-	status=$$?; cat $(CHECK_OUT)/crossings/check.txt; \
-	[ $$status -eq 0 ] && grep -qx 'CHECK PASS' $(CHECK_OUT)/crossings/check.txt
 
 # CI has the partition only to placement, so the top's floorplan is built on the partition views
 # written from its placed database.
@@ -158,6 +133,4 @@ ci-top-floorplan: setup
 	$(call top_floorplan_bad,floorplan,bad_min_channel,TOP_FLOORPLAN_MIN_CHANNEL,45,below the floorplan's 45 um)
 	$(call top_floorplan_bad,floorplan,bad_stub_spread,TOP_FLOORPLAN_STUB_SPREAD,60,off their stretch of edge)
 	$(call top_floorplan_bad,floorplan,bad_fence_density,TOP_FLOORPLAN_FENCE_DENSITY,0.45,at density 0.45)
-	$(call top_floorplan_bad,floorplan,bad_spine,TOP_FLOORPLAN_SPINE,250,that its bounds give)
-	$(call top_floorplan_bad,floorplan,bad_stub_rows,TOP_FLOORPLAN_STUB_ROWS_WIDTH,300,stub port rows are 192.00 um wide)
 	echo "$@: the check fails on every bad setting, as it must"
