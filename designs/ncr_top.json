@@ -81,7 +81,8 @@
       "+test=seams",
       "+test=registers",
       "+test=pressure",
-      "+test=sorter_limit"
+      "+test=sorter_limit",
+      "+test=overload"
     ]
   },
   "spec": "doc/spec.rst",

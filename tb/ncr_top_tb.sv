@@ -164,6 +164,7 @@ module ncr_top_tb;
   logic [31:0] word_data [$];
   int word_deadline [$];
   bit word_cleared [$];                   // must be taken before the next link reset
+  real withdraw_ns = 1.0e30;              // words released before it and not yet offered are never offered
   logic agents_go = 1'b0;
   logic [127:0] axi_operation [$];
   int axi_cycle [$];
@@ -331,7 +332,9 @@ module ncr_top_tb;
             window_words++;
 `endif
           received.push_back(stub_data);
-          if (stub_data[63])
+          if (stub_data[63] && test == "overload")
+            check_frame();
+          else if (stub_data[63])
             take_event();
         end
         held_valid = stub_valid === 1'b1 && stub_ready === 1'b0;
@@ -589,15 +592,18 @@ module ncr_top_tb;
   endtask
 
   // AGENTS
-  task automatic strobe_agent();
-    foreach (strobe_cycle[i]) begin
-      while (cycle < strobe_cycle[i])
-        @(negedge clk);
-      evt_strobe = 1'b1;
-      evt_index = strobe_index[i];
+  task automatic drive_strobe(input int at, input logic [6:0] index);
+    while (cycle < at)
       @(negedge clk);
-      evt_strobe = 1'b0;
-    end
+    evt_strobe = 1'b1;
+    evt_index = index;
+    @(negedge clk);
+    evt_strobe = 1'b0;
+  endtask
+
+  task automatic strobe_agent();
+    foreach (strobe_cycle[i])
+      drive_strobe(strobe_cycle[i], strobe_index[i]);
   endtask
 
   task automatic link_agent(input int link);
@@ -608,6 +614,8 @@ module ncr_top_tb;
         continue;
       while ($realtime < word_release[i])
         @(negedge link_clk);
+      if ($realtime >= withdraw_ns && word_release[i] < withdraw_ns)
+        continue;
       link_valid[link] = 1'b1;
       link_data[32 * link +: 32] = word_data[i];
       while (link_ready[link] !== 1'b1)
@@ -771,27 +779,11 @@ module ncr_top_tb;
     end
   endtask
 
-`ifdef NCR_SUSTAINED
-  // LOAD GENERATOR
-  // Every event gives each partition 16 seeds and 28 writes, halo copies included. Seeds stand
-  // at least two cells apart among empty-class neighbours, so each one gives a stub.
-  localparam int SLOT_CYCLES = 45;
-  localparam int LOAD_SEEDS = 16;
-  localparam int LOAD_WRITES = 28;
-  localparam int LONE_EVENTS = 4;
-  localparam int MEASURE_FROM = 8;
-  localparam int FIRST_EVENT = 40;
+  // GENERATED EVENTS
   localparam int CELLS = 1024;            // cell 32 * eta + phi
 
-  int close_delay = 1;
-  int load_events = 40;
-  int load_words = 0;
-  realtime load_from_ns = 0.0;
-  realtime load_to_ns = 0.0;
   int unsigned random_state = 32'h6A09_E667;
   int cell_class [CELLS];                 // -1 for an empty cell
-  logic [11:0] event_cells [$];           // {eta, phi, class}, seeds first
-  int writes_of [4];
 
   function automatic int pick(input int range);
     random_state ^= random_state << 13;
@@ -803,33 +795,6 @@ module ncr_top_tb;
   function automatic logic [127:0] line_of(input logic [7:0] tag, input int a, input int delay, input int b,
                                            input logic [63:0] data);
     return {tag, 16'(a), 16'(delay), 24'(b), data};
-  endfunction
-
-  // Partitions that store a column, the owner and a neighbour for an edge column
-  function automatic logic [3:0] copies_of(input int phi);
-    logic [3:0] copies = 4'b0001 << (phi / 8);
-    if (phi % 8 == 0 && phi > 0)
-      copies[phi / 8 - 1] = 1'b1;
-    if (phi % 8 == 7 && phi < 31)
-      copies[phi / 8 + 1] = 1'b1;
-    return copies;
-  endfunction
-
-  function automatic bit fits(input int phi, input int limit);
-    logic [3:0] copies = copies_of(phi);
-    for (int p = 0; p < 4; p++)
-      if (copies[p] && writes_of[p] >= limit)
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
-  function automatic void place(input int eta, input int phi, input int charge_class);
-    logic [3:0] copies = copies_of(phi);
-    cell_class[32 * eta + phi] = charge_class;
-    event_cells.push_back({5'(eta), 5'(phi), 2'(charge_class)});
-    for (int p = 0; p < 4; p++)
-      if (copies[p])
-        writes_of[p]++;
   endfunction
 
   function automatic int weight(input int eta, input int phi);
@@ -874,6 +839,78 @@ module ncr_top_tb;
     stub = {6'(sum), 5'(31 - phi), 5'(31 - eta), 4'(offset(row_num, sum)), 4'(offset(column_num, sum)),
             2'(centre - 1)};
     return 1'b1;
+  endfunction
+
+  // The event's words as the sorter sends them, the 16 largest sums with ties to lower phi and eta
+  function automatic int expect_event(input int index);
+    logic [25:0] stubs [$];
+    logic [25:0] stub;
+    int kept;
+    for (int position = 0; position < CELLS; position++)
+      if (window_stub(position, stub))
+        stubs.push_back(stub);
+    stubs.rsort();
+    kept = stubs.size() < 16 ? stubs.size() : 16;
+    event_index.push_back(index);
+    event_optional.push_back(1'b0);
+    event_option_first.push_back(option_word_first.size());
+    event_option_count.push_back(1);
+    option_word_first.push_back(expected_words.size());
+    option_word_count.push_back(kept == 0 ? 1 : kept);
+    if (kept == 0)
+      expected_words.push_back({2'b11, 55'd0, 7'(index)});
+    for (int rank = 0; rank < kept; rank++) begin
+      stub = stubs[rank];
+      expected_words.push_back({rank == kept - 1, 26'd0, 4'(rank), stub[1:0], stub[5:2], stub[9:6], stub[25:20],
+                                5'(31 - stub[19:15]), 5'(31 - stub[14:10]), 7'(index)});
+    end
+    return kept;
+  endfunction
+
+`ifdef NCR_SUSTAINED
+  // LOAD GENERATOR
+  // Every event gives each partition 16 seeds and 28 writes, halo copies included. Seeds stand
+  // at least two cells apart among empty-class neighbours, so each one gives a stub.
+  localparam int SLOT_CYCLES = 45;
+  localparam int LOAD_SEEDS = 16;
+  localparam int LOAD_WRITES = 28;
+  localparam int LONE_EVENTS = 4;
+  localparam int MEASURE_FROM = 8;
+  localparam int FIRST_EVENT = 40;
+
+  int close_delay = 1;
+  int load_events = 40;
+  int load_words = 0;
+  realtime load_from_ns = 0.0;
+  realtime load_to_ns = 0.0;
+  logic [11:0] event_cells [$];           // {eta, phi, class}, seeds first
+  int writes_of [4];
+
+  // Partitions that store a column, the owner and a neighbour for an edge column
+  function automatic logic [3:0] copies_of(input int phi);
+    logic [3:0] copies = 4'b0001 << (phi / 8);
+    if (phi % 8 == 0 && phi > 0)
+      copies[phi / 8 - 1] = 1'b1;
+    if (phi % 8 == 7 && phi < 31)
+      copies[phi / 8 + 1] = 1'b1;
+    return copies;
+  endfunction
+
+  function automatic bit fits(input int phi, input int limit);
+    logic [3:0] copies = copies_of(phi);
+    for (int p = 0; p < 4; p++)
+      if (copies[p] && writes_of[p] >= limit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void place(input int eta, input int phi, input int charge_class);
+    logic [3:0] copies = copies_of(phi);
+    cell_class[32 * eta + phi] = charge_class;
+    event_cells.push_back({5'(eta), 5'(phi), 2'(charge_class)});
+    for (int p = 0; p < 4; p++)
+      if (copies[p])
+        writes_of[p]++;
   endfunction
 
   function automatic bit clear_of_seeds(input int eta, input int phi);
@@ -928,32 +965,6 @@ module ncr_top_tb;
     end
     event_cells = shuffled;
   endtask
-
-  // The event's words as the sorter sends them, the 16 largest sums with ties to lower phi and eta
-  function automatic int expect_event(input int index);
-    logic [25:0] stubs [$];
-    logic [25:0] stub;
-    int kept;
-    for (int position = 0; position < CELLS; position++)
-      if (window_stub(position, stub))
-        stubs.push_back(stub);
-    stubs.rsort();
-    kept = stubs.size() < 16 ? stubs.size() : 16;
-    event_index.push_back(index);
-    event_optional.push_back(1'b0);
-    event_option_first.push_back(option_word_first.size());
-    event_option_count.push_back(1);
-    option_word_first.push_back(expected_words.size());
-    option_word_count.push_back(kept == 0 ? 1 : kept);
-    if (kept == 0)
-      expected_words.push_back({2'b11, 55'd0, 7'(index)});
-    for (int rank = 0; rank < kept; rank++) begin
-      stub = stubs[rank];
-      expected_words.push_back({rank == kept - 1, 26'd0, 4'(rank), stub[1:0], stub[5:2], stub[9:6], stub[25:20],
-                                5'(31 - stub[19:15]), 5'(31 - stub[14:10]), 7'(index)});
-    end
-    return kept;
-  endfunction
 
   // A slot that writes CLOSE_DELAY, the lone-seed slots, the load, and the slots that close it.
   // The words of a slot leave every link three link cycles apart.
@@ -1022,6 +1033,256 @@ module ncr_top_tb;
   endtask
 `endif
 
+  // OVERLOAD
+  // Partition 3 gets every one of its cells in each of 24 slots at SEED_THRESHOLD 0, so it falls
+  // events behind the other three. Six events of lone clusters follow once the block is quiet.
+  localparam int BURST_FIRST = 20;
+  localparam int BURST_SLOTS = 24;
+  localparam int BURST_CYCLES = 45;
+  localparam int SLOW_CYCLES = 300;
+  localparam int QUIET_CYCLES = 2000;
+  localparam int STEADY_EVENTS = 6;
+  localparam int STEADY_CYCLES = 50;
+  localparam int FLUSH_LIMIT = 40;        // strobes allowed for the offered words to be taken
+  localparam int FRAMES_SHOWN = 4;
+
+  logic [1:0] burst_class [128][256];     // class sent for cell 8 * eta + phi - 24
+  bit burst_sent [128];
+  int strobe_order [128] = '{default: -1};
+  int strobes_driven = 0;
+  int steady_first = -1;
+  int frames_seen = 0;
+  int last_order = -1;
+  int last_event = -1;
+  int frame_faults = 0;
+
+  always @(posedge clk)
+    if (evt_strobe === 1'b1) begin
+      strobe_order[evt_index] = strobes_driven;
+      strobes_driven++;
+    end
+
+  task automatic build_overload(input int base);
+    int current = base;
+    axi_operation.push_back(line_of(AXI_WRITE, 12'h004, 0, 4'hF, 64'd1));
+    axi_operation.push_back(line_of(AXI_WRITE, 12'h008, 0, 4'hF, 64'd0));
+    axi_operation.push_back(line_of(AXI_WRITE, 12'h00C, 0, 4'hF, 64'd1));
+    repeat (3) axi_cycle.push_back(current + 4);
+    current += 100;
+
+    for (int slot = 0; slot < BURST_SLOTS; slot++) begin
+      int index = BURST_FIRST + slot;
+      int unsent [$];
+      slot_start.push_back(current);
+      strobe_cycle.push_back(current);
+      strobe_index.push_back(7'(index));
+      burst_sent[index] = 1'b1;
+      for (int position = 0; position < 256; position++)
+        unsent.push_back(position);
+      while (unsent.size() > 0) begin
+        int chosen = pick(unsent.size());
+        int position = unsent[chosen];
+        unsent.delete(chosen);
+        burst_class[index][position] = 2'(pick(4));
+        word_link.push_back(pick(LINKS));
+        word_cleared.push_back(1'b0);
+        word_release.push_back(sample_time(current));
+        word_data.push_back({13'd0, burst_class[index][position], 5'(24 + position % 8), 5'(position / 8),
+                             7'(index)});
+        word_deadline.push_back(NO_DEADLINE);
+      end
+      current += BURST_CYCLES;
+    end
+    slot_start.push_back(current);
+  endtask
+
+  task automatic overload_tail();
+    int at = slot_start[slot_start.size() - 1];
+    int index = BURST_FIRST + BURST_SLOTS;
+    int flush = 0;
+    int first_slot;
+
+    // No new words, strobes until every offered word is taken
+    while (cycle < at)
+      @(negedge clk);
+    withdraw_ns = $realtime;
+    while (link_valid !== 12'd0 && flush < FLUSH_LIMIT) begin
+      drive_strobe(at, 7'(index));
+      index++;
+      flush++;
+      at += BURST_CYCLES;
+      while (cycle < at)
+        @(negedge clk);
+    end
+    if (link_valid !== 12'd0)
+      fail($sformatf("links %h still offer a word after %0d strobes", link_valid, flush));
+    $display("every offered word taken after %0d more strobes", flush);
+
+    // Slow strobes, then a quiet block
+    at -= BURST_CYCLES;
+    repeat (4) begin
+      at += SLOW_CYCLES;
+      drive_strobe(at, 7'(index));
+      index++;
+    end
+    while (cycle < at + QUIET_CYCLES)
+      @(negedge clk);
+
+    // Lone clusters, one per partition in each event
+    check_write(12'h008, 32'd1, 4'hF, OKAY);
+    at = cycle + 10;
+    steady_first = index;
+    first_slot = slot_start.size();
+    for (int number = 0; number <= STEADY_EVENTS; number++)
+      slot_start.push_back(at + STEADY_CYCLES * number);
+    word_link.delete();
+    word_cleared.delete();
+    word_release.delete();
+    word_data.delete();
+    word_deadline.delete();
+    for (int number = 0; number < STEADY_EVENTS; number++) begin
+      int event_number = index + number;
+      for (int position = 0; position < CELLS; position++)
+        cell_class[position] = -1;
+      for (int q = 0; q < 4; q++) begin
+        int eta = (event_number + 7 * q) % 32;
+        int phi = 8 * q + 3;
+        cell_class[32 * eta + phi] = 1 + q % 3;
+        word_link.push_back((q + 4 * number) % LINKS);
+        word_cleared.push_back(1'b0);
+        word_release.push_back(sample_time(slot_start[first_slot + number]) + 2 * link_period_ns);
+        word_data.push_back({13'd0, 2'(1 + q % 3), 5'(phi), 5'(eta), 7'(event_number)});
+        word_deadline.push_back(first_slot + number + 1);
+      end
+      void'(expect_event(event_number));
+    end
+    for (int link = 0; link < LINKS; link++)
+      fork
+        automatic int number = link;
+        link_agent(number);
+      join_none
+    for (int number = 0; number <= STEADY_EVENTS; number++)
+      drive_strobe(slot_start[first_slot + number], 7'(index + number));
+  endtask
+
+  function automatic int burst_weight(input int index, input int eta, input int phi);
+    if (!burst_sent[index] || eta < 0 || eta > 31 || phi < 24 || phi > 31)
+      return 0;
+    return burst_class[index][8 * eta + phi - 24] + 1;
+  endfunction
+
+  // Which cells of the event reached the store is open under overload, so the stub must be the
+  // window of some set of them that holds the centre.
+  function automatic bit own_window(input int index, input logic [63:0] word);
+    int eta = int'(word[11:7]);
+    int phi = int'(word[16:12]);
+    int centre = burst_weight(index, eta, phi);
+    int around [9];
+    if (centre == 0 || int'(word[32:31]) != centre - 1)
+      return 1'b0;
+    for (int k = 0; k < 9; k++)
+      around[k] = k == 4 ? 0 : burst_weight(index, eta + k / 3 - 1, phi + k % 3 - 1);
+    for (int stored = 0; stored < 512; stored++) begin
+      int sum = centre;
+      int row_num = 0;
+      int column_num = 0;
+      bit maximum = 1'b1;
+      for (int k = 0; k < 9; k++) begin
+        int other = stored[k] ? around[k] : 0;
+        sum += other;
+        row_num += (k / 3 - 1) * other;
+        column_num += (k % 3 - 1) * other;
+        if (k < 4 && other >= centre)
+          maximum = 1'b0;
+        if (k > 4 && other > centre)
+          maximum = 1'b0;
+      end
+      if (maximum && sum == int'(word[22:17]) && 4'(offset(row_num, sum)) == word[26:23]
+          && 4'(offset(column_num, sum)) == word[30:27])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [15:0] rank_key(input logic [63:0] word);
+    return {word[22:17], ~word[16:12], ~word[11:7]};
+  endfunction
+
+  // Framing, close order and sorting hold for every event, and the six lone-cluster events are
+  // compared word for word.
+  task automatic check_frame();
+    int index = int'(received[0][6:0]);
+    int order = strobe_order[index];
+    bit steady = steady_first >= 0 && (index - steady_first + 128) % 128 < STEADY_EVENTS;
+    string problem = "";
+    frames_seen++;
+    foreach (received[i]) begin
+      logic [63:0] word = received[i];
+      if (word[6:0] != 7'(index))
+        problem = $sformatf("word %0d belongs to event %0d", i, word[6:0]);
+      else if (word[63] != (i == received.size() - 1))
+        problem = $sformatf("word %0d has the wrong last bit", i);
+      else if (word[62] && (received.size() != 1 || word[61:7] != '0))
+        problem = $sformatf("word %0d is an empty word in an event of %0d words", i, received.size());
+      else if (!word[62] && (word[61:37] != '0 || int'(word[36:33]) != i))
+        problem = $sformatf("word %0d carries rank %0d or stray bits", i, word[36:33]);
+      else if (!word[62] && i > 0 && rank_key(received[i - 1]) <= rank_key(word))
+        problem = $sformatf("word %0d is out of sort order", i);
+      else if (!word[62] && !steady && !own_window(index, word))
+        problem = $sformatf("word %0d is not a window of the event's own cells", i);
+      if (problem != "")
+        break;
+    end
+    if (received.size() > 16)
+      problem = $sformatf("%0d words", received.size());
+    if (order < 0)
+      problem = "no strobe opened it";
+    else if (order <= last_order)
+      problem = $sformatf("it comes a second time or after event %0d, which was opened later", last_event);
+    else if (order == strobes_driven - 1)
+      problem = "it is sent before a strobe could close it";
+    if (order > last_order) begin
+      last_order = order;
+      last_event = index;
+    end
+
+    if (problem != "") begin
+      if (frame_faults < FRAMES_SHOWN) begin
+        fail($sformatf("event %0d on the stub port: %s", index, problem));
+        foreach (received[i])
+          $display("  %2d %s", i, describe(received[i]));
+      end
+      frame_faults++;
+    end
+    if (steady)
+      take_event();
+    else
+      received.delete();
+  endtask
+
+  // Every accepted strobe but the last closes one event, which is sent or counted as dropped
+  task automatic overload_counts();
+    logic [31:0] counter [10];
+    logic [1:0] response;
+    int accepted;
+    for (int number = 0; number < 10; number++) begin
+      axi_read(12'h200 + 12'(4 * number), counter[number], response);
+      if (response !== OKAY)
+        fail($sformatf("read of %h answered %0d", 12'h200 + 12'(4 * number), response));
+      $display("register %h = %0d", 12'h200 + 12'(4 * number), counter[number]);
+    end
+    accepted = strobes_driven - int'(counter[8]);
+    $display("%0d strobes driven, %0d accepted, %0d events framed on the stub port", strobes_driven, accepted,
+             frames_seen);
+    if (frame_faults > FRAMES_SHOWN)
+      fail($sformatf("%0d events broke the stub port rules, the first %0d shown", frame_faults, FRAMES_SHOWN));
+    if (int'(counter[7]) != frames_seen)
+      fail($sformatf("EVENTS_SENT reads %0d, %0d events framed on the stub port", counter[7], frames_seen));
+    if (int'(counter[7]) + int'(counter[4]) != accepted - 1)
+      fail($sformatf("EVENTS_SENT %0d plus EVENT_DROPS %0d, %0d events closed by %0d accepted strobes", counter[7],
+                     counter[4], accepted - 1, accepted));
+  endtask
+
   // SEQUENCE
   initial begin
     int waited;
@@ -1032,17 +1293,19 @@ module ncr_top_tb;
 `ifdef NCR_SUSTAINED
     void'($value$plusargs("close_delay=%d", close_delay));
     void'($value$plusargs("events=%d", load_events));
-    if (test != "load") begin
 `endif
-    $readmemh({folder, "/top_", test, ".stim.hex"}, stimulus);
-    $readmemh({folder, "/top_", test, ".expect.hex"}, expected);
-    if (tag_of(stimulus[0]) != SLOT) begin
-      $display("BENCH FAIL: no case %s in %s", test, folder);
-      $finish;
-    end
+    if (test != "overload"
 `ifdef NCR_SUSTAINED
-    end
+        && test != "load"
 `endif
+        ) begin
+      $readmemh({folder, "/top_", test, ".stim.hex"}, stimulus);
+      $readmemh({folder, "/top_", test, ".expect.hex"}, expected);
+      if (tag_of(stimulus[0]) != SLOT) begin
+        $display("BENCH FAIL: no case %s in %s", test, folder);
+        $finish;
+      end
+    end
 
     // Power-up: all three resets low together for at least 16 cycles of each clock
     repeat (2) @(negedge clk);
@@ -1069,7 +1332,10 @@ module ncr_top_tb;
       join_none
     end else
 `endif
-    load_cases(base);
+    if (test == "overload")
+      build_overload(base);
+    else
+      load_cases(base);
     $display("test %s: %0d slots, %0d strobes, %0d expected events", test, slot_start.size() - 1,
              strobe_cycle.size(), event_index.size());
 
@@ -1085,6 +1351,8 @@ module ncr_top_tb;
     // Run the slots, then wait for the last events
     while (cycle < slot_start[slot_start.size() - 1])
       @(negedge clk);
+    if (test == "overload")
+      overload_tail();
     waited = 0;
     while (!events_complete() && waited < DRAIN_LIMIT) begin
       @(negedge clk);
@@ -1101,6 +1369,8 @@ module ncr_top_tb;
 
     foreach (final_reads[i])
       scheduled_read(final_reads[i]);
+    if (test == "overload")
+      overload_counts();
     if (test == "workload")
       $display("FIGURE dropped %0d", dropped_sum);
 `ifdef NCR_SUSTAINED
