@@ -82,7 +82,8 @@
       "+test=registers",
       "+test=pressure",
       "+test=sorter_limit",
-      "+test=overload"
+      "+test=overload",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

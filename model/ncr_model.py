@@ -1606,6 +1606,35 @@ def top_cases():
     case.read(ID, ID_VALUE)
     case.write()
 
+    # Core resets from one edge up, swept from the cycle after a close until the closed event has
+    # long left the sorter. The closed event has eight lone stubs on links 0 to 7. The event
+    # strobed at the first edge after the reset has one cluster, so that any word of the closed
+    # event that leaves after the reset is framed with it.
+    rng = random.Random(32)
+    case = TopCase("reset_edge")
+    lone = [(4 * link % ROWS, 4 * link, 1 + link % 3) for link in range(8)]
+    sweep = [(offset, 1) for offset in range(1, 71)]
+    sweep += [(offset, 2) for offset in range(1, 71)]
+    sweep += [(offset, length) for length in (3, 5, 8, 16, 40) for offset in range(1, 71, 3)]
+    event = 10
+    for offset, length in sweep:
+        slot = case.slot(event % EVENTS, 50)
+        for link, cluster in enumerate(lone):
+            case.word(slot, link, 2, link_word(event % EVENTS, *cluster))
+        slot = case.slot((event + 1) % EVENTS, offset + length)
+        slot.core_reset = (offset, length)
+        slot = case.slot((event + 2) % EVENTS, 50)
+        case.word(slot, rng.randrange(12), 2,
+                  link_word((event + 2) % EVENTS, rng.randrange(ROWS), rng.randrange(COLUMNS), rng.randint(1, 3)))
+
+        # The next closing strobe and reset come a few hundred cycles after the close of the
+        # event with one cluster, so it must come out whole.
+        case.slot((event + 3) % EVENTS, 200)
+        event += 4
+    case.slot(event % EVENTS)
+    case.slot((event + 1) % EVENTS)
+    case.write()
+
 
 def main():
     if sys.argv[1:] != ["gen"]:
