@@ -83,7 +83,8 @@
       "+test=pressure",
       "+test=sorter_limit",
       "+test=overload",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=rated_late"
     ]
   },
   "spec": "doc/spec.rst",

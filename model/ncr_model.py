@@ -1635,6 +1635,39 @@ def top_cases():
     case.slot((event + 1) % EVENTS)
     case.write()
 
+    # Rated load sent late in the slot. Each partition gets four seeds and 24 neighbours on owned
+    # cells clear of the halo columns, so every cluster is one write and shows in one of the 16
+    # kept stubs. The 112 clusters are dealt in turn to the links, and each link sends its own
+    # back to back.
+    rng = random.Random(33)
+    case = TopCase("rated_late")
+
+    # A word offered at link cycle 31 of a 45-cycle slot is taken 14.55 to 15.55 link cycles
+    # before the closing strobe is sampled, whatever the phase of the two clocks. It is the
+    # latest cycle that always keeps the testbench's margin of 14.
+    last_delay = 31
+    event = 30
+    for number in range(24):
+        slot = case.slot(event)
+        clusters = []
+        for partition in range(PARTITIONS):
+            centres = [(eta, OWNED_COLUMNS * partition + phi) for eta in range(1, ROWS - 1, 3) for phi in (2, 5)]
+            for eta, phi in rng.sample(centres, 4):
+                clusters.append((eta, phi, rng.randint(1, 3)))
+                around = [(eta + d_eta, phi + d_phi) for d_eta in (-1, 0, 1) for d_phi in (-1, 0, 1)
+                          if (d_eta, d_phi) != (0, 0)]
+                clusters += [cell + (0,) for cell in rng.sample(around, 6)]
+        rng.shuffle(clusters)
+        links = [clusters[link::12] for link in range(12)]
+        for link, words in enumerate(links):
+            for position, cluster in enumerate(words):
+                delay = last_delay - len(words) + 1 + position
+                case.word(slot, link, delay, link_word(event, *cluster, rng.randrange(8192)))
+        event += 1
+    case.slot(event)
+    case.slot(event + 1)
+    case.write()
+
 
 def main():
     if sys.argv[1:] != ["gen"]:
