@@ -482,7 +482,8 @@ Power-up needs all three resets low together for at least 16 cycles of each cloc
      - a request raised in the first cycle with ``s_axi_aresetn`` high is sampled at the next
        edge and accepted one edge later
 
-A reset sampled low at an edge holds its domain from that edge on. A transfer completing at
+A reset sampled low at an edge holds its domain from that edge on. Outside power-up one such
+edge is a whole reset. A transfer completing at
 that same edge completes before the reset, and a port's ready or valid output is low in the
 cycle that follows the edge and in every cycle after it until the reset ends. In particular ``link_ready`` is low while either the link
 domain or its FIFO's clearing is in reset, ``stub_valid`` is low while ``rst_n`` is low, and the

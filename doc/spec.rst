@@ -69,8 +69,9 @@ pass through the arbiter in one cycle, and the top is registered at these points
 * Event control registers the combined ``close_space`` of the twelve aligners before it
   issues a close. A token can then arrive two cycles after the count that allowed it, behind up
   to two pushes, so the aligner queue has four entries and reports room at one or fewer.
-* The sorter takes the core reset a cycle late from a register of its own. Whatever it writes
-  in that cycle is lost, because the stub queue and the counters are already in reset.
+* The sorter takes the core reset a cycle late from a register of its own. Its outputs to the
+  stub queue and the counters are also cleared by the incoming reset, so nothing it writes in
+  the cycle after a reset edge reaches them, even for a reset of a single edge.
 
 The extra stages add two ``clk`` cycles between a link word and its partition, which is small
 against the 12 ``link_clk`` cycles that the interface allows before a closing strobe.

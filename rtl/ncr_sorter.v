@@ -21,8 +21,9 @@ module ncr_sorter (
   // LOCAL RESET
 
   // The sorter takes the core reset a cycle late from its own register, because the reset net
-  // cannot cross the hub and then pass the list logic in one cycle. Nothing that it sends in
-  // that cycle is kept, since the stub queue and the counters are already in reset.
+  // cannot cross the hub and then pass the list logic in one cycle. Its outputs to the stub
+  // queue and the counters are cleared by the incoming reset as well, so that a reset of a
+  // single edge cannot pass them a word or a count of the merge that it interrupted.
   reg reset_n;
 
   always @(posedge clk) begin
@@ -215,8 +216,7 @@ module ncr_sorter (
   assign finish = (state == DROP) | (emit & last);
 
   always @(posedge clk) begin
-    if (!reset_n) begin
-      state <= IDLE;
+    if (!reset_n || !rst_n) begin
       write_valid <= 1'b0;
       event_drop <= 1'b0;
       stub_kept <= 1'b0;
@@ -226,6 +226,13 @@ module ncr_sorter (
       event_drop <= (state == DROP);
       stub_kept <= emit & ~empty_event;
       event_sent <= emit & last;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+    end else begin
       case (state)
         IDLE: begin
           if (completed == 4'hf && head_ready == 4'hf) begin
