@@ -212,9 +212,10 @@ A strobe is ignored and counted in ``STROBES_IGNORED`` when
 
 * it comes less than 45 ``clk`` cycles after the last accepted one,
 * its index is one of the last eight indices accepted since the last core reset, since an event
-  of that index may still be in flight, or
+  of that index may still be in flight,
 * close tokens of earlier strobes are still waiting because an aligner has had no room for
-  them for several slots.
+  them for several slots, or
+* eight accepted events have not yet been sent or dropped by the sorter.
 
 The first strobe after a core reset is always accepted. These rules bound the events in flight
 (open, or closed with windows still to be read) to eight.

@@ -72,6 +72,9 @@ pass through the arbiter in one cycle, and the top is registered at these points
 * The sorter takes the core reset a cycle late from a register of its own. Its outputs to the
   stub queue and the counters are also cleared by the incoming reset, so nothing it writes in
   the cycle after a reset edge reaches them, even for a reset of a single edge.
+* Event control counts the events from their accepted strobe until the sorter has sent or
+  dropped them, and refuses a strobe while eight are counted. One of them is always open, so
+  the sorter's completion queue of eight entries per partition holds at most seven.
 
 The extra stages add two ``clk`` cycles between a link word and its partition, which is small
 against the 12 ``link_clk`` cycles that the interface allows before a closing strobe.

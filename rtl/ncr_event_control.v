@@ -6,6 +6,7 @@ module ncr_event_control (
   input  wire [6:0] evt_index,
   input  wire [1:0] close_delay,     // from the register file on s_axi_aclk
   input  wire       close_space,     // every aligner has room for a close token
+  input  wire       event_done,      // the sorter has sent or dropped an event
 
   output reg        any_open,
   output reg  [6:0] oldest,
@@ -78,7 +79,16 @@ module ncr_event_control (
   endgenerate
 
   wire       recent = |history_match;
-  wire       accept = strobe_sampled & slot_over & room & ~recent;
+
+  // EVENTS IN FLIGHT
+
+  // An event counts from its strobe until the sorter has sent or dropped it. Eight is the most
+  // that the partitions' stores and the sorter's completion queues hold, so a strobe that would
+  // open a ninth is refused.
+  reg  [3:0] in_flight;
+  wire       flight_room = (in_flight != 4'd8);
+
+  wire       accept = strobe_sampled & slot_over & room & flight_room & ~recent;
   wire       follows = any_open & (ahead == 7'd1);
   wire       jumps = any_open & ~follows;
   wire       delay_reached = (from_oldest >= delay);
@@ -96,6 +106,14 @@ module ncr_event_control (
   always @(posedge clk) begin
     if (accept) begin
       history <= {history[48:0], n};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 4'd0;
+    end else begin
+      in_flight <= in_flight + {3'd0, accept} - {3'd0, event_done & (in_flight != 4'd0)};
     end
   end
 

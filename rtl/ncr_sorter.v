@@ -89,8 +89,9 @@ module ncr_sorter (
       wire [4:0]   list_count;
       wire [4:0]   bank_count;
 
-      // Completions, in close order, of {kind, event}. Eight entries cover the eight events
-      // that can be in flight, so the queue cannot overflow.
+      // Completions, in close order, of {kind, event}. Event control admits at most eight
+      // events between strobe and merge, and one of them is always open, so at most seven
+      // completions wait here.
       reg  [71:0]  done_queue;
       reg  [3:0]   done_count;
       wire [1:0]   head_kind = done_queue[8:7];
@@ -123,7 +124,7 @@ module ncr_sorter (
         end else begin
           list_waiting <= finished_list & ~move;
           bank_busy <= move | (bank_busy & ~bank_freed);
-          done_count <= done_count + {3'd0, done_in & (done_count != 4'd8)} - {3'd0, finish};
+          done_count <= done_count + {3'd0, done_in} - {3'd0, finish};
           if (done_in) begin
             event_lost <= 1'b0;
             event_started <= 1'b0;

@@ -61,6 +61,8 @@ module ncr_top (
   wire        strobe_ignored;
   wire        index_jump;
   wire [1:0]  close_delay;
+  wire        event_drop;
+  wire        event_sent;
 
   ncr_event_control u_event_control (
     .clk            (clk),
@@ -69,6 +71,7 @@ module ncr_top (
     .evt_index      (evt_index),
     .close_delay    (close_delay),
     .close_space    (&close_space),
+    .event_done     (event_sent | event_drop),
     .any_open       (any_open),
     .oldest         (oldest),
     .newest         (newest),
@@ -272,9 +275,7 @@ module ncr_top (
   wire [10:0] queue_free;
   wire        write_valid;
   wire [63:0] write_word;
-  wire        event_drop;
   wire        stub_kept;
-  wire        event_sent;
 
   ncr_sorter u_sorter (
     .clk         (clk),
