@@ -220,24 +220,33 @@ A strobe is ignored and counted in ``STROBES_IGNORED`` when
 The first strobe after a core reset is always accepted. These rules bound the events in flight
 (open, or closed with windows still to be read) to eight.
 
-Closing is driven by the strobe alone. A silent link, or a link in reset, never delays a close.
+Closing is driven by the strobe. A close token waits at an aligner only for the words that were
+judged into open events before the strobe (see below). A silent link, or a link in reset, never
+delays a close.
 
 Words and the open range
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each link's words are judged in the order that the link sent them, when they leave the link's
-clock-crossing FIFO. For a word of event *e*:
+Each link's words are judged in the order that the link sent them, against the open range as
+it stands once the word has crossed into the ``clk`` domain, a few cycles after its transfer.
+A word transferred after the edge that samples a strobe is judged against the range that the
+strobe leaves. For one transferred before it, either range is possible, apart from the promise
+below. For a word of event *e*:
 
-* *e* open: the cluster is stored.
-* *e* = newest + 1, or no event open: the word waits at the link's aligner until a strobe
-  opens an event, then is judged again. A waiting word holds back the rest of its link, but not
-  close tokens.
+* *e* open: the cluster is stored, even if *e* closes while the word still waits behind
+  earlier words of its link. The close of *e* then waits at the aligner until the word has
+  passed, so the partition receives it before the close.
+* *e* = newest + 1, or no event open: the word is judged again when it reaches the head of its
+  link's aligner, against the range then. While it is still the next event's, it waits there
+  and holds back the rest of its link, but not close tokens. A close token that passes it
+  withdraws the verdicts of the words behind it, which are then judged at the head as well.
 * (*e* - newest) mod 128 from 2 to 63: the word is dropped and counted in ``EARLY_DROPS``.
 * otherwise: the word is dropped and counted in ``LATE_DROPS``.
 
-A word judged in the same cycle as the close of its event is late. A link that sends event *e*
-between the strobe that opens *e* and the strobe that closes it, at least 12 ``link_clk``
-cycles before that closing strobe, has every word stored, provided its FIFO is not full.
+A link that sends event *e* between the strobe that opens *e* and the strobe that closes it,
+at least 12 ``link_clk`` cycles before that closing strobe (counted from the ``link_clk`` edge
+of the word's transfer to the ``clk`` edge that samples the closing strobe), has every word
+stored, whatever waits behind the aligners.
 
 A cluster on a dead cell (see ``DEAD_MASK``) is dropped and counted in ``DEAD_DROPS``.
 
@@ -498,7 +507,7 @@ opened after it.
 A link reset clears the FIFOs in a four-phase handshake with the core side, so that no word
 from before the reset is read afterwards. A word that waits at the aligner for its event's
 strobe is still the FIFO's head, so it is cleared as well. A core reset leaves the FIFOs alone. Their words are
-judged after the reset, against the events open then. With none open they wait for the first
+judged again after the reset, against the events open then. With none open they wait for the first
 strobe, and are then judged as in normal operation: stored, held for the next event, or dropped
 as late or early. After an
 AXI reset ``CLOSE_DELAY`` is 1 at the next strobe.

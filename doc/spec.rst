@@ -66,9 +66,16 @@ pass through the arbiter in one cycle, and the top is registered at these points
   local registers. The range moves a cycle after event control's, which is still a cycle before
   the first close token of the same strobe. Synthesis keeps the aligner's boundary so that the
   twelve copies are not merged.
+* Each FIFO judges a word against the aligner's range in the first cycle in which the pointer
+  crossing shows it, one word a cycle, and keeps a 2-bit verdict with each entry (store, late,
+  early, or judge again at the head). At each range step it marks the words judged so far, and the
+  aligner holds close tokens, in a register of one entry, until the marked words have left.
+  A word queued behind a busy partition therefore keeps the range of its arrival.
 * Event control registers the combined ``close_space`` of the twelve aligners before it
   issues a close. A token can then arrive two cycles after the count that allowed it, behind up
-  to two pushes, so the aligner queue has four entries and reports room at one or fewer.
+  to two pushes, so the aligner queue has four entries and reports room at one or fewer. An
+  aligner also drops ``close_space`` in the first cycle of a new range and while it holds or
+  may hold a token, so that one held token is the most.
 * The sorter takes the core reset a cycle late from a register of its own. Its outputs to the
   stub queue and the counters are also cleared by the incoming reset, so nothing it writes in
   the cycle after a reset edge reaches them, even for a reset of a single edge.

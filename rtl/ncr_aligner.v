@@ -3,13 +3,21 @@ module ncr_aligner (
   input  wire        clk,
   input  wire        rst_n,
 
+  input  wire [6:0]  arrival_event,
+  output wire [1:0]  arrival_verdict,
+  output reg         range_changed,
+  output wire        forget,
+
   input  wire        word_valid,
   input  wire [18:0] word,          // {class, phi, eta, event}
+  input  wire [1:0]  word_verdict,
+  input  wire        word_held,
   output wire        word_ready,
 
   input  wire        any_open,
   input  wire [6:0]  oldest,
   input  wire [6:0]  newest,
+  input  wire        range_step,
   input  wire        close_issue,
   input  wire [6:0]  close_next,
   output wire        close_space,
@@ -38,9 +46,11 @@ module ncr_aligner (
     if (!rst_n) begin
       open_seen <= 1'b0;
       close_valid <= 1'b0;
+      range_changed <= 1'b0;
     end else begin
       open_seen <= any_open;
       close_valid <= close_issue;
+      range_changed <= range_step;
     end
   end
 
@@ -52,23 +62,79 @@ module ncr_aligner (
 
   // JUDGEMENT
 
-  wire [6:0] word_event = word[6:0];
-  wire [6:0] open_span = newest_seen - oldest_seen;
-  wire [6:0] behind = newest_seen - word_event;
-  wire [6:0] ahead = word_event - newest_seen;
+  localparam STORE = 2'd0;
+  localparam LATE = 2'd1;
+  localparam EARLY = 2'd2;
+  localparam CURRENT = 2'd3;    // the next event, or a verdict given up: judged when read
 
-  wire is_open = open_seen & (behind <= open_span);
-  wire is_next = ~open_seen | (ahead == 7'd1);
-  wire is_early = open_seen & ~ahead[6] & (ahead[5:1] != 5'd0);
-  wire is_late = ~is_open & ~is_next & ~is_early;
+  function [1:0] verdict_of;
+    input [6:0] event_index;
+    input       open_flag;
+    input [6:0] oldest_event;
+    input [6:0] newest_event;
+    reg   [6:0] behind;
+    reg   [6:0] ahead;
+    begin
+      behind = newest_event - event_index;
+      ahead = event_index - newest_event;
+      if (open_flag && behind <= newest_event - oldest_event) begin
+        verdict_of = STORE;
+      end else if (!open_flag || ahead == 7'd1) begin
+        verdict_of = CURRENT;
+      end else if (!ahead[6] && ahead[5:1] != 5'd0) begin
+        verdict_of = EARLY;
+      end else begin
+        verdict_of = LATE;
+      end
+    end
+  endfunction
+
+  // Words are judged as they arrive, and the verdict is read with the word. A word of the next
+  // event, and any word whose verdict was given up, is judged again against the range when it
+  // is read, and waits there while it is still the next event's.
+  assign arrival_verdict = verdict_of(arrival_event, open_seen, oldest_seen, newest_seen);
+
+  wire [1:0] read_judgement = verdict_of(word[6:0], open_seen, oldest_seen, newest_seen);
+  wire [1:0] verdict = (word_verdict == CURRENT) ? read_judgement : word_verdict;
+  wire       waiting = word_valid & (verdict == CURRENT);
+
+  // CLOSE TOKENS
+
+  // A close token waits while words judged before the last range step are still held, unless
+  // the head word waits for a strobe. A token that passes held words withdraws their verdicts.
+  reg        token_waiting;
+  reg  [6:0] token_event;
+  reg        waiting_seen;
+  reg  [2:0] count;
+  wire       token_valid = close_valid | token_waiting;
+  wire       token_hold = word_held & ~waiting;
+  wire       push_close = token_valid & ~token_hold & (count != 3'd4);
+  wire [6:0] push_event = token_waiting ? token_event : close_event;
+
+  assign forget = ~rst_n | (push_close & word_held);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      token_waiting <= 1'b0;
+      waiting_seen <= 1'b0;
+    end else begin
+      token_waiting <= token_valid & ~push_close;
+      waiting_seen <= waiting;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (close_valid & ~token_waiting) begin
+      token_event <= close_event;
+    end
+  end
 
   // A close token takes the queue input for its cycle, so the word is judged a cycle later.
-  wire judge = rst_n & word_valid & ~close_valid;
+  wire judge = rst_n & word_valid & ~push_close;
 
-  reg  [2:0] count;
-  wire pass = judge & is_open & (count != 3'd4);
-  wire drop_late = judge & is_late;
-  wire drop_early = judge & is_early;
+  wire pass = judge & (verdict == STORE) & (count != 3'd4);
+  wire drop_late = judge & (verdict == LATE);
+  wire drop_early = judge & (verdict == EARLY);
 
   assign word_ready = pass | drop_late | drop_early;
 
@@ -94,16 +160,17 @@ module ncr_aligner (
 
   // Event control registers close_space before it issues a close, so a token can arrive two
   // cycles after the count that allowed it, behind up to two more pushes. Four entries with
-  // the flag at one or fewer leave room for it.
+  // the flag at one or fewer leave room for it. The flag also falls for a cycle at each range
+  // step and while a token waits or may have to, so that one waiting token is the most.
   wire         head_pop = head_valid & head_ready;
-  wire         push = close_valid | pass;
-  wire [22:0]  push_entry = close_valid ? {4'b0001, 12'd0, close_event} : {owner, low_edge | high_edge, 1'b0, word};
+  wire         push = push_close | pass;
+  wire [22:0]  push_entry = push_close ? {4'b0001, 12'd0, push_event} : {owner, low_edge | high_edge, 1'b0, word};
   wire [2:0]   landing = count - {2'd0, head_pop};
   wire [114:0] entries;
 
   assign head_valid = (count != 3'd0);
   assign head = entries[22:0];
-  assign close_space = (count <= 3'd1);
+  assign close_space = (count <= 3'd1) & ~range_changed & ~token_waiting & ~(word_held & ~waiting_seen);
   assign entries[114:92] = 23'd0;
 
   always @(posedge clk) begin

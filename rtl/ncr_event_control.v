@@ -11,6 +11,7 @@ module ncr_event_control (
   output reg        any_open,
   output reg  [6:0] oldest,
   output reg  [6:0] newest,
+  output reg        range_step,      // the range above has just changed
   output wire       close_issue,     // registered in every aligner
   output wire [6:0] close_next,
 
@@ -120,6 +121,7 @@ module ncr_event_control (
   always @(posedge clk) begin
     if (!rst_n) begin
       any_open <= 1'b0;
+      range_step <= 1'b0;
       strobe_seen <= 1'b0;
       since_strobe <= 6'd0;
       walk_left <= 2'd0;
@@ -128,6 +130,7 @@ module ncr_event_control (
     end else begin
       strobe_ignored <= strobe_sampled & ~accept;
       index_jump <= accept & jumps;
+      range_step <= accept;
 
       if (accept) begin
         strobe_seen <= 1'b1;

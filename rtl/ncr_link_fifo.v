@@ -7,8 +7,14 @@ module ncr_link_fifo (
   output wire        link_ready,
 
   input  wire        clk,
+  output wire [6:0]  judge_event,
+  input  wire [1:0]  judge_verdict,
+  input  wire        range_step,     // first cycle of a new open range
+  input  wire        forget,         // every verdict given so far is judged again on reading
   output wire        read_valid,
   output wire [18:0] read_data,
+  output reg  [1:0]  read_verdict,
+  output reg         read_held,      // words judged before the last range step are still held
   input  wire        read_ready,
   output reg         read_urgent     // six or more words held
 );
@@ -162,6 +168,51 @@ module ncr_link_fifo (
     ready_register <= next_open & (held_words < 4'd8);
   end
 
+  // JUDGEMENT ON ARRIVAL
+
+  // Each word is judged against the open range as soon as the pointer crossing shows it, in
+  // link order, and its verdict waits with it. A word fetched in that same cycle takes its
+  // verdict directly. A word queued behind a busy partition therefore
+  // keeps the range of the time it reached the block.
+  localparam CURRENT = 2'd3;    // judged again against the range when read
+
+  reg  [3:0] judge_count;
+  wire       judge_valid;
+  wire [3:0] write_count_seen;
+  wire [15:0] verdicts;
+
+  assign write_count_seen[3] = write_gray_seen[3];
+  assign write_count_seen[2] = write_count_seen[3] ^ write_gray_seen[2];
+  assign write_count_seen[1] = write_count_seen[2] ^ write_gray_seen[1];
+  assign write_count_seen[0] = write_count_seen[1] ^ write_gray_seen[0];
+
+  assign judge_valid = ~clear_seen & (judge_count != write_count_seen);
+  assign judge_event = storage[19*judge_count[2:0] +: 7];
+
+  always @(posedge clk) begin
+    if (clear_seen) begin
+      judge_count <= 4'd0;
+    end else if (judge_valid) begin
+      judge_count <= judge_count + 4'd1;
+    end
+  end
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_verdict
+      reg [1:0] verdict;
+
+      always @(posedge clk) begin
+        if (forget) begin
+          verdict <= CURRENT;
+        end else if (judge_valid & (judge_count[2:0] == entry)) begin
+          verdict <= judge_verdict;
+        end
+      end
+
+      assign verdicts[2*entry +: 2] = verdict;
+    end
+  endgenerate
+
   // READ SIDE
 
   // The head word is copied from its entry into a core register, which the pointer crossing
@@ -170,15 +221,10 @@ module ncr_link_fifo (
   reg        head_valid;
   reg [18:0] head_word;
   wire [3:0] read_count_next = read_count + 4'd1;
-  wire [3:0] write_count_seen;
   wire [3:0] words_seen = write_count_seen - read_count;
   wire       stored = ~clear_seen & (read_gray != write_gray_seen);
+  wire       fetch_judged = (read_count == judge_count);   // the word fetched is judged in this cycle
   wire       fetch = stored & (~head_valid | read_ready);
-
-  assign write_count_seen[3] = write_gray_seen[3];
-  assign write_count_seen[2] = write_count_seen[3] ^ write_gray_seen[2];
-  assign write_count_seen[1] = write_count_seen[2] ^ write_gray_seen[1];
-  assign write_count_seen[0] = write_count_seen[1] ^ write_gray_seen[0];
 
   assign read_valid = head_valid;
   assign read_data = head_word;
@@ -204,6 +250,39 @@ module ncr_link_fifo (
   always @(posedge clk) begin
     if (fetch) begin
       head_word <= storage[19*read_count[2:0] +: 19];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (forget) begin
+      read_verdict <= CURRENT;
+    end else if (fetch) begin
+      read_verdict <= fetch_judged ? judge_verdict : verdicts[2*read_count[2:0] +: 2];
+    end
+  end
+
+  // HELD WORDS
+
+  // Words judged before a range step hold the aligner's close tokens until they have left, so
+  // that no word reaches a partition after the close of the event that it was judged into.
+  reg  [3:0] held_limit;
+  wire [3:0] read_count_after = fetch ? read_count_next : read_count;
+  wire       head_after = fetch | (head_valid & ~read_ready);
+  wire [3:0] taken_after = read_count_after - {3'd0, head_after};
+
+  always @(posedge clk) begin
+    if (range_step) begin
+      held_limit <= judge_count;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clear_seen | forget) begin
+      read_held <= 1'b0;
+    end else if (range_step) begin
+      read_held <= (judge_count != taken_after);
+    end else begin
+      read_held <= read_held & (held_limit != taken_after);
     end
   end
 

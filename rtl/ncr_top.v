@@ -55,6 +55,7 @@ module ncr_top (
   wire        any_open;
   wire [6:0]  oldest;
   wire [6:0]  newest;
+  wire        range_step;
   wire        close_issue;
   wire [6:0]  close_next;
   wire [11:0] close_space;
@@ -75,6 +76,7 @@ module ncr_top (
     .any_open       (any_open),
     .oldest         (oldest),
     .newest         (newest),
+    .range_step     (range_step),
     .close_issue    (close_issue),
     .close_next     (close_next),
     .strobe_ignored (strobe_ignored),
@@ -93,40 +95,59 @@ module ncr_top (
   genvar link;
   generate
     for (link = 0; link < 12; link = link + 1) begin : g_link
+      wire [6:0]  arrival_event;
+      wire [1:0]  arrival_verdict;
+      wire        range_changed;
+      wire        forget;
       wire        word_valid;
       wire [18:0] word;
+      wire [1:0]  word_verdict;
+      wire        word_held;
       wire        word_ready;
 
       ncr_link_fifo u_fifo (
-        .link_clk     (link_clk),
-        .link_rst_n   (link_rst_n),
-        .link_data    (link_data[32*link +: 19]),
-        .link_valid   (link_valid[link]),
-        .link_ready   (link_ready[link]),
-        .clk          (clk),
-        .read_valid   (word_valid),
-        .read_data    (word),
-        .read_ready   (word_ready),
-        .read_urgent  (urgent[link])
+        .link_clk        (link_clk),
+        .link_rst_n      (link_rst_n),
+        .link_data       (link_data[32*link +: 19]),
+        .link_valid      (link_valid[link]),
+        .link_ready      (link_ready[link]),
+        .clk             (clk),
+        .judge_event     (arrival_event),
+        .judge_verdict   (arrival_verdict),
+        .range_step      (range_changed),
+        .forget          (forget),
+        .read_valid      (word_valid),
+        .read_data       (word),
+        .read_verdict    (word_verdict),
+        .read_held       (word_held),
+        .read_ready      (word_ready),
+        .read_urgent     (urgent[link])
       );
 
       ncr_aligner u_aligner (
-        .clk         (clk),
-        .rst_n       (core_reset_n),
-        .word_valid  (word_valid),
-        .word        (word),
-        .word_ready  (word_ready),
-        .any_open    (any_open),
-        .oldest      (oldest),
-        .newest      (newest),
-        .close_issue (close_issue),
-        .close_next  (close_next),
-        .close_space (close_space[link]),
-        .head_valid  (head_valid[link]),
-        .head        (heads[23*link +: 23]),
-        .head_ready  (head_ready[link]),
-        .late_drop   (late_drop[link]),
-        .early_drop  (early_drop[link])
+        .clk             (clk),
+        .rst_n           (core_reset_n),
+        .arrival_event   (arrival_event),
+        .arrival_verdict (arrival_verdict),
+        .range_changed   (range_changed),
+        .forget          (forget),
+        .word_valid      (word_valid),
+        .word            (word),
+        .word_verdict    (word_verdict),
+        .word_held       (word_held),
+        .word_ready      (word_ready),
+        .any_open        (any_open),
+        .oldest          (oldest),
+        .newest          (newest),
+        .range_step      (range_step),
+        .close_issue     (close_issue),
+        .close_next      (close_next),
+        .close_space     (close_space[link]),
+        .head_valid      (head_valid[link]),
+        .head            (heads[23*link +: 23]),
+        .head_ready      (head_ready[link]),
+        .late_drop       (late_drop[link]),
+        .early_drop      (early_drop[link])
       );
     end
   endgenerate
