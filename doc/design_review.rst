@@ -373,9 +373,10 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - Sign-off hold of the top.
      - Pass: the flow's final extraction of the release 1.1 top reads sign-off's worst setup and
        hold to the picosecond (+0.065 ns at slow and +0.065 ns at fast, top_eco_9 and
-       top_signoff_12), and hold passes at every corner. Flat timing, which reads only the paths
-       across a partition's edge, passes in both modes at three corners with a worst setup slack of
-       21.186 ns and a worst hold slack of 0.056 ns (the second release run's flat-timing step).
+       top_signoff_12), and hold passes at every corner. Flat timing passes in both modes at
+       three corners (the second release run's flat-timing step). Of its six sessions only one
+       ``shift`` session's worst line was recorded, setup 21.186 ns and hold 0.056 ns over all
+       paths at a corner not recorded, and the ``func`` figures were not recorded.
    * - F21
      - The abstract that the flow writes for the top obstructs the whole bounding box on every
        layer, so a chip router could neither use TopMetal2, which belongs to the chip, nor the

@@ -176,7 +176,7 @@ load of 20 fF on each output.
    * - ``stub_ready``
      - ``clk``
      - input 4.0
-     - the block's assumption, to be confirmed
+     - requirement on the chip
    * - ``s_axi_*`` inputs, ``s_axi_aresetn``
      - ``s_axi_aclk``
      - input 8.7
@@ -203,8 +203,12 @@ load of 20 fF on each output.
      - ``shift`` mode, where the functional ports keep the budgets above
 
 The requirements give no budget for ``link_ready`` or ``stub_ready``. We gave the link
-transmitter the same 3.7 ns of the cycle that our link inputs keep, and the stub receiver the
-4.0 ns of our stub outputs. Chip integration must confirm both against the chip's floorplan.
+transmitter the same 3.7 ns of the cycle that our link inputs keep, and chip integration must
+confirm it against the chip's floorplan. ``stub_ready`` has the 4.0 ns of our stub outputs, and
+the chip must meet that budget. The pin has no register and drives the stub queue's transfer
+logic in the same cycle (Specification, section Port budgets), and release 1.1 meets setup on
+it with only 0.065 ns to spare (top_signoff_12, ``stub_ready`` to the stub queue's free-word
+count).
 
 The budgets count from the mean arrival, so a port register whose clock comes late takes the
 difference out of the chip's share. On the released layout sign-off reads every port register

@@ -10,8 +10,11 @@ partition ``ncr_partition``. A testbench and the reference model are written fro
 All resets are synchronous and active low. Every input is registered at its pin before it is
 used, and a rule below that names "the edge at which a port is sampled" means that first
 register's clock edge. The ready inputs (``stub_ready``, ``s_axi_bready``, ``s_axi_rready``) are
-the exception, since a valid output must drop at the edge of its transfer. Each of them reaches
-only its own output stage, through one gate.
+the exception, since a valid output must drop at the edge of its transfer. ``s_axi_bready`` and
+``s_axi_rready`` each reach only their own valid register, through one gate. ``stub_ready``
+forms the stub queue's transfer, which sets in the same cycle the next prefetch count and
+``stub_valid``, the count of reserved prefetch entries, the free-word count that the sorter
+reads, and the enables and data selects of the four prefetch entries behind ``stub_data``.
 
 Clocks
 ------
@@ -274,16 +277,17 @@ position, lower phi first, then lower eta. The kept set and its order depend onl
 never on arrival order.
 
 Events leave in the order in which they were closed. An event with *k* kept stubs gives *k*
-words in descending order, the last one marked. An event with no kept stub gives one empty
-word, which is marked last as well. The words of an event go into the 1024-word stub queue together, or not at all. If the
-queue's free space is smaller than the event's word count when the event is ready, the whole
-event is dropped and counted in ``EVENT_DROPS``. A stalled stub port therefore costs whole
-events, and never holds up the store. The sorter holds at most two events of each partition. If
-a partition ends a third event while two of its events still wait for the other partitions,
-that event is dropped whole and counted in ``EVENT_DROPS`` too. With strobes 45 cycles apart
-that each close one event this does not occur. An index jump closes two events at one strobe,
-and if one partition then reads a full seed queue of the older event, another partition can
-end the next event while both are still held, and that event is dropped.
+words in descending order, the last one marked. An event with no kept stub gives one empty word,
+which is marked last as well. The words of an event go into the 1024-word stub queue together,
+or not at all. The 1024 words include the one shown on the port, which frees its place at its
+transfer. If the queue's free space is smaller than the event's word count when the event is
+ready, the whole event is dropped and counted in ``EVENT_DROPS``. A stalled stub port therefore
+costs whole events, and never holds up the store. The sorter holds at most two events of each
+partition. If a partition ends a third event while two of its events still wait for the other
+partitions, that event is dropped whole and counted in ``EVENT_DROPS`` too. With strobes 45
+cycles apart that each close one event this does not occur. An index jump closes two events at
+one strobe, and if one partition then reads a full seed queue of the older event, another
+partition can end the next event while both are still held, and that event is dropped.
 
 .. list-table:: Stub word
    :header-rows: 1
@@ -314,7 +318,8 @@ end the next event while both are still held, and that event is dropped.
      - last word of the event
 
 A word is transferred at a ``clk`` edge at which ``stub_valid`` and ``stub_ready`` are both
-high. While ``stub_valid`` is high and ``stub_ready`` low, ``stub_data`` holds.
+high. While ``stub_valid`` is high and ``stub_ready`` low, ``stub_valid`` and ``stub_data``
+hold.
 
 Collisions and order
 --------------------
@@ -346,6 +351,9 @@ Collisions and order
      - the value from before that count
    * - an AXI write and read of one register at the same ``s_axi_aclk`` edge
      - the read returns the old value
+   * - an AXI read of a configuration register whose address transfer comes after the write
+       transfer to it
+     - the value that the write stored
    * - an AXI write to a counter, the ID or an unmapped address
      - ignored, SLVERR
 
@@ -434,7 +442,7 @@ are cleared only by ``rst_n`` and stop at 0xFFFFFFFF.
      - ``STROBES_IGNORED``
      - RO
      - 0
-     - strobes less than 45 cycles after the last accepted one
+     - strobes refused by the rules of section Events
    * - 0x224
      - ``INDEX_JUMPS``
      - RO
@@ -448,10 +456,15 @@ The slave samples its request inputs at the pins. It accepts a write once it has
 ``s_axi_awvalid`` and ``s_axi_wvalid`` both high, raising ``s_axi_awready`` and ``s_axi_wready``
 together for one cycle, one edge after that sample. It raises ``s_axi_bvalid`` in the next cycle
 and holds it until ``s_axi_bready``, and accepts no write meanwhile. Reads are accepted the same
-way when no read data waits, and the data comes with ``s_axi_rvalid`` in the next cycle. The
-master holds a request until it is accepted, as AXI requires. A new
-configuration value is used by the core from the ``clk`` edge that coincides with the
-``s_axi_aclk`` edge after the write transfer.
+way when no read data waits, and the data comes with ``s_axi_rvalid`` in the next cycle. A
+request held while a response waits has its ready raised one edge after the edge that takes the
+response. The master holds a request until it is accepted, as AXI requires.
+
+A new configuration value is used by the core from the ``clk`` edge that coincides with the
+``s_axi_aclk`` edge after the write transfer. A strobe sampled at or after that edge uses the
+new ``CLOSE_DELAY``, and one sampled earlier may use either. A change of a threshold or of
+``DEAD_MASK`` reaches every event opened after that edge in full. In an event in flight at the
+change, each stored cluster and each window read can see either value.
 
 Resets
 ------
@@ -568,7 +581,7 @@ the same order as to the owner.
    * - ``stub_event``
      - out
      - 7
-     -
+     - the event of the stub (with ``stub_valid``) or of the done marker (with ``stub_done``)
    * - ``stub_data``
      - out
      - 26
@@ -598,9 +611,10 @@ together, and the stub output has no ready. A window read issues in the cycle in
 competes. ``in_ready`` is low while the partition is in reset, while its write queue is full, and while a
 second close token waits behind one that is still held for its event's writes.
 
-The partition expects at most eight events in flight, each with its own index, and no cluster
-of an event after that event's close token. The top guarantees all three. The indices in flight
-need not be consecutive, since an index jump can leave gaps.
+The partition expects at most eight events in flight, each with its own index, no cluster of
+an event after that event's close token, and no cluster in column 0 at partition 0 or in column
+9 at partition 3. The top guarantees all four. The indices in flight need not be consecutive,
+since an index jump can leave gaps.
 
 A seed refused by a full queue is counted each time it is refused, and is queued if its cell is
 written again once there is room.

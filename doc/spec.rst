@@ -327,8 +327,16 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the port registers. Every input is captured
-by a register near its pin, except the ready inputs, which reach only their own output stage
-through one gate, and every output leaves a register.
+by a register near its pin, except the ready inputs, and every output leaves a register.
+``s_axi_bready`` and ``s_axi_rready`` reach only their own valid registers, through one gate.
+``stub_ready`` forms the stub queue's transfer, which feeds in the same cycle:
+
+* the prefetch count and ``head_valid``, which drives ``stub_valid``;
+* the ``reserved`` count of prefetch entries taken or promised to reads in flight;
+* the ``free_words`` count that the sorter reads;
+* the enables and data selects of the four prefetch entries.
+
+What the 4.0 ns input delay leaves of the cycle must hold the wire from the pin and this logic.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,7 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_12, 88bf135 |
 | line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches | partition_signoff_7, top_signoff_12, 88bf135 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the final netlists | second release run's xcheck-netlist step, 88bf135 |
-| flat timing across the hierarchy, both modes, three corners | 0 ns | passes, worst setup 21.186 ns and hold 0.056 ns on the paths across a partition edge | second release run's flat-timing step, 88bf135 |
+| flat timing across the hierarchy, both modes, three corners | 0 ns | passes in all six sessions; the one recorded line, from a `shift` session (40 ns, corner not recorded), gives worst setup 21.186 ns and hold 0.056 ns over all paths; the `func` figures were not recorded | second release run's flat-timing step, 88bf135 |
 | rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
 | synthesis and placement repeat | one netlist, one database | `make synth-repeat` and `make place-repeat` pass | CI on 87716f4 |
 | release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each | partition_release_3, top_release_1, 88bf135 |
