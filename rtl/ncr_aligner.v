@@ -101,25 +101,29 @@ module ncr_aligner (
   // CLOSE TOKENS
 
   // A close token waits while words judged before the last range step are still held, unless
-  // the head word waits for a strobe. A token that passes held words withdraws their verdicts.
+  // the head word waits for a strobe. A token that passes held words withdraws their verdicts
+  // from the next cycle, which is early enough, because the waiting head holds them back.
   reg        token_waiting;
   reg  [6:0] token_event;
   reg        waiting_seen;
+  reg        verdicts_dropped;
   reg  [2:0] count;
   wire       token_valid = close_valid | token_waiting;
-  wire       token_hold = word_held & ~waiting;
-  wire       push_close = token_valid & ~token_hold & (count != 3'd4);
+  wire       token_room = token_valid & (count != 3'd4);
+  wire       push_close = token_room & (~word_held | waiting);
   wire [6:0] push_event = token_waiting ? token_event : close_event;
 
-  assign forget = ~rst_n | (push_close & word_held);
+  assign forget = ~rst_n | verdicts_dropped;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       token_waiting <= 1'b0;
       waiting_seen <= 1'b0;
+      verdicts_dropped <= 1'b0;
     end else begin
       token_waiting <= token_valid & ~push_close;
       waiting_seen <= waiting;
+      verdicts_dropped <= push_close & word_held;
     end
   end
 
@@ -129,8 +133,9 @@ module ncr_aligner (
     end
   end
 
-  // A close token takes the queue input for its cycle, so the word is judged a cycle later.
-  wire judge = rst_n & word_valid & ~push_close;
+  // A close token takes the queue input for its cycle, so the word is judged a cycle later. A
+  // token that passes held words leaves a waiting head, which takes no queue input either.
+  wire judge = rst_n & word_valid & ~(token_room & ~word_held);
 
   wire pass = judge & (verdict == STORE) & (count != 3'd4);
   wire drop_late = judge & (verdict == LATE);

@@ -265,10 +265,9 @@ module ncr_link_fifo (
 
   // Words judged before a range step hold the aligner's close tokens until they have left, so
   // that no word reaches a partition after the close of the event that it was judged into.
+  // The flag follows the registered counts, so it falls a cycle after the last such word.
   reg  [3:0] held_limit;
-  wire [3:0] read_count_after = fetch ? read_count_next : read_count;
-  wire       head_after = fetch | (head_valid & ~read_ready);
-  wire [3:0] taken_after = read_count_after - {3'd0, head_after};
+  wire [3:0] taken = read_count - {3'd0, head_valid};
 
   always @(posedge clk) begin
     if (range_step) begin
@@ -280,9 +279,9 @@ module ncr_link_fifo (
     if (clear_seen | forget) begin
       read_held <= 1'b0;
     end else if (range_step) begin
-      read_held <= (judge_count != taken_after);
+      read_held <= (judge_count != taken);
     end else begin
-      read_held <= read_held & (held_limit != taken_after);
+      read_held <= read_held & (held_limit != taken);
     end
   end
 
