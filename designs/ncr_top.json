@@ -13,6 +13,7 @@
     "rtl/ncr_partition.v",
     "rtl/ncr_link_fifo.v",
     "rtl/ncr_aligner.v",
+    "rtl/ncr_range_verdict.v",
     "rtl/ncr_event_control.v",
     "rtl/ncr_crossbar.v",
     "rtl/ncr_sorter.v",

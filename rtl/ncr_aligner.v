@@ -3,8 +3,9 @@ module ncr_aligner (
   input  wire        clk,
   input  wire        rst_n,
 
-  input  wire [6:0]  arrival_event,
-  output wire [1:0]  arrival_verdict,
+  output reg         range_open,    // the open range as registered here
+  output reg  [6:0]  range_oldest,
+  output reg  [6:0]  range_newest,
   output reg         range_changed,
   output wire        forget,
 
@@ -36,27 +37,24 @@ module ncr_aligner (
   // control lies up to 4 mm away and the judgement still has to reach the FIFO's read pointer
   // in the same cycle. The range therefore moves one cycle after event control's, which is
   // still a cycle before the first close token that the same strobe can bring.
-  reg       open_seen;
-  reg [6:0] oldest_seen;
-  reg [6:0] newest_seen;
   reg       close_valid;
   reg [6:0] close_event;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      open_seen <= 1'b0;
+      range_open <= 1'b0;
       close_valid <= 1'b0;
       range_changed <= 1'b0;
     end else begin
-      open_seen <= any_open;
+      range_open <= any_open;
       close_valid <= close_issue;
       range_changed <= range_step;
     end
   end
 
   always @(posedge clk) begin
-    oldest_seen <= oldest;
-    newest_seen <= newest;
+    range_oldest <= oldest;
+    range_newest <= newest;
     close_event <= close_next;
   end
 
@@ -67,34 +65,18 @@ module ncr_aligner (
   localparam EARLY = 2'd2;
   localparam CURRENT = 2'd3;    // the next event, or a verdict given up: judged when read
 
-  function [1:0] verdict_of;
-    input [6:0] event_index;
-    input       open_flag;
-    input [6:0] oldest_event;
-    input [6:0] newest_event;
-    reg   [6:0] behind;
-    reg   [6:0] ahead;
-    begin
-      behind = newest_event - event_index;
-      ahead = event_index - newest_event;
-      if (open_flag && behind <= newest_event - oldest_event) begin
-        verdict_of = STORE;
-      end else if (!open_flag || ahead == 7'd1) begin
-        verdict_of = CURRENT;
-      end else if (!ahead[6] && ahead[5:1] != 5'd0) begin
-        verdict_of = EARLY;
-      end else begin
-        verdict_of = LATE;
-      end
-    end
-  endfunction
+  // The FIFO judges words as they arrive, and the verdict is read with the word. A word of the
+  // next event, and any word whose verdict was given up, is judged again against the range when
+  // it is read, and waits there while it is still the next event's.
+  wire [1:0] read_judgement;
 
-  // Words are judged as they arrive, and the verdict is read with the word. A word of the next
-  // event, and any word whose verdict was given up, is judged again against the range when it
-  // is read, and waits there while it is still the next event's.
-  assign arrival_verdict = verdict_of(arrival_event, open_seen, oldest_seen, newest_seen);
-
-  wire [1:0] read_judgement = verdict_of(word[6:0], open_seen, oldest_seen, newest_seen);
+  ncr_range_verdict u_read_verdict (
+    .word_event (word[6:0]),
+    .any_open   (range_open),
+    .oldest     (range_oldest),
+    .newest     (range_newest),
+    .verdict    (read_judgement)
+  );
   wire [1:0] verdict = (word_verdict == CURRENT) ? read_judgement : word_verdict;
   wire       waiting = word_valid & (verdict == CURRENT);
 

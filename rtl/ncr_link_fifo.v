@@ -7,8 +7,9 @@ module ncr_link_fifo (
   output wire        link_ready,
 
   input  wire        clk,
-  output wire [6:0]  judge_event,
-  input  wire [1:0]  judge_verdict,
+  input  wire        range_open,
+  input  wire [6:0]  range_oldest,
+  input  wire [6:0]  range_newest,
   input  wire        range_step,     // first cycle of a new open range
   input  wire        forget,         // every verdict given so far is judged again on reading
   output wire        read_valid,
@@ -178,6 +179,7 @@ module ncr_link_fifo (
 
   reg  [3:0] judge_count;
   wire       judge_valid;
+  wire [1:0] judge_verdict;
   wire [3:0] write_count_seen;
   wire [15:0] verdicts;
 
@@ -187,7 +189,14 @@ module ncr_link_fifo (
   assign write_count_seen[0] = write_count_seen[1] ^ write_gray_seen[0];
 
   assign judge_valid = ~clear_seen & (judge_count != write_count_seen);
-  assign judge_event = storage[19*judge_count[2:0] +: 7];
+
+  ncr_range_verdict u_arrival_verdict (
+    .word_event (storage[19*judge_count[2:0] +: 7]),
+    .any_open   (range_open),
+    .oldest     (range_oldest),
+    .newest     (range_newest),
+    .verdict    (judge_verdict)
+  );
 
   always @(posedge clk) begin
     if (clear_seen) begin

@@ -95,8 +95,9 @@ module ncr_top (
   genvar link;
   generate
     for (link = 0; link < 12; link = link + 1) begin : g_link
-      wire [6:0]  arrival_event;
-      wire [1:0]  arrival_verdict;
+      wire        range_open;
+      wire [6:0]  range_oldest;
+      wire [6:0]  range_newest;
       wire        range_changed;
       wire        forget;
       wire        word_valid;
@@ -112,8 +113,9 @@ module ncr_top (
         .link_valid      (link_valid[link]),
         .link_ready      (link_ready[link]),
         .clk             (clk),
-        .judge_event     (arrival_event),
-        .judge_verdict   (arrival_verdict),
+        .range_open      (range_open),
+        .range_oldest    (range_oldest),
+        .range_newest    (range_newest),
         .range_step      (range_changed),
         .forget          (forget),
         .read_valid      (word_valid),
@@ -127,8 +129,9 @@ module ncr_top (
       ncr_aligner u_aligner (
         .clk             (clk),
         .rst_n           (core_reset_n),
-        .arrival_event   (arrival_event),
-        .arrival_verdict (arrival_verdict),
+        .range_open      (range_open),
+        .range_oldest    (range_oldest),
+        .range_newest    (range_newest),
         .range_changed   (range_changed),
         .forget          (forget),
         .word_valid      (word_valid),
