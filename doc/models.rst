@@ -59,8 +59,8 @@ The model checks these properties:
   reset, so a deadlock ends in a state without any rule to fire, which the verifier reports.
 
 It leaves out the twelve links and four partitions, dead cells, thresholds, the sorter and the
-stub queue. The 45-cycle bound on the events in flight is taken as given, so a strobe is only
-offered while fewer than three events are in flight. A link reset is not modelled, because it
+stub queue. The bound on the events in flight is taken as given, so a strobe is only offered
+while fewer than three events are in flight. A link reset is not modelled, because it
 only removes words before they are judged, and the links' free choice of words covers that.
 An AXI reset only sets ``CLOSE_DELAY`` to 1, which the register write already covers.
 
@@ -148,8 +148,8 @@ We model the proposal under Decisions and find no error with it. The design fixe
 in two other ways. The partition gives each event a written-word slot in arrival order and
 frees it at the event's done marker, which covers the slot case. Event control refuses a strobe
 that names one of the last eight indices it accepted, which covers a jump to an index still in
-flight, since the 45-cycle strobe rule keeps at most eight events in flight. Neither is in the
-models. The slot table is covered by the partition bench runs ``indices`` and ``random``, and
+flight, since it also refuses a strobe while eight accepted events have not left the sorter.
+Neither is in the models. The slot table is covered by the partition bench runs ``indices`` and ``random``, and
 the strobe rule by the top bench run ``registers``, which fails without it.
 
 The Interface specification, section Resets, said that a word of an event that the first
