@@ -73,18 +73,15 @@
       "+test=workload",
       "+test=random",
       "+test=core_reset",
-      "+test=reset_sweep",
+      "+test=reset_sweep:reset_edge",
       "+test=link_reset",
       "+test=axi_reset",
       "+test=stall",
       "+test=close_delay",
       "+test=seams",
       "+test=registers",
-      "+test=pressure",
-      "+test=sorter_limit",
-      "+test=overload",
-      "+test=reset_edge",
-      "+test=rated_late"
+      "+test=pressure:rated_late",
+      "+test=sorter_limit:overload"
     ]
   },
   "spec": "doc/spec.rst",

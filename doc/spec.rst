@@ -435,6 +435,10 @@ Verification
 * ``tb/ncr_top_tb.sv`` runs the sustained workload, reads the drop counters over AXI4-Lite and
   prints ``FIGURE dropped``. It also tests each reset alone in mid-traffic with an access in the
   first cycle after it ends.
+* The sign-off command allows a testbench twelve runs, so a top run may join several tests with
+  colons (``+test=reset_sweep:reset_edge``). Each test starts from the power-up reset with an
+  empty schedule and its own checks, and the run passes only when every test in it passes. The
+  workload stays a run of its own.
 
 RTL freeze
 ----------

@@ -165,7 +165,6 @@ module ncr_top_tb;
   int word_deadline [$];
   bit word_cleared [$];                   // must be taken before the next link reset
   real withdraw_ns = 1.0e30;              // words released before it and not yet offered are never offered
-  logic agents_go = 1'b0;
   logic [127:0] axi_operation [$];
   int axi_cycle [$];
   logic [127:0] final_reads [$];
@@ -191,6 +190,7 @@ module ncr_top_tb;
 
   // CHECK STATE
   int errors = 0;
+  int errors_before = 0;                  // errors of the earlier tests of the run
   int event_pointer = 0;
   int events_received = 0;
   int optional_skipped = 0;
@@ -217,7 +217,7 @@ module ncr_top_tb;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= 25)
+    if (errors - errors_before <= 25)
       $display("ERROR at %0.1f ns (cycle %0d): %s", $realtime, cycle, text);
   endtask
 
@@ -256,7 +256,7 @@ module ncr_top_tb;
     fail($sformatf("event %0d gave %0d words, the model expects event %0d with %0d words (%0d options)",
                    received[0][6:0], received.size(), event_index[event_pointer], option_word_count[option],
                    event_option_count[event_pointer]));
-    if (errors <= 25)
+    if (errors - errors_before <= 25)
       for (int i = 0; i < received.size() || i < option_word_count[option]; i++)
         $display("  %2d got %-70s want %s", i, i < received.size() ? describe(received[i]) : "-",
                  i < option_word_count[option] ? describe(expected_words[option_word_first[option] + i]) : "-");
@@ -692,13 +692,6 @@ module ncr_top_tb;
       ready_request = ready_value[i] != 0;
     end
   endtask
-
-  for (genvar link = 0; link < LINKS; link++) begin : link_driver
-    initial begin
-      wait (agents_go);
-      link_agent(link);
-    end
-  end
 
   // LOADING
   task automatic load_cases(input int base);
@@ -1284,31 +1277,103 @@ module ncr_top_tb;
   endtask
 
   // SEQUENCE
-  initial begin
-    int waited;
-    int base;
+  // A run is one test or several joined by colons (+test=reset_sweep:reset_edge). Every test
+  // starts from the power-up state with an empty schedule and its own checks.
+  localparam int WATCHDOG_NS = 1500000;
 
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("cases=%s", folder));
-`ifdef NCR_SUSTAINED
-    void'($value$plusargs("close_delay=%d", close_delay));
-    void'($value$plusargs("events=%d", load_events));
-`endif
-    if (test != "overload"
-`ifdef NCR_SUSTAINED
-        && test != "load"
-`endif
-        ) begin
-      $readmemh({folder, "/top_", test, ".stim.hex"}, stimulus);
-      $readmemh({folder, "/top_", test, ".expect.hex"}, expected);
-      if (tag_of(stimulus[0]) != SLOT) begin
-        $display("BENCH FAIL: no case %s in %s", test, folder);
-        $finish;
+  string tests = "random";
+  string failed_tests = "";
+
+  function automatic void split_tests(input string text, ref string names [$]);
+    int from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ":") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
       end
-    end
+  endfunction
 
-    // Power-up: all three resets low together for at least 16 cycles of each clock
+  task automatic clear_state();
+    slot_start.delete();
+    strobe_cycle.delete();
+    strobe_index.delete();
+    word_link.delete();
+    word_release.delete();
+    word_data.delete();
+    word_deadline.delete();
+    word_cleared.delete();
+    withdraw_ns = 1.0e30;
+    axi_operation.delete();
+    axi_cycle.delete();
+    final_reads.delete();
+    core_reset_cycle.delete();
+    core_reset_length.delete();
+    link_reset_time.delete();
+    link_reset_length.delete();
+    ready_cycle.delete();
+    ready_value.delete();
+
+    event_index.delete();
+    event_optional.delete();
+    event_option_first.delete();
+    event_option_count.delete();
+    option_word_first.delete();
+    option_word_count.delete();
+    expected_words.delete();
+
+    event_pointer = 0;
+    events_received = 0;
+    optional_skipped = 0;
+    words_received = 0;
+    received.delete();
+    held_valid = 1'b0;
+    held_data = '0;
+    random_ready = 1'b0;
+    ready_request = 1'b1;
+    dropped_sum = 0;
+    link_ready_wait = -1;
+    link_ready_seen = '0;
+`ifdef NCR_SUSTAINED
+    window_start = 0;
+    window_end = 0;
+    window_words = 0;
+    stubs_sent = 0;
+    event_drops = -1;
+    load_words = 0;
+`endif
+
+    random_state = 32'h6A09_E667;
+    foreach (cell_class[i])
+      cell_class[i] = 0;
+    foreach (burst_class[i, j])
+      burst_class[i][j] = '0;
+    foreach (burst_sent[i]) begin
+      burst_sent[i] = 1'b0;
+      strobe_order[i] = -1;
+    end
+    strobes_driven = 0;
+    steady_first = -1;
+    frames_seen = 0;
+    last_order = -1;
+    last_event = -1;
+    frame_faults = 0;
+  endtask
+
+  // All three resets low together for at least 16 cycles of each clock, then released in turn.
+  // The ports are idled first, since a failed test may leave an agent's transfer half done.
+  task automatic power_up();
+    evt_strobe = 1'b0;
+    link_valid = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
     repeat (2) @(negedge clk);
+    clear_state();
     monitor_on = 1'b1;
     repeat (40) @(negedge clk);
     rst_n = 1'b1;
@@ -1317,6 +1382,45 @@ module ncr_top_tb;
     axi_tick();
     s_axi_aresetn = 1'b1;
     repeat (10) @(negedge clk);
+  endtask
+
+  function automatic bit has_case(input string name);
+    if (name == "overload")
+      return 1'b0;
+`ifdef NCR_SUSTAINED
+    if (name == "load")
+      return 1'b0;
+`endif
+    return 1'b1;
+  endfunction
+
+  task automatic run_test();
+    int waited;
+    int base;
+
+    // Case files, cleared first because a missing file leaves the memory as it was
+    if (has_case(test)) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        stimulus[i] = '0;
+        expected[i] = '0;
+      end
+      $readmemh({folder, "/top_", test, ".stim.hex"}, stimulus);
+      $readmemh({folder, "/top_", test, ".expect.hex"}, expected);
+      if (tag_of(stimulus[0]) != SLOT) begin
+        fail($sformatf("no case %s in %s", test, folder));
+        return;
+      end
+    end
+
+    // Watchdog of this test alone
+    fork
+      begin
+        #WATCHDOG_NS;
+        $display("BENCH FAIL: watchdog expired in test %s at cycle %0d", test, cycle);
+        $finish;
+      end
+    join_none
+    power_up();
 
     if (test == "registers")
       register_checks();
@@ -1346,7 +1450,11 @@ module ncr_top_tb;
       link_reset_agent();
       ready_agent();
     join_none
-    agents_go = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      fork
+        automatic int number = link;
+        link_agent(number);
+      join_none
 
     // Run the slots, then wait for the last events
     while (cycle < slot_start[slot_start.size() - 1])
@@ -1389,17 +1497,37 @@ module ncr_top_tb;
 `endif
     $display("%0d events and %0d words received, %0d optional events absent", events_received, words_received,
              optional_skipped);
+
+    // Agents and the watchdog end with the test
+    disable fork;
+  endtask
+
+  initial begin
+    string names [$];
+
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("cases=%s", folder));
+`ifdef NCR_SUSTAINED
+    void'($value$plusargs("close_delay=%d", close_delay));
+    void'($value$plusargs("events=%d", load_events));
+`endif
+    split_tests(tests, names);
+    foreach (names[i]) begin
+      test = names[i];
+      errors_before = errors;
+      run_test();
+      if (errors == errors_before)
+        $display("test %s passed", test);
+      else begin
+        $display("test %s failed with %0d errors", test, errors - errors_before);
+        failed_tests = {failed_tests, " ", test};
+      end
+    end
+
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
-  end
-
-  // WATCHDOG
-  initial begin
-    #1500000;
-    $display("BENCH FAIL: watchdog expired at cycle %0d", cycle);
+      $display("BENCH FAIL: %0d errors, in%s", errors, failed_tests);
     $finish;
   end
 
