@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=core_reset",
+      "+test=core_reset:reset_queue",
       "+test=reset_sweep:reset_edge",
       "+test=link_reset",
       "+test=axi_reset",
@@ -80,7 +80,7 @@
       "+test=close_delay",
       "+test=seams",
       "+test=registers",
-      "+test=pressure:rated_late",
+      "+test=pressure:rated_late:mixed_queue",
       "+test=sorter_limit:overload"
     ]
   },

@@ -741,6 +741,7 @@ class Slot:
         self.link_reset = None
         self.axi_reset = None
         self.stub_ready = []
+        self.counter_reads = []     # (delay, address) of drop counters read once the slot's words are judged
 
 
 class TopCase:
@@ -792,26 +793,40 @@ class TopCase:
         cycle = 0
         reset_slots = []
 
-        def judge(link, item):
-            """True when the word must wait at its aligner."""
-            word, key = item
-            event, eta, phi, charge_class = decode_link_word(word)
-            if key is None:
-                return False
+        def verdict_of(word):
+            """The open event that stores the word, "early", "late", or None to judge it at the head."""
+            event = decode_link_word(word)[0]
             current = {instance.index: instance for instance in open_events}
             if event in current:
-                instance = current[event]
-                instance.writes.append((eta, phi, charge_class))
-                instance.links.setdefault((eta, phi), set()).add(link)
-                instance.words.append(key)
-                return False
+                return current[event]
             if not open_events or event == (newest + 1) % EVENTS:
-                return True
+                return None
             if 2 <= (event - newest) % EVENTS <= 63:
+                return "early"
+            return "late"
+
+        def judge(link, item):
+            """True when the word must wait at its aligner."""
+            word, key, verdict = item
+            _, eta, phi, charge_class = decode_link_word(word)
+            if key is None:
+                return False
+            if verdict is None:
+                verdict = verdict_of(word)
+            if verdict is None:
+                return True
+            if verdict == "early":
                 counters["early_drops"] += 1
-            else:
+            elif verdict == "late":
                 counters["late_drops"] += 1
+            else:
+                verdict.writes.append((eta, phi, charge_class))
+                verdict.links.setdefault((eta, phi), set()).add(link)
+                verdict.words.append(key)
             return False
+
+        def withdraw(link):
+            blocked[link] = [(word, key, None) for word, key, _ in blocked[link]]
 
         for number, slot in enumerate(self.slots):
             for change in pending_config:
@@ -820,6 +835,7 @@ class TopCase:
             slot.stalled = stalled
 
             # Strobe
+            closing = []
             if slot.strobe:
                 index = slot.index
                 if last_accepted is not None and cycle - last_accepted < SLOT_CYCLES:
@@ -846,7 +862,8 @@ class TopCase:
                     open_events.append(opened)
                     newest = index
 
-            # Words held at the aligners, then the slot's own words
+            # Words held at the aligners, then the slot's own words. A close token that passes a
+            # waiting head withdraws the verdicts behind it.
             for link in range(12):
                 waiting = blocked[link]
                 blocked[link] = []
@@ -854,16 +871,22 @@ class TopCase:
                     if judge(link, item):
                         blocked[link] = waiting[position:]
                         break
+                if closing:
+                    withdraw(link)
             reset_ns = slot.core_reset[0] * 8.6956 if slot.core_reset else None
             for link, delay, word, filler, cleared in slot.words:
-                key = (number, link, delay, word)
-                item = (word, None if filler or cleared else key)
+                key = None if filler or cleared else (number, link, delay, word)
+                item = (word, key, None)
                 sent_ns = delay * 8.3167
                 if reset_ns is not None and sent_ns + 14 * 8.3167 > reset_ns:
                     assert sent_ns >= reset_ns, "a word too close to the core reset"
                     blocked[link].append(item)
-                elif blocked[link] or judge(link, item):
+                elif blocked[link]:
+                    # Judged on arrival behind a waiting head, and the verdict waits with it
+                    blocked[link].append((word, key, verdict_of(word)))
+                elif judge(link, item):
                     blocked[link].append(item)
+            slot.counters_seen = dict(counters)
 
             # Configuration written in this slot is in use from the next strobe
             changes = []
@@ -874,8 +897,11 @@ class TopCase:
                 changes.append((slot.axi_reset[0], lambda c: c.__init__()))
             pending_config = [change for _, change in sorted(changes, key=lambda item: item[0])]
 
-            # Core reset: open events are lost, closed ones may be, and counters restart
+            # Core reset: open events are lost, closed ones may be, counters restart, and the
+            # words in the FIFOs are judged again
             if slot.core_reset:
+                for link in range(12):
+                    withdraw(link)
                 for instance in open_events:
                     instance.lost = True
                 for instance in closed:
@@ -992,6 +1018,9 @@ class TopCase:
                 lines.append(entry(T_WORD, a=link | int(cleared) << 8, delay=delay,
                                    b=NO_DEADLINE if deadline is None else deadline, data=word))
             operations = list(slot.axi)
+            for delay, address in slot.counter_reads:
+                assert address in (LATE_DROPS, EARLY_DROPS), "only the judgement's counters are known during the run"
+                operations.append((delay, "read", address, slot.counters_seen[COUNTERS[address]], 0))
             if slot.axi_reset:
                 operations.append((slot.axi_reset[0], "reset", 0, slot.axi_reset[1], 0))
             for delay, kind, address, data, strobes in sorted(operations, key=lambda item: item[0]):
@@ -1666,6 +1695,100 @@ def top_cases():
         event += 1
     case.slot(event)
     case.slot(event + 1)
+    case.write()
+
+    # Mixed verdicts queued in every link FIFO. Each link sends words of the open event to a
+    # partition that reads the 36 seeds of the event before, then a word of the next event,
+    # which waits at the head of its aligner until the next strobe. The six words behind it are
+    # judged on arrival and wait with their verdicts: stored, late, next event, early by two,
+    # stored, early by three. The number of leading words differs from link to link and slot to
+    # slot, so that every verdict lands in every entry of every FIFO.
+    rng = random.Random(34)
+    case = TopCase("mixed_queue")
+    case.seed_limit = SEED_QUEUE_DEPTH
+    next_cells = []
+    event = 20
+    for number in range(8):
+        busy = number % PARTITIONS
+        inner = range(OWNED_COLUMNS * busy + 1, OWNED_COLUMNS * busy + 7)
+        slot = case.slot(event)
+        cells = rng.sample([(eta, phi) for eta in range(ROWS) for phi in inner
+                            if (eta, phi) not in next_cells], 36)
+        spread(rng, slot, [cell + (rng.randint(1, 3),) for cell in cells], event)
+        event += 1
+
+        slot = case.slot(event)
+        leads = [1 + (number + link) % 3 for link in range(12)]
+        lead_cells = spaced_cells(rng, sum(leads), range(ROWS), inner, 2)
+        stored = spaced_cells(rng, 24, range(ROWS), range(COLUMNS), 2, lead_cells)
+        upcoming = (busy + 1) % PARTITIONS
+        next_cells = spaced_cells(rng, 24, range(ROWS),
+                                  [phi for phi in range(COLUMNS) if owner(phi) != upcoming], 2)
+        for link in range(12):
+            delay = 2
+            for _ in range(leads[link]):
+                case.word(slot, link, delay, link_word(event, *lead_cells.pop(), rng.randint(0, 3)))
+                delay += 1
+            queued = [(event + 1, next_cells[2 * link], rng.randint(1, 3)),
+                      (event, stored[2 * link], rng.randint(0, 3)),
+                      (event - 5, (rng.randrange(ROWS), rng.randrange(COLUMNS)), 3),
+                      (event + 1, next_cells[2 * link + 1], rng.randint(1, 3)),
+                      (event + 2, (rng.randrange(ROWS), rng.randrange(COLUMNS)), 3),
+                      (event, stored[2 * link + 1], rng.randint(0, 3)),
+                      (event + 3, (rng.randrange(ROWS), rng.randrange(COLUMNS)), 3)]
+            for word_event, cell, charge_class in queued:
+                case.word(slot, link, delay, link_word(word_event % EVENTS, *cell, charge_class))
+                delay += 1
+        event += 1
+    case.slot(event)
+    case.slot(event + 1)
+    case.write()
+
+    # Judged words held in every link FIFO across a core reset. As in mixed_queue, a word of
+    # the next event waits at each aligner's head with six judged words behind it when the core
+    # reset comes. After it the first strobe opens that next event, and every word is judged
+    # again. The next event's words are stored: a seed on each link and two class 0 neighbours
+    # of another link's seed, so that each of them shows in a stub. The words of the event two
+    # ahead wait for their own strobe and give one stub each, and the others are dropped as
+    # late or early, which the long slot of each round reads.
+    rng = random.Random(35)
+    case = TopCase("reset_queue")
+    event = 60
+    for number in range(8):
+        slot = case.slot(event, 60)
+        leads = [1 + (number + 2 * link) % 3 for link in range(12)]
+        lead_cells = spaced_cells(rng, sum(leads), range(ROWS), range(COLUMNS), 2)
+        seeds = spaced_cells(rng, 12, range(1, ROWS - 1), range(1, COLUMNS - 1), 4)
+        neighbours = []
+        for eta, phi in seeds[1:] + seeds[:1]:
+            around = [(eta + d_eta, phi + d_phi) for d_eta in (-1, 0, 1) for d_phi in (-1, 0, 1)
+                      if (d_eta, d_phi) != (0, 0)]
+            neighbours.append(rng.sample(around, 2))
+        ahead_cells = spaced_cells(rng, 12, range(ROWS), range(COLUMNS), 3)
+        for link in range(12):
+            delay = 2
+            for _ in range(leads[link]):
+                case.word(slot, link, delay, link_word(event, *lead_cells.pop(), rng.randint(0, 3)))
+                delay += 1
+            queued = [(event + 1, seeds[link], rng.randint(1, 3)),
+                      (event, (rng.randrange(ROWS), rng.randrange(COLUMNS)), 3),
+                      (event + 1, neighbours[link][0], 0),
+                      (event + 3, (rng.randrange(ROWS), rng.randrange(COLUMNS)), 3),
+                      (event + 1, neighbours[link][1], 0),
+                      (event - 5, (rng.randrange(ROWS), rng.randrange(COLUMNS)), 3),
+                      (event + 2, ahead_cells[link], rng.randint(1, 3))]
+            for word_event, cell, charge_class in queued:
+                case.word(slot, link, delay, link_word(word_event % EVENTS, *cell, charge_class))
+                delay += 1
+        slot.core_reset = (34, 16)
+
+        # The events after the reset close two slots before the next one, so they must come out.
+        for offset, length in ((1, SLOT_CYCLES), (2, SLOT_CYCLES), (3, 300), (4, SLOT_CYCLES)):
+            case.slot((event + offset) % EVENTS, length)
+        case.slots[-2].counter_reads = [(250, LATE_DROPS), (250, EARLY_DROPS)]
+        event += 5
+    case.slot(event % EVENTS)
+    case.slot((event + 1) % EVENTS)
     case.write()
 
 
