@@ -42,7 +42,7 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - serious
      - Sixteen written-word bits for each event in flight. The first write to a word writes it
        whole, and an unwritten word reads as empty.
-     - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top run ``core_reset``; benches also pass from all-ones and random memory contents.
+     - Partition bench runs ``indices`` (every index, first use, reuse and reuse after a core reset) and ``merge``; top test ``core_reset``; benches also pass from all-ones and random memory contents.
      - Pass: both benches, and gate simulation from all-ones and random starts
        (partition_signoff_7, top_signoff_12). The benches also pass in CI on 87716f4.
    * - DR2
@@ -76,7 +76,7 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        dropped.
      - serious
      - ``evt_index`` names the event that each strobe opens.
-     - Top run ``core_reset`` (events after the reset come out with their own indices).
+     - Top test ``core_reset`` (events after the reset come out with their own indices).
      - Pass (top_signoff_12).
    * - DR6
      - Two links write one boundary cell in one event, and the owner and the halo copy keep
@@ -210,7 +210,7 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        nowhere to put the stubs.
      - minor
      - The event is dropped whole and counted in ``EVENT_DROPS``.
-     - Top run ``sorter_limit`` (partition 2 reads 64 seeds of event 70 while partition 0 ends
+     - Top test ``sorter_limit`` (partition 2 reads 64 seeds of event 70 while partition 0 ends
        events 70, 71 and 90, so 90 is dropped whole and counted, and the events around it are
        exact).
      - Pass (top_signoff_12).
@@ -231,9 +231,12 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        event into the first event after the reset, because the sorter takes its reset a cycle
        late and kept the stub sampled at the reset edge.
      - serious
-     - The sorter's list ignores a stub until its own reset has ended.
-     - Top run ``reset_sweep`` (one-cycle and longer core resets at every offset after a closing
-       strobe), which failed before the fix.
+     - The sorter's list ignores a stub until its own reset has ended, and the sorter's outputs
+       to the stub queue and the counters are cleared by the incoming reset too, since a
+       one-edge reset later in the merge still let a word of the closed event out.
+     - Top tests ``reset_sweep`` (one-cycle and longer core resets up to 23 cycles after a
+       closing strobe) and ``reset_edge`` (one-edge and longer resets 1 to 70 cycles after it,
+       past the closed event's merge), in one run; each failed before its fix.
      - Pass (top_signoff_12).
    * - F7
      - The Interface specification (section Sorting and the stub port) says that with strobes
@@ -244,7 +247,7 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - minor
      - None in the RTL, since the drop is the specified outcome. The interface now limits the
        remark to strobes that each close one event, and describes the drop after a jump.
-     - Top run ``sorter_limit``, whose strobes from event 71 on are 45 cycles apart.
+     - Top test ``sorter_limit``, whose strobes from event 71 on are 45 cycles apart.
      - Pass (top_signoff_12).
    * - F8
      - The write queue looked up ``cfg_dead_mask`` (320 to 1 by the cluster's cell) and merged the
