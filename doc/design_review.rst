@@ -8,7 +8,8 @@ findings of that review (Design review of the architecture plan, its table of fi
 second reading of the plan added five more cases (R2-1 to R2-5). Rows DR13 to DR17 come from the
 review of the smaller outline (Design review of the architecture plan, section Review of the
 smaller-outline derivative), and their results are those of the work on release 1.2, which is
-not finished. Findings of our own, made
+deferred. The scripts and make targets that those five rows name are at commit 0efc9e8 and not
+in the current flow, which builds release 1.1's outline. Findings of our own, made
 while writing the specification, the models and the RTL and while laying out both levels, are
 listed after them. Tool faults that a flow script works round are kept in their run records
 only. Every row names the test or run that covers it. A test named *bench:run* is a run of

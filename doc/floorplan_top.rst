@@ -11,8 +11,8 @@ follow the partition when its outline changes.
 
 .. figure:: ../runs/ncr_top_place.png
 
-   Placement of the top level on the planned outline of 87 grid steps (run ``top_place_8``).
-   The picture is drawn from the placed DEF by ``flow/layout_picture.py``.
+   Placement of the top level (run ``top_place_7``). The picture is drawn from the placed DEF
+   by ``flow/layout_picture.py``.
 
 Partitions
 ----------
@@ -82,16 +82,15 @@ Die size
 --------
 
 The die is the smallest L that satisfies three lower bounds on its width *W* (the height is
-*W* / 2). With a margin of 19.2 um at the die edge (22.68 um vertically, six rows), the
-partition abstract's width *w* = 1574.4 um and height *h* = 1130.22 um, channel *c* = 38.4 um
-and spine height *s* under the notch:
+*W* / 2). With a margin of 19.2 um at the die edge (22.68 um vertically, six rows), partition
+width *w* = 1574.4 um, height *h* = 1126.44 um, channel *c* = 38.4 um and spine height *s*:
 
 .. list-table::
    :header-rows: 1
 
    * - bound
      - rule
-     - width at *s* = 162.5 um
+     - width
    * - long arm
      - 2 margins + 3 *w* + 2 *c*
      - 4838.4 um
@@ -100,225 +99,128 @@ and spine height *s* under the notch:
      - 4911.4 um
    * - spine
      - 4 (margin + *h* + *s*), since the long arm is *W* / 4 tall
-     - 5261.6 um
+     - 5596.5 um
 
-The width is rounded up to a multiple of 60.48 um, so that the notch corner lies on both the
-site grid (0.48 um) and the row grid (3.78 um). Each step of that grid adds 15.1 um to the
-spine under the notch:
+The spine binds. The width is rounded up to a multiple of 60.48 um, so that the notch corner
+lies on both the site grid (0.48 um) and the row grid (3.78 um), which gives a die of
+5624.64 um by 2812.32 um. These figures are those of the floorplan in run ``top_place_6``, on
+the abstract of the routed partition (partition_route_3), which is 3.78 um lower than the
+placed one that run ``top_place_4`` used.
 
-.. list-table::
-   :header-rows: 1
+The spine height was first set from the top's cell area. With the first sorter the
+top held 1.13 mm2 of cells after scan replacement and tie cells, 0.5 mm2 of them in the sorter,
+and a 120 um spine would have left the unfenced logic at about 62% of its rows (run
+``top_place_1``). A 150 um spine gave 51%. The reworked sorter brings the top down to 0.94 mm2,
+and the global placer then reads 55.8% (GPL-0019, run ``top_place_3``, which counts the fence
+strips as blocked). The pipeline registers of run ``top_place_4`` and the smaller partition
+give 54.3%.
 
-   * - steps
-     - die (um)
-     - bounding box (um2)
-     - spine under the notch
-     - hub width
-   * - 86
-     - 5201.28 x 2600.64
-     - 1.3527e7
-     - 147.4 um
-     - 968.6 um
-   * - 87 (planned)
-     - 5261.76 x 2630.88
-     - 1.3843e7
-     - 162.5 um
-     - 998.9 um
-   * - 89
-     - 5382.72 x 2691.36
-     - 1.4487e7
-     - 192.8 um
-     - 1059.4 um
-   * - 90
-     - 5443.20 x 2721.60
-     - 1.4814e7
-     - 207.9 um
-     - 1089.6 um
-   * - 91
-     - 5503.68 x 2751.84
-     - 1.5145e7
-     - 223.0 um
-     - 1119.9 um
-   * - 92 (release 1.2)
-     - 5564.16 x 2782.08
-     - 1.5480e7
-     - 238.1 um
-     - 1150.1 um
-   * - 93 (release 1.1)
-     - 5624.64 x 2812.32
-     - 1.5818e7
-     - 253.3 um
-     - 1180.3 um
-
-The flow takes the spine height from ``TOP_FLOORPLAN_SPINE`` and the floorplan check in CI
-derives the same width from the abstract and the three bounds. Below a spine of about 87 um the
-hub bound binds. The planned 87 steps (a setting of 162.5 um) did not route, and release 1.2 is
-built on 92 steps (a setting of 230 um, which rounds up to a spine of 238.1 um): the smallest
-outline whose global route ended without overflow. At 91 steps the first global route after
-the clock tree left 23 overflowing GCells, all in the spine just right of the notch corner,
-and at 89 and 90 steps thousands (``runs/top_place_8.rst``, ``runs/top_place_9.rst``). The
-die-area goal of 1.385e7 um2 is therefore not met, and it stands in ``signoff/pending``.
-
-Cell room does not set the die. The placed top holds about 1.14 mm2 of cells with its buffers,
-and the unfenced rows of the planned outline hold about 1.5 mm2 outside the strips. The hub is
-the densest region, since it takes the sorter, the crossbar, the aligners and the stub queue
-logic: its budget is 0.69 mm2 on 0.78 mm2 of hub rows at 87 steps (0.72 mm2 on 0.95 mm2 at
-90 steps), and the sorter's partition-side lists overflow into the spine beside the hub
-(``flow/top_regions.tcl``, ``runs/top_place_8.rst``).
-
-Wiring sets the spine. Under the notch the spine carries every net between the hub and the
-units east of the notch line: partition 2's ports and those of partition 1 right of the line,
-the read sides of link FIFOs 6 to 11, the dead-cell mask bits that partitions 1 to 3 share, the
-clock trees and the scan chains. ``flow/top_crossings.tcl`` counts, on the placed netlist, the
-nets that cross the notch line and the vertical line at each partition edge, against the
-horizontal tracks of Metal3 and Metal5 across the spine there after the global route's layer
-adjustments, and fails a line above 70 % of them. Release 1.1 read 665 nets on 932 usable
-tracks at the notch (0.714), and its global route left its overflow of 89 in the spine just
-right of the notch corner (``runs/top_congestion_1.rst``). About 630 nets cross the notch
-line on every outline tried, so the ratio falls only as the spine grows: at 87 steps the spine
-holds 598 usable tracks there and the placements read 594 to 657 nets, at 91 steps 635 on
-821 (0.773) and at 92 steps 627 on 877 (0.715). No outline below release 1.1's passes the
-gate of 0.70, and the global route, not the count, decided the outline. Of the nets at the
-line, about 200 belong to the AXI4-Lite registers' write decode and read mux for the mask
-lanes right of it (``runs/top_place_9.rst``). The dead-cell mask's 1,024 wires, which the
-first floorplans blamed for the spine height, are not the cause: the placer already put each
-partition's mask registers beside that partition's mask pins in release 1.1.
+Wiring now sets the spine. With *s* = 150 um the first global route (run ``top_route_1``)
+overflowed by 213,783, most of it on the horizontal layers of the spine. Under the notch the
+spine is about *s* tall, and 150 um give about 550 horizontal tracks on Metal3 and Metal5
+after the layer adjustments. The dead-cell mask alone sends 640 wires past partition 1 and 320
+past partition 2 from the register strip at the spine's left end, beside the crossbar and stub
+buses and the spine's own logic. A spine of 250 um gives about 920 such tracks, for a die 17%
+larger.
 
 Spine and hub
 -------------
 
-The spine runs from the left edge under the notch to the right edge. At 87 steps it is
-325.1 um tall over partitions 0 and 3 (y = 1152.9 um to 1478.0 um), because partition 3 sits at
-the top of the short arm, and 162.5 um tall under the notch, up to the notch's lower edge at
-y = 1315.4 um.
+The spine runs from the left edge under the notch to the right edge. Over partitions 0 and 3 it
+is 514.1 um tall (y = 1149.1 um to 1663.2 um), because partition 3 sits at the top of the short
+arm, and under the notch it is 257.0 um tall, up to the notch's lower edge at y = 1406.2 um.
 
-The hub is the short arm right of partition 3, 998.9 um wide and 1315.4 um tall. The two stub
-queue macros (784.48 um by 191.34 um, pins on the bottom edge) stand at its top as a facing
-pair: the lower one in MX and the upper one in R0, with a 45.4 um channel between their pin
-edges for the stub queue logic. The rest of the hub takes the crossbar, the sorter and the
-aligners.
+The hub is the short arm right of partition 3, 1180 um wide and 1406 um tall. The two stub queue
+macros (784.48 um by 191.34 um, pins on the bottom edge) stand at its top as a facing pair: the
+lower one in MX and the upper one in R0, with a 45.4 um channel between their pin edges for the
+stub queue logic. The rest of the hub takes the crossbar, the sorter and the aligners.
 
-Units with fixed places are fenced by instance name. Each fence is a region whose box takes
-whole rows and sites, sized after the tie cells go in, and its members join the region once
-global placement has run (the placer cannot take members on the L die):
+The link FIFOs are fenced by instance name, each group in a strip along the notch edge that
+its pins enter on, as deep as its cells need at a density of 0.60:
 
 .. list-table::
    :header-rows: 1
 
    * - fence
      - units
-     - strip (92 steps)
+     - strip
    * - ``edge_links``
      - link FIFOs 0 to 5
-     - along the notch's upright edge, 173.3 um deep
+     - along the notch's upright edge, 130 um deep
    * - ``floor_links``
      - link FIFOs 6 to 11
-     - along the notch's lower edge, 86.9 um deep
-   * - ``stub_port``
-     - the buffers that drive the stub outputs and the first buffer of ``stub_ready``
-     - the stub port rows, 192 um by 15.1 um
-   * - ``mask_lane_0`` to ``mask_lane_3``
-     - the dead-cell mask registers of byte lane *p*, with their row mux, clock gates and
-       enables
-     - beside partition *p*'s mask pins, a halo from its pin edge, 1225.9 um by 37.8 um
-       (41.6 um for lane 0)
+     - along the notch's lower edge, 65 um deep
 
-During global placement the strips are blocked, and so are the rows east of the notch line,
-so that the hub's logic stays west of it. Each fenced unit is then spread over its strip by
-the rank of each cell's target in x and y, where a target is the mean of the fixed pins that
-the cell reaches (ports, partition pins) or of its anchored neighbours. A link strip is split
-among its links by their pins. Every later legalization joins new cells of a fenced unit to
-its fence. The legalizer does not hold a region's members inside it: a member that finds no
-free site near its point goes to the nearest free one, and at the strips' ends that lay
-outside (287 of 4,764 ``edge_links`` members on a placed top of 91 steps with the strips at
-density 0.60). The strips are now sized at density 0.50, and after each legalization
-``legalize_in_fences`` moves every member outside its region back in, to the nearest bin of
-the region with room, and legalizes again, for up to six rounds (``runs/top_place_9.rst``).
-``flow/top_fence_check.tcl`` checks any stage's database (``make top-fence-check
-STAGE=...``). Giving the regions groups, which the legalizer enforces, had stopped it with
-DPL-0017.
+The register file and the counters had a third strip at the spine's left end, next to the
+AXI4-Lite pins, until run ``top_place_7``. From there the dead-cell mask's 1,024 wires left for
+all four partitions, and global routing overflowed at that end of the spine and across
+partitions 0 and 3 (run ``top_route_2``). The AXI4-Lite budget of 8.7 ns in a 17.39 ns period
+does not need the registers beside their pins, so the placer now puts them by their loads.
 
-The register file and the counters are placed by their loads, since their 8.7 ns AXI4-Lite
-budget in a 17.39 ns period needs no registers beside the pins.
-
-Stub port rows
---------------
-
-The stub pins sit on the bottom edge at the foot of the channel between partitions 0 and 1,
-spread over 120 um. The channel has no rows and only a VSS strap, so release 1.1's
-``stub_ready`` buffer stood at the channel's top, 1.16 mm from its pin. The floorplan now keeps
-four rows in the bottom margin across the channel, 192 um wide and a row clear of the
-partitions. Their Metal1 rails reach the TopMetal1 straps that run in line with partitions 0
-and 1 under them, so the rows are fed from both nets. Placement inserts a buffer of its own
-(``TOP_PLACE_STUB_OUTPUT_BUFFER``) on each stub output, which drives the port alone, and the
-first buffer of ``stub_ready`` (``TOP_PLACE_STUB_READY_BUFFER``); the ``stub_port`` fence holds
-these 66 buffers in the rows, so that every stub pin's first cell stands within 100 um of it
-(``flow/top_pin_reach.tcl``).
-
-The stub outputs' registers, the first prefetch entry of the stub queue, stay in the hub beside
-the prefetch control. This falls short of the design review's aim (DR16) that the last output
-registers stand within about 100 um of their pins, for two measured reasons:
-
-* ``stub_ready`` steers the entry's input mux and the prefetch control within the cycle, and
-  that control is shared by all four entries. With the entry's registers at the foot the path
-  from ``stub_ready`` through the hub and back down the channel missed by about 1.0 ns at
-  placement (-0.996 ns at 87 steps), with the entry's mux there as well by 1.99 ns, and with
-  all four entries there by 5.2 ns (``runs/top_place_8.rst``).
-* With the 64 registers, their clock, scan and enables in four rows 614 um wide and 19 um
-  tall, the first global route overflowed in those rows on every outline (997 at 92 steps, all
-  of it there), and at 91 steps the tree stage found no site in them for three registers. With
-  the buffers alone in 192 um of rows the same outlines route there without overflow
-  (``runs/top_place_9.rst``).
-
-The output path keeps its budget: the register in the hub and about 1.2 mm of wire to the pin
-take far less than the 4.7 ns that the output delay of 4.0 ns leaves.
+The global placer cannot take these fences on the L die, because it counts the notch as fixed
+area inside every region and diverges, and the legalizer refuses the fenced cells. The strips
+are therefore kept free by placement blockages during global placement, and each fenced unit is
+then mapped into its strip in the order that the placer gave it and legalized there. Later
+stages hold them only through legalization.
 
 Pins
 ----
 
 Each group is spread evenly over its stretch of edge in data-flow order, on Metal3 for upright
 edges and Metal4 for level edges, at least two tracks apart. The pins are placed at their
-computed points on the L's own edges, each on the inner side of its edge.
+computed points on the L's own edges, each on the inner side of its edge. Forcing them to the
+die boundary moves them to the bounding box instead, which put the link pins across the notch up
+to 2.7 mm from their FIFOs until run ``top_place_4``. Until run ``top_place_6`` each pin was
+centred on its edge, so half of it lay outside the L (GRT-0036 in run ``top_route_1``).
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge
-     - stretch (87 steps)
+     - stretch
      - count
+     - pitch
    * - links 0 to 5 (data, valid, ready)
      - notch, upright edge
-     - 1315 um
+     - 1406 um
      - 204
+     - 6.7 um
    * - ``link_clk``, ``link_rst_n``, links 6 to 11
      - notch, lower edge
-     - 2631 um
+     - 2812 um
      - 206
+     - 13.4 um
    * - ``stub_ready``, ``stub_valid``, ``stub_data``
      - bottom, centred on the channel between partitions 0 and 1
-     - 480 um
+     - 120 um
      - 66
+     - 1.4 um
    * - scan, ``clk``, ``rst_n``, ``evt_*``, ``s_axi_*``
      - left, across the spine
-     - 325 um
+     - 514 um
      - 144
+     - 3.4 um
 
-The stub port's wires from the hub come down the channel below it, whose 38.4 um hold 80
-Metal4 tracks, and spread over the stub port rows to their pins.
+The stub port leaves through the channel below the hub, whose 38.4 um hold 80 Metal4 tracks
+for its 66 wires.
 
-The tree step buffers every port (``buffer_ports``), and every input whose nearest load lies
-more than 100 um from its pin gets a ``sg13g2_buf_8`` at the row point nearest to the pin.
+The tree step buffers every port (``buffer_ports``), but leaves alone an input whose only load
+is a buffer already, and the placer's long-wire repair had put that buffer up to 2.0 mm from
+some pins: sign-off drives ``stub_ready`` from a ``sg13g2_buf_4`` at its pin, and through 460 fF
+of wire that cost 0.63 ns and the last setup miss of run ``top_route_8`` after its ECO
+(top_signoff_5). Every input whose nearest load lies more than 100 um from its pin therefore
+gets a ``sg13g2_buf_8`` at the row point nearest to the pin (17 inputs in run ``top_cts_8``).
+The channel below the hub has no rows, so the ``stub_ready`` buffer stands at the channel's
+top, 1.16 mm from the pin, and the chip's driver still sees that wire.
 
 Scan chains
 -----------
 
 The top's own flops form four chains, one clock domain each, so no chain needs a lockup latch.
 The chains are stitched after global placement and the fence mapping, in 40 um bands from the
-top of the die, left to right in one band and back in the next, first left of the notch line
-and then right of it, so that each chain crosses the spine under the notch once. The two
-``clk`` chains take alternate flops along that order, so they follow one path. The lengths
-below are release 1.1's.
+top of the die, left to right in one band and back in the next. The two ``clk`` chains take
+alternate flops along that order, so they follow one path.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +385,15 @@ carried 2.07 ns of them for a scan path into a register clocked 1.1 ns later. Be
 each round therefore moves every load that a hold buffer drives on a path with less than the
 setup margin ahead of the buffers, and the hold repair then gives that load only the delay that
 it needs.
+
+Smaller outline
+---------------
+
+A smaller L was studied as release 1.2 and is deferred. Its flow (the die derived from the
+partition's abstract, stub port rows at the foot of the channel, link strips sized at density
+0.50 with legalization back into the fences, and checks of the notch crossings, fences, pin
+reach and region budgets) is at commit 0efc9e8. On 92 grid steps (5564.16 x 2782.08 um) its
+global route ended with no overflow, but setup on ``stub_ready`` into the stub queue missed by
+about 1 ns after the first ECO round, and the planned 87 steps did not route
+(``runs/top_place_8.rst``, ``runs/top_place_9.rst``). The layout above is release 1.1's
+outline, which the current flow builds.
