@@ -162,75 +162,18 @@ Open:
   FIFO's clear acknowledge) only makes `link_ready` rise four cycles sooner after a link reset,
   which the interface bounds from above only, so no run written from the interface catches it.
 
-## Release 1.2 (in progress)
+## Release 1.2 (deferred)
 
-Release 1.2 keeps the RTL of the freeze, the testbenches, the constraints and the partition of
-release 1.1 (its build repeats: on the replaced build machine its final netlist and GDS again
-hash to c8b2589e1546d50a4037fbd7be02ffad and 81a5823151797f14b5d1edfd166a2e14) and puts the
-top on the smallest outline that routes and closes.
-
-The outline is 92 grid steps, 5564.16 x 2782.08 um (1.5480e7 um2, 2.1% below release 1.1),
-with a spine of 238.1 um under the notch (`TOP_FLOORPLAN_SPINE` = 230, top floorplan note,
-section Die size). The planned 87 steps (5261.76 x 2630.88 um, 1.3843e7 um2) did not route
-in three placements, 89 and 90 steps overflowed by thousands in the spine at the first global
-route after the clock tree, and 91 steps left 23 there (`runs/top_place_8.rst`,
-`runs/top_place_9.rst`). The die-area goal of 1.385e7 um2 is therefore unmet and listed in
-`signoff/pending`.
-
-What the flow has gained:
-
-* The floorplan derives the die from the partition's abstract and its three bounds, and the
-  floorplan check in CI re-derives the width and checks the spine height (review DR13).
-* `flow/top_crossings.tcl` counts the nets across the notch line and each partition edge
-  against the usable horizontal tracks (`make top-crossings`), release 1.1's congestion map is
-  read (`runs/top_congestion_1.rst`), and every global route's map can be drawn
-  (`make top-congestion-map`) (DR14).
-* The link strips are sized with their tie cells at density 0.50, new cells of fenced units
-  join their fences in every legalization, each legalization moves the members that it set
-  outside back in, and `flow/top_fence_check.tcl` checks every stage (DR15, F34).
-* Powered rows at the foot of the channel between partitions 0 and 1 hold a buffer for each
-  stub output and the first buffer of `stub_ready`, within 100 um of their pins, and
-  `flow/top_pin_reach.tcl` measures every pin's distance to its first cell (DR16). The stub
-  outputs' registers stay in the hub (top floorplan note, section Stub port rows).
-* `flow/top_regions.tcl` gives each region's area budget and density, and the top floorplan
-  check holds the placed hub's density (DR17).
-* The clock tree and global-route stages choose the port reference register on their
-  estimated parasitics (review F35, the top's part), and setup repair there leaves out
-  sg13g2_buf_1, which it had strung 21 deep on one path.
-
-Release run (`runs/top_place_9.rst`, section The release run of release 1.2): a clean clone of
-342936e ran `make signoff` from an empty `build/`. The partition's build and sign-off passed
-with release 1.1's hashes and figures (partition_signoff_8). The top placed with every fenced
-cell inside its fence and every stub port within 71.8 um of its first cell, and its global
-route ended with no overflow (congestion map `runs/release_1_2_congestion.png`); detailed
-routing left no violation. The first ECO round stopped twice on flow faults, fixed in 0703ea5
-and 5d0d4c4, and the run resumed at 30d9bb3 from the routed database. Setup is the open
-problem: the `stub_ready` paths into the stub queue read -1.060 ns on the routed top's
-extraction before the ECO (release 1.1: -0.264 ns) and -0.829 ns estimated after the first
-round's repair.
-
-Open in release 1.2:
-
-* The die-area goal (1.385e7 um2): the die is 1.5480e7 um2 (`signoff/pending`).
-* The crossing gate of 0.70 fails on every outline below release 1.1's (0.715 on release 1.2's
-  placed top); the global route decided the outline (review DR14).
-* Setup on the `stub_ready` paths into the stub queue. The stub queue's registers are clocked
-  earlier than on release 1.1's outline, within the tree stage's port skew step of 0.25 ns, and
-  the clock derates of 0.95 and 1.05 cost these input paths about 0.42 ns against the port
-  reference. Moving the 64 output registers and their data drivers to the prefetch control
-  gained 0.33 ns after the tree and 0.135 ns at global route in a trial that is not in the flow
-  (`runs/top_place_9.rst`).
-* The fence check fails after the global-route stage (19 members outside, by at most
-  7.56 um) and was not run after the ECO; the pin check on the final top, the top's sign-off,
-  `make handoff`, `--release` and the sustained runs of release 1.2. A second clean build
-  equals the release run byte for byte through the top's global route and the whole
-  partition; the later stages were not compared.
-* Next for the setup miss: the two trials of `runs/top_place_9.rst` (output registers at the
-  prefetch control, which helped; input port registers clocked late, which did not) point at
-  the stub queue's own placement and clock. The stub queue's prefetch control, its 64 output
-  registers and its clock gates want one place near the channel's top, and the ECO's repair,
-  which made the path worse on extraction in its second round, needs a look at what it
-  changed there.
+Release 1.2 was to put the same design on the smallest outline that routes and closes. It is
+deferred, and its flow stays at commit 0efc9e8, outside the current build: the die derived
+from the partition's abstract, stub port rows at the foot of the channel below the hub, link
+strips sized at density 0.50 with legalization back into the fences, and checks of the notch
+crossings, fences, pin reach and region budgets (review rows DR13 to DR17). On 92 grid steps
+(5564.16 x 2782.08 um, 1.5480e7 um2) its global route ended with no overflow, but setup on
+`stub_ready` into the stub queue read -1.060 ns on the routed top's extraction and -1.173 ns
+after the first ECO round, and the run was stopped. The planned 87 steps did not route, and
+91 steps left an overflow of 23 (`runs/top_place_8.rst`, `runs/top_place_9.rst`). The die-area
+goal of the locked limits (1.385e7 um2) is therefore unmet and listed in `signoff/pending`.
 
 ## Release 1.1
 
