@@ -25,7 +25,8 @@ endef
 
 # A level's run records its figures (--record), because the record check would otherwise hold a
 # new layout to the last one's figures, and a level without rows could never pass. A level that
-# does not pass gets its earlier rows of runs/signoff.csv back.
+# neither passes nor ends open (every failure listed in signoff/pending) gets its earlier rows of
+# runs/signoff.csv back.
 define signoff_level
 	@echo "signoff: $(@F) started"
 	@cp runs/signoff.csv $@.csv
@@ -35,7 +36,7 @@ define signoff_level
 	verdict=$$(echo "$$line" | cut -d ' ' -f 2 | tr -d :); \
 	echo "$(@F) $${verdict:-FAIL} $$(( $$(date +%s) - start )) $${line#*: }" > $@; \
 	echo "signoff: $(@F) $${line:-ended without a verdict}"
-	@if ! grep -q '^[^ ]* PASS ' $@; then \
+	@if ! grep -qE '^[^ ]* (PASS|OPEN) ' $@; then \
 	    { head -n 1 $@.csv; \
 	      { tail -n +2 runs/signoff.csv | grep -v '^$(1),'; grep '^$(1),' $@.csv; } | LC_ALL=C sort; \
 	    } > $@.kept; \
@@ -104,6 +105,7 @@ signoff:
 	           read -r name verdict seconds note < $(SIGNOFF_STEPS)/$$step; \
 	           minutes=$$(awk "BEGIN { printf \"%.1f\", $$seconds / 60 }"); \
 	           [ "$$verdict" = FAIL ] && grep -q "^$$step " signoff/pending && note="listed in signoff/pending"; \
+	           [ "$$verdict" = OPEN ] && note="every failure listed in signoff/pending: $$note"; \
 	       fi; \
 	       [ "$$verdict" = PASS ] || failed=$$((failed + 1)); \
 	       printf '%-20s %-8s %8s  %s\n' $$step $$verdict $$minutes "$$note"; \
