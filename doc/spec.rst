@@ -449,3 +449,8 @@ the last changes before it: both 64-entry searches of the seed queue moved into
 state under the link reset for the four-state check at gate level. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and its commit message names
 it.
+
+Release 1.3 changes the top's RTL for three faults that its runs ``overload``, ``reset_edge``
+and ``rated_late`` showed at the ports: a partition that lagged by more than eight events, a
+core reset of one edge late in a merge, and words queued behind a busy partition at the rated
+load (``runs/repairs_1.rst``). The partition's RTL is unchanged.

@@ -72,8 +72,12 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 
 ## Status
 
-The RTL is frozen at commit a15433b (see the specification, section RTL freeze). An RTL change
-after it names its reason in the commit message. Release 1.1 changes the flow only.
+The RTL was frozen at commit a15433b (see the specification, section RTL freeze). Release 1.3
+lifts the freeze for three repairs of the top, each named in its commit message and recorded
+in `runs/repairs_1.rst`: events paired with another event's stubs after one partition lagged
+by more than eight events (dd3f8af), a stub word of a closed event let out by a core reset of
+one edge (15eacff), and words dropped as late at the rated load (cd96b7c, with the timing
+changes 0b60545 and 15962dd). The partition is unchanged.
 
 Closed:
 
@@ -161,6 +165,27 @@ Open:
   survivors 7, 21, 106 and 107 in top_signoff_12). Control mutant 107 of the top (the link
   FIFO's clear acknowledge) only makes `link_ready` rise four cycles sooner after a link reset,
   which the interface bounds from above only, so no run written from the interface catches it.
+
+## Release 1.3 (in progress)
+
+Release 1.3 is the repaired top on release 1.1's outline and flow, with release 1.1's
+partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GDS
+81a5823151797f14b5d1edfd166a2e14).
+
+* **RTL:** event control refuses a strobe while eight accepted events have not been sent or
+  dropped by the sorter; the sorter's outputs to the stub queue and the counters are cleared by
+  the incoming core reset; each link FIFO judges its words on arrival (`ncr_range_verdict`) and
+  keeps the verdict with the entry, and the aligner holds close tokens until the words judged
+  before a range step have left (interface, sections Events, Words and the open range, and
+  Resets; specification, section Top-level pipeline).
+* **Testbench:** the top runs `overload`, `reset_edge` and `rated_late` failed on the RTL before
+  each repair and pass after it; two more cases (`mixed_queue`, `reset_queue`) hold mixed
+  verdicts in every FIFO, across a core reset too. The sign-off command allows twelve runs, so a
+  run may chain several tests (specification, section Verification). Top mutants 29 of 30 and
+  18 of 20, line and branch coverage pass (`signoff run --only ... mutants` on 15962dd).
+* **Flow:** release 1.1's top flow and settings (88bf135), with one fix of the ECO's
+  capture-skew step (2435587).
+* **Layout:** in progress (`runs/top_route_14.rst`).
 
 ## Release 1.2 (deferred)
 
