@@ -19,10 +19,12 @@ SIGNOFF PASS at both levels (partition_signoff_7, top_signoff_12) and every proj
 top_release_1). A second clean build of the same commit, in another folder with another HOME,
 gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.rst`). The
 figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
-in its section and in this file as of that commit. Release 1.2, the same design on a smaller
-outline, is in progress and not signed off (section Release 1.2): its die-area goal (at most
-1.385e7 um2) is in the locked limits, the die of 92 grid steps misses it, and
-`signoff/pending` lists that one item; rows that name release 1.2 say so.
+in its section and in this file as of that commit. Release 1.3 repairs three faults of the
+top's RTL (section Release 1.3) and is laid out on release 1.1's outline; its layout is not
+finished and not signed off, and rows that name release 1.3 say so. Release 1.2, the same
+design on a smaller outline, is deferred (section Release 1.2). The locked limits hold the top
+to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) misses, so
+`signoff/pending` lists it and the top can end at best SIGNOFF OPEN until the goal is met.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -31,9 +33,9 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 45.00 cycles a slot at every copy, 0 dropped, seed queue peak 38 of 64 | sustained_1, release 1.1 netlists, 88bf135 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), 88bf135 |
 | drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_12, 88bf135 |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% | sustained_1, release 1.1 netlists, 88bf135 |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL; its netlists not built) | sustained_1, 88bf135; `make sustained-rtl` on 15962dd |
 | partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
-| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes | top_signoff_12, 88bf135 |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes (release 1.1); 50,554 synthesized, 66,603 placed (release 1.3) | top_signoff_12, 88bf135; top_route_14, 15962dd |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
 | top die area, bounding box | at most 1.582e7 um2 (release 1.1); at most 1.385e7 um2 (release 1.2) | 1.5818e7 um2 (release 1.1); 1.5480e7 um2, 92 grid steps (release 1.2, goal unmet, listed in `signoff/pending`) | top_signoff_12, 88bf135; release run of 342936e (runs/top_place_9.rst) |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, 88bf135 |
@@ -51,7 +53,7 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 | top slew, load capacitance and fanout | within the limits | within | top_signoff_12, 88bf135 |
 | top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.477 ns, link_clk 0.491 ns, s_axi_aclk 0.382 ns, no register over | top_signoff_12, 88bf135 |
-| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (release 1.1); 0 (release 1.2, map `runs/release_1_2_congestion.png`) | top_route_12, 88bf135 (stage equal in both builds); release run of 342936e (runs/top_place_9.rst) |
+| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (release 1.1); 0 (release 1.2, map `runs/release_1_2_congestion.png`); 35 (Metal3 13, Metal5 22), a miss (release 1.3) | top_route_12, 88bf135 (stage equal in both builds); release run of 342936e (runs/top_place_9.rst); top_route_14, 15962dd |
 | top detailed-route violations and antennas | 0 | 0 and 0, after routing and after each ECO round | top_route_12 and top_eco_9, 88bf135 |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_12, 88bf135 |
 | top DRC | no error | clean, 862 rules (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_12, 88bf135 |
@@ -62,8 +64,8 @@ outline, is in progress and not signed off (section Release 1.2): its die-area g
 | top scan shift, routed netlist | every chain | every chain passes (21,087 flip-flops) | second release run's top-scan-sim step, 88bf135 |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on the floorplan database in CI, 87716f4 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_7, 88bf135 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top_signoff_12, 88bf135 |
-| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches | partition_signoff_7, top_signoff_12, 88bf135 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (release 1.1); 29 of 30 and 17 of 20 (release 1.3) | top_signoff_12, 88bf135; `signoff run --only lock,design,bench,coverage,mutants` on 9f7e508 |
+| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches (release 1.1); top 100% of lines and 99.71% of branches (release 1.3) | partition_signoff_7, top_signoff_12, 88bf135; the same run on 9f7e508 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the final netlists | second release run's xcheck-netlist step, 88bf135 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes in all six sessions; the one recorded line, from a `shift` session (40 ns, corner not recorded), gives worst setup 21.186 ns and hold 0.056 ns over all paths; the `func` figures were not recorded | second release run's flat-timing step, 88bf135 |
 | rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
@@ -116,18 +118,38 @@ Closed:
 * `make handoff` writes the hand-off views of both levels (`doc/integration.rst`) and reads each
   abstract back in OpenROAD (review F21).
 * Release 1.0 (section Release 1.0).
+* The three repairs of release 1.3 (`runs/repairs_1.rst`): each new run failed on the RTL
+  before its repair and passes after it, and every top run passes on 15962dd; the top's twelve
+  runs, coverage and mutants pass their bars (`signoff run --only
+  lock,design,bench,coverage,mutants` on 9f7e508); `make sustained-rtl` passes (656 of 656
+  stubs, 45.00 cycles a slot, no seed dropped). Interface note corrections: the ready inputs,
+  flat-timing figures, `STROBES_IGNORED`, the stub queue's 1024 words, held outputs, AXI
+  ordering, configuration changes in flight, the partition's guarantees, and the rules that
+  the repairs make true.
 * CI (`.ci/run`): clean clones of 87716f4 and d26e1bf passed it with HOME unset, 9 passed and
   0 failed, in 14 minutes on an idle machine and 20 minutes beside a build (the build machine
   had been replaced). A clean clone of 348055e, the first commit of release 1.2's flow, passed
   it too (9 passed, 0 failed, 17 minutes beside layout runs), the top floorplan checks of the
-  new outline with their negative tests among them.
+  new outline with their negative tests among them. A clean clone of 9c5310d (release 1.3's
+  RTL, testbench and flow) passed it with HOME unset, 9 passed and 0 failed, in about 18
+  minutes beside a layout run.
 
 Open:
 
-* Release 1.2 (section Release 1.2): the planned outline of 87 steps does not route, and
-  the top is built on 92 steps, which route with no global-route overflow; the die-area goal
-  and the crossing gate are unmet, setup on `stub_ready` into the stub queue misses, and the
-  top is not signed off.
+* Release 1.3 (section Release 1.3): the repaired top's layout was in its antenna repair after
+  detailed routing when this file was written (`runs/top_route_14.rst`); its ECO, final
+  layout, sign-off at both levels, `make handoff`, `--release` and the sustained runs on its
+  netlists are still to come, from a clean clone of the release commit.
+* The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
+  release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
+  pass at the top and `--release` cannot pass there either.
+* Release 1.2 (section Release 1.2) is deferred: the planned outline of 87 steps does not
+  route, and 92 steps, which route, miss setup on `stub_ready` by about 1 ns.
+* Mutant survivors of release 1.3's top draw: 23, 105 and 106 in the link FIFO's clear
+  handshake (as in `runs/mutants_2.rst`), and 94, the scheduler's read use of macro 1
+  (`issue_event[0]` stuck at 0). The `pressure` case killed 94 before the repairs because the
+  held writes made words late; with words judged on arrival they are stored, and the mutant
+  only delays them, which no run measures yet.
 * The top's global route leaves an overflow of 89 (Metal3 22, Metal5 67) before detailed
   routing (top_route_12), where release 1.0's left 12 and the plan asks for none. Detailed
   routing ends with no violation and the layout passes sign-off, but the congestion was not
@@ -138,7 +160,7 @@ Open:
   released layout. The partition's
   global route read setup 0.36 ns above its extraction, and its setup margin is thin
   (+0.022 ns at slow, against +0.298 ns in release 1.0, `runs/partition_signoff_7.rst`).
-* The top's setup margin is +0.065 ns, on the `stub_ready` input into the stub queue. The pin
+* Release 1.1's top setup margin is +0.065 ns, on the `stub_ready` input into the stub queue. The pin
   stands in the channel below the hub, which has no rows, so its first buffer sits 1.16 mm
   from it and the chip's driver sees that wire (top floorplan note, section Pins).
 * Port register skew keeps 9 ps under its bound on `link_clk` (`g_link[8].u_fifo/ready_register`
