@@ -110,3 +110,6 @@ top_place_9_trial,342936e+stub registers at the prefetch control,ncr_top,grt,-0.
 top_route_13,342936e,ncr_top,grt,-0.718,-31.9,-0.216,0,,,,"release run of 342936e, 92 steps (5564.16 x 2782.08 um): placed top fences all inside, stub ports within 71.8 um, hub budget 0.66 of its rows, notch 627 on 877 (0.715); first global route after the tree 0, after repair 0; detailed route 0 violations; map runs/release_1_2_congestion.png"
 partition_signoff_8,342936e,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of release 1.2 (clean clone of 342936e): partition build equal to release 1.1 (c8b2589e..., 81a58231...), whole signoff run --record SIGNOFF PASS, 28 passed, figures equal release 1.1's; passed again by hand on the resumed run at 30d9bb3"
 top_place_9_trial2,342936e+stub registers at the prefetch control+input port skew 0.3,ncr_top,cts,-1.058,,0.017,,,,,"first trial plus input-capturing port registers delayed to 0.3 ns after the mean (78 leaf nets): worst after the tree -1.058 ns, worse than the first trial's -0.911; not in the flow"
+top_route_14_place,15962dd,ncr_top,place,0.056,0.000,0.195,,,1213590,66603,"release 1.3 (the three repairs) on release 1.1's outline and flow: 50,554 synthesized cells; earlier states of the repair read -0.772 (cd96b7c) and -0.116 ns (0b60545) after placement"
+top_route_14_cts,15962dd,ncr_top,cts,-0.087,,-0.002,,,,,"worst a link FIFO's judge pointer into its verdicts, then stub_ready into the stub queue's free-word count (-0.071)"
+top_route_14_grt,15962dd,ncr_top,grt,0.005,0.000,-0.128,35,,,,"after repair; overflow Metal3 13, Metal5 22 (release 1.1: 89); hold -0.124 at fast; detailed route 0 violations, 46 antenna nets before the antenna rounds, 7 after the first"
