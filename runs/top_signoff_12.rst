@@ -97,8 +97,9 @@ The project's top steps of the same ``make signoff`` passed:
    make signoff: PASS
 
 The top's floorplan checks on the placed top failed on each of their bad settings, as they
-must. Flat timing reads only the paths that cross a partition's edge, in both modes at three
-corners, with every partition copy's own extraction; its worst hold is 0.056 ns there.
+must. Flat timing ran in both modes at three corners, with every partition copy's own
+extraction, and passed in all six sessions. Each session prints one worst line over all of its
+paths, and only the line above was kept, from a ``shift`` session (corner not recorded).
 ``make signoff`` ended ``make signoff: PASS`` after 180 minutes from the resume (its summary
 counts from the resume at 07:22 UTC; with the first part, 05:54 to the end of that session,
 the run took about 4 h 20 min of machine time).
