@@ -113,3 +113,4 @@ top_place_9_trial2,342936e+stub registers at the prefetch control+input port ske
 top_route_14_place,15962dd,ncr_top,place,0.056,0.000,0.195,,,1213590,66603,"release 1.3 (the three repairs) on release 1.1's outline and flow: 50,554 synthesized cells; earlier states of the repair read -0.772 (cd96b7c) and -0.116 ns (0b60545) after placement"
 top_route_14_cts,15962dd,ncr_top,cts,-0.087,,-0.002,,,,,"worst a link FIFO's judge pointer into its verdicts, then stub_ready into the stub queue's free-word count (-0.071)"
 top_route_14_grt,15962dd,ncr_top,grt,0.005,0.000,-0.128,35,,,,"after repair; overflow Metal3 13, Metal5 22 (release 1.1: 89); hold -0.124 at fast; detailed route 0 violations, 46 antenna nets before the antenna rounds, 7 after the first"
+top_route_14_eco1,15962dd,ncr_top,eco,-0.620,-8.145,-0.302,,,,,"extraction before ECO round 1: worst a link FIFO's judge pointer into its verdicts; estimated +0.026 ns setup and +0.120 ns hold after the round's repair; the run was in the round's detailed routing at 23:05 UTC"

@@ -37,8 +37,23 @@ with ``make top-report top-views top-route-picture THREADS=8 TOP_THREADS=12``.
    * - detailed route
      -
      -
-     - 0 violations (17 passes); 46 nets over the antenna limit, repaired in the stage's
-       antenna rounds
+     - 0 violations (17 passes); 46 nets over the antenna limit, 7 after the first antenna
+       round and 1 after the second
+   * - ECO round 1, extraction before it
+     - -0.620 (TNS -8.145)
+     - -0.123 slow, -0.302 fast
+     - worst a link FIFO's judge pointer into its verdict registers (link 0, then link 5),
+       through the storage multiplexer built of small cells
+   * - ECO round 1, estimate after its repair
+     - +0.026
+     - +0.234 slow, +0.120 fast
+     - worst ``stub_ready`` into the stub queue's free-word count; capture skew on the verdict
+       registers, 136 buffers for slew and fanout; its detailed route began with 32,147
+       violations on its first pass (7,853 on the second)
+
+The run was still in the first ECO round's detailed routing when these figures were taken
+(23:05 UTC), so the extraction after it, the later rounds, the final stage, GDS, views and
+sign-off have no figures here.
 
 Two placements came before this one, on earlier states of the repair. The first (cd96b7c)
 read -0.772 ns after placement on a path from the head word through the aligner's judgement

@@ -132,14 +132,15 @@ Closed:
   it too (9 passed, 0 failed, 17 minutes beside layout runs), the top floorplan checks of the
   new outline with their negative tests among them. A clean clone of 9c5310d (release 1.3's
   RTL, testbench and flow) passed it with HOME unset, 9 passed and 0 failed, in about 18
-  minutes beside a layout run.
+  minutes beside a layout run, and so did a clean clone of 8d502a9 (800 s).
 
 Open:
 
-* Release 1.3 (section Release 1.3): the repaired top's layout was in its antenna repair after
-  detailed routing when this file was written (`runs/top_route_14.rst`); its ECO, final
-  layout, sign-off at both levels, `make handoff`, `--release` and the sustained runs on its
-  netlists are still to come, from a clean clone of the release commit.
+* Release 1.3 (section Release 1.3): the repaired top's layout was in the first of its three
+  ECO rounds when this file was last written (`runs/top_route_14.rst`); its final layout,
+  sign-off at both levels, `make handoff`, `--release` and the sustained runs on its netlists
+  are still to come, from a clean clone of the release commit. The new judge path of the link
+  FIFOs is the worst on the routed top before the ECO (-0.620 ns).
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -207,7 +208,12 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
   18 of 20, line and branch coverage pass (`signoff run --only ... mutants` on 15962dd).
 * **Flow:** release 1.1's top flow and settings (88bf135), with one fix of the ECO's
   capture-skew step (2435587).
-* **Layout:** in progress (`runs/top_route_14.rst`).
+* **Layout:** in progress (`runs/top_route_14.rst`, a clone of 15962dd). The partition built
+  there equals release 1.1's. The top placed at +0.056 ns, globally routed at +0.005 ns with an
+  overflow of 35, and routed with no violation; its extraction before the first ECO round
+  read -0.620 ns (a link FIFO's judge pointer into its verdict registers) and the round's
+  repair was estimated at +0.026 ns. The ECO was in its first round's detailed routing when
+  this file was last written, and no final layout exists yet.
 
 ## Release 1.2 (deferred)
 
