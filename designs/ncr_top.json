@@ -81,7 +81,7 @@
       "+test=close_delay",
       "+test=seams",
       "+test=registers",
-      "+test=pressure:rated_late:mixed_queue",
+      "+test=pressure:rated_late:mixed_queue:read_write",
       "+test=sorter_limit:overload"
     ]
   },

@@ -207,6 +207,7 @@ module ncr_top_tb;
   longint dropped_sum = 0;
   int link_ready_wait = -1;
   logic [11:0] link_ready_seen = '0;
+  real least_lead = 1.0e30;               // link cycles from a word's transfer to its closing strobe
 `ifdef NCR_SUSTAINED
   int window_start = 0;
   int window_end = 0;
@@ -630,6 +631,8 @@ module ncr_top_tb;
           end
       if (word_deadline[i] != NO_DEADLINE) begin
         deadline = sample_time(slot_start[word_deadline[i]]) - LINK_MARGIN * link_period_ns;
+        if ((deadline - transfer) / link_period_ns + LINK_MARGIN < least_lead)
+          least_lead = (deadline - transfer) / link_period_ns + LINK_MARGIN;
         if (transfer > deadline)
           fail($sformatf("link %0d word %h of event %0d taken %0.1f ns before its closing strobe, too late to judge",
                          link, word_data[i], word_data[i][6:0], deadline - transfer + LINK_MARGIN * link_period_ns));
@@ -1276,6 +1279,117 @@ module ncr_top_tb;
                      counter[4], accepted - 1, accepted));
   endtask
 
+  // READS BESIDE WRITES
+  // Events come in threes. The first gives two partitions 54 seeds each, so that their window
+  // reads run from about 24 cycles after the next strobe to about 32 cycles into the slot after
+  // it. The second sends each of those partitions 16 words on four links, late enough in its
+  // slot to meet the reads: one in every row pair of one bank, then one in every row pair of
+  // the other. Each link sends the first bank's words first, so that held writes of that bank
+  // would fill the write queue and leave the later words waiting at the crossbar. At
+  // CLOSE_DELAY 1 these writes go to the other event set and never wait for the reads, so the
+  // second event's close token leaves the crossbar at once. The third event sends 24 words on
+  // one link to each of the other two partitions, more than a link holds behind a waiting close
+  // token, and they are taken in time only once that token has gone. The pair, the bank and the
+  // event set change from one three to the next, so that every macro of every partition takes
+  // writes beside the reads of the other set.
+  localparam int SHARE_FIRST = 36;
+  localparam int SHARE_GROUPS = 8;
+  localparam int SHARE_CYCLES = 45;
+  localparam int SHARE_SEEDS = 54;
+  localparam int SHARE_WRITES = 16;
+  localparam int SHARE_WRITE_LINKS = 4;
+  localparam int SHARE_WRITE_DELAY = 22;  // link cycles after the strobe
+  localparam int SHARE_BURST = 24;
+
+  // Distinct cells of partition p away from its edge columns, in random order
+  task automatic inner_cells(input int p, input int count, ref int cells [$]);
+    int free [$];
+    cells.delete();
+    for (int eta = 0; eta < 32; eta++)
+      for (int phi = 8 * p + 1; phi < 8 * p + 7; phi++)
+        free.push_back(32 * eta + phi);
+    repeat (count) begin
+      int chosen = pick(free.size());
+      cells.push_back(free[chosen]);
+      free.delete(chosen);
+    end
+  endtask
+
+  task automatic share_word(input int number, input int link, input int position, input int charge_class,
+                            input real offered);
+    cell_class[position] = charge_class;
+    word_link.push_back(link);
+    word_cleared.push_back(1'b0);
+    word_release.push_back(offered);
+    word_data.push_back({13'(pick(8192)), 2'(charge_class), 5'(position % 32), 5'(position / 32),
+                         7'(SHARE_FIRST + number)});
+    word_deadline.push_back(number + 2);
+  endtask
+
+  task automatic build_read_write(input int base);
+    int current = base;
+    int events = 3 * SHARE_GROUPS;
+    int seeds = 0;
+    int kept = 0;
+    int cells [$];
+
+    // Slot 0 offers the first words, then a strobe every slot
+    for (int slot = 0; slot <= events + 1; slot++) begin
+      slot_start.push_back(current);
+      if (slot > 0) begin
+        strobe_cycle.push_back(current);
+        strobe_index.push_back(7'(SHARE_FIRST + slot - 1));
+      end
+      current += SHARE_CYCLES;
+    end
+    slot_start.push_back(current);
+
+    for (int number = 0; number < events; number++) begin
+      int group = number / 3;
+      int reading = group / 4 % 2 == 0 ? 0 : 2;       // the pair of partitions that reads
+      int bank = group / 2 % 2;
+      real ahead = sample_time(slot_start[number]) + 2 * link_period_ns;
+      real opened = sample_time(slot_start[number + 1]) + 2 * link_period_ns;
+      real late = sample_time(slot_start[number + 1]) + SHARE_WRITE_DELAY * link_period_ns;
+      for (int position = 0; position < CELLS; position++)
+        cell_class[position] = -1;
+      for (int k = 0; k < 2; k++) begin
+        int p = reading + k;
+        int q = 2 - reading + k;
+        case (number % 3)
+          0: begin
+            inner_cells(p, SHARE_SEEDS, cells);
+            foreach (cells[i])
+              share_word(number, 6 * k + i % 6, cells[i], 1 + pick(3), ahead);
+            seeds += SHARE_SEEDS;
+          end
+          1: for (int step = 0; step < SHARE_WRITES; step++) begin
+               int pair = 2 * (step % 8) + (step < 8 ? bank : 1 - bank);
+               int position = 32 * (2 * pair + pick(2)) + 8 * p + 1 + pick(6);
+               share_word(number, 6 * k + step % SHARE_WRITE_LINKS, position, 0, late);
+             end
+          default: begin
+            inner_cells(q, SHARE_BURST, cells);
+            foreach (cells[i])
+              share_word(number, 6 * k, cells[i], 0, opened);
+          end
+        endcase
+      end
+      kept += expect_event(SHARE_FIRST + number);
+    end
+
+    for (int address = 12'h200; address <= 12'h224; address += 4) begin
+      logic [63:0] want = 0;
+      if (address == 12'h214)
+        want = seeds;
+      if (address == 12'h218)
+        want = kept;
+      if (address == 12'h21C)
+        want = events;
+      final_reads.push_back(line_of(AXI_READ, address, 0, 0, want));
+    end
+  endtask
+
   // SEQUENCE
   // A run is one test or several joined by colons (+test=reset_sweep:reset_edge). Every test
   // starts from the power-up state with an empty schedule and its own checks.
@@ -1333,6 +1447,7 @@ module ncr_top_tb;
     dropped_sum = 0;
     link_ready_wait = -1;
     link_ready_seen = '0;
+    least_lead = 1.0e30;
 `ifdef NCR_SUSTAINED
     window_start = 0;
     window_end = 0;
@@ -1385,7 +1500,7 @@ module ncr_top_tb;
   endtask
 
   function automatic bit has_case(input string name);
-    if (name == "overload")
+    if (name == "overload" || name == "read_write")
       return 1'b0;
 `ifdef NCR_SUSTAINED
     if (name == "load")
@@ -1438,6 +1553,8 @@ module ncr_top_tb;
 `endif
     if (test == "overload")
       build_overload(base);
+    else if (test == "read_write")
+      build_read_write(base);
     else
       load_cases(base);
     $display("test %s: %0d slots, %0d strobes, %0d expected events", test, slot_start.size() - 1,
@@ -1481,6 +1598,8 @@ module ncr_top_tb;
       overload_counts();
     if (test == "workload")
       $display("FIGURE dropped %0d", dropped_sum);
+    if (test == "read_write")
+      $display("latest word taken %0.1f link cycles before its closing strobe, %0d allowed", least_lead, LINK_MARGIN);
 `ifdef NCR_SUSTAINED
     if (test == "load") begin
       ncr_load::report_now = 1'b1;
