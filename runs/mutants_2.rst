@@ -321,3 +321,91 @@ Function sign-off of the top with the new case (``build/t-fn-top``):
 
 Only ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` were run, so the new case has
 not been through the gate-level simulation.
+
+Release 1.3 (the three repairs)
+-------------------------------
+
+The repaired top has a new draw of 30 mutants. On the repaired RTL and testbench (9f7e508) it
+read 29 of 30 and 17 of 20. Survivors 23, 105 and 106 are the link FIFO's clear handshake,
+as 21, 106 and 107 above, and are left for the same reason.
+
+Survivor 94 was new:
+
+.. code-block:: text
+
+   survivor 94 (control): rtl/ncr_scheduler.v:46: g_partition[1].u_partition.u_grid_store.issue_event[0]
+     stuck at 0 in 'issue_event[0] == MACRO[1]', in the logic of
+     g_partition[1].u_partition.u_scheduler.gen_macro[1].read_use
+
+Every window read of partition 1 then claims macro 1, so writes of even events to bank 1 wait
+while odd events are read. Before the repairs the ``pressure`` case caught it, because the held
+writes made later words late. With every word judged on arrival those words are stored, and
+the mutant only delays writes.
+
+The case ``read_write`` (bef3f19, chained into the ``pressure`` run) measures that delay at the
+ports. Events come in threes at ``CLOSE_DELAY`` 1. The first gives two partitions 54 seeds
+each, whose window reads run from about 24 to 32 cycles after the next strobe. The second
+writes every row pair of one bank in those partitions, 16 words on 4 links, with the other
+bank's words behind them. The third sends 24 words on one link to each of the other two
+partitions, behind the second event's close token. With the writes never held, that token
+leaves the crossbar at once and the 24 words are taken in time. The reading pair, the bank and
+the event set rotate, so every macro of every partition takes writes beside reads. The case
+fails only on the testbench's existing rule that a word is taken at least 14 link cycles
+before its closing strobe.
+
+.. list-table:: Group 3 (strobes at cycles 555, 600, 645)
+   :header-rows: 1
+
+   * - figure
+     - design
+     - mutant 94
+   * - partition 1 refuses input
+     - never
+     - cycles 594 to 633
+   * - link 0's 24 words of event 47 taken
+     - cycles 603 to 625
+     - cycles 603 to 653
+   * - least lead of a word before its closing strobe
+     - 20.6 link cycles (14 needed)
+     - -8.7 link cycles, 22 errors, ``LATE_DROPS`` 20
+   * - the stuck term on each of the 16 partition and macro pairs
+     -
+     - every one fails
+
+A sweep of the seed count (48, 54, 60) against the write delay (18, 22, 26 link cycles) passed
+on the design and failed on all 16 variants. The run, with its three other cases, takes
+0.16 s of the 8 s that each run is allowed.
+
+Function sign-off of the top on d36c05d (``signoff run signoff/ncr_top.toml --only
+lock,design,bench,coverage,mutants -j 3``):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 78 s
+   PASS  coverage     3 of 3 items passed, 81 s
+   PASS  mutants      2 of 2 items passed, 465 s
+           note: survivor 23 (all): rtl/ncr_link_fifo.v:60: the value after 'next_release = clear_ack_seen;' stuck at 0 in 'if (clear_request) begin', in the logic of g_link[5].u_fifo.next_release
+           note: survivor 105 (control): rtl/ncr_link_fifo.v:64: the value after 'next_release = clear_ack_seen;' stuck at 0, in the logic of g_link[3].u_fifo.next_release
+           note: survivor 106 (control): rtl/ncr_link_fifo.v:62: g_link[8].u_fifo.clear_ack_seen inverted in 'link_reset_n & clear_ack_seen', in the logic of g_link[8].u_fifo.next_release
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 9f7e508
+     - d36c05d
+   * - mutants, all modules (bar 26 of 30)
+     - 29 of 30
+     - 29 of 30
+   * - mutants, control (bar 14 of 20)
+     - 17 of 20
+     - 18 of 20
+   * - lines, branches
+     - 100%, 99.71%
+     - 736 of 736, 348 of 349
+
+The case rests on the cycle timing of the store. Its writes must reach the partition after the
+reads begin and its words must be taken before their deadline, a window of 4 to 10 link
+cycles, so a later change of pipeline depth could weaken it without failing it. The kill also
+rests on the 14-cycle rule of the testbench, which follows from the specification's capacity
+derivation (no write waits at ``CLOSE_DELAY`` 1) rather than from a sentence of the interface.
