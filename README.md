@@ -64,8 +64,8 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | top scan shift, routed netlist | every chain | every chain passes (21,087 flip-flops) | second release run's top-scan-sim step, 88bf135 |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on the floorplan database in CI, 87716f4 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_7, 88bf135 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (release 1.1); 29 of 30 and 18 of 20 (release 1.3) | top_signoff_12, 88bf135; `signoff run --only lock,design,bench,coverage,mutants` on bef3f19 |
-| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches (release 1.1); top 100% of lines and 99.71% of branches (release 1.3) | partition_signoff_7, top_signoff_12, 88bf135; the same run on 9f7e508 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (release 1.1); 29 of 30 and 18 of 20 (release 1.3) | top_signoff_12, 88bf135; `signoff run --only lock,design,bench,coverage,mutants` on d36c05d |
+| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches (release 1.1); top 736 of 736 lines, 348 of 349 branches (release 1.3) | partition_signoff_7, top_signoff_12, 88bf135; the same run on d36c05d |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the final netlists | second release run's xcheck-netlist step, 88bf135 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes in all six sessions; the one recorded line, from a `shift` session (40 ns, corner not recorded), gives worst setup 21.186 ns and hold 0.056 ns over all paths; the `func` figures were not recorded | second release run's flat-timing step, 88bf135 |
 | rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
@@ -147,10 +147,9 @@ Open:
 * Release 1.2 (section Release 1.2) is deferred: the planned outline of 87 steps does not
   route, and 92 steps, which route, miss setup on `stub_ready` by about 1 ns.
 * Mutant survivors of release 1.3's top draw: 23, 105 and 106 in the link FIFO's clear
-  handshake (as in `runs/mutants_2.rst`). Mutant 94, the scheduler's read use of macro 1
-  (`issue_event[0]` stuck at 0), only delays writes since words are judged on arrival. The
-  test `read_write` catches it, because the held writes keep a close token at the crossbar and
-  the next event's words are then taken too late (bef3f19).
+  handshake, left for the reason given in `runs/mutants_2.rst`. The case `read_write`, which
+  catches mutant 94, rests on a timing window of 4 to 10 link cycles in the store, so a change
+  of pipeline depth could weaken it without failing it.
 * The top's global route leaves an overflow of 89 (Metal3 22, Metal5 67) before detailed
   routing (top_route_12), where release 1.0's left 12 and the plan asks for none. Detailed
   routing ends with no violation and the layout passes sign-off, but the congestion was not
@@ -204,8 +203,10 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
 * **Testbench:** the top runs `overload`, `reset_edge` and `rated_late` failed on the RTL before
   each repair and pass after it; two more cases (`mixed_queue`, `reset_queue`) hold mixed
   verdicts in every FIFO, across a core reset too. The sign-off command allows twelve runs, so a
-  run may chain several tests (specification, section Verification). Top mutants 29 of 30 and
-  18 of 20, line and branch coverage pass (`signoff run --only ... mutants` on 15962dd).
+  run may chain several tests (specification, section Verification). The case `read_write`
+  catches mutant 94, whose held writes keep a close token at the crossbar
+  (`runs/mutants_2.rst`). Top mutants 29 of 30 and 18 of 20, lines 736 of 736 and branches 348
+  of 349 (`signoff run --only lock,design,bench,coverage,mutants` on d36c05d).
 * **Flow:** release 1.1's top flow and settings (88bf135), with one fix of the ECO's
   capture-skew step (2435587).
 * **Layout:** in progress (`runs/top_route_14.rst`, a clone of 15962dd). The partition built
