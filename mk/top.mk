@@ -138,16 +138,23 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/route.key $(TOP_OUT)/grt.odb
 
 # The ECO repairs the last misses on the routed database with its own extraction, in
 # TOP_ECO_ROUNDS rounds. Each round extracts the last round's layout and writes eco_N.odb, and
-# the last writes eco.odb.
+# the last writes eco.odb. A round leaves eco_N.done once its database is whole, and a stopped
+# stage resumes after the last round whose mark is newer than the key and its source.
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
 	@set -e; source=route; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	    target=eco_$$round; [ $$round -lt $(TOP_ECO_ROUNDS) ] || target=eco; \
+	    mark=$(TOP_OUT)/$$target.done; \
+	    if [ $$target != eco ] && [ $$mark -nt $(TOP_OUT)/eco.key ] && [ $$mark -nt $(TOP_OUT)/$$source.odb ]; then \
+	        echo "ECO round $$round: $$target.odb kept"; source=$$target; continue; \
+	    fi; \
+	    rm -f $$mark; \
 	    echo "ECO round $$round: $$source to $$target"; \
 	    $(call top_openroad_at,$(TOP_ECO_THREADS),ECO_SOURCE=$$source ECO_TARGET=$$target) \
 	        -log $(TOP_OUT)/logs/$${target}_extract.log flow/top_eco_extract.tcl; \
 	    $(call top_openroad_at,$(TOP_ECO_THREADS),ECO_SOURCE=$$source ECO_TARGET=$$target) \
 	        -log $(TOP_OUT)/logs/$$target.log flow/top_eco.tcl; \
+	    touch $$mark; \
 	    source=$$target; \
 	done
 
