@@ -320,6 +320,27 @@ and repair buffers, gives the same cycles and the same stubs as the RTL. They do
 timing. Every cycle figure above assumes that each macro access completes within its cycle, as
 the behavioural model does, and rests on the timing sign-off of the partition for that.
 
+Release 1.3
+~~~~~~~~~~~
+
+The repaired top (5aab0a4) was run on the RTL in the working checkout by ``make sustained-rtl
+SUSTAINED_DIR=build/sustained-rel13`` at about 01:30 UTC on 2026-12-25. All eight runs pass, and
+the bad scheduler fails its load as it must (80 errors). At the top, both loads send 656 of 656
+stubs with no event dropped, every copy reads 45.00 cycles a slot with no seed dropped, and the
+stub port is busy 0.356 and 0.355 of the cycles. The seed-queue peaks at ``CLOSE_DELAY`` 2 read
+33 in every copy, where release 1.1 read 36 to 38. The repairs change when words reach the
+partitions, but the cause of the lower peak was not traced.
+
+The partition's final netlist of release 1.3's release run (``runs/top_route_15.rst``) equals
+release 1.1's byte for byte. Its six runs were made again on a copy of it by ``make
+sustained-netlist-partition SUSTAINED_DIR=build/sustained-rel13
+SUSTAINED_PARTITION_NETLIST=build/rel13/partition_final.v`` and pass. Their figures equal the
+RTL's line for line, apart from the conflict lines that the netlist cannot give: 45.00 cycles a
+slot paced at both delays, 29.00 and 36.42 (largest 39) back to back, no seed dropped.
+
+The top's final netlist of release 1.3 did not exist when this was written, so
+``make sustained-netlist-top`` has not been run on it.
+
 Commands and times
 ------------------
 
