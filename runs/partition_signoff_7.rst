@@ -158,3 +158,22 @@ kit's extra DRC rules not run at this size, density not checked, the SRAMs check
 boxes). ``lock`` cannot be compared in a clone with no locked copy beside it; ``signoff run
 --only lock`` passed on both levels in the working checkout, whose locked limits are those of
 88bf135.
+
+Release 1.3 release run (5aab0a4)
+---------------------------------
+
+Release 1.3 keeps this partition. The release run of release 1.3 (``runs/top_route_15.rst``), a
+clean clone of 5aab0a4 with an empty ``build/`` started at 00:19 UTC on 2026-12-25 on a
+replaced build machine, built the partition again from RTL in 18 minutes. Its synthesized
+netlist, final netlist and GDS equal release 1.1's byte for byte (4f7ec727..., c8b2589e...,
+81a58231...). The run's partition sign-off step passed in 858 s (SIGNOFF PASS, 28 passed), with
+the figures above to the last digit (setup +0.022069 ns, hold +0.063091 ns, power 33.238 mW,
+15,930 cells), and the partition's floorplan checks and scan shift passed.
+
+``make handoff-partition`` then wrote the partition's views in that clone, and ``signoff run
+signoff/ncr_partition.toml --release -j 4 --out build/signoff-partition-release`` ran from about
+04:27 to 04:39 UTC (partition_release_4), beside the top's ECO stage: SIGNOFF PASS, 29 passed,
+record 16 of 16, not applicable lock, frozen, rebuilt, levels and faults. Its notes are those of
+partition_release_3: the kit's extra DRC rules were not run at this size, density was not
+checked, and the SRAMs were checked as black boxes. Mutant survivors 24 and 99 are those of
+``runs/mutants_2.rst``.
