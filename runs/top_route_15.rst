@@ -56,8 +56,9 @@ second make beside it, so those figures now rest on a clean build.
      - 01:16
      - +0.005
      - -0.128 slow, -0.124 fast
-     - no overflow report (the stage's own repair ran on 298 hold endpoints and stopped at
-       RSZ-0064, not all within margin); 1,576 partition diodes
+     - overflow 35 (Metal3 13, Metal5 22), as in top_route_14; the stage's hold repair ran on
+       298 endpoints and stopped with RSZ-0064, not all within its margin; 1,576 partition
+       diodes
    * - detailed route
      - 02:41
      -
