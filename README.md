@@ -20,8 +20,11 @@ top_release_1). A second clean build of the same commit, in another folder with 
 gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.rst`). The
 figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
 in its section and in this file as of that commit. Release 1.3 repairs three faults of the
-top's RTL (section Release 1.3) and is laid out on release 1.1's outline; its layout is not
-finished and not signed off, and rows that name release 1.3 say so. Release 1.2, the same
+top's RTL (section Release 1.3) and is laid out on release 1.1's outline. Its release run, a
+clean clone of 5aab0a4 started on 2026-12-25 (`runs/top_route_15.rst`), built the partition
+equal to release 1.1's and passed its sign-off and `--release` (partition_release_4); the top
+was in its ECO stage when this file was written, so the top of release 1.3 is not signed off,
+and rows that name release 1.3 say so. Release 1.2, the same
 design on a smaller outline, is deferred (section Release 1.2). The locked limits hold the top
 to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) misses, so
 `signoff/pending` lists it and the top can end at best SIGNOFF OPEN until the goal is met.
@@ -33,9 +36,9 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 45.00 cycles a slot at every copy, 0 dropped, seed queue peak 38 of 64 | sustained_1, release 1.1 netlists, 88bf135 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), 88bf135 |
 | drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_12, 88bf135 |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL; its netlists not built) | sustained_1, 88bf135; `make sustained-rtl` on 15962dd |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL; its top netlist not built) | sustained_1, 88bf135; `make sustained-rtl` on 5aab0a4 |
 | partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
-| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes (release 1.1); 50,554 synthesized, 66,603 placed (release 1.3) | top_signoff_12, 88bf135; top_route_14, 15962dd |
+| top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes (release 1.1); 50,554 synthesized, 66,603 placed (release 1.3) | top_signoff_12, 88bf135; top_route_15, 5aab0a4 |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
 | top die area, bounding box | at most 1.582e7 um2 (release 1.1); at most 1.385e7 um2 (release 1.2) | 1.5818e7 um2 (release 1.1); 1.5480e7 um2, 92 grid steps (release 1.2, goal unmet, listed in `signoff/pending`) | top_signoff_12, 88bf135; release run of 342936e (runs/top_place_9.rst) |
 | partition setup slack, slow corner, signed-off parasitics | 0 ns | +0.022 ns (flow extraction +0.022 ns) | partition_signoff_7, 88bf135 |
@@ -53,7 +56,7 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | top slew, load capacitance and fanout | within the limits | within | top_signoff_12, 88bf135 |
 | top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.477 ns, link_clk 0.491 ns, s_axi_aclk 0.382 ns, no register over | top_signoff_12, 88bf135 |
-| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (release 1.1); 0 (release 1.2, map `runs/release_1_2_congestion.png`); 35 (Metal3 13, Metal5 22), a miss (release 1.3) | top_route_12, 88bf135 (stage equal in both builds); release run of 342936e (runs/top_place_9.rst); top_route_14, 15962dd |
+| top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (release 1.1); 0 (release 1.2, map `runs/release_1_2_congestion.png`); 35 (Metal3 13, Metal5 22), a miss (release 1.3) | top_route_12, 88bf135 (stage equal in both builds); release run of 342936e (runs/top_place_9.rst); top_route_15, 5aab0a4 |
 | top detailed-route violations and antennas | 0 | 0 and 0, after routing and after each ECO round | top_route_12 and top_eco_9, 88bf135 |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_12, 88bf135 |
 | top DRC | no error | clean, 862 rules (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_12, 88bf135 |
@@ -70,7 +73,7 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes in all six sessions; the one recorded line, from a `shift` session (40 ns, corner not recorded), gives worst setup 21.186 ns and hold 0.056 ns over all paths; the `func` figures were not recorded | second release run's flat-timing step, 88bf135 |
 | rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
 | synthesis and placement repeat | one netlist, one database | `make synth-repeat` and `make place-repeat` pass | CI on 87716f4 |
-| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each | partition_release_3, top_release_1, 88bf135 |
+| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each (release 1.1); partition 29 passed, record 16 of 16, top not run (release 1.3) | partition_release_3, top_release_1, 88bf135; partition_release_4, 5aab0a4 |
 
 ## Status
 
@@ -132,15 +135,20 @@ Closed:
   it too (9 passed, 0 failed, 17 minutes beside layout runs), the top floorplan checks of the
   new outline with their negative tests among them. A clean clone of 9c5310d (release 1.3's
   RTL, testbench and flow) passed it with HOME unset, 9 passed and 0 failed, in about 18
-  minutes beside a layout run, and so did a clean clone of 8d502a9 (800 s).
+  minutes beside a layout run, and so did a clean clone of 8d502a9 (800 s). On the replaced
+  build machine, clean clones of 5aab0a4 and d36c05d passed it with HOME unset, 9 passed and 0
+  failed, in about 12 minutes each.
 
 Open:
 
-* Release 1.3 (section Release 1.3): the repaired top's layout was in the first of its three
-  ECO rounds when this file was last written (`runs/top_route_14.rst`); its final layout,
-  sign-off at both levels, `make handoff`, `--release` and the sustained runs on its netlists
-  are still to come, from a clean clone of the release commit. The new judge path of the link
-  FIFOs is the worst on the routed top before the ECO (-0.620 ns).
+* Release 1.3's top (section Release 1.3). The release run of 5aab0a4 routed the top with no
+  violation, and the first ECO round's repair was estimated at +0.026 ns setup and +0.120 ns
+  hold. That round added 1,690 hold cells and routed 11,097 nets again, and its detailed
+  routing still held 3,379 violations after six passes and two hours when this file was
+  written (`runs/top_route_15.rst`). The top's final layout, sign-off, `make handoff`,
+  `--release` and the sustained runs on its netlist are still to come. The global-route stage
+  leaves hold misses (RSZ-0064) that the ECO's hold margin of 0.12 ns turns into 1,779
+  endpoints at sign-off parasitics. Their cause was not traced.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -208,13 +216,20 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
   (`runs/mutants_2.rst`). Top mutants 29 of 30 and 18 of 20, lines 736 of 736 and branches 348
   of 349 (`signoff run --only lock,design,bench,coverage,mutants` on d36c05d).
 * **Flow:** release 1.1's top flow and settings (88bf135), with one fix of the ECO's
-  capture-skew step (2435587).
-* **Layout:** in progress (`runs/top_route_14.rst`, a clone of 15962dd). The partition built
-  there equals release 1.1's. The top placed at +0.056 ns, globally routed at +0.005 ns with an
-  overflow of 35, and routed with no violation; its extraction before the first ECO round
-  read -0.620 ns (a link FIFO's judge pointer into its verdict registers) and the round's
-  repair was estimated at +0.026 ns. The ECO was in its first round's detailed routing when
-  this file was last written, and no final layout exists yet.
+  capture-skew step (2435587). The ECO stage resumes after its last finished round (fa1a4c8,
+  no stage key changed).
+* **Partition:** signed off. The release run (`runs/top_route_15.rst`, a clean clone of 5aab0a4
+  with an empty `build/`, 2026-12-25) built it from RTL equal to release 1.1's, passed its
+  sign-off step (partition_signoff_9) and, after `make handoff-partition`, `signoff run
+  --release` (partition_release_4, SIGNOFF PASS, 29 passed, record 16 of 16). Its six sustained
+  runs pass on that netlist (`runs/sustained_1.rst`).
+* **Top layout:** in progress in the same release run. The top placed at +0.056 ns, globally
+  routed at +0.005 ns with an overflow of 35, and routed with no violation. Its extraction
+  before the first ECO round read -0.620 ns (a link FIFO's judge pointer into its verdict
+  registers) and the round's repair was estimated at +0.026 ns. The round was still in its
+  detailed routing when this file was written, and no final layout exists yet. An earlier run
+  of 15962dd on another machine (`runs/top_route_14.rst`) gave the same figures up to that
+  point.
 
 ## Release 1.2 (deferred)
 
@@ -273,7 +288,7 @@ goal of the locked limits (1.385e7 um2) is therefore unmet and listed in `signof
   and `signoff run signoff/ncr_top.toml --release` (5 and 14 minutes). THREADS and TOP_THREADS
   set only the checks and reports; the layout does not depend on them. The build needs `gcc`
   for the allocator and `rsync` for the stage folder. On a 15-core machine the whole make takes
-  about 4.5 hours. A run that stops resumes from its last finished stage with the same command.
+  about 4.5 hours. A run that stops resumes from its last finished stage (the top's ECO stage from its last finished round, from fa1a4c8) with the same command.
 * **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
   integration notes (`doc/integration.rst`) with release 1.1's clock latencies, port skew, IR
   drop and scan chains.
