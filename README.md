@@ -288,7 +288,8 @@ goal of the locked limits (1.385e7 um2) is therefore unmet and listed in `signof
   and `signoff run signoff/ncr_top.toml --release` (5 and 14 minutes). THREADS and TOP_THREADS
   set only the checks and reports; the layout does not depend on them. The build needs `gcc`
   for the allocator and `rsync` for the stage folder. On a 15-core machine the whole make takes
-  about 4.5 hours. A run that stops resumes from its last finished stage (the top's ECO stage from its last finished round, from fa1a4c8) with the same command.
+  about 4.5 hours. A run that stops resumes from its last finished stage with the same command,
+  and from fa1a4c8 the top's ECO stage resumes from its last finished round.
 * **Views:** `make handoff` writes 14 views of each level into `build/handoff/`, listed in the
   integration notes (`doc/integration.rst`) with release 1.1's clock latencies, port skew, IR
   drop and scan chains.
