@@ -863,6 +863,20 @@ module ncr_top_tb;
     return kept;
   endfunction
 
+  // Counter reads at the end of a test
+  task automatic expect_counters(input longint seeds, input longint kept, input longint closed);
+    for (int address = 12'h200; address <= 12'h224; address += 4) begin
+      logic [63:0] want = 0;
+      if (address == 12'h214)
+        want = seeds;
+      if (address == 12'h218)
+        want = kept;
+      if (address == 12'h21C)
+        want = closed;
+      final_reads.push_back(line_of(AXI_READ, address, 0, 0, want));
+    end
+  endtask
+
 `ifdef NCR_SUSTAINED
   // LOAD GENERATOR
   // Every event gives each partition 16 seeds and 28 writes, halo copies included. Seeds stand
@@ -1004,16 +1018,7 @@ module ncr_top_tb;
       closed++;
     end
     slot_start.push_back(current);
-    for (int address = 12'h200; address <= 12'h224; address += 4) begin
-      logic [63:0] want = 0;
-      if (address == 12'h214)
-        want = seeds;
-      if (address == 12'h218)
-        want = kept;
-      if (address == 12'h21C)
-        want = closed;
-      final_reads.push_back(line_of(AXI_READ, address, 0, 0, want));
-    end
+    expect_counters(seeds, kept, closed);
     ncr_load::window_slots = load_events - MEASURE_FROM;
   endtask
 
@@ -1378,16 +1383,7 @@ module ncr_top_tb;
       kept += expect_event(SHARE_FIRST + number);
     end
 
-    for (int address = 12'h200; address <= 12'h224; address += 4) begin
-      logic [63:0] want = 0;
-      if (address == 12'h214)
-        want = seeds;
-      if (address == 12'h218)
-        want = kept;
-      if (address == 12'h21C)
-        want = events;
-      final_reads.push_back(line_of(AXI_READ, address, 0, 0, want));
-    end
+    expect_counters(seeds, kept, events);
   endtask
 
   // SEQUENCE
