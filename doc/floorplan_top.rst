@@ -373,7 +373,7 @@ scaled per corner as sign-off scales it), which reads sign-off's slack to the pi
 (rc_correlation_1, top_signoff_6). The stage runs in three rounds; each round extracts the
 last round's layout in a session of its own, because extraction rewrites the wires and the
 router then read 870,704 violations (top_eco_1). A round repairs load and slew, setup with a
-0.1 ns margin, hold with a 0.12 ns margin while keeping the setup margin, and setup again, then
+0.1 ns margin, hold with a 0.05 ns margin while keeping the setup margin, and setup again, then
 routes the nets of every new, resized or moved cell again and adds diodes while antenna
 violations are left.
 

@@ -108,9 +108,12 @@ TOP_ROUTE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 TOP_ECO_SLEW_MARGIN = 10
 # The ECO's incremental rerouting took 0.063 ns of setup and 0.082 ns of hold back from the
 # slacks that the stage had repaired to on extracted parasitics (top_eco_3 against
-# top_signoff_5), so both margins cover that.
+# top_signoff_5), so the setup margin covers that. Hold repair keeps the clock tree stage's
+# margin instead, and the later rounds repair what rerouting costs it. At 0.12 ns the first
+# round of release 1.3 added 1,690 hold cells and its detailed routing stalled near 3,000
+# violations; at 0.05 ns it added 175 and fell to 822 violations in four passes (top_route_15).
 TOP_ECO_SETUP_MARGIN = 0.1
-TOP_ECO_HOLD_MARGIN = 0.12
+TOP_ECO_HOLD_MARGIN = 0.05
 # A round that repaired setup to +0.106 ns came out at -0.128 ns once the 3,737 nets of its
 # 1,889 changed cells were routed again, and the next two rounds, with 65 and 19 changed cells,
 # came out at -0.055 ns and +0.070 ns (top_eco_5). Each round repairs on the extraction of the

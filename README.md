@@ -147,8 +147,11 @@ Open:
   routing still held 3,379 violations after six passes and two hours when this file was
   written (`runs/top_route_15.rst`). The top's final layout, sign-off, `make handoff`,
   `--release` and the sustained runs on its netlist are still to come. The global-route stage
-  leaves hold misses (RSZ-0064) that the ECO's hold margin of 0.12 ns turns into 1,779
-  endpoints at sign-off parasitics. Their cause was not traced.
+  leaves hold misses (RSZ-0064), whose cause was not traced, and the ECO's hold margin of
+  0.12 ns turned them into 1,779 endpoints at sign-off parasitics. The margin is 0.05 ns from
+  the commit that follows this run's start, whose first round changed 368 cells on a copy of
+  the same layout. That run was stopped in its detailed routing, and the final hold slack with
+  the lower margin is not yet known.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
