@@ -76,9 +76,10 @@ second make beside it, so those figures now rest on a clean build.
      - +0.234 slow, +0.120 fast
      - worst ``stub_ready`` into ``u_stub_queue/free_words[7]``
 
-The ECO round's detailed routing had not ended when this record was written (04:45 UTC), so
-the later rounds, the final stage, GDS, views, the top's sign-off, ``make handoff`` and
-``--release`` of the top have no figures here.
+The ECO round's detailed routing had not ended after eight passes (05:10 UTC), and the run
+was stopped there and resumed with a lower hold margin (below). The later rounds, the final
+stage, GDS, views, the top's sign-off, ``make handoff`` and ``--release`` of the top have no
+figures here.
 
 ECO round 1
 -----------
@@ -102,6 +103,8 @@ Its detailed routing started from 32,147 violations and came down slowly, with o
    3       3680
    4       3484   (Metal2 shorts 1817, Metal2 spacing 650, Metal3 shorts 499)
    5       3379
+   6       3019
+   7       2886
 
 Release 1.1's first round ran whole, extraction to antennas, in 35 minutes
 (``runs/top_eco_8.rst``), and its third changed 25 cells and routed 180 nets again.
@@ -121,8 +124,57 @@ buffers most of the design's short paths at once, and detailed routing must find
 about 1,700 new cells and 11,000 rerouted nets in the rows that release 1.1's ECO left almost
 untouched.
 
-The cause of the hold misses that the global-route stage leaves (RSZ-0064) was not traced, and
-no change of the hold repair was tried in this run.
+The cause of the hold misses that the global-route stage leaves (RSZ-0064) was not traced.
+Release 1.1's first round changed 1,994 cells (``runs/top_route_12.rst``) and still routed in
+35 minutes, so the number of cells alone does not explain the stall. Where the new cells went
+was not mapped.
+
+Hold margin
+-----------
+
+The same round was run again on another copy of ``route.odb`` and its extraction, with
+``TOP_ECO_HOLD_MARGIN`` at 0.05 ns (the clock tree stage's hold margin) instead of 0.12 ns and
+everything else equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin 0.12 ns
+     - margin 0.05 ns
+   * - hold endpoints under the margin, fast
+     - 1,779
+     - 164
+   * - estimate after the repair (setup, hold fast; ns)
+     - +0.026, +0.120
+     - +0.026, +0.050
+   * - new hold cells
+     - 1,690
+     - 175
+   * - cells new, resized or moved; nets routed again
+     - 1,883; 11,097
+     - 368; 3,335
+   * - violations after passes 0 to 3
+     - 32,147, 7,853, 6,584, 3,680
+     - 13,846, 2,375, 1,761, 822
+   * - time for passes 0 to 3
+     - 48 min
+     - 20 min
+
+The 0.05 ns run was stopped after its fourth pass, so its routing did not end either. The
+margin of 0.12 ns was set to cover the hold that rerouting took back in an earlier flow
+(0.082 ns, top_eco_3 against top_signoff_5). With 0.05 ns that cover rests on the second and
+third rounds, which repair on the extraction of the rerouted layout, so the sign-off hold slack
+of the new margin is not known until the stage ends. The flow takes 0.05 ns from d0ddbc1.
+
+Resume at d0ddbc1
+-----------------
+
+At 05:10 UTC the run was stopped in the first round's detailed routing, its clone was moved on
+to d0ddbc1 (the new margin, the resumable ECO stage, the top testbench's new case and records),
+and ``make -k -j2 signoff THREADS=8 TOP_THREADS=12`` was started again in the same clone. The
+stages up to detailed routing were kept, since none of their keys changed, and the ECO stage
+began again from its first round. The partition's sign-off steps ran again beside it.
 
 Resuming the ECO stage
 ----------------------

@@ -142,16 +142,14 @@ Closed:
 Open:
 
 * Release 1.3's top (section Release 1.3). The release run of 5aab0a4 routed the top with no
-  violation, and the first ECO round's repair was estimated at +0.026 ns setup and +0.120 ns
-  hold. That round added 1,690 hold cells and routed 11,097 nets again, and its detailed
-  routing still held 3,379 violations after six passes and two hours when this file was
-  written (`runs/top_route_15.rst`). The top's final layout, sign-off, `make handoff`,
-  `--release` and the sustained runs on its netlist are still to come. The global-route stage
-  leaves hold misses (RSZ-0064), whose cause was not traced, and the ECO's hold margin of
-  0.12 ns turned them into 1,779 endpoints at sign-off parasitics. The margin is 0.05 ns from
-  the commit that follows this run's start, whose first round changed 368 cells on a copy of
-  the same layout. That run was stopped in its detailed routing, and the final hold slack with
-  the lower margin is not yet known.
+  violation. Its first ECO round, with the hold margin of 0.12 ns, added 1,690 hold cells,
+  routed 11,097 nets again and still held 2,886 violations after eight passes and 2 h 20 min
+  (`runs/top_route_15.rst`). The global-route stage leaves hold misses (RSZ-0064), whose cause
+  was not traced, and where the new cells crowd was not mapped. The margin is 0.05 ns from
+  d0ddbc1 (175 hold cells, 822 violations after four passes on a copy of the same layout), and
+  the run resumed at d0ddbc1 from the ECO stage. Its sign-off hold slack with the lower margin
+  is not yet known. The top's final layout, sign-off, `make handoff`, `--release` and the
+  sustained runs on its netlist are still to come.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -220,17 +218,18 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
   of 349 (`signoff run --only lock,design,bench,coverage,mutants` on d36c05d).
 * **Flow:** release 1.1's top flow and settings (88bf135), with one fix of the ECO's
   capture-skew step (2435587). The ECO stage resumes after its last finished round (fa1a4c8,
-  no stage key changed).
+  no stage key changed), and its hold margin is 0.05 ns (d0ddbc1).
 * **Partition:** signed off. The release run (`runs/top_route_15.rst`, a clean clone of 5aab0a4
   with an empty `build/`, 2026-12-25) built it from RTL equal to release 1.1's, passed its
   sign-off step (partition_signoff_9) and, after `make handoff-partition`, `signoff run
   --release` (partition_release_4, SIGNOFF PASS, 29 passed, record 16 of 16). Its six sustained
   runs pass on that netlist (`runs/sustained_1.rst`).
-* **Top layout:** in progress in the same release run. The top placed at +0.056 ns, globally
-  routed at +0.005 ns with an overflow of 35, and routed with no violation. Its extraction
-  before the first ECO round read -0.620 ns (a link FIFO's judge pointer into its verdict
-  registers) and the round's repair was estimated at +0.026 ns. The round was still in its
-  detailed routing when this file was written, and no final layout exists yet. An earlier run
+* **Top layout:** in progress in the same release run, resumed at d0ddbc1 from the ECO stage.
+  The top placed at +0.056 ns, globally routed at +0.005 ns with an overflow of 35, and routed
+  with no violation. Its extraction before the first ECO round read -0.620 ns (a link FIFO's
+  judge pointer into its verdict registers) and the round's repair was estimated at +0.026 ns.
+  The first round with the new hold margin was running when this file was written, and no
+  final layout exists yet. An earlier run
   of 15962dd on another machine (`runs/top_route_14.rst`) gave the same figures up to that
   point.
 
