@@ -119,4 +119,5 @@ partition_release_4,5aab0a4,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,1
 top_route_15_place,5aab0a4,ncr_top,place,0.056,0.000,0.195,,,1213590,66603,"release run of release 1.3 (clean clone, replaced machine): every stage up to the first ECO round's repair equals top_route_14's figures"
 top_route_15_cts,5aab0a4,ncr_top,cts,-0.087,,-0.002,,,,,"worst a link FIFO's judge pointer into its verdicts; hold +0.003 slow"
 top_route_15_grt,5aab0a4,ncr_top,grt,0.005,0.000,-0.128,35,,,,"after repair; overflow Metal3 13, Metal5 22; hold -0.124 at fast, the stage's hold repair stopped with RSZ-0064; detailed route 0 violations, 1 antenna net after the second antenna round"
-top_route_15_eco1,5aab0a4,ncr_top,eco,-0.620,-8.145,-0.302,,3379,,,"extraction before ECO round 1 (1,779 hold endpoints under the 0.12 ns margin at fast); estimate after its repair +0.026 setup, +0.120 hold fast; 1,883 cells changed (1,690 new hold cells), 11,097 nets routed again; detailed route 32,147 violations on its first pass, 3,379 after the sixth (04:13 UTC), not ended"
+top_route_15_eco1,5aab0a4,ncr_top,eco,-0.620,-8.145,-0.302,,2886,,,"extraction before ECO round 1 (1,779 hold endpoints under the 0.12 ns margin at fast); estimate after its repair +0.026 setup, +0.120 hold fast; 1,883 cells changed (1,690 new hold cells), 11,097 nets routed again; detailed route 32,147 violations on its first pass, 2,886 after the eighth, stopped at 05:10 UTC"
+top_route_15_eco1_hold05,5aab0a4+TOP_ECO_HOLD_MARGIN 0.05,ncr_top,eco,-0.620,-8.145,-0.302,,822,,,"the same first ECO round on a copy of route.odb and its extraction with the hold margin at 0.05 ns: 164 hold endpoints, 175 new hold cells, 368 cells changed, 3,335 nets routed again; estimate +0.026 setup, +0.050 hold fast; detailed route 13,846, 2,375, 1,761, 822 violations after passes 0 to 3 (20 min), then stopped; taken into the flow at d0ddbc1"
