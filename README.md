@@ -124,8 +124,9 @@ Closed:
 * The three repairs of release 1.3 (`runs/repairs_1.rst`): each new run failed on the RTL
   before its repair and passes after it, and every top run passes on 15962dd; the top's twelve
   runs, coverage and mutants pass their bars (`signoff run --only
-  lock,design,bench,coverage,mutants` on 9f7e508); `make sustained-rtl` passes (656 of 656
-  stubs, 45.00 cycles a slot, no seed dropped). Interface note corrections: the ready inputs,
+  lock,design,bench,coverage,mutants` on d36c05d, with the case `read_write` that catches
+  mutant 94); `make sustained-rtl` passes on 5aab0a4 (656 of 656 stubs, 45.00 cycles a slot,
+  no seed dropped). Interface note corrections: the ready inputs,
   flat-timing figures, `STROBES_IGNORED`, the stub queue's 1024 words, held outputs, AXI
   ordering, configuration changes in flight, the partition's guarantees, and the rules that
   the repairs make true.
