@@ -137,8 +137,8 @@ Closed:
   new outline with their negative tests among them. A clean clone of 9c5310d (release 1.3's
   RTL, testbench and flow) passed it with HOME unset, 9 passed and 0 failed, in about 18
   minutes beside a layout run, and so did a clean clone of 8d502a9 (800 s). On the replaced
-  build machine, clean clones of 5aab0a4 and d36c05d passed it with HOME unset, 9 passed and 0
-  failed, in about 12 minutes each.
+  build machine, clean clones of 5aab0a4, d36c05d and dc4d115 passed it with HOME unset, 9
+  passed and 0 failed, in 12 to 20 minutes each beside layout runs.
 
 Open:
 
