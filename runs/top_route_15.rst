@@ -174,7 +174,11 @@ At 05:10 UTC the run was stopped in the first round's detailed routing, its clon
 to d0ddbc1 (the new margin, the resumable ECO stage, the top testbench's new case and records),
 and ``make -k -j2 signoff THREADS=8 TOP_THREADS=12`` was started again in the same clone. The
 stages up to detailed routing were kept, since none of their keys changed, and the ECO stage
-began again from its first round. The partition's sign-off steps ran again beside it.
+began again from its first round. The partition's sign-off steps ran again beside it. The
+resumed round repeated the trial's repair to the cell (368 cells changed, 3,335 nets routed
+again, estimate +0.026 ns setup and +0.050 ns hold at fast) and its first two passes to the
+violation (13,846 and 2,375). It was in its detailed routing at 05:46 UTC, when this record was
+last written.
 
 Resuming the ECO stage
 ----------------------
