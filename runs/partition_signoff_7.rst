@@ -168,7 +168,8 @@ replaced build machine, built the partition again from RTL in 18 minutes. Its sy
 netlist, final netlist and GDS equal release 1.1's byte for byte (4f7ec727..., c8b2589e...,
 81a58231...). The run's partition sign-off step passed in 858 s (SIGNOFF PASS, 28 passed), with
 the figures above to the last digit (setup +0.022069 ns, hold +0.063091 ns, power 33.238 mW,
-15,930 cells), and the partition's floorplan checks and scan shift passed.
+15,930 cells), and the partition's floorplan checks and scan shift passed. When the run resumed
+at d0ddbc1 from the top's ECO stage, the step passed again (847 s, the same figures).
 
 ``make handoff-partition`` then wrote the partition's views in that clone, and ``signoff run
 signoff/ncr_partition.toml --release -j 4 --out build/signoff-partition-release`` ran from about
