@@ -177,8 +177,8 @@ stages up to detailed routing were kept, since none of their keys changed, and t
 began again from its first round. The partition's sign-off steps ran again beside it. The
 resumed round repeated the trial's repair to the cell (368 cells changed, 3,335 nets routed
 again, estimate +0.026 ns setup and +0.050 ns hold at fast) and its first two passes to the
-violation (13,846 and 2,375). It was in its detailed routing at 05:46 UTC, when this record was
-last written.
+violation (13,846, 2,375, 1,761 and 822 after four passes). It was still in its detailed
+routing at 06:00 UTC, when this record was last written.
 
 Resuming the ECO stage
 ----------------------
