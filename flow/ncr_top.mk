@@ -139,6 +139,10 @@ TOP_ECO_WEAK_BUFFER = sg13g2_buf_1
 TOP_ECO_SKEW_BUFFER = sg13g2_buf_2
 TOP_ECO_SKEW_STEP = 0.08
 TOP_ECO_SKEW_PORT_SKEW = 0.35
+# The fix round after the ECO stage (flow/top_eco_fix.tcl) repairs setup to this margin, so that
+# a capture register with 0.149 ns on the paths that it launches can be clocked one skew step
+# later (top_route_15).
+TOP_FIX_SETUP_MARGIN = 0.05
 
 # POWER FEED
 # The chip's TopMetal2 straps, as the specification takes them: each net every 200 um, VDD and

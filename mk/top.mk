@@ -83,6 +83,7 @@ TOP_KEY_CTS = $(call top_hash_files,flow/top_cts.tcl flow/clock_leaves.tcl flow/
 TOP_KEY_GRT = $(call top_hash_files,flow/top_global_route.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_ROUTE = $(call top_hash_files,flow/top_detail_route.tcl flow/common.tcl)-$(call top_hash_settings,TOP_ROUTE)
 TOP_KEY_ECO = $(call top_hash_files,flow/top_eco.tcl flow/top_port_reference.tcl flow/top_eco_extract.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_RC)
+TOP_KEY_FIX = $(call top_hash_files,flow/top_eco_fix.tcl flow/top_eco.tcl flow/top_port_reference.tcl flow/top_eco_extract.tcl flow/top_common.tcl flow/top_legalize.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ECO)-$(call top_hash_settings,TOP_FIX)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_FINAL = $(TOP_FINAL_SOURCE)-$(call top_hash_files,flow/top_final.tcl flow/top_port_reference.tcl flow/top_common.tcl flow/corners.tcl flow/common.tcl $(TOP_RC_FILES) $(TOP_SDC_FUNC))-$(call top_hash_settings,TOP_ROUTE)-$(call top_hash_settings,TOP_RC)
 TOP_KEY_GDS = $(call top_hash_files,flow/top_stream_gds.py)
 TOP_KEY_VIEWS = $(call top_hash_files,flow/top_views.tcl flow/common.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))-$(call top_hash_settings,TOP_VIEWS)
@@ -101,6 +102,7 @@ $(TOP_OUT)/cts.key: FORCE ; $(call top_write_key,$(TOP_KEY_CTS))
 $(TOP_OUT)/grt.key: FORCE ; $(call top_write_key,$(TOP_KEY_GRT))
 $(TOP_OUT)/route.key: FORCE ; $(call top_write_key,$(TOP_KEY_ROUTE))
 $(TOP_OUT)/eco.key: FORCE ; $(call top_write_key,$(TOP_KEY_ECO))
+$(TOP_OUT)/fix.key: FORCE ; $(call top_write_key,$(TOP_KEY_FIX))
 $(TOP_OUT)/final.key: FORCE ; $(call top_write_key,$(TOP_KEY_FINAL))
 $(TOP_OUT)/gds.key: FORCE ; $(call top_write_key,$(TOP_KEY_GDS))
 $(TOP_OUT)/views.key: FORCE ; $(call top_write_key,$(TOP_KEY_VIEWS))
@@ -110,7 +112,7 @@ FORCE:
 
 # STAGES
 include flow/stage.mk
-$(foreach stage,floorplan pdn place cts grt route eco final,$(TOP_OUT)/$(stage).odb): $(MALLOC_SHIM)
+$(foreach stage,floorplan pdn place cts grt route eco fix final,$(TOP_OUT)/$(stage).odb): $(MALLOC_SHIM)
 
 $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.key
 	$(TOP_YOSYS) flow/top_synth.tcl -l $(TOP_OUT)/logs/synth.log
@@ -158,9 +160,18 @@ $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.key $(TOP_OUT)/route.odb
 	    source=$$target; \
 	done
 
+# The fix round is one more ECO round on the ECO stage's layout, with the setup margin
+# TOP_FIX_SETUP_MARGIN and the drivers of pins still over their slew limit sized up
+# (flow/top_eco_fix.tcl). It writes fix.odb and its reports under the name fix.
+$(TOP_OUT)/fix.odb: $(TOP_OUT)/fix.key $(TOP_OUT)/eco.odb
+	$(call top_openroad_at,$(TOP_ECO_THREADS),ECO_SOURCE=eco ECO_TARGET=fix) \
+	    -log $(TOP_OUT)/logs/fix_extract.log flow/top_eco_extract.tcl
+	$(call top_openroad_at,$(TOP_ECO_THREADS),ECO_SOURCE=eco ECO_TARGET=fix TOP_ECO_SETUP_MARGIN=$(TOP_FIX_SETUP_MARGIN)) \
+	    -log $(TOP_OUT)/logs/fix.log flow/top_eco_fix.tcl
+
 # TOP_FINAL_SOURCE = route takes the final stage straight from detailed routing, for a layout
-# on which the ECO stage did not finish.
-TOP_FINAL_SOURCE ?= eco
+# on which the ECO stage did not finish, and eco from the ECO stage without the fix round.
+TOP_FINAL_SOURCE ?= fix
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.key $(TOP_OUT)/$(TOP_FINAL_SOURCE).odb
 	$(call top_openroad_at,$(TOP_ROUTE_FINAL_THREADS),TOP_FINAL_SOURCE=$(TOP_FINAL_SOURCE)) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
@@ -218,7 +229,7 @@ runs/$(TOP_DESIGN)_route.png: $(TOP_OUT)/final.odb flow/layout_picture.py
 	    klayout -zz -r flow/layout_picture.py -rd definition=$(TOP_OUT)/final.def -rd picture=$@ -rd wires=1
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-report top-picture top-early ci-top-early
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views top-route-picture top-feed-points
+.PHONY: top-cts top-grt top-route top-eco top-fix top-final top-gds top-views top-route-picture top-feed-points
 top-synth: setup $(TOP_OUT)/synth.v
 top-floorplan: setup $(TOP_OUT)/floorplan.odb
 top-pdn: setup $(TOP_OUT)/pdn.odb
@@ -229,6 +240,7 @@ top-cts: setup $(TOP_OUT)/cts.odb
 top-grt: setup $(TOP_OUT)/grt.odb
 top-route: setup $(TOP_OUT)/route.odb
 top-eco: setup $(TOP_OUT)/eco.odb
+top-fix: setup $(TOP_OUT)/fix.odb
 top-final: setup $(TOP_OUT)/final.odb
 top-gds: setup $(TOP_OUT)/final.gds
 top-views: setup $(TOP_VIEW_FILES)
