@@ -461,7 +461,8 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - serious
      - The ECO stage runs in three rounds, each on the extraction of the last round's layout,
        with margins of 0.1 ns for setup and 0.05 ns for hold (0.12 ns up to release 1.1; the
-       later rounds repair what rerouting costs hold).
+       later rounds repair what rerouting costs hold). A fix round at a setup margin of
+       0.05 ns follows them (from f59b557), since release 1.3's third round left -0.035 ns.
      - top_eco_5; sign-off slack of the top.
      - Pass: the ECO stage of 88bf135 read -0.093, -0.158 and +0.065 ns setup extracted before its
        three rounds and +0.065 ns after the third (top_eco_9, whose databases the second release

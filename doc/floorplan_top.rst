@@ -386,6 +386,14 @@ each round therefore moves every load that a hold buffer drives on a path with l
 setup margin ahead of the buffers, and the hold repair then gives that load only the delay that
 it needs.
 
+A fix round follows the three (``flow/top_eco_fix.tcl``): the same round once more on the
+extraction of the ECO stage's layout, with a setup margin of 0.05 ns, and with the driver of
+every pin that the extraction still puts over its slew limit sized up to the next drive of its
+function after each design repair. On release 1.3's layout the three rounds left -0.035 ns on a
+crossbar register captured 0.56 ns before its launch, whose own paths kept too little room for
+the capture-skew step at 0.1 ns, and 0.64 ns of slew at the enable of one stub queue macro
+(limit 0.60 ns), which the design repair reported and left (``runs/top_route_15.rst``).
+
 Smaller outline
 ---------------
 

@@ -121,3 +121,6 @@ top_route_15_cts,5aab0a4,ncr_top,cts,-0.087,,-0.002,,,,,"worst a link FIFO's jud
 top_route_15_grt,5aab0a4,ncr_top,grt,0.005,0.000,-0.128,35,,,,"after repair; overflow Metal3 13, Metal5 22; hold -0.124 at fast, the stage's hold repair stopped with RSZ-0064; detailed route 0 violations, 1 antenna net after the second antenna round"
 top_route_15_eco1,5aab0a4,ncr_top,eco,-0.620,-8.145,-0.302,,2886,,,"extraction before ECO round 1 (1,779 hold endpoints under the 0.12 ns margin at fast); estimate after its repair +0.026 setup, +0.120 hold fast; 1,883 cells changed (1,690 new hold cells), 11,097 nets routed again; detailed route 32,147 violations on its first pass, 2,886 after the eighth, stopped at 05:10 UTC"
 top_route_15_eco1_hold05,5aab0a4+TOP_ECO_HOLD_MARGIN 0.05,ncr_top,eco,-0.620,-8.145,-0.302,,822,,,"the same first ECO round on a copy of route.odb and its extraction with the hold margin at 0.05 ns: 164 hold endpoints, 175 new hold cells, 368 cells changed, 3,335 nets routed again; estimate +0.026 setup, +0.050 hold fast; detailed route 13,846, 2,375, 1,761, 822 violations after passes 0 to 3 (20 min), then stopped; taken into the flow at d0ddbc1"
+top_route_15_eco,d0ddbc1,ncr_top,eco,-0.033,-0.033,0.042,,0,,,"release run of release 1.3 resumed at d0ddbc1 (clone moved on to 9140a80, records only): ECO rounds 1 to 3 extracted before at -0.620/-0.302 hold fast, -0.473/-0.015, -0.033/+0.042; 368, 41 and 7 cells changed; round 1's detailed routing 13,846 violations after pass 0, 0 after pass 17 (1 h 36 min, passes 4 to 16 on one thread, violations at g_link[5].u_fifo); every round routed clean; this row's figures are those before round 3"
+top_route_15_final_eco,d0ddbc1,ncr_top,final,-0.035,-0.035,0.042,,0,,,"final stage on the ECO stage's layout: worst u_crossbar g_head[7] out_data[21] into g_head[8].u_head.out_valid (capture 0.563 ns before launch); A_MEN of u_stub_queue macro 1 at 0.64 ns slew against 0.60; sign-off stopped at 10:26 UTC in its DRC after FAIL electrical (that slew) and FAIL slack (-0.035255 ns), every other check that ended passed, lvs 11 of 11"
+top_route_15_fix,f59b557,ncr_top,fix,0.019,0.000,0.042,,0,,,"fix round (flow/top_eco_fix.tcl, setup margin 0.05 ns) on eco.odb in the release clone at 12 threads: out_valid clocked one step later (capture_skew_buffer_fix_0), u_stub_queue/_1594_ sized a21oi_1 to a21oi_2; 5 cells changed, 46 nets routed again, 0 violations, 0 antennas; estimate +0.054; final stage on it: setup +0.019 slow, hold +0.042 fast and +0.137 slow, no slew miss; equal to a trial at 6 threads on a copy"

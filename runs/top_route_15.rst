@@ -178,7 +178,135 @@ began again from its first round. The partition's sign-off steps ran again besid
 resumed round repeated the trial's repair to the cell (368 cells changed, 3,335 nets routed
 again, estimate +0.026 ns setup and +0.050 ns hold at fast) and its first two passes to the
 violation (13,846, 2,375, 1,761 and 822 after four passes). It was still in its detailed
-routing at 06:00 UTC, when this record was last written.
+routing at 06:00 UTC, when that session ended.
+
+ECO stage at d0ddbc1
+--------------------
+
+In the next session (2026-12-25, 06:50 UTC) the clone was moved on to 9140a80, whose later
+commits change records and the README only, and the same make command was started again. No
+stage key had changed: the stages up to detailed routing were kept, the ECO stage began again
+from its first round, and the partition's sign-off steps ran again beside it (SIGNOFF PASS, 28
+passed). The first round repeated the trial again, its estimate and its first four passes to
+the violation. It then routed to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - ended (UTC)
+     - setup, slow, extracted before (ns)
+     - hold, fast, extracted before (ns)
+     - cells changed; nets routed again
+     - detailed routing
+   * - 1
+     - 08:41
+     - -0.620
+     - -0.302
+     - 368; 3,335 (175 hold cells, 27 capture-skew buffers)
+     - 13,846 violations after pass 0, 822 after pass 3, 0 after pass 17 (1 h 36 min); after
+       its antenna repair the routing went from 1,122 violations to 0
+   * - 2
+     - 09:03
+     - -0.473
+     - -0.015
+     - 41; 294
+     - 1,261 after pass 0, 0 after 7 passes
+   * - 3
+     - 09:25
+     - -0.033
+     - +0.042
+     - 7; 76
+     - 294 after pass 0, 0 after 6 passes
+   * - final stage
+     - 09:28
+     - -0.035
+     - +0.042
+     - 
+     - 
+
+Passes 4 to 16 of round 1 used one thread: their elapsed time equalled their CPU time (4 to 8
+minutes each). A copy of the trial's layout, routed to the end of pass 4 in a session of its
+own (``detailed_route -droute_end_iter 5``), put 1,310 of the 1,476 named sources of its 738
+violations on nets of ``g_link[5].u_fifo``, in a window of about 100 x 150 um at x = 2,650 to
+2,750 um and y = 2,600 to 2,750 um (518 shorts and 218 spacing violations, mostly on Metal2),
+where the round had changed 14 cells. The router spends those passes on that one spot. Why
+that FIFO's cells crowd there was not traced further.
+
+Round 1 measured -0.473 ns after its routing against its estimate of +0.026 ns: the worst path
+was a link FIFO's judge count into its verdict registers (``g_link[0].u_fifo``), and round 2
+repaired it. The final stage read:
+
+.. code-block:: text
+
+   wns_slow_ns -0.035      u_crossbar/g_head[7].u_head.out_data[21] to g_head[8].u_head.out_valid
+   hold_slow_ns 0.137
+   wns_fast_ns 2.240
+   hold_fast_ns 0.042
+   max slew   u_stub_queue/g_macro[1].u_sram.u_macro/A_MEN 0.64 (limit 0.60), slow
+   max fanout fanout35418/X 12, u_sorter/fanout35419/X 9 (antenna diodes counted)
+
+The macro pin's slew stood at 0.84 ns after the global-route stage, 0.90 ns before round 1 and
+0.64 ns after it, and each round's design repair reported one slew violation and left it. Its
+driver is ``u_stub_queue/_1594_``, an ``sg13g2_a21oi_1`` whose net has 16 fF of wire. On the
+final extraction, sized to ``sg13g2_a21oi_2``, the pin read 0.354 ns (a session on a copy of the
+final database). The flow counts antenna diodes as fanout, and sign-off does not.
+
+Round 3's repair swapped the inputs of two cells on the setup path, which its estimate put at
++0.089 ns; the path kept the same cells and read -0.035 ns on the extraction. Its capture
+register is clocked 0.563 ns before its launch register (3.842 against 4.405 ns). The
+capture-skew step of rounds 2 and 3 found 0.049 ns of room for it at the stage's setup margin
+of 0.1 ns, under its step of 0.08 ns, because the paths that the register launches keep
+0.149 ns.
+
+Sign-off of the ECO stage's layout
+----------------------------------
+
+GDS and views were built after the final stage, and the top's sign-off step began. Before it
+was stopped at 10:26 UTC, in its DRC, it had reported:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 194 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_stub_queue/g_macro[1].u_sram.u_macro/A_MEN 0.6365 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_stub_queue/g_macro[1].u_sram.u_macro/A_MEN 0.6365 ns (at most 0.5952)
+           note: antenna diodes count as capacitance, and not as fanout
+   FAIL  slack        29 of 30 items passed, 200 s
+           fail setup/func/slow_1p08V_125C: -0.035255 ns (at least 0), u_crossbar/g_head[7].u_head.out_data[21]$_DFF_P_/Q to u_crossbar/g_head[8].u_head.out_valid$_SDFFE_PN0P_/D; 1 of 24533 endpoints miss, by 0.03526 ns in all
+   PASS  lvs          11 of 11 items passed, 1178 s
+
+Every other check that had ended passed: design, size, bench, structure, placement, parasitics,
+corners, crossings, grid, equiv, antenna, macros, coverage, gatesim, constrained, exceptions,
+clocks, sdc, power, routing, ir, rtl, mutants (survivors 23, 105 and 106) and lvs. The
+project's top-check, top-scan-sim and xcheck-netlist steps passed on this layout.
+
+Fix round
+---------
+
+Both misses were left by the ECO stage, so one more round on its routed database mends them
+(f59b557, ``flow/top_eco_fix.tcl``, ``make top-fix``). It runs the ECO round's own script once
+more on the extraction of ``eco.odb`` with two differences: a setup margin of 0.05 ns
+(``TOP_FIX_SETUP_MARGIN``), under which the capture-skew step has 0.099 ns of room on that
+register, and, after each design repair, the driver of every pin that the extraction still
+puts over its slew limit is sized up to the next drive of its own function. The stage writes
+``fix.odb``, and the final stage starts from it. The ECO stage's key did not change.
+
+A trial on a copy of ``eco.odb`` with 6 threads, in a folder of its own:
+
+.. code-block:: text
+
+   capture skew: u_crossbar/g_head[8].u_head.out_valid$_SDFFE_PN0P_ captures -0.035 ns, launches 0.164 ns, hold 0.195 ns, latest +0.204 ns, room 0.085 ns
+   capture skew: u_crossbar/g_head[8].u_head.out_valid$_SDFFE_PN0P_ clocked later through capture_skew_buffer_fix_0
+   slew: u_stub_queue/g_macro[1].u_sram.u_macro/A_MEN, driver u_stub_queue/_1594_ sized from sg13g2_a21oi_1 to sg13g2_a21oi_2
+   slew: 1 drivers sized up, 0 pins over their limit after
+   estimated after the repair: wns_slow_ns 0.054, hold_slow_ns 0.137, wns_fast_ns 2.240, hold_fast_ns 0.050, tns_ns 0.000
+   ECO: 5 cells new, resized or moved, 22 cells with pins on other nets, 0 wires with an extended point, 46 nets routed again
+
+It routed with no violation and no antenna violation, and the final stage on it read +0.019 ns
+setup at slow, +0.042 ns hold at fast, +0.137 ns hold at slow and no slew miss (the flow's
+report keeps two fanout lines of 9, which count diodes). At 10:27 UTC the release clone was
+moved on to f59b557 and the make command started again; the fix round then ran in the release
+run itself at its fixed 12 threads.
 
 Resuming the ECO stage
 ----------------------
