@@ -338,8 +338,17 @@ SUSTAINED_PARTITION_NETLIST=build/rel13/partition_final.v`` and pass. Their figu
 RTL's line for line, apart from the conflict lines that the netlist cannot give: 45.00 cycles a
 slot paced at both delays, 29.00 and 36.42 (largest 39) back to back, no seed dropped.
 
-The top's final netlist of release 1.3 did not exist when this was written, so
-``make sustained-netlist-top`` has not been run on it.
+The top's final netlist of release 1.3's release run (after its fix round, f59b557, MD5
+2ce09a16ddaeda15d5d8a96a597b4b31) was run with that run's partition netlist in all four copies
+by ``make sustained-netlist-top SUSTAINED_THREADS=3 SUSTAINED_DIR=build/sustained-rel13-top``,
+with ``SUSTAINED_TOP_NETLIST`` and ``SUSTAINED_PARTITION_NETLIST`` naming the release clone's
+``final.v`` files, from 11:12 UTC on 2026-12-25 beside the top's sign-off. Both loads pass (89 s
+and 63 s). Both send 656 of 656 stubs with no event dropped, the stub port is busy 0.356 and
+0.355 of the cycles, and every copy reads 45.00 cycles a slot with no seed dropped, seed-queue
+peaks of 16 and 33 and the RTL's latencies. Apart from the conflict and write-wait lines that
+the netlist cannot give, the figures equal the RTL's line for line but for 11 counts of writes
+in the measured window, which differ by up to 0.09 a slot (partition 3, macro 3, at
+``CLOSE_DELAY`` 2: 5.75 against 5.84), for the reason given above for the synthesized netlist.
 
 Commands and times
 ------------------
@@ -362,6 +371,9 @@ Commands and times
    * - ``make sustained-netlist-top`` with the top's final netlist (3 threads)
      - about 50 min
      - 77 s and 106 s
+   * - the same with release 1.3's final netlist (3 threads, the replaced machine)
+     - about 27 min
+     - 89 s and 63 s
 
 The netlist builds shared the machine with place-and-route runs, and the top's took most of
 its time in the C++ compiler on one large file.

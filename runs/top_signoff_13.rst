@@ -1,0 +1,78 @@
+Top sign-off, run 13 (release 1.3, release run)
+===============================================
+
+The release run of release 1.3 (``runs/top_route_15.rst``) is a clean clone of 5aab0a4 at
+``/var/cache/ncr-rel13/ncr``, moved on to d0ddbc1 and then to f59b557 and resumed each time
+with the same command, ``make -k -j2 signoff THREADS=8 TOP_THREADS=12``, from a login shell
+with an empty HOME. The last resume started at 10:27 UTC on 2026-12-25. It kept every stage
+up to the ECO stage, ran the fix round of f59b557 (10:27 to 10:49 UTC), the final stage, GDS
+and views, and then the steps of ``make signoff``. The partition's steps ran again beside it
+and passed (partition-signoff SIGNOFF PASS, 28 passed).
+
+The top's sign-off step is ``signoff run signoff/ncr_top.toml --record`` on that layout. Its
+checks, in the order in which they ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        17 of 17 items passed, 50 s
+   PASS  placement    3 of 3 items passed, 85 s
+   PASS  antenna      1 of 1 items passed, 144 s
+   PASS  structure    7 of 7 items passed, 146 s
+   PASS  grid         7 of 7 items passed, 210 s
+   PASS  crossings    4 of 4 items passed, 210 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  parasitics   3 of 3 items passed, 235 s
+   PASS  electrical   19 of 19 items passed, 237 s
+   PASS  slack        30 of 30 items passed, 241 s
+   PASS  corners      12 of 12 items passed, 243 s
+   PASS  macros       11 of 11 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  gatesim      24 of 24 items passed, 365 s
+   PASS  power        5 of 5 items passed, 474 s
+   PASS  constrained  19 of 19 items passed, 521 s
+   PASS  exceptions   3 of 3 items passed, 526 s
+   PASS  clocks       22 of 22 items passed, 526 s
+   PASS  sdc          22 of 22 items passed, 528 s
+   PASS  routing      6 of 6 items passed, 773 s
+   PASS  ir           2 of 2 items passed, 992 s
+   PASS  mutants      2 of 2 items passed, 1000 s
+           note: survivor 23 (all): rtl/ncr_link_fifo.v:60: the value after 'next_release = clear_ack_seen;' stuck at 0 in 'if (clear_request) begin', in the logic of g_link[5].u_fifo.next_release
+           note: survivor 105 (control): rtl/ncr_link_fifo.v:64: the value after 'next_release = clear_ack_seen;' stuck at 0, in the logic of g_link[3].u_fifo.next_release
+           note: survivor 106 (control): rtl/ncr_link_fifo.v:62: g_link[8].u_fifo.clear_ack_seen inverted in 'link_reset_n & clear_ack_seen', in the logic of g_link[8].u_fifo.next_release
+   PASS  rtl          6 of 6 items passed, 1121 s
+   PASS  lvs          11 of 11 items passed, 1266 s
+
+The electrical and slack checks, which failed on the ECO stage's layout (the macro pin's slew
+and -0.035 ns of setup, ``runs/top_route_15.rst``), pass on the fix round's. The DRC was still
+running at 12:10 UTC, and the goals, levels and record checks come after it; their result is
+added below when the step ends.
+
+The project's top steps of the same ``make signoff`` that had ended passed:
+
+.. code-block:: text
+
+   top-check        PASS  CHECK PASS on the placed top; the floorplan checks fail on each bad setting, as they must
+   top-scan-sim     PASS  SCAN PASS 12 chains, 21548 flip-flops; the cut chain fails, as it must
+   xcheck-netlist   PASS  PASS on the design, and the netlist whose stub-port valid register holds its own output fails
+
+Flat timing runs after the top's sign-off step.
+
+Flow figures of the same layout (the final stage's extraction, ``build/ncr_top/reports``):
+
+.. code-block:: text
+
+   wns_slow_ns 0.019      u_crossbar/g_head[8].u_head.out_valid to the enable of u_crossbar/_7908_
+   hold_slow_ns 0.137
+   wns_fast_ns 2.240
+   hold_fast_ns 0.042
+   register_latency_clk_slow_ns 4.042
+   register_latency_link_clk_slow_ns 3.929
+   register_latency_s_axi_aclk_slow_ns 4.036
+
+The die is release 1.1's outline (1.5818e7 um2), over the locked die-area goal of 1.385e7 um2,
+which ``signoff/pending`` lists; that goal cannot pass on this outline.

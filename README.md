@@ -7,7 +7,7 @@ event on a 64-bit valid/ready port. It is built on IHP SG13G2 at a 115 MHz core 
 top level (`ncr_top`) and four copies of one hardened partition (`ncr_partition`), with 18
 SRAMs of the 512x64 shape in an L-shaped outline.
 
-![Top-level layout on the L outline: the final database of release 1.1, from its second release run (top_signoff_12)](runs/ncr_top_route.png)
+![Top-level layout on the L outline: the final database of release 1.3, from its release run after the fix round (top_route_15, f59b557)](runs/ncr_top_route.png)
 
 ## Targets and measured figures
 
@@ -21,10 +21,12 @@ gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.r
 figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
 in its section and in this file as of that commit. Release 1.3 repairs three faults of the
 top's RTL (section Release 1.3) and is laid out on release 1.1's outline. Its release run, a
-clean clone of 5aab0a4 started on 2026-12-25 (`runs/top_route_15.rst`), built the partition
-equal to release 1.1's and passed its sign-off and `--release` (partition_release_4); the top
-was in its ECO stage when this file was written, so the top of release 1.3 is not signed off,
-and rows that name release 1.3 say so. Release 1.2, the same
+clean clone of 5aab0a4 started on 2026-12-25 and moved on to d0ddbc1 and f59b557 on the way
+(`runs/top_route_15.rst`), built the partition equal to release 1.1's and passed its sign-off
+and `--release` (partition_release_4). Its top went through the ECO stage and a fix round
+(f59b557), and the top's sign-off step (top_signoff_13, `runs/top_signoff_13.rst`) passed every
+check that had ended when this file was last written; rows that name release 1.3 say which
+run gave them. Release 1.2, the same
 design on a smaller outline, is deferred (section Release 1.2). The locked limits hold the top
 to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) misses, so
 `signoff/pending` lists it and the top can end at best SIGNOFF OPEN until the goal is met.
@@ -36,7 +38,7 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 45.00 cycles a slot at every copy, 0 dropped, seed queue peak 38 of 64 | sustained_1, release 1.1 netlists, 88bf135 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), 88bf135 |
 | drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_12, 88bf135 |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL; its top netlist not built) | sustained_1, 88bf135; `make sustained-rtl` on 5aab0a4 |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL, and its final netlists from the release run) | sustained_1, 88bf135; `make sustained-rtl` on 5aab0a4; `make sustained-netlist-top` on top_route_15's netlists, f59b557 |
 | partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes (release 1.1); 50,554 synthesized, 66,603 placed (release 1.3) | top_signoff_12, 88bf135; top_route_15, 5aab0a4 |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
@@ -49,6 +51,8 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_11, 88bf135 |
 | partition power, sustained workload | | 33.24 mW | partition_signoff_7, 88bf135 |
 | top setup slack, slow, signed-off parasitics | 0 ns | +0.065 ns, `stub_ready` to the stub queue (flow extraction +0.065 ns) | top_signoff_12, 88bf135 |
+| top setup slack, release 1.3 | 0 ns | +0.019 ns at slow (sign-off), the crossbar's `g_head[8].u_head.out_valid` into a clock gate's enable; -0.035 ns before the fix round | top_signoff_13, f59b557 |
+| top hold slack, release 1.3 | 0 ns | +0.042 ns at fast (flow extraction; sign-off's slack check passes) | top_route_15, f59b557 |
 | top setup slack, release 1.2 | 0 ns | -1.060 ns on the routed top's extraction, -1.173 ns after the first ECO round, `stub_ready` into the stub queue; not closed, no final layout | release run of 342936e resumed at 30d9bb3 (runs/top_place_9.rst) |
 | top fences, release 1.2 | every member inside | all inside on the placed top and after the tree; 19 outside (at most 7.56 um) after the global-route stage and routing, a miss | release run of 342936e (runs/top_place_9.rst) |
 | stub port's first cells, release 1.2 | within about 100 um of the pins | within 71.8 um on the placed top and 41.38 um on the routed top (final top not built) | release run of 342936e (runs/top_place_9.rst) |
@@ -57,7 +61,7 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | top clock slew, typ | at most 150 ps | 111.4 ps, no clock pin over | top_signoff_12, 88bf135 |
 | top port register skew, slow | 0.5 ns for clk and link_clk, 0.522 ns for s_axi_aclk | clk 0.477 ns, link_clk 0.491 ns, s_axi_aclk 0.382 ns, no register over | top_signoff_12, 88bf135 |
 | top global-route overflow before detailed routing | 0 | 89 (Metal3 22, Metal5 67), a miss (release 1.1); 0 (release 1.2, map `runs/release_1_2_congestion.png`); 35 (Metal3 13, Metal5 22), a miss (release 1.3) | top_route_12, 88bf135 (stage equal in both builds); release run of 342936e (runs/top_place_9.rst); top_route_15, 5aab0a4 |
-| top detailed-route violations and antennas | 0 | 0 and 0, after routing and after each ECO round | top_route_12 and top_eco_9, 88bf135 |
+| top detailed-route violations and antennas | 0 | 0 and 0, after routing and after each ECO round (release 1.1); 0 and 0 after routing, each of the three ECO rounds and the fix round (release 1.3) | top_route_12 and top_eco_9, 88bf135; top_route_15, d0ddbc1 and f59b557 |
 | top routing check and antennas, sign-off | clean | clean (the partitions' inputs carry no antenna figures) | top_signoff_12, 88bf135 |
 | top DRC | no error | clean, 862 rules (the deck's density rules not checked; partitions and SRAMs checked at their own level) | top_signoff_12, 88bf135 |
 | top LVS | clean | clean, 11 of 11 | top_signoff_12, 88bf135 |
@@ -142,15 +146,14 @@ Closed:
 
 Open:
 
-* Release 1.3's top (section Release 1.3). The release run of 5aab0a4 routed the top with no
-  violation. Its first ECO round, with the hold margin of 0.12 ns, added 1,690 hold cells,
-  routed 11,097 nets again and still held 2,886 violations after eight passes and 2 h 20 min
-  (`runs/top_route_15.rst`). The global-route stage leaves hold misses (RSZ-0064), whose cause
-  was not traced, and where the new cells crowd was not mapped. The margin is 0.05 ns from
-  d0ddbc1 (175 hold cells, 822 violations after four passes on a copy of the same layout), and
-  the run resumed at d0ddbc1 from the ECO stage. Its sign-off hold slack with the lower margin
-  is not yet known. The top's final layout, sign-off, `make handoff`, `--release` and the
-  sustained runs on its netlist are still to come.
+* Release 1.3's top (section Release 1.3). Its layout is built and its sign-off step
+  (top_signoff_13) passed every check that had ended when this file was last written; the
+  DRC, `make handoff` and `--release` of the top are recorded in `runs/top_signoff_13.rst` as
+  they end. The first ECO round's detailed routing took 1 h 36 min, 13 of its passes on one
+  thread over one spot of `g_link[5].u_fifo` whose crowding was not traced; the hold misses
+  that the global-route stage leaves (RSZ-0064) were not traced either. The fix round's
+  capture-skew buffer leaves the crossbar register `g_head[8].u_head.out_valid` +0.019 ns into
+  a clock gate's enable, the top's thinnest setup margin (`runs/top_route_15.rst`).
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -198,7 +201,7 @@ Open:
   FIFO's clear acknowledge) only makes `link_ready` rise four cycles sooner after a link reset,
   which the interface bounds from above only, so no run written from the interface catches it.
 
-## Release 1.3 (in progress)
+## Release 1.3 (top sign-off in progress)
 
 Release 1.3 is the repaired top on release 1.1's outline and flow, with release 1.1's
 partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GDS
@@ -219,20 +222,24 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
   of 349 (`signoff run --only lock,design,bench,coverage,mutants` on d36c05d).
 * **Flow:** release 1.1's top flow and settings (88bf135), with one fix of the ECO's
   capture-skew step (2435587). The ECO stage resumes after its last finished round (fa1a4c8,
-  no stage key changed), and its hold margin is 0.05 ns (d0ddbc1).
+  no stage key changed), and its hold margin is 0.05 ns (d0ddbc1). A fix round follows the
+  ECO stage (f59b557, `flow/top_eco_fix.tcl`): the ECO round once more at a setup margin of
+  0.05 ns, which also sizes up the driver of any pin that the extraction still puts over its
+  slew limit.
 * **Partition:** signed off. The release run (`runs/top_route_15.rst`, a clean clone of 5aab0a4
   with an empty `build/`, 2026-12-25) built it from RTL equal to release 1.1's, passed its
   sign-off step (partition_signoff_9) and, after `make handoff-partition`, `signoff run
   --release` (partition_release_4, SIGNOFF PASS, 29 passed, record 16 of 16). Its six sustained
   runs pass on that netlist (`runs/sustained_1.rst`).
-* **Top layout:** in progress in the same release run, resumed at d0ddbc1 from the ECO stage.
-  The top placed at +0.056 ns, globally routed at +0.005 ns with an overflow of 35, and routed
-  with no violation. Its extraction before the first ECO round read -0.620 ns (a link FIFO's
-  judge pointer into its verdict registers) and the round's repair was estimated at +0.026 ns.
-  The first round with the new hold margin was running when this file was written, and no
-  final layout exists yet. An earlier run
-  of 15962dd on another machine (`runs/top_route_14.rst`) gave the same figures up to that
-  point.
+* **Top layout:** built in the same release run, resumed at d0ddbc1 and at f59b557. The top
+  placed at +0.056 ns, globally routed at +0.005 ns with an overflow of 35, and routed with no
+  violation. Its three ECO rounds read -0.620, -0.473 and -0.033 ns of setup on their
+  extractions and left -0.035 ns and one macro pin at 0.64 ns of slew (limit 0.60), the only
+  two misses of a sign-off step on that layout. The fix round mended both: +0.019 ns setup at
+  slow, +0.042 ns hold at fast, no slew miss (`runs/top_route_15.rst`). Final netlist MD5
+  2ce09a16ddaeda15d5d8a96a597b4b31. Both sustained loads pass on the final netlists
+  (`runs/sustained_1.rst`).
+* **Top sign-off:** `runs/top_signoff_13.rst`.
 
 ## Release 1.2 (deferred)
 
@@ -381,7 +388,7 @@ flow platform in `$FLOW_HOME`, `gcc` (the allocator that the layout stages prelo
 | `make ci-top-floorplan` | the top's floorplan checks on its floorplan database, with their negative tests (in CI) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`doc/integration.rst`) |
 | `make sustained-rtl`, `make sustained-netlist` | the planned load on the RTL and on the final netlists (`runs/sustained_1.rst`) |
-| `make top-views TOP_FINAL_SOURCE=route` | the top's final stage straight from detailed routing, without the ECO stage |
+| `make top-views TOP_FINAL_SOURCE=route` | the top's final stage straight from detailed routing, without the ECO stage (`TOP_FINAL_SOURCE=eco`: without the fix round) |
 
 `build/` holds every result. A stage rebuilds when the content of its inputs changes.
 
