@@ -467,6 +467,9 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
      - Pass: the ECO stage of 88bf135 read -0.093, -0.158 and +0.065 ns setup extracted before its
        three rounds and +0.065 ns after the third (top_eco_9, whose databases the second release
        run repeats). Sign-off reads +0.065 ns setup and +0.065 ns hold (top_signoff_12).
+       Release 1.3: the three rounds read -0.620, -0.473 and -0.033 ns before them and left
+       -0.035 ns, which sign-off read too; the fix round left +0.019 ns, and sign-off's slack
+       check passes (top_route_15, top_signoff_13).
    * - F29
      - Hold buffers that the tree and global-route steps put ahead of every load of a net slow
        its functional loads too: one crossbar register carried 2.07 ns of them for a scan path
