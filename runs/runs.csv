@@ -124,3 +124,4 @@ top_route_15_eco1_hold05,5aab0a4+TOP_ECO_HOLD_MARGIN 0.05,ncr_top,eco,-0.620,-8.
 top_route_15_eco,d0ddbc1,ncr_top,eco,-0.033,-0.033,0.042,,0,,,"release run of release 1.3 resumed at d0ddbc1 (clone moved on to 9140a80, records only): ECO rounds 1 to 3 extracted before at -0.620/-0.302 hold fast, -0.473/-0.015, -0.033/+0.042; 368, 41 and 7 cells changed; round 1's detailed routing 13,846 violations after pass 0, 0 after pass 17 (1 h 36 min, passes 4 to 16 on one thread, violations at g_link[5].u_fifo); every round routed clean; this row's figures are those before round 3"
 top_route_15_final_eco,d0ddbc1,ncr_top,final,-0.035,-0.035,0.042,,0,,,"final stage on the ECO stage's layout: worst u_crossbar g_head[7] out_data[21] into g_head[8].u_head.out_valid (capture 0.563 ns before launch); A_MEN of u_stub_queue macro 1 at 0.64 ns slew against 0.60; sign-off stopped at 10:26 UTC in its DRC after FAIL electrical (that slew) and FAIL slack (-0.035255 ns), every other check that ended passed, lvs 11 of 11"
 top_route_15_fix,f59b557,ncr_top,fix,0.019,0.000,0.042,,0,,,"fix round (flow/top_eco_fix.tcl, setup margin 0.05 ns) on eco.odb in the release clone at 12 threads: out_valid clocked one step later (capture_skew_buffer_fix_0), u_stub_queue/_1594_ sized a21oi_1 to a21oi_2; 5 cells changed, 46 nets routed again, 0 violations, 0 antennas; estimate +0.054; final stage on it: setup +0.019 slow, hold +0.042 fast and +0.137 slow, no slew miss; equal to a trial at 6 threads on a copy"
+top_signoff_13,f59b557,ncr_top,signoff,0.019,0.000,0.042,,0,1444090,51148,"release run of release 1.3 after the fix round: signoff run --record SIGNOFF OPEN, 28 passed, open: goals (die_area_um2 1.5818e7 against 1.385e7, pending); slack, electrical, clocks, power 191.98 mW, IR 0.2306% VDD, DRC clean 862 rules (5,413 s), LVS 11 of 11, mutants 29/30 and 18/20; top-check, top-scan-sim, xcheck-netlist PASS; runs/top_signoff_13.rst"

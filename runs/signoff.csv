@@ -14,16 +14,16 @@ ncr_partition,synth_cells,18226
 ncr_partition,timed_endpoints,11488
 ncr_partition,wire_length_um,1.61489e+06
 ncr_top,bench_dropped,0
-ncr_top,cell_area_um2,1.39824e+06
+ncr_top,cell_area_um2,1.44409e+06
 ncr_top,core_area_um2,1.57542e+07
 ncr_top,die_area_um2,1.58183e+07
-ncr_top,excepted_endpoints,1392
+ncr_top,excepted_endpoints,2256
 ncr_top,exceptions,12
-ncr_top,hold_slack_ns,0.064941
+ncr_top,hold_slack_ns,0.041806
 ncr_top,max_delays_ns,48.3167
 ncr_top,period_ns,8.6956
-ncr_top,power_mw,187.819
-ncr_top,setup_slack_ns,0.065119
-ncr_top,synth_cells,45101
-ncr_top,timed_endpoints,47374
-ncr_top,wire_length_um,5.7671e+06
+ncr_top,power_mw,191.983
+ncr_top,setup_slack_ns,0.01927
+ncr_top,synth_cells,51148
+ncr_top,timed_endpoints,49220
+ncr_top,wire_length_um,6.66551e+06

@@ -47,10 +47,66 @@ checks, in the order in which they ended:
    PASS  rtl          6 of 6 items passed, 1121 s
    PASS  lvs          11 of 11 items passed, 1266 s
 
-The electrical and slack checks, which failed on the ECO stage's layout (the macro pin's slew
-and -0.035 ns of setup, ``runs/top_route_15.rst``), pass on the fix round's. The DRC was still
-running at 12:10 UTC, and the goals, levels and record checks come after it; their result is
-added below when the step ends.
+The step then ended (DRC 5,413 s, started about 11:08 UTC, ended about 12:34 UTC):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5413 s
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 1.5818e+07 (at most 1.385e+07) [open: the die is release 1.1's outline, ...]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_dropped=0 synth_cells=51148 die_area_um2=1.5818e+07 core_area_um2=1.5754e+07 cell_area_um2=1.4441e+06 wire_length_um=6.6655e+06 power_mw=191.98 period_ns=8.6956 setup_slack_ns=0.01927 hold_slack_ns=0.041806 timed_endpoints=49220 exceptions=12 excepted_endpoints=2256 max_delays_ns=48.3
+   SIGNOFF OPEN ncr_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, faults, record
+
+Every check passes but the die-area goal, which the pending list holds open, so the top of
+release 1.3 is not signed off. The electrical and slack checks, which failed on the ECO stage's
+layout (the macro pin's slew and -0.035 ns of setup, ``runs/top_route_15.rst``), pass on the
+fix round's. The step wrote its 14 figures into the clone's ``runs/signoff.csv``, which is
+committed from this run, so that file now holds release 1.3's top figures (release 1.1's are in
+``runs/top_signoff_12.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (top_signoff_12)
+     - this run
+   * - setup slack, slow
+     - +0.065 ns
+     - +0.019 ns (``u_crossbar/g_head[8].u_head.out_valid`` to the enable of ``u_crossbar/_7908_``; flow extraction +0.019 ns)
+   * - hold slack, fast / typ / slow
+     - +0.065 / +0.180 / +0.219 ns
+     - +0.042 / +0.096 / +0.137 ns (fast: ``g_link[5].u_fifo/read_data[1]`` into ``read_verdict[1]``'s scan input; flow extraction +0.042 ns)
+   * - clock slew, typ
+     - 111.4 ps
+     - 96.6 ps, 0 of 11,344 pins over 150 ps
+   * - port register skew, slow
+     - clk 0.477, link_clk 0.491, s_axi_aclk 0.382 ns
+     - clk 0.479, link_clk 0.490, s_axi_aclk 0.464 ns (bounds 0.5, 0.5, 0.522 ns)
+   * - static IR drop
+     - 0.2616% (VDD), 0.1623% (VSS)
+     - 0.2306% (VDD, 2.77 mV), 0.1669% (VSS, 2 mV)
+   * - power, sustained workload, typ
+     - 187.82 mW
+     - 191.98 mW (macros and partitions 137.23, clock 31.26 mW)
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (survivors 23, 105, 106)
+   * - line and branch coverage
+     - 684 of 684, 314 of 315
+     - 736 of 736, 348 of 349 (not ``rtl/ncr_counters.v:37``)
+   * - DRC
+     - clean, 862 rules (3,822 s)
+     - clean, 862 rules, density not checked (5,413 s)
+   * - LVS
+     - 11 of 11
+     - 11 of 11
+   * - synthesized cells, timed endpoints
+     - 45,101; 47,374
+     - 51,148; 49,220
 
 The project's top steps of the same ``make signoff`` that had ended passed:
 
@@ -60,7 +116,8 @@ The project's top steps of the same ``make signoff`` that had ended passed:
    top-scan-sim     PASS  SCAN PASS 12 chains, 21548 flip-flops; the cut chain fails, as it must
    xcheck-netlist   PASS  PASS on the design, and the netlist whose stub-port valid register holds its own output fails
 
-Flat timing runs after the top's sign-off step.
+Flat timing runs after the top's sign-off step, and ``make signoff`` cannot end with PASS while
+the goal is open.
 
 Flow figures of the same layout (the final stage's extraction, ``build/ncr_top/reports``):
 
@@ -75,4 +132,5 @@ Flow figures of the same layout (the final stage's extraction, ``build/ncr_top/r
    register_latency_s_axi_aclk_slow_ns 4.036
 
 The die is release 1.1's outline (1.5818e7 um2), over the locked die-area goal of 1.385e7 um2,
-which ``signoff/pending`` lists; that goal cannot pass on this outline.
+which ``signoff/pending`` lists; that goal cannot pass on this outline, and neither can
+``signoff run --release`` of the top.

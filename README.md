@@ -25,8 +25,8 @@ clean clone of 5aab0a4 started on 2026-12-25 and moved on to d0ddbc1 and f59b557
 (`runs/top_route_15.rst`), built the partition equal to release 1.1's and passed its sign-off
 and `--release` (partition_release_4). Its top went through the ECO stage and a fix round
 (f59b557), and the top's sign-off step (top_signoff_13, `runs/top_signoff_13.rst`) passed every
-check that had ended when this file was last written; rows that name release 1.3 say which
-run gave them. Release 1.2, the same
+check, 28 in all, and ended SIGNOFF OPEN on the die-area goal alone; rows that name release
+1.3 say which run gave them. Release 1.2, the same
 design on a smaller outline, is deferred (section Release 1.2). The locked limits hold the top
 to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) misses, so
 `signoff/pending` lists it and the top can end at best SIGNOFF OPEN until the goal is met.
@@ -51,8 +51,9 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | partition utilization | 52% at the start | 51.99% at the floorplan | partition_route_11, 88bf135 |
 | partition power, sustained workload | | 33.24 mW | partition_signoff_7, 88bf135 |
 | top setup slack, slow, signed-off parasitics | 0 ns | +0.065 ns, `stub_ready` to the stub queue (flow extraction +0.065 ns) | top_signoff_12, 88bf135 |
-| top setup slack, release 1.3 | 0 ns | +0.019 ns at slow (sign-off), the crossbar's `g_head[8].u_head.out_valid` into a clock gate's enable; -0.035 ns before the fix round | top_signoff_13, f59b557 |
-| top hold slack, release 1.3 | 0 ns | +0.042 ns at fast (flow extraction; sign-off's slack check passes) | top_route_15, f59b557 |
+| top setup slack, release 1.3 | 0 ns | +0.019 ns at slow (sign-off), the crossbar's `g_head[8].u_head.out_valid` into a clock gate's enable; -0.035 ns before the fix round (flow extraction +0.019 ns) | top_signoff_13, f59b557 |
+| top hold slack, release 1.3 | 0 ns | +0.042 ns fast, +0.096 ns typ, +0.137 ns slow (flow extraction +0.042 ns fast) | top_signoff_13, f59b557 |
+| top clock slew, port skew, IR drop, power, release 1.3 | as for release 1.1 | clock slew 96.6 ps typ; port skew clk 0.479, link_clk 0.490, s_axi_aclk 0.464 ns; IR 0.2306% (VDD), 0.1669% (VSS); 191.98 mW; DRC clean (862 rules), LVS 11 of 11; every electrical limit met | top_signoff_13, f59b557 |
 | top setup slack, release 1.2 | 0 ns | -1.060 ns on the routed top's extraction, -1.173 ns after the first ECO round, `stub_ready` into the stub queue; not closed, no final layout | release run of 342936e resumed at 30d9bb3 (runs/top_place_9.rst) |
 | top fences, release 1.2 | every member inside | all inside on the placed top and after the tree; 19 outside (at most 7.56 um) after the global-route stage and routing, a miss | release run of 342936e (runs/top_place_9.rst) |
 | stub port's first cells, release 1.2 | within about 100 um of the pins | within 71.8 um on the placed top and 41.38 um on the routed top (final top not built) | release run of 342936e (runs/top_place_9.rst) |
@@ -147,14 +148,16 @@ Closed:
 
 Open:
 
-* Release 1.3's top (section Release 1.3). Its layout is built and its sign-off step
-  (top_signoff_13) passed every check that had ended when this file was last written; the
-  DRC, `make handoff` and `--release` of the top are recorded in `runs/top_signoff_13.rst` as
-  they end. The first ECO round's detailed routing took 1 h 36 min, 13 of its passes on one
-  thread over one spot of `g_link[5].u_fifo` whose crowding was not traced; the hold misses
-  that the global-route stage leaves (RSZ-0064) were not traced either. The fix round's
-  capture-skew buffer leaves the crossbar register `g_head[8].u_head.out_valid` +0.019 ns into
-  a clock gate's enable, the top's thinnest setup margin (`runs/top_route_15.rst`).
+* Release 1.3's top (section Release 1.3). Its sign-off step passed every check and ended
+  SIGNOFF OPEN on the die-area goal alone (top_signoff_13), so the top of release 1.3 is not
+  signed off; release 1.1 stays the signed-off release. `make handoff`, `--release` (which
+  cannot pass while the goal is open) and flat timing of the top of release 1.3 are recorded
+  in `runs/top_signoff_13.rst` as they end. The first ECO round's detailed routing took
+  1 h 36 min, 13 of its passes on one thread over one spot of `g_link[5].u_fifo` whose
+  crowding was not traced; the hold misses that the global-route stage leaves (RSZ-0064) were
+  not traced either. The fix round's capture-skew buffer leaves the crossbar register
+  `g_head[8].u_head.out_valid` +0.019 ns into a clock gate's enable, the top's thinnest setup
+  margin, and hold at fast keeps +0.042 ns (`runs/top_route_15.rst`).
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -202,7 +205,7 @@ Open:
   FIFO's clear acknowledge) only makes `link_ready` rise four cycles sooner after a link reset,
   which the interface bounds from above only, so no run written from the interface catches it.
 
-## Release 1.3 (top sign-off in progress)
+## Release 1.3 (partition signed off; top SIGNOFF OPEN on the die-area goal)
 
 Release 1.3 is the repaired top on release 1.1's outline and flow, with release 1.1's
 partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GDS
@@ -240,7 +243,11 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
   slow, +0.042 ns hold at fast, no slew miss (`runs/top_route_15.rst`). Final netlist MD5
   2ce09a16ddaeda15d5d8a96a597b4b31. Both sustained loads pass on the final netlists
   (`runs/sustained_1.rst`).
-* **Top sign-off:** `runs/top_signoff_13.rst`.
+* **Top sign-off:** SIGNOFF OPEN, 28 passed, open: goals (die area 1.5818e7 um2 against the
+  locked 1.385e7 um2, listed in `signoff/pending`); every other check passed, DRC and LVS
+  clean, setup +0.019 ns, hold +0.042 ns (top_signoff_13, `runs/top_signoff_13.rst`). The
+  project's top-check, top-scan-sim (12 chains, 21,548 flip-flops) and xcheck-netlist steps
+  passed.
 
 ## Release 1.2 (deferred)
 
