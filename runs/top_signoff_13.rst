@@ -116,8 +116,35 @@ The project's top steps of the same ``make signoff`` that had ended passed:
    top-scan-sim     PASS  SCAN PASS 12 chains, 21548 flip-flops; the cut chain fails, as it must
    xcheck-netlist   PASS  PASS on the design, and the netlist whose stub-port valid register holds its own output fails
 
-Flat timing runs after the top's sign-off step, and ``make signoff`` cannot end with PASS while
-the goal is open.
+Flat timing of the top with every partition copy's own extraction then passed in all six
+sessions (``make signoff``'s flat-timing step, 12.5 minutes):
+
+.. code-block:: text
+
+   func-slow:  FLAT worst setup 0.019 ns, hold 0.137 ns
+   func-typ:   FLAT worst setup 1.485 ns, hold 0.096 ns
+   func-fast:  FLAT worst setup 2.234 ns, hold 0.042 ns
+   shift-slow: FLAT worst setup 18.847 ns, hold 0.137 ns
+   shift-typ:  FLAT worst setup 20.326 ns, hold 0.096 ns
+   shift-fast: FLAT worst setup 21.180 ns, hold 0.042 ns
+
+``make signoff`` ended at 12:40 UTC, 133 minutes after the last resume, with every step but the
+top's sign-off passing (``build/signoff-summary.txt``; the summary names ``f59b557+wip``
+because the sign-off step had written ``runs/signoff.csv`` in the clone):
+
+.. code-block:: text
+
+   partition-build      PASS          0.0
+   top-build            PASS         30.3
+   partition-signoff    PASS         14.1  28 passed
+   partition-check      PASS          0.1
+   partition-scan-sim   PASS          0.2
+   top-signoff          OPEN         90.5  every failure listed in signoff/pending: 28 passed; open: goals
+   top-check            PASS          0.3
+   top-scan-sim         PASS         14.5
+   xcheck-netlist       PASS          1.9
+   flat-timing          PASS         12.5
+   make signoff: FAIL, 1 of 10 steps did not pass
 
 Flow figures of the same layout (the final stage's extraction, ``build/ncr_top/reports``):
 
