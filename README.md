@@ -240,9 +240,12 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
   violation. Its three ECO rounds read -0.620, -0.473 and -0.033 ns of setup on their
   extractions and left -0.035 ns and one macro pin at 0.64 ns of slew (limit 0.60), the only
   two misses of a sign-off step on that layout. The fix round mended both: +0.019 ns setup at
-  slow, +0.042 ns hold at fast, no slew miss (`runs/top_route_15.rst`). Final netlist MD5
-  2ce09a16ddaeda15d5d8a96a597b4b31. Both sustained loads pass on the final netlists
-  (`runs/sustained_1.rst`).
+  slow, +0.042 ns hold at fast, no slew miss (`runs/top_route_15.rst`). Both sustained loads
+  pass on the final netlists (`runs/sustained_1.rst`).
+* **Hashes (MD5), release run at f59b557:** top synthesized netlist
+  3d0c6a3b4cf115d69e2d8d5ad7b58b42, final netlist 2ce09a16ddaeda15d5d8a96a597b4b31, GDS
+  3b9c813d39bbb4fea6ceba14c186ff67; the partition's are release 1.1's (above). A second build
+  of release 1.3 was not made, so its repeat is not shown.
 * **Top sign-off:** SIGNOFF OPEN, 28 passed, open: goals (die area 1.5818e7 um2 against the
   locked 1.385e7 um2, listed in `signoff/pending`); every other check passed, DRC and LVS
   clean, setup +0.019 ns, hold +0.042 ns (top_signoff_13, `runs/top_signoff_13.rst`). The
