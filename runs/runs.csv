@@ -125,3 +125,4 @@ top_route_15_eco,d0ddbc1,ncr_top,eco,-0.033,-0.033,0.042,,0,,,"release run of re
 top_route_15_final_eco,d0ddbc1,ncr_top,final,-0.035,-0.035,0.042,,0,,,"final stage on the ECO stage's layout: worst u_crossbar g_head[7] out_data[21] into g_head[8].u_head.out_valid (capture 0.563 ns before launch); A_MEN of u_stub_queue macro 1 at 0.64 ns slew against 0.60; sign-off stopped at 10:26 UTC in its DRC after FAIL electrical (that slew) and FAIL slack (-0.035255 ns), every other check that ended passed, lvs 11 of 11"
 top_route_15_fix,f59b557,ncr_top,fix,0.019,0.000,0.042,,0,,,"fix round (flow/top_eco_fix.tcl, setup margin 0.05 ns) on eco.odb in the release clone at 12 threads: out_valid clocked one step later (capture_skew_buffer_fix_0), u_stub_queue/_1594_ sized a21oi_1 to a21oi_2; 5 cells changed, 46 nets routed again, 0 violations, 0 antennas; estimate +0.054; final stage on it: setup +0.019 slow, hold +0.042 fast and +0.137 slow, no slew miss; equal to a trial at 6 threads on a copy"
 top_signoff_13,f59b557,ncr_top,signoff,0.019,0.000,0.042,,0,1444090,51148,"release run of release 1.3 after the fix round: signoff run --record SIGNOFF OPEN, 28 passed, open: goals (die_area_um2 1.5818e7 against 1.385e7, pending); slack, electrical, clocks, power 191.98 mW, IR 0.2306% VDD, DRC clean 862 rules (5,413 s), LVS 11 of 11, mutants 29/30 and 18/20; top-check, top-scan-sim, xcheck-netlist PASS; runs/top_signoff_13.rst"
+top_release_2,f59b557,ncr_top,signoff,0.019,0.000,0.042,,0,1444090,51148,"signoff run --release on top_signoff_13's layout after make handoff: SIGNOFF FAIL, 29 passed, failed: goals (die_area_um2 1.5818e7 against 1.385e7, pending, which --release fails); record 16 of 16; 1,194 s"

@@ -161,3 +161,27 @@ Flow figures of the same layout (the final stage's extraction, ``build/ncr_top/r
 The die is release 1.1's outline (1.5818e7 um2), over the locked die-area goal of 1.385e7 um2,
 which ``signoff/pending`` lists; that goal cannot pass on this outline, and neither can
 ``signoff run --release`` of the top.
+
+Release bars (top_release_2)
+----------------------------
+
+After ``make handoff`` in the same clone (12:37 UTC; the top's 14 views and their
+``SHA256SUMS``, the abstract read back in OpenROAD, the sign-off extractions of this run, whose
+verdict the hand-off names as OPEN), ``signoff run signoff/ncr_top.toml --release -j 8 --out
+build/signoff-top-release`` ran on this run's own layout from 12:37 to 12:57 UTC
+(top_release_2):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1189 s
+   PASS  lvs          11 of 11 items passed, 1194 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 1.5818e+07 (at most 1.385e+07) [open: the die is release 1.1's outline, ...]
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL ncr_top (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
+
+Under ``--release`` a pending item fails, so the top of release 1.3 fails its release bars on
+the die-area goal alone; every other check passed, and the record matched the 16 figures of
+``runs/signoff.csv`` written by the step above.

@@ -78,7 +78,7 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes in all six sessions; the one recorded line, from a `shift` session (40 ns, corner not recorded), gives worst setup 21.186 ns and hold 0.056 ns over all paths; the `func` figures were not recorded (release 1.1); `func` worst setup +0.019 ns at slow, worst hold +0.042 ns at fast, all six sessions pass (release 1.3) | second release run's flat-timing step, 88bf135; release run of release 1.3, f59b557 (`runs/top_signoff_13.rst`) |
 | rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
 | synthesis and placement repeat | one netlist, one database | `make synth-repeat` and `make place-repeat` pass | CI on 87716f4 |
-| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each (release 1.1); partition 29 passed, record 16 of 16, top not run (release 1.3) | partition_release_3, top_release_1, 88bf135; partition_release_4, 5aab0a4 |
+| release bars (`signoff run --release`) | SIGNOFF PASS at both levels | partition 29 passed, top 30 passed, record 16 of 16 at each (release 1.1); partition SIGNOFF PASS, 29 passed, record 16 of 16; top SIGNOFF FAIL on the pending die-area goal alone, 29 passed, record 16 of 16 (release 1.3) | partition_release_3, top_release_1, 88bf135; partition_release_4, 5aab0a4; top_release_2, f59b557 |
 
 ## Status
 
@@ -151,8 +151,8 @@ Open:
 * Release 1.3's top (section Release 1.3). Its sign-off step passed every check and ended
   SIGNOFF OPEN on the die-area goal alone (top_signoff_13), so the top of release 1.3 is not
   signed off; release 1.1 stays the signed-off release. Flat timing passes in all six
-  sessions and `make handoff` wrote the top's 14 views; `--release` of the top (which cannot
-  pass while the goal is open) is recorded in `runs/top_signoff_13.rst` when it ends. The first ECO round's detailed routing took
+  sessions and `make handoff` wrote the top's 14 views; `--release` of the top fails on the
+  goal alone, 29 passed, record 16 of 16 (top_release_2, `runs/top_signoff_13.rst`). The first ECO round's detailed routing took
   1 h 36 min, 13 of its passes on one thread over one spot of `g_link[5].u_fifo` whose
   crowding was not traced; the hold misses that the global-route stage leaves (RSZ-0064) were
   not traced either. The fix round's capture-skew buffer leaves the crossbar register
@@ -249,8 +249,10 @@ partition (its build repeats: final netlist c8b2589e1546d50a4037fbd7be02ffad, GD
 * **Top sign-off:** SIGNOFF OPEN, 28 passed, open: goals (die area 1.5818e7 um2 against the
   locked 1.385e7 um2, listed in `signoff/pending`); every other check passed, DRC and LVS
   clean, setup +0.019 ns, hold +0.042 ns (top_signoff_13, `runs/top_signoff_13.rst`). The
-  project's top-check, top-scan-sim (12 chains, 21,548 flip-flops) and xcheck-netlist steps
-  passed.
+  project's top-check, top-scan-sim (12 chains, 21,548 flip-flops), xcheck-netlist and
+  flat-timing steps passed, so `make signoff` ended with that one step not passing. After `make
+  handoff`, `--release` ended SIGNOFF FAIL on the same goal, 29 passed, record 16 of 16
+  (top_release_2).
 
 ## Release 1.2 (deferred)
 
