@@ -318,10 +318,19 @@ key and the round's source database (``mk/top.mk``). The change sets no stage ke
 not rebuild this run's stages. It was seen to keep rounds with their marks in place and to rerun
 them all once the routed database was newer.
 
+Result
+------
+
+The fix round ran in the release clone from 10:27 to 10:49 UTC at 12 threads and repeated the
+trial's repair to the cell (5 cells changed, 46 nets routed again, 0 violations after eight
+passes, no antenna violation). The final stage read +0.019 ns setup at slow and +0.042 ns hold
+at fast, and sign-off read the same (``runs/top_signoff_13.rst``: SIGNOFF OPEN, 28 passed, open
+only on the pending die-area goal). Both sustained loads pass on the final netlists
+(``runs/sustained_1.rst``).
+
 Not run
 -------
 
-* The ECO's later rounds, the final stage, GDS and views of the top, and the top's sign-off,
-  scan shift, four-state and flat-timing steps of this run.
-* ``make handoff`` for the top, ``--release`` of the top and the sustained runs on the top's
-  final netlist.
+* A second clean build of release 1.3, so its repeat is not shown.
+* The 0.12 ns hold margin's round to its end, and a trace of the crowding at
+  ``g_link[5].u_fifo`` or of the hold misses that the global-route stage leaves.
