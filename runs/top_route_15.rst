@@ -322,8 +322,9 @@ Result
 ------
 
 The fix round ran in the release clone from 10:27 to 10:49 UTC at 12 threads and repeated the
-trial's repair to the cell (5 cells changed, 46 nets routed again, 0 violations after eight
-passes, no antenna violation). The final stage read +0.019 ns setup at slow and +0.042 ns hold
+trial's repair to the cell (5 cells changed, 46 nets routed again; 143 violations after the
+first pass and 0 after the fourth; one antenna repair, whose routing went from 213 to 0; no
+antenna violation left). The final stage read +0.019 ns setup at slow and +0.042 ns hold
 at fast, and sign-off read the same (``runs/top_signoff_13.rst``: SIGNOFF OPEN, 28 passed, open
 only on the pending die-area goal). Both sustained loads pass on the final netlists
 (``runs/sustained_1.rst``).
