@@ -144,7 +144,8 @@ Closed:
   minutes beside a layout run, and so did a clean clone of 8d502a9 (800 s). On the replaced
   build machine, clean clones of 5aab0a4, d36c05d and dc4d115 passed it with HOME unset, 9
   passed and 0 failed, in 12 to 20 minutes each beside layout runs, and so did a clean clone
-  of f59b557 (the fix round; 11.5 minutes beside the release run).
+  of f59b557 (the fix round; 11.5 minutes beside the release run) and of 1c8b085 (the
+  release run's records; about 10.5 minutes).
 
 Open:
 
