@@ -73,12 +73,12 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=core_reset:reset_queue",
+      "+test=core_reset:reset_queue:reset_head",
       "+test=reset_sweep:reset_edge",
       "+test=link_reset",
       "+test=axi_reset",
       "+test=stall",
-      "+test=close_delay",
+      "+test=close_delay:close_at_head",
       "+test=seams",
       "+test=registers",
       "+test=pressure:rated_late:mixed_queue:read_write",

@@ -1386,6 +1386,155 @@ module ncr_top_tb;
     expect_counters(seeds, kept, events);
   endtask
 
+  // WORDS AT THE RANGE STEP
+  // A word of the next event waits at the head of its link's aligner when a strobe opens that
+  // event, and the words behind it reach the core side right at the range step. The link clock's
+  // rising edges are 1.37 ns + (m + 0.5) link periods, so a word can be put on a chosen edge.
+  localparam int STEP_FIRST = 9;
+  localparam int STEP_ROUNDS = 360;
+  localparam int STEP_OPEN_CYCLES = 59;
+  localparam int STEP_CLOSE_CYCLES = 60;
+  localparam int STEP_HEAD_DELAY = 22;    // cycles from the strobe before to the waiting word
+  localparam int HEAD_FIRST = 20;
+  localparam int HEAD_ROUNDS = 48;
+  localparam int HEAD_RESET_CYCLES = 16;
+  localparam int HEAD_ROUND_CYCLES = 500;
+
+  // Each half period is rounded to the time precision of 1 ps, and over the 60,000 cycles of a
+  // run that differs from the nominal period by several nanoseconds.
+  function automatic real to_precision(input real half);
+    return $floor(half * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic real clk_edge(input int start);
+    return (2 * start + 1) * to_precision(period_ns / 2.0);
+  endfunction
+
+  // The last rising link edge at or before a time
+  function automatic int link_edge_before(input real at);
+    return $floor((at - 1.37 - to_precision(link_period_ns / 2.0)) / (2.0 * to_precision(link_period_ns / 2.0)));
+  endfunction
+
+  // Offered at the falling edge before rising edge m, so that it is taken at that edge
+  function automatic real on_link_edge(input int m);
+    return 1.37 + 2 * m * to_precision(link_period_ns / 2.0) - 0.05;
+  endfunction
+
+  task automatic step_word(input int link, input real offered, input int number, input int eta, input int phi,
+                           input int charge_class, input int deadline);
+    word_link.push_back(link);
+    word_cleared.push_back(1'b0);
+    word_release.push_back(offered);
+    word_data.push_back({13'd0, 2'(charge_class), 5'(phi), 5'(eta), 7'(number)});
+    word_deadline.push_back(deadline);
+  endtask
+
+  task automatic expect_cells(input int index, input int cells [$], input int classes [$]);
+    for (int position = 0; position < CELLS; position++)
+      cell_class[position] = -1;
+    foreach (cells[i])
+      cell_class[cells[i]] = classes[i];
+    void'(expect_event(index));
+  endtask
+
+  // The event may also come out empty, when its one word was judged against the range before
+  // the strobe that it was sent beside and dropped as early.
+  task automatic or_empty(input int index);
+    event_option_count[event_option_count.size() - 1] = 2;
+    option_word_first.push_back(expected_words.size());
+    option_word_count.push_back(1);
+    expected_words.push_back({2'b11, 55'd0, 7'(index)});
+  endtask
+
+  // Event a opens, and 22 cycles later word A of event b = a + 1 waits at its aligner's head.
+  // Event b opens 59 cycles after a. Word B of event c = a + 2 is taken on one of four link
+  // edges around that strobe, from the last edge before it to the third after it, and word W of
+  // event b on the next edge. Events c and a + 3 follow 60 cycles apart, and a + 3 starts the
+  // next round. Event b must hold A and W: W is taken after the strobe that opens b, or before
+  // it as a word of the next event, and either way 60 cycles before b closes. B may be dropped
+  // as early only when it is taken before that strobe. The link and the edge change from round
+  // to round, and the drift of the link clock against clk moves the phase.
+  task automatic build_close_at_head(input int base);
+    int current = base;
+    int late_edges = 0;
+    int seeds = 0;
+    int none [$];
+    for (int round = 0; round < STEP_ROUNDS; round++) begin
+      int a = (STEP_FIRST + 3 * round) % 128;
+      int link = round % LINKS;
+      int shift = (round / LINKS) % 4 - 1;
+      int opened;
+      int m;
+      for (int k = 0; k < 3; k++) begin
+        slot_start.push_back(current);
+        strobe_cycle.push_back(current);
+        strobe_index.push_back(7'((a + k) % 128));
+        current += k == 0 ? STEP_OPEN_CYCLES : STEP_CLOSE_CYCLES;
+      end
+      opened = slot_start[3 * round + 1];
+      m = link_edge_before(clk_edge(opened)) + shift;
+      step_word(link, sample_time(slot_start[3 * round] + STEP_HEAD_DELAY), (a + 1) % 128, 3, 2, 3, 3 * round + 2);
+      step_word(link, on_link_edge(m), (a + 2) % 128, 7, 6, 2, 3 * round + 3);
+      step_word(link, on_link_edge(m + 1), (a + 1) % 128, 11, 10, 1, 3 * round + 2);
+      expect_cells(a, none, none);
+      expect_cells((a + 1) % 128, '{32 * 3 + 2, 32 * 11 + 10}, '{3, 1});
+      expect_cells((a + 2) % 128, '{32 * 7 + 6}, '{2});
+      seeds += 2;
+      if (shift <= 0) begin
+        or_empty((a + 2) % 128);
+        late_edges++;
+      end else
+        seeds++;
+    end
+    slot_start.push_back(current);
+    strobe_cycle.push_back(current);
+    strobe_index.push_back(7'((STEP_FIRST + 3 * STEP_ROUNDS) % 128));
+    slot_start.push_back(current + STEP_CLOSE_CYCLES);
+
+    final_reads.push_back(line_of(AXI_READ, 12'h200, 0, 0, 64'd0));
+    final_reads.push_back(line_of(AXI_READ, 12'h204, 0, 2 << 4, {32'(late_edges), 32'd0}));
+    final_reads.push_back(line_of(AXI_READ, 12'h210, 0, 0, 64'd0));
+    final_reads.push_back(line_of(AXI_READ, 12'h214, 0, 2 << 4, {32'(seeds + late_edges), 32'(seeds)}));
+    final_reads.push_back(line_of(AXI_READ, 12'h21C, 0, 0, 64'(3 * STEP_ROUNDS)));
+  endtask
+
+  // Words kept across a core reset are judged only at the head. Words P of event n + 1 and Q of
+  // n + 2 reach link L's FIFO during a core reset. The first strobe after it opens n, and the
+  // next opens n + 1 and closes n: P is stored, and Q then waits at the head as the next event's
+  // word, ahead of the close token of n. Word W of n + 1 is taken on one of the first four link
+  // edges after that strobe, so it is judged into the open event n + 1 about when the token
+  // passes Q. W must keep its verdict and be stored with P. LATE_DROPS is read before each reset.
+  task automatic build_reset_head(input int base);
+    int current = base;
+    int none [$];
+    for (int round = 0; round < HEAD_ROUNDS; round++) begin
+      int n = (HEAD_FIRST + 4 * round) % 128;
+      int link = round % LINKS;
+      int shift = 1 + round / LINKS;
+      int first = slot_start.size();
+      int m;
+      core_reset_cycle.push_back(current);
+      core_reset_length.push_back(HEAD_RESET_CYCLES);
+      slot_start.push_back(current);
+      step_word(link, sample_time(current + 2), (n + 1) % 128, 5, 20, 2, first + 3);
+      step_word(link, sample_time(current + 3), (n + 2) % 128, 25, 28, 3, first + 4);
+      for (int k = 0; k < 4; k++) begin
+        slot_start.push_back(current + HEAD_RESET_CYCLES + 10 + STEP_CLOSE_CYCLES * k);
+        strobe_cycle.push_back(slot_start[first + 1 + k]);
+        strobe_index.push_back(7'((n + k) % 128));
+      end
+      m = link_edge_before(clk_edge(slot_start[first + 2])) + shift;
+      step_word(link, on_link_edge(m), (n + 1) % 128, 15, 12, 1, first + 3);
+      expect_cells(n, none, none);
+      expect_cells((n + 1) % 128, '{32 * 5 + 20, 32 * 15 + 12}, '{2, 1});
+      expect_cells((n + 2) % 128, '{32 * 25 + 28}, '{3});
+      axi_operation.push_back(line_of(AXI_READ, 12'h200, 0, 0, 64'd0));
+      axi_cycle.push_back(slot_start[first + 4] + 250);
+      current += HEAD_ROUND_CYCLES;
+    end
+    slot_start.push_back(current);
+  endtask
+
   // SEQUENCE
   // A run is one test or several joined by colons (+test=reset_sweep:reset_edge). Every test
   // starts from the power-up state with an empty schedule and its own checks.
@@ -1496,7 +1645,7 @@ module ncr_top_tb;
   endtask
 
   function automatic bit has_case(input string name);
-    if (name == "overload" || name == "read_write")
+    if (name == "overload" || name == "read_write" || name == "close_at_head" || name == "reset_head")
       return 1'b0;
 `ifdef NCR_SUSTAINED
     if (name == "load")
@@ -1551,6 +1700,10 @@ module ncr_top_tb;
       build_overload(base);
     else if (test == "read_write")
       build_read_write(base);
+    else if (test == "close_at_head")
+      build_close_at_head(base);
+    else if (test == "reset_head")
+      build_reset_head(base);
     else
       load_cases(base);
     $display("test %s: %0d slots, %0d strobes, %0d expected events", test, slot_start.size() - 1,
