@@ -7,7 +7,8 @@ module ncr_aligner (
   output reg  [6:0]  range_oldest,
   output reg  [6:0]  range_newest,
   output reg         range_changed,
-  output wire        forget,
+  output wire        forget,        // every verdict, at a core reset
+  output wire        withdraw,      // the verdicts of the words judged before the last range step
 
   input  wire        word_valid,
   input  wire [18:0] word,          // {class, phi, eta, event}
@@ -84,7 +85,8 @@ module ncr_aligner (
 
   // A close token waits while words judged before the last range step are still held, unless
   // the head word waits for a strobe. A token that passes held words withdraws their verdicts
-  // from the next cycle, which is early enough, because the waiting head holds them back.
+  // from the next cycle, which is early enough, because the waiting head holds them back. Words
+  // judged after the range step keep their verdicts.
   reg        token_waiting;
   reg  [6:0] token_event;
   reg        waiting_seen;
@@ -95,7 +97,8 @@ module ncr_aligner (
   wire       push_close = token_room & (~word_held | waiting);
   wire [6:0] push_event = token_waiting ? token_event : close_event;
 
-  assign forget = ~rst_n | verdicts_dropped;
+  assign forget = ~rst_n;
+  assign withdraw = verdicts_dropped;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -12,6 +12,7 @@ module ncr_link_fifo (
   input  wire [6:0]  range_newest,
   input  wire        range_step,     // first cycle of a new open range
   input  wire        forget,         // every verdict given so far is judged again on reading
+  input  wire        withdraw,       // the verdicts of the words judged before the last range step
   output wire        read_valid,
   output wire [18:0] read_data,
   output reg  [1:0]  read_verdict,
@@ -206,19 +207,34 @@ module ncr_link_fifo (
     end
   end
 
+  // Each entry is marked at a range step once its word has been judged, and a withdrawal
+  // reaches the marked entries alone. A word judged after the step keeps its verdict.
+  wire [7:0] marked;
+
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_verdict
-      reg [1:0] verdict;
+      reg  [1:0] verdict;
+      reg        mark;
+      wire       judged_here = judge_valid & (judge_count[2:0] == entry);
 
       always @(posedge clk) begin
-        if (forget) begin
+        if (forget | (withdraw & mark & ~judged_here)) begin
           verdict <= CURRENT;
-        end else if (judge_valid & (judge_count[2:0] == entry)) begin
+        end else if (judged_here) begin
           verdict <= judge_verdict;
         end
       end
 
+      always @(posedge clk) begin
+        if (judged_here) begin
+          mark <= 1'b0;
+        end else if (range_step) begin
+          mark <= 1'b1;
+        end
+      end
+
       assign verdicts[2*entry +: 2] = verdict;
+      assign marked[entry] = mark;
     end
   endgenerate
 
@@ -262,11 +278,26 @@ module ncr_link_fifo (
     end
   end
 
+  // The head word's mark: a word fetched as it is judged is unmarked.
+  reg  head_mark;
+  wire fetch_marked = ~fetch_judged & (range_step | marked[read_count[2:0]]);
+
+  always @(posedge clk) begin
+    if (fetch) begin
+      head_mark <= fetch_marked;
+    end else if (range_step) begin
+      head_mark <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (forget) begin
       read_verdict <= CURRENT;
     end else if (fetch) begin
-      read_verdict <= fetch_judged ? judge_verdict : verdicts[2*read_count[2:0] +: 2];
+      read_verdict <= (withdraw & marked[read_count[2:0]] & ~fetch_judged) ? CURRENT :
+                      (fetch_judged ? judge_verdict : verdicts[2*read_count[2:0] +: 2]);
+    end else if (withdraw & head_mark) begin
+      read_verdict <= CURRENT;
     end
   end
 
@@ -274,9 +305,12 @@ module ncr_link_fifo (
 
   // Words judged before a range step hold the aligner's close tokens until they have left, so
   // that no word reaches a partition after the close of the event that it was judged into.
-  // The flag follows the registered counts, so it falls a cycle after the last such word.
+  // The flag is registered from the counts that the edge leaves: a word taken in this cycle,
+  // the last one judged before the step, clears it at once.
   reg  [3:0] held_limit;
   wire [3:0] taken = read_count - {3'd0, head_valid};
+  wire [3:0] taken_next = taken + 4'd1;
+  wire       take = head_valid & read_ready;
 
   always @(posedge clk) begin
     if (range_step) begin
@@ -288,9 +322,9 @@ module ncr_link_fifo (
     if (clear_seen | forget) begin
       read_held <= 1'b0;
     end else if (range_step) begin
-      read_held <= (judge_count != taken);
+      read_held <= (judge_count != taken) & ~(take & (judge_count == taken_next));
     end else begin
-      read_held <= read_held & (held_limit != taken);
+      read_held <= read_held & ~withdraw & ~(take & (held_limit == taken_next));
     end
   end
 
