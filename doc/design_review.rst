@@ -607,6 +607,26 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        (``runs/top_place_8.rst``); no global route has finished with it, and no layout is
        signed off with it. The partition's part stays open, since release 1.2 reuses the
        partition unchanged.
+   * - F36
+     - A close token that met a waiting head in the cycle after the last word judged before the
+       range step had left still saw the FIFO's held flag, which followed the counts a cycle
+       late. It passed the head and withdrew every verdict in the FIFO, including the store
+       verdict of a word judged into the open event after the step, and that word was dropped
+       as late once its event had closed.
+     - serious
+     - The held flag is registered from the counts that the edge leaves, and a withdrawal
+       reaches only the entries marked at the last range step, so a word judged after the step
+       keeps its verdict. A token can still pass held words after a core reset, when a word
+       that a FIFO held at the reset, or received before the first strobe after it, waits at
+       the head as the next event's. The words of the closing event behind it are then dropped
+       as late, which the interface states (Interface specification, section Words and the open
+       range).
+     - Top tests ``close_at_head`` (360 rounds, words taken on four link edges around the strobe
+       that opens their event) and ``reset_head`` (a word judged into the open event as the
+       token passes a word kept across a core reset); each failed on the design before the
+       repair (LATE_DROPS 100 in 360 rounds, 26 of 48 rounds). A probe that adds a word of the
+       closing event behind the kept word loses it in 48 of 48 rounds, as the interface states.
+     - Pass in the RTL bench, twelve runs. The layout with this repair is not signed off yet.
    * - DR13
      - The outline was derived from an early partition height of 1126.44 um. The released
        partition is 1130.22 um tall, so a 150 um spine needs 87 grid steps (1.3843e7 um2), and

@@ -242,14 +242,20 @@ below. For a word of event *e*:
 * *e* = newest + 1, or no event open: the word is judged again when it reaches the head of its
   link's aligner, against the range then. While it is still the next event's, it waits there
   and holds back the rest of its link, but not close tokens. A close token that passes it
-  withdraws the verdicts of the words behind it, which are then judged at the head as well.
+  withdraws the verdicts of the words behind it that were judged before the last accepted
+  strobe, and they are judged at the head as well. Words judged after that strobe keep their
+  verdicts.
 * (*e* - newest) mod 128 from 2 to 63: the word is dropped and counted in ``EARLY_DROPS``.
 * otherwise: the word is dropped and counted in ``LATE_DROPS``.
 
 A link that sends event *e* between the strobe that opens *e* and the strobe that closes it,
 at least 12 ``link_clk`` cycles before that closing strobe (counted from the ``link_clk`` edge
 of the word's transfer to the ``clk`` edge that samples the closing strobe), has every word
-stored, whatever waits behind the aligners.
+stored, whatever waits behind the aligners. The one exception follows a core reset. A word
+that a FIFO holds at the reset, or receives before the first strobe after it, is judged only at
+the head, and it can still be the next event's there when a strobe closes *e*. The close token
+of *e* then passes it, and the words of *e* behind it are judged at the head after the close and
+dropped as late.
 
 A cluster on a dead cell (see ``DEAD_MASK``) is dropped and counted in ``DEAD_DROPS``.
 

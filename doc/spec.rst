@@ -70,7 +70,9 @@ pass through the arbiter in one cycle, and the top is registered at these points
   crossing shows it, one word a cycle, and keeps a 2-bit verdict with each entry (store, late,
   early, or judge again at the head). At each range step it marks the words judged so far, and the
   aligner holds close tokens, in a register of one entry, until the marked words have left.
-  A word queued behind a busy partition therefore keeps the range of its arrival.
+  A word queued behind a busy partition therefore keeps the range of its arrival. The held flag
+  is registered from the counts after the edge, so it falls with the last marked word's take,
+  and a token that passes a waiting head withdraws the verdicts of the marked words alone.
 * Event control registers the combined ``close_space`` of the twelve aligners before it
   issues a close. A token can then arrive two cycles after the count that allowed it, behind up
   to two pushes, so the aligner queue has four entries and reports room at one or fewer. An

@@ -863,7 +863,7 @@ class TopCase:
                     newest = index
 
             # Words held at the aligners, then the slot's own words. A close token that passes a
-            # waiting head withdraws the verdicts behind it.
+            # waiting head withdraws the verdicts of the words judged before the strobe.
             for link in range(12):
                 waiting = blocked[link]
                 blocked[link] = []
