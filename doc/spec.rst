@@ -455,4 +455,7 @@ it.
 Release 1.3 changes the top's RTL for three faults that its runs ``overload``, ``reset_edge``
 and ``rated_late`` showed at the ports: a partition that lagged by more than eight events, a
 core reset of one edge late in a merge, and words queued behind a busy partition at the rated
-load (``runs/repairs_1.rst``). The partition's RTL is unchanged.
+load (``runs/repairs_1.rst``). Release 1.4 changes the link FIFO for a fault that the run
+``close_at_head`` showed: a close token that met a waiting head a cycle after the last held
+word had left withdrew the verdict of a word judged after the range step
+(``runs/repairs_2.rst``). The partition's RTL is unchanged.

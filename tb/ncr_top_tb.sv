@@ -1448,8 +1448,8 @@ module ncr_top_tb;
 
   // Event a opens, and 22 cycles later word A of event b = a + 1 waits at its aligner's head.
   // Event b opens 59 cycles after a. Word B of event c = a + 2 is taken on one of four link
-  // edges around that strobe, from the last edge before it to the third after it, and word W of
-  // event b on the next edge. Events c and a + 3 follow 60 cycles apart, and a + 3 starts the
+  // edges around that strobe, from the second last before it to the second after it, and word
+  // W of event b on the next edge. Events c and a + 3 follow 60 cycles apart, and a + 3 starts the
   // next round. Event b must hold A and W: W is taken after the strobe that opens b, or before
   // it as a word of the next event, and either way 60 cycles before b closes. B may be dropped
   // as early only when it is taken before that strobe. The link and the edge change from round
