@@ -126,3 +126,9 @@ top_route_15_final_eco,d0ddbc1,ncr_top,final,-0.035,-0.035,0.042,,0,,,"final sta
 top_route_15_fix,f59b557,ncr_top,fix,0.019,0.000,0.042,,0,,,"fix round (flow/top_eco_fix.tcl, setup margin 0.05 ns) on eco.odb in the release clone at 12 threads: out_valid clocked one step later (capture_skew_buffer_fix_0), u_stub_queue/_1594_ sized a21oi_1 to a21oi_2; 5 cells changed, 46 nets routed again, 0 violations, 0 antennas; estimate +0.054; final stage on it: setup +0.019 slow, hold +0.042 fast and +0.137 slow, no slew miss; equal to a trial at 6 threads on a copy"
 top_signoff_13,f59b557,ncr_top,signoff,0.019,0.000,0.042,,0,1444090,51148,"release run of release 1.3 after the fix round: signoff run --record SIGNOFF OPEN, 28 passed, open: goals (die_area_um2 1.5818e7 against 1.385e7, pending); slack, electrical, clocks, power 191.98 mW, IR 0.2306% VDD, DRC clean 862 rules (5,413 s), LVS 11 of 11, mutants 29/30 and 18/20; top-check, top-scan-sim, xcheck-netlist PASS; runs/top_signoff_13.rst"
 top_release_2,f59b557,ncr_top,signoff,0.019,0.000,0.042,,0,1444090,51148,"signoff run --release on top_signoff_13's layout after make handoff: SIGNOFF FAIL, 29 passed, failed: goals (die_area_um2 1.5818e7 against 1.385e7, pending, which --release fails); record 16 of 16; 1,194 s"
+partition_signoff_10,eb8e481,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of release 1.4 (clean clone of eb8e481): partition built from RTL equal to release 1.1 (4f7ec727..., c8b2589e..., 81a58231...); sign-off step SIGNOFF PASS, 28 passed, 707 s; partition-check and partition-scan-sim PASS"
+top_route_16_place,eb8e481,ncr_top,place,-0.008,-0.008,0.196,,,1223327,67510,"release run of release 1.4: 51,778 synthesized cells; worst core reset register through the aligner's ready into g_link[9].u_fifo/read_verdict (release 1.3 +0.056 on the same endpoint); runs/top_route_16.rst"
+top_route_16_cts,eb8e481,ncr_top,cts,-0.391,-2.763,-3.006,,,,,"32 clock gates moved later (release 1.3: 24); hold repair stopped with RSZ-0064 after 646 buffers at -2.842 on the crossbar head slices' scan inputs (release 1.3: 2,340 buffers, +0.003); hold -1.309 at fast; worst setup g_link[0].u_fifo verdict registers"
+top_route_16_grt,eb8e481,ncr_top,grt,-0.071,-0.071,-0.154,82,,,,"after repair; overflow Metal3 17, Metal5 65; hold -0.135 at fast; worst setup the read pointer of g_link[5].u_fifo"
+top_route_16_route,eb8e481,ncr_top,route,,,,,0,,,"detailed route 36,076 violations after the first pass, 0 after the 20th; antenna nets 55, 7, 1 over two repair rounds, each reroute ending at 0 violations; 14:28 to 16:22 UTC"
+top_route_16_eco1,eb8e481,ncr_top,eco,-0.983,-25.730,-0.281,,6286,,,"extraction before ECO round 1 (hold -0.134 at fast); worst g_link[0].u_fifo read_verdict and verdict registers; estimate after its repair +0.111 setup, +0.050 hold fast; 412 cells changed (66 hold buffers), 2,543 nets routed again; detailed route 19,501, 7,348, 6,286 violations after passes 0 to 2, its fourth pass on one thread at 17:56 UTC"
