@@ -91,11 +91,19 @@ worst paths are those of release 1.3, into the verdict registers of ``g_link[0].
 ns setup and +0.050 ns hold at fast, with 66 hold buffers (release 1.3: 175) and 412 cells
 changed (368).
 
-The round's detailed routing fell from 19,501 violations after its first pass to 7,348 and
-6,286 after the next two, about 11 to 15 minutes a pass at up to three threads' worth of CPU.
-Its fourth pass ran on one thread from about 17:45 UTC, with 6,025 violations at 30% at
-18:00 UTC, like the first round of release 1.3, whose passes 4 to 16 ran on one thread over
-``g_link[5].u_fifo``. Where this round's violations stand was not read.
+The round's detailed routing fell from 19,501 violations after its first pass to 7,348, 6,286,
+4,997 and 4,741 after the next four (15, 11, 12, 23 and 20 minutes), mostly on one thread from
+the fourth pass on. Its sixth pass stood at 50% with 4,727 violations at 18:41 UTC. Release
+1.3's same round, at the same hold margin, stood at 822 after its fourth pass and ended clean
+after its 18th, with passes 4 to 16 on one thread over ``g_link[5].u_fifo``. Where this round's
+violations lie was not read. The fifth pass's count by layer:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4741.
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing      811      0    112      0     91      0     27
+   Short             2386      2    905      1    245      1    160
 
 Not run
 -------

@@ -157,9 +157,9 @@ Closed:
   build machine, clean clones of 5aab0a4, d36c05d and dc4d115 passed it with HOME unset, 9
   passed and 0 failed, in 12 to 20 minutes each beside layout runs, and so did a clean clone
   of f59b557 (the fix round; 11.5 minutes beside the release run) and of 1c8b085 (the
-  release run's records; about 10.5 minutes). A clean clone of 051e8d3 (release 1.4's RTL and
-  tests) passed it with HOME unset, 9 passed and 0 failed, in about 12 minutes beside release
-  1.4's release run.
+  release run's records; about 10.5 minutes). Clean clones of 051e8d3 (release 1.4's RTL and
+  tests) and f6abfda (its records) passed it with HOME unset, 9 passed and 0 failed, in about
+  12 and 13 minutes beside release 1.4's release run.
 
 Open:
 
@@ -167,7 +167,8 @@ Open:
   the top's sign-off step, `make handoff`, `--release` of the top and `make
   sustained-netlist-top` on its netlists have not run to the end. Its extraction before the
   first ECO round reads -0.983 ns, worse than release 1.3's -0.620 ns on the same link FIFO
-  paths, so setup closure is not shown yet. Until then the README's layout figures are
+  paths, so setup closure is not shown yet, and the first round's detailed routing converges
+  more slowly than release 1.3's (4,741 violations after five passes). Until then the README's layout figures are
   release 1.3's, whose top does not have the repair of release 1.4.
 * Release 1.3's top (section Release 1.3). Its sign-off step passed every check and ended
   SIGNOFF OPEN on the die-area goal alone (top_signoff_13), so the top of release 1.3 is not
@@ -252,8 +253,9 @@ outline, flow and partition.
   stopped early, not traced), globally routed at -0.071 ns and hold -0.154 ns with an
   overflow of 82, and routed with no violation and no antenna net. The extraction before the
   first ECO round read -0.983 ns setup and -0.134 ns hold at fast; the round's repair
-  estimated +0.111 ns, and its detailed routing was still running on one thread (6,286
-  violations after its third pass) when this commit was made. The run is resumable in its
+  estimated +0.111 ns, and its detailed routing was still running, mostly on one thread, with
+  4,741 violations after its fifth pass (release 1.3's round stood at 822 after its fourth)
+  when this commit was made. The run is resumable in its
   clone: the ECO stage resumes after its last finished round.
 * **Not yet run:** the top's final layout, its sign-off step, `make handoff`, `--release` of the
   top and `make sustained-netlist-top` on its netlists. The top will end SIGNOFF OPEN at best,
