@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=core_reset:reset_queue:reset_head",
+      "+test=core_reset:reset_queue:reset_head:reset_chain:reset_first",
       "+test=reset_sweep:reset_edge",
       "+test=link_reset",
       "+test=axi_reset",

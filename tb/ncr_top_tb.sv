@@ -1399,6 +1399,18 @@ module ncr_top_tb;
   localparam int HEAD_ROUNDS = 48;
   localparam int HEAD_RESET_CYCLES = 16;
   localparam int HEAD_ROUND_CYCLES = 500;
+  localparam int WAIT_RESET_CYCLES = 16;
+  localparam int WAIT_STROBE_DELAY = 24;  // cycles from the end of the reset to the first strobe
+  localparam int WAIT_SLOT_CYCLES = 60;
+  localparam int WAIT_WORD_DELAY = 15;    // cycles from a strobe to the words sent beside it
+  localparam int WAIT_READ_DELAY = 250;   // cycles from the last strobe to the counter reads
+  localparam int CHAIN_FIRST = 40;
+  localparam int CHAIN_ROUNDS = 24;
+  localparam int CHAIN_STROBES = 9;
+  localparam int CHAIN_ROUND_CYCLES = 820;
+  localparam int OPEN_FIRST = 100;
+  localparam int OPEN_ROUNDS = 42;
+  localparam int OPEN_ROUND_CYCLES = 520;
 
   // Each half period is rounded to the time precision of 1 ps, and over the 60,000 cycles of a
   // run that differs from the nominal period by several nanoseconds.
@@ -1535,6 +1547,103 @@ module ncr_top_tb;
     slot_start.push_back(current);
   endtask
 
+  // A round of the tests below: a core reset at cycle current, except in round 0, which follows
+  // the power-up, and strobes for n onwards 60 cycles apart from WAIT_STROBE_DELAY after it.
+  task automatic wait_round(input int round, input int current, input int n, input int strobes);
+    int first = slot_start.size();
+    if (round > 0) begin
+      core_reset_cycle.push_back(current);
+      core_reset_length.push_back(WAIT_RESET_CYCLES);
+    end
+    slot_start.push_back(current);
+    for (int k = 0; k < strobes; k++) begin
+      slot_start.push_back(current + WAIT_RESET_CYCLES + WAIT_STROBE_DELAY + WAIT_SLOT_CYCLES * k);
+      strobe_cycle.push_back(slot_start[first + 1 + k]);
+      strobe_index.push_back(7'((n + k) % 128));
+    end
+  endtask
+
+  task automatic read_drops(input int at, input int late, input int early);
+    axi_operation.push_back(line_of(AXI_READ, 12'h200, 0, 0, 64'(late)));
+    axi_cycle.push_back(at);
+    axi_operation.push_back(line_of(AXI_READ, 12'h204, 0, 0, 64'(early)));
+    axi_cycle.push_back(at);
+  endtask
+
+  // Link L sends P of event n + 1 and Q of n + 2 after a reset and before any strobe. The
+  // first strobe opens n, so P waits at the head of its aligner and Q, two events ahead, is
+  // dropped as early. Z of n + 3 follows 15 cycles later and is dropped as early too. Strobes
+  // for n + 1 to n + 8 come 60 cycles apart, and 15 cycles after each of the first four, L
+  // sends a word of n + 4 to n + 7, three events ahead and dropped, and then V of the event
+  // just opened. Every V is stored. LATE_DROPS and EARLY_DROPS are read before each reset.
+  // Round 0 starts from the power-up, the others from a core reset, and the link changes from
+  // round to round.
+  task automatic build_reset_chain(input int base);
+    int current = base;
+    int none [$];
+    for (int round = 0; round < CHAIN_ROUNDS; round++) begin
+      int n = (CHAIN_FIRST + CHAIN_STROBES * round) % 128;
+      int link = round % LINKS;
+      int start = current + WAIT_RESET_CYCLES;
+      int first = slot_start.size();
+      wait_round(round, current, n, CHAIN_STROBES);
+
+      // Words of event n + j close at slot first + 2 + j
+      step_word(link, sample_time(start + 2), (n + 1) % 128, 5, 20, 3, first + 3);
+      step_word(link, sample_time(start + 3), (n + 2) % 128, 25, 28, 2, first + 4);
+      step_word(link, sample_time(slot_start[first + 1] + WAIT_WORD_DELAY), (n + 3) % 128, 9, 3, 2, first + 5);
+      for (int k = 1; k <= 4; k++) begin
+        real offered = sample_time(slot_start[first + 1 + k] + WAIT_WORD_DELAY);
+        step_word(link, offered, (n + 3 + k) % 128, 28, 6, 2, first + 5 + k);
+        step_word(link, offered, (n + k) % 128, 15, 12, 1, first + 2 + k);
+      end
+
+      expect_cells(n, none, none);
+      expect_cells((n + 1) % 128, '{32 * 5 + 20, 32 * 15 + 12}, '{3, 1});
+      for (int k = 2; k < 5; k++)
+        expect_cells((n + k) % 128, '{32 * 15 + 12}, '{1});
+      for (int k = 5; k < 8; k++)
+        expect_cells((n + k) % 128, none, none);
+
+      read_drops(slot_start[first + CHAIN_STROBES] + WAIT_READ_DELAY, 0, 6);
+      current += CHAIN_ROUND_CYCLES;
+    end
+    slot_start.push_back(current);
+  endtask
+
+  // Link L sends P of event n + 1 and Q of n + 2 before the first strobe after a reset, during
+  // the core reset in some rounds and after it in the others. The first strobe opens n, and L
+  // sends X of n 4 to 24 cycles later, behind P waiting at the head. Strobes for n + 1 to
+  // n + 3 follow 60 cycles apart. X is stored in n and P in n + 1, and Q, two events ahead of
+  // the first strobe, is dropped as early. LATE_DROPS and EARLY_DROPS are read before each
+  // reset. Round 0 starts from the power-up, and the link, the delay of X and the kind of start
+  // change from round to round.
+  task automatic build_reset_first(input int base);
+    int current = base;
+    int none [$];
+    for (int round = 0; round < OPEN_ROUNDS; round++) begin
+      int n = (OPEN_FIRST + 4 * round) % 128;
+      int link = round % LINKS;
+      int delay = 4 + round % 21;
+      bit in_reset = round > 0 && round / LINKS % 2 == 1;
+      int start = current + WAIT_RESET_CYCLES;
+      int sent = in_reset ? current : start;
+      int first = slot_start.size();
+      wait_round(round, current, n, 4);
+
+      step_word(link, sample_time(sent + 2), (n + 1) % 128, 5, 20, 3, first + 3);
+      step_word(link, sample_time(sent + 3), (n + 2) % 128, 25, 28, 2, first + 4);
+      step_word(link, sample_time(slot_start[first + 1] + delay), n, 13, 9, 1, first + 2);
+      expect_cells(n, '{32 * 13 + 9}, '{1});
+      expect_cells((n + 1) % 128, '{32 * 5 + 20}, '{3});
+      expect_cells((n + 2) % 128, none, none);
+
+      read_drops(slot_start[first + 4] + WAIT_READ_DELAY, 0, 1);
+      current += OPEN_ROUND_CYCLES;
+    end
+    slot_start.push_back(current);
+  endtask
+
   // SEQUENCE
   // A run is one test or several joined by colons (+test=reset_sweep:reset_edge). Every test
   // starts from the power-up state with an empty schedule and its own checks.
@@ -1645,7 +1754,8 @@ module ncr_top_tb;
   endtask
 
   function automatic bit has_case(input string name);
-    if (name == "overload" || name == "read_write" || name == "close_at_head" || name == "reset_head")
+    if (name == "overload" || name == "read_write" || name == "close_at_head" || name == "reset_head"
+        || name == "reset_chain" || name == "reset_first")
       return 1'b0;
 `ifdef NCR_SUSTAINED
     if (name == "load")
@@ -1704,6 +1814,10 @@ module ncr_top_tb;
       build_close_at_head(base);
     else if (test == "reset_head")
       build_reset_head(base);
+    else if (test == "reset_chain")
+      build_reset_chain(base);
+    else if (test == "reset_first")
+      build_reset_first(base);
     else
       load_cases(base);
     $display("test %s: %0d slots, %0d strobes, %0d expected events", test, slot_start.size() - 1,
