@@ -836,6 +836,7 @@ class TopCase:
 
             # Strobe
             closing = []
+            first_range = False
             if slot.strobe:
                 index = slot.index
                 if last_accepted is not None and cycle - last_accepted < SLOT_CYCLES:
@@ -846,6 +847,7 @@ class TopCase:
                     last_accepted = cycle
                     history = (history + [index])[-8:]
                     opened = Instance(index)
+                    first_range = not open_events
                     if open_events and index == (newest + 1) % EVENTS:
                         closing = [instance for instance in open_events
                                    if (index - instance.index) % EVENTS >= config.close_delay]
@@ -862,17 +864,17 @@ class TopCase:
                     open_events.append(opened)
                     newest = index
 
-            # Words held at the aligners, then the slot's own words. A close token that passes a
-            # waiting head withdraws the verdicts of the words judged before the strobe.
+            # Words held at the aligners, then the slot's own words. The first range after
+            # power-up or a core reset judges the words behind each head as if they arrived now.
             for link in range(12):
                 waiting = blocked[link]
+                if first_range:
+                    waiting = waiting[:1] + [(word, key, verdict_of(word)) for word, key, _ in waiting[1:]]
                 blocked[link] = []
                 for position, item in enumerate(waiting):
                     if judge(link, item):
                         blocked[link] = waiting[position:]
                         break
-                if closing:
-                    withdraw(link)
             reset_ns = slot.core_reset[0] * 8.6956 if slot.core_reset else None
             for link, delay, word, filler, cleared in slot.words:
                 key = None if filler or cleared else (number, link, delay, word)

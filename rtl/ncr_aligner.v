@@ -8,7 +8,6 @@ module ncr_aligner (
   output reg  [6:0]  range_newest,
   output reg         range_changed,
   output wire        forget,        // every verdict, at a core reset
-  output wire        withdraw,      // the verdicts of the words judged before the last range step
 
   input  wire        word_valid,
   input  wire [18:0] word,          // {class, phi, eta, event}
@@ -67,8 +66,9 @@ module ncr_aligner (
   localparam CURRENT = 2'd3;    // the next event, or a verdict given up: judged when read
 
   // The FIFO judges words as they arrive, and the verdict is read with the word. A word of the
-  // next event, and any word whose verdict was given up, is judged again against the range when
-  // it is read, and waits there while it is still the next event's.
+  // next event, and a head word read before the first strobe or kept across a core reset, is
+  // judged again against the range when it is read, and waits there while it is still the next
+  // event's.
   wire [1:0] read_judgement;
 
   ncr_range_verdict u_read_verdict (
@@ -79,36 +79,28 @@ module ncr_aligner (
     .verdict    (read_judgement)
   );
   wire [1:0] verdict = (word_verdict == CURRENT) ? read_judgement : word_verdict;
-  wire       waiting = word_valid & (verdict == CURRENT);
 
   // CLOSE TOKENS
 
-  // A close token waits while words judged before the last range step are still held, unless
-  // the head word waits for a strobe. A token that passes held words withdraws their verdicts
-  // from the next cycle, which is early enough, because the waiting head holds them back. Words
-  // judged after the range step keep their verdicts.
+  // A close token waits while words judged before the last range step are still held, so that
+  // they reach the partition ahead of the close. A head that waits for a strobe never holds
+  // such words back, because a word judged as the next event's before a step is open after it,
+  // and no word is judged while no event is open.
   reg        token_waiting;
   reg  [6:0] token_event;
-  reg        waiting_seen;
-  reg        verdicts_dropped;
   reg  [2:0] count;
   wire       token_valid = close_valid | token_waiting;
   wire       token_room = token_valid & (count != 3'd4);
-  wire       push_close = token_room & (~word_held | waiting);
+  wire       push_close = token_room & ~word_held;
   wire [6:0] push_event = token_waiting ? token_event : close_event;
 
   assign forget = ~rst_n;
-  assign withdraw = verdicts_dropped;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       token_waiting <= 1'b0;
-      waiting_seen <= 1'b0;
-      verdicts_dropped <= 1'b0;
     end else begin
       token_waiting <= token_valid & ~push_close;
-      waiting_seen <= waiting;
-      verdicts_dropped <= push_close & word_held;
     end
   end
 
@@ -118,9 +110,8 @@ module ncr_aligner (
     end
   end
 
-  // A close token takes the queue input for its cycle, so the word is judged a cycle later. A
-  // token that passes held words leaves a waiting head, which takes no queue input either.
-  wire judge = rst_n & word_valid & ~(token_room & ~word_held);
+  // A close token takes the queue input for its cycle, so the word is judged a cycle later.
+  wire judge = rst_n & word_valid & ~push_close;
 
   wire pass = judge & (verdict == STORE) & (count != 3'd4);
   wire drop_late = judge & (verdict == LATE);
@@ -160,7 +151,7 @@ module ncr_aligner (
 
   assign head_valid = (count != 3'd0);
   assign head = entries[22:0];
-  assign close_space = (count <= 3'd1) & ~range_changed & ~token_waiting & ~(word_held & ~waiting_seen);
+  assign close_space = (count <= 3'd1) & ~range_changed & ~token_waiting & ~word_held;
   assign entries[114:92] = 23'd0;
 
   always @(posedge clk) begin

@@ -12,7 +12,6 @@ module ncr_link_fifo (
   input  wire [6:0]  range_newest,
   input  wire        range_step,     // first cycle of a new open range
   input  wire        forget,         // every verdict given so far is judged again on reading
-  input  wire        withdraw,       // the verdicts of the words judged before the last range step
   output wire        read_valid,
   output wire [18:0] read_data,
   output reg  [1:0]  read_verdict,
@@ -174,11 +173,16 @@ module ncr_link_fifo (
 
   // Each word is judged against the open range as soon as the pointer crossing shows it, in
   // link order, and its verdict waits with it. A word fetched in that same cycle takes its
-  // verdict directly. A word queued behind a busy partition therefore
-  // keeps the range of the time it reached the block.
+  // verdict directly. A word queued behind a busy partition therefore keeps the range of the
+  // time it reached the block. While no event is open, after power-up or a core reset, no word
+  // is judged: the judge pointer follows the read pointer, and the words still stored are
+  // judged in turn against the range of the first strobe. The head word meanwhile waits at
+  // the aligner, which judges it against that range too.
   localparam CURRENT = 2'd3;    // judged again against the range when read
 
   reg  [3:0] judge_count;
+  reg  [7:0] judge_select;      // one-hot copy of judge_count, for the storage multiplexer
+  reg  [6:0] judge_event;
   wire       judge_valid;
   wire [1:0] judge_verdict;
   wire [3:0] write_count_seen;
@@ -189,52 +193,40 @@ module ncr_link_fifo (
   assign write_count_seen[1] = write_count_seen[2] ^ write_gray_seen[1];
   assign write_count_seen[0] = write_count_seen[1] ^ write_gray_seen[0];
 
-  assign judge_valid = ~clear_seen & (judge_count != write_count_seen);
+  assign judge_valid = ~clear_seen & range_open & (judge_count != write_count_seen);
+
+  integer select_index;
+
+  always @(*) begin
+    judge_event = 7'd0;
+    for (select_index = 0; select_index < 8; select_index = select_index + 1) begin
+      judge_event = judge_event | (storage[19*select_index +: 7] & {7{judge_select[select_index]}});
+    end
+  end
 
   ncr_range_verdict u_arrival_verdict (
-    .word_event (storage[19*judge_count[2:0] +: 7]),
+    .word_event (judge_event),
     .any_open   (range_open),
     .oldest     (range_oldest),
     .newest     (range_newest),
     .verdict    (judge_verdict)
   );
 
-  always @(posedge clk) begin
-    if (clear_seen) begin
-      judge_count <= 4'd0;
-    end else if (judge_valid) begin
-      judge_count <= judge_count + 4'd1;
-    end
-  end
-
-  // Each entry is marked at a range step once its word has been judged, and a withdrawal
-  // reaches the marked entries alone. A word judged after the step keeps its verdict.
-  wire [7:0] marked;
-
+  // Each entry's verdict, written when its word is judged
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_verdict
       reg  [1:0] verdict;
-      reg        mark;
-      wire       judged_here = judge_valid & (judge_count[2:0] == entry);
+      wire       judged_here = judge_valid & judge_select[entry];
 
       always @(posedge clk) begin
-        if (forget | (withdraw & mark & ~judged_here)) begin
+        if (forget) begin
           verdict <= CURRENT;
         end else if (judged_here) begin
           verdict <= judge_verdict;
         end
       end
 
-      always @(posedge clk) begin
-        if (judged_here) begin
-          mark <= 1'b0;
-        end else if (range_step) begin
-          mark <= 1'b1;
-        end
-      end
-
       assign verdicts[2*entry +: 2] = verdict;
-      assign marked[entry] = mark;
     end
   endgenerate
 
@@ -250,6 +242,7 @@ module ncr_link_fifo (
   wire       stored = ~clear_seen & (read_gray != write_gray_seen);
   wire       fetch_judged = (read_count == judge_count);   // the word fetched is judged in this cycle
   wire       fetch = stored & (~head_valid | read_ready);
+  wire [3:0] read_count_after = fetch ? read_count_next : read_count;
 
   assign read_valid = head_valid;
   assign read_data = head_word;
@@ -278,26 +271,26 @@ module ncr_link_fifo (
     end
   end
 
-  // The head word's mark: a word fetched as it is judged is unmarked.
-  reg  head_mark;
-  wire fetch_marked = ~fetch_judged & (range_step | marked[read_count[2:0]]);
-
-  always @(posedge clk) begin
-    if (fetch) begin
-      head_mark <= fetch_marked;
-    end else if (range_step) begin
-      head_mark <= 1'b1;
-    end
-  end
-
   always @(posedge clk) begin
     if (forget) begin
       read_verdict <= CURRENT;
     end else if (fetch) begin
-      read_verdict <= (withdraw & marked[read_count[2:0]] & ~fetch_judged) ? CURRENT :
-                      (fetch_judged ? judge_verdict : verdicts[2*read_count[2:0] +: 2]);
-    end else if (withdraw & head_mark) begin
-      read_verdict <= CURRENT;
+      read_verdict <= fetch_judged ? judge_verdict : verdicts[2*read_count[2:0] +: 2];
+    end
+  end
+
+  // JUDGE POINTER
+
+  always @(posedge clk) begin
+    if (clear_seen) begin
+      judge_count <= 4'd0;
+      judge_select <= 8'd1;
+    end else if (!range_open) begin
+      judge_count <= read_count_after;
+      judge_select <= 8'd1 << read_count_after[2:0];
+    end else if (judge_valid) begin
+      judge_count <= judge_count + 4'd1;
+      judge_select <= {judge_select[6:0], judge_select[7]};
     end
   end
 
@@ -324,7 +317,7 @@ module ncr_link_fifo (
     end else if (range_step) begin
       read_held <= (judge_count != taken) & ~(take & (judge_count == taken_next));
     end else begin
-      read_held <= read_held & ~withdraw & ~(take & (held_limit == taken_next));
+      read_held <= read_held & ~(take & (held_limit == taken_next));
     end
   end
 

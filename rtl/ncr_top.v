@@ -100,7 +100,6 @@ module ncr_top (
       wire [6:0]  range_newest;
       wire        range_changed;
       wire        forget;
-      wire        withdraw;
       wire        word_valid;
       wire [18:0] word;
       wire [1:0]  word_verdict;
@@ -119,7 +118,6 @@ module ncr_top (
         .range_newest    (range_newest),
         .range_step      (range_changed),
         .forget          (forget),
-        .withdraw        (withdraw),
         .read_valid      (word_valid),
         .read_data       (word),
         .read_verdict    (word_verdict),
@@ -136,7 +134,6 @@ module ncr_top (
         .range_newest    (range_newest),
         .range_changed   (range_changed),
         .forget          (forget),
-        .withdraw        (withdraw),
         .word_valid      (word_valid),
         .word            (word),
         .word_verdict    (word_verdict),

@@ -1510,12 +1510,12 @@ module ncr_top_tb;
     final_reads.push_back(line_of(AXI_READ, 12'h21C, 0, 0, 64'(3 * STEP_ROUNDS)));
   endtask
 
-  // Words kept across a core reset are judged only at the head. Words P of event n + 1 and Q of
-  // n + 2 reach link L's FIFO during a core reset. The first strobe after it opens n, and the
-  // next opens n + 1 and closes n: P is stored, and Q then waits at the head as the next event's
-  // word, ahead of the close token of n. Word W of n + 1 is taken on one of the first four link
-  // edges after that strobe, so it is judged into the open event n + 1 about when the token
-  // passes Q. W must keep its verdict and be stored with P. LATE_DROPS is read before each reset.
+  // Words P of event n + 1 and Q of n + 2 reach link L's FIFO during a core reset. The first
+  // strobe after it opens n, so P waits at the head as the next event's word, and Q, two events
+  // ahead, is dropped as early. The next strobe opens n + 1 and closes n, and P is stored. Word
+  // W of n + 1 is taken on one of the first four link edges after that strobe, about when the
+  // close token of n reaches the aligner, and must be stored with P. LATE_DROPS is read before
+  // each reset.
   task automatic build_reset_head(input int base);
     int current = base;
     int none [$];
@@ -1539,7 +1539,7 @@ module ncr_top_tb;
       step_word(link, on_link_edge(m), (n + 1) % 128, 15, 12, 1, first + 3);
       expect_cells(n, none, none);
       expect_cells((n + 1) % 128, '{32 * 5 + 20, 32 * 15 + 12}, '{2, 1});
-      expect_cells((n + 2) % 128, '{32 * 25 + 28}, '{3});
+      expect_cells((n + 2) % 128, none, none);
       axi_operation.push_back(line_of(AXI_READ, 12'h200, 0, 0, 64'd0));
       axi_cycle.push_back(slot_start[first + 4] + 250);
       current += HEAD_ROUND_CYCLES;
