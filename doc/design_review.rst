@@ -608,24 +608,23 @@ run says so. The results on release 1.0 (commit e506ca6) are kept in the history
        signed off with it. The partition's part stays open, since release 1.2 reuses the
        partition unchanged.
    * - F36
-     - A close token that met a waiting head in the cycle after the last word judged before the
-       range step had left still saw the FIFO's held flag, which followed the counts a cycle
-       late. It passed the head and withdrew every verdict in the FIFO, including the store
-       verdict of a word judged into the open event after the step, and that word was dropped
-       as late once its event had closed.
+     - A close token that met a waiting head with words judged before the range step behind it
+       passed the head and withdrew their verdicts, and a word judged into an open event was
+       then dropped as late once that event had closed. It happened when the FIFO's held flag
+       followed the counts a cycle late, and after power-up or a core reset, when a word held
+       while no event was open waited at the head as the next event's.
      - serious
-     - The held flag is registered from the counts that the edge leaves, and a withdrawal
-       reaches only the entries marked at the last range step, so a word judged after the step
-       keeps its verdict. A token can still pass held words after a core reset, when a word
-       that a FIFO held at the reset, or received before the first strobe after it, waits at
-       the head as the next event's. The words of the closing event behind it are then dropped
-       as late, which the interface states (Interface specification, section Words and the open
-       range).
+     - The held flag is registered from the counts that the edge leaves. While no event is open
+       the FIFO judges no word, so the words held then are judged against the first strobe's
+       range, as words arriving at it. A word judged as the next event's before a range step is
+       open after it, so a waiting head never has held words behind it, and a close token
+       always waits until the held words have left. No verdict is ever withdrawn.
      - Top tests ``close_at_head`` (360 rounds, words taken on four link edges around the strobe
-       that opens their event) and ``reset_head`` (a word judged into the open event as the
-       token passes a word kept across a core reset); each failed on the design before the
-       repair (LATE_DROPS 100 in 360 rounds, 26 of 48 rounds). A probe that adds a word of the
-       closing event behind the kept word loses it in 48 of 48 rounds, as the interface states.
+       that opens their event), ``reset_head`` (a word of the open event taken as the first
+       close token after a core reset reaches the aligner), ``reset_chain`` (24 rounds, words of
+       open events sent behind heads kept from before the first strobe) and ``reset_first`` (42
+       rounds, a word of the first strobe's event sent behind them). Each failed on the design
+       before its repair (``runs/repairs_2.rst``, ``runs/repairs_3.rst``).
      - Pass in the RTL bench, twelve runs. The layout with this repair is not signed off yet.
    * - DR13
      - The outline was derived from an early partition height of 1126.44 um. The released

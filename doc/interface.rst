@@ -224,7 +224,7 @@ The first strobe after a core reset is always accepted. These rules bound the ev
 (open, or closed with windows still to be read) to eight.
 
 Closing is driven by the strobe. A close token waits at an aligner only for the words that were
-judged into open events before the strobe (see below). A silent link, or a link in reset, never
+judged before the strobe (see below). A silent link, or a link in reset, never
 delays a close.
 
 Words and the open range
@@ -239,23 +239,21 @@ below. For a word of event *e*:
 * *e* open: the cluster is stored, even if *e* closes while the word still waits behind
   earlier words of its link. The close of *e* then waits at the aligner until the word has
   passed, so the partition receives it before the close.
-* *e* = newest + 1, or no event open: the word is judged again when it reaches the head of its
-  link's aligner, against the range then. While it is still the next event's, it waits there
-  and holds back the rest of its link, but not close tokens. A close token that passes it
-  withdraws the verdicts of the words behind it that were judged before the last accepted
-  strobe, and they are judged at the head as well. Words judged after that strobe keep their
-  verdicts.
+* *e* = newest + 1: the word is judged again when it reaches the head of its link's aligner,
+  against the range then. While it is still the next event's, it waits there and holds back
+  the rest of its link.
 * (*e* - newest) mod 128 from 2 to 63: the word is dropped and counted in ``EARLY_DROPS``.
 * otherwise: the word is dropped and counted in ``LATE_DROPS``.
 
 A link that sends event *e* between the strobe that opens *e* and the strobe that closes it,
 at least 12 ``link_clk`` cycles before that closing strobe (counted from the ``link_clk`` edge
 of the word's transfer to the ``clk`` edge that samples the closing strobe), has every word
-stored, whatever waits behind the aligners. The one exception follows a core reset. A word
-that a FIFO holds at the reset, or receives before the first strobe after it, is judged only at
-the head, and it can still be the next event's there when a strobe closes *e*. The close token
-of *e* then passes it, and the words of *e* behind it are judged at the head after the close and
-dropped as late.
+stored, whatever waits behind the aligners.
+
+While no event is open, after power-up or a core reset, no word is judged. The words that the
+FIFOs hold then, including those kept across a core reset, are judged against the range of the
+first accepted strobe, as words arriving at that strobe would be. A word that an aligner has
+already taken waits at its head and is judged there against the same range.
 
 A cluster on a dead cell (see ``DEAD_MASK``) is dropped and counted in ``DEAD_DROPS``.
 
@@ -523,13 +521,11 @@ stub queue with the rest of an event whose words were being sent. Events closed 
 few hundred cycles before a core reset may or may not come out, so a test judges the events
 opened after it.
 
-A link reset clears the FIFOs in a four-phase handshake with the core side, so that no word
-from before the reset is read afterwards. A word that waits at the aligner for its event's
-strobe is still the FIFO's head, so it is cleared as well. A core reset leaves the FIFOs alone. Their words are
-judged again after the reset, against the events open then. With none open they wait for the first
-strobe, and are then judged as in normal operation: stored, held for the next event, or dropped
-as late or early. After an
-AXI reset ``CLOSE_DELAY`` is 1 at the next strobe.
+A link reset clears the FIFOs in a four-phase handshake with the core side, so that no word from
+before the reset is read afterwards. A word that waits at the aligner for its event's strobe is
+still the FIFO's head, so it is cleared as well. A core reset leaves the FIFOs and their words
+alone, and the words are judged against the range of the first strobe after it, as section Words
+and the open range states. After an AXI reset ``CLOSE_DELAY`` is 1 at the next strobe.
 
 Partition ports
 ---------------

@@ -68,11 +68,13 @@ pass through the arbiter in one cycle, and the top is registered at these points
   twelve copies are not merged.
 * Each FIFO judges a word against the aligner's range in the first cycle in which the pointer
   crossing shows it, one word a cycle, and keeps a 2-bit verdict with each entry (store, late,
-  early, or judge again at the head). At each range step it marks the words judged so far, and the
-  aligner holds close tokens, in a register of one entry, until the marked words have left.
-  A word queued behind a busy partition therefore keeps the range of its arrival. The held flag
-  is registered from the counts after the edge, so it falls with the last marked word's take,
-  and a token that passes a waiting head withdraws the verdicts of the marked words alone.
+  early, or judge again at the head). A word queued behind a busy partition therefore keeps the
+  range of its arrival. While no event is open the judge pointer follows the read pointer, so
+  the words held then are judged against the first range. A one-hot copy of the judge pointer
+  selects the word to be judged, which keeps the storage multiplexer off most of the verdict
+  path. The aligner holds close tokens, in a register of one entry, while words judged before
+  the last range step are still in the FIFO. The held flag is registered from the counts after
+  the edge, so it falls with the last such word's take.
 * Event control registers the combined ``close_space`` of the twelve aligners before it
   issues a close. A token can then arrive two cycles after the count that allowed it, behind up
   to two pushes, so the aligner queue has four entries and reports room at one or fewer. An
@@ -455,7 +457,7 @@ it.
 Release 1.3 changes the top's RTL for three faults that its runs ``overload``, ``reset_edge``
 and ``rated_late`` showed at the ports: a partition that lagged by more than eight events, a
 core reset of one edge late in a merge, and words queued behind a busy partition at the rated
-load (``runs/repairs_1.rst``). Release 1.4 changes the link FIFO for a fault that the run
-``close_at_head`` showed: a close token that met a waiting head a cycle after the last held
-word had left withdrew the verdict of a word judged after the range step
-(``runs/repairs_2.rst``). The partition's RTL is unchanged.
+load (``runs/repairs_1.rst``). Release 1.4 changes the link FIFO and the aligner for the
+faults that the runs ``close_at_head``, ``reset_chain`` and ``reset_first`` showed: a close
+token that passed a waiting head withdrew the verdicts of words judged into open events
+(``runs/repairs_2.rst``, ``runs/repairs_3.rst``). The partition's RTL is unchanged.

@@ -825,7 +825,7 @@ class TopCase:
                 verdict.words.append(key)
             return False
 
-        def withdraw(link):
+        def forget(link):
             blocked[link] = [(word, key, None) for word, key, _ in blocked[link]]
 
         for number, slot in enumerate(self.slots):
@@ -903,7 +903,7 @@ class TopCase:
             # words in the FIFOs are judged again
             if slot.core_reset:
                 for link in range(12):
-                    withdraw(link)
+                    forget(link)
                 for instance in open_events:
                     instance.lost = True
                 for instance in closed:
