@@ -108,9 +108,8 @@ violations lie was not read. The fifth pass's count by layer:
 Not run
 -------
 
-The run stopped with the session, in the ECO stage. The later ECO rounds, the fix round, the
-final stage, GDS and views of the top, the top's sign-off step and the top-check,
-top-scan-sim, xcheck-netlist and flat-timing steps, ``make handoff``, ``--release`` of the top
-and ``make sustained-netlist-top`` have no figures. The clone keeps every stage database up to
-detailed routing, and the ECO stage resumes after its last finished round when the same make
-command is started again there.
+The run stopped with the session, in the ECO stage, and was not resumed. Its RTL lacks the
+second repair of release 1.4 (``runs/repairs_3.rst``), which changes the link FIFO and the
+aligner again, so release 1.4 was laid out anew from 225ee0a (``runs/top_route_17.rst``).
+The later ECO rounds, the fix round, the final stage and every step after it have no figures
+on this layout.
