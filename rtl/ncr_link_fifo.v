@@ -181,8 +181,6 @@ module ncr_link_fifo (
   localparam CURRENT = 2'd3;    // judged again against the range when read
 
   reg  [3:0] judge_count;
-  reg  [7:0] judge_select;      // one-hot copy of judge_count, for the storage multiplexer
-  reg  [6:0] judge_event;
   wire       judge_valid;
   wire [1:0] judge_verdict;
   wire [3:0] write_count_seen;
@@ -195,17 +193,8 @@ module ncr_link_fifo (
 
   assign judge_valid = ~clear_seen & range_open & (judge_count != write_count_seen);
 
-  integer select_index;
-
-  always @(*) begin
-    judge_event = 7'd0;
-    for (select_index = 0; select_index < 8; select_index = select_index + 1) begin
-      judge_event = judge_event | (storage[19*select_index +: 7] & {7{judge_select[select_index]}});
-    end
-  end
-
   ncr_range_verdict u_arrival_verdict (
-    .word_event (judge_event),
+    .word_event (storage[19*judge_count[2:0] +: 7]),
     .any_open   (range_open),
     .oldest     (range_oldest),
     .newest     (range_newest),
@@ -216,7 +205,7 @@ module ncr_link_fifo (
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_verdict
       reg  [1:0] verdict;
-      wire       judged_here = judge_valid & judge_select[entry];
+      wire       judged_here = judge_valid & (judge_count[2:0] == entry);
 
       always @(posedge clk) begin
         if (forget) begin
@@ -284,13 +273,10 @@ module ncr_link_fifo (
   always @(posedge clk) begin
     if (clear_seen) begin
       judge_count <= 4'd0;
-      judge_select <= 8'd1;
     end else if (!range_open) begin
       judge_count <= read_count_after;
-      judge_select <= 8'd1 << read_count_after[2:0];
     end else if (judge_valid) begin
       judge_count <= judge_count + 4'd1;
-      judge_select <= {judge_select[6:0], judge_select[7]};
     end
   end
 
