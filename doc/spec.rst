@@ -70,11 +70,10 @@ pass through the arbiter in one cycle, and the top is registered at these points
   crossing shows it, one word a cycle, and keeps a 2-bit verdict with each entry (store, late,
   early, or judge again at the head). A word queued behind a busy partition therefore keeps the
   range of its arrival. While no event is open the judge pointer follows the read pointer, so
-  the words held then are judged against the first range. A one-hot copy of the judge pointer
-  selects the word to be judged, which keeps the storage multiplexer off most of the verdict
-  path. The aligner holds close tokens, in a register of one entry, while words judged before
-  the last range step are still in the FIFO. The held flag is registered from the counts after
-  the edge, so it falls with the last such word's take.
+  the words held then are judged against the first range. The aligner holds close tokens, in a
+  register of one entry, while words judged before the last range step are still in the FIFO.
+  The held flag is registered from the counts after the edge, so it falls with the last such
+  word's take.
 * Event control registers the combined ``close_space`` of the twelve aligners before it
   issues a close. A token can then arrive two cycles after the count that allowed it, behind up
   to two pushes, so the aligner queue has four entries and reports room at one or fewer. An

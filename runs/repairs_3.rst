@@ -76,9 +76,11 @@ it, and the withdrawal reached the store verdicts of words of the event that it 
 * A waiting head then never has held words behind it, so the aligner's close token simply
   waits while held words remain. The withdrawal, the entry marks and the ``withdraw`` port are
   gone, and ``close_space`` falls whenever words are held.
-* A one-hot copy of the judge pointer selects the word to be judged. Release 1.4's first
-  layout (``runs/top_route_16.rst``) read -0.983 ns at its ECO extraction on the path from
-  ``judge_count`` through the 8:1 storage multiplexer and the verdict into ``read_verdict``.
+* 225ee0a also gave the judge pointer a one-hot copy to select the word to be judged, for the
+  path from ``judge_count`` through the 8:1 storage multiplexer and the verdict into
+  ``read_verdict``, on which release 1.4's first layout read -0.983 ns at its ECO extraction
+  (``runs/top_route_16.rst``). On the next layout it shortened nothing (``runs/top_route_17.rst``),
+  so 7080a22 takes it out again, and the judge pointer drives the multiplexer as in release 1.3.
 
 A word kept across a core reset, or received before the first strobe, two or more events ahead
 of that strobe's event is now dropped as early, as a word arriving at the strobe would be. It
@@ -114,4 +116,17 @@ Other runs on 225ee0a
   the six partition loads pass. The scheduler that lets a write through beside a read fails,
   as it must.
 
-Not run here: the layout of release 1.4 with this repair, recorded in its own run record.
+Runs on 7080a22
+---------------
+
+* All twelve top runs pass.
+* ``signoff run signoff/ncr_top.toml --only lock,design,bench,coverage,mutants`` (SIGNOFF
+  PARTIAL, 5 passed): lines 735 of 735; branches 351 of 352 (the counters' saturation); mutants
+  29 of 30 and 17 of 20. The survivors are the clear handshake's 22, 105 and 106 and the merge
+  bank's unreachable bit 4 (109), all left for the reasons in ``runs/mutants_2.rst``; the draw
+  of 225ee0a did not include the merge bank's bit.
+* ``make sustained-rtl``: both top loads pass with 656 of 656 stubs, no event or seed dropped,
+  45.00 cycles a slot in every partition and a lone seed's stub 6 cycles after its issue; the
+  partition loads pass and the bad scheduler fails, as it must.
+
+Not run here: the layout of release 1.4 with this repair, recorded in its own run records.
