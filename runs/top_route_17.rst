@@ -9,7 +9,7 @@ the RTL differs from release 1.3's in the link FIFO and the aligner alone
 (``runs/repairs_2.rst``, ``runs/repairs_3.rst``).
 
 
-The run is under way; this record gives the stages finished so far.
+The run was stopped in detailed routing, for the reasons below.
 
 Partition
 ---------
@@ -41,6 +41,9 @@ Top
    * - clock tree
      - setup -0.377 ns, hold -2.615 ns (slow), -1.135 ns (fast); 59 hold buffers, RSZ-0064
      - setup -0.391 ns, hold -3.006 ns (slow), -1.309 ns (fast); 646 hold buffers, RSZ-0064
+   * - global route
+     - setup -1.347 ns, TNS -21.67 ns, hold -0.341 ns (slow), -0.347 ns (fast), overflow 152
+     - setup -0.071 ns, hold -0.154 ns (slow), -0.135 ns (fast), overflow 82
 
 The one-hot judge select took the link FIFO's judge paths out of the worst: the worst path
 through the storage multiplexer on the placed top, from ``g_link[11].u_fifo`` entry word 7
@@ -70,3 +73,19 @@ of up to three events (Yosys ``sat -prove`` on a miter; the proof fails, as it m
 version whose indices do not wrap at 128 and on spans up to four). Synthesized alone and timed
 at the slow corner with OpenSTA, it took 1.97 ns from the word to the verdict against 1.91 ns,
 so it was not used.
+
+The global route read -1.347 ns, again on ``g_link[5].u_fifo``'s judge path (``judge_select[6]``
+into the entry verdicts), with stages of up to 1.15 ns on sg13g2_inv_1 and sg13g2_a21oi_1 cells,
+and an overflow of 152, 150 of it horizontal. The congestion map of the global-route database
+(``make top-congestion-map``, not committed) puts the overflow at the top of the upright strip of
+link FIFOs 0 to 5, where FIFO 5 lies, and at the corner where the two strips meet. With timing
+this far from met the run was not taken further. Its detailed routing had started at 20:08 UTC
+and ran at lower priority until the next run, a clean clone of 7080a22, reached its global
+route, and it was stopped at 21:09 UTC. The one-hot select had not shortened the path at the
+tree stage either, so 7080a22 goes back to the binary judge pointer of release 1.3, with the
+rest of the repair unchanged. Its global route read -0.193 ns with an overflow of 27
+(``runs/top_route_18.rst``).
+
+Its partition sign-off step passed (``partition-signoff PASS 647 28 passed``, SIGNOFF PASS, setup
++0.022069 ns, hold +0.063091 ns, 33.238 mW), and partition-check and partition-scan-sim passed.
+Nothing after the top's global route has figures from this run.
