@@ -132,3 +132,11 @@ top_route_16_cts,eb8e481,ncr_top,cts,-0.391,-2.763,-3.006,,,,,"32 clock gates mo
 top_route_16_grt,eb8e481,ncr_top,grt,-0.071,-0.071,-0.154,82,,,,"after repair; overflow Metal3 17, Metal5 65; hold -0.135 at fast; worst setup the read pointer of g_link[5].u_fifo"
 top_route_16_route,eb8e481,ncr_top,route,,,,,0,,,"detailed route 36,076 violations after the first pass, 0 after the 20th; antenna nets 55, 7, 1 over two repair rounds, each reroute ending at 0 violations; 14:28 to 16:22 UTC"
 top_route_16_eco1,eb8e481,ncr_top,eco,-0.983,-25.730,-0.281,,6286,,,"extraction before ECO round 1 (hold -0.134 at fast); worst g_link[0].u_fifo read_verdict and verdict registers; estimate after its repair +0.111 setup, +0.050 hold fast; 412 cells changed (66 hold buffers), 2,543 nets routed again; detailed route 19,501, 7,348, 6,286 violations after passes 0 to 2, its fourth pass on one thread at 17:56 UTC"
+partition_signoff_11,225ee0a,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of 225ee0a (top_route_17): partition built from RTL equal to release 1.1; sign-off step SIGNOFF PASS, 28 passed, 647 s; partition-check and partition-scan-sim PASS"
+top_route_17_place,225ee0a,ncr_top,place,-0.037,-0.037,0.195,,,1217526,66852,"51,290 synthesized cells; worst g_link[0].u_aligner range_oldest through the aligner's ready into g_link[0].u_fifo/judge_select; the judge paths through the storage multiplexer at +2.700; runs/top_route_17.rst"
+top_route_17_cts,225ee0a,ncr_top,cts,-0.377,-5.545,-2.615,,,,,"21 clock gates moved later; hold repair stopped with RSZ-0064 after 59 buffers at the crossbar's g_head[11] spare_data registers, clocked at 9.35 ns against 4.09 ns for the aligner registers that feed them; hold -1.135 at fast; worst setup g_link[5].u_fifo judge_select into the entry verdicts"
+top_route_17_grt,225ee0a,ncr_top,grt,-1.347,-21.670,-0.341,152,,,,"overflow 150 horizontal, at the top of the upright link FIFO strip and at the strips' corner; hold -0.347 at fast; worst g_link[5].u_fifo judge_select into the entry verdicts; detailed routing stopped at 21:09 UTC"
+partition_signoff_12,7080a22,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of 7080a22 (top_route_18): partition built from RTL equal to release 1.1; sign-off step SIGNOFF PASS, 28 passed, 618 s; partition-check and partition-scan-sim PASS"
+top_route_18_place,7080a22,ncr_top,place,0.057,0.000,0.195,,,1212540,66556,"release run of release 1.4: 50,991 synthesized cells (synth.v d56dba82...); runs/top_route_18.rst"
+top_route_18_cts,7080a22,ncr_top,cts,-0.500,,0.092,,,,,"40 clock gates moved later; 1,590 hold buffers, hold +0.003 at fast; worst g_link[8].u_fifo head word through the aligner's read judgement into the read pointer"
+top_route_18_grt,7080a22,ncr_top,grt,-0.193,-0.193,-0.168,27,,,,"after repair; overflow Metal3 11, Metal5 16; hold -0.130 at fast; worst g_link[5].u_aligner range_newest into g_link[5].u_fifo/read_count; detailed routing from 20:57 UTC"

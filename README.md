@@ -27,7 +27,7 @@ and `--release` (partition_release_4). Its top went through the ECO stage and a 
 (f59b557), and the top's sign-off step (top_signoff_13, `runs/top_signoff_13.rst`) passed every
 check, 28 in all, and ended SIGNOFF OPEN on the die-area goal alone; rows that name release
 1.3 say which run gave them. Release 1.4 adds two more repairs of the link FIFO and the aligner to
-release 1.3 (eb8e481 and 225ee0a, section Release 1.4). Its layout is under way and has no
+release 1.3 (eb8e481, and 225ee0a with 7080a22, section Release 1.4). Its layout is under way and has no
 sign-off figures yet, so release 1.3's figures stay in the rows below. Release 1.2, the same
 design on a smaller outline, is deferred (section Release 1.2). The locked limits hold the top
 to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) misses, so
@@ -40,7 +40,7 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | planned load, strobe every 45 cycles | no slot late, no seed dropped | 45.00 cycles a slot at every copy, 0 dropped, seed queue peak 38 of 64 | sustained_1, release 1.1 netlists, 88bf135 |
 | seed issue to stub, lone seed | at most 6 cycles | 6 cycles | partition_signoff_7 (bench `latency`), 88bf135 |
 | drops in the sustained workload | 0 | 0 (`bench_dropped`) | top_signoff_12, 88bf135 |
-| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL, and its final netlists from the release run); the same on the release 1.4 RTL | sustained_1, 88bf135; `make sustained-rtl` on 5aab0a4, eb8e481 and 225ee0a; `make sustained-netlist-top` on top_route_15's netlists, f59b557 |
+| stubs sent under the planned load, top | 656 of 656 | 656, 0 events dropped, stub port busy 36% (release 1.1 netlists); 656, 0 dropped, busy 35.6%, 45.00 cycles a slot at every copy, no seed dropped (release 1.3 RTL, and its final netlists from the release run); the same on the release 1.4 RTL | sustained_1, 88bf135; `make sustained-rtl` on 5aab0a4, eb8e481, 225ee0a and 7080a22; `make sustained-netlist-top` on top_route_15's netlists, f59b557 |
 | partition cells, buffers and ties aside | about 16,000 | 15,930 | partition_signoff_7, 88bf135 |
 | top cells, partitions aside | about 42,000 (at most 84,000 placed) | 45,101 synthesized cells, buffers and ties included; `size` passes (release 1.1); 50,554 synthesized, 66,603 placed (release 1.3) | top_signoff_12, 88bf135; top_route_15, 5aab0a4 |
 | partition die area, bounding box | at most 1.78e6 um2 | 1.7794e6 um2 | partition_signoff_7, 88bf135 |
@@ -74,8 +74,8 @@ to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) mi
 | top scan shift, routed netlist | every chain | every chain passes (21,087 flip-flops) | second release run's top-scan-sim step, 88bf135 |
 | channels between partitions | at most 50 um | 38.4 um | top floorplan check on the floorplan database in CI, 87716f4 |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | partition_signoff_7, 88bf135 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (release 1.1); 29 of 30 and 18 of 20 (release 1.3); 29 of 30 and 18 of 20 (release 1.4 RTL) | top_signoff_12, 88bf135; `signoff run --only lock,design,bench,coverage,mutants` on d36c05d and on 225ee0a (`runs/repairs_3.rst`) |
-| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches (release 1.1); top 736 of 736 lines, 348 of 349 branches (release 1.3); top 742 of 742 lines, 351 of 352 branches (release 1.4 RTL) | partition_signoff_7, top_signoff_12, 88bf135; the same run on d36c05d and on 225ee0a |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (release 1.1); 29 of 30 and 18 of 20 (release 1.3); 29 of 30 and 17 of 20 (release 1.4 RTL) | top_signoff_12, 88bf135; `signoff run --only lock,design,bench,coverage,mutants` on d36c05d and on 7080a22 (`runs/repairs_3.rst`) |
+| line and branch coverage | 90% | partition 100% and 100%; top 684 of 684 lines, 314 of 315 branches (release 1.1); top 736 of 736 lines, 348 of 349 branches (release 1.3); top 735 of 735 lines, 351 of 352 branches (release 1.4 RTL) | partition_signoff_7, top_signoff_12, 88bf135; the same run on d36c05d and on 7080a22 |
 | four-state reset check, top | no unknown control output | passes on the RTL and on the final netlists | second release run's xcheck-netlist step, 88bf135 |
 | flat timing across the hierarchy, both modes, three corners | 0 ns | passes in all six sessions; the one recorded line, from a `shift` session (40 ns, corner not recorded), gives worst setup 21.186 ns and hold 0.056 ns over all paths; the `func` figures were not recorded (release 1.1); `func` worst setup +0.019 ns at slow, worst hold +0.042 ns at fast, all six sessions pass (release 1.3) | second release run's flat-timing step, 88bf135; release run of release 1.3, f59b557 (`runs/top_signoff_13.rst`) |
 | rebuild, second clean clone and a rebuild on the replaced machine | equal byte for byte | both levels equal at every stage, synthesis to GDS (25 files), views equal, SPEFs equal but for their write date; the rebuild equal in the same 25 files | repeat_1 and repeat_2, 88bf135 |
@@ -90,7 +90,7 @@ in `runs/repairs_1.rst`: events paired with another event's stubs after one part
 by more than eight events (dd3f8af), a stub word of a closed event let out by a core reset of
 one edge (15eacff), and words dropped as late at the rated load (cd96b7c, with the timing
 changes 0b60545 and 15962dd). Release 1.4 lifts it once more for two repairs of the link FIFO
-and the aligner (eb8e481, `runs/repairs_2.rst`; 225ee0a, `runs/repairs_3.rst`): a close token
+and the aligner (eb8e481, `runs/repairs_2.rst`; 225ee0a and 7080a22, `runs/repairs_3.rst`): a close token
 that passed a waiting head withdrew the verdicts of words judged into open events, a cycle
 after the last held word had left, and after power-up or a core reset, when a word held while
 no event was open waited at the head. Those words were dropped as late. The partition is
@@ -144,9 +144,9 @@ Closed:
   the repairs make true.
 * The repairs of release 1.4 (`runs/repairs_2.rst`, `runs/repairs_3.rst`): the top runs
   `close_at_head` and `reset_head` failed on 2208496 and `reset_chain` and `reset_first` on
-  948c7bf, and all pass on 225ee0a with every other top run; `signoff run --only
-  lock,design,bench,coverage,mutants` on 225ee0a passes (mutants 29 of 30 and 18 of 20, lines
-  742 of 742, branches 351 of 352); `make sustained-rtl` passes on 225ee0a (656 of 656 stubs,
+  948c7bf, and all pass on 225ee0a and 7080a22 with every other top run; `signoff run --only
+  lock,design,bench,coverage,mutants` on 7080a22 passes (mutants 29 of 30 and 17 of 20, lines
+  735 of 735, branches 351 of 352); `make sustained-rtl` passes on 7080a22 (656 of 656 stubs,
   45.00 cycles a slot, no seed dropped). The interface states once how the words held while no
   event is open are judged, and the 12-cycle promise has no exception (section Words and the
   open range).
@@ -166,7 +166,7 @@ Closed:
 
 Open:
 
-* Release 1.4's layout (section Release 1.4): the release run of 225ee0a is under way, so
+* Release 1.4's layout (section Release 1.4): the release run of 7080a22 is under way, so
   the top's final layout, its sign-off step, `make handoff`, `--release` of the top and `make
   sustained-netlist-top` on its netlists have no figures yet. Until then the README's layout
   figures are release 1.3's, whose top has neither repair of release 1.4.
@@ -185,8 +185,8 @@ Open:
   pass at the top and `--release` cannot pass there either.
 * Release 1.2 (section Release 1.2) is deferred: the planned outline of 87 steps does not
   route, and 92 steps, which route, miss setup on `stub_ready` by about 1 ns.
-* Mutant survivors of release 1.4's top draw: 22, 106 and 107 in the link FIFO's clear
-  handshake, left for the reasons given in `runs/mutants_2.rst` (release 1.3's draw: 23, 105
+* Mutant survivors of release 1.4's top draw: 22, 105 and 106 in the link FIFO's clear
+  handshake and 109, the merge bank's unreachable bit 4, left for the reasons given in `runs/mutants_2.rst` (release 1.3's draw: 23, 105
   and 106). The case `read_write`, which
   catches mutant 94, rests on a timing window of 4 to 10 link cycles in the store, so a change
   of pipeline depth could weaken it without failing it.
@@ -234,28 +234,32 @@ Release 1.4 is release 1.3 with two more repairs of the link FIFO and the aligne
 outline, flow and partition. Both concern close tokens that passed a waiting head and withdrew
 verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
 
-* **RTL (225ee0a):** the FIFO's held flag is registered from the counts after the edge, so it
+* **RTL (7080a22):** the FIFO's held flag is registered from the counts after the edge, so it
   falls with the take of the last word judged before the range step (eb8e481). While no event
   is open, after power-up or a core reset, the FIFO judges no word: its judge pointer follows
   the read pointer, and the words held then are judged against the first strobe's range, as
   words arriving at it. A waiting head therefore never has held words behind it, and a close
   token always waits until the held words have left; no verdict is withdrawn (interface,
   section Words and the open range; specification, section Top-level pipeline). A one-hot copy
-  of the judge pointer selects the judged word, to shorten the path from the judge pointer to
-  the verdict registers.
+  of the judge pointer that 225ee0a added shortened nothing on the layout and was taken out
+  again (7080a22).
 * **Testbench:** `close_at_head` (360 rounds) and `reset_head` (48 rounds) failed on 2208496
   and pass on eb8e481; `reset_chain` (24 rounds) and `reset_first` (42 rounds) failed on
-  948c7bf (`LATE_DROPS` 4 and 1 in every round) and pass on 225ee0a. `reset_head`'s word two
+  948c7bf (`LATE_DROPS` 4 and 1 in every round) and pass on 225ee0a and 7080a22. `reset_head`'s word two
   events ahead of the first strobe's event is now dropped as early, the one changed
-  expectation of an existing check (`runs/repairs_3.rst`). On 225ee0a: all twelve top runs
-  pass; mutants 29 of 30 and 18 of 20, lines 742 of 742, branches 351 of 352 (`signoff run
+  expectation of an existing check (`runs/repairs_3.rst`). On 7080a22: all twelve top runs
+  pass; mutants 29 of 30 and 17 of 20, lines 735 of 735, branches 351 of 352 (`signoff run
   --only lock,design,bench,coverage,mutants`); `make sustained-rtl` passes (656 of 656 stubs,
   45.00 cycles a slot, no seed dropped, lone-seed latency 6 cycles).
 * **Layout:** the first release run of release 1.4, a clean clone of eb8e481
   (`runs/top_route_16.rst`), was stopped in its first ECO round, since its RTL lacks the second
-  repair. Its figures are kept in that record only. The release run of 225ee0a, a clean clone
-  with an empty `build/` started at 19:19 UTC on 2026-12-25 by `make -k -j2 signoff THREADS=8
-  TOP_THREADS=12`, is under way (`runs/top_route_17.rst`).
+  repair. A clean clone of 225ee0a (`runs/top_route_17.rst`) was stopped in detailed routing:
+  its global route read -1.347 ns with an overflow of 152, on `g_link[5].u_fifo`'s judge path.
+  Their figures are kept in those records only. The release run of 7080a22, a clean clone with
+  an empty `build/` started at 20:16 UTC on 2026-12-25 by `make -k -j2 signoff THREADS=8
+  TOP_THREADS=12`, is under way (`runs/top_route_18.rst`). Its partition equals release 1.1's
+  and passed its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns,
+  hold -0.168 ns, with an overflow of 27.
 * **Not yet run:** the top's final layout of release 1.4, its sign-off step, `make handoff`,
   `--release` of the top and `make sustained-netlist-top` on its netlists. The top will end
   SIGNOFF OPEN at best, since the locked die-area goal (1.385e7 um2) stays listed in
