@@ -138,5 +138,5 @@ top_route_17_cts,225ee0a,ncr_top,cts,-0.377,-5.545,-2.615,,,,,"21 clock gates mo
 top_route_17_grt,225ee0a,ncr_top,grt,-1.347,-21.670,-0.341,152,,,,"overflow 150 horizontal, at the top of the upright link FIFO strip and at the strips' corner; hold -0.347 at fast; worst g_link[5].u_fifo judge_select into the entry verdicts; detailed routing stopped at 21:09 UTC"
 partition_signoff_12,7080a22,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of 7080a22 (top_route_18): partition built from RTL equal to release 1.1; sign-off step SIGNOFF PASS, 28 passed, 618 s; partition-check and partition-scan-sim PASS"
 top_route_18_place,7080a22,ncr_top,place,0.057,0.000,0.195,,,1212540,66556,"release run of release 1.4: 50,991 synthesized cells (synth.v d56dba82...); runs/top_route_18.rst"
-top_route_18_cts,7080a22,ncr_top,cts,-0.500,,0.092,,,,,"40 clock gates moved later; 1,590 hold buffers, hold +0.003 at fast; worst g_link[8].u_fifo head word through the aligner's read judgement into the read pointer"
+top_route_18_cts,7080a22,ncr_top,cts,-0.500,-7.847,0.092,,,,,"40 clock gates moved later; 1,590 hold buffers, hold +0.003 at fast; worst g_link[8].u_fifo head word through the aligner's read judgement into the read pointer"
 top_route_18_grt,7080a22,ncr_top,grt,-0.193,-0.193,-0.168,27,,,,"after repair; overflow Metal3 11, Metal5 16; hold -0.130 at fast; worst g_link[5].u_aligner range_newest into g_link[5].u_fifo/read_count; detailed routing from 20:57 UTC"
