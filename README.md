@@ -185,6 +185,11 @@ Open:
   pass at the top and `--release` cannot pass there either.
 * Release 1.2 (section Release 1.2) is deferred: the planned outline of 87 steps does not
   route, and 92 steps, which route, miss setup on `stub_ready` by about 1 ns.
+* A gap in the top runs, found by a probe (`runs/top_route_17.rst`): a range verdict whose
+  indices of the open range did not wrap at 128 passed all twelve top runs. It misjudges only a
+  word of the older of two open events (`CLOSE_DELAY` 2) judged while the newest event is 0, and
+  no run sends such a word. The verdict of the RTL was not changed; the probe's verdict was
+  caught only by a proof against it.
 * Mutant survivors of release 1.4's top draw: 22, 105 and 106 in the link FIFO's clear
   handshake and 109, the merge bank's unreachable bit 4, left for the reasons given in `runs/mutants_2.rst` (release 1.3's draw: 23, 105
   and 106). The case `read_write`, which
