@@ -72,7 +72,9 @@ and comparing with the span was written and proved equal to the present one for 
 of up to three events (Yosys ``sat -prove`` on a miter; the proof fails, as it must, on a
 version whose indices do not wrap at 128 and on spans up to four). Synthesized alone and timed
 at the slow corner with OpenSTA, it took 1.97 ns from the word to the verdict against 1.91 ns,
-so it was not used.
+so it was not used. Its first version, whose indices did not wrap at 128, passed all twelve
+top runs: it misjudges only a word of the older of two open events at ``CLOSE_DELAY`` 2 while
+the newest event is 0, and no run sends one. That gap is listed in the README.
 
 The global route read -1.347 ns, again on ``g_link[5].u_fifo``'s judge path (``judge_select[6]``
 into the entry verdicts), with stages of up to 1.15 ns on sg13g2_inv_1 and sg13g2_a21oi_1 cells,
