@@ -51,6 +51,10 @@ Top
 The synthesized netlist's MD5 is d56dba823c87f6c8a8e531d57051fe92. The tree stage's worst setup
 path is ``g_link[8].u_fifo``'s head word through the aligner's read judgement and ready into the
 FIFO's read pointer (-0.500 ns), and its hold repair mended every miss this time, with 40 clock
-gates moved later. The global route's one failing endpoint is ``g_link[5].u_fifo/read_count[1]``,
+gates moved later. The global route's congestion map (``runs/release_1_4_congestion.png``,
+drawn by ``make top-congestion-map CONGESTION_DB=`` this run's ``grt.odb``) puts all 27
+overflowing gcell edges at the corner where the two link FIFO strips meet, on the horizontal
+layers; the top of the upright strip, where top_route_17 overflowed, runs close to full
+without overflow. The global route's one failing endpoint is ``g_link[5].u_fifo/read_count[1]``,
 from ``g_link[5].u_aligner/range_newest[4]`` through the same read judgement. Detailed routing
 started at 20:57 UTC.
