@@ -162,7 +162,9 @@ Closed:
   of f59b557 (the fix round; 11.5 minutes beside the release run) and of 1c8b085 (the
   release run's records; about 10.5 minutes). Clean clones of 051e8d3 (release 1.4's RTL and
   tests) and f6abfda (its records) passed it with HOME unset, 9 passed and 0 failed, in about
-  12 and 13 minutes beside release 1.4's release run.
+  12 and 13 minutes beside release 1.4's release run. Clean clones of a7dc07a (the RTL of
+  225ee0a with its tests) and 0afc92f (the RTL of 7080a22) passed it with HOME unset, 9 passed
+  and 0 failed, in 8.7 and 10.6 minutes beside release runs.
 
 Open:
 
