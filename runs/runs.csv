@@ -140,3 +140,5 @@ partition_signoff_12,7080a22,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,
 top_route_18_place,7080a22,ncr_top,place,0.057,0.000,0.195,,,1212540,66556,"release run of release 1.4: 50,991 synthesized cells (synth.v d56dba82...); runs/top_route_18.rst"
 top_route_18_cts,7080a22,ncr_top,cts,-0.500,-7.847,0.092,,,,,"40 clock gates moved later; 1,590 hold buffers, hold +0.003 at fast; worst g_link[8].u_fifo head word through the aligner's read judgement into the read pointer"
 top_route_18_grt,7080a22,ncr_top,grt,-0.193,-0.193,-0.168,27,,,,"after repair; overflow Metal3 11, Metal5 16; hold -0.130 at fast; worst g_link[5].u_aligner range_newest into g_link[5].u_fifo/read_count; detailed routing from 20:57 UTC"
+top_route_18_route,7080a22,ncr_top,route,,,,,0,,,"detailed route 33,174 violations after the first pass, 0 after the 18th, 20:57 to 21:52 UTC; antenna nets 58, 4, 1 over two repair rounds, each reroute ending at 0 violations"
+top_route_18_eco1,7080a22,ncr_top,eco,-0.890,-17.322,-0.408,,,,,"extraction before ECO round 1 (hold -0.195 at fast); worst g_link[0].u_fifo judge_count into read_verdict and g_link[5].u_fifo entry words into its verdicts; estimate after its repair +0.101 setup, +0.050 hold fast; 431 cells changed (49 hold buffers), 3,354 nets routed again"

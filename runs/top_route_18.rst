@@ -55,6 +55,31 @@ gates moved later. The global route's congestion map (``runs/release_1_4_congest
 drawn by ``make top-congestion-map CONGESTION_DB=`` this run's ``grt.odb``) puts all 27
 overflowing gcell edges at the corner where the two link FIFO strips meet, on the horizontal
 layers; the top of the upright strip, where top_route_17 overflowed, runs close to full
-without overflow. The global route's one failing endpoint is ``g_link[5].u_fifo/read_count[1]``,
+without overflow.
+
+Detailed routing ended at 21:52 UTC, 55 minutes after it started (top_route_16: 1 h 54 min),
+with 33,174 violations after its first pass and none after its 18th. The two antenna rounds
+took the antenna nets from 58 to 4 and then to 1, each reroute ending with no violation, so the
+routed database keeps one antenna net for the ECO stage's own antenna rounds.
+
+ECO stage
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extraction before the round
+     - estimate after its repair
+     - changes
+   * - 1
+     - setup -0.890 ns (TNS -17.32 ns), hold -0.408 ns (slow), -0.195 ns (fast)
+     - setup +0.101 ns, hold +0.132 ns (slow), +0.050 ns (fast)
+     - 431 cells new, resized or moved (49 hold buffers), 3,354 nets routed again
+
+The extraction's worst paths are again the link FIFOs' judge paths, ``g_link[0].u_fifo``'s
+``judge_count`` into ``read_verdict`` and the entry verdicts and ``g_link[5].u_fifo``'s entry
+words into its entry verdicts (top_route_16: -0.983 ns on the same paths; release 1.3: -0.620
+ns). Detailed routing of the first round started at about 22:05 UTC. The global route's one failing endpoint is ``g_link[5].u_fifo/read_count[1]``,
 from ``g_link[5].u_aligner/range_newest[4]`` through the same read judgement. Detailed routing
 started at 20:57 UTC.
