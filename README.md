@@ -258,6 +258,10 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   pass; mutants 29 of 30 and 17 of 20, lines 735 of 735, branches 351 of 352 (`signoff run
   --only lock,design,bench,coverage,mutants`); `make sustained-rtl` passes (656 of 656 stubs,
   45.00 cycles a slot, no seed dropped, lone-seed latency 6 cycles).
+* **Flow:** release 1.3's flow and settings, unchanged since f59b557. Its ECO stage and fix
+  round (`flow/top_eco.tcl`, `flow/top_eco_fix.tcl`) are stages of `make` that this layout
+  runs too. The tree holds no other ECO script or patch, so none stands outside the build and
+  CI; release 1.2's flow stays at 0efc9e8 (section Release 1.2).
 * **Layout:** the first release run of release 1.4, a clean clone of eb8e481
   (`runs/top_route_16.rst`), was stopped in its first ECO round, since its RTL lacks the second
   repair. A clean clone of 225ee0a (`runs/top_route_17.rst`) was stopped in detailed routing:
