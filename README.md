@@ -18,20 +18,22 @@ SIGNOFF PASS at both levels (partition_signoff_7, top_signoff_12) and every proj
 `signoff run --release` passed on both levels of that run's own layouts (partition_release_3,
 top_release_1). A second clean build of the same commit, in another folder with another HOME,
 gave both levels byte for byte from synthesis to GDS and views (`runs/repeat_1.rst`). The
-figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are
-in its section and in this file as of that commit. Release 1.3 repairs three faults of the
-top's RTL (section Release 1.3) and is laid out on release 1.1's outline. Its release run, a
-clean clone of 5aab0a4 started on 2026-12-25 and moved on to d0ddbc1 and f59b557 on the way
+figures below are release 1.1's and name their run. Those of release 1.0 (commit e506ca6) are in
+its section and in this file as of that commit. Release 1.3 repairs three faults of the top's
+RTL (section Release 1.3) and is laid out on release 1.1's outline. Its release run, a clean
+clone of 5aab0a4 started on 2026-12-25 and moved on to d0ddbc1 and f59b557 on the way
 (`runs/top_route_15.rst`), built the partition equal to release 1.1's and passed its sign-off
 and `--release` (partition_release_4). Its top went through the ECO stage and a fix round
 (f59b557), and the top's sign-off step (top_signoff_13, `runs/top_signoff_13.rst`) passed every
-check, 28 in all, and ended SIGNOFF OPEN on the die-area goal alone; rows that name release
-1.3 say which run gave them. Release 1.4 adds two more repairs of the link FIFO and the aligner to
-release 1.3 (eb8e481, and 225ee0a with 7080a22, section Release 1.4). Its layout is under way and has no
-sign-off figures yet, so release 1.3's figures stay in the rows below. Release 1.2, the same
-design on a smaller outline, is deferred (section Release 1.2). The locked limits hold the top
-to a die-area goal of 1.385e7 um2, which release 1.1's outline (1.5818e7 um2) misses, so
-`signoff/pending` lists it and the top can end at best SIGNOFF OPEN until the goal is met.
+check, 28 in all, and ended SIGNOFF OPEN on the die-area goal alone; rows that name release 1.3
+say which run gave them. Release 1.4 adds two more repairs of the link FIFO and the aligner to
+release 1.3 (eb8e481, and 225ee0a with 7080a22, section Release 1.4). **Release 1.4 is not
+signed off at the top:** its release run (`runs/top_route_18.rst`) was in the top's first ECO
+round when this file was last written, so it has no final layout and no sign-off figures, and
+release 1.3's figures stay in the rows below. Release 1.2, the same design on a smaller outline,
+is deferred (section Release 1.2). The locked limits hold the top to a die-area goal of 1.385e7
+um2, which release 1.1's outline (1.5818e7 um2) misses, so `signoff/pending` lists it and the
+top can end at best SIGNOFF OPEN until the goal is met.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
