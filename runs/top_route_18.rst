@@ -9,7 +9,7 @@ in the link FIFO and the aligner alone (``runs/repairs_2.rst``, ``runs/repairs_3
 its first 53 minutes it shared the machine with the detailed routing of top_route_17, which
 ran at lower priority, and with short RTL checks.
 
-The run is under way; this record gives the stages finished so far.
+The run ended in the first ECO round (section End); this record gives the stages it finished.
 
 Partition
 ---------
@@ -80,6 +80,17 @@ ECO stage
 The extraction's worst paths are again the link FIFOs' judge paths, ``g_link[0].u_fifo``'s
 ``judge_count`` into ``read_verdict`` and the entry verdicts and ``g_link[5].u_fifo``'s entry
 words into its entry verdicts (top_route_16: -0.983 ns on the same paths; release 1.3: -0.620
-ns). Detailed routing of the first round started at about 22:05 UTC. The global route's one failing endpoint is ``g_link[5].u_fifo/read_count[1]``,
-from ``g_link[5].u_aligner/range_newest[4]`` through the same read judgement. Detailed routing
-started at 20:57 UTC.
+ns). The global route's one failing endpoint is ``g_link[5].u_fifo/read_count[1]``, from
+``g_link[5].u_aligner/range_newest[4]`` through the same read judgement.
+
+Detailed routing of the first round started at about 22:05 UTC, from 2,544 violations after its
+first pass. Its later passes ran on one thread, about 5 minutes each, and had come to 2,020,
+1,061, 834, 662, 413, 219, 217, 179 and 161 violations by 22:52 UTC. Where those violations lay
+was not read.
+
+End
+---
+
+The build machine was shut down at about 23:20 UTC on 2026-12-25, in the first ECO round's
+detailed routing, and its folders were lost with it. The run therefore has no later figures.
+Its commit's release run was started again on the replacing machine (``runs/top_route_19.rst``).
