@@ -1,0 +1,39 @@
+Top route 19 (release 1.4, release run on the replacing machine)
+================================================================
+
+This is the release run of release 1.4 after the machine of top_route_18 was shut down: a
+clean clone of 99ad150 (the RTL, testbench and flow of 7080a22; the later commits change
+records and the README only) at ``/var/cache/ncr-rel14d/ncr`` with an empty ``build/``,
+started with an empty HOME at 23:37 UTC on 2026-12-25 by ``make -k -j2 signoff THREADS=8
+TOP_THREADS=12`` on the replacing 15-core build machine.
+
+Partition
+---------
+
+The partition was built from RTL in 15 minutes and equals release 1.1's byte for byte
+(``final.v`` c8b2589e1546d50a4037fbd7be02ffad, ``final.gds`` 81a5823151797f14b5d1edfd166a2e14,
+``synth.v`` 4f7ec72773ff45f984bea580bc58813b). Its sign-off step passed (``partition-signoff
+PASS 694 28 passed``), and partition-check and partition-scan-sim passed.
+
+Top
+---
+
+The top's synthesized netlist (MD5 d56dba823c87f6c8a8e531d57051fe92) and the figures of its
+placement (setup +0.057 ns, hold +0.195 ns) and clock tree (setup -0.500 ns, TNS -7.847 ns,
+hold +0.092 ns at slow and +0.003 ns at fast) equal top_route_18's, built from the same RTL and
+flow on the machine that this one replaced.
+Its global route (setup -0.193 ns, hold -0.168 ns at slow and -0.130 ns at fast, 1,575
+partition diodes) equals top_route_18's too. Detailed routing ran from 00:27 to about 01:30 UTC
+and ended with no violation; its antenna rounds took the antenna nets from 58 to 4 and then to
+1, each reroute ending with no violation, as in top_route_18.
+
+ECO stage
+---------
+
+The first round started at 01:42 UTC and repeated top_route_18's first round to the cell:
+
+.. code-block:: text
+
+   extracted before the ECO: wns_slow_ns -0.890, hold_slow_ns -0.408, wns_fast_ns 2.372, hold_fast_ns -0.195, tns_ns -17.322
+   estimated after the repair: wns_slow_ns 0.101, hold_slow_ns 0.132, wns_fast_ns 2.372, hold_fast_ns 0.050, tns_ns 0.000
+   ECO: 431 cells new, resized or moved, 1158 cells with pins on other nets, 0 wires with an extended point, 3354 nets routed again
