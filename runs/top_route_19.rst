@@ -24,7 +24,8 @@ hold +0.092 ns at slow and +0.003 ns at fast) equal top_route_18's, built from t
 flow on the machine that this one replaced.
 Its global route (setup -0.193 ns, hold -0.168 ns at slow and -0.130 ns at fast, 1,575
 partition diodes) equals top_route_18's too. Detailed routing ran from 00:27 to about 01:30 UTC
-and ended with no violation; its antenna rounds took the antenna nets from 58 to 4 and then to
+with 33,174 violations after its first pass and none after its 15th (the log's
+``Number of violations`` lines); its antenna rounds took the antenna nets from 58 to 4 and then to
 1, each reroute ending with no violation, as in top_route_18.
 
 ECO stage
