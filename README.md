@@ -28,8 +28,9 @@ and `--release` (partition_release_4). Its top went through the ECO stage and a 
 check, 28 in all, and ended SIGNOFF OPEN on the die-area goal alone; rows that name release 1.3
 say which run gave them. Release 1.4 adds two more repairs of the link FIFO and the aligner to
 release 1.3 (eb8e481, and 225ee0a with 7080a22, section Release 1.4). **Release 1.4 is not
-signed off at the top:** its release run (`runs/top_route_18.rst`) was in the top's first ECO
-round when this file was last written, so it has no final layout and no sign-off figures, and
+signed off at the top:** its release run (`runs/top_route_19.rst`, on a replacing build machine
+after the first one, `runs/top_route_18.rst`, was lost with its machine) was in the top's ECO
+stage when this file was last written, so it has no final layout and no sign-off figures, and
 release 1.3's figures stay in the rows below. Release 1.2, the same design on a smaller outline,
 is deferred (section Release 1.2). The locked limits hold the top to a die-area goal of 1.385e7
 um2, which release 1.1's outline (1.5818e7 um2) misses, so `signoff/pending` lists it and the
@@ -166,11 +167,12 @@ Closed:
   tests) and f6abfda (its records) passed it with HOME unset, 9 passed and 0 failed, in about
   12 and 13 minutes beside release 1.4's release run. Clean clones of a7dc07a (the RTL of
   225ee0a with its tests) and 0afc92f (the RTL of 7080a22) passed it with HOME unset, 9 passed
-  and 0 failed, in 8.7 and 10.6 minutes beside release runs.
+  and 0 failed, in 8.7 and 10.6 minutes beside release runs, and so did a clean clone of 72b1cc4
+  on the replacing build machine (11.1 minutes beside release 1.4's release run).
 
 Open:
 
-* Release 1.4's layout (section Release 1.4): the release run of 7080a22 is under way, so
+* Release 1.4's layout (section Release 1.4): its release run (`runs/top_route_19.rst`) is under way, so
   the top's final layout, its sign-off step, `make handoff`, `--release` of the top and `make
   sustained-netlist-top` on its netlists have no figures yet. Until then the README's layout
   figures are release 1.3's, whose top has neither repair of release 1.4.
@@ -270,9 +272,12 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   its global route read -1.347 ns with an overflow of 152, on `g_link[5].u_fifo`'s judge path.
   Their figures are kept in those records only. The release run of 7080a22, a clean clone with
   an empty `build/` started at 20:16 UTC on 2026-12-25 by `make -k -j2 signoff THREADS=8
-  TOP_THREADS=12`, is under way (`runs/top_route_18.rst`). Its partition equals release 1.1's
-  and passed its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns,
-  hold -0.168 ns, with an overflow of 27.
+  TOP_THREADS=12` (`runs/top_route_18.rst`), ended with its build machine in the first ECO
+  round. A clean clone of 99ad150 (the RTL, testbench and flow of 7080a22), started at 23:37 UTC
+  on the replacing machine with the same command, is under way (`runs/top_route_19.rst`) and
+  repeats top_route_18 to the first ECO round's repair. Its partition equals release 1.1's and
+  passed its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns, hold
+  -0.168 ns, with an overflow of 27, and detailed routing ended with no violation.
 * **Not yet run:** the top's final layout of release 1.4, its sign-off step, `make handoff`,
   `--release` of the top and `make sustained-netlist-top` on its netlists. The top will end
   SIGNOFF OPEN at best, since the locked die-area goal (1.385e7 um2) stays listed in
