@@ -38,3 +38,28 @@ The first round started at 01:42 UTC and repeated top_route_18's first round to 
    extracted before the ECO: wns_slow_ns -0.890, hold_slow_ns -0.408, wns_fast_ns 2.372, hold_fast_ns -0.195, tns_ns -17.322
    estimated after the repair: wns_slow_ns 0.101, hold_slow_ns 0.132, wns_fast_ns 2.372, hold_fast_ns 0.050, tns_ns 0.000
    ECO: 431 cells new, resized or moved, 1158 cells with pins on other nets, 0 wires with an extended point, 3354 nets routed again
+
+Its detailed routing ran from about 01:57 to 04:04 UTC (2 h 10 min, 7 h 41 min of processor
+time) and ended with no violation after 36 passes (``eco_1.log``):
+
+.. code-block:: text
+
+   pass  kind          violations  elapsed
+   0     optimization  12,566      8:03
+   1     optimization   2,544      6:13
+   2-6   optimization   2,020, 1,061, 834, 662, 413   5:24 to 6:06 each
+   7-11  optimization     219, 217, 179, 161, 83      3:20 to 7:44 each
+   12    guides            83      2:23
+   13    stubborn          22     10:50
+   16    stubborn           7      7:20
+   19    stubborn           2      5:01
+   21    stubborn           2      2:32
+   27    stubborn           1      5:53
+   29    stubborn           1      6:10
+   32    stubborn           1      5:30
+   35    stubborn           0      8:19
+
+Passes 2 to 11 used about one thread each (their processor time over their elapsed time falls
+from 2.5 to 1.0), as the first round of release 1.3's release run did. The last violation, a
+Metal2 short, took the router's stubborn-tile passes from pass 27 to pass 35. The routing left
+41 antenna nets, which the round's antenna repair then took up.
