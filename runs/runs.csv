@@ -142,3 +142,9 @@ top_route_18_cts,7080a22,ncr_top,cts,-0.500,-7.847,0.092,,,,,"40 clock gates mov
 top_route_18_grt,7080a22,ncr_top,grt,-0.193,-0.193,-0.168,27,,,,"after repair; overflow Metal3 11, Metal5 16; hold -0.130 at fast; worst g_link[5].u_aligner range_newest into g_link[5].u_fifo/read_count; detailed routing from 20:57 UTC"
 top_route_18_route,7080a22,ncr_top,route,,,,,0,,,"detailed route 33,174 violations after the first pass, 0 after the 18th, 20:57 to 21:52 UTC; antenna nets 58, 4, 1 over two repair rounds, each reroute ending at 0 violations"
 top_route_18_eco1,7080a22,ncr_top,eco,-0.890,-17.322,-0.408,,,,,"extraction before ECO round 1 (hold -0.195 at fast); worst g_link[0].u_fifo judge_count into read_verdict and g_link[5].u_fifo entry words into its verdicts; estimate after its repair +0.101 setup, +0.050 hold fast; 431 cells changed (49 hold buffers), 3,354 nets routed again"
+partition_signoff_13,99ad150,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of release 1.4 on the replacing machine (top_route_19, clean clone of 99ad150, RTL of 7080a22): partition built from RTL equal to release 1.1 (4f7ec727..., c8b2589e..., 81a58231...); sign-off step SIGNOFF PASS, 28 passed, 694 s; partition-check and partition-scan-sim PASS"
+top_route_19_place,99ad150,ncr_top,place,0.057,0.000,0.195,,,1212540,66556,"equal to top_route_18_place (synth.v d56dba82...); runs/top_route_19.rst"
+top_route_19_cts,99ad150,ncr_top,cts,-0.500,-7.847,0.092,,,,,"equal to top_route_18_cts; hold +0.003 at fast"
+top_route_19_grt,99ad150,ncr_top,grt,-0.193,-0.193,-0.168,27,,,,"equal to top_route_18_grt; hold -0.130 at fast; 1,575 partition diodes"
+top_route_19_route,99ad150,ncr_top,route,,,,,0,,,"detailed route 33,174 violations after the first pass, 0 after the 15th, 00:27 to about 01:30 UTC; antenna nets 58, 4, 1 over two repair rounds, each reroute ending at 0 violations"
+top_route_19_eco1,99ad150,ncr_top,eco,-0.890,-17.322,-0.408,,0,,,"ECO round 1 equal to top_route_18_eco1 to its repair (431 cells changed, 3,354 nets routed again, estimate +0.101 setup, +0.050 hold fast); detailed routing 12,566 violations after pass 0, 0 after pass 35 (2 h 10 min, the last Metal2 short from pass 27 to 35); 41 antenna nets after it, 2 after the first antenna repair"

@@ -62,4 +62,13 @@ time) and ended with no violation after 36 passes (``eco_1.log``):
 Passes 2 to 11 used about one thread each (their processor time over their elapsed time falls
 from 2.5 to 1.0), as the first round of release 1.3's release run did. The last violation, a
 Metal2 short, took the router's stubborn-tile passes from pass 27 to pass 35. The routing left
-41 antenna nets, which the round's antenna repair then took up.
+41 antenna nets; the round's first antenna repair left 2 and its second none, each reroute
+ending with no violation, and the round ended at about 04:35 UTC (2 h 53 min in all).
+
+The second round's extraction and repair read:
+
+.. code-block:: text
+
+   extracted before the ECO: wns_slow_ns -0.235, hold_slow_ns 0.092, wns_fast_ns 2.376, hold_fast_ns 0.001, tns_ns -0.958
+   estimated after the repair: wns_slow_ns 0.100, hold_slow_ns 0.126, wns_fast_ns 2.376, hold_fast_ns 0.050, tns_ns 0.000
+   ECO: 65 cells new, resized or moved, 126 cells with pins on other nets, 0 wires with an extended point, 430 nets routed again
