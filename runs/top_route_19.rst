@@ -63,7 +63,7 @@ Passes 2 to 11 used about one thread each (their processor time over their elaps
 from 2.5 to 1.0), as the first round of release 1.3's release run did. The last violation, a
 Metal2 short, took the router's stubborn-tile passes from pass 27 to pass 35. The routing left
 41 antenna nets; the round's first antenna repair left 2 and its second none, each reroute
-ending with no violation, and the round ended at about 04:35 UTC (2 h 53 min in all).
+ending with no violation, and the round wrote ``eco_1.odb`` and its mark at 04:29 UTC (2 h 47 min in all).
 
 The second round's extraction and repair read:
 
