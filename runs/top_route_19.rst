@@ -72,3 +72,20 @@ The second round's extraction and repair read:
    extracted before the ECO: wns_slow_ns -0.235, hold_slow_ns 0.092, wns_fast_ns 2.376, hold_fast_ns 0.001, tns_ns -0.958
    estimated after the repair: wns_slow_ns 0.100, hold_slow_ns 0.126, wns_fast_ns 2.376, hold_fast_ns 0.050, tns_ns 0.000
    ECO: 65 cells new, resized or moved, 126 cells with pins on other nets, 0 wires with an extended point, 430 nets routed again
+
+Probe of the first round's changes
+----------------------------------
+
+To see what the first round routes again, its script was run on a copy of this run's
+``route.odb`` and extraction (``/var/cache/ncr-exp``, at twelve threads and lower priority
+beside the run), stopped after its incremental global route, and made to list every new,
+resized or moved cell with its place and every net whose wire it destroys. It repeated the
+round's repair and counts exactly (431 cells, 1,158 cells with pins on other nets, 3,354 nets).
+Of the 431 cells, 214 are new ``sg13g2_buf_2``, 177 new ``sg13g2_dlygate4sd3_1`` hold cells, 6
+new ``sg13g2_buf_16`` and 1 new ``sg13g2_buf_8``, and 33 are resized. The 3,354 nets span
+1.77 m of half-perimeter in all (the routed top has 6.65 m of wire), median 115 um; 672 are
+longer than 1 mm, the longest the scan-mode port's buffered net (5.84 mm, 11 pins), the
+configuration thresholds ``seed_threshold`` and ``stub_threshold`` (3.4 to 3.7 mm each) and
+partition stub ports. A net with any changed cell on it loses its whole wire, so a buffer on
+one branch of a long net reroutes the whole net. The probe's script was not committed; the
+change it made to ``flow/top_eco.tcl`` only wrote the two lists and a database and stopped.

@@ -172,9 +172,12 @@ Closed:
 
 Open:
 
-* Release 1.4's layout (section Release 1.4): its release run (`runs/top_route_19.rst`) is under way, so
-  the top's final layout, its sign-off step, `make handoff`, `--release` of the top and `make
-  sustained-netlist-top` on its netlists have no figures yet. Until then the README's layout
+* Release 1.4's layout (section Release 1.4): its release run (`runs/top_route_19.rst`) is in
+  the top's ECO stage, so the top's final layout, its sign-off step, `make handoff`,
+  `--release` of the top and `make sustained-netlist-top` on its netlists have no figures yet.
+  The same `make -k -j2 signoff THREADS=8 TOP_THREADS=12` in the same clone resumes it: every
+  stage whose key is unchanged is kept, and the ECO stage starts after its last finished
+  round. Until then the README's layout
   figures are release 1.3's, whose top has neither repair of release 1.4.
 * Release 1.3's top (section Release 1.3). Its sign-off step passed every check and ended
   SIGNOFF OPEN on the die-area goal alone (top_signoff_13), so the top of release 1.3 is not
@@ -186,6 +189,14 @@ Open:
   not traced either. The fix round's capture-skew buffer leaves the crossbar register
   `g_head[8].u_head.out_valid` +0.019 ns into a clock gate's enable, the top's thinnest setup
   margin, and hold at fast keeps +0.042 ns (`runs/top_route_15.rst`).
+* The top's first ECO round is slow: 2 h 47 min in top_route_19, 2 h 10 min of it in detailed
+  routing, whose passes 2 to 11 ran on about one thread and whose last Metal2 short took the
+  stubborn-tile passes 27 to 35 (release 1.3's first round: 1 h 36 min of routing). A probe on
+  a copy of the same routed database, stopped before routing, showed that the round routes
+  3,354 nets again, 672 of them longer than 1 mm (1.77 m of half-perimeter in all), because a
+  net with any new, resized or moved cell on it loses its whole wire (`flow/top_eco.tcl`). A
+  release run from an empty `build/` reached the second ECO round only after five hours
+  (top_route_19), so it does not end within an eight-hour session; the flow was not changed.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -277,7 +288,10 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   on the replacing machine with the same command, is under way (`runs/top_route_19.rst`) and
   repeats top_route_18 to the first ECO round's repair. Its partition equals release 1.1's and
   passed its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns, hold
-  -0.168 ns, with an overflow of 27, and detailed routing ended with no violation.
+  -0.168 ns, with an overflow of 27, and detailed routing ended with no violation. The first
+  ECO round started from -0.890 ns and ended with no routing violation and no antenna net after
+  2 h 47 min; the second started from -0.235 ns (hold +0.001 ns at fast) and was routing when
+  this file was last written.
 * **Not yet run:** the top's final layout of release 1.4, its sign-off step, `make handoff`,
   `--release` of the top and `make sustained-netlist-top` on its netlists. The top will end
   SIGNOFF OPEN at best, since the locked die-area goal (1.385e7 um2) stays listed in
