@@ -148,3 +148,5 @@ top_route_19_cts,99ad150,ncr_top,cts,-0.500,-7.847,0.092,,,,,"equal to top_route
 top_route_19_grt,99ad150,ncr_top,grt,-0.193,-0.193,-0.168,27,,,,"equal to top_route_18_grt; hold -0.130 at fast; 1,575 partition diodes"
 top_route_19_route,99ad150,ncr_top,route,,,,,0,,,"detailed route 33,174 violations after the first pass, 0 after the 15th, 00:27 to about 01:30 UTC; antenna nets 58, 4, 1 over two repair rounds, each reroute ending at 0 violations"
 top_route_19_eco1,99ad150,ncr_top,eco,-0.890,-17.322,-0.408,,0,,,"ECO round 1 equal to top_route_18_eco1 to its repair (431 cells changed, 3,354 nets routed again, estimate +0.101 setup, +0.050 hold fast); detailed routing 12,566 violations after pass 0, 0 after pass 35 (2 h 10 min, the last Metal2 short from pass 27 to 35); 41 antenna nets after it, 2 after the first antenna repair"
+top_route_19_eco2,99ad150,ncr_top,eco,-0.235,-0.958,0.092,,0,,,"extraction before ECO round 2 (hold +0.001 at fast); estimate after its repair +0.100 setup, +0.050 hold fast; 65 cells changed, 430 nets routed again; 0 violations and 0 antenna nets at its end, 05:08 UTC"
+top_route_19_eco3,99ad150,ncr_top,eco,-0.297,-0.626,0.006,,,,,"extraction before ECO round 3 (hold -0.000 at fast), against round 2's estimate of +0.100; estimate after its repair +0.100 setup, +0.050 hold fast; 16 cells changed, 133 nets routed again; routing when the session stopped"

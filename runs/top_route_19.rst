@@ -89,3 +89,27 @@ configuration thresholds ``seed_threshold`` and ``stub_threshold`` (3.4 to 3.7 m
 partition stub ports. A net with any changed cell on it loses its whole wire, so a buffer on
 one branch of a long net reroutes the whole net. The probe's script was not committed; the
 change it made to ``flow/top_eco.tcl`` only wrote the two lists and a database and stopped.
+
+The probe's database was then routed on its own at four threads and lower priority, with
+``detailed_route -droute_end_iter 4`` (passes 0 to 3, the same counts as the round: 12,566,
+2,544, 2,020 and 1,061 violations, then 834 in the report written after them). All 834 of the
+report's violations (599 Metal2 shorts, 235 spacing) lie in one window of 300 x 200 um at x =
+2,600 to 2,800 um and y = 2,600 to 2,800 um, the corner where the two link FIFO strips meet,
+where the global route left its overflow (``runs/release_1_4_congestion.png``); 1,501 of their
+named sources are nets of ``g_link[5].u_fifo``. The round changed 20 cells in that window (16
+new ``sg13g2_buf_2``, 2 hold cells, 2 resized) and routes 71 of that FIFO's nets again. This is
+the spot that release 1.3's first round stalled on (``runs/top_route_15.rst``). How to give
+the round room there was not tried.
+
+Round 2 ended with no routing violation and no antenna net and wrote ``eco_2.odb`` at 05:08
+UTC. Round 3 read on its extraction and repaired:
+
+.. code-block:: text
+
+   extracted before the ECO: wns_slow_ns -0.297, hold_slow_ns 0.006, wns_fast_ns 2.376, hold_fast_ns -0.000, tns_ns -0.626
+   estimated after the repair: wns_slow_ns 0.100, hold_slow_ns 0.124, wns_fast_ns 2.376, hold_fast_ns 0.050, tns_ns 0.000
+   ECO: 16 cells new, resized or moved, 44 cells with pins on other nets, 0 wires with an extended point, 133 nets routed again
+
+Round 2's estimate of +0.100 ns thus read -0.297 ns once routed and extracted, where release
+1.3's rounds came within about 0.15 ns; the paths behind that gap were not read. Round 3 was
+routing when the session stopped at about 05:30 UTC, so the run has no figures after it.

@@ -194,7 +194,10 @@ Open:
   stubborn-tile passes 27 to 35 (release 1.3's first round: 1 h 36 min of routing). A probe on
   a copy of the same routed database, stopped before routing, showed that the round routes
   3,354 nets again, 672 of them longer than 1 mm (1.77 m of half-perimeter in all), because a
-  net with any new, resized or moved cell on it loses its whole wire (`flow/top_eco.tcl`). A
+  net with any new, resized or moved cell on it loses its whole wire (`flow/top_eco.tcl`), and
+  that the slow passes are spent in one window of 300 x 200 um at the corner where the link
+  FIFO strips meet, on `g_link[5].u_fifo`'s nets, where the global route overflows and the
+  round adds 18 cells. A
   release run from an empty `build/` reached the second ECO round only after five hours
   (top_route_19), so it does not end within an eight-hour session; the flow was not changed.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
@@ -290,8 +293,9 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   passed its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns, hold
   -0.168 ns, with an overflow of 27, and detailed routing ended with no violation. The first
   ECO round started from -0.890 ns and ended with no routing violation and no antenna net after
-  2 h 47 min; the second started from -0.235 ns (hold +0.001 ns at fast) and was routing when
-  this file was last written.
+  2 h 47 min; the second started from -0.235 ns (hold +0.001 ns at fast) and ended with no
+  routing violation and no antenna net; the third started from -0.297 ns on its extraction,
+  against the second's estimate of +0.100 ns, and was routing when this file was last written.
 * **Not yet run:** the top's final layout of release 1.4, its sign-off step, `make handoff`,
   `--release` of the top and `make sustained-netlist-top` on its netlists. The top will end
   SIGNOFF OPEN at best, since the locked die-area goal (1.385e7 um2) stays listed in
