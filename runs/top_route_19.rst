@@ -110,6 +110,7 @@ UTC. Round 3 read on its extraction and repaired:
    estimated after the repair: wns_slow_ns 0.100, hold_slow_ns 0.124, wns_fast_ns 2.376, hold_fast_ns 0.050, tns_ns 0.000
    ECO: 16 cells new, resized or moved, 44 cells with pins on other nets, 0 wires with an extended point, 133 nets routed again
 
-Round 2's estimate of +0.100 ns thus read -0.297 ns once routed and extracted, where release
-1.3's rounds came within about 0.15 ns; the paths behind that gap were not read. Round 3 was
+Round 2's estimate of +0.100 ns thus read -0.297 ns once routed and extracted (in release
+1.3's run, round 1's estimate of +0.026 ns read -0.473 ns); the paths behind that gap were not
+read. Round 3 was
 routing when the session stopped at about 05:30 UTC, so the run has no figures after it.
