@@ -418,10 +418,10 @@ foreach name $::env(TOP_ECO_REROUTE_NETS) {
     puts "TOP_ECO_REROUTE_NETS: $name routed again"
     dict set touched $name $net
 }
-# A cell that kept its master and place but whose pins changed nets, as after a pin swap, has
-# the nets on both sides routed again: their old wires would otherwise still reach the swapped
-# pins. The first round of top_eco_5 swapped the inputs of 10 such cells, whose nets happened to
-# be routed again for other changes.
+# A cell that kept its master and place but whose pins changed nets, as after a pin swap or when
+# a new buffer takes over one of its inputs, has the old and the new net of each such pin routed
+# again, since the old wire would otherwise still reach the pin. A pin that kept its net keeps its
+# wire, because the cell's place and master are unchanged (runs/top_route_20.rst).
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -429,10 +429,24 @@ foreach inst [$block getInsts] {
     set after [pin_nets $inst]
     if {$after eq $pins_before($name)} continue
     incr swapped
-    foreach {pin net_name} [concat $pins_before($name) $after] {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL"} {
-            dict set touched $net_name $net
+    set old_nets [dict create {*}$pins_before($name)]
+    set new_nets [dict create {*}$after]
+    foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+        set old_net ""
+        set new_net ""
+        if {[dict exists $old_nets $pin]} {
+            set old_net [dict get $old_nets $pin]
+        }
+        if {[dict exists $new_nets $pin]} {
+            set new_net [dict get $new_nets $pin]
+        }
+        if {$old_net eq $new_net} continue
+        foreach net_name [list $old_net $new_net] {
+            if {$net_name eq ""} continue
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} {
+                dict set touched $net_name $net
+            }
         }
     }
 }
