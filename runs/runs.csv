@@ -150,3 +150,5 @@ top_route_19_route,99ad150,ncr_top,route,,,,,0,,,"detailed route 33,174 violatio
 top_route_19_eco1,99ad150,ncr_top,eco,-0.890,-17.322,-0.408,,0,,,"ECO round 1 equal to top_route_18_eco1 to its repair (431 cells changed, 3,354 nets routed again, estimate +0.101 setup, +0.050 hold fast); detailed routing 12,566 violations after pass 0, 0 after pass 35 (2 h 10 min, the last Metal2 short from pass 27 to 35); 41 antenna nets after it, 2 after the first antenna repair"
 top_route_19_eco2,99ad150,ncr_top,eco,-0.235,-0.958,0.092,,0,,,"extraction before ECO round 2 (hold +0.001 at fast); estimate after its repair +0.100 setup, +0.050 hold fast; 65 cells changed, 430 nets routed again; 0 violations and 0 antenna nets at its end, 05:08 UTC"
 top_route_19_eco3,99ad150,ncr_top,eco,-0.297,-0.626,0.006,,,,,"extraction before ECO round 3 (hold -0.000 at fast), against round 2's estimate of +0.100; estimate after its repair +0.100 setup, +0.050 hold fast; 16 cells changed, 133 nets routed again; routing when the session stopped"
+partition_signoff_14,90ba717,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of release 1.4 on a third machine (top_route_20, clean clone of 90ba717, RTL of 7080a22): partition equal to release 1.1 (4f7ec727..., c8b2589e..., 81a58231...); sign-off step SIGNOFF PASS, 28 passed, 821 s (823 s after the move to 3e03088); partition-check, partition-scan-sim and sustained-netlist-partition PASS"
+top_route_20_route,90ba717,ncr_top,route,,,,27,0,,,"every stage up to detailed routing equal to top_route_19 (synth.v d56dba82..., place +0.057, CTS -0.500, GRT -0.193/-0.168/-0.130); detailed route 33,174 -> 0 after the 15th pass; antenna nets 58, 4, 1; route.odb 16:17 UTC; runs/top_route_20.rst"

@@ -93,10 +93,12 @@ change it made to ``flow/top_eco.tcl`` only wrote the two lists and a database a
 The probe's database was then routed on its own at four threads and lower priority, with
 ``detailed_route -droute_end_iter 4`` (passes 0 to 3, the same counts as the round: 12,566,
 2,544, 2,020 and 1,061 violations, then 834 in the report written after them). All 834 of the
-report's violations (599 Metal2 shorts, 235 spacing) lie in one window of 300 x 200 um at x =
-2,600 to 2,800 um and y = 2,600 to 2,800 um, the corner where the two link FIFO strips meet,
-where the global route left its overflow (``runs/release_1_4_congestion.png``); 1,501 of their
-named sources are nets of ``g_link[5].u_fifo``. The round changed 20 cells in that window (16
+report's violations (599 Metal2 shorts, 235 spacing) lie in one window at x = 2,600 to 2,800
+um and y = 2,600 to 2,800 um; 1,501 of their named sources are nets of ``g_link[5].u_fifo``.
+(Correction, from top_route_20: this window is the upper end of the upright link FIFO strip,
+against the die's top edge (the die is 2,812.32 um high), and not the corner where the two
+strips meet, where the global route left its overflow at about x = 2,870 to 2,920 um and y =
+1,160 to 1,375 um.) The round changed 20 cells in that window (16
 new ``sg13g2_buf_2``, 2 hold cells, 2 resized) and routes 71 of that FIFO's nets again. This is
 the spot that release 1.3's first round stalled on (``runs/top_route_15.rst``). How to give
 the round room there was not tried.

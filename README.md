@@ -28,10 +28,12 @@ and `--release` (partition_release_4). Its top went through the ECO stage and a 
 check, 28 in all, and ended SIGNOFF OPEN on the die-area goal alone; rows that name release 1.3
 say which run gave them. Release 1.4 adds two more repairs of the link FIFO and the aligner to
 release 1.3 (eb8e481, and 225ee0a with 7080a22, section Release 1.4). **Release 1.4 is not
-signed off at the top:** its release run (`runs/top_route_19.rst`, on a replacing build machine
-after the first one, `runs/top_route_18.rst`, was lost with its machine) was in the top's ECO
-stage when this file was last written, so it has no final layout and no sign-off figures, and
-release 1.3's figures stay in the rows below. Release 1.2, the same design on a smaller outline,
+signed off at the top, and its top has no finished layout:** its release runs
+(`runs/top_route_18.rst`, `runs/top_route_19.rst`, `runs/top_route_20.rst`) each ended with
+their build machine in the top's ECO stage, so release 1.4 has no final top, no top sign-off
+figures, no `make handoff` and no `--release` of the top, and release 1.3's figures stay in the
+rows below. The last finished top layout is release 1.3's (f59b557), which lacks release 1.4's
+repairs; the last release signed off at both levels is release 1.1 (88bf135). Release 1.2, the same design on a smaller outline,
 is deferred (section Release 1.2). The locked limits hold the top to a die-area goal of 1.385e7
 um2, which release 1.1's outline (1.5818e7 um2) misses, so `signoff/pending` lists it and the
 top can end at best SIGNOFF OPEN until the goal is met.
@@ -172,12 +174,13 @@ Closed:
 
 Open:
 
-* Release 1.4's layout (section Release 1.4): its release run (`runs/top_route_19.rst`) is in
-  the top's ECO stage, so the top's final layout, its sign-off step, `make handoff`,
-  `--release` of the top and `make sustained-netlist-top` on its netlists have no figures yet.
-  The same `make -k -j2 signoff THREADS=8 TOP_THREADS=12` in the same clone resumes it: every
-  stage whose key is unchanged is kept, and the ECO stage starts after its last finished
-  round. Until then the README's layout
+* Release 1.4's layout (section Release 1.4): no release run has finished its top. The last,
+  top_route_20 (a clean clone of 90ba717 moved on to 3e03088), built the partition (equal to
+  release 1.1's, sign-off step passed) and the top up to detailed routing equal to
+  top_route_19, and was in the first ECO round when this file was last written; its machine,
+  like those of top_route_18 and top_route_19, does not outlive the session. The top's final
+  layout, its sign-off step, `make handoff`, `--release` of the top and `make
+  sustained-netlist-top` on its netlists have no figures. Until then the README's layout
   figures are release 1.3's, whose top has neither repair of release 1.4.
 * Release 1.3's top (section Release 1.3). Its sign-off step passed every check and ended
   SIGNOFF OPEN on the die-area goal alone (top_signoff_13), so the top of release 1.3 is not
@@ -189,17 +192,22 @@ Open:
   not traced either. The fix round's capture-skew buffer leaves the crossbar register
   `g_head[8].u_head.out_valid` +0.019 ns into a clock gate's enable, the top's thinnest setup
   margin, and hold at fast keeps +0.042 ns (`runs/top_route_15.rst`).
-* The top's first ECO round is slow: 2 h 47 min in top_route_19, 2 h 10 min of it in detailed
-  routing, whose passes 2 to 11 ran on about one thread and whose last Metal2 short took the
-  stubborn-tile passes 27 to 35 (release 1.3's first round: 1 h 36 min of routing). A probe on
-  a copy of the same routed database, stopped before routing, showed that the round routes
-  3,354 nets again, 672 of them longer than 1 mm (1.77 m of half-perimeter in all), because a
-  net with any new, resized or moved cell on it loses its whole wire (`flow/top_eco.tcl`), and
-  that the slow passes are spent in one window of 300 x 200 um at the corner where the link
-  FIFO strips meet, on `g_link[5].u_fifo`'s nets, where the global route overflows and the
-  round adds 18 cells. A
-  release run from an empty `build/` reached the second ECO round only after five hours
-  (top_route_19), so it does not end within an eight-hour session; the flow was not changed.
+* The top's first ECO round is slow, and a release run from an empty `build/` does not end
+  within one eight-hour session: the partition and the top up to detailed routing take about
+  2 h 15 min (top_route_20), the first ECO round 2 h 47 min in top_route_19 (2 h 10 min of
+  detailed routing, passes 2 to 11 on about one thread), and the top's sign-off step about 1 h
+  35 min (top_signoff_13). The slow passes are spent in one window, x = 2,600 to 2,800 um and
+  y = 2,600 to 2,800 um, the upper end of the upright link FIFO strip against the die's top
+  edge (not the corner where the strips meet, where the global route overflows), on
+  `g_link[5].u_fifo`'s nets. The round changes 20 cells there, 15 of them capture-skew
+  buffers on that FIFO's registers, and the window's cells fill 69% of it. From 3e03088 a cell
+  that only had pins moved to other nets routes only those pins' nets again (847 nets instead
+  of 3,354, 39 instead of 672 over 1 mm); the round's passes from the third on fell alike with
+  and without that change (`runs/top_route_20.rst`), so it does not cure the window. A
+  probe in which the registers of one clock net share one capture-skew buffer (32 buffers
+  instead of 73, same estimate) left fewer violations after each of its first passes; it is
+  not in the flow, since its routed timing was not read. The floorplan's density at the upper
+  end of the strip was not changed.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
   pass at the top and `--release` cannot pass there either.
@@ -276,9 +284,11 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   pass; mutants 29 of 30 and 17 of 20, lines 735 of 735, branches 351 of 352 (`signoff run
   --only lock,design,bench,coverage,mutants`); `make sustained-rtl` passes (656 of 656 stubs,
   45.00 cycles a slot, no seed dropped, lone-seed latency 6 cycles).
-* **Flow:** release 1.3's flow and settings, unchanged since f59b557. Its ECO stage and fix
-  round (`flow/top_eco.tcl`, `flow/top_eco_fix.tcl`) are stages of `make` that this layout
-  runs too. The tree holds no other ECO script or patch, so none stands outside the build and
+* **Flow:** release 1.3's flow and settings, with one change at 3e03088: in the ECO stage and
+  the fix round, a cell that kept its master and place but had pins moved to other nets has
+  only those pins' old and new nets routed again, where it had all its nets routed again
+  (`runs/top_route_20.rst`). Its ECO stage and fix round (`flow/top_eco.tcl`,
+  `flow/top_eco_fix.tcl`) are stages of `make` that this layout runs too. The tree holds no other ECO script or patch, so none stands outside the build and
   CI; release 1.2's flow stays at 0efc9e8 (section Release 1.2).
 * **Layout:** the first release run of release 1.4, a clean clone of eb8e481
   (`runs/top_route_16.rst`), was stopped in its first ECO round, since its RTL lacks the second
@@ -288,14 +298,19 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   an empty `build/` started at 20:16 UTC on 2026-12-25 by `make -k -j2 signoff THREADS=8
   TOP_THREADS=12` (`runs/top_route_18.rst`), ended with its build machine in the first ECO
   round. A clean clone of 99ad150 (the RTL, testbench and flow of 7080a22), started at 23:37 UTC
-  on the replacing machine with the same command, is under way (`runs/top_route_19.rst`) and
-  repeats top_route_18 to the first ECO round's repair. Its partition equals release 1.1's and
-  passed its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns, hold
+  on the replacing machine with the same command (`runs/top_route_19.rst`), repeated
+  top_route_18 to the first ECO round's repair. Its partition equals release 1.1's and passed
+  its sign-off step; its top placed at +0.057 ns and globally routed at -0.193 ns, hold
   -0.168 ns, with an overflow of 27, and detailed routing ended with no violation. The first
   ECO round started from -0.890 ns and ended with no routing violation and no antenna net after
   2 h 47 min; the second started from -0.235 ns (hold +0.001 ns at fast) and ended with no
   routing violation and no antenna net; the third started from -0.297 ns on its extraction,
-  against the second's estimate of +0.100 ns, and was routing when this file was last written.
+  against the second's estimate of +0.100 ns, and was routing when that machine's session
+  ended. On a third machine, a clean clone of 90ba717 (`runs/top_route_20.rst`, started at
+  14:05 UTC on 2026-12-26, moved on to 3e03088 in the first ECO round) repeated top_route_19
+  at every stage up to detailed routing, and its partition passed its sign-off step again; its
+  first ECO round, with the ECO rule of 3e03088, was in detailed routing when this file was
+  last written.
 * **Not yet run:** the top's final layout of release 1.4, its sign-off step, `make handoff`,
   `--release` of the top and `make sustained-netlist-top` on its netlists. The top will end
   SIGNOFF OPEN at best, since the locked die-area goal (1.385e7 um2) stays listed in
