@@ -152,3 +152,4 @@ top_route_19_eco2,99ad150,ncr_top,eco,-0.235,-0.958,0.092,,0,,,"extraction befor
 top_route_19_eco3,99ad150,ncr_top,eco,-0.297,-0.626,0.006,,,,,"extraction before ECO round 3 (hold -0.000 at fast), against round 2's estimate of +0.100; estimate after its repair +0.100 setup, +0.050 hold fast; 16 cells changed, 133 nets routed again; routing when the session stopped"
 partition_signoff_14,90ba717,ncr_partition,signoff,0.022,0.000,0.063,0,0,368200,15930,"release run of release 1.4 on a third machine (top_route_20, clean clone of 90ba717, RTL of 7080a22): partition equal to release 1.1 (4f7ec727..., c8b2589e..., 81a58231...); sign-off step SIGNOFF PASS, 28 passed, 821 s (823 s after the move to 3e03088); partition-check, partition-scan-sim and sustained-netlist-partition PASS"
 top_route_20_route,90ba717,ncr_top,route,,,,27,0,,,"every stage up to detailed routing equal to top_route_19 (synth.v d56dba82..., place +0.057, CTS -0.500, GRT -0.193/-0.168/-0.130); detailed route 33,174 -> 0 after the 15th pass; antenna nets 58, 4, 1; route.odb 16:17 UTC; runs/top_route_20.rst"
+top_route_20_eco1,3e03088,ncr_top,eco,-0.890,-17.322,-0.408,,,,,"ECO round 1 with the rule of 3e03088: same repair as top_route_19 (431 cells, estimate +0.101 setup, +0.050 hold fast), 847 nets routed again instead of 3,354; detailed routing 8,122 violations after pass 0, 414 after pass 6, 6 after passes 21 to 26 (2 h 15 min), still routing when the session ended"

@@ -86,7 +86,8 @@ whole. On the same repair, the probe's lists give:
      - 39
 
 The restarted round repeated the repair and reported ``847 nets routed again``. Its detailed
-routing started at about 16:53 UTC:
+routing started at about 16:53 UTC. Violations after each pass, with the pass's elapsed time
+(``eco_1.log``), against top_route_19's first round:
 
 .. list-table::
    :header-rows: 1
@@ -101,20 +102,30 @@ routing started at about 16:53 UTC:
      - 2,544 (6:13)
      - 2,188 (5:27)
    * - 2 to 6
-     - 2,020, 1,061, 834, 662, 413
-     - 1,750, 1,025, 938, 780, 414 (5:09 to 7:07 each)
+     - 2,020, 1,061, 834, 662, 413 (5:24 to 6:06 each)
+     - 1,750, 1,025, 938, 780, 414 (4:38 to 7:07 each)
    * - 7 to 11
-     - 219, 217, 179, 161, 83
-     - 306, 232, 232, 116, TBD
+     - 219, 217, 179, 161, 83 (3:20 to 7:44 each)
+     - 306, 232, 232, 116, 75 (5:06 to 8:55 each)
+   * - 12 and 13
+     - 83 (guides, 2:23), 22 (stubborn, 10:50)
+     - 75 (guides, 11:17), 24 (stubborn, 13:50)
+   * - later
+     - 7 after pass 16, 2 after 19 and 21, 1 after 27 to 32, 0 after 35 (2 h 10 min in all)
+     - 18 after pass 16, 7 after 19, 6 after 21 to 26 (2 h 15 min at the end of pass 26)
 
-From pass 2 on the two runs fall alike, since both spend those passes on the same window. The
-report that the probe wrote after pass 2 of the same round (1,750 violations: 988 Metal2
-shorts, 358 Metal2 spacing, 284 Metal3 shorts) puts 1,071 of them in the four 100 um bins of
-that window and names ``g_link[5].u_fifo`` nets as 1,697 of their sources, most of them nets
-that the round does not route again (repair buffer nets of earlier stages, entry words and
-verdicts), which the router tears up in its passes over the window.
+From pass 2 on the two runs fall alike, and the tail of stubborn-tile passes is as long, since
+both spend those passes on the same window: the rule cuts the nets routed again to a quarter
+and the first pass's violations by a third, and not the round's time. The report that the
+probe wrote after pass 2 of the same round (1,750 violations: 988 Metal2 shorts, 358 Metal2
+spacing, 284 Metal3 shorts) puts 1,071 of them in the four 100 um bins of that window and names
+``g_link[5].u_fifo`` nets as 1,697 of their sources, most of them nets that the round does not
+route again (repair buffer nets of earlier stages, entry words and verdicts), which the router
+tears up in its passes over the window.
 
-TBD: end of round 1, later rounds.
+The round was still in its stubborn-tile passes (pass 27, 6 violations left) at 19:10 UTC,
+when the session had to end, so this run has no figures after them: no routed first round, no
+later rounds, no fix round, no final top and no top sign-off.
 
 Shared capture-skew buffers (probe, not in the flow)
 ----------------------------------------------------
@@ -130,9 +141,37 @@ at their centre, was run on the same copy and extraction (probe only, not commit
    estimated after the repair: wns_slow_ns 0.101, hold_slow_ns 0.132, wns_fast_ns 2.372, hold_fast_ns 0.050, tns_ns 0.000
    ECO: 385 cells new, resized or moved, 1148 cells with pins on other nets, 0 wires with an extended point, 781 nets routed again
 
-TBD: its passes and end.
+Its detailed routing, started at 17:45 UTC beside the run at the same twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - shared buffers (probe)
+     - this run
+   * - 0 to 4
+     - 7,496, 1,880, 1,519, 748, 540
+     - 8,122, 2,188, 1,750, 1,025, 938
+   * - 5 to 9
+     - 431, 242, 242, 193, 149
+     - 780, 414, 306, 232, 232
+   * - 10 to 13
+     - 107, 106, 106, 106
+     - 116, 75, 75, 24
+
+Shared buffers leave fewer violations through pass 10 and more after pass 11, and each pass
+took about as long (1:56 to 8:26 against 4:38 to 8:55); the probe was stopped in pass 14 at
+19:10 UTC to free the machine for the session's last checks. Its routed timing was not read, since the round did not end, so the
+shared buffer's delay on several registers, which the step's room check takes as one
+``TOP_ECO_SKEW_STEP``, is not known on an extraction. The variant is not in the flow.
 
 Not run
 -------
 
-TBD
+* The rest of the release run: the first ECO round's end, rounds 2 and 3, the fix round, the
+  final stage, GDS and views, the top's sign-off step, top-check, top-scan-sim,
+  xcheck-netlist, flat-timing, ``make handoff``, ``signoff run --release`` of the top and
+  ``make sustained-netlist-top``.
+* Any change that gives the ECO room at the upper end of the upright strip, such as a lower
+  fence density there: it changes the floorplan and so every stage of the top, and was not
+  tried.

@@ -170,15 +170,18 @@ Closed:
   12 and 13 minutes beside release 1.4's release run. Clean clones of a7dc07a (the RTL of
   225ee0a with its tests) and 0afc92f (the RTL of 7080a22) passed it with HOME unset, 9 passed
   and 0 failed, in 8.7 and 10.6 minutes beside release runs, and so did a clean clone of 72b1cc4
-  on the replacing build machine (11.1 minutes beside release 1.4's release run).
+  on the replacing build machine (11.1 minutes beside release 1.4's release run), and a clean
+  clone of 3cd013e (the ECO rule of 3e03088 and its records) on a third build machine (15.2
+  minutes beside the release run and a routing probe).
 
 Open:
 
 * Release 1.4's layout (section Release 1.4): no release run has finished its top. The last,
   top_route_20 (a clean clone of 90ba717 moved on to 3e03088), built the partition (equal to
   release 1.1's, sign-off step passed) and the top up to detailed routing equal to
-  top_route_19, and was in the first ECO round when this file was last written; its machine,
-  like those of top_route_18 and top_route_19, does not outlive the session. The top's final
+  top_route_19, and was in the first ECO round's detailed routing when the session ended. The
+  build machines of top_route_18 and top_route_19 were replaced, with their build folders,
+  before the next session could resume them. The top's final
   layout, its sign-off step, `make handoff`, `--release` of the top and `make
   sustained-netlist-top` on its netlists have no figures. Until then the README's layout
   figures are release 1.3's, whose top has neither repair of release 1.4.
@@ -203,10 +206,11 @@ Open:
   buffers on that FIFO's registers, and the window's cells fill 69% of it. From 3e03088 a cell
   that only had pins moved to other nets routes only those pins' nets again (847 nets instead
   of 3,354, 39 instead of 672 over 1 mm); the round's passes from the third on fell alike with
-  and without that change (`runs/top_route_20.rst`), so it does not cure the window. A
-  probe in which the registers of one clock net share one capture-skew buffer (32 buffers
-  instead of 73, same estimate) left fewer violations after each of its first passes; it is
-  not in the flow, since its routed timing was not read. The floorplan's density at the upper
+  and without that change, and its routing still had 6 violations after 2 h 15 min
+  (`runs/top_route_20.rst`), so it does not cure the window. A probe in which the registers
+  of one clock net share one capture-skew buffer (32 buffers instead of 73, same estimate)
+  left fewer violations through pass 10 and more after pass 11, at about the same time a
+  pass; it is not in the flow, since its routed timing was not read. The floorplan's density at the upper
   end of the strip was not changed.
 * The top's die-area goal (1.385e7 um2, locked) is unmet on release 1.1's outline, which
   release 1.3 uses, and is listed in `signoff/pending`; with it open, `make signoff` cannot
@@ -309,8 +313,8 @@ verdicts of words of open events (`runs/repairs_2.rst`, `runs/repairs_3.rst`).
   ended. On a third machine, a clean clone of 90ba717 (`runs/top_route_20.rst`, started at
   14:05 UTC on 2026-12-26, moved on to 3e03088 in the first ECO round) repeated top_route_19
   at every stage up to detailed routing, and its partition passed its sign-off step again; its
-  first ECO round, with the ECO rule of 3e03088, was in detailed routing when this file was
-  last written.
+  first ECO round, with the ECO rule of 3e03088, was in its stubborn-tile passes with 6
+  violations left after 2 h 15 min of detailed routing when the session ended.
 * **Not yet run:** the top's final layout of release 1.4, its sign-off step, `make handoff`,
   `--release` of the top and `make sustained-netlist-top` on its netlists. The top will end
   SIGNOFF OPEN at best, since the locked die-area goal (1.385e7 um2) stays listed in
